@@ -1,0 +1,30 @@
+kind = "block"
+kit = "asap7"
+cells = 50000
+
+[limits]
+ir_drop_pct = 0.4
+
+[routing]
+top_layer = "M6"
+
+[timing]
+
+[[timing.clock]]
+name = "clk"
+modes = ["func", "mbist"]
+period_ns = 1.111
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "clk"
+modes = ["scan_shift", "scan_capture"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "*"
+uncertainty_ns = [0.008, 0.030]
+
+[power]
+macro_mw.fakeram_256x128 = 1.6
