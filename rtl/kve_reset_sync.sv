@@ -1,0 +1,25 @@
+// Reset synchronizer with asynchronous assertion and synchronous release.
+module kve_reset_sync (
+  input  logic clock,
+  input  logic async_reset_n,
+  input  logic test_mode,
+  output logic reset_n
+);
+
+  logic reset_stage1;
+  logic reset_stage2;
+
+  always_ff @(posedge clock or negedge async_reset_n) begin
+    if (!async_reset_n) begin
+      reset_stage1 <= 1'b0;
+      reset_stage2 <= 1'b0;
+    end else begin
+      reset_stage1 <= 1'b1;
+      reset_stage2 <= reset_stage1;
+    end
+  end
+
+  // Scan flops must not see a reset that the tester does not drive, so test mode holds it released
+  assign reset_n = reset_stage2 | test_mode;
+
+endmodule
