@@ -1,0 +1,735 @@
+boreray-kve specification
+=========================
+
+boreray-kve is the key-value command engine of the KV SSD controller. It takes
+NVMe key-value submission entries (store, retrieve, exist, list) from the
+host-interface block, looks their keys up in a bucket index cache of 4,096
+keys, and answers a hit within 16 cycles of the last beat. Misses and stores
+go to the mapping engine. The cache is held in four identical hardened slices,
+and the command units sit in a strip of top logic between them. The block runs
+at 900 MHz on ASAP7 and carries full scan, memory BIST and a TAP.
+
+What is seen at the ports and registers is specified in *boreray-kve
+interface*. This note describes how we build it: units, pipeline, memories,
+clocks, test, floorplan, power and the budgets behind them.
+
+Levels and names
+----------------
+
+We harden one partition and place it four times. The top is the block that is
+handed to chip integration.
+
+=========  ================  ================================  ==================
+level      module            instances                         cells (estimate)
+=========  ================  ================================  ==================
+top        ``boreray_kve``   1                                 18,000 of its own
+partition  ``kve_slice``     ``u_slice_0`` to ``u_slice_3``    25,000 each
+=========  ================  ================================  ==================
+
+Both levels are timed in the modes ``func``, ``scan_shift``, ``scan_capture``
+and ``mbist`` and use the clock names ``clk``, ``ring_clk`` and ``tck``. The
+top parameter ``IN_FLIGHT`` sets the number of hazard tracker entries. We set
+it to 32. The value may still move within 32 to 40 after the first synthesis,
+and the floor of 32 is derived under Budgets. Tags are 6 bits wide, so every
+allowed value fits. The top also has the parameters ``RING_NODE_ID`` and
+``JEDEC_ID``, which chip integration sets.
+
+Units
+-----
+
+The top holds five units:
+
+* ``kve_parser`` assembles four beats into a 64-byte entry, checks the opcode,
+  key length and framing, zeroes the key bytes beyond the length, and turns a
+  malformed entry into an error completion. It owns ``cmd_ready``.
+* ``kve_hasher`` computes the CRC-32C of the length and the padded key in two
+  stages and splits it into slice, set and signature.
+* ``kve_hazard`` is the tracker of ``IN_FLIGHT`` entries. It compares a new
+  signature with every valid entry in one cycle, allocates a free entry and
+  records the older matching entries as a dependency vector.
+* ``kve_dispatch`` is the crossbar from three sources (new lookups, fills and
+  list scans) to the four slices, with a credit counter per slice, and the
+  arbiter that returns slice responses to the tracker, the completion builder
+  and the list iterator.
+* ``kve_list`` walks the sets for up to 32 list commands and feeds
+  ``kve_completion``, which builds completions and list records and owns the
+  ``cpl_`` port.
+
+Around them sit ``kve_map_if`` (request builder and response capture),
+``kve_ring`` (ring node, register mirror and configuration registers),
+``kve_tap``, ``kve_mbist`` (one at the top and one in each slice) and the reset
+synchronizers. Memories, clock gates, clock muxes and synchronizers are used
+only through the wrappers ``kve_sram_*``, ``kve_clock_gate``,
+``kve_clock_mux`` and ``kve_sync``.
+
+Each slice holds a quarter of the cache (256 sets of four ways), the four-way
+key compare, the same-set forwarding and its own BIST controller.
+
+Retrieve hit pipeline
+---------------------
+
+A retrieve or exist that hits passes 13 register stages, counted from the
+capture of beat 3, against a bound of 16. We keep the three spare stages for
+timing repair rather than for features.
+
+=====  ==========  ===================================================
+stage  unit        work
+=====  ==========  ===================================================
+1      parser      beat 3 captured
+2      parser      entry decoded, key masked
+3      hasher      CRC folded
+4      hasher      fields split
+5      hazard      signature check, allocation, staging write
+6      dispatch    slice selected, top output register
+7      slice       input register (first partition crossing)
+8      slice       SRAM read of four key ways and the meta word
+9      slice       read data registered (640 bits)
+10     slice       four-way compare against key and length
+11     slice       hit select, LRU update, forwarding, response register
+12     top         response register (second partition crossing)
+13     completion  ``cpl_data`` register
+=====  ==========  ===================================================
+
+The key stays in the pipeline for the first dispatch, so a command that is
+ready at allocation never reads the staging SRAM to reach its slice. Both
+partition crossings are flop to flop, and flow control across the boundary uses
+credits (``req_credit`` from the slice, ``rsp_credit`` from the top), so no
+combinational path crosses it.
+
+Commands
+--------
+
+The outcome of each command is specified in *boreray-kve interface*, section
+Commands. The flow through the units is as follows.
+
+Retrieve and exist
+   The entry passes stages 1 to 5 and allocates a tracker entry. When its
+   dependency vector is empty it goes to its slice as a lookup. A hit returns
+   the location, the tracker hands the completion to the completion builder,
+   and the slice updates the LRU ages of the set. A miss only marks the
+   tracker entry as waiting for a mapping request. ``kve_map_if`` later reads
+   the key and descriptor from staging and sends a lookup request. The
+   response is stored in the tracker entry, the completion is built from it,
+   and a found key is filled into the cache when ``CONTROL.FILL_ENABLE`` is
+   set. The fill reads the key from staging again.
+
+Store
+   The entry allocates like a retrieve but sends no lookup. When it is ready,
+   ``kve_map_if`` sends a store request. A successful response completes the
+   command and fills the cache, updating the key in place when it is cached
+   and otherwise taking an invalid or the least recently used way. The cache
+   is write-through, so an eviction sends nothing.
+
+List
+   A list takes one of 32 list contexts instead of a tracker entry.
+   ``kve_list`` issues one scan per set to each slice, so the four slices walk
+   their 256 sets in parallel. A slice compares the prefix with the four ways
+   under a length mask and returns one beat per matching way. The iterator
+   turns each match into a two-beat list record until the maximum record count
+   is reached, and then sends the closing completion.
+
+Malformed entries
+   The parser turns framing, opcode and length faults into error completions.
+   They take no tracker entry and wait in a small queue in the completion
+   builder.
+
+A command retires from the tracker only when its completion has been accepted
+on ``cpl_`` and its last slice operation has been acknowledged (the fill, for a
+miss that found the key and for a store). A later command on the same
+signature therefore cannot overtake an earlier fill. A command that waited on
+a dependency reads its key from staging when it becomes ready. This extra read
+happens only for commands that share a signature, which the throughput target
+leaves out.
+
+A stored key shorter than a list prefix never matches it. The compare masks
+the key to the prefix length and also requires the stored length to be at
+least the prefix length, because a zero-padded short key would otherwise match
+a prefix that ends in zero bytes.
+
+Hazard tracker
+--------------
+
+Each entry holds its valid bit, the 22-bit signature, the dependency vector,
+the command identifier, the opcode, the command state and the mapping response
+(status and location). Completions are built from the entry, so they need no
+staging read.
+
+The signature check, the allocation and the dependency update take one cycle
+(stage 5). An entry that retires in the same cycle does not match the new
+signature. A retiring entry clears its bit in every dependency vector, and an
+entry is ready when its vector is empty. ``cmd_ready`` is low while the
+tracker is full, but with ``IN_FLIGHT`` at 32 this does not happen at the
+specified rate and latency.
+
+A mapping response is matched to its entry by tag. A response whose tag is
+``IN_FLIGHT`` or above, or whose entry is not waiting for a response, is
+dropped and sets the sticky error flag. Every mapping request has its entry
+reserved for the response, so ``map_rsp_ready`` never has to fall for lack of
+space.
+
+Dispatch
+--------
+
+Each slice has its own request channel and credit counter. The counter starts
+at the slice's request credits after reset and gains one for each
+``req_credit`` pulse. Per slice, the arbiter gives fills first priority,
+lookups second and list scans third. Fills go first because they hold tracker
+entries and dependent commands. Lookups arrive at most once every four cycles
+in all, so scans always get most slots.
+
+Slice responses come back through one response register per slice (stage 12).
+The arbiter routes lookup and fill responses to the tracker and scan responses
+to the list iterator. The top returns ``rsp_credit`` when a response beat has
+left its register.
+
+Memories
+--------
+
+==============  =====================  ============  =============================================
+memory          macro                  count         use
+==============  =====================  ============  =============================================
+key way         ``fakeram_256x128``    4 per slice   one 128-bit key per set and way
+meta            ``fakeram_256x128``    1 per slice   valid, length, location and age of four ways
+staging         ``fakeram7_64x256``    1 at the top  key and descriptor of each in-flight entry
+list contexts   ``fakeram7_128x64``    1 at the top  four words per context, 32 contexts
+==============  =====================  ============  =============================================
+
+All are single port and sit behind the ``kve_sram_*`` wrappers, which also
+hold the BIST collar. No logic relies on read data after the cycle that
+follows the read. The two top macros ship no model, so we write behavioral
+models for all three macro types, with writes that replace the word rather
+than OR into it.
+
+A meta word holds four 32-bit way fields, way ``w`` in bits ``32w+31:32w``:
+
+=====  ============  =============================================
+bits   field         meaning
+=====  ============  =============================================
+31     valid         way holds a key
+30:27  length        key length minus one
+26:25  age           LRU age, 0 the most recent
+24:0   location      25-bit flash location
+=====  ============  =============================================
+
+The length is stored minus one because a key of 16 bytes would otherwise need
+a fifth bit, and four fields of 33 bits do not fit a 128-bit word.
+
+Port use
+~~~~~~~~
+
+* Key ways and meta are read once per slice operation at stage 8 and written
+  at stage 12. A lookup hit writes only the meta word (new ages). A fill
+  writes one key way and the meta word. A scan writes nothing. A write takes
+  the port ahead of a new read, and the held read waits in the slice input
+  queue.
+* Staging takes at most three accesses per command in four cycles: the write
+  at allocation, the read for the mapping request and the read for the fill.
+  The allocation write has first priority because stage 5 cannot wait, then
+  the fill read, then the request read.
+* A miss response from a slice only marks its tracker entry. The request
+  builder reads staging later, so slice responses never wait on
+  ``map_req_ready``.
+* The list iterator serves one context at a time in bursts and reads the
+  context memory only at the start and end of a burst.
+
+Slice pipeline
+--------------
+
+Every slice operation (lookup, fill or scan) reads its set once at stage 8 and
+decides at stage 11. A fill or an LRU update writes back at stage 12. Between
+the read and the decision, up to three older operations can write the same
+set, so the decision cannot use the word read at stage 8 as it stands.
+
+The slice keeps a write history of the writes (set, way, key and meta word)
+issued after the oldest read still in the pipeline, which is at most three
+entries. At stage 11 an operation:
+
+* takes the newest meta word of its set from the history, if there is one,
+  instead of the word it read;
+* drops any stage-10 hit on a way that a newer write has replaced;
+* compares its own key and length with the key of each such write, and takes a
+  match there as a hit on that way.
+
+A decision therefore never rests on a word that an older operation has
+rewritten. A fill then updates in place when its key is present, or else takes
+the lowest-numbered invalid way or the oldest way, all on the forwarded state.
+The age update follows the rule in *boreray-kve interface*, section Index
+cache.
+
+The slice accepts a request only when it holds enough response credits for
+the operation's worst case (one beat for a lookup or a fill, five for a scan),
+counting the beats reserved by operations already in the pipeline. A scan
+gives back its unused reservation at stage 11. No operation has to stop after
+its read, so the history bound above holds.
+
+Meta sweep and reset to ready
+-----------------------------
+
+The SRAMs have no reset, so the valid bits are undefined at power-up. After
+every release of the slice reset, and after every BIST run, each slice writes
+all 256 meta words to zero before it raises ``slice_ready``. The four slices
+sweep in parallel, one word per cycle. The key ways are left as they are,
+because a way is only used when its valid bit is set.
+
+Reset to ready, from the rise of ``rst_n`` to the rise of ``cmd_ready``, adds
+up as follows:
+
+* 2 cycles in the reset synchronizer;
+* 1 cycle in the top flop that drives the slice reset;
+* 256 cycles of sweep;
+* 3 cycles for ``slice_ready`` through the slice output flop, the top input
+  flop and the ``cmd_ready`` flop.
+
+The total is 262 cycles, which meets the reset-to-ready bound of *boreray-kve
+interface*, section Performance, with 38 cycles to spare.
+
+Configuration ring and crossings
+--------------------------------
+
+The ring node runs on ``ring_clk``. It repeats every byte two ring cycles
+after it arrives, fills in read data from a ring-side mirror, and passes write
+frames to the core through a crossing. The configuration registers themselves
+live in the core domain and are reset only by ``rst_n``. The core refreshes
+the mirror one register per handshake, in address order. A handshake passes
+two synchronizers in the ring domain (up to three ring cycles each) and two in
+the core domain (under one ring cycle each), about eight ring cycles in all,
+so a pass over the seven registers takes about 56 ring cycles.
+
+Every crossing between ``clk``, ``ring_clk`` and ``tck`` moves a multi-bit
+value by a four-phase request and acknowledge through two-flop synchronizers
+(``kve_sync``). The sender holds the data stable from the request until the
+acknowledge. We add three rules that the reset behaviour needs:
+
+* The ring node refuses a write while its synchronized copy of the core reset
+  is active or while an earlier write is still in the crossing, and marks the
+  frame as refused. The master repeats the write.
+* After reset the core side of a crossing waits two cycles for its request
+  synchronizer to settle. A request that is high by then was raised before or
+  during the reset, so the core acknowledges it without applying it and the
+  write is dropped. The sender sees a normal handshake and needs no knowledge
+  of the core reset.
+* The holding registers of the TAP-to-core crossing are not cleared by
+  ``trst_n``, which clears only the request. The TAP side launches no new
+  request until the synchronized acknowledge is low again. The ring-side
+  holding register and request flop are cleared by ``ring_rst_n`` only while
+  the crossing is idle or the core is in reset, so a write that has entered
+  the crossing completes its handshake.
+
+A ring frame that is not seven bytes long cannot be recognised as such before
+its data bytes leave the node, because the node repeats each byte after two
+ring cycles. For a read frame addressed to the node, bytes 2 to 5 are replaced
+as they pass, and the status byte is set only when the frame turns out to be
+seven bytes long. A write is applied only from a seven-byte frame, and its
+status byte is decided after the frame has ended.
+
+Clocks and modes
+----------------
+
+========================  ==============  ==============  ==============
+clock                     ``func``        ``mbist``       ``scan_shift``, ``scan_capture``
+========================  ==============  ==============  ==============
+``clk``                   1.111 ns        1.111 ns        10 ns
+``ring_clk``              4.0 ns          4.0 ns          none, the ring domain runs on ``clk``
+``tck``                   20 ns           20 ns           20 ns
+========================  ==============  ==============  ==============
+
+The three clocks are asynchronous to each other. Uncertainty is 30 ps for
+setup and 8 ps for hold on every clock. Every mode closes at the slow corner
+(SS, 0.63 V, 100 C) and at the fast corner.
+
+* ``func`` times the system paths with ``test_mode`` low and the memory
+  wrappers on the functional side.
+* ``mbist`` has the same clocks and port budgets, with the wrappers' collar
+  select on the controller side by case analysis, so the March paths are
+  timed at 900 MHz.
+* ``scan_shift`` times the chains with ``test_mode`` and ``scan_en`` high.
+* ``scan_capture`` times the capture cycle with ``test_mode`` high and
+  ``scan_en`` low.
+
+In the scan modes ``kve_clock_mux`` drives the ring domain from ``clk``, and
+clock gates are held open while ``scan_en`` is high. The crossings between
+clock domains are timed by a maximum delay of one period of the capturing
+clock on the data path, because the data is held from request to acknowledge.
+The asynchronous assertion of each reset is excluded from timing, because it
+is synchronized before use.
+
+The clock enters at the south edge, at the channel between the south slices,
+and the top tree is built from the die centre. Each slice has its own tree
+from its clock pin. The top tree treats each slice clock pin as a sink with
+the slice's insertion delay, taken from the slice's timing view, so the skew
+is balanced down to the slice registers in every mode.
+
+Ports and budgets
+-----------------
+
+The ports are listed in *boreray-kve interface*, section Ports. Their sides
+and external delays are:
+
+==============================  ======  ===============  ====================
+interface                       side    external delay   modes
+==============================  ======  ===============  ====================
+command (``cmd_``)              west    445 ps           ``func``, ``mbist``
+completion (``cpl_``)           west    445 ps           ``func``, ``mbist``
+mapping request and response    east    555 ps           ``func``, ``mbist``
+ring                            south   1.8 ns           ``func``, ``mbist``
+TAP                             south   9 ns             every mode
+scan                            south   4 ns             scan modes
+``clk``, ``rst_n``              south   none             every mode
+==============================  ======  ===============  ====================
+
+Every input goes straight to a flop and every output comes from one. The
+command and completion ports leave 666 ps of the cycle inside the block, and
+the mapping ports 556 ps, before uncertainty and derate.
+
+Resets
+------
+
+The resets are ``rst_n`` (core), ``ring_rst_n`` (ring) and ``trst_n`` (TAP),
+all active low. Their minimum lengths and what each one alone does to work in
+progress are specified in *boreray-kve interface*, section Resets. This
+section says how we build that.
+
+``rst_n``
+   A reset synchronizer on ``clk`` (two of the kit's asynchronous-reset
+   flops) asserts at once and releases on the second clock edge. Its output is
+   forced inactive when ``test_mode`` is high. Every core flop is reset
+   synchronously from it, because no ASAP7 scan flop has an asynchronous
+   reset. The slice gets its reset from a top flop and treats it as
+   synchronous. A second synchronizer carries the core reset state into the
+   ring domain, where it makes the node refuse writes.
+
+``ring_rst_n``
+   A synchronizer on ``ring_clk``, also forced inactive in test mode, resets
+   the ring node and the mirror. The ring side of the crossing follows the
+   idle rule given under Configuration ring and crossings.
+
+``trst_n``
+   The TAP flops are the kit's non-scan asynchronous-reset flops, reset
+   directly by ``trst_n`` as IEEE 1149.1 requires. This reset is never forced
+   in test mode. It clears the TAP controller, the instruction register,
+   ``SCAN_CFG``, ``MBIST_CTRL`` and the TAP-side request flops, and leaves the
+   crossing's holding registers alone.
+
+The reset synchronizers and the TAP are the only flops left out of scan. All
+three resets are asserted together at power-up. Chip integration must also
+reset the host interface's framing and outstanding list, and the mapping
+engine's queues, with ``rst_n`` (see *boreray-kve integration notes*).
+
+Test
+----
+
+Scan
+~~~~
+
+The block has 16 scan chains that run through the slices and the top logic
+alike. Each slice has four segments (``scan_in[3:0]`` and ``scan_out[3:0]`` on
+the slice), stitched once in placement order. Chain ``c`` passes top segment
+``c`` and then segment ``c % 4`` of slice ``c / 4``. The four slices are
+identical, so the top segments are sized to even out the differences between
+the four slice segments, and every chain stays within 3% of the mean.
+
+A lockup latch (``DLLx1``) ends every segment that leaves a slice or the top,
+and sits at every point where a chain moves between clock trees, such as
+between the ring-domain flops and the core flops. Flops are swapped to
+``SDFH`` cells by script after the floorplan, and the chains are stitched
+after the first global placement.
+
+At the estimated sizes the block has about 20,000 scan flops, so a chain is
+about 1,250 flops long and one load takes about 12.5 us at 100 MHz. These
+figures are estimates from the cell counts.
+
+``SCAN_CFG`` selects 16, 4 or 1 chains by concatenation, for testers with
+fewer channels. The register sits on the TAP side and is not scanned, so it
+holds its value through shift and capture.
+
+Memory BIST
+~~~~~~~~~~~
+
+Every macro runs March C- in parallel. Each slice has a controller for its
+five macros, and the top has one for its two. A 256-word macro takes 2,560
+cycles (ten operations per word), so a run lasts about 2,600 cycles at 900 MHz
+plus the drain and the sweep. Each controller reports done and a fail bit per
+macro, and the top gathers them into ``MBIST_STATUS``.
+
+A BIST request from the TAP first drains the core. ``cmd_ready`` falls at
+once, and the run starts only when all of the following are true:
+
+* parser stage 2, the hasher stages and the dispatch output registers hold no
+  entry, and no error completion is pending in the completion builder;
+* the tracker is empty, which also means that no mapping request is
+  outstanding and no fill is pending;
+* every list context is free;
+* every slice has all its request credits back, and the top response
+  registers are empty.
+
+A partly received entry may stay in the parser during the run. The status
+register shows the wait as ``DRAINING``. After the run each slice sweeps its
+meta words, so the cache is empty afterwards.
+
+The drain condition includes the parser, hasher and dispatch stages because a
+command between beat 3 and allocation is in none of the other units. Without
+them, an entry captured just before the request would allocate during the run,
+write staging under test and read March data as its lookup.
+
+TAP
+~~~
+
+The TAP is an IEEE 1149.1 controller with a 4-bit instruction register,
+BYPASS, IDCODE (selected after Test-Logic-Reset) and private instructions for
+``MBIST_CTRL``, ``MBIST_STATUS`` and ``SCAN_CFG``. Codes and register layouts
+are specified in *boreray-kve interface*, section Test access port. An update
+of ``MBIST_CTRL`` crosses to the core as a request. ``MBIST_STATUS`` is copied
+from the core through the opposite crossing, one handshake of about seven
+``tck`` cycles, so a change reaches the TAP side within two handshakes.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The slice is a rectangle about 175 um tall with all ports on its south edge.
+In its own (``R0``) view:
+
+* ways 0 and 1 stack on the west edge (``MY``, pins facing east), and ways 2
+  and 3 on the east edge (``R0``, pins facing west);
+* the meta SRAM stands at the north centre;
+* each way's compare and BIST collar sit at its SRAM's pin edge, the set
+  pipeline and the forwarding logic in the middle, and the credit queues at
+  the port edge;
+* pins cluster on the 80 um of the south edge nearest the die centre, on the
+  vertical layers.
+
+Macros keep a vertical orientation because their pins are on M4. Two way
+macros stacked are 2 x 84 = 168 um tall, and 7 um below them at the south
+edge leaves room for the port registers and pin access, which gives the
+175 um height.
+
+The width follows from the content at 56% utilization (cells, tap cells and
+macros over the core area). Our estimate with ASAP7 cell sizes is:
+
+=========================  ============  ======================  ===========
+item                       count         area each (um2)         area (um2)
+=========================  ============  ======================  ===========
+``fakeram_256x128``        5             16.72 x 84 = 1,404      7,022
+scan flops (``SDFHx1``)    about 3,600   0.364                   1,310
+other cells                about 21,400  about 0.085             1,820
+tap cells                  about 3,000   0.029                   90
+total                                                            10,240
+=========================  ============  ======================  ===========
+
+The flop count comes from the 175-bit request queue of four entries, the
+pipeline registers of stages 7 to 12, the 640-bit read data register, the
+write history and the BIST controller. At 56% the core is
+10,240 / 0.56 = 18,300 um2, and at 175 um tall that is about 105 um wide
+(aspect 1.7). The plan outline of 120 x 175 um (21,000 um2) would hold
+11,760 um2 at 56%, which leaves 4,740 um2 for cells and allows a mean cell
+area up to 0.19 um2. The first floorplan uses the plan's 120 um, and the final
+width is set from the first synthesis so that the slice meets 56%. Both widths
+give an aspect within 1:1 to 2:1.
+
+Top
+~~~
+
+The slices are placed two by two with a horizontal strip of top logic between
+the north and south pairs. They sit ``R0`` (north-west), ``MY`` (north-east),
+``MX`` (south-west) and ``R180`` (south-east), so all four port edges face the
+strip and all four pin clusters face the die centre. The channel between the
+two slices of a pair is 10 um wide.
+
+West to east along the strip we place the parser, completion builder and list
+iterator, then the hasher and tracker, the dispatch crossbar at the centre,
+and the staging SRAM with the mapping interface in the east half. Both top
+SRAMs stand against a long edge of the strip, off the main east-west flow,
+because they block M1 to M4. The TAP, ring node, top BIST controller and reset
+synchronizers sit at the centre of the strip's south side, next to the channel
+that carries the south-edge pins.
+
+The strip's height is set by the nets that cross its busiest cut, next to the
+crossbar, which we count at about 1,250. Horizontal wiring runs on M2, M4 and
+M6:
+
+=====  =========================  ==============
+layer  pitch                      tracks per um
+=====  =========================  ==============
+M2     7 tracks per 0.27 um row   25.9
+M4     0.048 um                   20.8
+M6     0.064 um                   15.6
+=====  =========================  ==============
+
+We leave M2 to cell pin access and local nets, and take half of the M4 and
+M6 tracks for long nets, because the rest goes to local wiring, via access and
+the grid. That gives 0.5 x (20.8 + 15.6) = 18.2 nets per um of height, and
+1,250 / 18.2 = 69 um, so the strip is 70 um tall. Beside the staging SRAM
+(46.8 um tall) only 23.2 um keep M4, and the cut there offers
+0.5 x (20.8 x 23.2 + 15.6 x 70) = 790 tracks, enough for the mapping streams
+and the staging data that cross the east half. The 50% share is an assumption
+that the top global route checks before the outline is frozen.
+
+The die is two slices wide plus the channel, 2 x 120 + 10 = 250 um at the
+first-run slice width, and two slices tall plus the strip, 2 x 175 + 70 =
+420 um. At the estimated slice width of 105 um it would be 220 um wide. The
+strip holds about 18,000 cells in some 15,600 um2 after the SRAMs, so its cell
+density is low and its size is set by wiring.
+
+Pins and layers
+~~~~~~~~~~~~~~~
+
+The command and completion pins sit on the west edge at the strip's west end,
+the mapping pins on the east edge at its east end, and the ring, TAP, scan,
+``test_mode``, ``clk`` and ``rst_n`` pins on the south edge at the foot of the
+channel between the south slices.
+
+Slices route signals on M1 to M6, and the top on M1 to M7. M8 and M9 carry
+power only. Over the slices the top uses M7 only.
+
+Power
+-----
+
+Bumps sit on a 50 um pitch across the die, VDD and VSS alternating in a
+checkerboard, about 40 bumps on the 250 x 420 um die. They are the power
+sources of the top, each modelled as points on the straps under its pad.
+
+==========  ===============================================================
+level       grid
+==========  ===============================================================
+slice       M1 and M2 rails, M5 straps, M6 straps that are the slice's power pins
+top         M1 and M2 rails and M5 and M6 straps in the strip and channels, M7 straps over the whole die, M8 and M9 mesh under the bumps
+==========  ===============================================================
+
+Static IR drop must stay within 3% per rail at 1.25 times the highest of the
+workload, scan-shift and parallel-BIST power. The slice and top drops add, so
+we share the 3% out as 0.5% in the slice and 2.5% at the top, because the top
+mesh carries the current of all four slices. Sign-off measures the drop at
+workload power, so its limits are 0.5 / 1.25 = 0.4% and 2.5 / 1.25 = 2.0%. A
+project script scales the measured drop by the ratio of scan-shift power and
+of BIST power to workload power, and checks each against the same 0.4% and
+2.0%. The scaling assumes that the current is spread as in the workload, which
+is least true for BIST, where the macros carry most of it.
+
+=====================  ========  =============
+macro                  power     count
+=====================  ========  =============
+``fakeram_256x128``    1.6 mW    20 (5 per slice)
+``fakeram7_64x256``    2.0 mW    1
+``fakeram7_128x64``    0.8 mW    1
+=====================  ========  =============
+
+The macros take 8.0 mW per slice and 34.8 mW in all. These figures rest on
+the typical-only SRAM views and are estimates. Cell power comes from the
+activity of the workload run.
+
+Budgets
+-------
+
+Cycle
+~~~~~
+
+The cycle at 900 MHz is 1111 ps. Setup uncertainty takes 30 ps, leaving
+1081 ps, and the 5% OCV derate takes about 54 ps more. About 1030 ps is left
+for logic and wire, including clock-to-output and setup of the flops.
+
+The SRAM clock-to-output time is 218 ps in the typical-only views, and
+sign-off adds 10%, so we budget 240 ps. The stage-8 read path then leaves
+about 790 ps to bring the 640 read bits to their stage-9 flops, which is why
+each way's compare sits at its SRAM's pin edge. SRAM figures are estimates
+until a view with corners exists.
+
+Partition boundary
+~~~~~~~~~~~~~~~~~~
+
+Every path across the slice boundary is flop to flop. The launching side may
+use at most 40% of the cycle up to the pin (444 ps), so at least 60% (667 ps)
+is left on the far side. The slice constraints therefore put 444 ps of
+external delay on the slice inputs and 667 ps on its outputs, and each level
+closes alone.
+
+Size
+~~~~
+
+We estimate 25,000 cells per slice and 18,000 at the top, which is 43,000
+unique and 4 x 25,000 + 18,000 = 118,000 placed. The tracker costs about 250
+cells per entry, so 32 entries take about 8,000 of the top's cells, and each
+further entry adds 250.
+
+Tracker depth
+~~~~~~~~~~~~~
+
+Throughput sets a floor on ``IN_FLIGHT``. A retrieve miss holds its entry for
+about L + 22 cycles, where L is the mapping latency: about 10 cycles from
+allocation until the request leaves, L cycles in the mapping engine, and about
+12 cycles for the response, the completion, the fill and its acknowledge.
+
+The tracker must never fill at the target rate. With 30 entries and L = 96,
+entries are held for 118 cycles, the tracker is full for part of every
+command period, and the period grows to 4.07 cycles. Staging and slice
+arbitration, which can delay a miss by up to about 6 cycles, and the cycle
+between retirement and reuse add to the hold time. The floor is therefore
+
+  ``IN_FLIGHT`` >= (L + 22 + 6) / 4 + 1 = (96 + 22 + 6) / 4 + 1 = 32
+
+and we set ``IN_FLIGHT`` to 32. The requirements accept 24 to 40, but values
+below 32 miss the throughput target at the assumed latency.
+
+Mapping latency
+~~~~~~~~~~~~~~~
+
+The throughput holds for a mapping latency of up to 96 cycles (107 ns). This
+is an assumption on the mapping engine that chip integration must meet, and
+the workload run tests it with the latency fixed at 96.
+
+Lists
+~~~~~
+
+A list walk reads each of the 1,024 sets once, 256 per slice with the slices
+in parallel, so a list costs at least 256 cycles and takes longer when scans
+wait behind fills and lookups or for response credits. Lists are not counted
+in the throughput target. A list that finds all 32 contexts busy stalls
+intake as specified in *boreray-kve interface*, section Ordering, so a burst
+of long lists can hold up other commands for hundreds of cycles.
+
+Cells and clocks
+~~~~~~~~~~~~~~~~
+
+* SLVT cells are at most 28% of the cells.
+* Hold buffers take under 10% of the cell area.
+* Core skew stays within 100 ps across the hierarchy in every mode.
+
+Verification
+------------
+
+The specification and a reference model come before the RTL. One
+self-checking testbench of the top, written from *boreray-kve interface*,
+covers both levels (the slice level names ``dut.u_slice_0``). Its runs are:
+
+================  ===============================================================
+run               checks
+================  ===============================================================
+``workload``      at least 2,000 stores, retrieves and exists with distinct keys, mapping latency up to 96 and a variant fixed at 96, every completion, ``cycles_per_command``
+``latency``       longest retrieve hit without contention, ``hit_latency_cycles``
+``ordering``      same-key and same-set sequences, back-to-back fill and lookup of the victim, two fills to one set
+``lists``         prefixes and counts, 33 lists followed by retrieves, stall and recovery
+``errors``        short, long and malformed entries followed by good ones, stale and out-of-range mapping responses
+``backpressure``  ``cpl_ready`` and ``map_req_ready`` held low at random
+``resets``        each reset alone and together, in mid-traffic, at minimum length, from random and all-ones starts, first access after release
+``crossings``     each reset in each cycle of a ring and a TAP transfer
+``ring``          reads, writes, refusal while the core is in reset, back-to-back writes, frames of other lengths and for other nodes
+``tap``           IDCODE, BYPASS, instruction capture, ``trst_n`` held with ``tck`` stopped
+``bist``          BIST started over the TAP in mid-traffic and right after beat 3 of a retrieve, drain, result and traffic afterwards
+================  ===============================================================
+
+The tracker's ordering rules and the slice pipeline with its forwarding are
+model-checked before their RTL, in the models ``kve_tracker`` and
+``kve_slice_pipe``. Project scripts cover the scan shift simulation through
+every chain, the four-state reset check, flat timing across the hierarchy,
+skew across the hierarchy, IR drop in the scan and BIST modes, the SLVT share,
+the hold buffer area and the floorplan targets.
+
+RTL freeze has not been declared. The outline joins the sign-off limits at
+freeze.
+
+Model-checking results
+----------------------
+
+This section is filled from the model-checking note once the ``kve_tracker``
+and ``kve_slice_pipe`` models have run. No results are recorded yet.
