@@ -1,0 +1,40 @@
+# UNCERTAINTY
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The SRAM views are typical only, so they take 10% each way.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [get_ports {cmd_ready cpl_valid cpl_data* cpl_last map_req_valid map_req_data* map_rsp_ready}]
+set_load 10 [get_ports {ring_out_data* ring_out_frame tdo scan_out*}]
+
+# Port budgets count from the mean arrival of each clock at its registers.
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set tap [at_mean_arrival tck]
+
+# TAP
+set_input_delay {*}$tap -max 9000 [get_ports {tms tdi}]
+set_input_delay {*}$tap -min 0 [get_ports {tms tdi}]
+set_output_delay {*}$tap -max 9000 [get_ports tdo]
+set_output_delay {*}$tap -min 0 [get_ports tdo]
+
+# RESET INPUTS
+# The resets assert asynchronously and release through synchronizers (trst_n straight at the TAP flops), so they get a
+# bound of one core period in place of a budget, and their removal is not timed.
+set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n trst_n}]
+set_false_path -hold -from [get_ports {rst_n ring_rst_n trst_n}]
+
+# TAP AND CORE
+# Requests and acknowledges cross through two-flop synchronizers and the data stays put until the acknowledge, so
+# these paths are bounded to one core period and their hold is not timed.
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
+set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]

@@ -1,0 +1,13 @@
+# CLOCKS
+create_clock -name clk -period 1111 [get_ports clk]
+create_clock -name ring_clk -period 4000 [get_ports ring_clk]
+create_clock -name tck -period 20000 [get_ports tck]
+
+# TEST CONTROLS
+# The system holds both scan controls low, which also selects ring_clk at the ring clock mux.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+set sdc_dir [file dirname [info script]]
+source $sdc_dir/boreray_kve.common.sdc
+source $sdc_dir/boreray_kve.system.sdc

@@ -1,0 +1,13 @@
+# CLOCKS
+# The ring clock mux selects clk in test mode, so ring_clk has no clock of its own here.
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name tck -period 20000 [get_ports tck]
+
+# TEST CONTROLS
+# Capture holds test_mode high. scan_en is left free with its tester budget, so that its fall before the capture
+# edge and its rise after it are timed at every scan flop.
+set_case_analysis 1 [get_ports test_mode]
+
+set sdc_dir [file dirname [info script]]
+source $sdc_dir/boreray_kve.common.sdc
+source $sdc_dir/boreray_kve.scan.sdc

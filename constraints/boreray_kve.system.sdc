@@ -1,0 +1,34 @@
+set ring [at_mean_arrival ring_clk]
+
+# COMMAND AND COMPLETION
+set_input_delay {*}$core -max 445 [get_ports {cmd_valid cmd_data* cmd_last cpl_ready}]
+set_input_delay {*}$core -min 0 [get_ports {cmd_valid cmd_data* cmd_last cpl_ready}]
+set_output_delay {*}$core -max 445 [get_ports {cmd_ready cpl_valid cpl_data* cpl_last}]
+set_output_delay {*}$core -min 0 [get_ports {cmd_ready cpl_valid cpl_data* cpl_last}]
+
+# MAPPING ENGINE
+set_input_delay {*}$core -max 555 [get_ports {map_req_ready map_rsp_valid map_rsp_data*}]
+set_input_delay {*}$core -min 0 [get_ports {map_req_ready map_rsp_valid map_rsp_data*}]
+set_output_delay {*}$core -max 555 [get_ports {map_req_valid map_req_data* map_rsp_ready}]
+set_output_delay {*}$core -min 0 [get_ports {map_req_valid map_req_data* map_rsp_ready}]
+
+# RING
+set_input_delay {*}$ring -max 1800 [get_ports {ring_in_data* ring_in_frame}]
+set_input_delay {*}$ring -min 0 [get_ports {ring_in_data* ring_in_frame}]
+set_output_delay {*}$ring -max 1800 [get_ports {ring_out_data* ring_out_frame}]
+set_output_delay {*}$ring -min 0 [get_ports {ring_out_data* ring_out_frame}]
+
+# RING AND CORE
+# Ring writes and mirror refreshes cross by request and acknowledge through two-flop synchronizers, with the data
+# held until the acknowledge, so these paths are bounded to one core period and their hold is not timed.
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+
+# SCAN PORTS
+# The chain heads reach only scan inputs, which scan_en = 0 ignores, so they are held low outside the scan modes.
+set_case_analysis 0 [get_ports scan_in*]
+# The chain tails leave through lockup latches that open on the falling edge of clk and carry shift data alone, so
+# they are timed only in the scan modes.
+set_false_path -to [get_ports scan_out*]

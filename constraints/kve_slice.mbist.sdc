@@ -1,0 +1,13 @@
+# CLOCK
+# March C- runs at the functional clock.
+set period 1111
+create_clock -name clk -period $period [get_ports clk]
+
+# TEST CONTROLS
+# BIST is started by mbist_start with the scan controls low, as in the system.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+set sdc_dir [file dirname [info script]]
+source $sdc_dir/kve_slice.common.sdc
+source $sdc_dir/kve_slice.system.sdc

@@ -1,0 +1,107 @@
+include = "signoff/boreray_kve.limits.toml"
+design = "designs/boreray_kve.json"
+
+[files]
+synth = "build/boreray_kve/synth.v"
+def = "build/boreray_kve/final.def"
+gds = "build/boreray_kve/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/boreray_kve.func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/boreray_kve.scan_shift.sdc"]
+
+[[mode]]
+name = "scan_capture"
+sdc = ["constraints/boreray_kve.scan_capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/boreray_kve.mbist.sdc"]
+
+# PORT BUDGETS IN THE SCAN MODES
+# The tester drives and strobes every core port at 100 MHz, and the ring runs on clk there, so the functional
+# ports take the scan ports' 4 ns.
+[[timing.port]]
+name = ["cmd_*", "cpl_*", "map_*"]
+modes = ["scan_shift", "scan_capture"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["ring_in_*", "ring_out_*"]
+modes = ["scan_shift", "scan_capture"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+# MACROS
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "kve_slice"
+lef = "build/kve_slice/kve_slice.lef"
+gds = "build/kve_slice/final.gds"
+lib = { slow = "build/kve_slice/kve_slice_slow.lib", typical = "build/kve_slice/kve_slice_typical.lib", fast = "build/kve_slice/kve_slice_fast.lib" }
+
+# RESETS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+reason = "each is synchronized in its own domain before any register uses it"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "IEEE 1149.1 resets the TAP flops straight from TRST, and the TAP leaves Test-Logic-Reset only on TMS, so no flop moves at the release"
+
+# RING AND CORE
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_node.write_request", "u_ring.u_node.mirror_acknowledge", "u_ring.u_regs.write_acknowledge", "u_ring.u_regs.mirror_request", "u_ring.u_regs.core_active"]
+reason = "four-phase request and acknowledge, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_node.write_address", "u_ring.u_node.write_data", "u_ring.u_regs.mirror_data"]
+reason = "held by the sender from the request until the acknowledge, and taken when the synchronized request arrives"
+
+# TAP AND CORE
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.bist_request", "u_tap.status_acknowledge", "u_test.bist_acknowledge", "u_test.status_request"]
+reason = "four-phase request and acknowledge, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_test.status_data"]
+reason = "held by the core from the request until the acknowledge, and taken when the synchronized request arrives"
+
+[[crossing]]
+scheme = "static"
+from = ["u_tap.scan_config_register"]
+reason = "SCAN_CFG is written through the TAP before the tester shifts and stays put while clk runs the chains"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops after the floorplan and the chains are stitched after global placement"

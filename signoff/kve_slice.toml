@@ -1,0 +1,54 @@
+include = "signoff/kve_slice.limits.toml"
+design = "designs/kve_slice.json"
+
+[files]
+synth = "build/kve_slice/synth.v"
+def = "build/kve_slice/final.def"
+gds = "build/kve_slice/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/kve_slice.func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/kve_slice.scan_shift.sdc"]
+
+[[mode]]
+name = "scan_capture"
+sdc = ["constraints/kve_slice.scan_capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/kve_slice.mbist.sdc"]
+
+# PORT BUDGETS
+# The boundary is registered on both sides. The sending level has the first 40% of the cycle and the receiving
+# level the other 60%, so inputs arrive at 40% and outputs leave by 40% (60% outside).
+[[timing.port]]
+name = ["scan_*"]
+modes = ["scan_shift", "scan_capture"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["*"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 60.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# MACROS
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops after the floorplan and the segments are stitched after global placement"
