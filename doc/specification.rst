@@ -130,8 +130,14 @@ List
 
 Malformed entries
    The parser turns framing, opcode and length faults into error completions.
-   They take no tracker entry and wait in a small queue in the completion
-   builder.
+   They take no tracker entry and wait in a small queue in the parser.
+
+The parser takes the last beat of an entry only when the entry already holds a
+place in the tracker or the error queue, counting the entries ahead of it, so
+stages 1 to 5 never stall. The completion builder sends a list record's key
+beat straight after its header and a lookup hit next, so the hit latency stays
+fixed. Tracker completions, error completions and list output take turns for
+the remaining slots.
 
 A command retires from the tracker only when its completion has been accepted
 on ``cpl_`` and its last slice operation has been acknowledged (the fill, for a
@@ -172,15 +178,19 @@ Dispatch
 
 Each slice has its own request channel and credit counter. The counter starts
 at the slice's request credits after reset and gains one for each
-``req_credit`` pulse. Per slice, the arbiter gives fills first priority,
-lookups second and list scans third. Fills go first because they hold tracker
-entries and dependent commands. Lookups arrive at most once every four cycles
-in all, so scans always get most slots.
+``req_credit`` pulse. Per slice, new lookups from stage 5 go first, so a hit
+keeps its fixed latency. Fills and lookups read back from staging come second,
+and list scans third. A new lookup that finds no credit is not held in the
+pipeline. Its tracker entry falls back to a lookup from staging.
 
-Slice responses come back through one response register per slice (stage 12).
-The arbiter routes lookup and fill responses to the tracker and scan responses
-to the list iterator. The top returns ``rsp_credit`` when a response beat has
-left its register.
+Slice responses come back through one response register and an 8-beat credit
+buffer per slice (stage 12). While the buffer is empty the register is read
+directly, which keeps a hit at one cycle between the response register and
+the completion register. The arbiter routes lookup and fill beats to the
+tracker and scan beats to the list iterator. Lookup and fill beats always have
+a taker. A scan beat waits while the list iterator is busy with a record,
+which holds up only its own slice. The top returns ``rsp_credit`` when a beat
+leaves its buffer.
 
 Memories
 --------
@@ -200,15 +210,16 @@ follows the read. The two top macros ship no model, so we write behavioral
 models for all three macro types, with writes that replace the word rather
 than OR into it.
 
-A meta word holds four 32-bit way fields, way ``w`` in bits ``32w+31:32w``:
+A meta word holds four 32-bit way fields, way ``w`` in bits ``32w+31:32w``.
+Within a field:
 
 =====  ============  =============================================
 bits   field         meaning
 =====  ============  =============================================
-31     valid         way holds a key
-30:27  length        key length minus one
-26:25  age           LRU age, 0 the most recent
-24:0   location      25-bit flash location
+0      valid         way holds a key
+4:1    length        key length minus one
+29:5   location      25-bit flash location
+31:30  age           LRU age, 0 the most recent
 =====  ============  =============================================
 
 The length is stored minus one because a key of 16 bytes would otherwise need
@@ -224,8 +235,9 @@ Port use
   queue.
 * Staging takes at most three accesses per command in four cycles: the write
   at allocation, the read for the mapping request and the read for the fill.
-  The allocation write has first priority because stage 5 cannot wait, then
-  the fill read, then the request read.
+  The allocation write always has the port because stage 5 cannot wait. The
+  reads for mapping requests and for slice operations take turns, and a read
+  starts only when its consumer has room for the data a cycle later.
 * A miss response from a slice only marks its tracker entry. The request
   builder reads staging later, so slice responses never wait on
   ``map_req_ready``.
@@ -235,32 +247,42 @@ Port use
 Slice pipeline
 --------------
 
-Every slice operation (lookup, fill or scan) reads its set once at stage 8 and
-decides at stage 11. A fill or an LRU update writes back at stage 12. Between
-the read and the decision, up to three older operations can write the same
-set, so the decision cannot use the word read at stage 8 as it stands.
+The request queue of four entries is the slice's input register (stage 7).
+Every lookup and fill reads its set once at stage 8 and decides at stage 11,
+and a fill or an LRU update writes back at stage 12. The write-back register
+owns the SRAM ports in its cycle, so a read waits for it. Between the read and
+the decision, up to three older operations can write the same set, so the
+decision cannot use the word read at stage 8 as it stands.
 
-The slice keeps a write history of the writes (set, way, key and meta word)
-issued after the oldest read still in the pipeline, which is at most three
-entries. At stage 11 an operation:
+The write history has three entries: the write-back register and the writes
+of the two cycles before it. Each holds the set, way, key, length and meta
+word of one write. A read in flight can have missed exactly these three. At
+stage 10 an operation compares its set and its key with the operation ahead of
+it and with the two history entries that will still be in the history one
+cycle later, using three extra key comparators. At stage 11 it:
 
 * takes the newest meta word of its set from the history, if there is one,
   instead of the word it read;
-* drops any stage-10 hit on a way that a newer write has replaced;
-* compares its own key and length with the key of each such write, and takes a
-  match there as a hit on that way.
+* drops any stage-10 hit on a way that a forwarded write gave a new key;
+* takes a forwarded key equal to its own as a hit on that way, unless a newer
+  write replaced that way again.
 
 A decision therefore never rests on a word that an older operation has
 rewritten. A fill then updates in place when its key is present, or else takes
 the lowest-numbered invalid way or the oldest way, all on the forwarded state.
 The age update follows the rule in *boreray-kve interface*, section Index
-cache.
+cache. A hit on a way whose age is already 0 writes nothing.
 
-The slice accepts a request only when it holds enough response credits for
-the operation's worst case (one beat for a lookup or a fill, five for a scan),
-counting the beats reserved by operations already in the pipeline. A scan
-gives back its unused reservation at stage 11. No operation has to stop after
-its read, so the history bound above holds.
+A scan reads its set at stage 8 like the others but leaves at stage 10 with
+the four compare results, without forwarding, because a list may miss a key
+that changes during its walk. The slice sends one beat per matching way and
+then the closing beat.
+
+Lookup and fill beats wait in an 8-beat queue and scan results in a 4-entry
+queue, each ahead of the response register. An operation issues at stage 8
+only when its queue has room for its result, counting every operation between
+issue and queue. No operation has to stop after its read, so the history bound
+above holds.
 
 Meta sweep and reset to ready
 -----------------------------
@@ -287,33 +309,39 @@ Configuration ring and crossings
 --------------------------------
 
 The ring node runs on ``ring_clk``. It repeats every byte two ring cycles
-after it arrives, fills in read data from a ring-side mirror, and passes write
-frames to the core through a crossing. The configuration registers themselves
-live in the core domain and are reset only by ``rst_n``. The core refreshes
-the mirror one register per handshake, in address order. A handshake passes
-two synchronizers in the ring domain (up to three ring cycles each) and two in
-the core domain (under one ring cycle each), about eight ring cycles in all,
-so a pass over the seven registers takes about 56 ring cycles.
+after it arrives, fills in read data from a ring-side mirror, and passes
+writes to the core through a crossing. The configuration registers themselves
+live in the core domain and are reset only by ``rst_n``. The core sends all
+its readable registers to the mirror (131 bits) in one handshake and starts
+the next as soon as one ends. A handshake passes two synchronizers in the ring
+domain (up to three ring cycles each) and two in the core domain (under one
+ring cycle each), about ten ring cycles with the flops in between. A write
+to a read-only or unknown address is accepted and not forwarded.
 
-Every crossing between ``clk``, ``ring_clk`` and ``tck`` moves a multi-bit
-value by a four-phase request and acknowledge through two-flop synchronizers
-(``kve_sync``). The sender holds the data stable from the request until the
-acknowledge. We add three rules that the reset behaviour needs:
+Four crossings join the domains: ring writes and the mirror between
+``ring_clk`` and ``clk``, and the BIST request and the status copy between
+``tck`` and ``clk``. Each moves its value by a four-phase request and
+acknowledge through two-flop synchronizers (``kve_sync``), with the data held
+stable from the request until the acknowledge. The following rules make them
+safe against a reset on either side:
 
-* The ring node refuses a write while its synchronized copy of the core reset
-  is active or while an earlier write is still in the crossing, and marks the
-  frame as refused. The master repeats the write.
-* After reset the core side of a crossing waits two cycles for its request
-  synchronizer to settle. A request that is high by then was raised before or
-  during the reset, so the core acknowledges it without applying it and the
-  write is dropped. The sender sees a normal handshake and needs no knowledge
-  of the core reset.
-* The holding registers of the TAP-to-core crossing are not cleared by
-  ``trst_n``, which clears only the request. The TAP side launches no new
-  request until the synchronized acknowledge is low again. The ring-side
-  holding register and request flop are cleared by ``ring_rst_n`` only while
-  the crossing is idle or the core is in reset, so a write that has entered
-  the crossing completes its handshake.
+* The synchronizers on request and acknowledge lines have no reset and keep
+  tracking through every reset. The registers that hold the data have no reset
+  either, so a reset on the sending side cannot change a value while the
+  other side samples it.
+* The receiving side acknowledges every request it sees. After its own reset
+  it applies a request only once it has seen the request line low, so a
+  request left high across the reset is acknowledged and dropped.
+* A sender raises a new request only when its synchronized acknowledge is low,
+  so a reset of the sender never restarts a handshake that the receiver still
+  holds.
+* The ring node refuses a write while its synchronized copy of the core's
+  active flag is low (the core is in reset or has just left it) or while an
+  earlier write is still in the crossing, and marks the frame as refused. The
+  master repeats the write.
+
+The BIST request carries no data, and ``trst_n`` clears only the TAP's request
+flop.
 
 A ring frame that is not seven bytes long cannot be recognised as such before
 its data bytes leave the node, because the node repeats each byte after two
@@ -392,11 +420,11 @@ section says how we build that.
 ``rst_n``
    A reset synchronizer on ``clk`` (two of the kit's asynchronous-reset
    flops) asserts at once and releases on the second clock edge. Its output is
-   forced inactive when ``test_mode`` is high. Every core flop is reset
-   synchronously from it, because no ASAP7 scan flop has an asynchronous
+   forced inactive when ``test_mode`` is high. Core flops that need a reset get
+   it synchronously from there, because no ASAP7 scan flop has an asynchronous
    reset. The slice gets its reset from a top flop and treats it as
-   synchronous. A second synchronizer carries the core reset state into the
-   ring domain, where it makes the node refuse writes.
+   synchronous. The core's active flag, synchronized into the ring domain,
+   makes the node refuse writes.
 
 ``ring_rst_n``
    A synchronizer on ``ring_clk``, also forced inactive in test mode, resets
@@ -407,8 +435,8 @@ section says how we build that.
    The TAP flops are the kit's non-scan asynchronous-reset flops, reset
    directly by ``trst_n`` as IEEE 1149.1 requires. This reset is never forced
    in test mode. It clears the TAP controller, the instruction register,
-   ``SCAN_CFG``, ``MBIST_CTRL`` and the TAP-side request flops, and leaves the
-   crossing's holding registers alone.
+   ``SCAN_CFG``, the BIST request flop and the status copy, and leaves the
+   crossing synchronizers running.
 
 The reset synchronizers and the TAP are the only flops left out of scan. All
 three resets are asserted together at power-up. Chip integration must also
@@ -478,9 +506,11 @@ The TAP is an IEEE 1149.1 controller with a 4-bit instruction register,
 BYPASS, IDCODE (selected after Test-Logic-Reset) and private instructions for
 ``MBIST_CTRL``, ``MBIST_STATUS`` and ``SCAN_CFG``. Codes and register layouts
 are specified in *boreray-kve interface*, section Test access port. An update
-of ``MBIST_CTRL`` crosses to the core as a request. ``MBIST_STATUS`` is copied
-from the core through the opposite crossing, one handshake of about seven
-``tck`` cycles, so a change reaches the TAP side within two handshakes.
+of ``MBIST_CTRL`` that shifts in a 1 raises the BIST request to the core on
+the falling edge of ``tck``. The core sends its status to the TAP side again
+after every handshake, each of about seven ``tck`` cycles, so a change reaches
+``MBIST_STATUS`` within two handshakes and the copy recovers by itself after
+``trst_n``.
 
 Floorplan
 ---------
@@ -682,8 +712,10 @@ Lists
 ~~~~~
 
 A list walk reads each of the 1,024 sets once, 256 per slice with the slices
-in parallel, so a list costs at least 256 cycles and takes longer when scans
-wait behind fills and lookups or for response credits. Lists are not counted
+in parallel, so a list costs at least 256 cycles. The iterator keeps one scan
+per slice outstanding, so the response buffer of a slice never holds more
+than four matched keys. A walk therefore takes one slice round trip per set,
+several times the 256-cycle floor. Lists are not counted
 in the throughput target. A list that finds all 32 contexts busy stalls
 intake as specified in *boreray-kve interface*, section Ordering, so a burst
 of long lists can hold up other commands for hundreds of cycles.

@@ -1,0 +1,158 @@
+boreray-kve design review
+=========================
+
+The plan was reviewed against the requirements before design work began, by
+reviewers who had no part in it. They worked concrete cases through the plan
+and reported only faults they could show. A second review of the plan added
+five cases (rows 11 to 15). Every case below held for the plan, and the
+specification was changed where a fix is given. The last column names the
+testbench run, model or layout run that must show the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A fill and a lookup of the fill's victim key reach one full set a cycle
+       apart. The fill replaces the victim's way at the decision while the
+       lookup compares the old keys, so the lookup reports the victim at the
+       new key's location.
+     - high
+     - Forwarding moved to the decision stage. A three-entry write history
+       supplies the newest meta word, drops hits on replaced ways and compares
+       each forwarded key with the operation's own.
+     - ``kve_slice_pipe`` model; ``ordering`` run (fill and victim lookup back
+       to back, two fills to one set)
+   * - 2
+     - Throughput depends on ``IN_FLIGHT`` and the mapping latency, and a short
+       run cannot see it. With 32 entries and a latency of 150 cycles the rate
+       is one command per 5.4 cycles, while 32 commands still measure 4.0.
+     - high
+     - The mapping latency is assumed to be at most 96 cycles, and the tracker
+       is sized from it. The workload run sends at least 2,000 commands and
+       checks every completion.
+     - ``workload`` run (cycles per command against its goal)
+   * - 3
+     - With 32 list walks in progress, a 33rd list stops intake and every
+       retrieve behind it waits hundreds of cycles.
+     - medium
+     - A walk reads each set once with the four-way compare under a length
+       mask. The stall is specified, and the throughput target covers store,
+       retrieve and exist only.
+     - ``lists`` run (33 lists, then retrieves, stall and recovery)
+   * - 4
+     - The valid bits are in SRAM, which has no reset. At power-up about half
+       the ways read as valid with random keys, and a list reports some of
+       them.
+     - high
+     - Each slice writes every meta word to invalid after each core reset and
+       each BIST run, before intake opens.
+     - ``resets`` run from random and all-ones starts, with no key from before
+       the reset reported
+   * - 5
+     - A core reset alone leaves mapping responses in flight. A new command
+       reuses tag 0, and the old tag-0 response completes it with a stale
+       location.
+     - high
+     - ``rst_n`` also clears the mapping engine's queues (integration rule). A
+       response with a tag out of range or for an entry that is not waiting is
+       dropped and flagged.
+     - ``resets`` run with responses in flight; ``errors`` run with a late stale
+       response
+   * - 6
+     - The TAP reset was synchronous to ``tck`` and forced off in test mode.
+       With ``trst_n`` low and ``tck`` stopped at power-up, the TAP holds random
+       values and can request BIST.
+     - high
+     - TAP flops are non-scan flops reset asynchronously by ``trst_n``, never
+       forced. ``SCAN_CFG`` resets to 16 chains and the BIST request to idle.
+     - ``tap`` run with ``trst_n`` held and ``tck`` stopped; four-state reset
+       check
+   * - 7
+     - Configuration registers were split across the ring crossing. After a
+       ring write and a core reset alone, the core uses the reset value while
+       the ring reads back the written one.
+     - high
+     - Registers live in the core domain, reset by ``rst_n`` only. The ring
+       forwards writes and reads a mirror, and ``ring_rst_n`` resets only the
+       node and the mirror.
+     - ``crossings`` run (each reset alone during a ring write, in each cycle
+       of the crossing); ``ring`` run
+   * - 8
+     - BIST could start with commands waiting on the mapping engine. A
+       response then fills into a macro under test, and a good macro fails or
+       staging is left overwritten.
+     - high
+     - A BIST request drains the core first, the status shows the wait, and
+       the meta sweep follows every run.
+     - ``bist`` run started over the TAP in mid-traffic
+   * - 9
+     - The staging SRAM in a 52 um strip blocks M1 to M4 over 46.8 um of its
+       height, leaving about 800 horizontal tracks where about 1,250 nets
+       cross.
+     - high
+     - The strip is sized from the cut count (about 70 um), both top SRAMs
+       stand against a long edge, and a global route with the real slice pins
+       comes before the outline is frozen.
+     - top global-route run, with congestion map and overflow
+   * - 10
+     - A three-beat entry ends with ``cmd_last``. A parser that trusts its own
+       beat count treats every later entry as misaligned.
+     - low
+     - The parser ends an entry at every ``cmd_last``, and a short or long
+       entry becomes one error completion.
+     - ``errors`` run (short and long entries followed by good ones)
+   * - 11
+     - BIST is requested one cycle after beat 3 of a retrieve while tracker,
+       lists and mapping engine are idle. The drain conditions already hold,
+       the command allocates during the run, and it reads March data as its
+       lookup or sends it as a key.
+     - high
+     - The drain also waits until the parser, hasher and dispatch stages hold
+       no complete entry and no error completion is pending. A partly received
+       entry may stay.
+     - ``bist`` run with the request right after beat 3 and an idle tracker
+   * - 12
+     - A core reset alone in mid-stream. The host takes the next plain
+       completion as the key beat of a list record it had begun, and it sends
+       the rest of a half-sent entry as a new one with a foreign command
+       identifier.
+     - high
+     - Integration rule extended: ``rst_n`` also resets the host interface's
+       command and completion framing and its list of outstanding commands,
+       and the host restarts at beat 0.
+     - ``resets`` run with ``rst_n`` inside an entry and inside a list record
+   * - 13
+     - The ring master sends two writes while the core is in reset. The node
+       can hold one and has no way to refuse the other, so a register keeps
+       its reset value with no sign to the master.
+     - medium
+     - Each write frame returns an accepted or refused status. The node
+       refuses while the core is in reset or an earlier write is pending, and
+       the master retries.
+     - ``ring`` run (writes during core reset, back-to-back writes);
+       ``crossings`` run
+   * - 14
+     - ``trst_n`` falls while the core samples a TAP-to-core value. The
+       asynchronous reset changes the data at the sampling edge, and the core
+       stores a mix of old and cleared bits.
+     - medium
+     - TAP-to-core data sits in holding flops that ``trst_n`` does not clear.
+       It clears only the request, and no new request is raised until the
+       acknowledge has returned to idle.
+     - ``crossings`` run (``trst_n`` in each cycle of a TAP transfer); ``tap``
+       run
+   * - 15
+     - With 30 tracker entries and retrieve misses at a mapping latency of 96,
+       each entry is held 118 cycles. The tracker fills for part of every
+       period, beats are refused, and the rate falls to one command per 4.07
+       cycles.
+     - high
+     - ``IN_FLIGHT`` is at least 32, so the tracker never fills at the target
+       rate, and is set to 32.
+     - ``workload`` run with the mapping latency fixed at 96
