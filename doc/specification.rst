@@ -365,21 +365,22 @@ The three clocks are asynchronous to each other. Uncertainty is 30 ps for
 setup and 8 ps for hold on every clock. Every mode closes at the slow corner
 (SS, 0.63 V, 100 C) and at the fast corner.
 
-* ``func`` times the system paths with ``test_mode`` low and the memory
-  wrappers on the functional side.
-* ``mbist`` has the same clocks and port budgets, with the wrappers' collar
-  select on the controller side by case analysis, so the March paths are
-  timed at 900 MHz.
+* ``func`` times the system paths with ``test_mode`` and ``scan_en`` held
+  low.
+* ``mbist`` has the same clocks, port budgets and case analysis. BIST is
+  started through the TAP in the system configuration, and the collar select
+  is a register, so the March paths are timed at 900 MHz in both modes.
 * ``scan_shift`` times the chains with ``test_mode`` and ``scan_en`` high.
 * ``scan_capture`` times the capture cycle with ``test_mode`` high and
   ``scan_en`` low.
 
-In the scan modes ``kve_clock_mux`` drives the ring domain from ``clk``, and
-clock gates are held open while ``scan_en`` is high. The crossings between
-clock domains are timed by a maximum delay of one period of the capturing
-clock on the data path, because the data is held from request to acknowledge.
-The asynchronous assertion of each reset is excluded from timing, because it
-is synchronized before use.
+In the scan modes ``kve_clock_mux`` drives the ring domain from ``clk``,
+clock gates take ``scan_en`` as their test enable, and the tester drives and
+strobes every core port, the ring ports included, within the scan budget. Paths between clock domains are bounded to one core period
+and their hold is not timed, because the data is held from request to
+acknowledge and read through synchronizers. The reset inputs get the same
+bound, and their removal is not timed, because they release through
+synchronizers (``trst_n`` straight at the TAP flops).
 
 The clock enters at the south edge, at the channel between the south slices,
 and the top tree is built from the die centre. Each slice has its own tree
@@ -428,8 +429,9 @@ section says how we build that.
 
 ``ring_rst_n``
    A synchronizer on ``ring_clk``, also forced inactive in test mode, resets
-   the ring node and the mirror. The ring side of the crossing follows the
-   idle rule given under Configuration ring and crossings.
+   the ring node and the mirror. It clears the node's write request but not
+   the held write, so a write that the core has already seen is applied
+   whole, and one it has not seen is dropped.
 
 ``trst_n``
    The TAP flops are the kit's non-scan asynchronous-reset flops, reset
@@ -483,7 +485,7 @@ A BIST request from the TAP first drains the core. ``cmd_ready`` falls at
 once, and the run starts only when all of the following are true:
 
 * parser stage 2, the hasher stages and the dispatch output registers hold no
-  entry, and no error completion is pending in the completion builder;
+  entry, and the parser's error queue is empty;
 * the tracker is empty, which also means that no mapping request is
   outstanding and no fill is pending;
 * every list context is free;
@@ -715,10 +717,10 @@ A list walk reads each of the 1,024 sets once, 256 per slice with the slices
 in parallel, so a list costs at least 256 cycles. The iterator keeps one scan
 per slice outstanding, so the response buffer of a slice never holds more
 than four matched keys. A walk therefore takes one slice round trip per set,
-several times the 256-cycle floor. Lists are not counted
-in the throughput target. A list that finds all 32 contexts busy stalls
-intake as specified in *boreray-kve interface*, section Ordering, so a burst
-of long lists can hold up other commands for hundreds of cycles.
+several times the 256-cycle floor. Lists are not counted in the throughput
+target. A list that finds all 32 contexts busy stalls intake as specified in
+*boreray-kve interface*, section Ordering, so a burst of long lists can hold
+up other commands for hundreds of cycles.
 
 Cells and clocks
 ~~~~~~~~~~~~~~~~
@@ -730,9 +732,9 @@ Cells and clocks
 Verification
 ------------
 
-The specification and a reference model come before the RTL. One
-self-checking testbench of the top, written from *boreray-kve interface*,
-covers both levels (the slice level names ``dut.u_slice_0``). Its runs are:
+A reference model is written from this specification and *boreray-kve
+interface*. One self-checking testbench of the top, written from the
+interface, covers both levels (the slice level names ``dut.u_slice_0``). Its runs are:
 
 ================  ===============================================================
 run               checks
@@ -751,7 +753,7 @@ run               checks
 ================  ===============================================================
 
 The tracker's ordering rules and the slice pipeline with its forwarding are
-model-checked before their RTL, in the models ``kve_tracker`` and
+model-checked in Murphi, in the models ``kve_tracker`` and
 ``kve_slice_pipe``. Project scripts cover the scan shift simulation through
 every chain, the four-state reset check, flat timing across the hierarchy,
 skew across the hierarchy, IR drop in the scan and BIST modes, the SLVT share,
