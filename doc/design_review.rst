@@ -26,7 +26,7 @@ testbench run, model or layout run that must show the fix.
      - Forwarding moved to the decision stage. A three-entry write history
        supplies the newest meta word, drops hits on replaced ways and compares
        each forwarded key with the operation's own.
-     - ``kve_slice_pipe`` model; ``ordering`` run (fill and victim lookup back
+     - ``kve_slice_pipe`` model and ``ordering`` run (fill and victim lookup back
        to back, two fills to one set)
    * - 2
      - Throughput depends on ``IN_FLIGHT`` and the mapping latency, and a short
@@ -62,7 +62,7 @@ testbench run, model or layout run that must show the fix.
      - ``rst_n`` also clears the mapping engine's queues (integration rule). A
        response with a tag out of range or for an entry that is not waiting is
        dropped and flagged.
-     - ``resets`` run with responses in flight; ``errors`` run with a late stale
+     - ``resets`` run with responses in flight, and ``errors`` run with a late stale
        response
    * - 6
      - The TAP reset was synchronous to ``tck`` and forced off in test mode.
@@ -71,7 +71,7 @@ testbench run, model or layout run that must show the fix.
      - high
      - TAP flops are non-scan flops reset asynchronously by ``trst_n``, never
        forced. ``SCAN_CFG`` resets to 16 chains and the BIST request to idle.
-     - ``tap`` run with ``trst_n`` held and ``tck`` stopped; four-state reset
+     - ``tap`` run with ``trst_n`` held and ``tck`` stopped, and the four-state reset
        check
    * - 7
      - Configuration registers were split across the ring crossing. After a
@@ -82,7 +82,7 @@ testbench run, model or layout run that must show the fix.
        forwards writes and reads a mirror, and ``ring_rst_n`` resets only the
        node and the mirror.
      - ``crossings`` run (each reset alone during a ring write, in each cycle
-       of the crossing); ``ring`` run
+       of the crossing) and ``ring`` run
    * - 8
      - BIST could start with commands waiting on the mapping engine. A
        response then fills into a macro under test, and a good macro fails or
@@ -135,7 +135,7 @@ testbench run, model or layout run that must show the fix.
      - Each write frame returns an accepted or refused status. The node
        refuses while the core is in reset or an earlier write is pending, and
        the master retries.
-     - ``ring`` run (writes during core reset, back-to-back writes);
+     - ``ring`` run (writes during core reset, back-to-back writes) and
        ``crossings`` run
    * - 14
      - ``trst_n`` falls while the core samples a TAP-to-core value. The
@@ -145,7 +145,7 @@ testbench run, model or layout run that must show the fix.
      - TAP-to-core data sits in holding flops that ``trst_n`` does not clear.
        It clears only the request, and no new request is raised until the
        acknowledge has returned to idle.
-     - ``crossings`` run (``trst_n`` in each cycle of a TAP transfer); ``tap``
+     - ``crossings`` run (``trst_n`` in each cycle of a TAP transfer) and ``tap``
        run
    * - 15
      - With 30 tracker entries and retrieve misses at a mapping latency of 96,

@@ -262,10 +262,10 @@ it and with the two history entries that will still be in the history one
 cycle later, using three extra key comparators. At stage 11 it:
 
 * takes the newest meta word of its set from the history, if there is one,
-  instead of the word it read;
-* drops any stage-10 hit on a way that a forwarded write gave a new key;
-* takes a forwarded key equal to its own as a hit on that way, unless a newer
-  write replaced that way again.
+  instead of the word it read
+* drops any stage-10 hit on a way that a forwarded write gave a new key
+* takes a forwarded key equal to its own as a hit on that way, unless a
+  newer write replaced that way again
 
 A decision therefore never rests on a word that an older operation has
 rewritten. A fill then updates in place when its key is present, or else takes
@@ -296,9 +296,9 @@ because a way is only used when its valid bit is set.
 Reset to ready, from the rise of ``rst_n`` to the rise of ``cmd_ready``, adds
 up as follows:
 
-* 2 cycles in the reset synchronizer;
-* 1 cycle in the top flop that drives the slice reset;
-* 256 cycles of sweep;
+* 2 cycles in the reset synchronizer
+* 1 cycle in the top flop that drives the slice reset
+* 256 cycles of sweep
 * 3 cycles for ``slice_ready`` through the slice output flop, the top input
   flop and the ``cmd_ready`` flop.
 
@@ -484,12 +484,12 @@ macro, and the top gathers them into ``MBIST_STATUS``.
 A BIST request from the TAP first drains the core. ``cmd_ready`` falls at
 once, and the run starts only when all of the following are true:
 
-* parser stage 2, the hasher stages and the dispatch output registers hold no
-  entry, and the parser's error queue is empty;
-* the tracker is empty, which also means that no mapping request is
-  outstanding and no fill is pending;
-* every list context is free;
-* every slice has all its request credits back, and the top response
+* Parser stage 2, the hasher stages and the dispatch output registers hold no
+  entry, and the parser's error queue is empty.
+* The tracker is empty, which also means that no mapping request is
+  outstanding and no fill is pending.
+* Every list context is free.
+* Every slice has all its request credits back, and the top response
   registers are empty.
 
 A partly received entry may stay in the parser during the run. The status
@@ -523,13 +523,13 @@ Slice
 The slice is a rectangle about 175 um tall with all ports on its south edge.
 In its own (``R0``) view:
 
-* ways 0 and 1 stack on the west edge (``MY``, pins facing east), and ways 2
-  and 3 on the east edge (``R0``, pins facing west);
-* the meta SRAM stands at the north centre;
-* each way's compare and BIST collar sit at its SRAM's pin edge, the set
+* Ways 0 and 1 stack on the west edge (``MY``, pins facing east), and ways 2
+  and 3 on the east edge (``R0``, pins facing west).
+* The meta SRAM stands at the north centre.
+* Each way's compare and BIST collar sit at its SRAM's pin edge, the set
   pipeline and the forwarding logic in the middle, and the credit queues at
-  the port edge;
-* pins cluster on the 80 um of the south edge nearest the die centre, on the
+  the port edge.
+* Pins cluster on the 80 um of the south edge nearest the die centre, on the
   vertical layers.
 
 Macros keep a vertical orientation because their pins are on M4. Two way
