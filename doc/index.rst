@@ -9,4 +9,4 @@ documents are:
   power and derived budgets
 * *boreray-kve interface*, what is seen at the ports and registers
 * *boreray-kve integration notes*, the rules and views for chip integration
-* *boreray-kve design review*, the faults found in the plan and their fixes.
+* *boreray-kve design review*, the faults found in the plan and their fixes
