@@ -1,0 +1,170 @@
+// Write history and same-set forwarding into the decision stage.
+module kve_slice_forward (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // stage 10: the next operation against the writes it will not have read
+  input  logic [127:0] next_key,
+  input  logic [3:0]   next_length_m1,
+  input  logic [15:0]  next_byte_mask,
+  input  logic [7:0]   next_set,
+  input  logic [127:0] ahead_key,          // operation now at the decision
+  input  logic [3:0]   ahead_length_m1,
+  input  logic [7:0]   ahead_set,
+  output logic [2:0]   next_set_equal,
+  output logic [2:0]   next_key_equal,
+
+  // stage 11: the deciding operation, with its flags registered
+  input  logic [2:0]   set_equal,
+  input  logic [2:0]   key_equal,
+  input  logic [127:0] read_meta,
+  input  logic [3:0]   read_hit,
+  output logic [127:0] meta,
+  output logic [3:0]   hit_way,
+
+  // decision result into the write-back register
+  input  logic         write,
+  input  logic         write_key,
+  input  logic [7:0]   write_set,
+  input  logic [1:0]   write_way,
+  input  logic [3:0]   write_length_m1,
+  input  logic [127:0] write_key_data,
+  input  logic [127:0] write_meta,
+
+  // write-back register, which drives the SRAM write
+  output logic         wb_valid,
+  output logic         wb_key,
+  output logic [7:0]   wb_set,
+  output logic [1:0]   wb_way,
+  output logic [127:0] wb_key_data,
+  output logic [127:0] wb_meta
+);
+
+  // Entry 0 is the write-back register, entries 1 and 2 the writes of the two
+  // cycles before. A read in flight can have missed exactly these three.
+  logic         history_valid [3];
+  logic         history_key [3];
+  logic [7:0]   history_set [3];
+  logic [1:0]   history_way [3];
+  logic [3:0]   history_length_m1 [3];
+  logic [127:0] history_key_data [3];
+  logic [127:0] history_meta [3];
+
+  logic [3:0] key_written [3];
+  logic [3:0] replaced;
+  logic [3:0] forwarded;
+  logic [2:0] same_set;
+
+  // HISTORY
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 3; i++) begin
+        history_valid[i] <= 1'b0;
+      end
+    end else begin
+      history_valid[0] <= write;
+      history_valid[1] <= history_valid[0];
+      history_valid[2] <= history_valid[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    history_key[0] <= write_key;
+    history_set[0] <= write_set;
+    history_way[0] <= write_way;
+    history_length_m1[0] <= write_length_m1;
+    history_key_data[0] <= write_key_data;
+    history_meta[0] <= write_meta;
+    for (int i = 1; i < 3; i++) begin
+      history_key[i] <= history_key[i-1];
+      history_set[i] <= history_set[i-1];
+      history_way[i] <= history_way[i-1];
+      history_length_m1[i] <= history_length_m1[i-1];
+      history_key_data[i] <= history_key_data[i-1];
+      history_meta[i] <= history_meta[i-1];
+    end
+  end
+
+  assign wb_valid = history_valid[0];
+  assign wb_key = history_key[0];
+  assign wb_set = history_set[0];
+  assign wb_way = history_way[0];
+  assign wb_key_data = history_key_data[0];
+  assign wb_meta = history_meta[0];
+
+  // STAGE 10 COMPARES
+  // One cycle ahead, the operation at the decision becomes write-back entry 0,
+  // and entries 0 and 1 move up one place.
+  assign next_set_equal[0] = (next_set == ahead_set);
+  assign next_set_equal[1] = (next_set == history_set[0]);
+  assign next_set_equal[2] = (next_set == history_set[1]);
+
+  kve_slice_compare u_compare_ahead (
+    .key           (next_key),
+    .length_m1     (next_length_m1),
+    .byte_mask     (next_byte_mask),
+    .prefix        (1'b0),
+    .way_key       (ahead_key),
+    .way_length_m1 (ahead_length_m1),
+    .way_valid     (1'b1),
+    .match         (next_key_equal[0])
+  );
+
+  kve_slice_compare u_compare_history_0 (
+    .key           (next_key),
+    .length_m1     (next_length_m1),
+    .byte_mask     (next_byte_mask),
+    .prefix        (1'b0),
+    .way_key       (history_key_data[0]),
+    .way_length_m1 (history_length_m1[0]),
+    .way_valid     (1'b1),
+    .match         (next_key_equal[1])
+  );
+
+  kve_slice_compare u_compare_history_1 (
+    .key           (next_key),
+    .length_m1     (next_length_m1),
+    .byte_mask     (next_byte_mask),
+    .prefix        (1'b0),
+    .way_key       (history_key_data[1]),
+    .way_length_m1 (history_length_m1[1]),
+    .way_valid     (1'b1),
+    .match         (next_key_equal[2])
+  );
+
+  // STAGE 11 MERGE
+  // The newest same-set meta word wins. A stage-10 hit on a way that a
+  // forwarded write gave a new key is dropped, and a forwarded key equal to
+  // the operation's own key is a hit unless a newer write replaced it again.
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      same_set[i] = history_valid[i] & set_equal[i];
+      for (int w = 0; w < 4; w++) begin
+        key_written[i][w] = same_set[i] & history_key[i] & (history_way[i] == 2'(w));
+      end
+    end
+  end
+
+  always_comb begin
+    if (same_set[0]) begin
+      meta = history_meta[0];
+    end else if (same_set[1]) begin
+      meta = history_meta[1];
+    end else if (same_set[2]) begin
+      meta = history_meta[2];
+    end else begin
+      meta = read_meta;
+    end
+  end
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      replaced[w] = key_written[0][w] | key_written[1][w] | key_written[2][w];
+      forwarded[w] = (key_written[0][w] & key_equal[0])
+                   | (key_written[1][w] & key_equal[1] & ~key_written[0][w])
+                   | (key_written[2][w] & key_equal[2] & ~key_written[0][w] & ~key_written[1][w]);
+      hit_way[w] = ((read_hit[w] & ~replaced[w]) | forwarded[w]) & meta[32*w];
+    end
+  end
+
+endmodule
