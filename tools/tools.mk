@@ -1,0 +1,147 @@
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+EQCHECK ?= eqcheck
+SLVT_PRICE ?= 0.04
+
+TOOL_VERSIONS = $(shell $(GATESYN) --version; $(LAYPNR) --version; $(EQCHECK) --version)
+
+$(shell mkdir -p $(SLICE_DIR)/logs $(SLICE_DIR)/reports $(SLICE_DIR)/stamps \
+  $(TOP_DIR)/logs $(TOP_DIR)/reports $(TOP_DIR)/stamps)
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+.DELETE_ON_ERROR:
+.PHONY: FORCE
+FORCE:
+
+# A stage runs again only when the content of its inputs changes: its stamp
+# holds their sums and settings, and is written over only when these differ.
+define stamp
+$(file >$@.new,$(TOOL_VERSIONS) $2)
+@sha256sum $1 >> $@.new
+@cmp -s $@.new $@ && rm -f $@.new || mv -f $@.new $@
+endef
+
+# $(call place_and_route,SETTINGS,INPUT,SCRIPT,LOG)
+place_and_route = env $1 INPUT=$2 $(LAYPNR) -threads $(THREADS) -exit $3 > $4 2>&1
+
+SLICE_SYNTH := PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=kve_slice OUT_DIR=$(SLICE_DIR) \
+  SDC=$(SLICE_SDC) RTL_FILES='$(RTL)' BLACKBOXES= THREADS=$(THREADS) SLVT_PRICE=$(SLVT_PRICE) \
+  MACRO_LIBS='$(SLICE_MACRO_LIBS)' MACRO_LEFS='$(SLICE_MACRO_LEFS)'
+TOP_SYNTH := PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=boreray_kve OUT_DIR=$(TOP_DIR) \
+  SDC=$(TOP_SDC) RTL_FILES='$(RTL)' BLACKBOXES=kve_slice THREADS=$(THREADS) SLVT_PRICE=$(SLVT_PRICE) \
+  MACRO_LIBS='$(TOP_MACRO_LIBS) $(SLICE_DIR)/kve_slice_slow.lib' MACRO_LEFS='$(TOP_MACRO_LEFS)'
+
+# SLICE
+$(SLICE_DIR)/stamps/synth.sum: FORCE
+	$(call stamp,$(RTL) $(SLICE_SDC) tools/synth.tcl,$(SLICE_SYNTH))
+
+$(SLICE_DIR)/synth.v: $(SLICE_DIR)/stamps/synth.sum
+	rm -rf $(SLICE_DIR)/stages
+	env $(SLICE_SYNTH) $(GATESYN) tools/synth.tcl > $(SLICE_DIR)/logs/synth.log 2>&1
+
+$(SLICE_DIR)/stamps/floorplan.sum: $(SLICE_DIR)/synth.v FORCE
+	$(call stamp,$< $(SLICE_SDC) $(FLOW_SCRIPTS) flow/slice/floorplan.tcl flow/slice/pdn.tcl,$(SLICE_FLOW))
+
+$(SLICE_DIR)/floorplan.odb: $(SLICE_DIR)/stamps/floorplan.sum
+	$(call place_and_route,$(SLICE_FLOW),$(SLICE_DIR)/synth.v,flow/slice/floorplan.tcl,$(SLICE_DIR)/logs/floorplan.log)
+
+$(SLICE_DIR)/stamps/gpl.sum: $(SLICE_DIR)/floorplan.odb FORCE
+	$(call stamp,$< $(SLICE_SDC) $(FLOW_SCRIPTS) flow/global_place.tcl,$(SLICE_FLOW))
+
+$(SLICE_DIR)/gpl.odb: $(SLICE_DIR)/stamps/gpl.sum
+	$(call place_and_route,$(SLICE_FLOW),$(SLICE_DIR)/floorplan.odb,flow/global_place.tcl,$(SLICE_DIR)/logs/gpl.log)
+
+$(SLICE_DIR)/gpl.v: $(SLICE_DIR)/gpl.odb ;
+
+$(SLICE_DIR)/stamps/place.sum: $(SLICE_DIR)/gpl.odb FORCE
+	$(call stamp,$< $(SLICE_SDC) $(FLOW_SCRIPTS) flow/place.tcl,$(SLICE_FLOW))
+
+$(SLICE_DIR)/place.odb: $(SLICE_DIR)/stamps/place.sum
+	$(call place_and_route,$(SLICE_FLOW),$(SLICE_DIR)/gpl.odb,flow/place.tcl,$(SLICE_DIR)/logs/place.log)
+
+$(SLICE_DIR)/place.def: $(SLICE_DIR)/place.odb ;
+
+# Each corner's view is written in a session of its own, from constraints
+# without the input driver, which would else be counted into every arc.
+$(SLICE_DIR)/stamps/views.sum: $(SLICE_DIR)/place.odb FORCE
+	$(call stamp,$< $(SLICE_VIEWS_SDC) flow/common.tcl flow/timing_model.tcl flow/abstract.tcl,$(SLICE_FLOW))
+
+$(SLICE_DIR)/kve_slice_%.lib: $(SLICE_DIR)/stamps/views.sum
+	$(call place_and_route,$(SLICE_FLOW) SDC=$(SLICE_VIEWS_SDC) CORNERS=$* VIEW=$@,$(SLICE_DIR)/place.odb,flow/timing_model.tcl,$(SLICE_DIR)/logs/views_$*.log)
+
+$(SLICE_DIR)/kve_slice.lef: $(SLICE_DIR)/stamps/views.sum
+	$(call place_and_route,$(SLICE_FLOW) CORNERS=slow VIEW=$@,$(SLICE_DIR)/place.odb,flow/abstract.tcl,$(SLICE_DIR)/logs/views_lef.log)
+
+# EQUIVALENCE
+# The checker refuses paths through links and inputs in its own folder: it
+# runs in the real folder, with its inputs one folder below. Scan is held off,
+# and the scan outputs are taken off both sides.
+EQ_DIR = $(realpath build)/kve_slice/eqcheck
+SS_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF_$(vt)_SS_nldm_220122.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)))
+
+$(SLICE_DIR)/stamps/eqcheck.sum: $(SLICE_DIR)/gpl.v $(SLICE_DIR)/synth.v FORCE
+	$(call stamp,$< $(RTL),eqcheck)
+
+$(SLICE_DIR)/eqcheck/passed: $(SLICE_DIR)/stamps/eqcheck.sum
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	$(GATESYN) ref --top kve_slice $(addprefix --lib ,$(SS_LIBS) $(SLICE_MACRO_LIBS)) \
+	  --remove-port scan_out -o $(EQ_DIR)/in/ref.v $(RTL) > $(SLICE_DIR)/logs/eqcheck_ref.log 2>&1
+	perl -0pe 's/\n\s*scan_out,//; s/,\n\s*scan_out\);/);/; s/\boutput\s*\[3:0\]\s*scan_out;/wire [3:0] scan_out;/' \
+	  $(SLICE_DIR)/gpl.v > $(EQ_DIR)/in/net.v
+	cp -r $(SLICE_DIR)/stages $(EQ_DIR)/in/stages
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/net.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: 'kve_slice'" \
+	  "verilog_design2_top: 'kve_slice'" \
+	  "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SS_LIBS) $(SLICE_MACRO_LIBS),'$(lib)'))]" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: ['clk']" \
+	  "constants: {scan_en: 0}" \
+	  "hints: ['in/stages']" \
+	  "threads: $(THREADS)" \
+	  "budget_wall_s: 3600" \
+	  "report_json: report.json" > $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > $(CURDIR)/$(SLICE_DIR)/logs/eqcheck.log 2>&1
+	touch $@
+
+
+# TOP
+$(TOP_DIR)/stamps/synth.sum: $(SLICE_DIR)/kve_slice_slow.lib FORCE
+	$(call stamp,$(RTL) $(TOP_SDC) $< tools/synth.tcl,$(TOP_SYNTH))
+
+$(TOP_DIR)/synth.v: $(TOP_DIR)/stamps/synth.sum
+	rm -rf $(TOP_DIR)/stages
+	env $(TOP_SYNTH) $(GATESYN) tools/synth.tcl > $(TOP_DIR)/logs/synth.log 2>&1
+
+$(TOP_DIR)/stamps/floorplan.sum: $(TOP_DIR)/synth.v $(SLICE_VIEWS) FORCE
+	$(call stamp,$< $(SLICE_VIEWS) $(TOP_SDC) $(FLOW_SCRIPTS) flow/top/floorplan.tcl flow/top/pdn.tcl,$(TOP_FLOW))
+
+$(TOP_DIR)/floorplan.odb: $(TOP_DIR)/stamps/floorplan.sum
+	$(call place_and_route,$(TOP_FLOW),$(TOP_DIR)/synth.v,flow/top/floorplan.tcl,$(TOP_DIR)/logs/floorplan.log)
+
+$(TOP_DIR)/stamps/gpl.sum: $(TOP_DIR)/floorplan.odb FORCE
+	$(call stamp,$< $(SLICE_VIEWS) $(TOP_SDC) $(FLOW_SCRIPTS) flow/global_place.tcl,$(TOP_FLOW))
+
+$(TOP_DIR)/gpl.odb: $(TOP_DIR)/stamps/gpl.sum
+	$(call place_and_route,$(TOP_FLOW),$(TOP_DIR)/floorplan.odb,flow/global_place.tcl,$(TOP_DIR)/logs/gpl.log)
+
+$(TOP_DIR)/stamps/place.sum: $(TOP_DIR)/gpl.odb FORCE
+	$(call stamp,$< $(SLICE_VIEWS) $(TOP_SDC) $(FLOW_SCRIPTS) flow/place.tcl,$(TOP_FLOW))
+
+$(TOP_DIR)/place.odb: $(TOP_DIR)/stamps/place.sum
+	$(call place_and_route,$(TOP_FLOW),$(TOP_DIR)/gpl.odb,flow/place.tcl,$(TOP_DIR)/logs/place.log)
+
+$(TOP_DIR)/place.def: $(TOP_DIR)/place.odb ;
+
+$(TOP_DIR)/stamps/groute.sum: $(TOP_DIR)/place.odb FORCE
+	$(call stamp,$< $(SLICE_VIEWS) $(TOP_SDC) flow/common.tcl flow/top/groute.tcl,$(TOP_FLOW))
+
+$(TOP_DIR)/groute.odb: $(TOP_DIR)/stamps/groute.sum
+	$(call place_and_route,$(TOP_FLOW),$(TOP_DIR)/place.odb,flow/top/groute.tcl,$(TOP_DIR)/logs/groute.log)
