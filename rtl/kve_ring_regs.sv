@@ -65,9 +65,6 @@ module kve_ring_regs (
     if (!rst_n) begin
       fill_enable   <= 1'b1;
       error_flags   <= 2'b00;
-      command_count <= 32'b0;
-      hit_count     <= 32'b0;
-      miss_count    <= 32'b0;
       scratch       <= 32'b0;
     end else begin
       if (write_apply && write_address == CONTROL)
@@ -77,15 +74,30 @@ module kve_ring_regs (
 
       // An event in the cycle of a clear sets the flag again
       error_flags <= (error_flags & ~error_clear) | {malformed_entry, stale_response};
-
-      if (command_accepted)
-        command_count <= command_count + 32'd1;
-      if (hit)
-        hit_count <= hit_count + 32'd1;
-      if (miss)
-        miss_count <= miss_count + 32'd1;
     end
   end
+
+  // COUNTERS
+  kve_ring_counter u_command_count (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .increment (command_accepted),
+    .count     (command_count)
+  );
+
+  kve_ring_counter u_hit_count (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .increment (hit),
+    .count     (hit_count)
+  );
+
+  kve_ring_counter u_miss_count (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .increment (miss),
+    .count     (miss_count)
+  );
 
   // MIRROR REFRESH
   always_ff @(posedge clk) begin

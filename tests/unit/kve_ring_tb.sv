@@ -267,6 +267,14 @@ module kve_ring_tb;
     check("MISS_COUNT", data, 32'd2);
     ring_read(8'h02, data, status);
     check("ERROR both", data, 32'h3);
+    // Carry into the upper half of a counter
+    @(negedge clk);
+    hit = 1'b1;
+    repeat (65536) @(negedge clk);
+    hit = 1'b0;
+    wait_ring(40);
+    ring_read(8'h04, data, status);
+    check("HIT_COUNT across the half carry", data, 32'h00010003);
     ring_write(8'h02, 32'h1, status);
     wait_ring(40);
     ring_read(8'h02, data, status);
@@ -415,7 +423,7 @@ module kve_ring_tb;
   end
 
   initial begin
-    #250000;
+    #400000;
     $display("TEST FAIL: watchdog");
     $finish;
   end

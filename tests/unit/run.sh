@@ -1,6 +1,5 @@
 #!/bin/sh
 # Builds and runs the unit testbenches of the TAP and the ring in Verilator.
-set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${OUT:-$root/build/unit}
 mkdir -p "$out"
@@ -11,7 +10,11 @@ run() {
   shift
   rm -rf "$out/$name"
   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-initial unique -j 4 \
-    --top-module "${name}_tb" -Mdir "$out/$name" "$root/tests/unit/${name}_tb.sv" "$@" > "$out/$name.build.log" 2>&1
+    --top-module "${name}_tb" -Mdir "$out/$name" "$root/tests/unit/${name}_tb.sv" "$@" > "$out/$name.build.log" 2>&1 || {
+    echo "FAIL $name build, see $out/$name.build.log"
+    status=1
+    return
+  }
   for seed in 1 2 3; do
     "$out/$name/V${name}_tb" +verilator+rand+reset+2 +verilator+seed+$seed > "$out/$name.seed$seed.log"
     if grep -q "^TEST PASS" "$out/$name.seed$seed.log"; then
@@ -26,5 +29,5 @@ run() {
 
 run kve_tap "$root/rtl/kve_sync.sv" "$root/rtl/kve_reset_sync.sv" "$root/rtl/kve_tap.sv" "$root/rtl/kve_test_ctrl.sv"
 run kve_ring "$root/rtl/kve_sync.sv" "$root/rtl/kve_reset_sync.sv" "$root/rtl/kve_ring_node.sv" \
-  "$root/rtl/kve_ring_regs.sv" "$root/rtl/kve_ring.sv"
+  "$root/rtl/kve_ring_counter.sv" "$root/rtl/kve_ring_regs.sv" "$root/rtl/kve_ring.sv"
 exit $status
