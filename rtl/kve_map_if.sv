@@ -1,0 +1,99 @@
+// Mapping engine request builder and response capture.
+module kve_map_if (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // Staging read for a request
+  input  logic         request_load,
+  input  logic [5:0]   request_tag,
+  input  logic [255:0] staged_word,
+  output logic [1:0]   request_free,        // free request slots
+
+  // Mapping request stream
+  output logic         map_req_valid,
+  input  logic         map_req_ready,
+  output logic [191:0] map_req_data,
+  output logic         sent,
+  output logic [5:0]   sent_tag,
+
+  // Mapping response stream
+  input  logic         response_enable,     // out of reset and no BIST run
+  input  logic         map_rsp_valid,
+  output logic         map_rsp_ready,
+  input  logic [63:0]  map_rsp_data,
+  output logic         result_valid,
+  output logic [5:0]   result_tag,
+  output logic [1:0]   result_status,
+  output logic [24:0]  result_location,
+
+  output logic         idle
+);
+
+  localparam logic [1:0] KIND_STORE = 2'd1;
+  localparam int QUEUE_DEPTH = 2;
+
+  logic [127:0] key;
+  logic [4:0]   length;
+  logic [15:0]  cid;
+  logic [31:0]  value_size;
+  logic [1:0]   command;
+  logic         store;
+  logic [191:0] request;
+  logic         queue_empty;
+  logic [1:0]   queue_count;
+
+  // REQUEST BUILDER
+  assign key = staged_word[127:0];
+  assign length = staged_word[132:128];
+  assign cid = staged_word[158:143];
+  assign value_size = staged_word[190:159];
+  assign command = staged_word[192:191];
+  assign store = (command == KIND_STORE);
+
+  assign request = {store ? value_size : 32'd0, cid, store ? 2'd1 : 2'd0, request_tag, 3'd0, length, key};
+
+  kve_fifo #(
+    .WIDTH (192),
+    .DEPTH (QUEUE_DEPTH)
+  ) u_request_fifo (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .push      (request_load),
+    .push_data (request),
+    .pop       (sent),
+    .pop_data  (map_req_data),
+    .empty     (queue_empty),
+    .full      (),
+    .count     (queue_count)
+  );
+
+  assign map_req_valid = ~queue_empty;
+  assign sent = map_req_valid & map_req_ready;
+  assign sent_tag = map_req_data[141:136];
+  assign request_free = 2'(QUEUE_DEPTH) - queue_count;
+
+  // RESPONSE CAPTURE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      map_rsp_ready <= 1'b0;
+      result_valid <= 1'b0;
+    end else begin
+      map_rsp_ready <= response_enable;
+      result_valid <= map_rsp_valid & map_rsp_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (map_rsp_valid && map_rsp_ready) begin
+      result_tag <= map_rsp_data[5:0];
+      result_status <= map_rsp_data[7:6];
+      result_location <= map_rsp_data[32:8];
+    end
+  end
+
+  assign idle = queue_empty & ~result_valid;
+
+  logic unused_fields;
+  assign unused_fields = ^{staged_word[255:193], staged_word[142:133], map_rsp_data[63:33]};
+
+endmodule
