@@ -8,7 +8,7 @@ module kve_clock_mux (
 
   logic select_n;
 
-  // The kit has no mux cell, so named cells keep the select and output pins visible to the constraints
+  // Named kit cells stand in for the missing mux cell and keep the select and output pins visible to the constraints.
   INVx2_ASAP7_75t_R u_select_inverter (
     .A (select),
     .Y (select_n)

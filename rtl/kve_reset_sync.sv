@@ -19,7 +19,7 @@ module kve_reset_sync (
     end
   end
 
-  // Scan flops must not see a reset that the tester does not drive, so test mode holds it released
+  // Test mode holds the reset released, because scan flops may only see resets that the tester drives.
   assign reset_n = reset_stage2 | test_mode;
 
 endmodule

@@ -10,7 +10,7 @@ module kve_ring_counter (
   logic [15:0] count_high;
   logic        low_full;      // count_low is all ones
 
-  // Two 16-bit adders in parallel keep the 32-bit count within one 900 MHz cycle
+  // Two 16-bit adders run in parallel to keep the count within one 900 MHz cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count_low  <= 16'b0;

@@ -59,7 +59,7 @@ module kve_ring_node #(
     .data_out (core_active_synced)
   );
 
-  // These chains keep tracking through ring_rst_n, so the node never restarts a handshake the core still holds
+  // These synchronizers are not reset. The node must see an acknowledge that the core still holds after ring_rst_n.
   kve_sync #(.WIDTH(2)) u_handshake_sync (
     .clock    (ring_clk),
     .reset_n  (1'b1),
@@ -124,7 +124,7 @@ module kve_ring_node #(
   end
 
   // STATUS
-  // A frame is seven bytes long when byte 6 is followed by an idle cycle, which shows on the input pins now
+  // A frame has exactly seven bytes when the input pins are idle while its byte 6 is in the input stage.
   assign frame_complete = input_frame && addressed && position == 3'd6 && !ring_in_frame;
   assign write_writable = register_address == CONTROL || register_address == ERROR || register_address == SCRATCH;
   assign write_pending  = write_request || write_acknowledge_synced;
@@ -168,7 +168,7 @@ module kve_ring_node #(
       write_request <= 1'b1;
   end
 
-  // The held write has no reset, so ring_rst_n cannot change it while the core samples it
+  // The held write is not reset, to keep it stable while the core may still sample it.
   always_ff @(posedge ring_clk) begin
     if (write_accepted && write_writable) begin
       write_address <= register_address[2:0];

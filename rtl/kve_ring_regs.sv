@@ -35,7 +35,7 @@ module kve_ring_regs (
   logic [31:0] scratch;
 
   // CROSSINGS
-  // Both chains keep tracking during reset, so a write left high across rst_n is seen at once and discarded
+  // These synchronizers are not reset. A write still high when rst_n releases is then seen at once and discarded.
   kve_sync #(.WIDTH(2)) u_handshake_sync (
     .clock    (clk),
     .reset_n  (1'b1),
@@ -72,7 +72,7 @@ module kve_ring_regs (
       if (write_apply && write_address == SCRATCH)
         scratch <= write_data;
 
-      // An event in the cycle of a clear sets the flag again
+      // An event in the cycle of a clear sets the flag again.
       error_flags <= (error_flags & ~error_clear) | {malformed_entry, stale_response};
     end
   end
@@ -109,7 +109,7 @@ module kve_ring_regs (
       mirror_request <= 1'b0;
   end
 
-  // The held copy has no reset, so rst_n cannot change it while the ring node samples it
+  // The held copy is not reset, to keep it stable while the ring node may still sample it.
   always_ff @(posedge clk) begin
     if (!mirror_request && !mirror_acknowledge_synced)
       mirror_data <= {scratch, miss_count, hit_count, command_count, error_flags, fill_enable};

@@ -114,7 +114,7 @@ module kve_tap #(
     endcase
   end
 
-  // TDI enters at the top bit of the selected register
+  // TDI enters at the top bit of the selected register.
   always_comb begin
     case (instruction)
       IDCODE:       data_shifted = {tdi, data_shift[31:1]};
@@ -155,7 +155,7 @@ module kve_tap #(
   end
 
   // BIST REQUEST TO THE CORE
-  // The synchronizer keeps tracking through trst_n, so a request is never reloaded while an old acknowledge is still high.
+  // The acknowledge synchronizer is not reset. A request is reloaded only after the old acknowledge has fallen, also after trst_n.
   kve_sync #(.WIDTH(1)) u_bist_acknowledge_sync (
     .clock    (tck),
     .reset_n  (1'b1),

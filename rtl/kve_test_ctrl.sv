@@ -19,7 +19,7 @@ module kve_test_ctrl (
   input  logic        slices_ready
 );
 
-  // Settling time before drained or done is trusted, covering the registered paths to and from the slices
+  // Drained and done are trusted only after this many cycles, to cover the registered paths to and from the slices.
   localparam logic [2:0] SETTLE_CYCLES = 3'd7;
 
   typedef enum logic [1:0] {
@@ -42,7 +42,7 @@ module kve_test_ctrl (
   logic        status_acknowledge_synced;
 
   // BIST REQUEST CROSSING
-  // The chain keeps tracking during reset, so a request left high across rst_n is seen at once and discarded.
+  // The synchronizer is not reset. A request still high when rst_n releases is then seen at once and acknowledged without effect.
   kve_sync #(.WIDTH(1)) u_bist_request_sync (
     .clock    (clk),
     .reset_n  (1'b1),
@@ -129,7 +129,7 @@ module kve_test_ctrl (
     .data_out (status_acknowledge_synced)
   );
 
-  // The status is sent again after every handshake, so the TAP shadow also recovers from trst_n.
+  // The status is sent again after every handshake to bound its age and to refill the shadow after trst_n.
   always_ff @(posedge clk) begin
     if (!rst_n)
       status_request <= 1'b0;
@@ -139,7 +139,7 @@ module kve_test_ctrl (
       status_request <= 1'b0;
   end
 
-  // The held value has no reset, so rst_n cannot change it while the TAP samples it
+  // The held value is not reset, to keep it stable while the TAP may still sample it.
   always_ff @(posedge clk) begin
     if (!status_request && !status_acknowledge_synced)
       status_data <= status_value;
