@@ -26,15 +26,17 @@ set_output_delay {*}$tap -max 9000 [get_ports tdo]
 set_output_delay {*}$tap -min 0 [get_ports tdo]
 
 # RESET INPUTS
-# The resets assert asynchronously and release through synchronizers (trst_n straight at the TAP flops), so they get a
-# bound of one core period in place of a budget, and their removal is not timed.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n trst_n}]
+# Each reset asserts asynchronously and is released through a synchronizer of its own domain (trst_n straight at the
+# TAP flops), so it is bounded by one period of that domain in place of a budget, and its removal is not timed.
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $ring_period -ignore_clock_latency -from [get_ports ring_rst_n]
+set_max_delay $tck_period -ignore_clock_latency -from [get_ports trst_n]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n trst_n}]
 
 # TAP AND CORE
 # Requests and acknowledges cross through two-flop synchronizers and the data stays put until the acknowledge, so
-# these paths are bounded to one core period and their hold is not timed.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
+# these paths are bounded by one period of the capturing clock and their hold is not timed.
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
+set_max_delay $tck_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]

@@ -1,7 +1,10 @@
 # CLOCKS
-create_clock -name clk -period 1111 [get_ports clk]
-create_clock -name ring_clk -period 4000 [get_ports ring_clk]
-create_clock -name tck -period 20000 [get_ports tck]
+set clk_period 1111
+set ring_period 4000
+set tck_period 20000
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
+create_clock -name tck -period $tck_period [get_ports tck]
 
 # TEST CONTROLS
 # The system holds both scan controls low, which also selects ring_clk at the ring clock mux.

@@ -1,7 +1,10 @@
 # CLOCKS
-# The ring clock mux selects clk in test mode, so ring_clk has no clock of its own here.
-create_clock -name clk -period 10000 [get_ports clk]
-create_clock -name tck -period 20000 [get_ports tck]
+# The ring clock mux selects clk in test mode, so the ring domain runs on clk and ring_clk has no clock here.
+set clk_period 10000
+set ring_period $clk_period
+set tck_period 20000
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name tck -period $tck_period [get_ports tck]
 
 # TEST CONTROLS
 # Capture holds test_mode high. scan_en is left free with its tester budget, so that its fall before the capture

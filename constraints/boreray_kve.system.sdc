@@ -20,9 +20,10 @@ set_output_delay {*}$ring -min 0 [get_ports {ring_out_data* ring_out_frame}]
 
 # RING AND CORE
 # Ring writes and mirror refreshes cross by request and acknowledge through two-flop synchronizers, with the data
-# held until the acknowledge, so these paths are bounded to one core period and their hold is not timed.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+# held until the acknowledge, so these paths are bounded by one period of the capturing clock and their hold is not
+# timed.
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $ring_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 

@@ -2,9 +2,9 @@ include = "signoff/kve_slice.limits.toml"
 design = "designs/kve_slice.json"
 
 [files]
-synth = "build/kve_slice/synth.v"
-def = "build/kve_slice/final.def"
-gds = "build/kve_slice/final.gds"
+synth = "build/kve_slice/1_synth.v"
+def = "build/kve_slice/6_final.def"
+gds = "build/kve_slice/6_final.gds"
 
 # MODES
 [[mode]]
