@@ -182,12 +182,12 @@ module kve_ring_node #(
       mirror_acknowledge <= 1'b0;
       mirror_valid       <= 1'b0;
       mirror             <= 131'b0;
-    end else if (mirror_request_synced && !mirror_acknowledge) begin
-      mirror_acknowledge <= 1'b1;
-      mirror_valid       <= 1'b1;
-      mirror             <= mirror_data;
-    end else if (!mirror_request_synced) begin
-      mirror_acknowledge <= 1'b0;
+    end else begin
+      mirror_acknowledge <= mirror_request_synced;
+      if (mirror_request_synced && !mirror_acknowledge) begin
+        mirror_valid <= 1'b1;
+        mirror       <= mirror_data;
+      end
     end
   end
 

@@ -103,10 +103,8 @@ module kve_ring_regs (
   always_ff @(posedge clk) begin
     if (!rst_n)
       mirror_request <= 1'b0;
-    else if (!mirror_request && !mirror_acknowledge_synced)
-      mirror_request <= 1'b1;
-    else if (mirror_request && mirror_acknowledge_synced)
-      mirror_request <= 1'b0;
+    else
+      mirror_request <= !mirror_acknowledge_synced;
   end
 
   // The held copy is not reset, to keep it stable while the ring node may still sample it.

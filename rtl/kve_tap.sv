@@ -155,10 +155,11 @@ module kve_tap #(
   end
 
   // BIST REQUEST TO THE CORE
-  // The acknowledge synchronizer is not reset. A request is reloaded only after the old acknowledge has fallen, also after trst_n.
-  kve_sync #(.WIDTH(1)) u_bist_acknowledge_sync (
+  // A request is reloaded only after the old acknowledge has fallen. After trst_n the synchronizer
+  // shows the true acknowledge again well before the first Update-DR can come.
+  kve_sync #(.WIDTH(1), .ASYNCHRONOUS_RESET(1'b1)) u_bist_acknowledge_sync (
     .clock    (tck),
-    .reset_n  (1'b1),
+    .reset_n  (trst_n),
     .data_in  (bist_acknowledge),
     .data_out (bist_acknowledge_synced)
   );
@@ -173,23 +174,25 @@ module kve_tap #(
   end
 
   // STATUS SHADOW
-  kve_sync #(.WIDTH(1)) u_status_request_sync (
+  kve_sync #(.WIDTH(1), .ASYNCHRONOUS_RESET(1'b1)) u_status_request_sync (
     .clock    (tck),
-    .reset_n  (1'b1),
+    .reset_n  (trst_n),
     .data_in  (status_request),
     .data_out (status_request_synced)
   );
 
   always_ff @(posedge tck or negedge trst_n) begin
-    if (!trst_n) begin
+    if (!trst_n)
       status_acknowledge <= 1'b0;
-      status_shadow      <= 32'b0;
-    end else if (status_request_synced && !status_acknowledge) begin
-      status_acknowledge <= 1'b1;
-      status_shadow      <= status_data;
-    end else if (!status_request_synced) begin
-      status_acknowledge <= 1'b0;
-    end
+    else
+      status_acknowledge <= status_request_synced;
+  end
+
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n)
+      status_shadow <= 32'b0;
+    else if (status_request_synced && !status_acknowledge)
+      status_shadow <= status_data;
   end
 
 endmodule

@@ -133,10 +133,8 @@ module kve_test_ctrl (
   always_ff @(posedge clk) begin
     if (!rst_n)
       status_request <= 1'b0;
-    else if (!status_request && !status_acknowledge_synced)
-      status_request <= 1'b1;
-    else if (status_request && status_acknowledge_synced)
-      status_request <= 1'b0;
+    else
+      status_request <= !status_acknowledge_synced;
   end
 
   // The held value is not reset, to keep it stable while the TAP may still sample it.
