@@ -41,41 +41,65 @@ module kve_slice (
   assign unused_scan = ^{test_mode, scan_en, scan_in};
   assign scan_out = '0;
 
+  // PORT REGISTERS
+  // Every input lands in a flop first, so the crossing keeps its margin.
+  logic                     reset_n;
+  logic                     start_bist;
+  logic                     in_valid;
+  logic [REQUEST_WIDTH-1:0] in_request;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+    start_bist <= mbist_start;
+    in_request <= {req_kind, req_tag, req_set, req_length, req_key, req_location};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      in_valid <= 1'b0;
+    end else begin
+      in_valid <= req_valid;
+    end
+  end
+
   // INTAKE
-  // The request FIFO entries are the input register of the crossing.
-  logic         head_valid;
-  logic         head_empty;
-  logic [1:0]   head_kind;
-  logic [5:0]   head_tag;
-  logic [7:0]   head_set;
-  logic [4:0]   head_length;
-  logic [127:0] head_key;
-  logic [24:0]  head_location;
-  logic         issue;
-  logic         request_full;
-  logic [2:0]   request_count;
-  logic         unused_request;
+  // A request issues straight from the input register when nothing waits
+  // ahead of it, else it queues. Four credits fit the queue.
+  logic                     queue_empty;
+  logic                     queue_full;
+  logic [2:0]               queue_count;
+  logic [REQUEST_WIDTH-1:0] queue_head;
+  logic                     issue;
+  logic                     head_valid;
+  logic [1:0]               head_kind;
+  logic [5:0]               head_tag;
+  logic [7:0]               head_set;
+  logic [4:0]               head_length;
+  logic [127:0]             head_key;
+  logic [24:0]              head_location;
+  logic                     unused_queue;
 
   kve_fifo #(
     .WIDTH (REQUEST_WIDTH),
     .DEPTH (4)
   ) u_request_fifo (
     .clk       (clk),
-    .rst_n     (rst_n),
-    .push      (req_valid),
-    .push_data ({req_kind, req_tag, req_set, req_length, req_key, req_location}),
-    .pop       (issue),
-    .pop_data  ({head_kind, head_tag, head_set, head_length, head_key, head_location}),
-    .empty     (head_empty),
-    .full      (request_full),
-    .count     (request_count)
+    .rst_n     (reset_n),
+    .push      (in_valid & ~(queue_empty & issue)),
+    .push_data (in_request),
+    .pop       (issue & ~queue_empty),
+    .pop_data  (queue_head),
+    .empty     (queue_empty),
+    .full      (queue_full),
+    .count     (queue_count)
   );
 
-  assign head_valid = ~head_empty;
-  assign unused_request = ^{request_full, request_count};
+  assign unused_queue = ^{queue_full, queue_count};
+  assign head_valid = ~queue_empty | in_valid;
+  assign {head_kind, head_tag, head_set, head_length, head_key, head_location} = queue_empty ? in_request : queue_head;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       req_credit <= 1'b0;
     end else begin
       req_credit <= issue;
@@ -89,8 +113,8 @@ module kve_slice (
 
   kve_slice_sweep u_sweep (
     .clk           (clk),
-    .rst_n         (rst_n),
-    .mbist_start   (mbist_start),
+    .rst_n         (reset_n),
+    .mbist_start   (start_bist),
     .mbist_busy    (mbist_busy),
     .sweep_active  (sweep_active),
     .sweep_address (sweep_address),
@@ -126,7 +150,7 @@ module kve_slice (
 
   kve_slice_pipe u_pipe (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .head_valid      (head_valid),
     .head_kind       (head_kind),
     .head_tag        (head_tag),
@@ -168,7 +192,7 @@ module kve_slice (
   // RESPONSES
   kve_slice_response u_response (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .beats_in_flight (beats_in_flight),
     .scans_in_flight (scans_in_flight),
     .beat_room       (beat_room),
@@ -210,8 +234,8 @@ module kve_slice (
     .WIDTHS     ({5{16'd128}})
   ) u_mbist (
     .clk         (clk),
-    .rst_n       (rst_n),
-    .start       (mbist_start),
+    .rst_n       (reset_n),
+    .start       (start_bist),
     .busy        (mbist_busy),
     .done        (mbist_done),
     .fail        (mbist_fail),

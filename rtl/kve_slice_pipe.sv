@@ -190,9 +190,11 @@ module kve_slice_pipe (
   logic [24:0]  s10_location;
   logic [3:0]   s10_hit;
   logic [127:0] s10_meta;
-  logic [2:0]   s10_set_equal;
+  logic [2:0]   s10_same_set;
+  logic [15:0]  s10_meta_select;   // one copy per way for the fan-out
   logic [2:0]   s10_key_equal;
-  logic [2:0]   next_set_equal;
+  logic [2:0]   next_same_set;
+  logic [3:0]   next_meta_select;
   logic [2:0]   next_key_equal;
 
   always_ff @(posedge clk) begin
@@ -212,7 +214,8 @@ module kve_slice_pipe (
     s10_location <= s9_location;
     s10_hit <= way_match;
     s10_meta <= s9_meta;
-    s10_set_equal <= next_set_equal;
+    s10_same_set <= next_same_set;
+    s10_meta_select <= {4{next_meta_select}};
     s10_key_equal <= next_key_equal;
   end
 
@@ -232,6 +235,7 @@ module kve_slice_pipe (
   kve_slice_forward u_forward (
     .clk             (clk),
     .rst_n           (rst_n),
+    .ahead_valid     (s10_valid),
     .next_key        (s9_key),
     .next_length_m1  (s9_length_m1),
     .next_byte_mask  (s9_byte_mask),
@@ -239,15 +243,18 @@ module kve_slice_pipe (
     .ahead_key       (s10_key),
     .ahead_length_m1 (s10_length_m1),
     .ahead_set       (s10_set),
-    .next_set_equal  (next_set_equal),
+    .next_same_set   (next_same_set),
+    .next_meta_select(next_meta_select),
     .next_key_equal  (next_key_equal),
-    .set_equal       (s10_set_equal),
+    .same_set        (s10_same_set),
+    .meta_select     (s10_meta_select),
     .key_equal       (s10_key_equal),
     .read_meta       (s10_meta),
     .read_hit        (s10_hit),
     .meta            (newest_meta),
     .hit_way         (hit_way),
-    .write           (s10_valid & decide_write),
+    .decided         (s10_valid),
+    .write           (decide_write),
     .write_key       (decide_key_write),
     .write_set       (s10_set),
     .write_way       (decide_way),

@@ -175,10 +175,12 @@ module kve_slice_tb;
   endfunction
 
   // REQUEST DRIVER
+  // Outputs count from the first cycle after a reset has been seen.
   int request_credits = 4;
+  bit watching = 0;
 
   always @(posedge clk) begin
-    if (rst_n && req_credit) begin
+    if (watching && req_credit) begin
       request_credits++;
       if (request_credits > 4) begin
         $display("ERROR: request credits above 4");
@@ -233,7 +235,7 @@ module kve_slice_tb;
   endfunction
 
   always @(posedge clk) begin
-    if (rsp_valid) begin
+    if (watching && rsp_valid) begin
       beat_t got;
       beat_t want;
       beats_seen++;
@@ -338,7 +340,9 @@ module kve_slice_tb;
   task automatic reset_and_wait();
     int cycles;
     rst_n <= 1'b0;
+    watching = 0;
     repeat (5) @(posedge clk);
+    watching = 1;
     rst_n <= 1'b1;
     cycles = 0;
     while (!slice_ready && cycles < 400) begin
