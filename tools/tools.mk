@@ -28,15 +28,15 @@ endef
 place_and_route = env $1 INPUT=$2 $(LAYPNR) -threads $(THREADS) -exit $3 > $4 2>&1
 
 SLICE_SYNTH := PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=kve_slice OUT_DIR=$(SLICE_DIR) \
-  SDC=$(SLICE_SDC) RTL_FILES='$(RTL)' BLACKBOXES= THREADS=$(THREADS) SLVT_PRICE=$(SLVT_PRICE) \
+  SDC=$(SLICE_SDC) RTL_FILES='$(SLICE_RTL)' BLACKBOXES= THREADS=$(THREADS) SLVT_PRICE=$(SLVT_PRICE) \
   MACRO_LIBS='$(SLICE_MACRO_LIBS)' MACRO_LEFS='$(SLICE_MACRO_LEFS)'
 TOP_SYNTH := PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=boreray_kve OUT_DIR=$(TOP_DIR) \
-  SDC=$(TOP_SDC) RTL_FILES='$(RTL)' BLACKBOXES=kve_slice THREADS=$(THREADS) SLVT_PRICE=$(SLVT_PRICE) \
+  SDC=$(TOP_SDC) RTL_FILES='$(TOP_RTL)' BLACKBOXES=kve_slice THREADS=$(THREADS) SLVT_PRICE=$(SLVT_PRICE) \
   MACRO_LIBS='$(TOP_MACRO_LIBS) $(SLICE_DIR)/kve_slice_slow.lib' MACRO_LEFS='$(TOP_MACRO_LEFS)'
 
 # SLICE
 $(SLICE_DIR)/stamps/synth.sum: FORCE
-	$(call stamp,$(RTL) $(SLICE_SDC) tools/synth.tcl,$(SLICE_SYNTH))
+	$(call stamp,$(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl,$(SLICE_SYNTH))
 
 $(SLICE_DIR)/synth.v: $(SLICE_DIR)/stamps/synth.sum
 	rm -rf $(SLICE_DIR)/stages
@@ -83,12 +83,12 @@ EQ_DIR = $(realpath build)/kve_slice/eqcheck
 SS_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF_$(vt)_SS_nldm_220122.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)))
 
 $(SLICE_DIR)/stamps/eqcheck.sum: $(SLICE_DIR)/gpl.v $(SLICE_DIR)/synth.v FORCE
-	$(call stamp,$< $(RTL),eqcheck)
+	$(call stamp,$< $(SLICE_RTL),eqcheck)
 
 $(SLICE_DIR)/eqcheck/passed: $(SLICE_DIR)/stamps/eqcheck.sum
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	$(GATESYN) ref --top kve_slice $(addprefix --lib ,$(SS_LIBS) $(SLICE_MACRO_LIBS)) \
-	  --remove-port scan_out -o $(EQ_DIR)/in/ref.v $(RTL) > $(SLICE_DIR)/logs/eqcheck_ref.log 2>&1
+	  --remove-port scan_out -o $(EQ_DIR)/in/ref.v $(SLICE_RTL) > $(SLICE_DIR)/logs/eqcheck_ref.log 2>&1
 	perl -0pe 's/\n\s*scan_out,//; s/,\n\s*scan_out\);/);/; s/\boutput\s*\[3:0\]\s*scan_out;/wire [3:0] scan_out;/' \
 	  $(SLICE_DIR)/gpl.v > $(EQ_DIR)/in/net.v
 	cp -r $(SLICE_DIR)/stages $(EQ_DIR)/in/stages
@@ -114,7 +114,7 @@ $(SLICE_DIR)/eqcheck/passed: $(SLICE_DIR)/stamps/eqcheck.sum
 
 # TOP
 $(TOP_DIR)/stamps/synth.sum: $(SLICE_DIR)/kve_slice_slow.lib FORCE
-	$(call stamp,$(RTL) $(TOP_SDC) $< tools/synth.tcl,$(TOP_SYNTH))
+	$(call stamp,$(TOP_RTL) $(TOP_SDC) $< tools/synth.tcl,$(TOP_SYNTH))
 
 $(TOP_DIR)/synth.v: $(TOP_DIR)/stamps/synth.sum
 	rm -rf $(TOP_DIR)/stages
