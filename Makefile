@@ -6,6 +6,8 @@ TOP_DIR := build/boreray_kve
 
 # SOURCES
 RTL ?= $(sort $(wildcard rtl/*.sv))
+SLICE_RTL ?= $(RTL)
+TOP_RTL ?= $(RTL)
 SLICE_SDC ?= constraints/kve_slice.func.sdc
 SLICE_VIEWS_SDC ?= constraints/kve_slice.views.sdc
 TOP_SDC ?= constraints/boreray_kve.func.sdc

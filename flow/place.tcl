@@ -17,9 +17,32 @@ write_def $::env(RESULTS)/place.def
 # REPORTS
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {fanout cap slew} > $::env(REPORTS)/place_paths.txt
-report_tns > $::env(REPORTS)/place_summary.txt
-report_wns >> $::env(REPORTS)/place_summary.txt
-report_worst_slack -max >> $::env(REPORTS)/place_summary.txt
-report_worst_slack -min >> $::env(REPORTS)/place_summary.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $::env(REPORTS)/place_summary.txt
-report_design_area >> $::env(REPORTS)/place_summary.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS)/place_limits.txt
+
+# FIGURES
+# Cells leave out taps and blocks; SLVT is counted against the cells.
+set block [ord::get_db_block]
+set cells 0
+set slvt 0
+set cell_area 0.0
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+    continue
+  }
+  incr cells
+  if {[string match *_SL [$master getName]]} {
+    incr slvt
+  }
+  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+set figures [open $::env(REPORTS)/place_figures.txt w]
+puts $figures "cells $cells"
+puts $figures [format "slvt_pct %.1f" [expr {100.0 * $slvt / $cells}]]
+puts $figures [format "cell_area_um2 %.1f" $cell_area]
+puts $figures [format "utilization_pct %.1f" [expr {100 * [rsz::utilization]}]]
+puts $figures [format "setup_wns_ps %.1f" [sta::worst_slack -max]]
+puts $figures [format "setup_tns_ps %.1f" [sta::total_negative_slack -max]]
+puts $figures [format "hold_wns_ps %.1f" [sta::worst_slack -min]]
+close $figures

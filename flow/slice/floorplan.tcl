@@ -79,9 +79,9 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 source flow/slice/pdn.tcl
 
 # PINS
-# Every port sits on the south edge, on the 80 um facing the middle of the top.
-set middle [expr {$die_width / 2}]
-set_io_pin_constraint -region [format "bottom:%.3f-%.3f" [expr {$middle - 40}] [expr {$middle + 40}]] \
+# Every port sits on the south edge, on the 80 um nearest the east corner,
+# which each placement at the top turns towards the die centre.
+set_io_pin_constraint -region [format "bottom:%.3f-%.3f" [expr {$die_width - $margin - 80}] [expr {$die_width - $margin}]] \
   -pin_names [get_ports *]
 place_pins -hor_layers M4 -ver_layers M5
 

@@ -1,0 +1,90 @@
+source flow/common.tcl
+
+# SCAN FLOPS
+source flow/scan_swap.tcl
+
+# OUTLINE
+# The slices stand two by two around a strip of top logic whose height is set
+# by the nets that cross it beside the crossbar, not by its cells.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set row_height 0.270
+set site_width 0.054
+set strip_height [expr {ceil(70.0 / $row_height) * $row_height}]
+set channel [expr {round(10.0 / $site_width) * $site_width}]
+
+set slices {}
+set rams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "kve_slice"} {
+    lappend slices [$inst getName]
+  } elseif {[[$inst getMaster] isBlock]} {
+    lappend rams $inst
+  }
+}
+set slices [lsort -dictionary $slices]
+set slice_master [[ord::get_db] findMaster kve_slice]
+set slice_width [expr {[$slice_master getWidth] / double($dbu)}]
+set slice_height [expr {[$slice_master getHeight] / double($dbu)}]
+set die_width [expr {2 * $slice_width + $channel}]
+set die_height [expr {2 * $slice_height + $strip_height}]
+set strip_bottom $slice_height
+set strip_top [expr {$slice_height + $strip_height}]
+puts [format "outline: die %.2f x %.2f um, slices %.2f x %.2f um" $die_width $die_height $slice_width $slice_height]
+
+initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 0 $die_width $die_height]
+source $platform/openRoad/make_tracks.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# SLICES
+# Each port edge faces the strip, and each pin cluster the die centre.
+set east [expr {$slice_width + $channel}]
+place_macro -macro_name [lindex $slices 0] -location [list 0 $strip_top] -orientation R0
+place_macro -macro_name [lindex $slices 1] -location [list $east $strip_top] -orientation MY
+place_macro -macro_name [lindex $slices 2] -location [list 0 0] -orientation MX
+place_macro -macro_name [lindex $slices 3] -location [list $east 0] -orientation R180
+
+# SRAMS
+# Both stand against a long edge of the strip, off the east-west flow, with
+# their pins facing inward: the staging SRAM at the east end under the north
+# edge, the list contexts at the west end over the south edge.
+set halo 2.0
+foreach inst $rams {
+  set master [$inst getMaster]
+  set width [expr {[$master getWidth] / double($dbu)}]
+  set height [expr {[$master getHeight] / double($dbu)}]
+  if {[$master getName] eq "fakeram7_64x256"} {
+    place_macro -macro_name [$inst getName] -orientation R0 \
+      -location [list [expr {$die_width - $halo - $width}] [expr {$strip_top - $halo - $height}]]
+  } else {
+    place_macro -macro_name [$inst getName] -orientation MY -location [list $halo [expr {$strip_bottom + $halo}]]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# TAPS
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $halo -halo_width_y $halo
+
+# POWER
+source flow/top/pdn.tcl
+
+# PINS
+# Host streams enter the strip from the west and the mapping engine from the
+# east, below the staging SRAM. Clock, reset, ring, TAP and scan come up the
+# channel between the south slices.
+set_io_pin_constraint -region [format "left:%.3f-%.3f" $strip_bottom $strip_top] \
+  -pin_names [get_ports {cmd_* cpl_*}]
+set_io_pin_constraint -region [format "right:%.3f-%.3f" $strip_bottom [expr {$strip_top - 50}]] \
+  -pin_names [get_ports {map_*}]
+set_io_pin_constraint -region [format "bottom:%.3f-%.3f" $slice_width $east] \
+  -pin_names [get_ports {clk rst_n ring_* tck tms tdi tdo trst_n test_mode scan_*}]
+place_pins -hor_layers {M4 M6} -ver_layers M5
+
+write_db $::env(RESULTS)/floorplan.odb
+report_design_area
