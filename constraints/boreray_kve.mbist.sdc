@@ -11,6 +11,10 @@ create_clock -name tck -period $tck_period [get_ports tck]
 # BIST is started through the TAP with the scan controls low, as in the system.
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
+# A running March test holds the collar select of both top SRAM wrappers on the controller side. The flop keeps its
+# true value, so its QN is low, and the March paths into the macros are timed at speed. The slices are timed by their
+# views, which hold both sides of their collars.
+set_case_analysis 0 [get_pins u_mbist.running*/QN]
 
 set sdc_dir [file dirname [info script]]
 source $sdc_dir/boreray_kve.common.sdc

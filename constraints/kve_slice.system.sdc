@@ -1,6 +1,8 @@
 # SCAN PORTS
 # The segment heads reach only scan inputs, which scan_en = 0 ignores, so they are held low outside the scan modes.
 set_case_analysis 0 [get_ports scan_in*]
-# The segment tails leave through lockup latches that open on the falling edge of clk and carry shift data alone, so
-# they are timed only in the scan modes.
+# The segment tails leave through lockup latches that open on the falling edge of clk and carry shift data alone.
+# They get the boundary's output budget, and the paths to them are cut here and timed in the scan modes.
+set_output_delay {*}$core -max [expr {0.6 * $period}] [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
 set_false_path -to [get_ports scan_out*]

@@ -2,7 +2,6 @@
   "top": "boreray_kve",
   "files": [
     "rtl/boreray_kve.sv",
-    "rtl/kve_clock_gate.sv",
     "rtl/kve_clock_mux.sv",
     "rtl/kve_completion.sv",
     "rtl/kve_dispatch.sv",
@@ -15,6 +14,7 @@
     "rtl/kve_parser.sv",
     "rtl/kve_reset_sync.sv",
     "rtl/kve_ring.sv",
+    "rtl/kve_ring_counter.sv",
     "rtl/kve_ring_node.sv",
     "rtl/kve_ring_regs.sv",
     "rtl/kve_slice.sv",
@@ -70,6 +70,12 @@
   "bench": {
     "top": "kve_tb",
     "files": [
+      "tb/kve_ref.sv",
+      "tb/kve_mapper.sv",
+      "tb/kve_host.sv",
+      "tb/kve_scoreboard.sv",
+      "tb/kve_ring.sv",
+      "tb/kve_tap.sv",
       "tb/kve_tb.sv"
     ],
     "inc": [],
@@ -81,7 +87,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "tb/kve_model.sv",
+  "model": "tb/kve_ref.sv",
   "macros": [
     {
       "name": "fakeram_256x128",

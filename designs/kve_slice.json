@@ -1,16 +1,16 @@
 {
   "top": "kve_slice",
   "files": [
+    "rtl/kve_fifo.sv",
+    "rtl/kve_mbist.sv",
     "rtl/kve_slice.sv",
-    "rtl/kve_slice_pipe.sv",
     "rtl/kve_slice_compare.sv",
     "rtl/kve_slice_forward.sv",
     "rtl/kve_slice_lru.sv",
+    "rtl/kve_slice_pipe.sv",
     "rtl/kve_slice_response.sv",
     "rtl/kve_slice_sweep.sv",
-    "rtl/kve_sram_256x128.sv",
-    "rtl/kve_mbist.sv",
-    "rtl/kve_fifo.sv"
+    "rtl/kve_sram_256x128.sv"
   ],
   "inc": [],
   "clocks": [
@@ -29,7 +29,6 @@
     "top": "kve_tb",
     "files": [
       "rtl/boreray_kve.sv",
-      "rtl/kve_clock_gate.sv",
       "rtl/kve_clock_mux.sv",
       "rtl/kve_completion.sv",
       "rtl/kve_dispatch.sv",
@@ -40,6 +39,7 @@
       "rtl/kve_parser.sv",
       "rtl/kve_reset_sync.sv",
       "rtl/kve_ring.sv",
+      "rtl/kve_ring_counter.sv",
       "rtl/kve_ring_node.sv",
       "rtl/kve_ring_regs.sv",
       "rtl/kve_sram_128x64.sv",
@@ -48,6 +48,12 @@
       "rtl/kve_tap.sv",
       "rtl/kve_test_ctrl.sv",
       "rtl/kve_top_response_buffer.sv",
+      "tb/kve_ref.sv",
+      "tb/kve_mapper.sv",
+      "tb/kve_host.sv",
+      "tb/kve_scoreboard.sv",
+      "tb/kve_ring.sv",
+      "tb/kve_tap.sv",
       "tb/kve_tb.sv"
     ],
     "inc": [],
@@ -60,7 +66,7 @@
     "instance": "dut.u_slice_0"
   },
   "spec": "doc/specification.rst",
-  "model": "tb/kve_model.sv",
+  "model": "tb/kve_ref.sv",
   "macros": [
     {
       "name": "fakeram_256x128",

@@ -2,9 +2,9 @@ include = "signoff/boreray_kve.limits.toml"
 design = "designs/boreray_kve.json"
 
 [files]
-synth = "build/boreray_kve/1_synth.v"
-def = "build/boreray_kve/6_final.def"
-gds = "build/boreray_kve/6_final.gds"
+synth = "build/boreray_kve/synth.v"
+def = "build/boreray_kve/final.def"
+gds = "build/boreray_kve/final.gds"
 
 # MODES
 [[mode]]
@@ -57,9 +57,9 @@ model = ["models/fakeram7_128x64.sv"]
 
 [[macro]]
 name = "kve_slice"
-lef = "build/kve_slice/views/kve_slice.lef"
-gds = "build/kve_slice/6_final.gds"
-lib = { slow = "build/kve_slice/views/kve_slice_slow.lib", typical = "build/kve_slice/views/kve_slice_typical.lib", fast = "build/kve_slice/views/kve_slice_fast.lib" }
+lef = "build/kve_slice/kve_slice.lef"
+gds = "build/kve_slice/final.gds"
+lib = { slow = "build/kve_slice/kve_slice_slow.lib", typical = "build/kve_slice/kve_slice_typical.lib", fast = "build/kve_slice/kve_slice_fast.lib" }
 
 # RESETS
 [[crossing]]

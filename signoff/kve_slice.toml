@@ -2,9 +2,9 @@ include = "signoff/kve_slice.limits.toml"
 design = "designs/kve_slice.json"
 
 [files]
-synth = "build/kve_slice/1_synth.v"
-def = "build/kve_slice/6_final.def"
-gds = "build/kve_slice/6_final.gds"
+synth = "build/kve_slice/synth.v"
+def = "build/kve_slice/final.def"
+gds = "build/kve_slice/final.gds"
 
 # MODES
 [[mode]]
@@ -52,3 +52,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops after the floorplan and the segments are stitched after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a DLLx1 lockup latch ends each scan segment, so that the next segment may be clocked late"
