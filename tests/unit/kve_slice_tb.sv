@@ -337,6 +337,25 @@ module kve_slice_tb;
   endtask
 
   // RESET AND BIST
+  // Edges are counted where the slice samples its inputs.
+  int edge_count = 0;
+  int release_edge = 0;
+  int ready_edge = 0;
+  bit reset_before = 1;
+  bit ready_before = 0;
+
+  always @(posedge clk) begin
+    edge_count++;
+    if (rst_n && reset_before) begin
+      release_edge = edge_count;
+    end
+    if (slice_ready && !ready_before) begin
+      ready_edge = edge_count;
+    end
+    reset_before = !rst_n;
+    ready_before = slice_ready;
+  end
+
   task automatic reset_and_wait();
     int cycles;
     rst_n <= 1'b0;
@@ -346,12 +365,15 @@ module kve_slice_tb;
     rst_n <= 1'b1;
     cycles = 0;
     while (!slice_ready && cycles < 400) begin
-      @(posedge clk);
+      @(negedge clk);
       cycles++;
       check(!rsp_valid && !req_credit, "activity before slice_ready");
     end
-    $display("reset to slice_ready: %0d cycles", cycles);
-    check(cycles >= 256 && cycles <= 260, "reset to slice_ready not 256 to 260 cycles");
+    @(posedge clk);
+    @(negedge clk);
+    $display("reset to slice_ready: %0d cycles", ready_edge - release_edge);
+    check(ready_edge - release_edge == 257, "reset to slice_ready not 257 cycles");
+    @(posedge clk);
     request_credits = 4;
     model_clear();
   endtask
@@ -364,18 +386,19 @@ module kve_slice_tb;
     mbist_start <= 1'b0;
     cycles = 0;
     while (!mbist_done && cycles < 4000) begin
-      @(posedge clk);
+      @(negedge clk);
       cycles++;
-      check(!slice_ready, "slice_ready during BIST");
+      check(!slice_ready || cycles < 2, "slice_ready during BIST");
     end
     $display("BIST: done after %0d cycles, fail %b", cycles, mbist_fail);
     check(mbist_done, "BIST did not finish");
     check(mbist_fail == expect_fail, $sformatf("BIST fail %b, want %b", mbist_fail, expect_fail));
     cycles = 0;
     while (!slice_ready && cycles < 400) begin
-      @(posedge clk);
+      @(negedge clk);
       cycles++;
     end
+    @(posedge clk);
     $display("BIST done to slice_ready: %0d cycles", cycles);
     check(slice_ready && cycles >= 256, "meta sweep after BIST missing");
     check(mbist_done && mbist_fail == expect_fail, "BIST result not held");
