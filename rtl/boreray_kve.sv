@@ -158,10 +158,6 @@ module boreray_kve #(
 
   logic         hash_valid;
   logic [1:0]   hash_kind;
-  logic [15:0]  hash_cid;
-  logic [4:0]   hash_length;
-  logic [127:0] hash_key;
-  logic [31:0]  hash_value_size;
   logic [1:0]   hash_slice;
   logic [7:0]   hash_set;
   logic [21:0]  hash_signature;
@@ -185,7 +181,7 @@ module boreray_kve #(
   logic [5:0]   read_tag;
   logic [24:0]  read_location;
   logic         dispatch_free;
-  logic [1:0]   map_free;
+  logic         map_free;
   logic [15:0]  response_cid;
   logic [1:0]   response_command;
   logic         pending_valid;
@@ -314,16 +310,10 @@ module boreray_kve #(
     .rst_n          (core_rst_n),
     .in_valid       (entry_valid),
     .in_kind        (entry_kind),
-    .in_cid         (entry_cid),
     .in_length      (entry_length),
     .in_key         (entry_key),
-    .in_value_size  (entry_value_size),
     .out_valid      (hash_valid),
     .out_kind       (hash_kind),
-    .out_cid        (hash_cid),
-    .out_length     (hash_length),
-    .out_key        (hash_key),
-    .out_value_size (hash_value_size),
     .out_slice      (hash_slice),
     .out_set        (hash_set),
     .out_signature  (hash_signature),
@@ -343,10 +333,10 @@ module boreray_kve #(
     .fill_enable         (fill_enable),
     .alloc_valid         (hash_valid),
     .alloc_kind          (hash_kind),
-    .alloc_cid           (hash_cid),
-    .alloc_length        (hash_length),
-    .alloc_key           (hash_key),
-    .alloc_value_size    (hash_value_size),
+    .alloc_cid           (entry_cid),
+    .alloc_length        (entry_length),
+    .alloc_key           (entry_key),
+    .alloc_value_size    (entry_value_size),
     .alloc_slice         (hash_slice),
     .alloc_set           (hash_set),
     .alloc_signature     (hash_signature),

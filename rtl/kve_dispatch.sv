@@ -97,7 +97,6 @@ module kve_dispatch (
   logic [3:0][127:0]  head_key;
   logic [3:0]         head_eligible;
   logic [3:0]         pop;
-  logic [3:0]         buffer_idle;
   logic [1:0]         last_grant;
   logic               grant_found;
   logic [1:0]         grant;
@@ -179,9 +178,11 @@ module kve_dispatch (
     end
   end
 
+  // The data registers load whatever source wins and are read by the slice
+  // only with req_valid, so they need no hold.
   always_ff @(posedge clk) begin
     for (int s = 0; s < 4; s++) begin
-      if (send_lookup[s]) begin
+      if (send_lookup[s] || !send[s]) begin
         req_kind[s] <= KIND_LOOKUP;
         req_tag[s] <= lookup_tag;
         req_set[s] <= lookup_set;
@@ -195,7 +196,7 @@ module kve_dispatch (
         req_length[s] <= staged_length;
         req_key[s] <= staged_key;
         req_location[s] <= staged_op_location;
-      end else if (send_scan[s]) begin
+      end else begin
         req_kind[s] <= KIND_SCAN;
         req_tag[s] <= {1'b0, scan_context};
         req_set[s] <= scan_set[s];
@@ -228,8 +229,7 @@ module kve_dispatch (
       .head_length   (head_length[s]),
       .head_location (head_location[s]),
       .head_key      (head_key[s]),
-      .pop           (pop[s]),
-      .idle          (buffer_idle[s])
+      .pop           (pop[s])
     );
   end
 
@@ -277,6 +277,6 @@ module kve_dispatch (
   assign response_location = head_location[grant];
   assign response_key = head_key[grant];
 
-  assign idle = ~staged_valid & (&buffer_idle);
+  assign idle = ~staged_valid & ~|head_valid;
 
 endmodule

@@ -5,17 +5,11 @@ module kve_hasher (
 
   input  logic         in_valid,
   input  logic [1:0]   in_kind,
-  input  logic [15:0]  in_cid,
   input  logic [4:0]   in_length,
   input  logic [127:0] in_key,
-  input  logic [31:0]  in_value_size,
 
   output logic         out_valid,
   output logic [1:0]   out_kind,
-  output logic [15:0]  out_cid,
-  output logic [4:0]   out_length,
-  output logic [127:0] out_key,
-  output logic [31:0]  out_value_size,
   output logic [1:0]   out_slice,
   output logic [7:0]   out_set,
   output logic [21:0]  out_signature,
@@ -26,56 +20,54 @@ module kve_hasher (
   // Reflected Castagnoli polynomial
   localparam logic [31:0] POLYNOMIAL = 32'h82F63B78;
 
+  localparam int DATA_BITS = 136;          // length byte, then key bytes 0 to 15
+
   logic         fold_valid;
   logic [1:0]   fold_kind;
-  logic [15:0]  fold_cid;
-  logic [4:0]   fold_length;
-  logic [127:0] fold_key;
-  logic [31:0]  fold_value_size;
-  logic [31:0]  head_state;               // after the length and key bytes 0 to 7
-  logic [31:0]  tail_state;               // key bytes 8 to 15 from a zero state
+  logic [31:0]  fold_state;               // CRC register after all 17 bytes
+  logic [DATA_BITS-1:0] data;
+  logic [31:0]  crc_state;
 
-  logic [31:0]  crc;
-
-  function automatic logic [31:0] crc_byte(input logic [31:0] state, input logic [7:0] data);
-    logic [31:0] next;
-    next = state ^ {24'd0, data};
-    for (int b = 0; b < 8; b++) begin
-      next = next[0] ? ((next >> 1) ^ POLYNOMIAL) : (next >> 1);
-    end
-    return next;
-  endfunction
-
-  function automatic logic [31:0] head_fold(input logic [4:0] length, input logic [127:0] key);
-    logic [31:0] state;
-    state = crc_byte(32'hFFFF_FFFF, {3'd0, length});
-    for (int i = 0; i < 8; i++) begin
-      state = crc_byte(state, key[8*i +: 8]);
-    end
-    return state;
-  endfunction
-
-  function automatic logic [31:0] tail_fold(input logic [127:0] key);
-    logic [31:0] state;
-    state = 32'd0;
-    for (int i = 8; i < 16; i++) begin
-      state = crc_byte(state, key[8*i +: 8]);
-    end
-    return state;
-  endfunction
-
-  // Advancing a state over eight zero bytes is linear, so the two halves
-  // computed apart combine with an exclusive or.
-  function automatic logic [31:0] advance(input logic [31:0] state);
+  function automatic logic [31:0] crc_bytes(input logic [31:0] state, input logic [DATA_BITS-1:0] bytes);
     logic [31:0] next;
     next = state;
-    for (int i = 0; i < 8; i++) begin
-      next = crc_byte(next, 8'h00);
+    for (int i = 0; i < DATA_BITS / 8; i++) begin
+      next = next ^ {24'd0, bytes[8*i +: 8]};
+      for (int b = 0; b < 8; b++) begin
+        next = (next >> 1) ^ (POLYNOMIAL & {32{next[0]}});
+      end
     end
     return next;
   endfunction
 
+  function automatic logic [31:0][DATA_BITS-1:0] parity_masks();
+    logic [31:0][DATA_BITS-1:0] masks;
+    logic [31:0] response;
+    for (int i = 0; i < DATA_BITS; i++) begin
+      response = crc_bytes(32'd0, DATA_BITS'(1) << i);
+      for (int j = 0; j < 32; j++) begin
+        masks[j][i] = response[j];
+      end
+    end
+    return masks;
+  endfunction
+
+  // The CRC is affine in the data, so each state bit is a constant and the
+  // parity of a fixed set of data bits. Written that way it builds as
+  // balanced trees, not as the long chain of the bytewise form.
+  localparam logic [31:0][DATA_BITS-1:0] MASKS = parity_masks();
+  localparam logic [31:0] INITIAL_PART = crc_bytes(32'hFFFF_FFFF, '0);
+
+  assign data = {in_key, 3'd0, in_length};
+
+  always_comb begin
+    for (int j = 0; j < 32; j++) begin
+      crc_state[j] = INITIAL_PART[j] ^ (^(data & MASKS[j]));
+    end
+  end
+
   // STAGE 3
+  // Data registers load every cycle and are qualified by the valid flags.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fold_valid <= 1'b0;
@@ -85,20 +77,11 @@ module kve_hasher (
   end
 
   always_ff @(posedge clk) begin
-    if (in_valid) begin
-      fold_kind <= in_kind;
-      fold_cid <= in_cid;
-      fold_length <= in_length;
-      fold_key <= in_key;
-      fold_value_size <= in_value_size;
-      head_state <= head_fold(in_length, in_key);
-      tail_state <= tail_fold(in_key);
-    end
+    fold_kind <= in_kind;
+    fold_state <= crc_state;
   end
 
   // STAGE 4
-  assign crc = ~(advance(head_state) ^ tail_state);
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
@@ -108,16 +91,10 @@ module kve_hasher (
   end
 
   always_ff @(posedge clk) begin
-    if (fold_valid) begin
-      out_kind <= fold_kind;
-      out_cid <= fold_cid;
-      out_length <= fold_length;
-      out_key <= fold_key;
-      out_value_size <= fold_value_size;
-      out_slice <= crc[1:0];
-      out_set <= crc[9:2];
-      out_signature <= crc[31:10];
-    end
+    out_kind <= fold_kind;
+    out_slice <= ~fold_state[1:0];
+    out_set <= ~fold_state[9:2];
+    out_signature <= ~fold_state[31:10];
   end
 
   assign stages_busy = 2'(fold_valid) + 2'(out_valid);

@@ -9,7 +9,7 @@ module kve_hazard #(
   // Allocation, stage 5
   input  logic         alloc_valid,
   input  logic [1:0]   alloc_kind,          // 1 store, 2 retrieve, 3 exist
-  input  logic [15:0]  alloc_cid,
+  input  logic [15:0]  alloc_cid,           // parser stage 2, held through stage 6
   input  logic [4:0]   alloc_length,
   input  logic [127:0] alloc_key,
   input  logic [31:0]  alloc_value_size,
@@ -39,7 +39,7 @@ module kve_hazard #(
   output logic [5:0]   read_tag,
   output logic [24:0]  read_location,
   input  logic         dispatch_free,
-  input  logic [1:0]   map_free,
+  input  logic         map_free,
 
   // Slice responses
   input  logic         response_valid,
@@ -122,8 +122,6 @@ module kve_hazard #(
   logic                 stage5_valid;
   logic                 stage5_lookup;
   logic [1:0]           stage5_kind;
-  logic [15:0]          stage5_cid;
-  logic [31:0]          stage5_value_size;
 
   logic [IN_FLIGHT-1:0] dispatch_request;
   logic [IN_FLIGHT-1:0] map_request;
@@ -141,8 +139,6 @@ module kve_hazard #(
   logic [5:0]           last_completion;
   logic                 map_result_match;
   logic [1:0]           map_result_command;
-  logic                 read_choice_fill;
-  logic [24:0]          read_choice_location;
   logic [1:0]           map_outcome;
 
   logic [7:0]           valid_count;
@@ -208,19 +204,17 @@ module kve_hazard #(
   end
 
   always_ff @(posedge clk) begin
-    if (alloc_valid) begin
-      issue_tag <= alloc_tag;
-      issue_slice <= alloc_slice;
-      issue_set <= alloc_set;
-      issue_length <= alloc_length;
-      issue_key <= alloc_key;
-      stage5_kind <= alloc_kind;
-      stage5_cid <= alloc_cid;
-      stage5_value_size <= alloc_value_size;
-    end
+    issue_tag <= alloc_tag;
+    issue_slice <= alloc_slice;
+    issue_set <= alloc_set;
+    stage5_kind <= alloc_kind;
   end
 
+  // Key, length, CID and value size stay in the parser's stage 2 register
+  // until the end of stage 6, so they are not copied here.
   assign issue_valid = stage5_lookup;
+  assign issue_length = alloc_length;
+  assign issue_key = alloc_key;
 
   // STAGING SCHEDULER
   // The staging write of the stage 5 register always has the port. Reads
@@ -234,20 +228,23 @@ module kve_hazard #(
   end
 
   assign dispatch_ok = dispatch_free & ~(read_valid & ~read_to_map);
-  assign map_ok = map_free > ((read_valid & read_to_map) ? 2'd1 : 2'd0);
+  assign map_ok = map_free & ~(read_valid & read_to_map);
   assign pick_dispatch = ~stage5_valid & dispatch_ok & |dispatch_request & (~prefer_map | ~map_ok | ~|map_request);
   assign pick_map = ~stage5_valid & map_ok & |map_request & ~pick_dispatch;
   assign dispatch_choice = round_robin(dispatch_request, last_dispatch);
   assign map_choice = round_robin(map_request, last_map);
   assign read_choice = pick_map ? map_choice : dispatch_choice;
 
+  // The fill flag and location are looked up a cycle after the pick, from
+  // the registered tag, to keep them off the arbitration path. Only a fill
+  // is read after the completion has been set up.
   always_comb begin
-    read_choice_fill = 1'b0;
-    read_choice_location = 25'd0;
+    read_fill = 1'b0;
+    read_location = 25'd0;
     for (int i = 0; i < IN_FLIGHT; i++) begin
-      if (read_choice == 6'(i)) begin
-        read_choice_fill = (state[i] == FILL_REQ);
-        read_choice_location = location[i];
+      if (read_tag == 6'(i)) begin
+        read_fill = (completion[i] != CPL_NONE);
+        read_location = location[i];
       end
     end
   end
@@ -255,8 +252,8 @@ module kve_hazard #(
   assign staging_enable = stage5_valid | pick_dispatch | pick_map;
   assign staging_write = stage5_valid;
   assign staging_address = stage5_valid ? issue_tag : read_choice;
-  assign staging_write_data = {63'd0, stage5_kind, stage5_value_size, stage5_cid,
-                               issue_slice, issue_set, issue_length, issue_key};
+  assign staging_write_data = {63'd0, stage5_kind, alloc_value_size, alloc_cid,
+                               issue_slice, issue_set, alloc_length, alloc_key};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -278,12 +275,8 @@ module kve_hazard #(
   end
 
   always_ff @(posedge clk) begin
-    if (pick_dispatch | pick_map) begin
-      read_to_map <= pick_map;
-      read_fill <= read_choice_fill;
-      read_tag <= read_choice;
-      read_location <= read_choice_location;
-    end
+    read_to_map <= pick_map;
+    read_tag <= read_choice;
   end
 
   // MAPPING RESULT

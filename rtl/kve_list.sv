@@ -3,7 +3,7 @@ module kve_list (
   input  logic               clk,
   input  logic               rst_n,
 
-  // New list, stage 2
+  // New list, stage 2; the parser holds the fields until the context is written
   input  logic               entry_list,
   input  logic [15:0]        entry_cid,
   input  logic [4:0]         entry_length,
@@ -66,10 +66,6 @@ module kve_list (
   logic         intake_writing;
   logic [4:0]   intake_context;
   logic [1:0]   intake_word;
-  logic [15:0]  intake_cid;
-  logic [4:0]   intake_length;
-  logic [127:0] intake_prefix;
-  logic [15:0]  intake_max_count;
   logic         free_found;
   logic [4:0]   free_context;
   logic         intake_start;
@@ -103,8 +99,9 @@ module kve_list (
   logic         loaded_finished;
 
   // INTAKE
-  // A new list is written to a free context one word per cycle; the context
-  // joins the walk rotation only once all four words are in place.
+  // A new list is written to a free context one word per cycle, and the
+  // context joins the walk rotation only once all four words are in place.
+  // Intake stays closed until then, which keeps the parser's fields stable.
   always_comb begin
     free_found = 1'b0;
     free_context = 5'd0;
@@ -142,12 +139,6 @@ module kve_list (
   end
 
   always_ff @(posedge clk) begin
-    if (entry_list) begin
-      intake_cid <= entry_cid;
-      intake_length <= entry_length;
-      intake_prefix <= entry_key;
-      intake_max_count <= entry_max_count;
-    end
     if (intake_start) begin
       intake_context <= free_context;
     end
@@ -155,9 +146,9 @@ module kve_list (
 
   always_comb begin
     case (intake_word)
-      2'd0: intake_data = intake_prefix[63:0];
-      2'd1: intake_data = intake_prefix[127:64];
-      2'd2: intake_data = {27'd0, intake_length, intake_max_count, intake_cid};
+      2'd0: intake_data = entry_key[63:0];
+      2'd1: intake_data = entry_key[127:64];
+      2'd2: intake_data = {27'd0, entry_length, entry_max_count, entry_cid};
       default: intake_data = 64'd0;
     endcase
   end

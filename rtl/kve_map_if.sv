@@ -7,7 +7,7 @@ module kve_map_if (
   input  logic         request_load,
   input  logic [5:0]   request_tag,
   input  logic [255:0] staged_word,
-  output logic [1:0]   request_free,        // free request slots
+  output logic         request_free,
 
   // Mapping request stream
   output logic         map_req_valid,
@@ -30,7 +30,6 @@ module kve_map_if (
 );
 
   localparam logic [1:0] KIND_STORE = 2'd1;
-  localparam int QUEUE_DEPTH = 2;
 
   logic [127:0] key;
   logic [4:0]   length;
@@ -38,9 +37,6 @@ module kve_map_if (
   logic [31:0]  value_size;
   logic [1:0]   command;
   logic         store;
-  logic [191:0] request;
-  logic         queue_empty;
-  logic [1:0]   queue_count;
 
   // REQUEST BUILDER
   assign key = staged_word[127:0];
@@ -50,27 +46,27 @@ module kve_map_if (
   assign command = staged_word[192:191];
   assign store = (command == KIND_STORE);
 
-  assign request = {store ? value_size : 32'd0, cid, store ? 2'd1 : 2'd0, request_tag, 3'd0, length, key};
+  // The tracker starts a staging read only while this register is free, and
+  // no other read is on its way here.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      map_req_valid <= 1'b0;
+    end else if (request_load) begin
+      map_req_valid <= 1'b1;
+    end else if (sent) begin
+      map_req_valid <= 1'b0;
+    end
+  end
 
-  kve_fifo #(
-    .WIDTH (192),
-    .DEPTH (QUEUE_DEPTH)
-  ) u_request_fifo (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .push      (request_load),
-    .push_data (request),
-    .pop       (sent),
-    .pop_data  (map_req_data),
-    .empty     (queue_empty),
-    .full      (),
-    .count     (queue_count)
-  );
+  always_ff @(posedge clk) begin
+    if (request_load) begin
+      map_req_data <= {store ? value_size : 32'd0, cid, store ? 2'd1 : 2'd0, request_tag, 3'd0, length, key};
+    end
+  end
 
-  assign map_req_valid = ~queue_empty;
   assign sent = map_req_valid & map_req_ready;
   assign sent_tag = map_req_data[141:136];
-  assign request_free = 2'(QUEUE_DEPTH) - queue_count;
+  assign request_free = ~map_req_valid;
 
   // RESPONSE CAPTURE
   always_ff @(posedge clk) begin
@@ -84,14 +80,12 @@ module kve_map_if (
   end
 
   always_ff @(posedge clk) begin
-    if (map_rsp_valid && map_rsp_ready) begin
-      result_tag <= map_rsp_data[5:0];
-      result_status <= map_rsp_data[7:6];
-      result_location <= map_rsp_data[32:8];
-    end
+    result_tag <= map_rsp_data[5:0];
+    result_status <= map_rsp_data[7:6];
+    result_location <= map_rsp_data[32:8];
   end
 
-  assign idle = queue_empty & ~result_valid;
+  assign idle = ~map_req_valid & ~result_valid;
 
   logic unused_fields;
   assign unused_fields = ^{staged_word[255:193], staged_word[142:133], map_rsp_data[63:33]};

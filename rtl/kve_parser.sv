@@ -174,8 +174,12 @@ module kve_parser #(
     end
   end
 
+  // The stage 2 data registers load only for well-formed entries, which are
+  // at least four cycles apart. They therefore hold an entry until the end of
+  // its stage 6, where the staging write and the first dispatch read the key
+  // from here, and hold a list until the iterator has written its context.
   always_ff @(posedge clk) begin
-    if (stage1_valid) begin
+    if (stage1_valid && !malformed) begin
       entry_kind <= decoded_kind;
       entry_cid <= raw_cid;
       entry_length <= raw_length[4:0];

@@ -1,4 +1,4 @@
-// Response register and credit buffer for one slice.
+// Response credit buffer for one slice.
 module kve_top_response_buffer #(
   parameter int DEPTH = 8,                // response credits of the slice
   parameter int KEY_DEPTH = 4             // scan matches of one outstanding scan
@@ -26,65 +26,22 @@ module kve_top_response_buffer #(
   output logic [4:0]   head_length,
   output logic [24:0]  head_location,
   output logic [127:0] head_key,
-  input  logic         pop,
-
-  output logic         idle
+  input  logic         pop
 );
 
   localparam logic [1:0] KIND_SCAN = 2'd2;
   localparam int BEAT_WIDTH = 40;
 
-  logic                  capture_valid;
-  logic [1:0]            capture_kind;
-  logic [5:0]            capture_tag;
-  logic                  capture_hit;
-  logic                  capture_last;
-  logic [4:0]            capture_length;
-  logic [24:0]           capture_location;
-  logic [127:0]          capture_key;
-  logic [BEAT_WIDTH-1:0] capture_beat;
-
   logic                  queue_empty;
-  logic                  queue_push;
-  logic                  queue_pop;
-  logic [BEAT_WIDTH-1:0] queue_head;
   logic                  key_push;
   logic                  key_pop;
-  logic [127:0]          key_head;
-  logic                  head_scan_match;
 
   // CROSSING 2
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      capture_valid <= 1'b0;
-    end else begin
-      capture_valid <= rsp_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rsp_valid) begin
-      capture_kind <= rsp_kind;
-      capture_tag <= rsp_tag;
-      capture_hit <= rsp_hit;
-      capture_last <= rsp_last;
-      capture_length <= rsp_length;
-      capture_location <= rsp_location;
-      capture_key <= rsp_key;
-    end
-  end
-
-  assign capture_beat = {capture_kind, capture_tag, capture_hit, capture_last, capture_length, capture_location};
-
-  // CREDIT QUEUE
-  // The response register is read directly while the queue is empty, which
-  // keeps a hit at one cycle between the response register and the
-  // completion register. Keys are kept only for scan matches.
-  assign queue_pop = pop & ~queue_empty;
-  assign queue_push = capture_valid & ~(queue_empty & pop);
-  assign key_push = queue_push & (capture_kind == KIND_SCAN) & capture_hit;
-  assign head_scan_match = (head_kind == KIND_SCAN) & head_hit;
-  assign key_pop = queue_pop & head_scan_match;
+  // The queue entries are the response register of the crossing, so a beat
+  // from the slice goes straight into flops and the oldest one is read out
+  // in the next cycle. Keys are kept only for scan matches.
+  assign key_push = rsp_valid & (rsp_kind == KIND_SCAN) & rsp_hit;
+  assign key_pop = pop & (head_kind == KIND_SCAN) & head_hit;
 
   kve_fifo #(
     .WIDTH (BEAT_WIDTH),
@@ -92,10 +49,10 @@ module kve_top_response_buffer #(
   ) u_beat_fifo (
     .clk       (clk),
     .rst_n     (rst_n),
-    .push      (queue_push),
-    .push_data (capture_beat),
-    .pop       (queue_pop),
-    .pop_data  (queue_head),
+    .push      (rsp_valid),
+    .push_data ({rsp_kind, rsp_tag, rsp_hit, rsp_last, rsp_length, rsp_location}),
+    .pop       (pop),
+    .pop_data  ({head_kind, head_tag, head_hit, head_last, head_length, head_location}),
     .empty     (queue_empty),
     .full      (),
     .count     ()
@@ -108,19 +65,15 @@ module kve_top_response_buffer #(
     .clk       (clk),
     .rst_n     (rst_n),
     .push      (key_push),
-    .push_data (capture_key),
+    .push_data (rsp_key),
     .pop       (key_pop),
-    .pop_data  (key_head),
+    .pop_data  (head_key),
     .empty     (),
     .full      (),
     .count     ()
   );
 
-  // HEAD
-  assign head_valid = ~queue_empty | capture_valid;
-  assign {head_kind, head_tag, head_hit, head_last, head_length, head_location} =
-         queue_empty ? capture_beat : queue_head;
-  assign head_key = queue_empty ? capture_key : key_head;
+  assign head_valid = ~queue_empty;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -129,7 +82,5 @@ module kve_top_response_buffer #(
       rsp_credit <= pop & head_valid;
     end
   end
-
-  assign idle = ~head_valid;
 
 endmodule

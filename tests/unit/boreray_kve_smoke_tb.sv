@@ -116,6 +116,41 @@ module boreray_kve_smoke_tb;
     if (cmd_valid && cmd_ready && !quiet) $display("  %0d beat %0d last %0d data %h", cycle, dut.u_parser.beat_index, cmd_last, cmd_data[31:0]);
   end
 
+  // HASH CHECK
+  // Bitwise CRC-32C, as the interface note defines it, against the hasher
+  function automatic logic [31:0] crc32c(input logic [7:0] bytes [], input int count);
+    logic [31:0] crc;
+    crc = 32'hFFFF_FFFF;
+    for (int i = 0; i < count; i++) begin
+      crc = crc ^ {24'd0, bytes[i]};
+      for (int b = 0; b < 8; b++) crc = crc[0] ? ((crc >> 1) ^ 32'h82F63B78) : (crc >> 1);
+    end
+    return ~crc;
+  endfunction
+
+  logic [31:0] expected_crc[$];
+  int hash_checks = 0;
+  int hash_errors = 0;
+
+  always @(posedge clk) begin
+    if (dut.entry_valid) begin
+      logic [7:0] bytes [];
+      bytes = new[17];
+      bytes[0] = {3'd0, dut.entry_length};
+      for (int i = 0; i < 16; i++) bytes[i + 1] = dut.entry_key[8*i +: 8];
+      expected_crc.push_back(crc32c(bytes, 17));
+    end
+    if (dut.hash_valid) begin
+      logic [31:0] expected;
+      expected = expected_crc.pop_front();
+      hash_checks++;
+      if ({dut.hash_signature, dut.hash_set, dut.hash_slice} !== expected) begin
+        hash_errors++;
+        $error("hash %h, expected %h", {dut.hash_signature, dut.hash_set, dut.hash_slice}, expected);
+      end
+    end
+  end
+
   // COMPLETION MONITOR
   int completions = 0;
   int records = 0;
@@ -215,6 +250,15 @@ module boreray_kve_smoke_tb;
     logic [127:0] key_a;
     key_a = 128'h0000_0000_0000_0000_0000_0055_4433_2211;
 
+    begin
+      logic [7:0] check [];
+      check = new[9];
+      for (int i = 0; i < 9; i++) check[i] = 8'h31 + 8'(i);
+      if (crc32c(check, 9) !== 32'hE306_9283) begin
+        $error("reference CRC-32C of 123456789 is %h", crc32c(check, 9));
+        failures++;
+      end
+    end
     repeat (20) @(posedge clk);
     rst_n <= 1'b1;
     wait (cmd_ready === 1'b1);
@@ -312,6 +356,8 @@ module boreray_kve_smoke_tb;
     end
     $display("FIGURE cycles_per_command %0.3f", real'(last_accept - first_accept) / real'(WORKLOAD - 1));
 
+    $display("%0d hashes checked, %0d wrong", hash_checks, hash_errors);
+    if (hash_errors != 0) failures++;
     $display("%0d completions, %0d records, %0d mapping requests", completions, records, map_requests);
     $display("%0d passed, %0d failed", passes, failures);
     $finish;
