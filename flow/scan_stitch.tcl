@@ -1,34 +1,68 @@
 set block [ord::get_db_block]
 set lockup_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_R]
 
-# SEGMENTS
+# The clock domain of a flop is the first clock net, walking back from its
+# clock pin, that no buffer, inverter or clock gate drives.
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set master [[$driver getInst] getMaster]
+    if {![regexp {^(ICG|BUF|INV|HB)} [$master getName]]} {
+      break
+    }
+    set input [[$driver getInst] findITerm [expr {[string match ICG* [$master getName]] ? "CLK" : "A"}]]
+    set net [$input getNet]
+  }
+  return [$net getName]
+}
+
+# A lockup latch ends the run of one clock domain: it holds the last bit
+# through the high phase, so that the next flop may be clocked late.
+proc add_lockup {block master name last next_net} {
+  set lockup [odb::dbInst_create $block $master $name]
+  [$lockup findITerm CLK] connect [[$last findITerm CLK] getNet]
+  [$lockup findITerm D] connect [[$last findITerm QN] getNet]
+  [$lockup findITerm Q] connect $next_net
+  $lockup setLocation {*}[$last getLocation]
+  $lockup setPlacementStatus PLACED
+}
+
+# BANDS
 # Flops are cut into one band a segment by x. Each segment climbs the west
-# half of its band and comes down the east half, so that both ends lie at the
-# south edge beside the ports.
+# half of its band and comes down the east half, so that both ends lie near
+# the port edge, and takes one clock domain after the other.
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
-    lappend flops [list $inst {*}[$inst getLocation]]
+    lappend flops [list $inst {*}[$inst getLocation] [clock_root [$inst findITerm CLK]]]
   }
 }
-set segment_count [llength [get_ports scan_in*]]
 set flops [lsort -integer -index 1 $flops]
 set total [llength $flops]
+set segment_count [llength [get_ports scan_in*]]
 
+set slices {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "kve_slice"} {
+    lappend slices [$inst getName]
+  }
+}
+set slices [lsort -dictionary $slices]
+
+# ENDS
+# In a slice the RTL leaves the scan ports open: the segment runs from
+# scan_in to scan_out, whose tie-off driver goes. At the top, chain c's
+# segment follows segment c % 4 of slice c / 4, ahead of the SCAN_CFG muxes.
+set ends {}
 for {set segment 0} {$segment < $segment_count} {incr segment} {
-  set first [expr {$segment * $total / $segment_count}]
-  set last [expr {($segment + 1) * $total / $segment_count - 1}]
-  set band [lrange $flops $first $last]
-  set half [expr {[llength $band] / 2}]
-  set up [lsort -integer -index 2 [lrange $band 0 [expr {$half - 1}]]]
-  set down [lsort -integer -decreasing -index 2 [lrange $band $half end]]
-  set chain [lmap flop [concat $up $down] {lindex $flop 0}]
-
-  # Where the RTL leaves the scan ports open, the segment runs from scan_in to
-  # scan_out, whose tie-off driver goes. Else it is cut into the net behind scan_in.
-  set head [[$block findBTerm "scan_in\[$segment\]"] getNet]
-  set loads [$head getITerms]
-  if {[llength $loads] == 0} {
+  if {[llength $slices] == 0} {
+    set start [$block findBTerm "scan_in\[$segment\]"]
+    set x [[$start getBBox] xMin]
+    set head [$start getNet]
     set tail [[$block findBTerm "scan_out\[$segment\]"] getNet]
     foreach iterm [$tail getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -36,33 +70,59 @@ for {set segment 0} {$segment < $segment_count} {incr segment} {
       }
     }
   } else {
+    set start [[$block findInst [lindex $slices [expr {$segment / 4}]]] findITerm "scan_out\[[expr {$segment % 4}]\]"]
+    set x [lindex [$start getAvgXY] 1]
+    set head [$start getNet]
     set tail [odb::dbNet_create $block "scan_segment_$segment"]
-    foreach iterm $loads {
-      $iterm disconnect
-      $iterm connect $tail
+    foreach iterm [$head getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $tail
+      }
+    }
+    foreach bterm [$head getBTerms] {
+      $bterm connect $tail
     }
   }
+  lappend ends [list $segment $x $head $tail]
+}
 
-  # CHAIN
+# CHAINS
+# Bands go to the segments in the order of their heads from west to east.
+set band_index 0
+foreach end [lsort -integer -index 1 $ends] {
+  lassign $end segment x head tail
+  set first [expr {$band_index * $total / $segment_count}]
+  set last [expr {($band_index + 1) * $total / $segment_count - 1}]
+  incr band_index
+  set band [lrange $flops $first $last]
+  set half [expr {[llength $band] / 2}]
+  set up [lsort -integer -index 2 [lrange $band 0 [expr {$half - 1}]]]
+  set down [lsort -integer -decreasing -index 2 [lrange $band $half end]]
+  set runs [dict create]
+  foreach flop [concat $up $down] {
+    dict lappend runs [lindex $flop 3] [lindex $flop 0]
+  }
+
   set previous $head
-  foreach flop $chain {
-    [$flop findITerm SI] connect $previous
-    set previous [[$flop findITerm QN] getNet]
-    if {$previous eq "NULL"} {
-      set previous [odb::dbNet_create $block "[$flop getName]_scan"]
-      [$flop findITerm QN] connect $previous
+  set run_index 0
+  dict for {root chain} $runs {
+    if {$run_index > 0} {
+      set next [odb::dbNet_create $block "scan_lockup_${segment}_${run_index}_q"]
+      add_lockup $block $lockup_master "scan_lockup_${segment}_$run_index" $last_flop $next
+      set previous $next
     }
+    foreach flop $chain {
+      [$flop findITerm SI] connect $previous
+      set previous [[$flop findITerm QN] getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "[$flop getName]_scan"]
+        [$flop findITerm QN] connect $previous
+      }
+      set last_flop $flop
+    }
+    incr run_index
   }
-
-  # LOCKUP LATCH
-  # The latch holds the last bit through the high phase, so that the next
-  # segment, on another tree, may be clocked late.
-  set end [lindex $chain end]
-  set lockup [odb::dbInst_create $block $lockup_master "scan_lockup_$segment"]
-  [$lockup findITerm CLK] connect [[$end findITerm CLK] getNet]
-  [$lockup findITerm D] connect $previous
-  [$lockup findITerm Q] connect $tail
-  $lockup setLocation {*}[$end getLocation]
-  $lockup setPlacementStatus PLACED
-  puts "scan segment $segment: [llength $chain] flops"
+  add_lockup $block $lockup_master "scan_lockup_$segment" $last_flop $tail
+  puts "scan segment $segment: [llength $band] flops in [dict size $runs] clock domains"
 }
