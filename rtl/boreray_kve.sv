@@ -135,6 +135,7 @@ module boreray_kve #(
   // CORE UNITS
   logic         intake_open;
   logic         response_enable;
+  logic         core_empty;
   logic [6:0]   commands_ahead;
   logic         list_waiting;
   logic         fill_enable;
@@ -248,7 +249,8 @@ module boreray_kve #(
   // INTAKE AND DRAIN
   // Intake closes at a BIST request and stays closed through the run and the
   // meta sweep. The run waits until no accepted entry is left anywhere, so a
-  // command in the parser or hasher never meets a macro under test.
+  // command in the parser or hasher never meets a macro under test. Mapping
+  // responses close once the drained core has nothing outstanding.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       slice_ready_q <= 4'd0;
@@ -260,9 +262,8 @@ module boreray_kve #(
       slice_ready_q <= slice_ready;
       slice_mbist_done_q <= slice_mbist_done;
       intake_open <= slices_ready & ~bist_active;
-      response_enable <= slices_ready & ~bist_running;
-      drained <= ~parser_busy & (hash_busy == 2'd0) & tracker_empty & dispatch_idle & map_idle &
-                 list_idle & completion_idle;
+      response_enable <= slices_ready & ~bist_running & ~(drain_request & core_empty);
+      drained <= core_empty;
     end
   end
 
@@ -271,6 +272,8 @@ module boreray_kve #(
   end
 
   assign slices_ready = &slice_ready_q;
+  assign core_empty = ~parser_busy & (hash_busy == 2'd0) & tracker_empty & dispatch_idle & map_idle &
+                      list_idle & completion_idle;
   assign commands_ahead = occupancy + 7'(hash_busy);
 
   // PARSER
@@ -815,6 +818,6 @@ module boreray_kve #(
 
   // Status bits are read through the TAP
   logic unused_test;
-  assign unused_test = ^{drain_request, top_mbist_busy};
+  assign unused_test = top_mbist_busy;
 
 endmodule

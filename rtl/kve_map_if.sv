@@ -17,7 +17,7 @@ module kve_map_if (
   output logic [5:0]   sent_tag,
 
   // Mapping response stream
-  input  logic         response_enable,     // out of reset and no BIST run
+  input  logic         response_enable,     // register: out of reset and no BIST run
   input  logic         map_rsp_valid,
   output logic         map_rsp_ready,
   input  logic [63:0]  map_rsp_data,
@@ -69,12 +69,12 @@ module kve_map_if (
   assign request_free = ~map_req_valid;
 
   // RESPONSE CAPTURE
+  assign map_rsp_ready = response_enable;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      map_rsp_ready <= 1'b0;
       result_valid <= 1'b0;
     end else begin
-      map_rsp_ready <= response_enable;
       result_valid <= map_rsp_valid & map_rsp_ready;
     end
   end

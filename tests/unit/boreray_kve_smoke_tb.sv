@@ -1,9 +1,11 @@
 // Smoke test of the top: one of each command, malformed entries and a miss workload.
 `timescale 1ns / 1ps
-module boreray_kve_smoke_tb;
+module boreray_kve_smoke_tb #(
+  parameter int IN_FLIGHT = 32
+);
 
   localparam int MAP_LATENCY = 96;
-  localparam int WORKLOAD = 400;
+  localparam int WORKLOAD = 2000;
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
@@ -30,7 +32,9 @@ module boreray_kve_smoke_tb;
   always #0.5555 clk = ~clk;
   always #2 ring_clk = ~ring_clk;
 
-  boreray_kve dut (
+  boreray_kve #(
+    .IN_FLIGHT (IN_FLIGHT)
+  ) dut (
     .clk            (clk),
     .rst_n          (rst_n),
     .cmd_valid      (cmd_valid),
@@ -114,6 +118,16 @@ module boreray_kve_smoke_tb;
 
   always @(posedge clk) begin
     if (cmd_valid && cmd_ready && !quiet) $display("  %0d beat %0d last %0d data %h", cycle, dut.u_parser.beat_index, cmd_last, cmd_data[31:0]);
+  end
+
+  // INTAKE STALLS
+  int refused = 0;
+  int most_in_flight = 0;
+  bit measuring = 1'b0;
+
+  always @(posedge clk) begin
+    if (measuring && cmd_valid && !cmd_ready) refused++;
+    if (measuring && dut.occupancy > most_in_flight) most_in_flight = dut.occupancy;
   end
 
   // HASH CHECK
@@ -340,6 +354,7 @@ module boreray_kve_smoke_tb;
 
     $display("workload: %0d retrieve misses with distinct keys, latency %0d", WORKLOAD, MAP_LATENCY);
     quiet = 1'b1;
+    measuring = 1'b1;
     first_accept = 0;
     last_accept = 0;
     for (int n = 0; n < WORKLOAD; n++) begin
@@ -347,7 +362,9 @@ module boreray_kve_smoke_tb;
       if (n == 0) first_accept = cycle;
       last_accept = cycle;
     end
+    measuring = 1'b0;
     wait_cycles(400);
+    $display("  %0d cycles refused, at most %0d tracker entries in use", refused, most_in_flight);
     for (int n = 0; n < WORKLOAD; n++) begin
       if (!status_of.exists(16'h1000 + n) || status_of[16'h1000 + n] !== 8'h00) begin
         $error("workload cid %h missing or failed", 16'h1000 + n);
@@ -355,6 +372,34 @@ module boreray_kve_smoke_tb;
       end
     end
     $display("FIGURE cycles_per_command %0.3f", real'(last_accept - first_accept) / real'(WORKLOAD - 1));
+
+    quiet = 1'b0;
+    $display("BIST request just after the last beat of a retrieve");
+    send(8'h02, 16'h0F01, 8'd5, key_a);
+    force dut.bist_request = 1'b1;
+    wait (dut.bist_acknowledge === 1'b1);
+    force dut.bist_request = 1'b0;
+    wait (dut.bist_running === 1'b1);
+    $display("  %0d BIST run starts", cycle);
+    expect_completion(16'h0F01, 8'h00, "retrieve before BIST");
+    if (cmd_ready !== 1'b0 || map_rsp_ready !== 1'b0) begin
+      $error("intake or mapping responses open during the run");
+      failures++;
+    end
+    wait (cmd_ready === 1'b1);
+    $display("  %0d cmd_ready again, MBIST status %h", cycle, dut.u_test_ctrl.status_value);
+    if (dut.u_test_ctrl.status_value[3:2] !== 2'b11) begin
+      $error("MBIST not done and passed");
+      failures++;
+    end
+    release dut.bist_request;
+    send(8'h02, 16'h0F02, 8'd5, key_a);
+    wait_cycles(150);
+    expect_completion(16'h0F02, 8'h00, "retrieve after BIST");
+    if (location_of[16'h0F02] !== 25'h332211) begin
+      $error("cache not emptied by BIST, location %h", location_of[16'h0F02]);
+      failures++;
+    end
 
     $display("%0d hashes checked, %0d wrong", hash_checks, hash_errors);
     if (hash_errors != 0) failures++;
@@ -364,7 +409,7 @@ module boreray_kve_smoke_tb;
   end
 
   initial begin
-    #200000;
+    #1000000;
     $error("timeout");
     $finish;
   end
