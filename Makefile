@@ -55,7 +55,7 @@ views-slice: $(SLICE_VIEWS)
 synth-top: $(TOP_DIR)/synth.v
 floorplan-top: $(TOP_DIR)/floorplan.odb
 place-top: $(TOP_DIR)/place.odb $(TOP_DIR)/reports/place.png
-groute-top: $(TOP_DIR)/groute.odb
+groute-top: $(TOP_DIR)/groute.odb $(TOP_DIR)/reports/congestion.png
 
 clean:
 	rm -rf $(SLICE_DIR) $(TOP_DIR)
@@ -65,13 +65,19 @@ include tools/tools.mk
 # PICTURES
 # Drawn from the DEF, because the viewer cannot read the router's database.
 $(SLICE_DIR)/reports/place.png: $(SLICE_DIR)/place.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< IMAGE=$@ RESOLUTION=0.1 \
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< IMAGE=$@ RESOLUTION=0.1 HEATMAP= \
 	  MACRO_LEFS='$(SLICE_MACRO_LEFS)' \
 	  openroad -exit -no_splash -gui flow/picture.tcl > $(SLICE_DIR)/logs/picture.log 2>&1
 	test -s $@
 
 $(TOP_DIR)/reports/place.png: $(TOP_DIR)/place.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< IMAGE=$@ RESOLUTION=0.25 \
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< IMAGE=$@ RESOLUTION=0.25 HEATMAP= \
 	  MACRO_LEFS='$(TOP_MACRO_LEFS)' \
 	  openroad -exit -no_splash -gui flow/picture.tcl > $(TOP_DIR)/logs/picture.log 2>&1
+	test -s $@
+
+$(TOP_DIR)/reports/congestion.png: $(TOP_DIR)/place.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< IMAGE=$@ RESOLUTION=0.25 \
+	  HEATMAP='Estimated Congestion (RUDY)' MACRO_LEFS='$(TOP_MACRO_LEFS)' \
+	  openroad -exit -no_splash -gui flow/picture.tcl > $(TOP_DIR)/logs/congestion_picture.log 2>&1
 	test -s $@

@@ -11,6 +11,12 @@ read_def $::env(DEF)
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 
+# The congestion picture shows the placement's wire estimate over the cells.
+if {$::env(HEATMAP) ne ""} {
+  gui::set_display_controls "Instances/StdCells/*" visible false
+  gui::set_display_controls "Heat Maps/$::env(HEATMAP)" visible true
+}
+
 # Without an area the offscreen view has no size yet, and nothing is written.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

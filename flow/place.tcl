@@ -16,7 +16,7 @@ write_def $::env(RESULTS)/place.def
 
 # REPORTS
 estimate_parasitics -placement
-report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {fanout cap slew} > $::env(REPORTS)/place_paths.txt
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded -fields {fanout cap slew} > $::env(REPORTS)/place_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS)/place_limits.txt
 
 # FIGURES

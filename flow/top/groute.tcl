@@ -12,6 +12,6 @@ write_db $::env(RESULTS)/groute.odb
 
 # REPORTS
 estimate_parasitics -global_routing
-report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {fanout cap slew} > $::env(REPORTS)/groute_paths.txt
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded -fields {fanout cap slew} > $::env(REPORTS)/groute_paths.txt
 report_worst_slack -max > $::env(REPORTS)/groute_summary.txt
 report_tns >> $::env(REPORTS)/groute_summary.txt

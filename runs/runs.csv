@@ -1,0 +1,6 @@
+run,level,rtl,stage,synth_cells,placed_cells,slvt_pct,utilization_pct,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,record
+r01,kve_slice,218def5,place,19529,20919,0.0,56.8,102.4,0.0,-6.4,,,3594.4,r01_slice_first_placement.rst
+r02,boreray_kve,bfbb60a,place,49374,54897,10.7,90.1,-96.6,-3361.6,7.4,,,8435.6,r02_top_crc_depth.rst
+r02,boreray_kve,bfbb60a,groute,49374,54897,10.7,90.1,-102.2,-3918.8,,439,,8435.6,r02_top_crc_depth.rst
+r03,boreray_kve,fe2c1b7,place,40658,44299,1.0,88.6,73.0,0.0,-5.2,,,6973.5,r03_top_global_route.rst
+r03,boreray_kve,fe2c1b7,groute,40658,44299,1.0,88.6,49.4,0.0,,112,,6973.5,r03_top_global_route.rst
