@@ -2,6 +2,7 @@
 module kve_fifo #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 4,
+  parameter bit BYPASS = 1'b0,   // an empty FIFO passes push_data through
   localparam int COUNT_WIDTH = $clog2(DEPTH + 1)
 ) (
   input  logic                   clk,
@@ -21,14 +22,20 @@ module kve_fifo #(
   logic [WIDTH-1:0]         entries [DEPTH];
   logic [POINTER_WIDTH-1:0] write_pointer;
   logic [POINTER_WIDTH-1:0] read_pointer;
+  logic                     write;
+  logic                     through;
   logic                     do_push;
   logic                     do_pop;
 
+  // In bypass mode a word pushed and popped at once while the FIFO is empty
+  // never counts. It is still written, so pop stays off the storage enables.
   assign empty = (count == '0);
   assign full = (count == COUNT_WIDTH'(DEPTH));
-  assign do_push = push & ~full;
+  assign write = push & ~full;
+  assign through = BYPASS & push & pop & empty;
+  assign do_push = write & ~through;
   assign do_pop = pop & ~empty;
-  assign pop_data = entries[read_pointer];
+  assign pop_data = (BYPASS && empty) ? push_data : entries[read_pointer];
 
   // POINTERS AND COUNT
   always_ff @(posedge clk) begin
@@ -53,7 +60,7 @@ module kve_fifo #(
 
   // STORAGE
   always_ff @(posedge clk) begin
-    if (do_push) begin
+    if (write) begin
       entries[write_pointer] <= push_data;
     end
   end

@@ -32,7 +32,7 @@ module kve_slice (
   output logic [4:0]   mbist_fail
 );
 
-  localparam int REQUEST_WIDTH = 2 + 6 + 8 + 5 + 128 + 25;
+  localparam int REQUEST_WIDTH = 2 + 6 + 8 + 4 + 128 + 25;
 
   // SCAN
   // Chains are stitched after placement, and scan_out is tied off until then.
@@ -48,10 +48,15 @@ module kve_slice (
   logic                     in_valid;
   logic [REQUEST_WIDTH-1:0] in_request;
 
+  // Lengths are 1 to 16, so their low four bits less one give the meta field.
+  logic unused_length;
+
+  assign unused_length = req_length[4];
+
   always_ff @(posedge clk) begin
     reset_n <= rst_n;
     start_bist <= mbist_start;
-    in_request <= {req_kind, req_tag, req_set, req_length, req_key, req_location};
+    in_request <= {req_kind, req_tag, req_set, req_length[3:0], req_key, req_location};
   end
 
   always_ff @(posedge clk) begin
@@ -68,27 +73,27 @@ module kve_slice (
   logic                     queue_empty;
   logic                     queue_full;
   logic [2:0]               queue_count;
-  logic [REQUEST_WIDTH-1:0] queue_head;
   logic                     issue;
   logic                     head_valid;
   logic [1:0]               head_kind;
   logic [5:0]               head_tag;
   logic [7:0]               head_set;
-  logic [4:0]               head_length;
+  logic [3:0]               head_length;
   logic [127:0]             head_key;
   logic [24:0]              head_location;
   logic                     unused_queue;
 
   kve_fifo #(
-    .WIDTH (REQUEST_WIDTH),
-    .DEPTH (4)
+    .WIDTH  (REQUEST_WIDTH),
+    .DEPTH  (4),
+    .BYPASS (1'b1)
   ) u_request_fifo (
     .clk       (clk),
     .rst_n     (reset_n),
-    .push      (in_valid & ~(queue_empty & issue)),
+    .push      (in_valid),
     .push_data (in_request),
-    .pop       (issue & ~queue_empty),
-    .pop_data  (queue_head),
+    .pop       (issue),
+    .pop_data  ({head_kind, head_tag, head_set, head_length, head_key, head_location}),
     .empty     (queue_empty),
     .full      (queue_full),
     .count     (queue_count)
@@ -96,7 +101,6 @@ module kve_slice (
 
   assign unused_queue = ^{queue_full, queue_count};
   assign head_valid = ~queue_empty | in_valid;
-  assign {head_kind, head_tag, head_set, head_length, head_key, head_location} = queue_empty ? in_request : queue_head;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

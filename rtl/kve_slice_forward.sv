@@ -48,14 +48,16 @@ module kve_slice_forward (
   // two cycles before. A read in flight can have missed the writes of exactly
   // these three. Every decision enters with the newest meta word of its set,
   // also without a write, so the meta select is known a stage early.
-  logic         history_valid [3];
+  // The oldest entry is only merged, never compared, so it keeps no set,
+  // length, key or decision flag.
+  logic         history_valid [2];
   logic         history_write [3];
   logic         history_key [3];
-  logic [7:0]   history_set [3];
   logic [1:0]   history_way [3];
-  logic [3:0]   history_length_m1 [3];
-  logic [127:0] history_key_data [3];
   logic [127:0] history_meta [3];
+  logic [7:0]   history_set [2];
+  logic [3:0]   history_length_m1 [2];
+  logic [127:0] history_key_data [2];
 
   logic [3:0] key_written [3];
   logic [3:0] replaced;
@@ -65,15 +67,16 @@ module kve_slice_forward (
   // HISTORY
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      history_valid[0] <= 1'b0;
+      history_valid[1] <= 1'b0;
       for (int i = 0; i < 3; i++) begin
-        history_valid[i] <= 1'b0;
         history_write[i] <= 1'b0;
       end
     end else begin
       history_valid[0] <= decided;
+      history_valid[1] <= history_valid[0];
       history_write[0] <= decided & write;
       for (int i = 1; i < 3; i++) begin
-        history_valid[i] <= history_valid[i-1];
         history_write[i] <= history_write[i-1];
       end
     end
@@ -86,12 +89,12 @@ module kve_slice_forward (
     history_length_m1[0] <= write_length_m1;
     history_key_data[0] <= write_key_data;
     history_meta[0] <= write_meta;
+    history_set[1] <= history_set[0];
+    history_length_m1[1] <= history_length_m1[0];
+    history_key_data[1] <= history_key_data[0];
     for (int i = 1; i < 3; i++) begin
       history_key[i] <= history_key[i-1];
-      history_set[i] <= history_set[i-1];
       history_way[i] <= history_way[i-1];
-      history_length_m1[i] <= history_length_m1[i-1];
-      history_key_data[i] <= history_key_data[i-1];
       history_meta[i] <= history_meta[i-1];
     end
   end

@@ -8,7 +8,7 @@ module kve_slice_pipe (
   input  logic [1:0]   head_kind,
   input  logic [5:0]   head_tag,
   input  logic [7:0]   head_set,
-  input  logic [4:0]   head_length,
+  input  logic [3:0]   head_length,     // low bits of 1 to 16
   input  logic [127:0] head_key,
   input  logic [24:0]  head_location,
   output logic         issue,
@@ -73,11 +73,6 @@ module kve_slice_pipe (
   logic [127:0] wb_key_data;
   logic [127:0] wb_meta;
 
-  // Lengths are 1 to 16, so the low four bits less one give the meta field.
-  logic unused_length;
-
-  assign unused_length = head_length[4];
-
   assign issue = ready & head_valid & ~wb_valid & ~sweep_active
                & ((head_kind == KIND_SCAN) ? scan_room : beat_room);
 
@@ -89,15 +84,15 @@ module kve_slice_pipe (
     end
   end
 
+  // The head loads every cycle and s8_valid qualifies it, which keeps the
+  // late issue signal off 174 enables.
   always_ff @(posedge clk) begin
-    if (issue) begin
-      s8_kind <= head_kind;
-      s8_tag <= head_tag;
-      s8_set <= head_set;
-      s8_length_m1 <= head_length[3:0] - 1'b1;
-      s8_key <= head_key;
-      s8_location <= head_location;
-    end
+    s8_kind <= head_kind;
+    s8_tag <= head_tag;
+    s8_set <= head_set;
+    s8_length_m1 <= head_length - 1'b1;
+    s8_key <= head_key;
+    s8_location <= head_location;
   end
 
   // SRAM PORTS
