@@ -5,9 +5,10 @@ SLICE_DIR := build/kve_slice
 TOP_DIR := build/boreray_kve
 
 # SOURCES
-RTL ?= $(sort $(wildcard rtl/*.sv))
-SLICE_RTL ?= $(RTL)
-TOP_RTL ?= $(RTL)
+# Each level's sources are the file list of its design description.
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$1.json)
+SLICE_RTL ?= $(call design_files,kve_slice)
+TOP_RTL ?= $(call design_files,boreray_kve)
 SLICE_SDC ?= constraints/kve_slice.func.sdc
 SLICE_VIEWS_SDC ?= constraints/kve_slice.views.sdc
 TOP_SDC ?= constraints/boreray_kve.func.sdc
@@ -40,7 +41,7 @@ TOP_FLOW := PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=boreray_kve SDC=$(TOP_SDC) \
   synth-slice floorplan-slice gpl-slice place-slice eqcheck-slice views-slice \
   synth-top floorplan-top place-top groute-top
 
-all: groute-top eqcheck-slice
+all: place-slice eqcheck-slice views-slice place-top groute-top
 
 model:
 	$(MAKE) -C model
