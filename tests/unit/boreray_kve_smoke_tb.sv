@@ -84,6 +84,9 @@ module boreray_kve_smoke_tb #(
   map_entry_t map_queue[$];
   int map_requests = 0;
   int map_stores = 0;
+  bit random_latency = 1'b0;
+  bit random_ready = 1'b0;
+  logic [24:0] stored_location [logic [127:0]];
 
   always @(posedge clk) begin
     if (map_req_valid && map_req_ready) begin
@@ -95,29 +98,46 @@ module boreray_kve_smoke_tb #(
         map_stores++;
         status = 2'd0;
         location = 25'h100000 | 25'(map_req_data[159:144]);
+        stored_location[map_req_data[127:0]] = location;
       end else if (map_req_data[7:0] == 8'hEE && map_req_data[135:128] == 8'd2) begin
         status = 2'd1;
         location = 25'd0;
+      end else if (stored_location.exists(map_req_data[127:0])) begin
+        status = 2'd0;
+        location = stored_location[map_req_data[127:0]];
       end else begin
         status = 2'd0;
         location = 25'(map_req_data[23:0]);
       end
-      entry.due = cycle + MAP_LATENCY;
+      entry.due = cycle + (random_latency ? $urandom_range(MAP_LATENCY, 1) : MAP_LATENCY);
       entry.response = {31'd0, location, status, map_req_data[141:136]};
       map_queue.push_back(entry);
     end
     if (map_rsp_valid && map_rsp_ready) begin
       map_rsp_valid <= 1'b0;
     end
-    if ((!map_rsp_valid || map_rsp_ready) && map_queue.size() > 0 && map_queue[0].due <= cycle) begin
-      map_rsp_valid <= 1'b1;
-      map_rsp_data <= map_queue[0].response;
-      void'(map_queue.pop_front());
+    if (!map_rsp_valid || map_rsp_ready) begin
+      int pick;
+      pick = -1;
+      for (int i = 0; i < map_queue.size(); i++) begin
+        if (pick < 0 && map_queue[i].due <= cycle && (!random_latency || $urandom_range(3, 0) != 0)) pick = i;
+      end
+      if (pick >= 0) begin
+        map_rsp_valid <= 1'b1;
+        map_rsp_data <= map_queue[pick].response;
+        map_queue.delete(pick);
+      end
     end
   end
 
-  always @(posedge clk) begin
-    if (cmd_valid && cmd_ready && !quiet) $display("  %0d beat %0d last %0d data %h", cycle, dut.u_parser.beat_index, cmd_last, cmd_data[31:0]);
+  always @(negedge clk) begin
+    if (random_ready) begin
+      cpl_ready = ($urandom_range(9, 0) < 7);
+      map_req_ready = ($urandom_range(9, 0) < 8);
+    end else begin
+      cpl_ready = 1'b1;
+      map_req_ready = 1'b1;
+    end
   end
 
   // INTAKE STALLS
@@ -173,6 +193,8 @@ module boreray_kve_smoke_tb #(
   longint last_beat3 = 0;
   longint hit_latency = 0;
   logic [7:0] status_of [int];
+  int completion_order[$];
+  int record_count [int];
   logic [24:0] location_of [int];
   logic [15:0] count_of [int];
 
@@ -184,10 +206,12 @@ module boreray_kve_smoke_tb #(
       end else if (cpl_data[127:120] == 8'h01) begin
         records++;
         header_seen = 1'b1;
+        record_count[int'(cpl_data[15:0])] = (record_count.exists(int'(cpl_data[15:0])) ? record_count[int'(cpl_data[15:0])] : 0) + 1;
         if (!quiet) $display("  %0d record cid %h location %h length %0d", cycle, cpl_data[15:0], cpl_data[56:32], cpl_data[103:96]);
         if (cpl_last) $error("record header with cpl_last");
       end else begin
         completions++;
+        completion_order.push_back(int'(cpl_data[15:0]));
         status_of[int'(cpl_data[15:0])] = cpl_data[23:16];
         location_of[int'(cpl_data[15:0])] = cpl_data[56:32];
         count_of[int'(cpl_data[15:0])] = cpl_data[79:64];
@@ -260,6 +284,7 @@ module boreray_kve_smoke_tb #(
 
   initial begin
     longint first_accept;
+    int requests_before;
     longint last_accept;
     logic [127:0] key_a;
     key_a = 128'h0000_0000_0000_0000_0000_0055_4433_2211;
@@ -393,12 +418,98 @@ module boreray_kve_smoke_tb #(
       failures++;
     end
     release dut.bist_request;
+    requests_before = map_requests;
     send(8'h02, 16'h0F02, 8'd5, key_a);
     wait_cycles(150);
     expect_completion(16'h0F02, 8'h00, "retrieve after BIST");
-    if (location_of[16'h0F02] !== 25'h332211) begin
-      $error("cache not emptied by BIST, location %h", location_of[16'h0F02]);
+    if (map_requests != requests_before + 1) begin
+      $error("cache not emptied by BIST, the retrieve did not miss");
       failures++;
+    end
+
+    $display("stress: shared keys, lists, random latency, order and backpressure");
+    begin
+      logic [127:0] keys [8];
+      logic [24:0] current [8];
+      logic [24:0] expected [int];
+      int key_of [int];
+      int last_of_key [8];
+      int list_max [int];
+      int checked;
+      for (int k = 0; k < 8; k++) begin
+        keys[k] = {96'd0, 8'h40 + 8'(k), 16'hA0B0, 8'hC0 + 8'(k / 4)};
+        current[k] = stored_location.exists(keys[k]) ? stored_location[keys[k]] : 25'(keys[k][23:0]);
+        last_of_key[k] = -1;
+      end
+      quiet = 1'b1;
+      random_latency = 1'b1;
+      random_ready = 1'b1;
+      completion_order.delete();
+      for (int n = 0; n < 600; n++) begin
+        int k;
+        int choice;
+        int cid;
+        k = $urandom_range(7, 0);
+        choice = $urandom_range(9, 0);
+        cid = 16'h2000 + n;
+        key_of[cid] = k;
+        if (choice < 3) begin
+          send(8'h01, 16'(cid), 8'd4, keys[k], 16'd0, 1'b1);
+          current[k] = 25'h100000 | 25'(cid);
+          expected[cid] = current[k];
+        end else if (choice < 9) begin
+          send(choice[0] ? 8'h02 : 8'h14, 16'(cid), 8'd4, keys[k], 16'd0, 1'b1);
+          expected[cid] = current[k];
+        end else begin
+          send(8'h06, 16'(cid), 8'd1, 128'hC0 + 128'(k % 2), 16'(k), 1'b1);
+          list_max[cid] = k;
+        end
+      end
+      @(negedge clk);
+      cmd_valid = 1'b0;
+      cmd_last = 1'b0;
+      for (int t = 0; t < 400; t++) begin
+        bit all_done;
+        all_done = 1'b1;
+        foreach (key_of[cid]) if (!status_of.exists(cid)) all_done = 1'b0;
+        if (all_done) break;
+        wait_cycles(1000);
+      end
+      $display("  %0d stress cycles", cycle - last_beat3);
+      checked = 0;
+      foreach (key_of[cid]) begin
+        if (!status_of.exists(cid)) begin
+          $error("stress cid %h (key %0d%s) never completed", cid, key_of[cid], expected.exists(cid) ? "" : ", list");
+          failures++;
+        end else if (expected.exists(cid)) begin
+          checked++;
+          if (status_of[cid] !== 8'h00 || location_of[cid] !== expected[cid]) begin
+            $error("stress cid %h status %h location %h, expected %h", cid, status_of[cid], location_of[cid], expected[cid]);
+            failures++;
+          end
+        end
+      end
+      foreach (list_max[cid]) begin
+        int got;
+        got = record_count.exists(cid) ? record_count[cid] : 0;
+        if (status_of.exists(cid) && (count_of[cid] != 16'(got) || got > list_max[cid])) begin
+          $error("stress list %h: %0d records, count %0d, maximum %0d", cid, got, count_of[cid], list_max[cid]);
+          failures++;
+        end
+      end
+      foreach (completion_order[i]) begin
+        int cid;
+        cid = completion_order[i];
+        if (expected.exists(cid)) begin
+          if (last_of_key[key_of[cid]] > cid) begin
+            $error("stress cid %h completed after a younger command on its key", cid);
+            failures++;
+          end
+          last_of_key[key_of[cid]] = cid;
+        end
+      end
+      $display("  %0d commands checked for location and order", checked);
+      random_ready = 1'b0;
     end
 
     $display("%0d hashes checked, %0d wrong", hash_checks, hash_errors);
@@ -409,7 +520,7 @@ module boreray_kve_smoke_tb #(
   end
 
   initial begin
-    #1000000;
+    #5000000;
     $error("timeout");
     $finish;
   end
