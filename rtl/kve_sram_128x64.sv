@@ -1,21 +1,21 @@
 // List context SRAM macro behind its BIST collar.
 module kve_sram_128x64 (
-  input  logic           clk,
-  input  logic           ce,
-  input  logic           we,
-  input  logic [6:0]     addr,
-  input  logic [63:0]   wd,
-  output logic [63:0]   rd,
-  input  logic           bist_active,
-  input  logic           bist_ce,
-  input  logic           bist_we,
-  input  logic [6:0]     bist_addr,
-  input  logic [63:0]   bist_wd
+  input  logic        clk,
+  input  logic        ce,
+  input  logic        we,
+  input  logic [6:0]  addr,
+  input  logic [63:0] wd,
+  output logic [63:0] rd,
+  input  logic        bist_active,
+  input  logic        bist_ce,
+  input  logic        bist_we,
+  input  logic [6:0]  bist_addr,
+  input  logic [63:0] bist_wd
 );
 
-  logic         macro_ce;
-  logic         macro_we;
-  logic [6:0]   macro_addr;
+  logic        macro_ce;
+  logic        macro_we;
+  logic [6:0]  macro_addr;
   logic [63:0] macro_wd;
 
   // BIST COLLAR

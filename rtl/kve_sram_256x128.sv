@@ -1,16 +1,16 @@
 // Key-way and meta SRAM macro behind its BIST collar.
 module kve_sram_256x128 (
-  input  logic           clk,
-  input  logic           ce,
-  input  logic           we,
-  input  logic [7:0]     addr,
-  input  logic [127:0]   wd,
-  output logic [127:0]   rd,
-  input  logic           bist_active,
-  input  logic           bist_ce,
-  input  logic           bist_we,
-  input  logic [7:0]     bist_addr,
-  input  logic [127:0]   bist_wd
+  input  logic         clk,
+  input  logic         ce,
+  input  logic         we,
+  input  logic [7:0]   addr,
+  input  logic [127:0] wd,
+  output logic [127:0] rd,
+  input  logic         bist_active,
+  input  logic         bist_ce,
+  input  logic         bist_we,
+  input  logic [7:0]   bist_addr,
+  input  logic [127:0] bist_wd
 );
 
   logic         macro_ce;

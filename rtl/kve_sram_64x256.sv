@@ -1,16 +1,16 @@
 // Staging SRAM macro behind its BIST collar.
 module kve_sram_64x256 (
-  input  logic           clk,
-  input  logic           ce,
-  input  logic           we,
-  input  logic [5:0]     addr,
-  input  logic [255:0]   wd,
-  output logic [255:0]   rd,
-  input  logic           bist_active,
-  input  logic           bist_ce,
-  input  logic           bist_we,
-  input  logic [5:0]     bist_addr,
-  input  logic [255:0]   bist_wd
+  input  logic         clk,
+  input  logic         ce,
+  input  logic         we,
+  input  logic [5:0]   addr,
+  input  logic [255:0] wd,
+  output logic [255:0] rd,
+  input  logic         bist_active,
+  input  logic         bist_ce,
+  input  logic         bist_we,
+  input  logic [5:0]   bist_addr,
+  input  logic [255:0] bist_wd
 );
 
   logic         macro_ce;

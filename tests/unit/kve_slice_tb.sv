@@ -380,9 +380,9 @@ module kve_slice_tb;
 
   task automatic run_bist(logic [4:0] expect_fail);
     int cycles;
-    @(posedge clk);
+    @(negedge clk);
     mbist_start <= 1'b1;
-    @(posedge clk);
+    @(negedge clk);
     mbist_start <= 1'b0;
     cycles = 0;
     while (!mbist_done && cycles < 4000) begin
@@ -392,6 +392,7 @@ module kve_slice_tb;
     end
     $display("BIST: done after %0d cycles, fail %b", cycles, mbist_fail);
     check(mbist_done, "BIST did not finish");
+    check(cycles == 2562, "BIST not 2,562 cycles (ten accesses a word, start register, last compare)");
     check(mbist_fail == expect_fail, $sformatf("BIST fail %b, want %b", mbist_fail, expect_fail));
     cycles = 0;
     while (!slice_ready && cycles < 400) begin
