@@ -9,10 +9,9 @@ the scan controls, the clock and the reset on the south. The ports are
 specified in *boreray-kve interface*, section Ports, and their sides and
 external delays in *boreray-kve specification*, section Ports and budgets.
 
-The outline is about 250 x 420 um until the first synthesis sets the slice
-width (*boreray-kve specification*, section Floorplan). The block uses M1 to
-M7 for signals and M8 and M9 for its power mesh, so chip routing must not
-cross it.
+The first layout is 237.98 x 410.94 um, and the outline is not frozen yet
+(*boreray-kve specification*, section Floorplan). The block uses M1 to M7 for
+signals and M8 and M9 for its power mesh, so chip routing must not cross it.
 
 Clocks
 ------

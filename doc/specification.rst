@@ -19,18 +19,17 @@ Levels and names
 We harden one partition and place it four times. The top is the block that is
 handed to chip integration.
 
-=========  ================  ================================  ==================
-level      module            instances                         cells (estimate)
-=========  ================  ================================  ==================
-top        ``boreray_kve``   1                                 18,000 of its own
-partition  ``kve_slice``     ``u_slice_0`` to ``u_slice_3``    25,000 each
-=========  ================  ================================  ==================
+=========  ================  ================================
+level      module            instances
+=========  ================  ================================
+top        ``boreray_kve``   1
+partition  ``kve_slice``     ``u_slice_0`` to ``u_slice_3``
+=========  ================  ================================
 
 Both levels are timed in the modes ``func``, ``scan_shift``, ``scan_capture``
 and ``mbist`` and use the clock names ``clk``, ``ring_clk`` and ``tck``. The
 top parameter ``IN_FLIGHT`` sets the number of hazard tracker entries. We set
-it to 32. The value may still move within 32 to 40 after the first synthesis,
-and the floor of 32 is derived under Budgets. Tags are 6 bits wide, so every
+it to 32, the floor derived under Budgets. Tags are 6 bits wide, so every
 allowed value fits. The top also has the parameters ``RING_NODE_ID`` and
 ``JEDEC_ID``, which chip integration sets.
 
@@ -367,20 +366,24 @@ setup and 8 ps for hold on every clock. Every mode closes at the slow corner
 
 * ``func`` times the system paths with ``test_mode`` and ``scan_en`` held
   low.
-* ``mbist`` has the same clocks, port budgets and case analysis. BIST is
-  started through the TAP in the system configuration, and the collar select
-  is a register, so the March paths are timed at 900 MHz in both modes.
+* ``mbist`` has the same clocks, port budgets and test controls. Case
+  analysis on the BIST controller's running flop holds the collar select of
+  the memory wrappers on the controller side, so the March paths into the
+  macros are timed at 900 MHz. At the top the slices are timed by their
+  views, which hold both sides of their collars.
 * ``scan_shift`` times the chains with ``test_mode`` and ``scan_en`` high.
 * ``scan_capture`` times the capture cycle with ``test_mode`` high and
   ``scan_en`` low.
 
 In the scan modes ``kve_clock_mux`` drives the ring domain from ``clk``,
 clock gates take ``scan_en`` as their test enable, and the tester drives and
-strobes every core port, the ring ports included, within the scan budget. Paths between clock domains are bounded to one core period
+strobes every core port, the ring ports included, within the scan budget.
+
+Paths between clock domains are bounded by one period of the capturing clock
 and their hold is not timed, because the data is held from request to
-acknowledge and read through synchronizers. The reset inputs get the same
-bound, and their removal is not timed, because they release through
-synchronizers (``trst_n`` straight at the TAP flops).
+acknowledge and read through synchronizers. Each reset input is bounded by one
+period of its own domain and its removal is not timed, because it releases
+through a synchronizer (``trst_n`` straight at the TAP flops).
 
 The clock enters at the south edge, at the channel between the south slices,
 and the top tree is built from the die centre. Each slice has its own tree
@@ -453,20 +456,23 @@ Scan
 
 The block has 16 scan chains that run through the slices and the top logic
 alike. Each slice has four segments (``scan_in[3:0]`` and ``scan_out[3:0]`` on
-the slice), stitched once in placement order. Chain ``c`` passes top segment
-``c`` and then segment ``c % 4`` of slice ``c / 4``. The four slices are
-identical, so the top segments are sized to even out the differences between
-the four slice segments, and every chain stays within 3% of the mean.
+the slice), stitched once in placement order. Chain ``c`` enters segment
+``c % 4`` of slice ``c / 4`` from ``scan_in[c]``, continues through top
+segment ``c``, and leaves through the ``SCAN_CFG`` muxes to ``scan_out[c]``.
+The slice segments are cut into equal bands by position, and so are the top
+segments, so every chain has the same length within a flop or two, well
+inside the 3% allowed.
 
-A lockup latch (``DLLx1``) ends every segment that leaves a slice or the top,
-and sits at every point where a chain moves between clock trees, such as
-between the ring-domain flops and the core flops. Flops are swapped to
-``SDFH`` cells by script after the floorplan, and the chains are stitched
-after the first global placement.
+A lockup latch (``DLLx1``) ends every segment, and another ends each run of
+one clock domain within a segment, such as the ring-domain flops. Flops are
+swapped to ``SDFH`` cells by script after the floorplan, and the chains are
+stitched by position after the first global placement. Each segment climbs
+the west half of its band and comes down the east half, so both its ends lie
+near the port edge.
 
-At the estimated sizes the block has about 20,000 scan flops, so a chain is
-about 1,250 flops long and one load takes about 12.5 us at 100 MHz. These
-figures are estimates from the cell counts.
+In the first placements a slice segment holds 1,485 or 1,486 flops and a top
+segment 614 or 615, so a chain is about 2,100 flops long and one load takes
+about 21 us at 100 MHz.
 
 ``SCAN_CFG`` selects 16, 4 or 1 chains by concatenation, for testers with
 fewer channels. The register sits on the TAP side and is not scanned, so it
@@ -520,8 +526,8 @@ Floorplan
 Slice
 ~~~~~
 
-The slice is a rectangle about 175 um tall with all ports on its south edge.
-In its own (``R0``) view:
+The slice is a rectangle with all ports on its south edge. In its own
+(``R0``) view:
 
 * Ways 0 and 1 stack on the west edge (``MY``, pins facing east), and ways 2
   and 3 on the east edge (``R0``, pins facing west).
@@ -529,36 +535,34 @@ In its own (``R0``) view:
 * Each way's compare and BIST collar sit at its SRAM's pin edge, the set
   pipeline and the forwarding logic in the middle, and the credit queues at
   the port edge.
-* Pins cluster on the 80 um of the south edge nearest the die centre, on the
-  vertical layers.
+* Pins cluster on the 80 um of the south edge nearest the east corner, on M5.
+  Each placement at the top turns this corner towards the die centre.
 
-Macros keep a vertical orientation because their pins are on M4. Two way
-macros stacked are 2 x 84 = 168 um tall, and 7 um below them at the south
-edge leaves room for the port registers and pin access, which gives the
-175 um height.
+Macros keep a vertical orientation because their pins are on M4. The two way
+macros stacked on each side set the core height, 2 x 84 um rounded up to 623
+rows of 0.27 um, which is 168.21 um.
 
 The width follows from the content at 56% utilization (cells, tap cells and
-macros over the core area). Our estimate with ASAP7 cell sizes is:
+macros over the core area). The plan sized it from estimates: five macros of
+16.72 x 84 um (1,404 um2 each, 7,022 um2 in all) and 25,000 cells. The first
+slice synthesis (run 1) placed 20,919 cells with 5,942 registers in
+3,594 um2, a mean of 0.172 um2 per cell, because a third of the area is scan
+flops (``SDFHx1`` is 0.364 um2). With that mean:
 
-=========================  ============  ======================  ===========
-item                       count         area each (um2)         area (um2)
-=========================  ============  ======================  ===========
-``fakeram_256x128``        5             16.72 x 84 = 1,404      7,022
-scan flops (``SDFHx1``)    about 3,600   0.364                   1,310
-other cells                about 21,400  about 0.085             1,820
-tap cells                  about 3,000   0.029                   90
-total                                                            10,240
-=========================  ============  ======================  ===========
+==========================  ==============  ==============  ==============
+figure                      plan estimate   first run       core height
+==========================  ==============  ==============  ==============
+cells                       25,000          20,919
+cell area (um2)             4,300           3,594
+cells and macros (um2)      11,322          10,616
+core at 56% (um2)           20,218          18,957
+core width (um)             120             113             168.21 um
+==========================  ==============  ==============  ==============
 
-The flop count comes from the 175-bit request queue of four entries, the
-pipeline registers of stages 7 to 12, the 640-bit read data register, the
-write history and the BIST controller. At 56% the core is
-10,240 / 0.56 = 18,300 um2, and at 175 um tall that is about 105 um wide
-(aspect 1.7). The plan outline of 120 x 175 um (21,000 um2) would hold
-11,760 um2 at 56%, which leaves 4,740 um2 for cells and allows a mean cell
-area up to 0.19 um2. The first floorplan uses the plan's 120 um, and the final
-width is set from the first synthesis so that the slice meets 56%. Both widths
-give an aspect within 1:1 to 2:1.
+The plan's 120 um width thus follows from its cell estimate. The flow sizes
+the core from the synthesized cells after the scan swap, with 1.2% for taps,
+which gave a core of 111.83 x 168.21 um and 56.8% after placement. A margin of
+1.08 um on each side gives a slice of 113.99 x 170.37 um (aspect 1.49).
 
 Top
 ~~~
@@ -573,7 +577,8 @@ West to east along the strip we place the parser, completion builder and list
 iterator, then the hasher and tracker, the dispatch crossbar at the centre,
 and the staging SRAM with the mapping interface in the east half. Both top
 SRAMs stand against a long edge of the strip, off the main east-west flow,
-because they block M1 to M4. The TAP, ring node, top BIST controller and reset
+because they block M1 to M4. The staging SRAM sits at the east end under the
+north edge and the list context SRAM at the west end over the south edge. The TAP, ring node, top BIST controller and reset
 synchronizers sit at the centre of the strip's south side, next to the channel
 that carries the south-edge pins.
 
@@ -592,17 +597,25 @@ M6     0.064 um                   15.6
 We leave M2 to cell pin access and local nets, and take half of the M4 and
 M6 tracks for long nets, because the rest goes to local wiring, via access and
 the grid. That gives 0.5 x (20.8 + 15.6) = 18.2 nets per um of height, and
-1,250 / 18.2 = 69 um, so the strip is 70 um tall. Beside the staging SRAM
-(46.8 um tall) only 23.2 um keep M4, and the cut there offers
-0.5 x (20.8 x 23.2 + 15.6 x 70) = 790 tracks, enough for the mapping streams
-and the staging data that cross the east half. The 50% share is an assumption
-that the top global route checks before the outline is frozen.
+1,250 / 18.2 = 69 um, so the strip is 70 um tall (260 rows, 70.2 um).
+Beside the staging SRAM (46.8 um tall) only 23.4 um keep M4, and the cut
+there offers 0.5 x (20.8 x 23.4 + 15.6 x 70.2) = 790 tracks.
 
-The die is two slices wide plus the channel, 2 x 120 + 10 = 250 um at the
-first-run slice width, and two slices tall plus the strip, 2 x 175 + 70 =
-420 um. At the estimated slice width of 105 um it would be 220 um wide. The
-strip holds about 18,000 cells in some 15,600 um2 after the SRAMs, so its cell
-density is low and its size is set by wiring.
+The global route with the slices' real pins (run 3) used 47.8% of M4 and
+44.4% of M6, close to the 50% share assumed above. It ended with 112 tracks
+of overflow on 110 gcell edges, all east-west and all in the east half of the
+strip, between the crossbar and the pin clusters of the east slices. No edge
+is short of tracks as a whole. Detailed routing has not yet shown that the
+overflow clears, so the outline is not frozen.
+
+The die is two slices wide plus the channel and two slices tall plus the
+strip. With the first-run slice that is 2 x 113.99 + 9.97 = 237.95 um by
+2 x 170.37 + 70.2 = 410.94 um, and the flow gives 237.98 x 410.94 um after
+snapping to tracks. The plan's 250 x 420 um came from its 120 x 175 um slice.
+
+The first top synthesis (runs 2 and 3) placed 44,299 cells, 2.5 times the
+plan's 18,000. The strip absorbs them at its wiring height, so the cell count
+does not change the outline.
 
 Pins and layers
 ~~~~~~~~~~~~~~~
@@ -619,7 +632,7 @@ Power
 -----
 
 Bumps sit on a 50 um pitch across the die, VDD and VSS alternating in a
-checkerboard, about 40 bumps on the 250 x 420 um die. They are the power
+checkerboard, 40 bumps on the first-run die of 237.98 x 410.94 um. They are the power
 sources of the top, each modelled as points on the straps under its pad.
 
 ==========  ===============================================================
@@ -679,10 +692,23 @@ closes alone.
 Size
 ~~~~
 
-We estimate 25,000 cells per slice and 18,000 at the top, which is 43,000
-unique and 4 x 25,000 + 18,000 = 118,000 placed. The tracker costs about 250
-cells per entry, so 32 entries take about 8,000 of the top's cells, and each
-further entry adds 250.
+The plan estimated 25,000 cells per slice and 18,000 at the top, which is
+43,000 unique and 4 x 25,000 + 18,000 = 118,000 placed. The tracker costs
+about 250 cells per entry, so 32 entries take about 8,000 of the top's cells,
+and each further entry adds 250.
+
+================  ==============  ========================
+level             plan estimate   first placement
+================  ==============  ========================
+slice             25,000          20,919 (run 1)
+top               18,000          44,299 (run 3)
+unique            43,000          65,218
+placed in all     118,000         127,975
+================  ==============  ========================
+
+The top is the level that grew. ``IN_FLIGHT`` was to be set within its range
+to bring the top nearest 18,000 cells, and with the top well above that it
+stays at its floor of 32.
 
 Tracker depth
 ~~~~~~~~~~~~~
@@ -701,7 +727,8 @@ between retirement and reuse add to the hold time. The floor is therefore
   ``IN_FLIGHT`` >= (L + 22 + 6) / 4 + 1 = (96 + 22 + 6) / 4 + 1 = 32
 
 and we set ``IN_FLIGHT`` to 32. The requirements accept 24 to 40, but values
-below 32 miss the throughput target at the assumed latency.
+below 32 miss the throughput target at the assumed latency. The value may
+still move within 32 to 40 after a later synthesis.
 
 Mapping latency
 ~~~~~~~~~~~~~~~
