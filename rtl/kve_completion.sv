@@ -99,14 +99,12 @@ module kve_completion (
   assign source_valid = {list_valid, error_valid, pending_valid};
 
   always_comb begin
-    source_found = 1'b0;
-    source = SOURCE_TRACKER;
-    for (int step = 1; step <= 3; step++) begin
-      if (!source_found && source_valid[(int'(last_source) + step) % 3]) begin
-        source_found = 1'b1;
-        source = 2'((int'(last_source) + step) % 3);
-      end
-    end
+    source_found = |source_valid;
+    case (last_source)
+      SOURCE_TRACKER: source = source_valid[1] ? SOURCE_ERROR : (source_valid[2] ? SOURCE_LIST : SOURCE_TRACKER);
+      SOURCE_ERROR: source = source_valid[2] ? SOURCE_LIST : (source_valid[0] ? SOURCE_TRACKER : SOURCE_ERROR);
+      default: source = source_valid[0] ? SOURCE_TRACKER : (source_valid[1] ? SOURCE_ERROR : SOURCE_LIST);
+    endcase
   end
 
   assign direct_taken = load & ~key_beat_due & direct_valid;

@@ -66,6 +66,7 @@ module kve_list (
   logic         intake_writing;
   logic [4:0]   intake_context;
   logic [1:0]   intake_word;
+  logic [CONTEXTS-1:0] claimed;
   logic         free_found;
   logic [4:0]   free_context;
   logic         intake_start;
@@ -102,13 +103,28 @@ module kve_list (
   // A new list is written to a free context one word per cycle, and the
   // context joins the walk rotation only once all four words are in place.
   // Intake stays closed until then, which keeps the parser's fields stable.
+  // The free context is found a cycle ahead, with the one being written
+  // counted as taken. A context freed in the last cycle is seen a cycle late.
   always_comb begin
-    free_found = 1'b0;
-    free_context = 5'd0;
-    for (int c = 0; c < CONTEXTS; c++) begin
-      if (!free_found && !busy[c]) begin
-        free_found = 1'b1;
-        free_context = 5'(c);
+    claimed = busy;
+    if (intake_writing) begin
+      claimed[intake_context] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_found <= 1'b0;
+    end else begin
+      free_found <= ~&claimed;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    free_context <= 5'd0;
+    for (int c = CONTEXTS - 1; c >= 0; c--) begin
+      if (!claimed[c]) begin
+        free_context <= 5'(c);
       end
     end
   end
