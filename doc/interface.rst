@@ -464,8 +464,11 @@ Configuration ring
 The ring moves 8-bit bytes on ``ring_clk``. A frame is the run of bytes with
 ``ring_in_frame`` high, and frames are separated by at least one idle cycle.
 The node repeats every byte on ``ring_out`` exactly two ring cycles after it
-arrives, changing only the bytes of a frame addressed to it. A frame of other
-than seven bytes, or one for another node, passes unchanged.
+arrives, changing only the bytes of a frame addressed to it. A frame for
+another node, and a write frame of other than seven bytes, pass unchanged.
+The node fills in the data bytes of a read frame addressed to it before the
+frame's length is known, so a read frame of other than seven bytes can leave
+with its data bytes replaced, but it never gets a status bit.
 
 .. list-table::
    :header-rows: 1
@@ -483,11 +486,13 @@ than seven bytes, or one for another node, passes unchanged.
      - status, sent as 0 by the master
 
 The node sets status bit 0 when it has answered (read data filled in, or write
-accepted), and bit 1 when it refuses a write. A write is refused while the core
+accepted), and bit 1 when it refuses a write. Both bits are ORed into the
+status byte as it passes. A write is refused while the core
 is in reset or while an earlier write has not yet been applied, and the master
 repeats it. A read returns the mirror, which the core refreshes at least once
-every 64 ring cycles. A read of an unknown address returns 0, and a write to
-one is accepted and ignored.
+every 64 ring cycles. A read of an unknown address returns 0. A write to an
+unknown or read-only address is accepted and ignored. A read while the core is
+in reset returns the mirror as it was last refreshed.
 
 .. list-table:: Configuration registers (core domain, reset by ``rst_n``)
    :header-rows: 1
@@ -511,7 +516,8 @@ one is accepted and ignored.
      - ``ERROR``
      - RW1C
      - 0
-     - bit 0 ``STALE_RESPONSE``, bit 1 ``MALFORMED_ENTRY``
+     - bit 0 ``STALE_RESPONSE``, bit 1 ``MALFORMED_ENTRY``; an event in the
+       cycle of a clearing write leaves its bit set
    * - ``0x03``
      - ``COMMAND_COUNT``
      - RO
@@ -614,7 +620,9 @@ register is being shifted. The instruction register is 4 bits and captures
 ``SCAN_CFG`` selects the scan chain arrangement: 0 for 16 chains, 1 for 4
 chains (chains ``4g`` to ``4g+3`` in series from ``scan_in[g]`` to
 ``scan_out[g]``), 2 for one chain from ``scan_in[0]`` to ``scan_out[0]``, and 3
-is taken as 0. It resets to 0.
+acts as 0 but reads back as 3. Only ``trst_n`` resets it to 0, not a pass
+through Test-Logic-Reset. ``MBIST_CTRL`` captures the request that is still
+waiting to cross to the core.
 
 A BIST request first drains the core. ``cmd_ready`` falls at once. The run
 starts when no accepted entry is anywhere in the pipeline, no error completion
@@ -622,7 +630,8 @@ is pending, the tracker is empty, every list has completed and no mapping
 request is outstanding. A partly received entry may stay in the parser. Every
 macro runs March C- in parallel, the meta sweep follows, and ``cmd_ready``
 rises again. The cache is empty afterwards. A request while a run drains or
-runs is ignored. The MBIST status reaches the TAP side within 16 ``tck``
+runs is ignored. ``DONE``, ``PASS`` and the fail bits clear when a new request
+is taken, and ``RUNNING`` covers the March run and the meta sweep. The MBIST status reaches the TAP side within 16 ``tck``
 cycles of a change.
 
 Slice boundary
@@ -739,7 +748,10 @@ pulse.
      - 5
      - failing macros (ways 0 to 3, meta), valid with done
 
-A lookup and a fill answer with one beat. A scan answers with one beat per
-matching way, each with ``rsp_hit`` high and ``rsp_last`` low, and then a
+A lookup and a fill answer with one beat. A lookup's beat gives location 0 on a miss. A fill's beat
+has ``rsp_hit`` high when the key was already cached and was updated in place.
+A scan answers with one beat per
+matching way, in ascending way order, each with ``rsp_hit`` high and
+``rsp_last`` low, and then a
 closing beat with ``rsp_hit`` low and ``rsp_last`` high. A fill's beat acknowledges that the
 write is done, so a later lookup of the same set sees it.
