@@ -68,8 +68,40 @@ foreach inst [$block getInsts] {
 }
 
 # TAPS
+# A side halo over half the channel leaves the channels between the slices of
+# a pair without rows. They carry the south ports and the straps alone: the
+# placer would else pull the ring and the TAP down to their pins, far from the
+# strip.
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-  -halo_width_x $halo -halo_width_y $halo
+  -halo_width_x [expr {$channel / 2 + 0.1}] -halo_width_y $halo
+
+# UNIT FENCES
+# The registers of the units that the placer would else scatter are held in
+# boxes of the strip: the test logic at the centre of the south side, where
+# the clock enters, and the parser at the west end by the command pins. The
+# logic between registers stays free.
+proc fence {block name box patterns} {
+  set dbu [$block getDbUnitsPerMicron]
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
+  $region setRegionType INCLUSIVE
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach inst [$block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]] && [[$inst getMaster] isSequential]} {
+        $group addInst $inst
+        incr count
+        break
+      }
+    }
+  }
+  puts "fence $name: $count registers"
+}
+set middle [expr {$die_width / 2}]
+fence $block test [list [expr {$middle - 15}] $strip_bottom [expr {$middle + 15}] [expr {$strip_bottom + 20}]] \
+  {u_tap.* u_ring.* u_ring_* u_test_ctrl.* u_mbist.* u_core_reset_sync.*}
+fence $block parser [list 20 $strip_bottom 32 $strip_top] {u_parser.*}
 
 # POWER
 source flow/top/pdn.tcl
