@@ -88,6 +88,10 @@ because it puts the clock entry, the test logic and the crossbar at the
 centre. Run 4 is the fallback if detailed routing does not clear the
 overflow.
 
+The slice of the same commit was placed and routed globally by hand for
+comparison: 20,365 cells at 56.8%, met by 212.7 ps after global route, with
+no overflow left (the tightest gcell at 89%).
+
 Not checked
 -----------
 

@@ -5,6 +5,7 @@ r02,boreray_kve,bfbb60a,groute,49374,54897,10.7,90.1,-102.2,-3918.8,,439,,8435.6
 r03,boreray_kve,fe2c1b7,place,40658,44299,1.0,88.6,73.0,0.0,-5.2,,,6973.5,r03_top_global_route.rst
 r03,boreray_kve,fe2c1b7,groute,40658,44299,1.0,88.6,49.4,0.0,,112,,6973.5,r03_top_global_route.rst
 r04,kve_slice,4ec2c86,place,19121,20365,0.1,56.8,220.9,0.0,-6.4,,,3558.4,r04_top_unit_order.rst
+r04,kve_slice,4ec2c86,groute,19121,20365,0.1,56.8,212.7,0.0,,0,,3558.4,r04_top_unit_order.rst
 r04,boreray_kve,fe2c1b7,groute,40658,44099,2.8,88.5,82.8,0.0,,2,,6916.1,r04_top_unit_order.rst
 r05,boreray_kve,4ec2c86,place,40789,44234,2.4,88.5,80.0,0.0,-6.1,,,6933.0,r04_top_unit_order.rst
 r05,boreray_kve,4ec2c86,groute,40789,44234,2.4,88.5,40.3,0.0,,120,,6933.0,r04_top_unit_order.rst
