@@ -26,8 +26,9 @@ testbench run, model or layout run that must show the fix.
      - Forwarding moved to the decision stage. A three-entry write history
        supplies the newest meta word, drops hits on replaced ways and compares
        each forwarded key with the operation's own.
-     - ``kve_slice_pipe`` model and ``ordering`` run (fill and victim lookup back
-       to back, two fills to one set)
+     - ``kve_slice_pipe`` model (planted bug ``pipe-no-key-forward``) and
+       ``ordering`` run (fill and victim lookup back to back, two fills to one
+       set)
    * - 2
      - Throughput depends on ``IN_FLIGHT`` and the mapping latency, and a short
        run cannot see it. With 32 entries and a latency of 150 cycles the rate
@@ -62,8 +63,8 @@ testbench run, model or layout run that must show the fix.
      - ``rst_n`` also clears the mapping engine's queues (integration rule). A
        response with a tag out of range or for an entry that is not waiting is
        dropped and flagged.
-     - ``resets`` run with responses in flight, and ``errors`` run with a late stale
-       response
+     - ``kve_tracker`` model (``tracker-stale-mapping``), ``resets`` run with
+       responses in flight, and ``errors`` run with a late stale response
    * - 6
      - The TAP reset was synchronous to ``tck`` and forced off in test mode.
        With ``trst_n`` low and ``tck`` stopped at power-up, the TAP holds random
@@ -90,7 +91,8 @@ testbench run, model or layout run that must show the fix.
      - high
      - A BIST request drains the core first, the status shows the wait, and
        the meta sweep follows every run.
-     - ``bist`` run started over the TAP in mid-traffic
+     - ``kve_tracker`` model (BIST checks) and ``bist`` run started over the TAP
+       in mid-traffic
    * - 9
      - The staging SRAM in a 52 um strip blocks M1 to M4 over 46.8 um of its
        height, leaving about 800 horizontal tracks where about 1,250 nets
@@ -116,7 +118,8 @@ testbench run, model or layout run that must show the fix.
      - The drain also waits until the parser, hasher and dispatch stages hold
        no complete entry and no error completion is pending. A partly received
        entry may stay.
-     - ``bist`` run with the request right after beat 3 and an idle tracker
+     - ``kve_tracker`` model (``tracker-no-intake-drain``) and ``bist`` run with
+       the request one to six cycles after beat 3 and an idle tracker
    * - 12
      - A core reset alone in mid-stream. The host takes the next plain
        completion as the key beat of a list record it had begun, and it sends
@@ -156,3 +159,34 @@ testbench run, model or layout run that must show the fix.
      - ``IN_FLIGHT`` is at least 32, so the tracker never fills at the target
        rate, and is set to 32.
      - ``workload`` run with the mapping latency fixed at 96
+
+The protocol models found two more faults in the plan, listed here with the
+same columns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 16
+     - Up to three writes can fall between a read and its decision, and they
+       can name different ways. A single fifth comparator checks only one
+       forwarded key, so a lookup can miss a key filled three cycles before
+       its decision.
+     - high
+     - Three forwarded-key comparators, one for the write-back register and
+       one for each of the two history entries.
+     - ``kve_slice_pipe`` model (``pipe-short-history``) and ``ordering`` run
+   * - 17
+     - A key is cached, ``FILL_ENABLE`` is cleared, and a store of the key
+       gets a new location. The store sends nothing to the slice, and a later
+       retrieve hits on the old location.
+     - high
+     - A successful store with ``FILL_ENABLE`` clear sends an update that
+       rewrites a cached copy and inserts nothing. Not yet in the RTL.
+     - ``kve_tracker`` model (``tracker-store-no-update``) and ``ordering``
+       run

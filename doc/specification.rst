@@ -117,7 +117,11 @@ Store
    ``kve_map_if`` sends a store request. A successful response completes the
    command and fills the cache, updating the key in place when it is cached
    and otherwise taking an invalid or the least recently used way. The cache
-   is write-through, so an eviction sends nothing.
+   is write-through, so an eviction sends nothing. With
+   ``CONTROL.FILL_ENABLE`` clear, a successful store still sends an update to
+   its slice, which rewrites the location of a cached copy of the key and
+   inserts nothing. Without it a cached key would keep its old location, and
+   a later retrieve would hit on it.
 
 List
    A list takes one of 32 list contexts instead of a tracker entry.
@@ -161,14 +165,27 @@ staging read.
 
 The signature check, the allocation and the dependency update take one cycle
 (stage 5). An entry that retires in the same cycle does not match the new
-signature. A retiring entry clears its bit in every dependency vector, and an
-entry is ready when its vector is empty. ``cmd_ready`` is low while the
+signature, and its tag is not allocated in that cycle. Otherwise the retire
+clear and the new vector would meet in one cycle, and the new entry would wait
+on a tag that no longer holds its predecessor. A retiring entry clears its bit
+in every dependency vector, and an entry is ready when its vector is empty. ``cmd_ready`` is low while the
 tracker is full, but with ``IN_FLIGHT`` at 32 this does not happen at the
 specified rate and latency.
 
-A mapping response is matched to its entry by tag. A response whose tag is
-``IN_FLIGHT`` or above, or whose entry is not waiting for a response, is
-dropped and sets the sticky error flag. Every mapping request has its entry
+A mapping response is matched to its entry by tag. An entry waits for a
+response from the transfer of its request until the response arrives. A miss
+that has been marked but whose request has not yet been transferred is not
+waiting. A response whose tag is ``IN_FLIGHT`` or above, or whose entry is not
+waiting, is dropped and sets the sticky error flag. ``FILL_ENABLE`` is sampled
+once per entry, when its response is taken. A lookup hit's last slice
+operation is the lookup itself, so the entry retires once the completion is
+accepted and the hit beat is back.
+
+The drop rule cannot protect a reused tag. After a core reset the tracker
+reuses tag 0 while the mapping engine may still hold the old request for it,
+and the old response would then complete the new entry. Clearing the mapping
+engine's queues with ``rst_n`` is therefore a requirement, not a second line of
+defence. Every mapping request has its entry
 reserved for the response, so ``map_rsp_ready`` never has to fall for lack of
 space.
 
@@ -234,6 +251,8 @@ Port use
   queue.
 * Staging takes at most three accesses per command in four cycles: the write
   at allocation, the read for the mapping request and the read for the fill.
+  An entry that was not ready at allocation takes a fourth read for its
+  lookup, which only commands sharing a signature need.
   The allocation write always has the port because stage 5 cannot wait. The
   reads for mapping requests and for slice operations take turns, and a read
   starts only when its consumer has room for the data a cycle later.
@@ -270,7 +289,16 @@ A decision therefore never rests on a word that an older operation has
 rewritten. A fill then updates in place when its key is present, or else takes
 the lowest-numbered invalid way or the oldest way, all on the forwarded state.
 The age update follows the rule in *boreray-kve interface*, section Index
-cache. A hit on a way whose age is already 0 writes nothing.
+cache. A hit on a way whose age is already 0 leaves the meta word as it is,
+so the slice skips that write and keeps the SRAM port free. A fill of a key
+that is already cached writes only the meta word, and a key way is written
+only when a new key goes into it. A fill is acknowledged from stage 11, one
+cycle before its write reaches the SRAM, which is safe because every later
+read is served by forwarding until then.
+
+An update (``req_kind`` 3, sent for a store while ``FILL_ENABLE`` is clear)
+decides like a fill, but writes only when its key is cached and never takes a
+way.
 
 A scan reads its set at stage 8 like the others but leaves at stage 10 with
 the four compare results, without forwarding, because a list may miss a key
@@ -792,5 +820,53 @@ freeze.
 Model-checking results
 ----------------------
 
-This section is filled from the model-checking note once the ``kve_tracker``
-and ``kve_slice_pipe`` models have run. No results are recorded yet.
+The messages between the tracker, the slices and the mapping engine, and the
+read-modify-write pipeline of one slice set, are checked in Murphi with rumur.
+*boreray-kve protocol models* describes the models, what they leave out, and
+the planted bugs whose traces become bench cases. Both models run at the
+smallest size at which requests collide:
+
+=====================  =========================================  ===========  ======
+model                  size                                       states       time
+=====================  =========================================  ===========  ======
+``kve_tracker``        2 entries, 3 keys, 2 locations, one reset  8,922,330    235 s
+``kve_slice_pipe``     1 set, 2 ways, 3 keys, 2 locations         9,463,300    79 s
+=====================  =========================================  ===========  ======
+
+Both report no error. The tracker model checks ownership of tags, the
+locations in completions and in the cache, same-signature order, the BIST
+drain and freedom from deadlock. The pipeline model compares every decision
+with one taken from the SRAM content with all older writes applied. A set of
+three ways did not finish within the time limit, so the pipeline model stays
+at two ways. Two ways already fill the window of three writes that a decision
+can miss.
+
+The decisions that the models needed are written into the sections above:
+
+* the intake reserves tracker places for the entries in stages 1 to 4, so
+  stage 5 never stalls (Commands)
+* a retiring entry neither matches nor is reallocated in its retire cycle,
+  the waiting window of a mapping request, the sampling of ``FILL_ENABLE``,
+  the retirement of a lookup hit, and the need to clear the mapping engine's
+  queues with ``rst_n`` (Hazard tracker)
+* the update sent for a successful store while ``FILL_ENABLE`` is clear
+  (Commands, Slice pipeline)
+* the drain conditions that include the parser, hasher and dispatch stages
+  (Memory BIST)
+* the extra staging read for an entry that was not ready at allocation (Port
+  use)
+* no stall after the read, the three-entry history, the three forwarded-key
+  comparators, meta-only writes for updates in place and LRU changes, and the
+  fill acknowledge from stage 11 (Slice pipeline)
+
+The plan's single fifth comparator is not enough, because up to three
+forwarded writes can fall in one window and name different ways.
+
+Two points differ between the models and the RTL. The pipeline model writes
+the meta word on every lookup hit, while the RTL skips the write for a hit on
+the way of age 0. The SRAM content is the same either way, since that write
+would not change the word. The model admits an operation against response
+credits, while the RTL admits it against room in its own response queues.
+Both keep an operation from stopping after its read. The RTL does not yet send
+the update for a store while ``FILL_ENABLE`` is clear, so the bench case taken
+from that trace is expected to fail until it does.
