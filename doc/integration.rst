@@ -50,9 +50,9 @@ Two rules for ``rst_n`` apply outside the block:
   so no response to a request from before the reset arrives after it. A late
   response would otherwise complete a new command that has reused the tag.
 
-The block drops a stale response and flags it in ``ERROR.STALE_RESPONSE``,
-but this only catches responses whose entry is not waiting, so the rule above
-is still needed.
+The block drops a response for an entry that is not waiting and flags it in
+``ERROR.STALE_RESPONSE``, but it cannot tell an old response from a new one on
+a reused tag, so the second rule is required.
 
 After ``rst_n`` rises, ``cmd_ready`` stays low while the slices sweep their
 cache, for the time given in *boreray-kve interface*, section Performance.
