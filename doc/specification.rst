@@ -631,10 +631,16 @@ there offers 0.5 x (20.8 x 23.4 + 15.6 x 70.2) = 790 tracks.
 
 The global route with the slices' real pins (run 3) used 47.8% of M4 and
 44.4% of M6, close to the 50% share assumed above. It ended with 112 tracks
-of overflow on 110 gcell edges, all east-west and all in the east half of the
-strip, between the crossbar and the pin clusters of the east slices. No edge
-is short of tracks as a whole. Detailed routing has not yet shown that the
-overflow clears, so the outline is not frozen.
+of overflow on 110 gcell edges, all east-west, between the crossbar and the
+pin clusters of the east slices. The placer had also put the ring node and
+the TAP down in the south channel, far from the strip. The channels between
+the slices of a pair therefore have no rows, and fences hold the test logic
+in a 30 x 20 um box at the centre of the strip's south side and the parser's
+registers in a column at its west end. With the fences the units fall into
+the plan's order, at a cost of 42 ps and 120 tracks of overflow (run 5),
+against 2 tracks without them (run 4). We keep the plan's order, with run 4
+as the fallback. Detailed routing has not yet shown that the overflow clears,
+so the outline is not frozen. The slice routes globally with no overflow.
 
 The die is two slices wide plus the channel and two slices tall plus the
 strip. With the first-run slice that is 2 x 113.99 + 9.97 = 237.95 um by
