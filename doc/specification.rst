@@ -168,9 +168,9 @@ The signature check, the allocation and the dependency update take one cycle
 signature, and its tag is not allocated in that cycle. Otherwise the retire
 clear and the new vector would meet in one cycle, and the new entry would wait
 on a tag that no longer holds its predecessor. A retiring entry clears its bit
-in every dependency vector, and an entry is ready when its vector is empty. ``cmd_ready`` is low while the
-tracker is full, but with ``IN_FLIGHT`` at 32 this does not happen at the
-specified rate and latency.
+in every dependency vector, and an entry is ready when its vector is empty.
+``cmd_ready`` is low while the tracker is full, but with ``IN_FLIGHT`` at 32
+this does not happen at the specified rate and latency.
 
 A mapping response is matched to its entry by tag. An entry waits for a
 response from the transfer of its request until the response arrives. A miss
@@ -179,15 +179,15 @@ waiting. A response whose tag is ``IN_FLIGHT`` or above, or whose entry is not
 waiting, is dropped and sets the sticky error flag. ``FILL_ENABLE`` is sampled
 once per entry, when its response is taken. A lookup hit's last slice
 operation is the lookup itself, so the entry retires once the completion is
-accepted and the hit beat is back.
+accepted and the hit beat is back. Every mapping request has its entry
+reserved for the response, so ``map_rsp_ready`` never has to fall for lack of
+space.
 
 The drop rule cannot protect a reused tag. After a core reset the tracker
 reuses tag 0 while the mapping engine may still hold the old request for it,
 and the old response would then complete the new entry. Clearing the mapping
-engine's queues with ``rst_n`` is therefore a requirement, not a second line of
-defence. Every mapping request has its entry
-reserved for the response, so ``map_rsp_ready`` never has to fall for lack of
-space.
+engine's queues with ``rst_n`` is therefore required, and the drop rule only
+adds a check.
 
 Dispatch
 --------
