@@ -10,3 +10,5 @@ documents are:
 * *boreray-kve interface*, what is seen at the ports and registers
 * *boreray-kve integration notes*, the rules and views for chip integration
 * *boreray-kve design review*, the faults found in the plan and their fixes
+* *boreray-kve protocol models*, the Murphi models of the tracker and the
+  slice pipeline
