@@ -7,6 +7,11 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0
 
 # LEGALIZATION
+# Repair may put buffers where a channel has no rows, and legalizing moves
+# them far, so the limits are checked once more on the legal placement.
+detailed_placement
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 optimize_mirroring
 check_placement

@@ -68,12 +68,20 @@ foreach inst [$block getInsts] {
 }
 
 # TAPS
-# A side halo over half the channel leaves the channels between the slices of
-# a pair without rows. They carry the south ports and the straps alone: the
-# placer would else pull the ring and the TAP down to their pins, far from the
-# strip.
+# The channels between the slices of a pair get no rows, but for 20 um at the
+# south end, where the ports that come up that channel get their buffers:
+# 170 um of wire from the pin breaks the slew limit. Cells anywhere else in a
+# channel crowd its mouth.
+set port_rows 20.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= round($strip_top * $dbu) ||
+      ([$box yMin] >= round($port_rows * $dbu) && [$box yMax] <= round($strip_bottom * $dbu))} {
+    odb::dbRow_destroy $row
+  }
+}
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-  -halo_width_x [expr {$channel / 2 + 0.1}] -halo_width_y $halo
+  -halo_width_x $halo -halo_width_y $halo
 
 # UNIT FENCES
 # The registers of the units that the placer would else scatter are held in
