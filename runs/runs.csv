@@ -9,3 +9,6 @@ r04,kve_slice,4ec2c86,groute,19121,20365,0.1,56.8,212.7,0.0,,0,,3558.4,r04_top_u
 r04,boreray_kve,fe2c1b7,groute,40658,44099,2.8,88.5,82.8,0.0,,2,,6916.1,r04_top_unit_order.rst
 r05,boreray_kve,4ec2c86,place,40789,44234,2.4,88.5,80.0,0.0,-6.1,,,6933.0,r04_top_unit_order.rst
 r05,boreray_kve,4ec2c86,groute,40789,44234,2.4,88.5,40.3,0.0,,120,,6933.0,r04_top_unit_order.rst
+r06,kve_slice,9cf7752,place,19121,20365,0.1,56.8,220.9,0.0,-6.4,,,3558.4,r06_top_port_rows.rst
+r06,boreray_kve,9cf7752,place,40789,44430,2.7,88.6,-104.9,-104.9,-6.6,,,6945.3,r06_top_port_rows.rst
+r06,boreray_kve,9cf7752,groute,40789,44430,2.7,88.6,26.2,0.0,,15,,6945.3,r06_top_port_rows.rst
