@@ -782,6 +782,12 @@ module boreray_kve #(
   // in series for testers with four channels or one.
   logic [15:0] chain_in;
   logic [15:0] chain_out;
+  logic [1:0]  chain_config;
+
+  // SCAN_CFG is a TCK register that reaches the scan inputs of every slice.
+  // Test mode qualifies it, so in the system the chain muxes are constant and
+  // no TCK path ends at a slice flop.
+  assign chain_config = test_mode ? scan_config : 2'd0;
 
   always_comb begin
     for (int c = 0; c < 16; c++) begin
@@ -792,7 +798,7 @@ module boreray_kve #(
   always_comb begin
     chain_in = scan_in;
     scan_out = chain_out;
-    if (scan_config == 2'd1) begin
+    if (chain_config == 2'd1) begin
       scan_out = 16'd0;
       for (int g = 0; g < 4; g++) begin
         for (int k = 1; k < 4; k++) begin
@@ -801,7 +807,7 @@ module boreray_kve #(
         chain_in[4*g] = scan_in[g];
         scan_out[g] = chain_out[4*g + 3];
       end
-    end else if (scan_config == 2'd2) begin
+    end else if (chain_config == 2'd2) begin
       scan_out = 16'd0;
       for (int c = 1; c < 16; c++) begin
         chain_in[c] = chain_out[c - 1];
