@@ -125,6 +125,8 @@ module kve_completion (
   end
 
   // BEAT FORMAT
+  // The beat is built as if the register loads, so cpl_ready only reaches
+  // the load enables and not the source select.
   always_comb begin
     beat = list_key;
     beat_last = 1'b1;
@@ -132,11 +134,11 @@ module kve_completion (
       if (direct_valid) begin
         beat = completion_beat(TYPE_COMPLETION, 8'd0, 16'd0, direct_location, opcode_of(direct_command),
                                8'h00, direct_cid);
-      end else if (take_tracker) begin
+      end else if (source_found && source == SOURCE_TRACKER) begin
         beat = completion_beat(TYPE_COMPLETION, 8'd0, 16'd0,
                                (pending_result == 2'd0) ? pending_location : 25'd0,
                                opcode_of(pending_command), pending_status, pending_cid);
-      end else if (take_error) begin
+      end else if (source_found && source == SOURCE_ERROR) begin
         beat = completion_beat(TYPE_COMPLETION, 8'd0, 16'd0, 25'd0, error_opcode, error_status, error_cid);
       end else if (list_record) begin
         beat = completion_beat(TYPE_RECORD, {3'd0, list_length}, 16'd0, list_location, OP_LIST, 8'h00,

@@ -32,31 +32,58 @@ module kve_top_response_buffer #(
   localparam logic [1:0] KIND_SCAN = 2'd2;
   localparam int BEAT_WIDTH = 40;
 
+  logic [BEAT_WIDTH-1:0] beat_in;
+  logic [BEAT_WIDTH-1:0] queue_head;
   logic                  queue_empty;
+  logic                  head_free;
+  logic                  queue_push;
+  logic                  queue_pop;
+  logic                  head_load;
   logic                  key_push;
   logic                  key_pop;
 
   // CROSSING 2
-  // The queue entries are the response register of the crossing, so a beat
-  // from the slice goes straight into flops and the oldest one is read out
-  // in the next cycle. Keys are kept only for scan matches.
-  assign key_push = rsp_valid & (rsp_kind == KIND_SCAN) & rsp_hit;
-  assign key_pop = pop & (head_kind == KIND_SCAN) & head_hit;
+  // The head register is the response register of the crossing. A beat that
+  // finds it free goes straight in and is read out in the next cycle, so the
+  // arbiter sees flops and not a read of the queue. The queue behind it holds
+  // the other credits. Keys are kept only for scan matches.
+  assign beat_in = {rsp_kind, rsp_tag, rsp_hit, rsp_last, rsp_length, rsp_location};
+  assign head_free = ~head_valid | pop;
+  assign queue_pop = head_free & ~queue_empty;
+  assign queue_push = rsp_valid & ~(head_free & queue_empty);
+  assign head_load = head_free & (~queue_empty | rsp_valid);
 
   kve_fifo #(
     .WIDTH (BEAT_WIDTH),
-    .DEPTH (DEPTH)
+    .DEPTH (DEPTH - 1)
   ) u_beat_fifo (
     .clk       (clk),
     .rst_n     (rst_n),
-    .push      (rsp_valid),
-    .push_data ({rsp_kind, rsp_tag, rsp_hit, rsp_last, rsp_length, rsp_location}),
-    .pop       (pop),
-    .pop_data  ({head_kind, head_tag, head_hit, head_last, head_length, head_location}),
+    .push      (queue_push),
+    .push_data (beat_in),
+    .pop       (queue_pop),
+    .pop_data  (queue_head),
     .empty     (queue_empty),
     .full      (),
     .count     ()
   );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+    end else if (head_free) begin
+      head_valid <= ~queue_empty | rsp_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      {head_kind, head_tag, head_hit, head_last, head_length, head_location} <= queue_empty ? beat_in : queue_head;
+    end
+  end
+
+  assign key_push = rsp_valid & (rsp_kind == KIND_SCAN) & rsp_hit;
+  assign key_pop = pop & (head_kind == KIND_SCAN) & head_hit;
 
   kve_fifo #(
     .WIDTH (128),
@@ -72,8 +99,6 @@ module kve_top_response_buffer #(
     .full      (),
     .count     ()
   );
-
-  assign head_valid = ~queue_empty;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
