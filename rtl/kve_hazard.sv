@@ -100,8 +100,6 @@ module kve_hazard #(
   localparam logic [1:0] RESULT_NOT_FOUND = 2'd1;
   localparam logic [1:0] RESULT_ERROR     = 2'd2;
 
-  localparam logic [5:0] LAST_TAG = 6'(IN_FLIGHT - 1);
-
   // ENTRY STORAGE
   logic [IN_FLIGHT-1:0] valid;
   logic [2:0]           state [IN_FLIGHT];
@@ -116,7 +114,9 @@ module kve_hazard #(
   logic [IN_FLIGHT-1:0] retire;
   logic [IN_FLIGHT-1:0] match;
   logic [IN_FLIGHT-1:0] blocked;
-  logic                 alloc_found;
+  logic [IN_FLIGHT-1:0] valid_next;
+  logic [IN_FLIGHT-1:0] free_next;
+  logic [IN_FLIGHT-1:0] alloc_grant;         // lowest free entry, one-hot
   logic [5:0]           alloc_tag;
 
   logic                 stage5_valid;
@@ -131,37 +131,58 @@ module kve_hazard #(
   logic                 pick_dispatch;
   logic                 pick_map;
   logic                 prefer_map;
+  logic [IN_FLIGHT-1:0] dispatch_grant;
+  logic [IN_FLIGHT-1:0] map_grant;
+  logic [IN_FLIGHT-1:0] pending_grant;
   logic [5:0]           dispatch_choice;
   logic [5:0]           map_choice;
   logic [5:0]           read_choice;
-  logic [5:0]           last_dispatch;
-  logic [5:0]           last_map;
-  logic [5:0]           last_completion;
+  logic [IN_FLIGHT-1:0] above_dispatch;      // entries after the last grant
+  logic [IN_FLIGHT-1:0] above_map;
+  logic [IN_FLIGHT-1:0] above_completion;
   logic                 map_result_match;
   logic [1:0]           map_result_command;
   logic [1:0]           map_outcome;
 
   logic [7:0]           valid_count;
 
-  // Lowest-numbered request above the last grant, else the lowest overall
-  function automatic logic [5:0] round_robin(input logic [IN_FLIGHT-1:0] request, input logic [5:0] last);
-    logic       found;
-    logic [5:0] choice;
-    found = 1'b0;
-    choice = 6'd0;
-    for (int i = 0; i < IN_FLIGHT; i++) begin
-      if (!found && request[i] && 6'(i) > last) begin
-        found = 1'b1;
-        choice = 6'(i);
-      end
+  // Bits above the lowest set bit, by a prefix OR of logarithmic depth
+  function automatic logic [IN_FLIGHT-1:0] above_lowest(input logic [IN_FLIGHT-1:0] request);
+    logic [IN_FLIGHT-1:0] above;
+    above = request << 1;
+    for (int shift = 1; shift < IN_FLIGHT; shift = shift * 2) begin
+      above = above | (above << shift);
     end
+    return above;
+  endfunction
+
+  function automatic logic [IN_FLIGHT-1:0] lowest(input logic [IN_FLIGHT-1:0] request);
+    return request & ~above_lowest(request);
+  endfunction
+
+  // Lowest request above the last grant, else the lowest overall
+  function automatic logic [IN_FLIGHT-1:0] round_robin(input logic [IN_FLIGHT-1:0] request,
+                                                       input logic [IN_FLIGHT-1:0] above);
+    logic [IN_FLIGHT-1:0] masked;
+    masked = request & above;
+    return (|masked) ? lowest(masked) : lowest(request);
+  endfunction
+
+  // Mask of the entries above that grant, from the same prefix ORs
+  function automatic logic [IN_FLIGHT-1:0] round_robin_above(input logic [IN_FLIGHT-1:0] request,
+                                                             input logic [IN_FLIGHT-1:0] above);
+    logic [IN_FLIGHT-1:0] masked;
+    masked = request & above;
+    return (|masked) ? above_lowest(masked) : above_lowest(request);
+  endfunction
+
+  function automatic logic [5:0] encode(input logic [IN_FLIGHT-1:0] grant);
+    logic [5:0] tag;
+    tag = 6'd0;
     for (int i = 0; i < IN_FLIGHT; i++) begin
-      if (!found && request[i]) begin
-        found = 1'b1;
-        choice = 6'(i);
-      end
+      tag = tag | (6'(i) & {6{grant[i]}});
     end
-    return choice;
+    return tag;
   endfunction
 
   // RETIREMENT
@@ -181,14 +202,18 @@ module kve_hazard #(
     end
   end
 
-  always_comb begin
-    alloc_found = 1'b0;
-    alloc_tag = 6'd0;
-    for (int i = 0; i < IN_FLIGHT; i++) begin
-      if (!alloc_found && !valid[i]) begin
-        alloc_found = 1'b1;
-        alloc_tag = 6'(i);
-      end
+  // The lowest free entry is found a cycle ahead from the next valid bits,
+  // so allocation starts from a register and not from a priority search.
+  assign valid_next = (valid & ~retire) | (alloc_valid ? alloc_grant : '0);
+  assign free_next = lowest(~valid_next);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      alloc_grant <= IN_FLIGHT'(1);
+      alloc_tag <= 6'd0;
+    end else begin
+      alloc_grant <= free_next;
+      alloc_tag <= encode(free_next);
     end
   end
 
@@ -231,8 +256,10 @@ module kve_hazard #(
   assign map_ok = map_free & ~(read_valid & read_to_map);
   assign pick_dispatch = ~stage5_valid & dispatch_ok & |dispatch_request & (~prefer_map | ~map_ok | ~|map_request);
   assign pick_map = ~stage5_valid & map_ok & |map_request & ~pick_dispatch;
-  assign dispatch_choice = round_robin(dispatch_request, last_dispatch);
-  assign map_choice = round_robin(map_request, last_map);
+  assign dispatch_grant = round_robin(dispatch_request, above_dispatch);
+  assign map_grant = round_robin(map_request, above_map);
+  assign dispatch_choice = encode(dispatch_grant);
+  assign map_choice = encode(map_grant);
   assign read_choice = pick_map ? map_choice : dispatch_choice;
 
   // The fill flag and location are looked up a cycle after the pick, from
@@ -259,17 +286,17 @@ module kve_hazard #(
     if (!rst_n) begin
       read_valid <= 1'b0;
       prefer_map <= 1'b0;
-      last_dispatch <= LAST_TAG;
-      last_map <= LAST_TAG;
+      above_dispatch <= '0;
+      above_map <= '0;
     end else begin
       read_valid <= pick_dispatch | pick_map;
       if (pick_dispatch) begin
         prefer_map <= 1'b1;
-        last_dispatch <= dispatch_choice;
+        above_dispatch <= round_robin_above(dispatch_request, above_dispatch);
       end
       if (pick_map) begin
         prefer_map <= 1'b0;
-        last_map <= map_choice;
+        above_map <= round_robin_above(map_request, above_map);
       end
     end
   end
@@ -315,16 +342,14 @@ module kve_hazard #(
       end
     end else begin
       for (int i = 0; i < IN_FLIGHT; i++) begin
-        if (alloc_valid && alloc_tag == 6'(i)) begin
+        // A new entry starts in DEPEND, so the signature check reaches only
+        // the dependency vector and the stage 5 register. A retrieve or
+        // exist sent from the pipeline moves on to SLICE_WAIT a cycle later,
+        // and any other entry leaves DEPEND once its vector is empty.
+        if (alloc_valid && alloc_grant[i]) begin
           valid[i] <= 1'b1;
           completion[i] <= CPL_NONE;
-          if (|match) begin
-            state[i] <= DEPEND;
-          end else if (alloc_kind == KIND_STORE) begin
-            state[i] <= MAP_REQ;
-          end else begin
-            state[i] <= SLICE_WAIT;
-          end
+          state[i] <= DEPEND;
         end else if (valid[i]) begin
           if (retire[i]) begin
             valid[i] <= 1'b0;
@@ -332,17 +357,19 @@ module kve_hazard #(
 
           case (state[i])
             DEPEND: begin
-              if (!blocked[i]) begin
+              if (stage5_lookup && issue_tag == 6'(i)) begin
+                state[i] <= issue_reject ? LOOKUP_REQ : SLICE_WAIT;
+              end else if (!blocked[i]) begin
                 state[i] <= (command[i] == KIND_STORE) ? MAP_REQ : LOOKUP_REQ;
               end
             end
             LOOKUP_REQ, FILL_REQ: begin
-              if (pick_dispatch && dispatch_choice == 6'(i)) begin
+              if (pick_dispatch && dispatch_grant[i]) begin
                 state[i] <= SLICE_WAIT;
               end
             end
             MAP_REQ: begin
-              if (pick_map && map_choice == 6'(i)) begin
+              if (pick_map && map_grant[i]) begin
                 state[i] <= MAP_QUEUED;
               end
             end
@@ -358,9 +385,7 @@ module kve_hazard #(
               end
             end
             SLICE_WAIT: begin
-              if (stage5_lookup && issue_reject && issue_tag == 6'(i)) begin
-                state[i] <= LOOKUP_REQ;
-              end else if (response_valid && response_tag == 6'(i)) begin
+              if (response_valid && response_tag == 6'(i)) begin
                 if (response_kind != 2'd0 || response_hit) begin
                   state[i] <= FINISHED;
                 end else begin
@@ -374,7 +399,7 @@ module kve_hazard #(
             default: ;
           endcase
 
-          if (pending_take && pending_tag == 6'(i)) begin
+          if (pending_take && pending_grant[i]) begin
             completion[i] <= CPL_SENT;
           end
           if (completion_done && completion_done_tag == 6'(i)) begin
@@ -388,7 +413,7 @@ module kve_hazard #(
   // ENTRY DATA
   always_ff @(posedge clk) begin
     for (int i = 0; i < IN_FLIGHT; i++) begin
-      if (alloc_valid && alloc_tag == 6'(i)) begin
+      if (alloc_valid && alloc_grant[i]) begin
         signature[i] <= alloc_signature;
         command[i] <= alloc_kind;
         cid[i] <= alloc_cid;
@@ -410,14 +435,16 @@ module kve_hazard #(
   // COMPLETION SELECT
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      last_completion <= LAST_TAG;
+      above_completion <= '0;
     end else if (pending_take) begin
-      last_completion <= pending_tag;
+      above_completion <= round_robin_above(completion_request, above_completion);
     end
   end
 
+  // The one-hot grant selects the entry fields by AND-OR, without a decode
   assign pending_valid = |completion_request;
-  assign pending_tag = round_robin(completion_request, last_completion);
+  assign pending_grant = round_robin(completion_request, above_completion);
+  assign pending_tag = encode(pending_grant);
   always_comb begin
     pending_cid = 16'd0;
     pending_command = 2'd0;
@@ -426,12 +453,10 @@ module kve_hazard #(
     response_cid = 16'd0;
     response_command = 2'd0;
     for (int i = 0; i < IN_FLIGHT; i++) begin
-      if (pending_tag == 6'(i)) begin
-        pending_cid = cid[i];
-        pending_command = command[i];
-        pending_result = result[i];
-        pending_location = location[i];
-      end
+      pending_cid = pending_cid | (cid[i] & {16{pending_grant[i]}});
+      pending_command = pending_command | (command[i] & {2{pending_grant[i]}});
+      pending_result = pending_result | (result[i] & {2{pending_grant[i]}});
+      pending_location = pending_location | (location[i] & {25{pending_grant[i]}});
       if (response_tag == 6'(i)) begin
         response_cid = cid[i];
         response_command = command[i];
@@ -449,7 +474,15 @@ module kve_hazard #(
 
   assign occupancy = valid_count[6:0];
   assign empty = ~|valid;
-  assign hit = response_valid & (response_kind == 2'd0) & response_hit;
-  assign miss = response_valid & (response_kind == 2'd0) & ~response_hit;
+  // The counters take the events a cycle late, off the response arbiter path
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hit <= 1'b0;
+      miss <= 1'b0;
+    end else begin
+      hit <= response_valid & (response_kind == 2'd0) & response_hit;
+      miss <= response_valid & (response_kind == 2'd0) & ~response_hit;
+    end
+  end
 
 endmodule
