@@ -21,11 +21,14 @@ module kve_hasher (
   localparam logic [31:0] POLYNOMIAL = 32'h82F63B78;
 
   localparam int DATA_BITS = 136;          // length byte, then key bytes 0 to 15
+  localparam int PARTS = 4;                // partial parities per CRC bit at stage 3
+  localparam int PART_BITS = DATA_BITS / PARTS;
 
   logic         fold_valid;
   logic [1:0]   fold_kind;
-  logic [31:0]  fold_state;               // CRC register after all 17 bytes
+  logic [31:0][PARTS-1:0] fold_part;      // stage 3 parities of each quarter of the data
   logic [DATA_BITS-1:0] data;
+  logic [31:0][PARTS-1:0] crc_part;
   logic [31:0]  crc_state;
 
   function automatic logic [31:0] crc_bytes(input logic [31:0] state, input logic [DATA_BITS-1:0] bytes);
@@ -54,7 +57,9 @@ module kve_hasher (
 
   // The CRC is affine in the data, so each state bit is a constant and the
   // parity of a fixed set of data bits. Written that way it builds as
-  // balanced trees, not as the long chain of the bytewise form.
+  // balanced trees, not as the long chain of the bytewise form. The trees
+  // are cut after stage 3 into four parities per bit, which stage 4 joins,
+  // because one tree of up to 136 inputs does not fit a cycle.
   localparam logic [31:0][DATA_BITS-1:0] MASKS = parity_masks();
   localparam logic [31:0] INITIAL_PART = crc_bytes(32'hFFFF_FFFF, '0);
 
@@ -62,7 +67,15 @@ module kve_hasher (
 
   always_comb begin
     for (int j = 0; j < 32; j++) begin
-      crc_state[j] = INITIAL_PART[j] ^ (^(data & MASKS[j]));
+      for (int p = 0; p < PARTS; p++) begin
+        crc_part[j][p] = ^(data[p*PART_BITS +: PART_BITS] & MASKS[j][p*PART_BITS +: PART_BITS]);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int j = 0; j < 32; j++) begin
+      crc_state[j] = INITIAL_PART[j] ^ (^fold_part[j]);
     end
   end
 
@@ -78,7 +91,7 @@ module kve_hasher (
 
   always_ff @(posedge clk) begin
     fold_kind <= in_kind;
-    fold_state <= crc_state;
+    fold_part <= crc_part;
   end
 
   // STAGE 4
@@ -92,9 +105,9 @@ module kve_hasher (
 
   always_ff @(posedge clk) begin
     out_kind <= fold_kind;
-    out_slice <= ~fold_state[1:0];
-    out_set <= ~fold_state[9:2];
-    out_signature <= ~fold_state[31:10];
+    out_slice <= ~crc_state[1:0];
+    out_set <= ~crc_state[9:2];
+    out_signature <= ~crc_state[31:10];
   end
 
   assign stages_busy = 2'(fold_valid) + 2'(out_valid);

@@ -74,7 +74,9 @@ module kve_list (
 
   logic [2:0]   state;
   logic [4:0]   current;
-  logic [4:0]   last_served;
+  logic [CONTEXTS-1:0] above_served;      // contexts after the last one served
+  logic [CONTEXTS-1:0] busy_above;
+  logic [CONTEXTS-1:0] next_grant;
   logic         next_found;
   logic [4:0]   next_context;
   logic [2:0]   load_issued;
@@ -191,14 +193,25 @@ module kve_list (
   end
 
   // BURST CONTROL
+  // Round robin from a mask of the contexts above the last one served, with
+  // prefix ORs of logarithmic depth in place of a rotating search.
+  function automatic logic [CONTEXTS-1:0] above_lowest(input logic [CONTEXTS-1:0] request);
+    logic [CONTEXTS-1:0] above;
+    above = request << 1;
+    for (int shift = 1; shift < CONTEXTS; shift = shift * 2) begin
+      above = above | (above << shift);
+    end
+    return above;
+  endfunction
+
+  assign busy_above = busy & above_served;
+  assign next_found = |busy;
+  assign next_grant = (|busy_above) ? (busy_above & ~above_lowest(busy_above)) : (busy & ~above_lowest(busy));
+
   always_comb begin
-    next_found = 1'b0;
     next_context = 5'd0;
-    for (int step = 1; step <= CONTEXTS; step++) begin
-      if (!next_found && busy[5'(last_served + 5'(step))]) begin
-        next_found = 1'b1;
-        next_context = 5'(last_served + 5'(step));
-      end
+    for (int c = 0; c < CONTEXTS; c++) begin
+      next_context = next_context | (5'(c) & {5{next_grant[c]}});
     end
   end
 
@@ -219,7 +232,7 @@ module kve_list (
     if (!rst_n) begin
       state <= IDLE;
       busy <= '0;
-      last_served <= 5'd31;
+      above_served <= '0;
       load_issued <= 3'd0;
       load_pending <= 1'b0;
       outstanding <= 4'd0;
@@ -242,7 +255,7 @@ module kve_list (
           if (next_found) begin
             state <= LOAD;
             current <= next_context;
-            last_served <= next_context;
+            above_served <= (|busy_above) ? above_lowest(busy_above) : above_lowest(busy);
             load_issued <= 3'd0;
           end
         end
