@@ -1,9 +1,13 @@
 include = "signoff/boreray_kve.limits.toml"
 design = "designs/boreray_kve.json"
 
+# A run on an earlier layout names it, such as -D layout=place.
+[vars]
+layout = "final"
+
 [files]
 synth = "build/boreray_kve/synth.v"
-def = "build/boreray_kve/final.def"
+def = "build/boreray_kve/$layout.def"
 gds = "build/boreray_kve/final.gds"
 
 # MODES
@@ -86,12 +90,12 @@ reason = "held by the sender from the request until the acknowledge, and taken w
 # TAP AND CORE
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_tap.bist_request", "u_tap.status_acknowledge", "u_test.bist_acknowledge", "u_test.status_request"]
+from = ["u_tap.bist_request", "u_tap.status_acknowledge", "u_test_ctrl.bist_acknowledge", "u_test_ctrl.status_request"]
 reason = "four-phase request and acknowledge, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_test.status_data"]
+from = ["u_test_ctrl.status_data"]
 reason = "held by the core from the request until the acknowledge, and taken when the synchronized request arrives"
 
 [[crossing]]
@@ -99,9 +103,26 @@ scheme = "static"
 from = ["u_tap.scan_config_register"]
 reason = "SCAN_CFG is written through the TAP before the tester shifts and stays put while clk runs the chains"
 
+[[crossing]]
+scheme = "other"
+from = ["scan_lockup_*"]
+to = ["scan_out*"]
+modes = ["func", "mbist"]
+reason = "a chain that ends in the ring domain leaves through a ring-clocked lockup latch; scan_out carries nothing in the system, and in the scan modes the ring runs on clk"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops after the floorplan and the chains are stitched after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a DLLx1 lockup latch ends each top segment, so that the next segment may be clocked late"
+
+[[allow]]
+what = "unread_input"
+names = ["map_rsp_data[33]", "map_rsp_data[34]", "map_rsp_data[35]", "map_rsp_data[36]", "map_rsp_data[37]", "map_rsp_data[38]", "map_rsp_data[39]", "map_rsp_data[40]", "map_rsp_data[41]", "map_rsp_data[42]", "map_rsp_data[43]", "map_rsp_data[44]", "map_rsp_data[45]", "map_rsp_data[46]", "map_rsp_data[47]", "map_rsp_data[48]", "map_rsp_data[49]", "map_rsp_data[50]", "map_rsp_data[51]", "map_rsp_data[52]", "map_rsp_data[53]", "map_rsp_data[54]", "map_rsp_data[55]", "map_rsp_data[56]", "map_rsp_data[57]", "map_rsp_data[58]", "map_rsp_data[59]", "map_rsp_data[60]", "map_rsp_data[61]", "map_rsp_data[62]", "map_rsp_data[63]"]
+reason = "bits 63:33 of the mapping response are reserved and ignored"

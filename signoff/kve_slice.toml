@@ -1,9 +1,13 @@
 include = "signoff/kve_slice.limits.toml"
 design = "designs/kve_slice.json"
 
+# A run on an earlier layout names it, such as -D layout=place.
+[vars]
+layout = "final"
+
 [files]
 synth = "build/kve_slice/synth.v"
-def = "build/kve_slice/final.def"
+def = "build/kve_slice/$layout.def"
 gds = "build/kve_slice/final.gds"
 
 # MODES
@@ -57,3 +61,8 @@ reason = "flops become scan flops after the floorplan and the segments are stitc
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "a DLLx1 lockup latch ends each scan segment, so that the next segment may be clocked late"
+
+[[allow]]
+what = "unread_input"
+names = ["req_length[4]", "test_mode"]
+reason = "lengths of 1 to 16 are kept as their low four bits less one, and the slice has no test-mode logic because the top holds its reset released"
