@@ -54,8 +54,14 @@ endpoint is ``u_completion.cpl_data[52]`` at +79.7 ps. The functional
 constraints need an exception for paths into ``u_slice_*/scan_in`` (as they
 have for ``scan_out``); the scan modes time it at 100 MHz.
 
+Commit c15f43d qualifies SCAN_CFG with ``test_mode`` at the chain muxes, so
+the functional mode holds them and neither this path nor the TCK path of
+run 2 is timed there. On commit 4f660c5 (run 7) synthesis misses the estimate
+by 7 ps only, with its latest path in the tracker (``u_hazard.state[0][0]``
+to ``u_hazard.state[29][2]``). Placement meets by 98.7 ps and global route by
+64.4 ps, with 14 tracks of overflow and no slew or load misses.
+
 Not checked
 -----------
 
-Detailed routing, the clock tree and hold were not run. Synthesis of
-9cf7752 still relaxes the clock over the SCAN_CFG path (run 2).
+Detailed routing, the clock tree and hold were not run.

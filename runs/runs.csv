@@ -12,3 +12,6 @@ r05,boreray_kve,4ec2c86,groute,40789,44234,2.4,88.5,40.3,0.0,,120,,6933.0,r04_to
 r06,kve_slice,9cf7752,place,19121,20365,0.1,56.8,220.9,0.0,-6.4,,,3558.4,r06_top_port_rows.rst
 r06,boreray_kve,9cf7752,place,40789,44430,2.7,88.6,-104.9,-104.9,-6.6,,,6945.3,r06_top_port_rows.rst
 r06,boreray_kve,9cf7752,groute,40789,44430,2.7,88.6,26.2,0.0,,15,,6945.3,r06_top_port_rows.rst
+r07,kve_slice,4f660c5,place,19121,20365,0.1,56.8,220.9,0.0,-6.4,,,3558.4,r06_top_port_rows.rst
+r07,boreray_kve,4f660c5,place,40465,44094,0.4,88.6,98.7,0.0,-5.0,,,7002.4,r06_top_port_rows.rst
+r07,boreray_kve,4f660c5,groute,40465,44094,0.4,88.6,64.4,0.0,,14,,7002.4,r06_top_port_rows.rst
