@@ -157,6 +157,7 @@ module boreray_kve #(
   logic         entry_malformed;
   logic         parser_busy;
 
+  logic         hash_next_valid;
   logic         hash_valid;
   logic [1:0]   hash_kind;
   logic [1:0]   hash_slice;
@@ -315,6 +316,7 @@ module boreray_kve #(
     .in_kind        (entry_kind),
     .in_length      (entry_length),
     .in_key         (entry_key),
+    .next_valid     (hash_next_valid),
     .out_valid      (hash_valid),
     .out_kind       (hash_kind),
     .out_slice      (hash_slice),
@@ -334,6 +336,7 @@ module boreray_kve #(
     .clk                 (clk),
     .rst_n               (core_rst_n),
     .fill_enable         (fill_enable),
+    .alloc_next_valid    (hash_next_valid),
     .alloc_valid         (hash_valid),
     .alloc_kind          (hash_kind),
     .alloc_cid           (entry_cid),

@@ -8,6 +8,7 @@ module kve_hasher (
   input  logic [4:0]   in_length,
   input  logic [127:0] in_key,
 
+  output logic         next_valid,        // stage 3 holds an entry
   output logic         out_valid,
   output logic [1:0]   out_kind,
   output logic [1:0]   out_slice,
@@ -110,6 +111,7 @@ module kve_hasher (
     out_signature <= ~crc_state[31:10];
   end
 
+  assign next_valid = fold_valid;
   assign stages_busy = 2'(fold_valid) + 2'(out_valid);
 
 endmodule

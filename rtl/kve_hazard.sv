@@ -7,6 +7,7 @@ module kve_hazard #(
   input  logic         fill_enable,
 
   // Allocation, stage 5
+  input  logic         alloc_next_valid,    // stage 4 holds an entry
   input  logic         alloc_valid,
   input  logic [1:0]   alloc_kind,          // 1 store, 2 retrieve, 3 exist
   input  logic [15:0]  alloc_cid,           // parser stage 2, held through stage 6
@@ -117,6 +118,7 @@ module kve_hazard #(
   logic [IN_FLIGHT-1:0] valid_next;
   logic [IN_FLIGHT-1:0] free_next;
   logic [IN_FLIGHT-1:0] alloc_grant;         // lowest free entry, one-hot
+  logic                 alloc_pick_valid;    // copy of alloc_valid for the pick
   logic [5:0]           alloc_tag;
 
   logic                 stage5_valid;
@@ -140,6 +142,9 @@ module kve_hazard #(
   logic [IN_FLIGHT-1:0] above_dispatch;      // entries after the last grant
   logic [IN_FLIGHT-1:0] above_map;
   logic [IN_FLIGHT-1:0] above_completion;
+  logic                 hit_queued;          // registered hit waits for the builder
+  logic [5:0]           hit_tag;
+  logic [24:0]          hit_location;
   logic                 map_result_match;
   logic [1:0]           map_result_command;
   logic [1:0]           map_outcome;
@@ -176,6 +181,31 @@ module kve_hazard #(
     return (|masked) ? above_lowest(masked) : above_lowest(request);
   endfunction
 
+  // Index of the lowest request, by a tree of 2:1 choices, for the staging
+  // address and the tags, which would otherwise wait for the one-hot grant
+  function automatic logic [5:0] first_index(input logic [IN_FLIGHT-1:0] request);
+    logic [63:0]      found;
+    logic [63:0][5:0] index;
+    found = 64'(request);
+    for (int i = 0; i < 64; i++) begin
+      index[i] = 6'(i);
+    end
+    for (int span = 1; span < 64; span = span * 2) begin
+      for (int i = 0; i < 64; i = i + 2 * span) begin
+        index[i] = found[i] ? index[i] : index[i + span];
+        found[i] = found[i] | found[i + span];
+      end
+    end
+    return index[0];
+  endfunction
+
+  function automatic logic [5:0] round_robin_index(input logic [IN_FLIGHT-1:0] request,
+                                                   input logic [IN_FLIGHT-1:0] above);
+    logic [IN_FLIGHT-1:0] masked;
+    masked = request & above;
+    return (|masked) ? first_index(masked) : first_index(request);
+  endfunction
+
   function automatic logic [5:0] encode(input logic [IN_FLIGHT-1:0] grant);
     logic [5:0] tag;
     tag = 6'd0;
@@ -204,7 +234,16 @@ module kve_hazard #(
 
   // The lowest free entry is found a cycle ahead from the next valid bits,
   // so allocation starts from a register and not from a priority search.
-  assign valid_next = (valid & ~retire) | (alloc_valid ? alloc_grant : '0);
+  // The pick reads its own copy of alloc_valid, away from the entry enables.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      alloc_pick_valid <= 1'b0;
+    end else begin
+      alloc_pick_valid <= alloc_next_valid;
+    end
+  end
+
+  assign valid_next = (valid & ~retire) | (alloc_pick_valid ? alloc_grant : '0);
   assign free_next = lowest(~valid_next);
 
   always_ff @(posedge clk) begin
@@ -258,8 +297,8 @@ module kve_hazard #(
   assign pick_map = ~stage5_valid & map_ok & |map_request & ~pick_dispatch;
   assign dispatch_grant = round_robin(dispatch_request, above_dispatch);
   assign map_grant = round_robin(map_request, above_map);
-  assign dispatch_choice = encode(dispatch_grant);
-  assign map_choice = encode(map_grant);
+  assign dispatch_choice = round_robin_index(dispatch_request, above_dispatch);
+  assign map_choice = round_robin_index(map_request, above_map);
   assign read_choice = pick_map ? map_choice : dispatch_choice;
 
   // The fill flag and location are looked up a cycle after the pick, from
@@ -391,14 +430,17 @@ module kve_hazard #(
                 end else begin
                   state[i] <= MAP_REQ;
                 end
-                if (response_kind == 2'd0 && response_hit) begin
-                  completion[i] <= response_direct ? CPL_SENT : CPL_PENDING;
+                if (response_kind == 2'd0 && response_hit && response_direct) begin
+                  completion[i] <= CPL_SENT;
                 end
               end
             end
             default: ;
           endcase
 
+          if (hit && hit_queued && hit_tag == 6'(i)) begin
+            completion[i] <= CPL_PENDING;
+          end
           if (pending_take && pending_grant[i]) begin
             completion[i] <= CPL_SENT;
           end
@@ -422,9 +464,9 @@ module kve_hazard #(
         depend[i] <= depend[i] & ~retire;
       end
 
-      if (response_valid && response_kind == 2'd0 && response_hit && response_tag == 6'(i)) begin
+      if (hit && hit_tag == 6'(i)) begin
         result[i] <= RESULT_SUCCESS;
-        location[i] <= response_location;
+        location[i] <= hit_location;
       end else if (map_result_valid && map_result_match && map_result_tag == 6'(i)) begin
         result[i] <= map_outcome;
         location[i] <= map_result_location;
@@ -444,7 +486,7 @@ module kve_hazard #(
   // The one-hot grant selects the entry fields by AND-OR, without a decode
   assign pending_valid = |completion_request;
   assign pending_grant = round_robin(completion_request, above_completion);
-  assign pending_tag = encode(pending_grant);
+  assign pending_tag = round_robin_index(completion_request, above_completion);
   always_comb begin
     pending_cid = 16'd0;
     pending_command = 2'd0;
@@ -474,6 +516,17 @@ module kve_hazard #(
 
   assign occupancy = valid_count[6:0];
   assign empty = ~|valid;
+  // HIT CAPTURE
+  // A lookup hit writes its location a cycle after the arbiter, from this
+  // register, because the 32 location words are too wide a load for the
+  // arbiter path. A hit that the builder cannot take at once turns pending
+  // in the same cycle, so its completion never reads a stale location.
+  always_ff @(posedge clk) begin
+    hit_queued <= ~response_direct;
+    hit_tag <= response_tag;
+    hit_location <= response_location;
+  end
+
   // The counters take the events a cycle late, off the response arbiter path
   always_ff @(posedge clk) begin
     if (!rst_n) begin
