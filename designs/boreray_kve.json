@@ -83,7 +83,17 @@
     "seconds": 30,
     "plusargs": [
       "+test=workload",
-      "+test=latency"
+      "+test=latency",
+      "+test=ordering",
+      "+test=lists",
+      "+test=errors",
+      "+test=backpressure",
+      "+test=resets +verilator+rand+reset+2",
+      "+test=crossings",
+      "+test=ring",
+      "+test=tap +verilator+rand+reset+2",
+      "+test=bist",
+      "+test=bist_stuck"
     ]
   },
   "spec": "doc/specification.rst",

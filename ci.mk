@@ -1,0 +1,59 @@
+CI_DIR := build/ci
+CI_CHECKS := lock,design,bench
+CI_STEPS := bench-slice bench-top gpl-slice eqcheck-slice early-slice early-top floorplan-slice floorplan-bad-case
+
+FLOORPLAN_ENV = PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS='$(SLICE_MACRO_LEFS)' \
+  FLOORPLAN_SCRIPT=flow/slice/floorplan.tcl $(filter TOP_LAYER=%,$(SLICE_FLOW))
+
+# Each step logs to build/ci and leaves a mark when it passes. The steps run in
+# this order, so that the slice's layout and views are built before the top.
+define ci_step
+	@echo "== $(1)"
+	@if ( $(2) ) > $(CI_DIR)/$(1).log 2>&1; then \
+	  touch $(CI_DIR)/$(1).passed; tail -n 4 $(CI_DIR)/$(1).log; echo "$(1): ok"; \
+	else \
+	  tail -n 40 $(CI_DIR)/$(1).log; echo "$(1): FAILED, see $(CI_DIR)/$(1).log"; exit 1; \
+	fi
+endef
+
+.PHONY: ci $(addprefix ci-,$(CI_STEPS))
+
+ci:
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
+	-@$(MAKE) --no-print-directory -k $(addprefix ci-,$(CI_STEPS))
+	@passed=$$(ls $(CI_DIR) | grep -c '\.passed$$'); \
+	failed=$$(( $(words $(CI_STEPS)) - passed )); \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# FUNCTION
+ci-bench-slice:
+	$(call ci_step,bench-slice,signoff run signoff/kve_slice.toml --only $(CI_CHECKS))
+
+ci-bench-top:
+	$(call ci_step,bench-top,signoff run signoff/boreray_kve.toml --only $(CI_CHECKS))
+
+# SLICE FLOW
+# Unconstrained endpoints and constraints that match nothing fail the early
+# sign-off below; illegal macros and open supplies fail the floorplan check.
+ci-gpl-slice:
+	$(call ci_step,gpl-slice,$(MAKE) gpl-slice)
+
+ci-eqcheck-slice:
+	$(call ci_step,eqcheck-slice,$(MAKE) eqcheck-slice)
+
+# EARLY SIGN-OFF
+ci-early-slice:
+	$(call ci_step,early-slice,$(MAKE) $(SLICE_DIR)/place.def && signoff run signoff/kve_slice.toml --early $(SLICE_DIR)/place.def)
+
+ci-early-top:
+	$(call ci_step,early-top,$(MAKE) synth-top && signoff run signoff/boreray_kve.toml --early $(TOP_DIR)/synth.v)
+
+# FLOORPLAN AND SCAN TARGETS
+ci-floorplan-slice:
+	$(call ci_step,floorplan-slice,$(MAKE) $(SLICE_DIR)/place.def && \
+	  env $(FLOORPLAN_ENV) DEF=$(SLICE_DIR)/place.def openroad -exit -no_init -no_splash checks/slice_floorplan.tcl)
+
+# The check must reject a layout that breaks its targets.
+ci-floorplan-bad-case:
+	$(call ci_step,floorplan-bad-case,env $(FLOORPLAN_ENV) tests/floorplan_bad_case.sh)
