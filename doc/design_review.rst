@@ -186,7 +186,7 @@ same columns.
        gets a new location. The store sends nothing to the slice, and a later
        retrieve hits on the old location.
      - high
-     - A successful store with ``FILL_ENABLE`` clear sends an update that
-       rewrites a cached copy and inserts nothing. Not yet in the RTL.
+     - A successful store fills the cache whatever ``FILL_ENABLE`` says. The
+       bit only governs fills after retrieve and exist misses.
      - ``kve_tracker`` model (``tracker-store-no-update``) and ``ordering``
        run

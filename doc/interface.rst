@@ -329,8 +329,9 @@ Commands
   with status 1, and status 2 or 3 completes with status 5. Exist and retrieve
   differ only in their opcode.
 * **Store** sends a store request at once. Status 0 completes with status 0
-  and the returned location and, when ``CONTROL.FILL_ENABLE`` is set, fills the
-  cache, updating the key in place if it is cached. Any other status completes
+  and the returned location and fills the cache, updating the key in place if
+  it is cached. A store fills whatever ``CONTROL.FILL_ENABLE`` says, because a
+  cached copy must never keep an older location. Any other status completes
   with status 5 and changes nothing.
 * **List** reports every cached key whose first ``length`` bytes equal the
   prefix, as list records, up to the maximum record count, and then sends one
@@ -511,7 +512,7 @@ in reset returns the mirror as it was last refreshed.
      - ``CONTROL``
      - RW
      - ``0x00000001``
-     - bit 0 ``FILL_ENABLE``: misses and stores fill the cache
+     - bit 0 ``FILL_ENABLE``: retrieve and exist misses fill the cache
    * - ``0x02``
      - ``ERROR``
      - RW1C

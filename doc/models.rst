@@ -110,7 +110,7 @@ elsewhere. Cover points show that the cases of interest are reached. In the
 pipeline, a stage-10 hit is dropped on a replaced way, the forwarded-key
 comparison hits, three writes are forwarded into one decision, and a read waits
 behind a write-back. In the tracker, a same-signature match is excluded as its
-entry retires, a store updates a cached key with ``FILL_ENABLE`` clear, a stray
+entry retires, a store fills with ``FILL_ENABLE`` clear, a stray
 response is dropped, and BIST starts after a drain.
 
 What the models leave out
@@ -169,10 +169,11 @@ Tracker:
    location of a cached copy of its key. The interface specification (section
    Commands) makes the store's fill depend on ``FILL_ENABLE``, and with the bit
    clear a cached key keeps its old location, so a later retrieve hits and
-   returns it. The tracker model sends an update operation (a fill that only
-   rewrites a cached key and inserts nothing, acknowledged like a fill), which
-   needs a fourth ``req_kind`` value at the slice boundary. The other choice is
-   for stores to fill whatever the bit says.
+   returns it. An update operation that only rewrites a cached key would
+   need a fourth ``req_kind`` value at the slice boundary. We chose the
+   simpler rule that a successful store fills whatever the bit says, and the
+   interface specification now states it. The model's constant
+   ``STORES_ALWAYS_FILL`` holds that rule.
 #. The BIST drain also waits for every accepted entry in the parser, hasher
    and dispatch stages and for a pending error completion. A partly received
    entry may stay in the parser.

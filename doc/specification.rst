@@ -117,11 +117,11 @@ Store
    ``kve_map_if`` sends a store request. A successful response completes the
    command and fills the cache, updating the key in place when it is cached
    and otherwise taking an invalid or the least recently used way. The cache
-   is write-through, so an eviction sends nothing. With
-   ``CONTROL.FILL_ENABLE`` clear, a successful store still sends an update to
-   its slice, which rewrites the location of a cached copy of the key and
-   inserts nothing. Without it a cached key would keep its old location, and
-   a later retrieve would hit on it.
+   is write-through, so an eviction sends nothing. A successful store fills
+   even with ``CONTROL.FILL_ENABLE`` clear, since a cached copy of the key
+   would otherwise keep its old location and a later retrieve would hit on
+   it. ``FILL_ENABLE`` only governs the fills after retrieve and exist
+   misses.
 
 List
    A list takes one of 32 list contexts instead of a tracker entry.
@@ -296,9 +296,6 @@ only when a new key goes into it. A fill is acknowledged from stage 11, one
 cycle before its write reaches the SRAM, which is safe because every later
 read is served by forwarding until then.
 
-An update (``req_kind`` 3, sent for a store while ``FILL_ENABLE`` is clear)
-decides like a fill, but writes only when its key is cached and never takes a
-way.
 
 A scan reads its set at stage 8 like the others but leaves at stage 10 with
 the four compare results, without forwarding, because a list may miss a key
@@ -855,8 +852,8 @@ The decisions that the models needed are written into the sections above:
   the waiting window of a mapping request, the sampling of ``FILL_ENABLE``,
   the retirement of a lookup hit, and the need to clear the mapping engine's
   queues with ``rst_n`` (Hazard tracker)
-* the update sent for a successful store while ``FILL_ENABLE`` is clear
-  (Commands, Slice pipeline)
+* the fill sent for every successful store, whatever ``FILL_ENABLE`` says
+  (Commands)
 * the drain conditions that include the parser, hasher and dispatch stages
   (Memory BIST)
 * the extra staging read for an entry that was not ready at allocation (Port
@@ -873,6 +870,4 @@ the meta word on every lookup hit, while the RTL skips the write for a hit on
 the way of age 0. The SRAM content is the same either way, since that write
 would not change the word. The model admits an operation against response
 credits, while the RTL admits it against room in its own response queues.
-Both keep an operation from stopping after its read. The RTL does not yet send
-the update for a store while ``FILL_ENABLE`` is clear, so the bench case taken
-from that trace is expected to fail until it does.
+Both keep an operation from stopping after its read.

@@ -6,7 +6,7 @@ const
   LOCATIONS: 2;
   RESET_CLEARS_MAPPING: true;  -- integration rule, rst_n clears the mapping engine's queues
   DRAIN_INTAKE: true;          -- BIST also waits for the parser, hasher and dispatch
-  STORE_UPDATES_CACHE: true;   -- store success with FILL_ENABLE clear still updates a cached key
+  STORES_ALWAYS_FILL: true;    -- a successful store fills whatever FILL_ENABLE says
   RETIRING_EXCLUDED: true;     -- an entry retiring in the allocation cycle does not match
 
 -- TYPES
@@ -27,8 +27,8 @@ type
     RESULT                     -- completion and fill under way
   };
   result_t: enum { FOUND, NOT_FOUND, FAILED };
-  fill_t: enum { NO_FILL, FILL_SEND, UPDATE_SEND, FILL_OUT, FILL_ACKED };
-  slice_request_t: enum { NO_REQUEST, LOOKUP, FILL, UPDATE };
+  fill_t: enum { NO_FILL, FILL_SEND, FILL_OUT, FILL_ACKED };
+  slice_request_t: enum { NO_REQUEST, LOOKUP, FILL };
   slice_response_t: enum { NO_RESPONSE, HIT, MISS, ACK };
 
   entry_t: record
@@ -330,17 +330,13 @@ ruleset t: tag_t do
   end;
 
   rule "dispatch sends the fill"
-    entry[t].valid & (entry[t].fill = FILL_SEND | entry[t].fill = UPDATE_SEND)
+    entry[t].valid & entry[t].fill = FILL_SEND
   ==>
   begin
     assert bist != BIST_RUN "fill dispatched during BIST";
     assert entry[t].slice_request = NO_REQUEST & entry[t].slice_response = NO_RESPONSE
       "second slice operation on one tag";
-    if entry[t].fill = FILL_SEND then
-      entry[t].slice_request := FILL;
-    else
-      entry[t].slice_request := UPDATE;
-    end;
+    entry[t].slice_request := FILL;
     entry[t].fill := FILL_OUT;
   end;
 
@@ -362,12 +358,6 @@ ruleset t: tag_t do
     case FILL:
       cache[k].valid := true;
       cache[k].location := entry[t].location;
-      entry[t].slice_response := ACK;
-    case UPDATE:
-      if cache[k].valid then
-        cache[k].location := entry[t].location;
-        cover "store updated a cached key with FILL_ENABLE clear" true;
-      end;
       entry[t].slice_response := ACK;
     end;
     entry[t].slice_request := NO_REQUEST;
@@ -444,10 +434,11 @@ begin
   entry[t].result := result;
   if result = FOUND then
     entry[t].location := loc;
-    if fill_enable then
+    if fill_enable | (entry[t].opcode = STORE & STORES_ALWAYS_FILL) then
       entry[t].fill := FILL_SEND;
-    elsif entry[t].opcode = STORE & STORE_UPDATES_CACHE then
-      entry[t].fill := UPDATE_SEND;
+    end;
+    if !fill_enable & entry[t].opcode = STORE then
+      cover "store filled with FILL_ENABLE clear" true;
     end;
   end;
 end;

@@ -41,7 +41,7 @@ tracker-stale-mapping.edits := RESET_CLEARS_MAPPING=false
 tracker-stale-mapping.expect := second mapping request outstanding on one tag
 
 tracker-store-no-update.base := kve_tracker
-tracker-store-no-update.edits := STORE_UPDATES_CACHE=false
+tracker-store-no-update.edits := STORES_ALWAYS_FILL=false
 tracker-store-no-update.expect := cache holds a location older than the mapping engine's
 
 tracker-retiring-match.base := kve_tracker

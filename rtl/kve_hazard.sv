@@ -419,7 +419,8 @@ module kve_hazard #(
             end
             MAP_WAIT: begin
               if (map_result_valid && map_result_tag == 6'(i)) begin
-                state[i] <= (map_outcome == RESULT_SUCCESS && fill_enable) ? FILL_REQ : FINISHED;
+                // A store fills even with FILL_ENABLE clear, or a cached copy would keep its old location
+                state[i] <= (map_outcome == RESULT_SUCCESS && (fill_enable || command[i] == KIND_STORE)) ? FILL_REQ : FINISHED;
                 completion[i] <= CPL_PENDING;
               end
             end
