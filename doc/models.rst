@@ -92,10 +92,10 @@ Runs were made on a 15-core x86-64 host with rumur 2025.02.02.
      - memory
    * - tracker
      - 2 entries, 3 keys, 2 locations, one reset
-     - 8,922,330
-     - 75,094,027
-     - 218 to 242 s
-     - 430 MB
+     - 6,522,330
+     - 54,029,067
+     - 170 s
+     - 430 MB (not measured again)
    * - slice pipeline
      - 1 set, 2 ways, 3 keys, 2 locations
      - 9,463,300

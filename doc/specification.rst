@@ -832,7 +832,7 @@ smallest size at which requests collide:
 =====================  =========================================  ===========  ======
 model                  size                                       states       time
 =====================  =========================================  ===========  ======
-``kve_tracker``        2 entries, 3 keys, 2 locations, one reset  8,922,330    235 s
+``kve_tracker``        2 entries, 3 keys, 2 locations, one reset  6,522,330    170 s
 ``kve_slice_pipe``     1 set, 2 ways, 3 keys, 2 locations         9,463,300    79 s
 =====================  =========================================  ===========  ======
 
