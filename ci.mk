@@ -43,11 +43,12 @@ ci-eqcheck-slice:
 	$(call ci_step,eqcheck-slice,$(MAKE) eqcheck-slice)
 
 # EARLY SIGN-OFF
+# The top's synthesis reads every view of the slice, its abstract too.
 ci-early-slice:
 	$(call ci_step,early-slice,$(MAKE) $(SLICE_DIR)/place.def && signoff run signoff/kve_slice.toml --early $(SLICE_DIR)/place.def)
 
 ci-early-top:
-	$(call ci_step,early-top,$(MAKE) synth-top && signoff run signoff/boreray_kve.toml --early $(TOP_DIR)/synth.v)
+	$(call ci_step,early-top,$(MAKE) views-slice && $(MAKE) synth-top && signoff run signoff/boreray_kve.toml --early $(TOP_DIR)/synth.v)
 
 # FLOORPLAN AND SCAN TARGETS
 ci-floorplan-slice:

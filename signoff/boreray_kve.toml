@@ -126,3 +126,84 @@ reason = "a DLLx1 lockup latch ends each top segment, so that the next segment m
 what = "unread_input"
 names = ["map_rsp_data[33]", "map_rsp_data[34]", "map_rsp_data[35]", "map_rsp_data[36]", "map_rsp_data[37]", "map_rsp_data[38]", "map_rsp_data[39]", "map_rsp_data[40]", "map_rsp_data[41]", "map_rsp_data[42]", "map_rsp_data[43]", "map_rsp_data[44]", "map_rsp_data[45]", "map_rsp_data[46]", "map_rsp_data[47]", "map_rsp_data[48]", "map_rsp_data[49]", "map_rsp_data[50]", "map_rsp_data[51]", "map_rsp_data[52]", "map_rsp_data[53]", "map_rsp_data[54]", "map_rsp_data[55]", "map_rsp_data[56]", "map_rsp_data[57]", "map_rsp_data[58]", "map_rsp_data[59]", "map_rsp_data[60]", "map_rsp_data[61]", "map_rsp_data[62]", "map_rsp_data[63]"]
 reason = "bits 63:33 of the mapping response are reserved and ignored"
+
+# POWER
+# A net's bumps stand where its M9 and M8 straps cross, 50 um apart, so VDD and VSS alternate on the
+# diagonals. Each bump feeds the straps under its 16 um pad at five points, one line a bump.
+[power]
+sources.VDD = [
+  ["M9", 37.5, 30.5], ["M9", 37.5, 37.5], ["M9", 37.5, 44.5], ["M8", 30.5, 37.5], ["M8", 44.5, 37.5],
+  ["M9", 37.5, 80.5], ["M9", 37.5, 87.5], ["M9", 37.5, 94.5], ["M8", 30.5, 87.5], ["M8", 44.5, 87.5],
+  ["M9", 37.5, 130.5], ["M9", 37.5, 137.5], ["M9", 37.5, 144.5], ["M8", 30.5, 137.5], ["M8", 44.5, 137.5],
+  ["M9", 37.5, 180.5], ["M9", 37.5, 187.5], ["M9", 37.5, 194.5], ["M8", 30.5, 187.5], ["M8", 44.5, 187.5],
+  ["M9", 37.5, 230.5], ["M9", 37.5, 237.5], ["M9", 37.5, 244.5], ["M8", 30.5, 237.5], ["M8", 44.5, 237.5],
+  ["M9", 37.5, 280.5], ["M9", 37.5, 287.5], ["M9", 37.5, 294.5], ["M8", 30.5, 287.5], ["M8", 44.5, 287.5],
+  ["M9", 37.5, 330.5], ["M9", 37.5, 337.5], ["M9", 37.5, 344.5], ["M8", 30.5, 337.5], ["M8", 44.5, 337.5],
+  ["M9", 37.5, 380.5], ["M9", 37.5, 387.5], ["M9", 37.5, 394.5], ["M8", 30.5, 387.5], ["M8", 44.5, 387.5],
+  ["M9", 87.5, 30.5], ["M9", 87.5, 37.5], ["M9", 87.5, 44.5], ["M8", 80.5, 37.5], ["M8", 94.5, 37.5],
+  ["M9", 87.5, 80.5], ["M9", 87.5, 87.5], ["M9", 87.5, 94.5], ["M8", 80.5, 87.5], ["M8", 94.5, 87.5],
+  ["M9", 87.5, 130.5], ["M9", 87.5, 137.5], ["M9", 87.5, 144.5], ["M8", 80.5, 137.5], ["M8", 94.5, 137.5],
+  ["M9", 87.5, 180.5], ["M9", 87.5, 187.5], ["M9", 87.5, 194.5], ["M8", 80.5, 187.5], ["M8", 94.5, 187.5],
+  ["M9", 87.5, 230.5], ["M9", 87.5, 237.5], ["M9", 87.5, 244.5], ["M8", 80.5, 237.5], ["M8", 94.5, 237.5],
+  ["M9", 87.5, 280.5], ["M9", 87.5, 287.5], ["M9", 87.5, 294.5], ["M8", 80.5, 287.5], ["M8", 94.5, 287.5],
+  ["M9", 87.5, 330.5], ["M9", 87.5, 337.5], ["M9", 87.5, 344.5], ["M8", 80.5, 337.5], ["M8", 94.5, 337.5],
+  ["M9", 87.5, 380.5], ["M9", 87.5, 387.5], ["M9", 87.5, 394.5], ["M8", 80.5, 387.5], ["M8", 94.5, 387.5],
+  ["M9", 137.5, 30.5], ["M9", 137.5, 37.5], ["M9", 137.5, 44.5], ["M8", 130.5, 37.5], ["M8", 144.5, 37.5],
+  ["M9", 137.5, 80.5], ["M9", 137.5, 87.5], ["M9", 137.5, 94.5], ["M8", 130.5, 87.5], ["M8", 144.5, 87.5],
+  ["M9", 137.5, 130.5], ["M9", 137.5, 137.5], ["M9", 137.5, 144.5], ["M8", 130.5, 137.5], ["M8", 144.5, 137.5],
+  ["M9", 137.5, 180.5], ["M9", 137.5, 187.5], ["M9", 137.5, 194.5], ["M8", 130.5, 187.5], ["M8", 144.5, 187.5],
+  ["M9", 137.5, 230.5], ["M9", 137.5, 237.5], ["M9", 137.5, 244.5], ["M8", 130.5, 237.5], ["M8", 144.5, 237.5],
+  ["M9", 137.5, 280.5], ["M9", 137.5, 287.5], ["M9", 137.5, 294.5], ["M8", 130.5, 287.5], ["M8", 144.5, 287.5],
+  ["M9", 137.5, 330.5], ["M9", 137.5, 337.5], ["M9", 137.5, 344.5], ["M8", 130.5, 337.5], ["M8", 144.5, 337.5],
+  ["M9", 137.5, 380.5], ["M9", 137.5, 387.5], ["M9", 137.5, 394.5], ["M8", 130.5, 387.5], ["M8", 144.5, 387.5],
+  ["M9", 187.5, 30.5], ["M9", 187.5, 37.5], ["M9", 187.5, 44.5], ["M8", 180.5, 37.5], ["M8", 194.5, 37.5],
+  ["M9", 187.5, 80.5], ["M9", 187.5, 87.5], ["M9", 187.5, 94.5], ["M8", 180.5, 87.5], ["M8", 194.5, 87.5],
+  ["M9", 187.5, 130.5], ["M9", 187.5, 137.5], ["M9", 187.5, 144.5], ["M8", 180.5, 137.5], ["M8", 194.5, 137.5],
+  ["M9", 187.5, 180.5], ["M9", 187.5, 187.5], ["M9", 187.5, 194.5], ["M8", 180.5, 187.5], ["M8", 194.5, 187.5],
+  ["M9", 187.5, 230.5], ["M9", 187.5, 237.5], ["M9", 187.5, 244.5], ["M8", 180.5, 237.5], ["M8", 194.5, 237.5],
+  ["M9", 187.5, 280.5], ["M9", 187.5, 287.5], ["M9", 187.5, 294.5], ["M8", 180.5, 287.5], ["M8", 194.5, 287.5],
+  ["M9", 187.5, 330.5], ["M9", 187.5, 337.5], ["M9", 187.5, 344.5], ["M8", 180.5, 337.5], ["M8", 194.5, 337.5],
+  ["M9", 187.5, 380.5], ["M9", 187.5, 387.5], ["M9", 187.5, 394.5], ["M8", 180.5, 387.5], ["M8", 194.5, 387.5],
+]
+sources.VSS = [
+  ["M9", 12.5, 5.5], ["M9", 12.5, 12.5], ["M9", 12.5, 19.5], ["M8", 5.5, 12.5], ["M8", 19.5, 12.5],
+  ["M9", 12.5, 55.5], ["M9", 12.5, 62.5], ["M9", 12.5, 69.5], ["M8", 5.5, 62.5], ["M8", 19.5, 62.5],
+  ["M9", 12.5, 105.5], ["M9", 12.5, 112.5], ["M9", 12.5, 119.5], ["M8", 5.5, 112.5], ["M8", 19.5, 112.5],
+  ["M9", 12.5, 155.5], ["M9", 12.5, 162.5], ["M9", 12.5, 169.5], ["M8", 5.5, 162.5], ["M8", 19.5, 162.5],
+  ["M9", 12.5, 205.5], ["M9", 12.5, 212.5], ["M9", 12.5, 219.5], ["M8", 5.5, 212.5], ["M8", 19.5, 212.5],
+  ["M9", 12.5, 255.5], ["M9", 12.5, 262.5], ["M9", 12.5, 269.5], ["M8", 5.5, 262.5], ["M8", 19.5, 262.5],
+  ["M9", 12.5, 305.5], ["M9", 12.5, 312.5], ["M9", 12.5, 319.5], ["M8", 5.5, 312.5], ["M8", 19.5, 312.5],
+  ["M9", 12.5, 355.5], ["M9", 12.5, 362.5], ["M9", 12.5, 369.5], ["M8", 5.5, 362.5], ["M8", 19.5, 362.5],
+  ["M9", 62.5, 5.5], ["M9", 62.5, 12.5], ["M9", 62.5, 19.5], ["M8", 55.5, 12.5], ["M8", 69.5, 12.5],
+  ["M9", 62.5, 55.5], ["M9", 62.5, 62.5], ["M9", 62.5, 69.5], ["M8", 55.5, 62.5], ["M8", 69.5, 62.5],
+  ["M9", 62.5, 105.5], ["M9", 62.5, 112.5], ["M9", 62.5, 119.5], ["M8", 55.5, 112.5], ["M8", 69.5, 112.5],
+  ["M9", 62.5, 155.5], ["M9", 62.5, 162.5], ["M9", 62.5, 169.5], ["M8", 55.5, 162.5], ["M8", 69.5, 162.5],
+  ["M9", 62.5, 205.5], ["M9", 62.5, 212.5], ["M9", 62.5, 219.5], ["M8", 55.5, 212.5], ["M8", 69.5, 212.5],
+  ["M9", 62.5, 255.5], ["M9", 62.5, 262.5], ["M9", 62.5, 269.5], ["M8", 55.5, 262.5], ["M8", 69.5, 262.5],
+  ["M9", 62.5, 305.5], ["M9", 62.5, 312.5], ["M9", 62.5, 319.5], ["M8", 55.5, 312.5], ["M8", 69.5, 312.5],
+  ["M9", 62.5, 355.5], ["M9", 62.5, 362.5], ["M9", 62.5, 369.5], ["M8", 55.5, 362.5], ["M8", 69.5, 362.5],
+  ["M9", 112.5, 5.5], ["M9", 112.5, 12.5], ["M9", 112.5, 19.5], ["M8", 105.5, 12.5], ["M8", 119.5, 12.5],
+  ["M9", 112.5, 55.5], ["M9", 112.5, 62.5], ["M9", 112.5, 69.5], ["M8", 105.5, 62.5], ["M8", 119.5, 62.5],
+  ["M9", 112.5, 105.5], ["M9", 112.5, 112.5], ["M9", 112.5, 119.5], ["M8", 105.5, 112.5], ["M8", 119.5, 112.5],
+  ["M9", 112.5, 155.5], ["M9", 112.5, 162.5], ["M9", 112.5, 169.5], ["M8", 105.5, 162.5], ["M8", 119.5, 162.5],
+  ["M9", 112.5, 205.5], ["M9", 112.5, 212.5], ["M9", 112.5, 219.5], ["M8", 105.5, 212.5], ["M8", 119.5, 212.5],
+  ["M9", 112.5, 255.5], ["M9", 112.5, 262.5], ["M9", 112.5, 269.5], ["M8", 105.5, 262.5], ["M8", 119.5, 262.5],
+  ["M9", 112.5, 305.5], ["M9", 112.5, 312.5], ["M9", 112.5, 319.5], ["M8", 105.5, 312.5], ["M8", 119.5, 312.5],
+  ["M9", 112.5, 355.5], ["M9", 112.5, 362.5], ["M9", 112.5, 369.5], ["M8", 105.5, 362.5], ["M8", 119.5, 362.5],
+  ["M9", 162.5, 5.5], ["M9", 162.5, 12.5], ["M9", 162.5, 19.5], ["M8", 155.5, 12.5], ["M8", 169.5, 12.5],
+  ["M9", 162.5, 55.5], ["M9", 162.5, 62.5], ["M9", 162.5, 69.5], ["M8", 155.5, 62.5], ["M8", 169.5, 62.5],
+  ["M9", 162.5, 105.5], ["M9", 162.5, 112.5], ["M9", 162.5, 119.5], ["M8", 155.5, 112.5], ["M8", 169.5, 112.5],
+  ["M9", 162.5, 155.5], ["M9", 162.5, 162.5], ["M9", 162.5, 169.5], ["M8", 155.5, 162.5], ["M8", 169.5, 162.5],
+  ["M9", 162.5, 205.5], ["M9", 162.5, 212.5], ["M9", 162.5, 219.5], ["M8", 155.5, 212.5], ["M8", 169.5, 212.5],
+  ["M9", 162.5, 255.5], ["M9", 162.5, 262.5], ["M9", 162.5, 269.5], ["M8", 155.5, 262.5], ["M8", 169.5, 262.5],
+  ["M9", 162.5, 305.5], ["M9", 162.5, 312.5], ["M9", 162.5, 319.5], ["M8", 155.5, 312.5], ["M8", 169.5, 312.5],
+  ["M9", 162.5, 355.5], ["M9", 162.5, 362.5], ["M9", 162.5, 369.5], ["M8", 155.5, 362.5], ["M8", 169.5, 362.5],
+  ["M9", 212.5, 5.5], ["M9", 212.5, 12.5], ["M9", 212.5, 19.5], ["M8", 205.5, 12.5], ["M8", 219.5, 12.5],
+  ["M9", 212.5, 55.5], ["M9", 212.5, 62.5], ["M9", 212.5, 69.5], ["M8", 205.5, 62.5], ["M8", 219.5, 62.5],
+  ["M9", 212.5, 105.5], ["M9", 212.5, 112.5], ["M9", 212.5, 119.5], ["M8", 205.5, 112.5], ["M8", 219.5, 112.5],
+  ["M9", 212.5, 155.5], ["M9", 212.5, 162.5], ["M9", 212.5, 169.5], ["M8", 205.5, 162.5], ["M8", 219.5, 162.5],
+  ["M9", 212.5, 205.5], ["M9", 212.5, 212.5], ["M9", 212.5, 219.5], ["M8", 205.5, 212.5], ["M8", 219.5, 212.5],
+  ["M9", 212.5, 255.5], ["M9", 212.5, 262.5], ["M9", 212.5, 269.5], ["M8", 205.5, 262.5], ["M8", 219.5, 262.5],
+  ["M9", 212.5, 305.5], ["M9", 212.5, 312.5], ["M9", 212.5, 319.5], ["M8", 205.5, 312.5], ["M8", 219.5, 312.5],
+  ["M9", 212.5, 355.5], ["M9", 212.5, 362.5], ["M9", 212.5, 369.5], ["M8", 205.5, 362.5], ["M8", 219.5, 362.5],
+]
