@@ -1,5 +1,6 @@
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 THREADS ?= 8
+PYTHON_EXE ?= python3
 
 SLICE_DIR := build/kve_slice
 TOP_DIR := build/boreray_kve
@@ -28,9 +29,20 @@ SLICE_VIEWS := $(SLICE_DIR)/kve_slice.lef \
 
 # FLOW SETTINGS
 FLOW_SCRIPTS := flow/common.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
+STAGE_SCRIPTS := flow/common.tcl flow/figures.tcl
+
+# Clock tree, repair margins and fill. The hold margin covers the 4 to 6 ps
+# by which flat timing reads hold inside a block worse than the block alone.
+TREE_SETTINGS := CTS_BUFFERS=BUFx12f_ASAP7_75t_R CTS_ROOT_BUFFER=BUFx24_ASAP7_75t_R \
+  CTS_MAX_SKEW=20 CTS_MAX_SLEW=50 CTS_MACRO_TAP_LEVELS=2 SETUP_MARGIN=20 HOLD_MARGIN=10
+# Fill comes in every threshold voltage, since each gap takes the implant of
+# its neighbours.
+FILL_CELLS := $(foreach vt,R L SL,$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(vt)))
+ROUTE_SETTINGS := ROUTING_ADJUSTMENT=0.25 FILL_CELLS='$(FILL_CELLS)'
+
 SLICE_FLOW := PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=kve_slice SDC=$(SLICE_SDC) \
   CORNERS='slow fast' MACRO_LIBS='$(SLICE_MACRO_LIBS)' MACRO_LEFS='$(SLICE_MACRO_LEFS)' \
-  BLOCKS= BLOCK_VIEWS= TOP_LAYER=M6 PLACE_DENSITY=0.62 \
+  BLOCKS= BLOCK_VIEWS= TOP_LAYER=M6 PLACE_DENSITY=0.62 $(TREE_SETTINGS) $(ROUTE_SETTINGS) \
   RESULTS=$(SLICE_DIR) REPORTS=$(SLICE_DIR)/reports
 TOP_FLOW := PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=boreray_kve SDC=$(TOP_SDC) \
   CORNERS='slow fast' MACRO_LIBS='$(TOP_MACRO_LIBS)' MACRO_LEFS='$(TOP_MACRO_LEFS)' \
@@ -39,9 +51,10 @@ TOP_FLOW := PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=boreray_kve SDC=$(TOP_SDC) \
 
 .PHONY: all model clean \
   synth-slice floorplan-slice gpl-slice place-slice eqcheck-slice views-slice \
+  cts-slice groute-slice route-slice final-slice gds-slice picture-slice \
   synth-top floorplan-top place-top groute-top
 
-all: place-slice eqcheck-slice views-slice place-top groute-top
+all: gds-slice eqcheck-slice views-slice place-top groute-top
 
 model:
 	$(MAKE) -C model
@@ -50,6 +63,12 @@ synth-slice: $(SLICE_DIR)/synth.v
 floorplan-slice: $(SLICE_DIR)/floorplan.odb
 gpl-slice: $(SLICE_DIR)/gpl.odb
 place-slice: $(SLICE_DIR)/place.odb $(SLICE_DIR)/reports/place.png
+cts-slice: $(SLICE_DIR)/cts.odb
+groute-slice: $(SLICE_DIR)/groute.odb
+route-slice: $(SLICE_DIR)/route.odb
+final-slice: $(SLICE_DIR)/final.odb $(SLICE_DIR)/reports/final.png
+gds-slice: $(SLICE_DIR)/final.gds
+picture-slice: doc/images/kve_slice.png
 eqcheck-slice: $(SLICE_DIR)/eqcheck/passed
 views-slice: $(SLICE_VIEWS)
 
@@ -71,6 +90,20 @@ $(SLICE_DIR)/reports/place.png: $(SLICE_DIR)/place.def flow/picture.tcl
 	  openroad -exit -no_splash -gui flow/picture.tcl > $(SLICE_DIR)/logs/picture.log 2>&1
 	test -s $@
 
+$(SLICE_DIR)/reports/final.png: $(SLICE_DIR)/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< IMAGE=$@ RESOLUTION=0.1 HEATMAP= \
+	  MACRO_LEFS='$(SLICE_MACRO_LEFS)' \
+	  openroad -exit -no_splash -gui flow/picture.tcl > $(SLICE_DIR)/logs/final_picture.log 2>&1
+	test -s $@
+
+# The committed picture is drawn coarser, to keep it small.
+doc/images/kve_slice.png: $(SLICE_DIR)/final.def flow/picture.tcl
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< IMAGE=$@ RESOLUTION=0.3 HEATMAP= \
+	  MACRO_LEFS='$(SLICE_MACRO_LEFS)' \
+	  openroad -exit -no_splash -gui flow/picture.tcl > $(SLICE_DIR)/logs/doc_picture.log 2>&1
+	test -s $@
+
 $(TOP_DIR)/reports/place.png: $(TOP_DIR)/place.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< IMAGE=$@ RESOLUTION=0.25 HEATMAP= \
 	  MACRO_LEFS='$(TOP_MACRO_LEFS)' \
@@ -82,3 +115,12 @@ $(TOP_DIR)/reports/congestion.png: $(TOP_DIR)/place.def flow/picture.tcl
 	  HEATMAP='Estimated Congestion (RUDY)' MACRO_LEFS='$(TOP_MACRO_LEFS)' \
 	  openroad -exit -no_splash -gui flow/picture.tcl > $(TOP_DIR)/logs/congestion_picture.log 2>&1
 	test -s $@
+
+# GDS
+# The routed DEF is streamed with the kit's layer map, and every cell keeps
+# its place as an instance of the library's layout. The SRAMs have none.
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(SLICE_DIR)/final.gds: $(SLICE_DIR)/final.def flow/gds.py
+	PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS='$(SLICE_MACRO_LEFS)' CELL_GDS='$(CELL_GDS)' \
+	  $(PYTHON_EXE) flow/gds.py $< $@ > $(SLICE_DIR)/logs/gds.log 2>&1

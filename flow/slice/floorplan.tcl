@@ -33,7 +33,10 @@ set ram_height [expr {[$ram_master getHeight] / double($dbu)}]
 
 # Taps add about 1.2% to the cells at a 25 um pitch.
 set tap_area [expr {0.012 * $cell_area}]
-set core_height [expr {ceil(2 * $ram_height / $row_height) * $row_height}]
+# Stacked SRAMs keep a gap of ten M4 tracks: flush, the wire leaving the
+# lowest pin of the upper SRAM broke M4 spacing to the lower one's obstruction.
+set stack_gap 0.48
+set core_height [expr {ceil((2 * $ram_height + $stack_gap) / $row_height) * $row_height}]
 set core_width [expr {ceil(($cell_area + $tap_area + $macro_area) / $utilization / $core_height / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
@@ -63,9 +66,9 @@ foreach inst $rams {
 }
 set ways [lsort -dictionary $ways]
 place_macro -macro_name [lindex $ways 0] -location [list $west $south] -orientation MY
-place_macro -macro_name [lindex $ways 1] -location [list $west [expr {$south + $ram_height}]] -orientation MY
+place_macro -macro_name [lindex $ways 1] -location [list $west [expr {$south + $ram_height + $stack_gap}]] -orientation MY
 place_macro -macro_name [lindex $ways 2] -location [list $east $south] -orientation R0
-place_macro -macro_name [lindex $ways 3] -location [list $east [expr {$south + $ram_height}]] -orientation R0
+place_macro -macro_name [lindex $ways 3] -location [list $east [expr {$south + $ram_height + $stack_gap}]] -orientation R0
 place_macro -macro_name $meta -location [list $centre $north] -orientation R0
 foreach inst $rams {
   $inst setPlacementStatus FIRM

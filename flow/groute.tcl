@@ -1,0 +1,29 @@
+set ::clock_tree_built 1
+source flow/common.tcl
+set_propagated_clock [all_clocks]
+set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
+source flow/figures.tcl
+
+# GLOBAL ROUTE
+# No overflow is accepted: the route stops with an error instead.
+set_global_routing_layer_adjustment M2-$::env(TOP_LAYER) $::env(ROUTING_ADJUSTMENT)
+global_route -verbose -congestion_report_file $::env(REPORTS)/groute_congestion.rpt
+
+# REPAIR
+# Wires are now known from the route, so timing is repaired once more with
+# the same margins as after the tree, and the route follows the changes.
+estimate_parasitics -global_routing
+report_stage groute_before_repair
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS)/groute_congestion_repaired.rpt
+
+write_db $::env(RESULTS)/groute.odb
+
+# REPORTS
+estimate_parasitics -global_routing
+report_stage groute
