@@ -17,9 +17,9 @@ set_load 10 [get_ports {ring_out_data* ring_out_frame tdo scan_out*}]
 # Port budgets count from the mean arrival of each clock at its registers.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
-set tap [at_mean_arrival tck]
 
 # TAP
+set tap [at_mean_arrival tck]
 set_input_delay {*}$tap -max 9000 [get_ports {tms tdi}]
 set_input_delay {*}$tap -min 0 [get_ports {tms tdi}]
 set_output_delay {*}$tap -max 9000 [get_ports tdo]

@@ -1,5 +1,3 @@
-set ring [at_mean_arrival ring_clk]
-
 # COMMAND AND COMPLETION
 set_input_delay {*}$core -max 445 [get_ports {cmd_valid cmd_data* cmd_last cpl_ready}]
 set_input_delay {*}$core -min 0 [get_ports {cmd_valid cmd_data* cmd_last cpl_ready}]
@@ -13,6 +11,7 @@ set_output_delay {*}$core -max 555 [get_ports {map_req_valid map_req_data* map_r
 set_output_delay {*}$core -min 0 [get_ports {map_req_valid map_req_data* map_rsp_ready}]
 
 # RING
+set ring [at_mean_arrival ring_clk]
 set_input_delay {*}$ring -max 1800 [get_ports {ring_in_data* ring_in_frame}]
 set_input_delay {*}$ring -min 0 [get_ports {ring_in_data* ring_in_frame}]
 set_output_delay {*}$ring -max 1800 [get_ports {ring_out_data* ring_out_frame}]

@@ -58,7 +58,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 30,
+    "seconds": 12,
     "plusargs": [
       "+test=workload",
       "+test=latency",
