@@ -43,13 +43,13 @@ $(SLICE_DIR)/synth.v: $(SLICE_DIR)/stamps/synth.sum
 	env $(SLICE_SYNTH) $(GATESYN) tools/synth.tcl > $(SLICE_DIR)/logs/synth.log 2>&1
 
 $(SLICE_DIR)/stamps/floorplan.sum: $(SLICE_DIR)/synth.v FORCE
-	$(call stamp,$< $(SLICE_SDC) $(FLOW_SCRIPTS) flow/slice/floorplan.tcl flow/slice/pdn.tcl,$(SLICE_FLOW))
+	$(call stamp,$< $(SLICE_SDC) $(SLICE_FLOW_SDC) $(FLOW_SCRIPTS) flow/slice/floorplan.tcl flow/slice/pdn.tcl,$(SLICE_FLOW))
 
 $(SLICE_DIR)/floorplan.odb: $(SLICE_DIR)/stamps/floorplan.sum
 	$(call place_and_route,$(SLICE_FLOW),$(SLICE_DIR)/synth.v,flow/slice/floorplan.tcl,$(SLICE_DIR)/logs/floorplan.log)
 
 $(SLICE_DIR)/stamps/gpl.sum: $(SLICE_DIR)/floorplan.odb FORCE
-	$(call stamp,$< $(SLICE_SDC) $(FLOW_SCRIPTS) flow/global_place.tcl,$(SLICE_FLOW))
+	$(call stamp,$< $(SLICE_SDC) $(SLICE_FLOW_SDC) $(FLOW_SCRIPTS) flow/global_place.tcl,$(SLICE_FLOW))
 
 $(SLICE_DIR)/gpl.odb: $(SLICE_DIR)/stamps/gpl.sum
 	$(call place_and_route,$(SLICE_FLOW),$(SLICE_DIR)/floorplan.odb,flow/global_place.tcl,$(SLICE_DIR)/logs/gpl.log)
@@ -57,7 +57,7 @@ $(SLICE_DIR)/gpl.odb: $(SLICE_DIR)/stamps/gpl.sum
 $(SLICE_DIR)/gpl.v: $(SLICE_DIR)/gpl.odb ;
 
 $(SLICE_DIR)/stamps/place.sum: $(SLICE_DIR)/gpl.odb FORCE
-	$(call stamp,$< $(SLICE_SDC) $(FLOW_SCRIPTS) flow/place.tcl,$(SLICE_FLOW))
+	$(call stamp,$< $(SLICE_SDC) $(SLICE_FLOW_SDC) $(FLOW_SCRIPTS) flow/place.tcl,$(SLICE_FLOW))
 
 $(SLICE_DIR)/place.odb: $(SLICE_DIR)/stamps/place.sum
 	$(call place_and_route,$(SLICE_FLOW),$(SLICE_DIR)/gpl.odb,flow/place.tcl,$(SLICE_DIR)/logs/place.log)
@@ -66,26 +66,26 @@ $(SLICE_DIR)/place.def: $(SLICE_DIR)/place.odb ;
 
 # Each stage after placement starts from the database of the one before.
 $(SLICE_DIR)/stamps/cts.sum: $(SLICE_DIR)/place.odb FORCE
-	$(call stamp,$< $(SLICE_SDC) $(STAGE_SCRIPTS) flow/cts.tcl,$(SLICE_FLOW))
+	$(call stamp,$< $(SLICE_SDC) $(SLICE_FLOW_SDC) $(STAGE_SCRIPTS) flow/cts.tcl,$(SLICE_FLOW))
 
 $(SLICE_DIR)/cts.odb: $(SLICE_DIR)/stamps/cts.sum
 	$(call place_and_route,$(SLICE_FLOW),$(SLICE_DIR)/place.odb,flow/cts.tcl,$(SLICE_DIR)/logs/cts.log)
 
 $(SLICE_DIR)/stamps/groute.sum: $(SLICE_DIR)/cts.odb FORCE
-	$(call stamp,$< $(SLICE_SDC) $(STAGE_SCRIPTS) flow/groute.tcl,$(SLICE_FLOW))
+	$(call stamp,$< $(SLICE_SDC) $(SLICE_FLOW_SDC) $(STAGE_SCRIPTS) flow/groute.tcl,$(SLICE_FLOW))
 
 $(SLICE_DIR)/groute.odb: $(SLICE_DIR)/stamps/groute.sum
 	$(call place_and_route,$(SLICE_FLOW),$(SLICE_DIR)/cts.odb,flow/groute.tcl,$(SLICE_DIR)/logs/groute.log)
 
 $(SLICE_DIR)/stamps/route.sum: $(SLICE_DIR)/groute.odb FORCE
-	$(call stamp,$< $(SLICE_SDC) $(STAGE_SCRIPTS) flow/route.tcl,$(SLICE_FLOW))
+	$(call stamp,$< $(SLICE_SDC) $(SLICE_FLOW_SDC) $(STAGE_SCRIPTS) flow/route.tcl,$(SLICE_FLOW))
 
 $(SLICE_DIR)/route.odb: $(SLICE_DIR)/stamps/route.sum
 	$(call place_and_route,$(SLICE_FLOW),$(SLICE_DIR)/groute.odb,flow/route.tcl,$(SLICE_DIR)/logs/route.log)
 
 # The final stage reports at all three corners, for the clock slew at typical.
 $(SLICE_DIR)/stamps/final.sum: $(SLICE_DIR)/route.odb FORCE
-	$(call stamp,$< $(SLICE_SDC) $(STAGE_SCRIPTS) flow/final.tcl,$(SLICE_FLOW))
+	$(call stamp,$< $(SLICE_SDC) $(SLICE_FLOW_SDC) $(STAGE_SCRIPTS) flow/final.tcl,$(SLICE_FLOW))
 
 $(SLICE_DIR)/final.odb: $(SLICE_DIR)/stamps/final.sum
 	$(call place_and_route,$(SLICE_FLOW) CORNERS='$(VIEW_CORNERS)',$(SLICE_DIR)/route.odb,flow/final.tcl,$(SLICE_DIR)/logs/final.log)
@@ -98,10 +98,10 @@ $(SLICE_DIR)/stamps/views.sum: $(SLICE_DIR)/final.odb FORCE
 	$(call stamp,$< $(SLICE_VIEWS_SDC) flow/common.tcl flow/timing_model.tcl flow/abstract.tcl,$(SLICE_FLOW))
 
 $(SLICE_DIR)/kve_slice_%.lib: $(SLICE_DIR)/stamps/views.sum
-	$(call place_and_route,$(SLICE_FLOW) SDC=$(SLICE_VIEWS_SDC) CORNERS=$* VIEW=$@,$(SLICE_DIR)/final.odb,flow/timing_model.tcl,$(SLICE_DIR)/logs/views_$*.log)
+	$(call place_and_route,$(SLICE_FLOW) SDC=$(SLICE_VIEWS_SDC) FLOW_SDC= CORNERS=$* VIEW=$@,$(SLICE_DIR)/final.odb,flow/timing_model.tcl,$(SLICE_DIR)/logs/views_$*.log)
 
 $(SLICE_DIR)/kve_slice.lef: $(SLICE_DIR)/stamps/views.sum
-	$(call place_and_route,$(SLICE_FLOW) CORNERS=slow VIEW=$@,$(SLICE_DIR)/final.odb,flow/abstract.tcl,$(SLICE_DIR)/logs/views_lef.log)
+	$(call place_and_route,$(SLICE_FLOW) SDC=$(SLICE_VIEWS_SDC) FLOW_SDC= CORNERS=slow VIEW=$@,$(SLICE_DIR)/final.odb,flow/abstract.tcl,$(SLICE_DIR)/logs/views_lef.log)
 
 # EQUIVALENCE
 # The checker refuses paths through links and inputs in its own folder: it
