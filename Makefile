@@ -12,6 +12,7 @@ SLICE_RTL ?= $(call design_files,kve_slice)
 TOP_RTL ?= $(call design_files,boreray_kve)
 SLICE_SDC ?= constraints/kve_slice.func.sdc
 SLICE_VIEWS_SDC ?= constraints/kve_slice.views.sdc
+SLICE_FLOW_SDC ?= flow/slice/scan_ports.tcl
 TOP_SDC ?= constraints/boreray_kve.func.sdc
 
 # MACROS
@@ -40,7 +41,7 @@ TREE_SETTINGS := CTS_BUFFERS=BUFx12f_ASAP7_75t_R CTS_ROOT_BUFFER=BUFx24_ASAP7_75
 FILL_CELLS := $(foreach vt,R L SL,$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(vt)))
 ROUTE_SETTINGS := ROUTING_ADJUSTMENT=0.25 FILL_CELLS='$(FILL_CELLS)'
 
-SLICE_FLOW := PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=kve_slice SDC=$(SLICE_SDC) \
+SLICE_FLOW := PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=kve_slice SDC=$(SLICE_SDC) FLOW_SDC=$(SLICE_FLOW_SDC) \
   CORNERS='slow fast' MACRO_LIBS='$(SLICE_MACRO_LIBS)' MACRO_LEFS='$(SLICE_MACRO_LEFS)' \
   BLOCKS= BLOCK_VIEWS= TOP_LAYER=M6 PLACE_DENSITY=0.62 $(TREE_SETTINGS) $(ROUTE_SETTINGS) \
   RESULTS=$(SLICE_DIR) REPORTS=$(SLICE_DIR)/reports
@@ -81,6 +82,7 @@ clean:
 	rm -rf $(SLICE_DIR) $(TOP_DIR)
 
 include tools/tools.mk
+include ci.mk
 
 # PICTURES
 # Drawn from the DEF, because the viewer cannot read the router's database.

@@ -37,7 +37,17 @@ if {[file extension $::env(INPUT)] eq ".odb"} {
   read_verilog $::env(INPUT)
   link_design $::env(DESIGN)
 }
-read_sdc $::env(SDC)
+
+# CONSTRAINTS
+# FLOW_SDC adds what only the flow needs, and is read again wherever the
+# constraints are.
+proc read_constraints {} {
+  read_sdc $::env(SDC)
+  if {[info exists ::env(FLOW_SDC)] && $::env(FLOW_SDC) ne ""} {
+    source $::env(FLOW_SDC)
+  }
+}
+read_constraints
 
 # WIRES
 source $platform/setRC.tcl

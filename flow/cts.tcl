@@ -85,7 +85,7 @@ set_dont_touch [get_cells $ram_buffers]
 # Port budgets count from the mean arrival at the registers, which the SDC
 # finds once the tree is built.
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+read_constraints
 set_propagated_clock [all_clocks]
 
 # REPAIR

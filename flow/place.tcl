@@ -2,6 +2,8 @@ source flow/common.tcl
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 
 # REPAIR
+# Sign-off wants a buffer between every port and the logic.
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0
