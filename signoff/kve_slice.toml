@@ -50,6 +50,15 @@ load_ff = 4.0
 name = "fakeram_256x128"
 model = ["models/fakeram_256x128.sv"]
 
+# The bench is the top's, whose staging and list-context SRAMs need their models too.
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.sv"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
