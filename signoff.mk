@@ -1,0 +1,149 @@
+# PROJECT CHECKS
+# The targets that the sign-off command does not measure. Every check prints
+# PASS or FAIL lines with its figure, and fails on a missing input.
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+SLICE_DIR ?= build/kve_slice
+TOP_DIR ?= build/boreray_kve
+CHECK_DIR := build/own_checks
+
+include tools/checks.mk
+
+# The checks call each other through the makefile that make was started with.
+SELF := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+.PHONY: own-checks own-checks-selftest check-netlists scan-sim scan-sim-selftest xcheck xcheck-rtl xcheck-netlist \
+  xcheck-selftest vt-hold vt-hold-selftest
+
+OWN_CHECKS := scan-sim xcheck vt-hold
+
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  echo "== $$check"; \
+	  $(SELF) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL own-checks:$$failed"; exit 1; fi; \
+	echo "PASS own-checks: $(OWN_CHECKS)"
+
+# Each check must reject its bad input from tests/cases.
+own-checks-selftest:
+	@mkdir -p $(CHECK_DIR)
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(SELF) $$check-selftest || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL own-checks-selftest:$$failed"; exit 1; fi; \
+	echo "PASS own-checks-selftest: $(OWN_CHECKS) rejected their bad inputs"
+
+# $(call require,CHECK,FILES)
+require = for file in $2; do test -f $$file || { echo "FAIL $1: missing input $$file"; exit 1; }; done
+
+# LAYOUTS
+# Layout names the stage that every level is checked on, as in the sign-off
+# configurations. Before the top is routed: make scan-sim TOP_LAYOUT=place
+LAYOUT ?= final
+SLICE_LAYOUT ?= $(LAYOUT)
+TOP_LAYOUT ?= $(LAYOUT)
+SLICE_DEF ?= $(SLICE_DIR)/$(SLICE_LAYOUT).def
+TOP_DEF ?= $(TOP_DIR)/$(TOP_LAYOUT).def
+CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SLICE_LEFS ?= $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+TOP_LEFS ?= $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(SLICE_DIR)/kve_slice.lef
+
+# Netlists are written from each level's DEF without taps and fill.
+SLICE_NETLIST ?= $(CHECK_DIR)/netlists/kve_slice.$(SLICE_LAYOUT).v
+TOP_NETLIST ?= $(CHECK_DIR)/netlists/boreray_kve.$(TOP_LAYOUT).v
+
+check-netlists:
+	@mkdir -p $(CHECK_DIR)/netlists $(CHECK_DIR)/sim
+	@$(call require,netlists,$(SLICE_DEF) $(TOP_DEF) $(SLICE_LEFS) $(TOP_LEFS))
+	@PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS='$(SLICE_LEFS)' DEF=$(SLICE_DEF) \
+	  NETLIST=$(CHECK_DIR)/netlists/kve_slice.$(SLICE_LAYOUT).v \
+	  openroad -exit -no_init -no_splash scripts/def_netlist.tcl > $(CHECK_DIR)/netlists/kve_slice.log 2>&1
+	@PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS='$(TOP_LEFS)' DEF=$(TOP_DEF) \
+	  NETLIST=$(CHECK_DIR)/netlists/boreray_kve.$(TOP_LAYOUT).v \
+	  openroad -exit -no_init -no_splash scripts/def_netlist.tcl > $(CHECK_DIR)/netlists/boreray_kve.log 2>&1
+	@python3 scripts/cell_variants.py $(CHECK_DIR)/sim/cell_variants.v $(CELL_MODELS) > /dev/null
+
+# SCAN SHIFT
+# Chains are traced in both netlists and balanced first, then each SCAN_CFG
+# setting (16, 4 and 1 chains) shifts a pattern through the flat netlist.
+SCAN_DIR := $(CHECK_DIR)/scan
+SCAN_FILES = $(TOP_NETLIST) $(SLICE_NETLIST) $(wildcard models/*.sv) scripts/scan_tb.sv
+
+scan-sim: check-netlists
+	@mkdir -p $(SCAN_DIR)
+	@$(call require,scan-sim,$(TOP_NETLIST) $(SLICE_NETLIST))
+	@status=0; \
+	python3 scripts/scan_chains.py --top $(TOP_NETLIST) --slice $(SLICE_NETLIST) --args $(SCAN_DIR)/chains.args \
+	  | tee $(SCAN_DIR)/chains.log | grep -E '^(PASS|FAIL)' || status=1; \
+	grep -q '^PASS chain_balance' $(SCAN_DIR)/chains.log || status=1; \
+	test -s $(SCAN_DIR)/chains.args || { echo "FAIL scan-sim: no chains traced"; exit 1; }; \
+	for config in 0 1 2; do \
+	  log=$(SCAN_DIR)/scan_cfg_$$config.log; \
+	  $(call simulate,scan_tb,$(SCAN_FILES),+config=$$config $$(cat $(SCAN_DIR)/chains.args),$$log) || status=1; \
+	  grep -E '^FAIL' $$log; \
+	  grep -E '^(PASS|FAIL) scan_shift' $$log || { echo "FAIL scan_shift: SCAN_CFG $$config did not finish, see $$log"; status=1; }; \
+	  grep -q '^PASS scan_shift' $$log || status=1; \
+	done; \
+	exit $$status
+
+scan-sim-selftest:
+	@if $(SELF) scan-sim SLICE_NETLIST=tests/cases/scan_bad_slice.v > $(CHECK_DIR)/scan-sim-selftest.log 2>&1; then \
+	  echo "FAIL scan-sim-selftest: a slice with unbalanced segments and a flop off scan_en passed"; exit 1; fi; \
+	grep -q '^FAIL chain_balance' $(CHECK_DIR)/scan-sim-selftest.log && \
+	grep -q '^FAIL scan_shift: SCAN_CFG 0' $(CHECK_DIR)/scan-sim-selftest.log || \
+	  { echo "FAIL scan-sim-selftest: the bad slice failed for another reason, see $(CHECK_DIR)/scan-sim-selftest.log"; exit 1; }; \
+	echo "PASS scan-sim-selftest: unbalanced segments and a flop off scan_en rejected"
+
+# RESET X CHECK
+# The top's RTL and the flat netlist start unknown, take the three resets and
+# must show no unknown control output afterwards.
+XCHECK_DIR := $(CHECK_DIR)/xcheck
+XCHECK_RTL ?= $(TOP_RTL)
+
+xcheck:
+	@status=0; $(SELF) xcheck-rtl || status=1; $(SELF) xcheck-netlist || status=1; exit $$status
+
+xcheck-rtl:
+	@mkdir -p $(XCHECK_DIR) $(CHECK_DIR)/sim
+	@python3 scripts/cell_variants.py $(CHECK_DIR)/sim/cell_variants.v $(CELL_MODELS) > /dev/null
+	@$(call require,xcheck,$(XCHECK_RTL))
+	@status=0; \
+	$(call simulate,xcheck_tb,$(XCHECK_RTL) $(wildcard models/*.sv) scripts/xcheck_tb.sv,,$(XCHECK_DIR)/rtl.log) || status=1; \
+	grep -E '^(PASS|FAIL) xcheck' $(XCHECK_DIR)/rtl.log | sed 's/^\(PASS\|FAIL\) xcheck/\1 xcheck rtl/' \
+	  || { echo "FAIL xcheck rtl: the simulation did not finish, see $(XCHECK_DIR)/rtl.log"; status=1; }; \
+	grep -q '^PASS xcheck' $(XCHECK_DIR)/rtl.log || status=1; \
+	exit $$status
+
+xcheck-netlist: check-netlists
+	@mkdir -p $(XCHECK_DIR)
+	@status=0; \
+	$(call simulate,xcheck_tb,$(TOP_NETLIST) $(SLICE_NETLIST) $(wildcard models/*.sv) scripts/xcheck_tb.sv,,$(XCHECK_DIR)/netlist.log) \
+	  || status=1; \
+	grep -E '^(PASS|FAIL) xcheck' $(XCHECK_DIR)/netlist.log | sed 's/^\(PASS\|FAIL\) xcheck/\1 xcheck netlist/' \
+	  || { echo "FAIL xcheck netlist: the simulation did not finish, see $(XCHECK_DIR)/netlist.log"; status=1; }; \
+	grep -q '^PASS xcheck' $(XCHECK_DIR)/netlist.log || status=1; \
+	exit $$status
+
+xcheck-selftest:
+	@mkdir -p $(CHECK_DIR)
+	@if $(SELF) xcheck-rtl XCHECK_DIR=$(CHECK_DIR)/xcheck-selftest \
+	  XCHECK_RTL="$(filter-out rtl/kve_reset_sync.sv,$(TOP_RTL)) tests/cases/xcheck_reset_sync_bad.sv" \
+	  > $(CHECK_DIR)/xcheck-selftest.log 2>&1; then \
+	  echo "FAIL xcheck-selftest: a core reset synchronizer without its clear passed"; exit 1; fi; \
+	grep -q '^FAIL xcheck rtl:.*cmd_ready' $(CHECK_DIR)/xcheck-selftest.log || \
+	  { echo "FAIL xcheck-selftest: the bad synchronizer failed for another reason, see $(CHECK_DIR)/xcheck-selftest.log"; exit 1; }; \
+	echo "PASS xcheck-selftest: a core reset synchronizer without its clear rejected"
+
+# SLVT SHARE AND HOLD BUFFERS
+vt-hold:
+	@status=0; \
+	python3 scripts/vt_hold.py $(SLICE_DEF) $(addprefix --lef ,$(CELL_LEFS) $(SLICE_LEFS)) || status=1; \
+	python3 scripts/vt_hold.py $(TOP_DEF) $(addprefix --lef ,$(CELL_LEFS) $(TOP_LEFS)) || status=1; \
+	exit $$status
+
+vt-hold-selftest:
+	@if python3 scripts/vt_hold.py tests/cases/vt_hold_bad.def $(addprefix --lef ,$(CELL_LEFS)) > /dev/null; then \
+	  echo "FAIL vt-hold-selftest: a layout with 33% SLVT and 24% hold buffers passed"; exit 1; fi; \
+	echo "PASS vt-hold-selftest: a layout with 33% SLVT and 24% hold buffers rejected"
