@@ -14,3 +14,4 @@ set_case_analysis 0 [get_ports scan_en]
 set sdc_dir [file dirname [info script]]
 source $sdc_dir/boreray_kve.common.sdc
 source $sdc_dir/boreray_kve.system.sdc
+source $sdc_dir/boreray_kve.scan_idle.sdc

@@ -19,3 +19,4 @@ set_case_analysis 0 [get_pins u_mbist.running*/QN]
 set sdc_dir [file dirname [info script]]
 source $sdc_dir/boreray_kve.common.sdc
 source $sdc_dir/boreray_kve.system.sdc
+source $sdc_dir/boreray_kve.scan_idle.sdc

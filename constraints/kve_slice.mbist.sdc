@@ -13,4 +13,4 @@ set_case_analysis 0 [get_pins u_mbist.running*/QN]
 
 set sdc_dir [file dirname [info script]]
 source $sdc_dir/kve_slice.common.sdc
-source $sdc_dir/kve_slice.system.sdc
+source $sdc_dir/kve_slice.scan_idle.sdc
