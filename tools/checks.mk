@@ -1,10 +1,9 @@
-# Simulator and timer command lines of the project's own checks (signoff.mk).
 POPPY ?= poppy
 LAYPNR ?= laypnr
 CHECK_THREADS ?= 4
 
-# The kit has behavioural models of its RVT cells only; the LVT and SLVT
-# names are made from them at run time (scripts/cell_variants.py).
+# The kit has behavioural models of its RVT cells only. The LVT and SLVT
+# names are made from them at run time by scripts/cell_variants.py.
 CELL_MODEL_DIR := $(PLATFORM_DIR)/verilog/stdcell
 CELL_MODELS := $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_TT_*.v)
 
