@@ -1,9 +1,8 @@
-# PROJECT CHECKS
-# The targets that the sign-off command does not measure. Every check prints
-# PASS or FAIL lines with its figure, and fails on a missing input.
+# SETTINGS
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SLICE_DIR ?= build/kve_slice
 TOP_DIR ?= build/boreray_kve
+SIGNOFF_DIR ?= build/signoff
 CHECK_DIR := build/own_checks
 
 include tools/checks.mk
@@ -12,9 +11,13 @@ include tools/checks.mk
 SELF := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 .PHONY: own-checks own-checks-selftest check-netlists scan-sim scan-sim-selftest xcheck xcheck-rtl xcheck-netlist \
-  xcheck-selftest vt-hold vt-hold-selftest
+  xcheck-selftest flat-timing flat-timing-selftest skew skew-selftest ir-scaled ir-scaled-selftest vt-hold \
+  vt-hold-selftest
 
-OWN_CHECKS := scan-sim xcheck vt-hold
+# CHECKS
+# Every check prints PASS or FAIL lines with its figure, and fails on a
+# missing input.
+OWN_CHECKS := scan-sim xcheck flat-timing skew ir-scaled vt-hold
 
 own-checks:
 	@failed=""; \
@@ -88,8 +91,11 @@ scan-sim: check-netlists
 	done; \
 	exit $$status
 
+# The bad slice stands in for the real one under the placed top's chains.
 scan-sim-selftest:
-	@if $(SELF) scan-sim SLICE_NETLIST=tests/cases/scan_bad_slice.v > $(CHECK_DIR)/scan-sim-selftest.log 2>&1; then \
+	@mkdir -p $(CHECK_DIR)
+	@if $(SELF) scan-sim LAYOUT=place SLICE_NETLIST=tests/cases/scan_bad_slice.v \
+	  > $(CHECK_DIR)/scan-sim-selftest.log 2>&1; then \
 	  echo "FAIL scan-sim-selftest: a slice with unbalanced segments and a flop off scan_en passed"; exit 1; fi; \
 	grep -q '^FAIL chain_balance' $(CHECK_DIR)/scan-sim-selftest.log && \
 	grep -q '^FAIL scan_shift: SCAN_CFG 0' $(CHECK_DIR)/scan-sim-selftest.log || \
@@ -135,6 +141,92 @@ xcheck-selftest:
 	grep -q '^FAIL xcheck rtl:.*cmd_ready' $(CHECK_DIR)/xcheck-selftest.log || \
 	  { echo "FAIL xcheck-selftest: the bad synchronizer failed for another reason, see $(CHECK_DIR)/xcheck-selftest.log"; exit 1; }; \
 	echo "PASS xcheck-selftest: a core reset synchronizer without its clear rejected"
+
+# FLAT TIMING AND SKEW
+# Both levels' final netlists and parasitics, as the sign-off command leaves
+# them after a whole run of each level, read flat with the top's constraints
+# in every mode at both corners, one session each.
+FLAT_DIR := $(CHECK_DIR)/flat
+FLAT_MODES := func scan_shift scan_capture mbist
+FLAT_CORNERS := slow:SS fast:FF
+FLAT_TOP_NETLIST ?= $(SIGNOFF_DIR)/boreray_kve/layout/final.v
+FLAT_SLICE_NETLIST ?= $(SIGNOFF_DIR)/kve_slice/layout/final.v
+FLAT_TOP_PARASITICS ?= $(SIGNOFF_DIR)/boreray_kve/parasitics
+FLAT_SLICE_PARASITICS ?= $(SIGNOFF_DIR)/kve_slice/parasitics
+FLAT_SLICES := u_slice_0 u_slice_1 u_slice_2 u_slice_3
+SRAM_LIBS := $(foreach ram,fakeram_256x128 fakeram7_64x256 fakeram7_128x64,$(PLATFORM_DIR)/lib/NLDM/$(ram).lib)
+FLAT_INPUTS = $(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST) $(SRAM_LIBS) \
+  $(foreach code,SS FF,$(FLAT_TOP_PARASITICS)/$(code).spef $(FLAT_SLICE_PARASITICS)/$(code).spef)
+
+# $(call flat_runs,SCRIPT,CHECK)
+define flat_runs
+	@mkdir -p $(FLAT_DIR)
+	@$(call require,$2,$(FLAT_INPUTS))
+	@status=0; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    name=$${corner%%:*}; code=$${corner##*:}; \
+	    log=$(FLAT_DIR)/$2_$${mode}_$$name.log; \
+	    $(call time_flat,$1,PLATFORM_DIR=$(PLATFORM_DIR) MODE=$$mode CORNER=$$name SLICES='$(FLAT_SLICES)' \
+	      TOP_NETLIST=$(FLAT_TOP_NETLIST) SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
+	      TOP_SPEF=$(FLAT_TOP_PARASITICS)/$$code.spef SLICE_SPEF=$(FLAT_SLICE_PARASITICS)/$$code.spef \
+	      SDC=constraints/boreray_kve.$$mode.sdc MACRO_LIBS='$(SRAM_LIBS)' REPORT_DIR=$(FLAT_DIR),$$log) || status=1; \
+	    grep -E '^(PASS|FAIL) ' $$log || { echo "FAIL $2 $$mode $$name: the timer stopped, see $$log"; status=1; }; \
+	    grep -q '^FAIL ' $$log && status=1; \
+	  done; \
+	done; \
+	exit $$status
+endef
+
+flat-timing:
+	$(call flat_runs,scripts/flat_timing.tcl,flat_timing)
+
+skew:
+	$(call flat_runs,scripts/clock_skew.tcl,clock_skew)
+
+# The bad case is two levels of a few registers, with a slice register behind
+# twelve clock buffers and a clock of 150 ps: it misses setup, hold and skew.
+FLAT_BAD_CASE = PLATFORM_DIR=$(PLATFORM_DIR) MODE=func CORNER=slow SLICES='$(FLAT_SLICES)' \
+  TOP_NETLIST=tests/cases/flat_bad_top.v SLICE_NETLIST=tests/cases/flat_bad_slice.v \
+  TOP_SPEF=tests/cases/flat_bad_top.spef SLICE_SPEF=tests/cases/flat_bad_slice.spef \
+  SDC=tests/cases/flat_bad.sdc MACRO_LIBS='$(SRAM_LIBS)' REPORT_DIR=$(CHECK_DIR)/flat_bad
+
+flat-timing-selftest:
+	@mkdir -p $(CHECK_DIR)/flat_bad
+	@if $(call time_flat,scripts/flat_timing.tcl,$(FLAT_BAD_CASE),$(CHECK_DIR)/flat_bad/flat_timing.log); then \
+	  echo "FAIL flat-timing-selftest: a path that misses a 150 ps clock passed"; exit 1; fi; \
+	grep -q '^FAIL flat_timing func slow: setup -' $(CHECK_DIR)/flat_bad/flat_timing.log || \
+	  { echo "FAIL flat-timing-selftest: the bad case failed for another reason, see $(CHECK_DIR)/flat_bad/flat_timing.log"; exit 1; }; \
+	echo "PASS flat-timing-selftest: $$(sed -n 's/^FAIL [^:]*: //p' $(CHECK_DIR)/flat_bad/flat_timing.log) rejected"
+
+skew-selftest:
+	@mkdir -p $(CHECK_DIR)/flat_bad
+	@if $(call time_flat,scripts/clock_skew.tcl,$(FLAT_BAD_CASE),$(CHECK_DIR)/flat_bad/clock_skew.log); then \
+	  echo "FAIL skew-selftest: a slice register 267 ps late passed"; exit 1; fi; \
+	grep -q '^FAIL clock_skew func slow: skew' $(CHECK_DIR)/flat_bad/clock_skew.log || \
+	  { echo "FAIL skew-selftest: the bad case failed for another reason, see $(CHECK_DIR)/flat_bad/clock_skew.log"; exit 1; }; \
+	echo "PASS skew-selftest: $$(sed -n 's/^FAIL [^:]*: \(skew [0-9.]* ps\).*/\1/p' $(CHECK_DIR)/flat_bad/clock_skew.log) rejected"
+
+# STATIC IR DROP IN THE TEST MODES
+# The sign-off drop at workload power is scaled to the highest of workload,
+# scan-shift and BIST power. Ratios measured on bench runs replace the
+# script's estimates, such as IR_SHIFT_RATIO=0.6 IR_BIST_RATIO=0.9.
+IR_SHIFT_RATIO ?=
+IR_BIST_RATIO ?=
+IR_OPTIONS = $(if $(IR_SHIFT_RATIO),--shift-ratio $(IR_SHIFT_RATIO)) $(if $(IR_BIST_RATIO),--bist-ratio $(IR_BIST_RATIO))
+
+ir-scaled:
+	@python3 scripts/ir_scaled.py --slice $(SIGNOFF_DIR)/kve_slice/report.json \
+	  --top $(SIGNOFF_DIR)/boreray_kve/report.json $(IR_OPTIONS)
+
+ir-scaled-selftest:
+	@mkdir -p $(CHECK_DIR)
+	@if python3 scripts/ir_scaled.py --slice tests/cases/ir_bad_slice.json --top tests/cases/ir_bad_top.json \
+	  > $(CHECK_DIR)/ir-scaled-selftest.log; then \
+	  echo "FAIL ir-scaled-selftest: a slice over its share at scan-shift power passed"; exit 1; fi; \
+	grep -q '^FAIL ir_scaled slice:.*scan_shift' $(CHECK_DIR)/ir-scaled-selftest.log || \
+	  { echo "FAIL ir-scaled-selftest: the bad case failed for another reason, see $(CHECK_DIR)/ir-scaled-selftest.log"; exit 1; }; \
+	echo "PASS ir-scaled-selftest: $$(sed -n 's/^FAIL ir_scaled slice: //p' $(CHECK_DIR)/ir-scaled-selftest.log) rejected"
 
 # SLVT SHARE AND HOLD BUFFERS
 vt-hold:

@@ -1,0 +1,128 @@
+set check clock_skew
+source [file dirname [info script]]/flat_load.tcl
+set skew_limit 100.0
+
+# ARRIVALS
+# The arrival at a register is midway between its early and late arrival of
+# the rising edge, in every level, SRAMs left out.
+set arrivals {}
+set unreached 0
+foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+  if {![string match *_ASAP7_75t_* [get_property [get_property $pin instance] ref_name]]} {
+    continue
+  }
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e9} {
+    incr unreached
+    continue
+  }
+  lappend arrivals [list [expr {($early + $late) / 2.0}] [get_full_name $pin]]
+}
+if {[llength $arrivals] == 0} {
+  puts "FAIL $label: no register is reached by clk"
+  exit 1
+}
+set arrivals [lsort -real -index 0 $arrivals]
+lassign [lindex $arrivals 0] earliest earliest_pin
+lassign [lindex $arrivals end] latest latest_pin
+
+# Each level's share of the spread, for the report.
+set report [open $::env(REPORT_DIR)/${mode}_${corner}_skew.txt w]
+foreach level [concat top $slices] {
+  set times {}
+  foreach entry $arrivals {
+    set name [lindex $entry 1]
+    set inside [expr {$level eq "top" ? [regexp {^u_slice_[0-9]+/} $name] == 0 : [string match $level/* $name]}]
+    if {$inside} {
+      lappend times [lindex $entry 0]
+    }
+  }
+  if {[llength $times] > 0} {
+    puts $report [format "%-10s %6d registers, arrival %.1f to %.1f ps" $level [llength $times] \
+      [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+  }
+}
+puts $report [format "earliest %.1f ps at %s" $earliest $earliest_pin]
+puts $report [format "latest %.1f ps at %s" $latest $latest_pin]
+
+# CLOCK TREE SLEW
+# Every pin of the cells that carry a clock to the registers and SRAMs, found
+# backwards from their clock pins within each level.
+set sinks [all_registers -clock_pins]
+set tree_pins $sinks
+set seen {}
+set queue $sinks
+while {[llength $queue] > 0} {
+  set queue [lassign $queue pin]
+  set driver {}
+  foreach net_pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]] {
+    if {[get_property $net_pin direction] eq "output" && ![get_property $net_pin is_hierarchical]} {
+      lappend driver $net_pin
+    }
+  }
+  if {[llength $driver] != 1} {
+    continue
+  }
+  set instance [get_property $driver instance]
+  set instance_name [get_full_name $instance]
+  if {[dict exists $seen $instance_name]} {
+    continue
+  }
+  dict set seen $instance_name 1
+  foreach cell_pin [get_pins -of_objects $instance] {
+    lappend tree_pins $cell_pin
+    if {[get_property $cell_pin direction] eq "input" && [llength [get_property $cell_pin clocks]] > 0} {
+      lappend queue $cell_pin
+    }
+  }
+}
+set worst_slew 0.0
+set worst_slew_pin ""
+foreach pin $tree_pins {
+  set slew [get_property $pin slew_max]
+  if {[string is double -strict $slew] && $slew > $worst_slew} {
+    set worst_slew $slew
+    set worst_slew_pin [get_full_name $pin]
+  }
+}
+puts $report [format "clock tree: %d cells, worst slew %.1f ps at %s" [dict size $seen] $worst_slew $worst_slew_pin]
+close $report
+
+# A clock-path slew limit counts only where the constraints set one.
+set slew_limit ""
+foreach sdc [glob -nocomplain [file dirname $::env(SDC)]/*.sdc] {
+  set text [read [set file [open $sdc]]]
+  close $file
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*set_max_transition\s+.*-clock_path} $line] && [regexp {\s(\d+(\.\d+)?)\s} "$line " -> value]} {
+      set slew_limit $value
+    }
+  }
+}
+
+# VERDICT
+set skew [expr {$latest - $earliest}]
+set status 0
+set figure [format "skew %.1f ps over %d registers in %d levels (limit %.0f)" $skew [llength $arrivals] \
+  [expr {[llength $slices] + 1}] $skew_limit]
+if {$unreached > 0} {
+  puts "FAIL $label: $unreached registers of clk have no arrival"
+  set status 1
+}
+if {$skew <= $skew_limit} {
+  puts "PASS $label: $figure"
+} else {
+  puts "FAIL $label: $figure, from $earliest_pin to $latest_pin"
+  set status 1
+}
+if {$slew_limit eq ""} {
+  puts [format "PASS $label clock slew: worst %.1f ps at %s, no clock-path limit in the constraints" \
+    $worst_slew $worst_slew_pin]
+} elseif {$worst_slew <= $slew_limit} {
+  puts [format "PASS $label clock slew: worst %.1f ps (limit %s)" $worst_slew $slew_limit]
+} else {
+  puts [format "FAIL $label clock slew: worst %.1f ps at %s (limit %s)" $worst_slew $worst_slew_pin $slew_limit]
+  set status 1
+}
+exit $status

@@ -1,0 +1,4 @@
+# A clock far faster than the slice's late launch can meet.
+create_clock -name clk -period 150 [get_ports clk]
+set_input_delay -clock clk 0 [get_ports data_in]
+set_output_delay -clock clk 0 [get_ports data_out]
