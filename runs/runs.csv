@@ -15,3 +15,12 @@ r06,boreray_kve,9cf7752,groute,40789,44430,2.7,88.6,26.2,0.0,,15,,6945.3,r06_top
 r07,kve_slice,4f660c5,place,19121,20365,0.1,56.8,220.9,0.0,-6.4,,,3558.4,r06_top_port_rows.rst
 r07,boreray_kve,4f660c5,place,40465,44094,0.4,88.6,98.7,0.0,-5.0,,,7002.4,r06_top_port_rows.rst
 r07,boreray_kve,4f660c5,groute,40465,44094,0.4,88.6,64.4,0.0,,14,,7002.4,r06_top_port_rows.rst
+r08,kve_slice,f2bb69e,cts,19116,21187,0.0,57.4,195.3,0.0,9.8,,,3667.8,r08_slice_route.rst
+r08,kve_slice,f2bb69e,groute,19116,21460,0.1,57.5,204.0,0.0,10.8,0,,3692.5,r08_slice_route.rst
+r08,kve_slice,f2bb69e,route,19116,21460,0.1,57.5,215.7,0.0,9.1,,0,3692.5,r08_slice_route.rst
+r08,kve_slice,f2bb69e,signoff,19116,21460,0.1,57.5,222.4,0.0,-54.5,,30,3692.5,r08_slice_route.rst
+r09,kve_slice,fcd41da,place,19116,20785,0.0,57.1,190.6,0.0,3.1,,,3603.0,r09_slice_signoff_fixes.rst
+r09,kve_slice,fcd41da,cts,19116,21495,0.0,57.5,167.6,0.0,9.8,,,3686.2,r09_slice_signoff_fixes.rst
+r09,kve_slice,fcd41da,groute,19116,21769,0.0,57.6,149.5,0.0,10.4,0,,3712.4,r09_slice_signoff_fixes.rst
+r09,kve_slice,fcd41da,route,19116,21769,0.0,57.6,170.2,0.0,10.9,,0,3712.4,r09_slice_signoff_fixes.rst
+r09,kve_slice,fcd41da,signoff,19116,21769,0.0,57.6,179.5,0.0,11.7,,0,3712.4,r09_slice_signoff_fixes.rst
