@@ -60,6 +60,7 @@ TOP_NETLIST ?= $(CHECK_DIR)/netlists/boreray_kve.$(TOP_LAYOUT).v
 check-netlists:
 	@mkdir -p $(CHECK_DIR)/netlists $(CHECK_DIR)/sim
 	@$(call require,netlists,$(SLICE_DEF) $(TOP_DEF) $(SLICE_LEFS) $(TOP_LEFS))
+	@rm -f $(CHECK_DIR)/netlists/kve_slice.$(SLICE_LAYOUT).v $(CHECK_DIR)/netlists/boreray_kve.$(TOP_LAYOUT).v
 	@PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS='$(SLICE_LEFS)' DEF=$(SLICE_DEF) \
 	  NETLIST=$(CHECK_DIR)/netlists/kve_slice.$(SLICE_LAYOUT).v \
 	  openroad -exit -no_init -no_splash scripts/def_netlist.tcl > $(CHECK_DIR)/netlists/kve_slice.log 2>&1
@@ -76,6 +77,7 @@ SCAN_FILES = $(TOP_NETLIST) $(SLICE_NETLIST) $(wildcard models/*.sv) scripts/sca
 
 scan-sim: check-netlists
 	@mkdir -p $(SCAN_DIR)
+	@rm -f $(SCAN_DIR)/chains.args
 	@$(call require,scan-sim,$(TOP_NETLIST) $(SLICE_NETLIST))
 	@status=0; \
 	python3 scripts/scan_chains.py --top $(TOP_NETLIST) --slice $(SLICE_NETLIST) --args $(SCAN_DIR)/chains.args \
