@@ -154,11 +154,13 @@ module kve_completion (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cpl_valid <= 1'b0;
+      cpl_last <= 1'b0;
       key_beat_due <= 1'b0;
       last_source <= SOURCE_LIST;
       out_tracker <= 1'b0;
     end else if (load) begin
       cpl_valid <= key_beat_due | direct_valid | source_found;
+      cpl_last <= beat_last;
       key_beat_due <= take_list & list_record;
       out_tracker <= ~key_beat_due & (direct_valid | take_tracker);
       if (take_tracker || take_error || take_list) begin
@@ -170,7 +172,6 @@ module kve_completion (
   always_ff @(posedge clk) begin
     if (load) begin
       cpl_data <= beat;
-      cpl_last <= beat_last;
       out_tag <= direct_valid ? direct_tag : pending_tag;
     end
   end

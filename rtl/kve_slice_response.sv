@@ -174,15 +174,20 @@ module kve_slice_response #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rsp_valid <= 1'b0;
+      rsp_last <= 1'b0;
     end else begin
       rsp_valid <= send;
+      if (send_queued || send_direct) begin
+        rsp_last <= 1'b1;
+      end else if (send_scan) begin
+        rsp_last <= closing;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (send_queued) begin
       {rsp_kind, rsp_tag, rsp_hit, rsp_location} <= beat_head;
-      rsp_last <= 1'b1;
       rsp_length <= '0;
       rsp_key <= '0;
     end else if (send_direct) begin
@@ -190,14 +195,12 @@ module kve_slice_response #(
       rsp_tag <= beat_tag;
       rsp_hit <= beat_hit;
       rsp_location <= beat_location;
-      rsp_last <= 1'b1;
       rsp_length <= '0;
       rsp_key <= '0;
     end else if (send_scan) begin
       rsp_kind <= KIND_SCAN;
       rsp_tag <= head_tag;
       rsp_hit <= ~closing;
-      rsp_last <= closing;
       rsp_length <= closing ? 5'd0 : {1'b0, head_lengths_m1[4*next_way +: 4]} + 5'd1;
       rsp_location <= closing ? 25'd0 : head_locations[25*next_way +: 25];
       rsp_key <= closing ? 128'd0 : head_keys[128*next_way +: 128];
