@@ -76,6 +76,7 @@
       "tb/kve_scoreboard.sv",
       "tb/kve_ring.sv",
       "tb/kve_tap.sv",
+      "tb/kve_env.sv",
       "tb/kve_tb.sv"
     ],
     "inc": [],
@@ -93,7 +94,7 @@
       "+test=ring",
       "+test=tap +verilator+rand+reset+2",
       "+test=bist",
-      "+test=bist_stuck"
+      "+test=bist_stuck +kve_stuck_macro=u_slice_2.u_sram_way_1 +kve_stuck_bit=37 +kve_stuck_value=1 +stuck_status_bit=15"
     ]
   },
   "spec": "doc/specification.rst",
