@@ -90,6 +90,9 @@ package kve_env_pkg;
     bit bucket_taken[SETS];
     kv_key twins[$];
     bit issued[string];
+    // Counters of a sweep live here: Verilator 5.046 can fold a task-local
+    // counter's first value into its use after a loop that waits
+    int tally[string];
 
     function new(string name, real period);
       test = name;
@@ -951,7 +954,6 @@ package kve_env_pkg;
       kv_entry c;
       longint t_response;
       int offset;
-      int hits;
       int groups;
       int t;
       kve_log::phase = "ordering/fill-race";
@@ -966,7 +968,7 @@ package kve_env_pkg;
         end
       end
       fill_sets(all, 5, 0, groups, 1, 4);
-      hits = 0;
+      tally["victim hits"] = 0;
       for (int i = 0; i < groups; i++) begin
         offset = i - 10;
         a = entry((i % 2 == 0) ? OP_RETRIEVE : OP_STORE, all[5 * i]);
@@ -988,7 +990,9 @@ package kve_env_pkg;
         wait_entry(c);
         wait_quiet();
         tick(32);
-        hits += c.seen_hit;
+        if (c.seen_hit) begin
+          tally["victim hits"]++;
+        end
         // A, C, E and F stay cached whichever came first, and D was evicted
         expect_lookup(all[5 * i], 1);
         expect_lookup(all[5 * i + 1], 1);
@@ -996,7 +1000,7 @@ package kve_env_pkg;
         expect_lookup(all[5 * i + 4], 1);
         expect_lookup(all[5 * i + 2], 0);
       end
-      kve_log::note($sformatf("fill race: the lookup of the victim hit in %0d of %0d offsets", hits, groups));
+      kve_log::note($sformatf("fill race: the lookup of the victim hit in %0d of %0d offsets", tally["victim hits"], groups));
     endtask
 
     // Two fills into one set, their responses 0 to 5 cycles apart
@@ -1690,20 +1694,17 @@ package kve_env_pkg;
       bit [31:0] value;
       bit [31:0] data;
       bit ok;
-      int accepted;
-      int refused;
-      int applied;
       realtime t_update;
       real offsets[23] = '{-27.3, -8.7, -3.3, -1.1, 0.5, 1.6, 2.7, 3.8, 4.9, 6.0, 7.1, 8.2, 9.3, 11.5, 13.7, 17.2, 22.6, 28.1, 35.0, 45.0, 61.3, 83.1, 113.3};
       bit started;
+      realtime first_edge;
       longint target;
       bit [31:0] status;
-      int runs;
 
       // ring write crossing, rst_level in each core cycle of the transfer
       kve_log::phase = "crossings/ring-rst_n";
-      accepted = 0;
-      refused = 0;
+      tally["accepted"] = 0;
+      tally["refused"] = 0;
       for (int d = 0; d < 100; d++) begin
         value = 32'hA5C3_0000 | d;
         f = frame7(0, REG_SCRATCH, value);
@@ -1715,19 +1716,23 @@ package kve_env_pkg;
         rst_hold = rst_cycles;
         ring_send_wait(f);
         wait_core_ready();
-        accepted += f.answered();
-        refused += f.refused();
+        if (f.answered()) begin
+          tally["accepted"]++;
+        end
+        if (f.refused()) begin
+          tally["refused"]++;
+        end
         ring_settle();
         ring_expect(REG_SCRATCH, 32'h0, 32'hFFFF_FFFF, $sformatf("after rst_n %0d core cycles into a ring write", d));
       end
-      kve_log::note($sformatf("ring write against rst_n: %0d accepted, %0d refused", accepted, refused));
+      kve_log::note($sformatf("ring write against rst_n: %0d accepted, %0d refused", tally["accepted"], tally["refused"]));
       ring_put(REG_SCRATCH, 32'h600D_600D);
       ring_settle();
       ring_expect(REG_SCRATCH, 32'h600D_600D, 32'hFFFF_FFFF, "after the rst_n sweep");
 
       // ring write crossing, ring_rst_level in each ring cycle of the transfer
       kve_log::phase = "crossings/ring-ring_rst_n";
-      applied = 0;
+      tally["applied"] = 0;
       for (int d = 0; d < 30; d++) begin
         old_value = 32'h0F0F_0000 | d;
         value = 32'hF0F0_0000 | d;
@@ -1746,7 +1751,7 @@ package kve_env_pkg;
         ring_settle();
         ring_read(REG_SCRATCH, data, ok);
         if (data == value) begin
-          applied++;
+          tally["applied"]++;
         end
         if (data != value && data != old_value) begin
           kve_log::error($sformatf("SCRATCH %08h after ring_rst_n %0d ring cycles into a write of %08h over %08h", data, d, value, old_value));
@@ -1758,14 +1763,15 @@ package kve_env_pkg;
           kve_log::error($sformatf("write accepted %0d ring cycles before ring_rst_n was lost", d - 7));
         end
       end
-      kve_log::note($sformatf("ring write against ring_rst_n: applied in %0d of 30 steps", applied));
+      kve_log::note($sformatf("ring write against ring_rst_n: applied in %0d of 30 steps", tally["applied"]));
 
       // MBIST request crossing, trst_n around the update
       kve_log::phase = "crossings/tap-trst_n";
       bist_run(32'h0000_000C, "of the calibration run");
-      runs = 0;
+      tally["runs"] = 0;
       foreach (offsets[i]) begin
         bist_request_start(1, t_update);
+        first_edge = (clk_low_ps + edge_after(t_update) * period_ps) / 1000.0;
         if (t_update + offsets[i] > $realtime) begin
           #(t_update + offsets[i] - $realtime);
         end
@@ -1774,8 +1780,13 @@ package kve_env_pkg;
         set_trst(1);
         tap_tick_wait(60);
         started = (bist_fall_cycle >= 0);
+        if (offsets[i] > 0 && tap.last_update_dr != t_update) begin
+          kve_log::error($sformatf("bench expected Update-DR at %0t, the TAP model saw it at %0t", t_update, tap.last_update_dr));
+        end
+        kve_log::note($sformatf("trst_n %0.1f ns after Update-DR, %0.2f ns after the first clk edge: %s", offsets[i],
+                                t_update + offsets[i] - first_edge, started ? "run" : "no run"));
         if (started) begin
-          runs++;
+          tally["runs"]++;
           bist_wait_end();
           bist_expect_status(32'h0000_000C, $sformatf("after trst_n %0.1f ns from the update", offsets[i]));
         end else begin
@@ -1788,11 +1799,15 @@ package kve_env_pkg;
         if (offsets[i] < 0 && started) begin
           kve_log::error($sformatf("BIST started though trst_n came %0.1f ns before Update-DR", -offsets[i]));
         end
+        // no clk edge has seen the request yet, so the core cannot have sampled it
+        if (offsets[i] >= 0 && t_update + offsets[i] < first_edge && started) begin
+          kve_log::error($sformatf("BIST started though trst_n came %0.1f ns after Update-DR, before any clk edge", offsets[i]));
+        end
         if (offsets[i] > 60.0 && !started) begin
           kve_log::error($sformatf("MBIST request lost to trst_n %0.1f ns after Update-DR", offsets[i]));
         end
       end
-      kve_log::note($sformatf("MBIST request against trst_n: %0d of %0d started a run", runs, $size(offsets)));
+      kve_log::note($sformatf("MBIST request against trst_n: %0d of %0d started a run", tally["runs"], $size(offsets)));
 
       // MBIST request crossing, rst_level in each core cycle around the update
       kve_log::phase = "crossings/tap-rst_n";
@@ -2189,8 +2204,7 @@ package kve_env_pkg;
       bit [31:0] status;
       int sent_before;
       int delay;
-      int exact;
-      bit ready_at_update;
+      int offset;
 
       warm_pool(warm, 300);
       for (int i = 0; i < 20; i++) begin
@@ -2216,14 +2230,14 @@ package kve_env_pkg;
         @(core_tick);
       end
       bist_request_start(1, t_update);
-      ready_at_update = 0;
+      tally["ready at update"] = 0;
       while (cycle < bist_update_edge) begin
         @(core_tick);
-        ready_at_update = (cmd_ready_level === 1'b1);
+        tally["ready at update"] = cmd_ready_level;
       end
       tap_wait();
       tick(20);
-      if (bist_fall_cycle < 0 || (ready_at_update && bist_fall_cycle > bist_update_edge + 16)) begin
+      if (bist_fall_cycle < 0 || (tally["ready at update"] != 0 && bist_fall_cycle > bist_update_edge + 16)) begin
         kve_log::error($sformatf("cmd_ready did not fall at once after the MBIST request (update at %0d, fall at %0d)",
                                  bist_update_edge, bist_fall_cycle));
       end
@@ -2252,17 +2266,20 @@ package kve_env_pkg;
       bist_run(32'h0000_000C, "of the calibration run");
       delay = int'(bist_fall_cycle - bist_update_edge);
       kve_log::note($sformatf("cmd_ready falls %0d cycles after the Update-DR edge", delay));
-      exact = 0;
-      for (int offset = -3; offset <= 3; offset++) begin
+      tally["exact"] = 0;
+      tally["exact hit"] = 0;
+      tally["exact miss"] = 0;
+      for (int step = 0; step < 6; step++) begin
+        offset = (step % 3) - 1;
         k = fresh_key();
-        if (offset % 2 == 0) begin
+        if (step < 3) begin
           run_entry(entry(OP_STORE, k), 32);
         end else begin
           preload(k);
         end
         wait_quiet();
         bist_request_start(1, t_update);
-        e = entry((offset == 1) ? OP_EXIST : OP_RETRIEVE, k);
+        e = entry((step == 4) ? OP_EXIST : OP_RETRIEVE, k);
         e.start_cycle = edge_after(t_update) + delay - 1 + offset - 3;
         send(e);
         tap_wait();
@@ -2273,11 +2290,16 @@ package kve_env_pkg;
         kve_log::note($sformatf("offset %0d: beat 3 at %0d, cmd_ready low from %0d, %s", offset, e.accept_cycle, bist_fall_cycle,
                                 e.seen_hit ? "hit" : "miss"));
         if (e.accept_cycle == bist_fall_cycle - 1) begin
-          exact++;
+          if (step < 3) begin
+            tally["exact hit"]++;
+          end else begin
+            tally["exact miss"]++;
+          end
         end
       end
-      if (exact == 0) begin
-        kve_log::error("no retrieve had its beat 3 accepted in the cycle before cmd_ready fell");
+      if (tally["exact hit"] == 0 || tally["exact miss"] == 0) begin
+        kve_log::error($sformatf("beat 3 accepted in the cycle before cmd_ready fell: %0d times for a cached key, %0d for one not cached",
+                                 tally["exact hit"], tally["exact miss"]));
       end
 
       // traffic after the runs

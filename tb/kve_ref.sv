@@ -384,7 +384,9 @@ package kve_ref_pkg;
       int n;
       n = 0;
       for (int w = 0; w < WAYS; w++) begin
-        n += valid[s][w];
+        if (valid[s][w]) begin
+          n++;
+        end
       end
       return n;
     endfunction

@@ -86,7 +86,9 @@ package kve_scoreboard_pkg;
       int n;
       n = 0;
       foreach (outstanding[i]) begin
-        n += outstanding[i].is_tracked();
+        if (outstanding[i].is_tracked()) begin
+          n++;
+        end
       end
       return n;
     endfunction
