@@ -108,7 +108,7 @@ scheme = "other"
 from = ["scan_lockup_*"]
 to = ["scan_out*"]
 modes = ["func", "mbist"]
-reason = "a chain that ends in the ring domain leaves through a ring-clocked lockup latch; scan_out carries nothing in the system, and in the scan modes the ring runs on clk"
+reason = "a chain that ends in the ring domain leaves through a ring-clocked lockup latch. In the system scan_out carries nothing, and in the scan modes the ring runs on clk"
 
 # SCAN
 [[inserted]]
