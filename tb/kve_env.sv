@@ -1453,6 +1453,7 @@ package kve_env_pkg;
       ring_frame f;
       bit [31:0] data;
       bit ok;
+      longint released;
       f = frame7(1, REG_SCRATCH, $urandom);
       ring.txq.push_back(f);
       while (ring_rst_level !== 1'b1) begin
@@ -1470,13 +1471,18 @@ package kve_env_pkg;
         kve_log::error($sformatf("ring read in the first cycle after ring_rst_n returned %08h, expected %08h or 0 (%s)", f.data(), value, what));
       end
       kve_log::note($sformatf("ring read in the first cycle after release: %s", f.answered() ? "answered" : "not answered"));
+      released = ring.check_from - 6;
       ring_tick_wait(8);
       ring_read(REG_SCRATCH, data, ok);
       if (ok && data != value && data != 0) begin
         kve_log::error($sformatf("ring read 8 cycles after ring_rst_n returned %08h, expected %08h or 0 (%s)", data, value, what));
       end
-      ring_settle();
-      ring_expect(REG_SCRATCH, value, 32'hFFFF_FFFF, {"after ring_rst_n ", what});
+
+      // refreshed within 64 ring cycles: this frame's data bytes leave 66 cycles after the release
+      while (ring.cycle < released + 61) begin
+        @(ring_tick);
+      end
+      ring_expect(REG_SCRATCH, value, 32'hFFFF_FFFF, {"64 ring cycles after ring_rst_n ", what});
     endtask
 
     task ring_send_wait(ring_frame f, int limit = 400);
@@ -2125,6 +2131,55 @@ package kve_env_pkg;
       end
       tap_wait();
       read_idcode("after five TMS ones");
+
+      // Capture-IR straight to Update-IR loads the captured 0001, IDCODE
+      kve_log::phase = "tap/paths";
+      tap_ir(IR_BYPASS);
+      tap.push(1, 0, 0);
+      tap.push(1, 0, 0);
+      tap.push(0, 0, 0);
+      tap.push(1, 0, 0);
+      tap.push(1, 0, 0);
+      tap.push(0, 0, 0);
+      tap_wait();
+      read_idcode("after an instruction scan with no shift");
+
+      // an instruction shifted through Pause-IR and Exit2-IR
+      tap.captured.delete();
+      tap.push(1, 0, 0);
+      tap.push(1, 0, 0);
+      tap.push(0, 0, 0);
+      tap.push(0, 0, 0);
+      tap.push(0, IR_SCAN_CFG[0], 1);
+      tap.push(1, IR_SCAN_CFG[1], 1);
+      tap.push(0, 0, 0);
+      tap.push(0, 0, 0);
+      tap.push(1, 0, 0);
+      tap.push(0, 0, 0);
+      tap.push(0, IR_SCAN_CFG[2], 1);
+      tap.push(1, IR_SCAN_CFG[3], 1);
+      tap.push(1, 0, 0);
+      tap.push(0, 0, 0);
+      tap_wait();
+      if (tap.captured.size() != 4 || tap.captured[0] != 1 || tap.captured[1] != 0 || tap.captured[2] != 0 || tap.captured[3] != 0) begin
+        kve_log::error("instruction register shifted through Pause-IR did not give 0001");
+      end
+      scan_cfg(2'd1, cfg);
+      if (cfg != 2'd0) begin
+        kve_log::error($sformatf("SCAN_CFG reads %0d after an instruction loaded through Pause-IR", cfg));
+      end
+
+      // Capture-DR straight to Update-DR writes back what it captured
+      tap.push(1, 0, 0);
+      tap.push(0, 0, 0);
+      tap.push(1, 0, 0);
+      tap.push(1, 0, 0);
+      tap.push(0, 0, 0);
+      tap_wait();
+      scan_cfg(2'd0, cfg);
+      if (cfg != 2'd1) begin
+        kve_log::error($sformatf("SCAN_CFG reads %0d after a data scan with no shift, expected 1", cfg));
+      end
 
       // a zero written to MBIST_CTRL starts nothing
       kve_log::phase = "tap/mbist";

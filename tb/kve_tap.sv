@@ -150,6 +150,9 @@ package kve_tap_pkg;
       if (pending_capture) begin
         captured.push_back(tdo === 1'b1);
       end
+      if (state == CAPTURE_IR) begin
+        shift_ir = 4'b0001;
+      end
       if (state == SHIFT_IR) begin
         shift_ir = {tdi, shift_ir[3:1]};
       end
