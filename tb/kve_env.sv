@@ -580,7 +580,7 @@ package kve_env_pkg;
       end
     endtask
 
-    // Waits for the cmd_ready_level fall of a requested run and for its end
+    // Waits for the cmd_ready fall of a requested run and for its end
     task bist_wait_end(int limit = 60000);
       int t;
       t = 0;
@@ -945,8 +945,8 @@ package kve_env_pkg;
       end
     endtask
 
-    // Review finding 1: a fill of A evicts C while a lookup of C passes through
-    // the same set, swept over the relative timing
+    // A fill of A evicts C while a lookup of C passes through the same set,
+    // swept over their relative timing; C must never report A's location
     task ordering_fill_race();
       kv_key all[$];
       kv_key g[$];
@@ -1409,7 +1409,7 @@ package kve_env_pkg;
     endtask
 
     // RESETS
-    // The entry that waits with cmd_valid high must go in on the first cycle of cmd_ready_level
+    // The entry that waits with cmd_valid high must go in on the first cycle of cmd_ready
     task check_first_entry(kv_entry waiting, string what);
       wait_core_ready();
       tick(8);
@@ -1508,7 +1508,7 @@ package kve_env_pkg;
       bit [31:0] status;
       ring_frame f;
 
-      // rst_level alone in mid-traffic
+      // rst_n alone in mid-traffic
       kve_log::phase = "resets/rst_n";
       warm_pool(warm, 300);
       for (int i = 0; i < 24; i++) begin
@@ -1585,7 +1585,7 @@ package kve_env_pkg;
       end
       wait_quiet();
 
-      // ring_rst_level alone in mid-traffic
+      // ring_rst_n alone in mid-traffic
       kve_log::phase = "resets/ring_rst_n";
       ring_put(REG_SCRATCH, 32'h5EED_0001);
       ring_settle();
@@ -1707,7 +1707,7 @@ package kve_env_pkg;
       longint target;
       bit [31:0] status;
 
-      // ring write crossing, rst_level in each core cycle of the transfer
+      // ring write crossing, rst_n in each core cycle of the transfer
       kve_log::phase = "crossings/ring-rst_n";
       tally["accepted"] = 0;
       tally["refused"] = 0;
@@ -1736,7 +1736,7 @@ package kve_env_pkg;
       ring_settle();
       ring_expect(REG_SCRATCH, 32'h600D_600D, 32'hFFFF_FFFF, "after the rst_n sweep");
 
-      // ring write crossing, ring_rst_level in each ring cycle of the transfer
+      // ring write crossing, ring_rst_n in each ring cycle of the transfer
       kve_log::phase = "crossings/ring-ring_rst_n";
       tally["applied"] = 0;
       for (int d = 0; d < 30; d++) begin
@@ -1815,7 +1815,7 @@ package kve_env_pkg;
       end
       kve_log::note($sformatf("MBIST request against trst_n: %0d of %0d started a run", tally["runs"], $size(offsets)));
 
-      // MBIST request crossing, rst_level in each core cycle around the update
+      // MBIST request crossing, rst_n in each core cycle around the update
       kve_log::phase = "crossings/tap-rst_n";
       for (int d = -4; d <= 60; d += 2) begin
         bist_request_start(1, t_update);
@@ -2316,7 +2316,7 @@ package kve_env_pkg;
         end
       end
 
-      // Review issue 5 case 1: beat 3 of a retrieve one cycle before the request
+      // beat 3 of a retrieve accepted in the cycle before the request reaches the core
       kve_log::phase = "bist/last-entry";
       bist_run(32'h0000_000C, "of the calibration run");
       delay = int'(bist_fall_cycle - bist_update_edge);
