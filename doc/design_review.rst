@@ -156,8 +156,8 @@ testbench run, model or layout run that must show the fix.
        period, beats are refused, and the rate falls to one command per 4.07
        cycles.
      - high
-     - ``IN_FLIGHT`` is at least 32, so the tracker never fills at the target
-       rate, and is set to 32.
+     - ``IN_FLIGHT`` is at least 32 by the estimate. The workload run missed
+       at 32 (4.016 cycles) and met at 33, so it is set to 34.
      - ``workload`` run with the mapping latency fixed at 96
 
 The protocol models found two more faults in the plan, listed here with the

@@ -82,7 +82,7 @@ parameter           bits   default  use
 ==================  =====  =======  ==============================================
 
 The default ``JEDEC_ID`` is no valid manufacturer code, so the build must be
-given the chip's code. ``IN_FLIGHT`` (32) is a parameter of the design and is
+given the chip's code. ``IN_FLIGHT`` (34) is a parameter of the design and is
 not for chip integration to change.
 
 Configuration ring

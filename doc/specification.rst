@@ -169,7 +169,7 @@ signature, and its tag is not allocated in that cycle. Otherwise the retire
 clear and the new vector would meet in one cycle, and the new entry would wait
 on a tag that no longer holds its predecessor. A retiring entry clears its bit
 in every dependency vector, and an entry is ready when its vector is empty.
-``cmd_ready`` is low while the tracker is full, but with ``IN_FLIGHT`` at 32
+``cmd_ready`` is low while the tracker is full, but with ``IN_FLIGHT`` at 34
 this does not happen at the specified rate and latency.
 
 A mapping response is matched to its entry by tag. An entry waits for a
@@ -726,7 +726,10 @@ Size
 The plan estimated 25,000 cells per slice and 18,000 at the top, which is
 43,000 unique and 4 x 25,000 + 18,000 = 118,000 placed. The tracker costs
 about 250 cells per entry, so 32 entries take about 8,000 of the top's cells,
-and each further entry adds 250.
+and each further entry adds 250. The tracker as built costs about 510 cells
+per entry, because every entry keeps its own CID, state, location and a
+dependency vector of ``IN_FLIGHT`` bits, and storage flops carry enable
+multiplexers rather than clock gates.
 
 ================  ==============  ========================
 level             plan estimate   first placement
@@ -739,7 +742,8 @@ placed in all     118,000         127,975
 
 The top is the level that grew. ``IN_FLIGHT`` was to be set within its range
 to bring the top nearest 18,000 cells, and with the top well above that it
-stays at its floor of 32.
+takes the smallest value that meets the throughput target with a spare entry
+(see Tracker depth).
 
 Tracker depth
 ~~~~~~~~~~~~~
@@ -757,9 +761,23 @@ between retirement and reuse add to the hold time. The floor is therefore
 
   ``IN_FLIGHT`` >= (L + 22 + 6) / 4 + 1 = (96 + 22 + 6) / 4 + 1 = 32
 
-and we set ``IN_FLIGHT`` to 32. The requirements accept 24 to 40, but values
-below 32 miss the throughput target at the assumed latency. The value may
-still move within 32 to 40 after a later synthesis.
+so the estimate gives 32. The workload run measured more. Its misses hold an
+entry for about 126 cycles at L = 96, since the completion must be accepted
+and the fill acknowledged before the entry retires. The figures from the
+workload run (seed 1; seeds 2 to 5 for 34) were:
+
+==========  ======================
+IN_FLIGHT   cycles per command
+==========  ======================
+32          4.016 (35 refused cycles)
+33          4.000
+34          4.000
+36          4.000
+==========  ======================
+
+We set ``IN_FLIGHT`` to 34, the smallest value that meets the target with one
+entry to spare for arbitration. The requirements accept 24 to 40, and values
+below 33 miss the throughput target at the assumed latency.
 
 Mapping latency
 ~~~~~~~~~~~~~~~

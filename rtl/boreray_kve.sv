@@ -1,6 +1,6 @@
 // Key-value NVMe command engine with four index cache slices.
 module boreray_kve #(
-  parameter int          IN_FLIGHT = 32,
+  parameter int          IN_FLIGHT = 34,
   parameter logic [6:0]  RING_NODE_ID = 7'h01,
   parameter logic [10:0] JEDEC_ID = 11'h000
 ) (

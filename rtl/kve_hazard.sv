@@ -1,6 +1,6 @@
 // Tracker of in-flight commands with the same-signature ordering check.
 module kve_hazard #(
-  parameter int IN_FLIGHT = 32
+  parameter int IN_FLIGHT = 34
 ) (
   input  logic         clk,
   input  logic         rst_n,

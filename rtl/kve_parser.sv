@@ -1,6 +1,6 @@
 // Command parser that assembles and screens submission entries.
 module kve_parser #(
-  parameter int IN_FLIGHT = 32
+  parameter int IN_FLIGHT = 34
 ) (
   input  logic         clk,
   input  logic         rst_n,
