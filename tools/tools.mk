@@ -92,6 +92,9 @@ $(SLICE_DIR)/final.odb: $(SLICE_DIR)/stamps/final.sum
 
 $(SLICE_DIR)/final.def $(SLICE_DIR)/final.v: $(SLICE_DIR)/final.odb ;
 
+$(SLICE_DIR)/reports/ir_power.txt: $(SLICE_DIR)/final.odb flow/ir.tcl
+	$(call place_and_route,$(SLICE_FLOW) CORNERS=typical $(IR_SETTINGS),$(SLICE_DIR)/final.odb,flow/ir.tcl,$(SLICE_DIR)/logs/ir.log)
+
 # Each corner's view is written in a session of its own, from constraints
 # without the input driver, which would else be counted into every arc.
 $(SLICE_DIR)/stamps/views.sum: $(SLICE_DIR)/final.odb FORCE
