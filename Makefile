@@ -41,6 +41,10 @@ TREE_SETTINGS := CTS_BUFFERS=BUFx12f_ASAP7_75t_R CTS_ROOT_BUFFER=BUFx24_ASAP7_75
 FILL_CELLS := $(foreach vt,R L SL,$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(vt)))
 ROUTE_SETTINGS := ROUTING_ADJUSTMENT=0.25 FILL_CELLS='$(FILL_CELLS)'
 
+# The drop estimate's input activity, for as long as sign-off's workload
+# cannot run.
+IR_SETTINGS := IR_ACTIVITY=0.1
+
 SLICE_FLOW := PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=kve_slice SDC=$(SLICE_SDC) FLOW_SDC=$(SLICE_FLOW_SDC) \
   CORNERS='slow fast' MACRO_LIBS='$(SLICE_MACRO_LIBS)' MACRO_LEFS='$(SLICE_MACRO_LEFS)' \
   BLOCKS= BLOCK_VIEWS= TOP_LAYER=M6 PLACE_DENSITY=0.62 $(TREE_SETTINGS) $(ROUTE_SETTINGS) \
@@ -52,7 +56,7 @@ TOP_FLOW := PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=boreray_kve SDC=$(TOP_SDC) \
 
 .PHONY: all model clean \
   synth-slice floorplan-slice gpl-slice place-slice eqcheck-slice views-slice \
-  cts-slice groute-slice route-slice final-slice gds-slice picture-slice \
+  cts-slice groute-slice route-slice final-slice gds-slice picture-slice ir-slice \
   synth-top floorplan-top place-top groute-top
 
 all: gds-slice eqcheck-slice views-slice place-top groute-top
@@ -70,6 +74,7 @@ route-slice: $(SLICE_DIR)/route.odb
 final-slice: $(SLICE_DIR)/final.odb $(SLICE_DIR)/reports/final.png
 gds-slice: $(SLICE_DIR)/final.gds
 picture-slice: doc/images/kve_slice.png
+ir-slice: $(SLICE_DIR)/reports/ir_power.txt
 eqcheck-slice: $(SLICE_DIR)/eqcheck/passed
 views-slice: $(SLICE_VIEWS)
 
