@@ -86,6 +86,9 @@ package kve_env_pkg;
     bit tms_forced;
     bit tms_value;
 
+    // lookups and fills seen at the slice ports, by set index (CRC bits 9:0)
+    longint slice_cycles[int][int][$];
+
     kv_key bucket[SETS][$];
     bit bucket_taken[SETS];
     kv_key twins[$];
@@ -135,6 +138,41 @@ package kve_env_pkg;
       tck_run = (test != "tap");
       tms_forced = 0;
       tms_value = 1;
+    endfunction
+
+    // SLICE REQUESTS
+    function void slice_request(int slice, bit [1:0] kind, bit [7:0] set);
+      if (kind > 1) begin
+        return;
+      end
+      slice_cycles[{set, slice[1:0]}][int'(kind)].push_back(cycle);
+    endfunction
+
+    function void slice_forget();
+      slice_cycles.delete();
+    endfunction
+
+    // Signed cycles from the first request of kind `first` to set `index` to
+    // the nearest request of kind `later` (the nearest one after it when
+    // after_only is set), or -1000 when there is none
+    function int slice_gap(int index, int first, int later, bit after_only = 0);
+      longint t;
+      int gap;
+      int d;
+      gap = -1000;
+      if (!slice_cycles.exists(index) || !slice_cycles[index].exists(first) || !slice_cycles[index].exists(later)) begin
+        return gap;
+      end
+      t = slice_cycles[index][first][0];
+      foreach (slice_cycles[index][later][i]) begin
+        d = int'(slice_cycles[index][later][i] - t);
+        if (d >= 0 || !after_only) begin
+          if (gap == -1000 || (d < 0 ? -d : d) < (gap < 0 ? -gap : gap)) begin
+            gap = d;
+          end
+        end
+      end
+      return gap;
     endfunction
 
     // PINS DRIVEN BY THE MODULE
@@ -794,11 +832,14 @@ package kve_env_pkg;
     task test_ordering();
       build_buckets(12288);
       ordering_sequential();
+      ordering_store_update();
       ordering_lru();
       ordering_chains();
       ordering_twins();
+      ordering_retire_race();
       ordering_fill_race();
       ordering_two_fills();
+      ordering_refill();
     endtask
 
     // Random commands one at a time on 18 keys in three sets, every hit or
@@ -838,6 +879,113 @@ package kve_env_pkg;
           e.force_status = $urandom_range(2, 3);
         end
         run_entry(e, 32);
+      end
+    endtask
+
+    // A store taken with FILL_ENABLE clear must still replace the location of
+    // a cached copy, or a later retrieve hits on the old one
+    task ordering_store_update();
+      kv_key g[$];
+      kv_entry e;
+      kve_log::phase = "ordering/store-update";
+      sb.predict_all = 1;
+      void'(take_group(5, g));
+
+      // store, hit, FILL_ENABLE clear, store again, hit at the second location
+      run_entry(entry(OP_STORE, g[0]));
+      expect_lookup(g[0], 1);
+      set_fill_enable(0);
+      run_entry(entry(OP_STORE, g[0]));
+      expect_lookup(g[0], 1);
+      expect_lookup(g[0], 1, OP_EXIST);
+
+      // a failed store changes nothing
+      e = entry(OP_STORE, g[0]);
+      e.force_status = 2;
+      run_entry(e);
+      expect_lookup(g[0], 1);
+
+      // stores of new keys fill the set and then evict
+      for (int i = 1; i < 5; i++) begin
+        run_entry(entry(OP_STORE, g[i]));
+        expect_lookup(g[i], 1);
+      end
+      expect_lookup(g[0], 0);
+      expect_lookup(g[0], 0);
+
+      // a store straight behind a hit on its key, and a retrieve straight behind the store
+      e = entry(OP_RETRIEVE, g[2]);
+      e.predict = 1;
+      send(e);
+      send(entry(OP_STORE, g[2]));
+      e = entry(OP_RETRIEVE, g[2]);
+      e.predict = 1;
+      send(e);
+      wait_quiet();
+      expect_lookup(g[2], 1, OP_EXIST);
+      set_fill_enable(1);
+    endtask
+
+    // A second same-signature command swept one cycle at a time across the
+    // retirement of the first, so that one of its allocations meets the retire cycle
+    task ordering_retire_race();
+      kv_key a;
+      kv_key b;
+      kv_entry first;
+      kv_entry second;
+      longint t_response;
+      int t;
+      kve_log::phase = "ordering/retire-race";
+      sb.predict_all = 0;
+      tally["retire lead min"] = 1000;
+      tally["retire lead max"] = -1000;
+      for (int step = 0; step < 60; step++) begin
+        if (step % 3 == 1 && twins.size() >= 2) begin
+          a = twins[(step / 3) % (twins.size() / 2) * 2];
+          b = twins[(step / 3) % (twins.size() / 2) * 2 + 1];
+        end else begin
+          a = fresh_key();
+          b = a;
+        end
+
+        // a failed store retires on its completion, a stored key after its fill
+        first = entry(OP_STORE, a);
+        first.force_latency = 20;
+        if (step % 3 != 2) begin
+          first.force_status = 2 + (step % 2);
+        end
+        send(first);
+        t = 0;
+        while (!first.request_seen && t < 2000) begin
+          @(core_tick);
+          t++;
+        end
+        t_response = first.request_cycle + 20;
+        second = entry((step % 3 == 0) ? OP_STORE : OP_RETRIEVE, b);
+        if (step % 3 == 2) begin
+          second.predict = 1;
+        end
+        second.start_cycle = t_response + (step / 3) - 12 - 3;
+        send(second);
+        wait_entry(first);
+        wait_entry(second);
+        if (first.completed && second.completed) begin
+          tally["retire lead"] = int'(second.accept_cycle - first.complete_cycle);
+          if (tally["retire lead"] < tally["retire lead min"]) begin
+            tally["retire lead min"] = tally["retire lead"];
+          end
+          if (tally["retire lead"] > tally["retire lead max"]) begin
+            tally["retire lead max"] = tally["retire lead"];
+          end
+        end
+        wait_quiet();
+        tick(8);
+      end
+      kve_log::note($sformatf("retire race: second entry accepted from %0d to %0d cycles after the first completed",
+                              tally["retire lead min"], tally["retire lead max"]));
+      if (tally["retire lead min"] > -8 || tally["retire lead max"] < 2) begin
+        kve_log::error($sformatf("retire race swept only %0d to %0d cycles around the first completion",
+                                 tally["retire lead min"], tally["retire lead max"]));
       end
     endtask
 
@@ -956,6 +1104,8 @@ package kve_env_pkg;
       int offset;
       int groups;
       int t;
+      int gap;
+      string gaps;
       kve_log::phase = "ordering/fill-race";
       core_reset_pulse();
       sb.predict_all = 0;
@@ -969,8 +1119,10 @@ package kve_env_pkg;
       end
       fill_sets(all, 5, 0, groups, 1, 4);
       tally["victim hits"] = 0;
+      gaps = "";
       for (int i = 0; i < groups; i++) begin
         offset = i - 10;
+        slice_forget();
         a = entry((i % 2 == 0) ? OP_RETRIEVE : OP_STORE, all[5 * i]);
         a.force_latency = 60;
         if (a.opcode != OP_STORE) begin
@@ -993,6 +1145,11 @@ package kve_env_pkg;
         if (c.seen_hit) begin
           tally["victim hits"]++;
         end
+        gap = slice_gap(all[5 * i].index, 1, 0);
+        gaps = {gaps, $sformatf(" %0d", gap)};
+        if (gap >= 0 && gap <= 4) begin
+          tally[$sformatf("race gap %0d", gap)] = 1;
+        end
         // A, C, E and F stay cached whichever came first, and D was evicted
         expect_lookup(all[5 * i], 1);
         expect_lookup(all[5 * i + 1], 1);
@@ -1001,19 +1158,28 @@ package kve_env_pkg;
         expect_lookup(all[5 * i + 2], 0);
       end
       kve_log::note($sformatf("fill race: the lookup of the victim hit in %0d of %0d offsets", tally["victim hits"], groups));
+      kve_log::note($sformatf("fill race: cycles from the fill to the lookup at the slice port:%s", gaps));
+      for (int d = 1; d <= 3; d++) begin
+        if (!tally.exists($sformatf("race gap %0d", d))) begin
+          kve_log::error($sformatf("fill race never put the victim's lookup %0d cycles behind the fill at the slice", d));
+        end
+      end
     endtask
 
-    // Two fills into one set, their responses 0 to 5 cycles apart
+    // Two fills into one set, their responses 0 to 5 cycles apart, into full,
+    // half-full and empty sets
     task ordering_two_fills();
       kv_key all[$];
       kv_key g[$];
       kv_entry a;
       kv_entry b;
       int t;
+      int index;
+      string gaps;
       kve_log::phase = "ordering/two-fills";
       core_reset_pulse();
       sb.predict_all = 0;
-      for (int i = 0; i < 8; i++) begin
+      for (int i = 0; i < 12; i++) begin
         void'(take_group(6, g));
         foreach (g[j]) begin
           all.push_back(g[j]);
@@ -1022,7 +1188,9 @@ package kve_env_pkg;
       end
       fill_sets(all, 6, 0, 6, 2, 4);
       fill_sets(all, 6, 6, 2, 2, 2);
-      for (int i = 0; i < 8; i++) begin
+      gaps = "";
+      for (int i = 0; i < 12; i++) begin
+        slice_forget();
         a = entry(OP_RETRIEVE, all[6 * i]);
         b = entry((i % 2 == 0) ? OP_RETRIEVE : OP_STORE, all[6 * i + 1]);
         a.predict = 0;
@@ -1042,12 +1210,18 @@ package kve_env_pkg;
         end
         tick(4);
         a.hold_response = 0;
-        tick(i < 6 ? i : 0);
+        tick(i < 6 ? i : (i < 8 ? 0 : i - 8));
         b.hold_response = 0;
         wait_entry(a);
         wait_entry(b);
         wait_quiet();
         tick(32);
+        index = all[6 * i].index;
+        if (slice_cycles.exists(index) && slice_cycles[index].exists(1) && slice_cycles[index][1].size() == 2) begin
+          gaps = {gaps, $sformatf(" %0d", slice_cycles[index][1][1] - slice_cycles[index][1][0])};
+        end else begin
+          kve_log::error($sformatf("two-fills step %0d: the bench did not see two fills at the slice", i));
+        end
         expect_lookup(all[6 * i], 1);
         expect_lookup(all[6 * i + 1], 1);
         if (i < 6) begin
@@ -1055,11 +1229,52 @@ package kve_env_pkg;
           expect_lookup(all[6 * i + 5], 1);
           expect_lookup(all[6 * i + 2], 0);
           expect_lookup(all[6 * i + 3], 0);
-        end else begin
+        end else if (i < 8) begin
           expect_lookup(all[6 * i + 2], 1);
           expect_lookup(all[6 * i + 3], 1);
+        end else begin
+          // an empty set: each key reported once, at its own location
+          list_exact(all[6 * i].length, all[6 * i].key, 16'hFFFF);
+          list_exact(all[6 * i + 1].length, all[6 * i + 1].key, 16'hFFFF);
         end
       end
+      kve_log::note($sformatf("two fills: cycles between the fills at the slice port:%s", gaps));
+    endtask
+
+    // A retrieve of the key that a miss is filling, sent straight behind it so
+    // that its lookup reaches the slice as soon as the tracker lets it
+    task ordering_refill();
+      kv_key k;
+      kv_entry first;
+      kv_entry second;
+      int gap;
+      string gaps;
+      kve_log::phase = "ordering/refill";
+      sb.predict_all = 0;
+      gaps = "";
+      for (int i = 0; i < 12; i++) begin
+        slice_forget();
+        k = fresh_key();
+        if (i % 2 == 0) begin
+          preload(k);
+          first = entry(OP_RETRIEVE, k);
+          first.predict = 0;
+        end else begin
+          first = entry(OP_STORE, k);
+        end
+        first.force_latency = 1 + i;
+        second = entry((i % 4 == 1) ? OP_EXIST : OP_RETRIEVE, k);
+        second.predict = 1;
+        send(first);
+        send(second);
+        wait_quiet();
+        gap = slice_gap(k.index, 1, 0, 1);
+        gaps = {gaps, $sformatf(" %0d", gap)};
+        if (gap <= 0) begin
+          kve_log::error($sformatf("refill step %0d: the lookup did not follow the fill at the slice (%0d cycles)", i, gap));
+        end
+      end
+      kve_log::note($sformatf("refill: cycles from the fill to the lookup of the same key at the slice port:%s", gaps));
     endtask
 
     // LISTS
@@ -1290,16 +1505,19 @@ package kve_env_pkg;
 
       // stale and out-of-range mapping responses
       kve_log::phase = "errors/stale";
-      mapper.inject_stale(45);
+      mapper.inject_stale(IN_FLIGHT);
       tick(20);
-      check_error_register(2'b01, "after a response with tag 45");
+      check_error_register(2'b01, $sformatf("after a response with tag %0d", IN_FLIGHT));
       mapper.inject_stale(3);
       tick(20);
       check_error_register(2'b01, "after a response for a tag that waits for nothing");
+      mapper.inject_stale(IN_FLIGHT - 1);
+      tick(20);
+      check_error_register(2'b01, $sformatf("after a response for the top tag %0d, which waits for nothing", IN_FLIGHT - 1));
       for (int i = 0; i < 240; i++) begin
         feed(traffic_entry(warm));
         if (i % 40 == 20) begin
-          mapper.inject_stale(32 + $urandom_range(0, 31));
+          mapper.inject_stale(IN_FLIGHT + $urandom_range(0, 63 - IN_FLIGHT));
         end
       end
       wait_quiet();
@@ -1575,6 +1793,12 @@ package kve_env_pkg;
       kve_log::note($sformatf("%0d mapping requests waiting at rst_n", tags.size()));
       core_reset_pulse();
       mapper.latency_min = 1;
+      mapper.inject_stale(0);
+      tick(20);
+      check_error_register(2'b01, "after a late response for tag 0 with nothing waiting");
+      mapper.inject_stale(IN_FLIGHT);
+      tick(20);
+      check_error_register(2'b01, $sformatf("after a late response with tag %0d", IN_FLIGHT));
       for (int i = 0; i < tags.size() && i < 4; i++) begin
         mapper.inject_stale(tags[i]);
       end
@@ -1856,6 +2080,7 @@ package kve_env_pkg;
       ring_frame frames[$];
       kv_key warm[$];
       kv_key k;
+      kv_key other;
       kv_entry e;
       bit [31:0] value;
       bit [31:0] data;
@@ -2038,18 +2263,24 @@ package kve_env_pkg;
       wait_quiet();
       check_counters("after mixed traffic");
 
-      // misses do not fill while FILL_ENABLE is clear
+      // misses do not fill while FILL_ENABLE is clear, stores fill whatever it says
       kve_log::phase = "ring/fill-enable";
       k = fresh_key();
       preload(k);
+      other = fresh_key();
+      preload(other);
       set_fill_enable(0);
       expect_lookup(k, 0);
       expect_lookup(k, 0, OP_EXIST);
+      expect_lookup(k, 0);
       e = entry(OP_STORE, k);
       run_entry(e, 32);
-      expect_lookup(k, 0);
+      expect_lookup(k, 1);
+      expect_lookup(k, 1, OP_EXIST);
+      expect_lookup(other, 0);
       set_fill_enable(1);
-      expect_lookup(k, 0);
+      expect_lookup(other, 0);
+      expect_lookup(other, 1);
       expect_lookup(k, 1);
       check_counters("after FILL_ENABLE changes");
     endtask
@@ -2259,7 +2490,7 @@ package kve_env_pkg;
       bit [31:0] status;
       int sent_before;
       int delay;
-      int offset;
+      int lead;
 
       warm_pool(warm, 300);
       for (int i = 0; i < 20; i++) begin
@@ -2321,40 +2552,61 @@ package kve_env_pkg;
       bist_run(32'h0000_000C, "of the calibration run");
       delay = int'(bist_fall_cycle - bist_update_edge);
       kve_log::note($sformatf("cmd_ready falls %0d cycles after the Update-DR edge", delay));
-      tally["exact"] = 0;
-      tally["exact hit"] = 0;
-      tally["exact miss"] = 0;
-      for (int step = 0; step < 6; step++) begin
-        offset = (step % 3) - 1;
+      // beat 3 from 0 to 7 cycles ahead of the fall of cmd_ready, completions
+      // held so that the drain lasts long enough to read DRAINING over the TAP
+      for (int step = 0; step < 16; step++) begin
+        lead = step % 8;
         k = fresh_key();
-        if (step < 3) begin
+        if (step < 8) begin
           run_entry(entry(OP_STORE, k), 32);
         end else begin
           preload(k);
         end
         wait_quiet();
         bist_request_start(1, t_update);
-        e = entry((step == 4) ? OP_EXIST : OP_RETRIEVE, k);
-        e.start_cycle = edge_after(t_update) + delay - 1 + offset - 3;
+        e = entry((step % 4 == 3) ? OP_EXIST : OP_RETRIEVE, k);
+        e.start_cycle = edge_after(t_update) + delay - lead - 3;
         send(e);
+        cpl_hold = 1;
         tap_wait();
+        for (int t = 0; t < 400 && bist_fall_cycle < 0; t++) begin
+          @(core_tick);
+        end
+        tally["lead"] = e.accepted ? int'(bist_fall_cycle - e.accept_cycle) : 0;
+        lead = tally["lead"];
+        if (lead > 0) begin
+          mbist_status(status);
+          if (status != 32'h1) begin
+            kve_log::error($sformatf("MBIST_STATUS %08h with beat 3 of %s taken %0d cycles before cmd_ready fell, expected DRAINING",
+                                     status, e.describe(), lead));
+          end
+        end
+        cpl_hold = 0;
         bist_wait_end();
-        bist_expect_status(32'h0000_000C, $sformatf("with a retrieve %0d cycles around the request", offset));
+        bist_expect_status(32'h0000_000C, $sformatf("with a retrieve %0d cycles ahead of the request", lead));
         bist_window = 0;
         wait_entry(e);
-        kve_log::note($sformatf("offset %0d: beat 3 at %0d, cmd_ready low from %0d, %s", offset, e.accept_cycle, bist_fall_cycle,
+        kve_log::note($sformatf("step %0d: beat 3 at %0d, cmd_ready low from %0d, %s", step, e.accept_cycle, bist_fall_cycle,
                                 e.seen_hit ? "hit" : "miss"));
-        if (e.accept_cycle == bist_fall_cycle - 1) begin
-          if (step < 3) begin
-            tally["exact hit"]++;
+        lead = tally["lead"];
+        if (lead > 0 && step < 8 && !e.seen_hit) begin
+          kve_log::error($sformatf("%s taken before the BIST run missed a cached key", e.describe()));
+        end
+        if (lead >= 1 && lead <= 6) begin
+          if (step < 8) begin
+            tally[$sformatf("lead %0d cached", lead)] = 1;
           end else begin
-            tally["exact miss"]++;
+            tally[$sformatf("lead %0d uncached", lead)] = 1;
           end
         end
       end
-      if (tally["exact hit"] == 0 || tally["exact miss"] == 0) begin
-        kve_log::error($sformatf("beat 3 accepted in the cycle before cmd_ready fell: %0d times for a cached key, %0d for one not cached",
-                                 tally["exact hit"], tally["exact miss"]));
+      for (int d = 1; d <= 6; d++) begin
+        if (!tally.exists($sformatf("lead %0d cached", d))) begin
+          kve_log::error($sformatf("no retrieve of a cached key had beat 3 taken %0d cycles before cmd_ready fell", d));
+        end
+        if (!tally.exists($sformatf("lead %0d uncached", d))) begin
+          kve_log::error($sformatf("no retrieve of an uncached key had beat 3 taken %0d cycles before cmd_ready fell", d));
+        end
       end
 
       // traffic after the runs

@@ -15,7 +15,7 @@ package kve_ref_pkg;
   localparam bit [7:0] ST_FRAMING = 8'h04;
   localparam bit [7:0] ST_MAP_ERROR = 8'h05;
 
-  localparam int IN_FLIGHT = 32;
+  localparam int IN_FLIGHT = 34;
   localparam int LIST_CONTEXTS = 32;
   localparam int SETS = 1024;
   localparam int WAYS = 4;

@@ -348,10 +348,8 @@ package kve_scoreboard_pkg;
         if (e.response_status == 0) begin
           check_fields(e, w, ST_OK, OP_STORE, e.response_location, 16'h0);
           truth[e.name] = e.response_location;
-          if (fill_enable) begin
-            filled[e.name] = e.response_location;
-            void'(cache.fill(e.length, e.key, e.response_location));
-          end
+          filled[e.name] = e.response_location;
+          void'(cache.fill(e.length, e.key, e.response_location));
         end else begin
           check_fields(e, w, ST_MAP_ERROR, OP_STORE, 25'h0, 16'h0);
         end
