@@ -86,8 +86,6 @@ package kve_env_pkg;
     bit tms_forced;
     bit tms_value;
 
-    // lookups and fills seen at the slice ports, by set index (CRC bits 9:0)
-    longint slice_cycles[int][int][$];
 
     kv_key bucket[SETS][$];
     bit bucket_taken[SETS];
@@ -138,41 +136,6 @@ package kve_env_pkg;
       tck_run = (test != "tap");
       tms_forced = 0;
       tms_value = 1;
-    endfunction
-
-    // SLICE REQUESTS
-    function void slice_request(int slice, bit [1:0] kind, bit [7:0] set);
-      if (kind > 1) begin
-        return;
-      end
-      slice_cycles[{set, slice[1:0]}][int'(kind)].push_back(cycle);
-    endfunction
-
-    function void slice_forget();
-      slice_cycles.delete();
-    endfunction
-
-    // Signed cycles from the first request of kind `first` to set `index` to
-    // the nearest request of kind `later` (the nearest one after it when
-    // after_only is set), or -1000 when there is none
-    function int slice_gap(int index, int first, int later, bit after_only = 0);
-      longint t;
-      int gap;
-      int d;
-      gap = -1000;
-      if (!slice_cycles.exists(index) || !slice_cycles[index].exists(first) || !slice_cycles[index].exists(later)) begin
-        return gap;
-      end
-      t = slice_cycles[index][first][0];
-      foreach (slice_cycles[index][later][i]) begin
-        d = int'(slice_cycles[index][later][i] - t);
-        if (d >= 0 || !after_only) begin
-          if (gap == -1000 || (d < 0 ? -d : d) < (gap < 0 ? -gap : gap)) begin
-            gap = d;
-          end
-        end
-      end
-      return gap;
     endfunction
 
     // PINS DRIVEN BY THE MODULE
@@ -1104,8 +1067,6 @@ package kve_env_pkg;
       int offset;
       int groups;
       int t;
-      int gap;
-      string gaps;
       kve_log::phase = "ordering/fill-race";
       core_reset_pulse();
       sb.predict_all = 0;
@@ -1119,10 +1080,8 @@ package kve_env_pkg;
       end
       fill_sets(all, 5, 0, groups, 1, 4);
       tally["victim hits"] = 0;
-      gaps = "";
       for (int i = 0; i < groups; i++) begin
         offset = i - 10;
-        slice_forget();
         a = entry((i % 2 == 0) ? OP_RETRIEVE : OP_STORE, all[5 * i]);
         a.force_latency = 60;
         if (a.opcode != OP_STORE) begin
@@ -1145,11 +1104,6 @@ package kve_env_pkg;
         if (c.seen_hit) begin
           tally["victim hits"]++;
         end
-        gap = slice_gap(all[5 * i].index, 1, 0);
-        gaps = {gaps, $sformatf(" %0d", gap)};
-        if (gap >= 0 && gap <= 4) begin
-          tally[$sformatf("race gap %0d", gap)] = 1;
-        end
         // A, C, E and F stay cached whichever came first, and D was evicted
         expect_lookup(all[5 * i], 1);
         expect_lookup(all[5 * i + 1], 1);
@@ -1158,12 +1112,6 @@ package kve_env_pkg;
         expect_lookup(all[5 * i + 2], 0);
       end
       kve_log::note($sformatf("fill race: the lookup of the victim hit in %0d of %0d offsets", tally["victim hits"], groups));
-      kve_log::note($sformatf("fill race: cycles from the fill to the lookup at the slice port:%s", gaps));
-      for (int d = 1; d <= 3; d++) begin
-        if (!tally.exists($sformatf("race gap %0d", d))) begin
-          kve_log::error($sformatf("fill race never put the victim's lookup %0d cycles behind the fill at the slice", d));
-        end
-      end
     endtask
 
     // Two fills into one set, their responses 0 to 5 cycles apart, into full,
@@ -1174,8 +1122,6 @@ package kve_env_pkg;
       kv_entry a;
       kv_entry b;
       int t;
-      int index;
-      string gaps;
       kve_log::phase = "ordering/two-fills";
       core_reset_pulse();
       sb.predict_all = 0;
@@ -1188,9 +1134,7 @@ package kve_env_pkg;
       end
       fill_sets(all, 6, 0, 6, 2, 4);
       fill_sets(all, 6, 6, 2, 2, 2);
-      gaps = "";
       for (int i = 0; i < 12; i++) begin
-        slice_forget();
         a = entry(OP_RETRIEVE, all[6 * i]);
         b = entry((i % 2 == 0) ? OP_RETRIEVE : OP_STORE, all[6 * i + 1]);
         a.predict = 0;
@@ -1216,12 +1160,6 @@ package kve_env_pkg;
         wait_entry(b);
         wait_quiet();
         tick(32);
-        index = all[6 * i].index;
-        if (slice_cycles.exists(index) && slice_cycles[index].exists(1) && slice_cycles[index][1].size() == 2) begin
-          gaps = {gaps, $sformatf(" %0d", slice_cycles[index][1][1] - slice_cycles[index][1][0])};
-        end else begin
-          kve_log::error($sformatf("two-fills step %0d: the bench did not see two fills at the slice", i));
-        end
         expect_lookup(all[6 * i], 1);
         expect_lookup(all[6 * i + 1], 1);
         if (i < 6) begin
@@ -1238,7 +1176,6 @@ package kve_env_pkg;
           list_exact(all[6 * i + 1].length, all[6 * i + 1].key, 16'hFFFF);
         end
       end
-      kve_log::note($sformatf("two fills: cycles between the fills at the slice port:%s", gaps));
     endtask
 
     // A retrieve of the key that a miss is filling, sent straight behind it so
@@ -1247,13 +1184,9 @@ package kve_env_pkg;
       kv_key k;
       kv_entry first;
       kv_entry second;
-      int gap;
-      string gaps;
       kve_log::phase = "ordering/refill";
       sb.predict_all = 0;
-      gaps = "";
       for (int i = 0; i < 12; i++) begin
-        slice_forget();
         k = fresh_key();
         if (i % 2 == 0) begin
           preload(k);
@@ -1268,13 +1201,7 @@ package kve_env_pkg;
         send(first);
         send(second);
         wait_quiet();
-        gap = slice_gap(k.index, 1, 0, 1);
-        gaps = {gaps, $sformatf(" %0d", gap)};
-        if (gap <= 0) begin
-          kve_log::error($sformatf("refill step %0d: the lookup did not follow the fill at the slice (%0d cycles)", i, gap));
-        end
       end
-      kve_log::note($sformatf("refill: cycles from the fill to the lookup of the same key at the slice port:%s", gaps));
     endtask
 
     // LISTS

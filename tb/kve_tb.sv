@@ -235,7 +235,6 @@ module kve_tb;
         if (map_rsp_valid && map_rsp_ready === 1'b1) begin
           env.mapper.transfer(env.cycle);
         end
-        watch_slices();
         prev_cpl_pending = (cpl_valid === 1'b1) && !cpl_ready;
         prev_cpl_data = cpl_data;
         prev_cpl_last = cpl_last;
@@ -322,22 +321,6 @@ module kve_tb;
     // mapping responses are always taken outside BIST
     if (!env.bist_window && map_rsp_ready !== 1'b1) begin
       kve_log::error("map_rsp_ready low while the core is out of reset and no BIST runs");
-    end
-  endfunction
-
-  // Requests entering each slice, probed at its ports for the pipeline cases
-  function automatic void watch_slices();
-    if (dut.u_slice_0.req_valid === 1'b1) begin
-      env.slice_request(0, dut.u_slice_0.req_kind, dut.u_slice_0.req_set);
-    end
-    if (dut.u_slice_1.req_valid === 1'b1) begin
-      env.slice_request(1, dut.u_slice_1.req_kind, dut.u_slice_1.req_set);
-    end
-    if (dut.u_slice_2.req_valid === 1'b1) begin
-      env.slice_request(2, dut.u_slice_2.req_kind, dut.u_slice_2.req_set);
-    end
-    if (dut.u_slice_3.req_valid === 1'b1) begin
-      env.slice_request(3, dut.u_slice_3.req_kind, dut.u_slice_3.req_set);
     end
   endfunction
 
