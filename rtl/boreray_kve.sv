@@ -138,6 +138,7 @@ module boreray_kve #(
   logic         core_empty;
   logic [6:0]   commands_ahead;
   logic         list_waiting;
+  logic         list_closed;
   logic         fill_enable;
 
   logic         entry_valid;
@@ -290,6 +291,7 @@ module boreray_kve #(
     .intake_open      (intake_open),
     .commands_ahead   (commands_ahead),
     .list_waiting     (list_waiting),
+    .list_closed      (list_closed),
     .entry_valid      (entry_valid),
     .entry_list       (entry_list),
     .entry_kind       (entry_kind),
@@ -496,6 +498,7 @@ module boreray_kve #(
     .entry_key          (entry_key),
     .entry_max_count    (entry_max_count),
     .list_waiting       (list_waiting),
+    .list_closed        (list_closed),
     .context_enable     (context_enable),
     .context_write      (context_write),
     .context_address    (context_address),

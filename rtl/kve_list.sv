@@ -10,6 +10,7 @@ module kve_list (
   input  logic [127:0]       entry_key,
   input  logic [15:0]        entry_max_count,
   output logic               list_waiting,
+  output logic               list_closed,       // context freed
 
   // List context SRAM port
   output logic               context_enable,
@@ -105,8 +106,9 @@ module kve_list (
   // A new list is written to a free context one word per cycle, and the
   // context joins the walk rotation only once all four words are in place.
   // Intake stays closed until then, which keeps the parser's fields stable.
-  // The free context is found a cycle ahead, with the one being written
-  // counted as taken. A context freed in the last cycle is seen a cycle late.
+  // The parser takes a list only while fewer than 32 are open, so a free
+  // context is always found, at most a few cycles after a close. It is found
+  // a cycle ahead, with the one being written counted as taken.
   always_comb begin
     claimed = busy;
     if (intake_writing) begin
@@ -363,6 +365,8 @@ module kve_list (
       out_cid <= cid;
     end
   end
+
+  assign list_closed = (state == CLOSE) & ~out_valid;
 
   assign idle = ~|busy & ~intake_valid & ~out_valid & (state == IDLE);
 

@@ -15,6 +15,7 @@ module kve_parser #(
   input  logic         intake_open,       // out of reset, slices swept, no BIST request
   input  logic [6:0]   commands_ahead,    // tracker entries and hasher stages in use
   input  logic         list_waiting,      // list intake register occupied
+  input  logic         list_closed,       // a list context freed
 
   // Decoded entry, stage 2
   output logic         entry_valid,       // store, retrieve or exist
@@ -49,6 +50,7 @@ module kve_parser #(
   localparam logic [7:0] STATUS_FRAMING = 8'h04;
 
   localparam int ERROR_DEPTH = 4;
+  localparam int LIST_CONTEXTS = 32;
 
   logic         accept;
   logic [2:0]   beat_index;               // next beat of the entry, 4 once it overruns
@@ -79,6 +81,9 @@ module kve_parser #(
   logic [3:0]   errors_reserved;
   logic         tracker_room;
   logic         error_room;
+  logic         list_taken;
+  logic [5:0]   lists_open;               // lists taken and not yet closed
+  logic         context_room;
   logic         ready_next;
 
   assign accept = cmd_valid & cmd_ready;
@@ -218,8 +223,23 @@ module kve_parser #(
   assign errors_reserved = {1'b0, error_count} + 4'(stage1_valid) + 4'(accept & cmd_last) + 4'd1;
   assign tracker_room = (commands_reserved <= 8'(IN_FLIGHT));
   assign error_room = (errors_reserved <= 4'(ERROR_DEPTH));
+
+  // A list takes its context when its last beat is taken, so a list that
+  // finds all contexts held waits here and every later entry waits behind
+  // it. A context freed in the last cycle is seen a cycle late.
+  assign list_taken = accept & cmd_last & (beat_index == 3'd3) & (raw_opcode == OP_LIST) & length_legal;
+  assign context_room = (lists_open < 6'(LIST_CONTEXTS)) | (raw_opcode != OP_LIST) | ~length_legal;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lists_open <= 6'd0;
+    end else begin
+      lists_open <= lists_open + 6'(list_taken) - 6'(list_closed);
+    end
+  end
+
   assign ready_next = intake_open & error_room &
-                      ((beat_index_next != 3'd3) | (tracker_room & ~list_waiting & ~entry_list));
+                      ((beat_index_next != 3'd3) | (tracker_room & context_room & ~list_waiting & ~entry_list));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
