@@ -24,3 +24,8 @@ r09,kve_slice,fcd41da,cts,19116,21495,0.0,57.5,167.6,0.0,9.8,,,3686.2,r09_slice_
 r09,kve_slice,fcd41da,groute,19116,21769,0.0,57.6,149.5,0.0,10.4,0,,3712.4,r09_slice_signoff_fixes.rst
 r09,kve_slice,fcd41da,route,19116,21769,0.0,57.6,170.2,0.0,10.9,,0,3712.4,r09_slice_signoff_fixes.rst
 r09,kve_slice,fcd41da,signoff,19116,21769,0.0,57.6,179.5,0.0,11.7,,0,3712.4,r09_slice_signoff_fixes.rst
+r10,kve_slice,e7f82d9,place,19108,20820,0.1,57.0,211.6,0.0,1.9,,,3599.6,r10_slice_grid.rst
+r10,kve_slice,e7f82d9,cts,19108,21529,0.1,57.5,180.8,0.0,10.1,,,3690.4,r10_slice_grid.rst
+r10,kve_slice,e7f82d9,groute,19108,21773,0.1,57.6,181.1,0.0,13.5,0,,3707.2,r10_slice_grid.rst
+r10,kve_slice,e7f82d9,route,19108,21773,0.1,57.6,189.5,0.0,12.9,,0,3707.2,r10_slice_grid.rst
+r10,kve_slice,e7f82d9,signoff,19108,21773,0.1,57.6,210.0,0.0,11.2,,0,3707.2,r10_slice_grid.rst
