@@ -477,9 +477,11 @@ module kve_tb;
       kve_log::error("CRC-32C of the reference model fails its check value");
     end
 
-    rst_n = 0;
-    ring_rst_n = 0;
-    trst_n = 0;
+    // Resets start high and fall at once, so that the asynchronous reset of
+    // the TAP and the reset synchronizers sees an edge from any start value
+    rst_n = 1;
+    ring_rst_n = 1;
+    trst_n = 1;
     cmd_valid = 0;
     cmd_data = '0;
     cmd_last = 0;
@@ -494,6 +496,10 @@ module kve_tb;
     test_mode = 0;
     scan_en = 0;
     scan_in = '0;
+    #0.01;
+    rst_n = 0;
+    ring_rst_n = 0;
+    trst_n = 0;
 
     fork
       clock_core();
