@@ -14,22 +14,65 @@ module fakeram7_64x256 (
   logic [WIDTH-1:0] mem [DEPTH];
 
   // STUCK BIT
-  // +kve_stuck_macro=TEXT picks every instance whose path contains TEXT,
-  // +kve_stuck_bit=N the bit and +kve_stuck_value=V its level (1 unless told).
+  // +kve_stuck_macro=TEXT picks every instance whose path holds the levels of
+  // TEXT in order, +kve_stuck_bit=N the bit and +kve_stuck_value=V its level
+  // (1 unless told). A netlist flattens the levels above the macro into one
+  // escaped name, sometimes with a prefix, so both paths are compared with
+  // backslashes and spaces dropped and '/', '_' and '.' taken alike.
   bit stuck_enable;
   int stuck_bit;
   bit stuck_value;
 
-  function automatic bit contains(string text, string part);
-    if (part.len() == 0 || part.len() > text.len()) begin
-      return 0;
-    end
-    for (int i = 0; i + part.len() <= text.len(); i++) begin
-      if (text.substr(i, i + part.len() - 1) == part) begin
-        return 1;
+  function automatic string normalise(string text);
+    string result;
+    result = "";
+    for (int i = 0; i < text.len(); i++) begin
+      if (text[i] == "/" || text[i] == "_") begin
+        result = {result, "."};
+      end else if (text[i] != "\\" && text[i] != " ") begin
+        result = {result, text.substr(i, i)};
       end
     end
-    return 0;
+    return result;
+  endfunction
+
+  function automatic int find(string text, string part, int from);
+    for (int i = from; i + part.len() <= text.len(); i++) begin
+      if (text.substr(i, i + part.len() - 1) == part) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Each level of the macro text, bounded by separators, after the one before
+  function automatic bit names(string path, string macro);
+    string text;
+    string level;
+    string part;
+    int from;
+    int found;
+    text = {".", normalise(path), "."};
+    from = 0;
+    found = 0;
+    level = "";
+    for (int i = 0; i <= macro.len(); i++) begin
+      if (i == macro.len() || macro[i] == "." || macro[i] == "/") begin
+        part = normalise(level);
+        if (part.len() > 0) begin
+          from = find(text, {".", part, "."}, from);
+          if (from < 0) begin
+            return 0;
+          end
+          from += part.len() + 1;
+          found++;
+        end
+        level = "";
+      end else begin
+        level = {level, macro.substr(i, i)};
+      end
+    end
+    return found > 0;
   endfunction
 
   function automatic logic [WIDTH-1:0] plant(logic [WIDTH-1:0] word);
@@ -53,7 +96,7 @@ module fakeram7_64x256 (
     stuck_bit = 0;
     stuck_value = 1;
     if ($value$plusargs("kve_stuck_macro=%s", macro)) begin
-      stuck_enable = contains(path, macro);
+      stuck_enable = names(path, macro);
     end
     if ($value$plusargs("kve_stuck_bit=%d", value)) begin
       stuck_bit = value % WIDTH;
