@@ -1,5 +1,5 @@
 CI_DIR := build/ci
-CI_CHECKS := lock,design,bench
+CI_CHECKS := lock,design,bench,mutants
 CI_STEPS := bench-slice bench-top gpl-slice eqcheck-slice early-slice early-top floorplan-slice floorplan-bad-case
 
 FLOORPLAN_ENV = PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS='$(SLICE_MACRO_LEFS)' \
