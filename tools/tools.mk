@@ -171,8 +171,33 @@ $(TOP_DIR)/place.odb: $(TOP_DIR)/stamps/place.sum
 
 $(TOP_DIR)/place.def: $(TOP_DIR)/place.odb ;
 
-$(TOP_DIR)/stamps/groute.sum: $(TOP_DIR)/place.odb FORCE
-	$(call stamp,$< $(SLICE_VIEWS) $(TOP_SDC) flow/common.tcl flow/top/groute.tcl,$(TOP_FLOW))
+# The top's stages take the router's own settings from a hook. The tree is
+# balanced at the typical corner and checked at all three.
+TOP_STAGES += TOOL_SETTINGS=tools/laypnr_settings.tcl
+TOP_TREE_STAGE = $(TOP_STAGES) CORNERS='$(VIEW_CORNERS)'
+
+$(TOP_DIR)/stamps/cts.sum: $(TOP_DIR)/place.odb FORCE
+	$(call stamp,$< $(SLICE_VIEWS) $(SLICE_FIGURES) $(TOP_SDC) $(STAGE_SCRIPTS) flow/top/cts.tcl tools/laypnr_settings.tcl,$(TOP_TREE_STAGE))
+
+$(TOP_DIR)/cts.odb: $(TOP_DIR)/stamps/cts.sum
+	$(call place_and_route,$(TOP_TREE_STAGE),$(TOP_DIR)/place.odb,flow/top/cts.tcl,$(TOP_DIR)/logs/cts.log)
+
+$(TOP_DIR)/stamps/groute.sum: $(TOP_DIR)/cts.odb FORCE
+	$(call stamp,$< $(SLICE_VIEWS) $(TOP_SDC) $(STAGE_SCRIPTS) flow/top/groute.tcl tools/laypnr_settings.tcl,$(TOP_STAGES))
 
 $(TOP_DIR)/groute.odb: $(TOP_DIR)/stamps/groute.sum
-	$(call place_and_route,$(TOP_FLOW),$(TOP_DIR)/place.odb,flow/top/groute.tcl,$(TOP_DIR)/logs/groute.log)
+	$(call place_and_route,$(TOP_STAGES),$(TOP_DIR)/cts.odb,flow/top/groute.tcl,$(TOP_DIR)/logs/groute.log)
+
+$(TOP_DIR)/stamps/route.sum: $(TOP_DIR)/groute.odb FORCE
+	$(call stamp,$< $(SLICE_VIEWS) $(TOP_SDC) $(STAGE_SCRIPTS) flow/route.tcl,$(TOP_STAGES))
+
+$(TOP_DIR)/route.odb: $(TOP_DIR)/stamps/route.sum
+	$(call place_and_route,$(TOP_STAGES),$(TOP_DIR)/groute.odb,flow/route.tcl,$(TOP_DIR)/logs/route.log)
+
+$(TOP_DIR)/stamps/final.sum: $(TOP_DIR)/route.odb FORCE
+	$(call stamp,$< $(SLICE_VIEWS) $(TOP_SDC) $(STAGE_SCRIPTS) flow/final.tcl,$(TOP_TREE_STAGE))
+
+$(TOP_DIR)/final.odb: $(TOP_DIR)/stamps/final.sum
+	$(call place_and_route,$(TOP_TREE_STAGE),$(TOP_DIR)/route.odb,flow/final.tcl,$(TOP_DIR)/logs/final.log)
+
+$(TOP_DIR)/final.def $(TOP_DIR)/final.v: $(TOP_DIR)/final.odb ;

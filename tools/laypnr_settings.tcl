@@ -1,0 +1,4 @@
+# The router's repairs buffer nets that switching neighbours could disturb,
+# which no limit of the sign-off asks for. At the top, with wires over the
+# slices, that took 624 buffers on 464 nets at global route.
+set_signoff_parts -noise_cures 0
