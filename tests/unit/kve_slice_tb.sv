@@ -33,7 +33,17 @@ module kve_slice_tb;
   logic [4:0]   mbist_fail;
   logic [3:0]   scan_out;
 
-  always #0.5 clk = ~clk;
+  // The clock takes +period_ns, 1 ns unless told.
+  realtime half_period = 0.5;
+
+  initial begin
+    real period;
+    if ($value$plusargs("period_ns=%f", period)) begin
+      half_period = period / 2.0;
+    end
+  end
+
+  always #(half_period) clk = ~clk;
 
   kve_slice dut (
     .clk          (clk),
@@ -276,6 +286,22 @@ module kve_slice_tb;
     end
   end
 
+  // The response register loads only with a beat, so between beats every
+  // field keeps the last beat's value. Checked once the slice is ready, after
+  // its reset has cleared rsp_last.
+  logic [169:0] last_response;
+  bit           settled = 0;
+
+  always @(posedge clk) begin
+    if (watching && settled && slice_ready && !rsp_valid
+        && {rsp_kind, rsp_tag, rsp_hit, rsp_last, rsp_length, rsp_location, rsp_key} !== last_response) begin
+      $display("ERROR: response fields changed without a beat");
+      errors++;
+    end
+    last_response = {rsp_kind, rsp_tag, rsp_hit, rsp_last, rsp_length, rsp_location, rsp_key};
+    settled = watching && slice_ready;
+  end
+
   always @(posedge clk) begin
     rsp_credit <= 1'b0;
     if (credits_owed > 0 && !hold_credits && ($urandom % 3 != 0)) begin
@@ -500,6 +526,44 @@ module kve_slice_tb;
     drain();
   endtask
 
+  // FORWARDING SWEEP
+  // A fill evicts a chosen way, and a lookup of the new key, a second fill
+  // and a lookup of the evicted key follow 0 to 4 idle cycles later, so the
+  // later requests meet the fill at every forwarding distance. Sets on both
+  // sides of 128 use all eight set bits in the history compares.
+  task automatic forwarding_sweep();
+    int s;
+    int seed;
+    logic [127:0] fresh;
+    logic [127:0] second;
+    for (int half = 0; half < 2; half++) begin
+      for (int victim = 0; victim < 4; victim++) begin
+        for (int gap = 0; gap < 5; gap++) begin
+          s = 40 + 128 * half + 5 * victim + gap;
+          seed = 200 + 8 * s;
+          fill_set_full(s, seed);
+          for (int w = 1; w < 4; w++) begin
+            send(LOOKUP, s, make_key(4 + (victim + w) % 4, seed + (victim + w) % 4), 4 + (victim + w) % 4, 0);
+          end
+          drain();
+          fresh = make_key(10, seed + 4);
+          second = make_key(11, seed + 5);
+          send(FILL, s, fresh, 10, 7000 + s);
+          repeat (gap) @(posedge clk);
+          send(LOOKUP, s, fresh, 10, 0);
+          send(LOOKUP, s, make_key(4 + victim, seed + victim), 4 + victim, 0);
+          drain();
+          send(FILL, s, second, 11, 8000 + s);
+          repeat (gap) @(posedge clk);
+          send(FILL, s, make_key(12, seed + 6), 12, 9000 + s);
+          send(LOOKUP, s, second, 11, 0);
+          send(LOOKUP, s, fresh, 10, 0);
+          drain();
+        end
+      end
+    end
+  endtask
+
   // RANDOM TRAFFIC
   // Lookups and fills on eight sets, every request as early as credits allow.
   task automatic random_traffic(int count);
@@ -582,6 +646,7 @@ module kve_slice_tb;
       run_bist(5'(expect_fail));
     end else begin
       directed();
+      forwarding_sweep();
       latency();
       random_traffic(3000);
       $display("beats checked so far: %0d", beats_seen);
@@ -605,16 +670,17 @@ module kve_slice_tb;
     end
     $display("beats checked: %0d, errors: %0d", beats_seen, errors);
     if (errors == 0) begin
-      $display("PASS");
+      $display("BENCH PASS");
     end else begin
-      $fatal(1, "FAIL");
+      $display("BENCH FAIL (%0d errors)", errors);
     end
     $finish;
   end
 
+  // WATCHDOG
   initial begin
     #2000000;
-    $fatal(1, "time-out");
+    $display("BENCH FAIL (time-out)");
     $finish;
   end
 
