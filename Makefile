@@ -54,15 +54,21 @@ TOP_FLOW := PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=boreray_kve SDC=$(TOP_SDC) \
   BLOCKS=kve_slice BLOCK_VIEWS=$(SLICE_DIR) TOP_LAYER=M7 PLACE_DENSITY=0.60 \
   RESULTS=$(TOP_DIR) REPORTS=$(TOP_DIR)/reports
 
-.PHONY: all model clean \
+# The top's tree meets the slice's mean register latency at each corner, as
+# the routed slice reports it. The strip's east-west layers keep more of their
+# tracks at global route. The top's hold margin is a few ps, since the flat
+# timing loss inside a slice is covered by its own 10 ps.
+SLICE_FIGURES := $(SLICE_DIR)/reports/final_figures.txt
+SLICE_LATENCY = $(shell awk '/^clock_latency_ps_/ {sub("clock_latency_ps_", "", $$1); printf "%s %s ", $$1, $$2}' $(SLICE_FIGURES))
+TOP_STAGES = $(TOP_FLOW) $(TREE_SETTINGS) HOLD_MARGIN=5 $(ROUTE_SETTINGS) \
+  LAYER_ADJUSTMENTS='M2 0.15 M4 0.15 M6 0.15' SLICE_CLOCK_LATENCY='$(SLICE_LATENCY)'
+
+.PHONY: all clean \
   synth-slice floorplan-slice gpl-slice place-slice eqcheck-slice views-slice \
   cts-slice groute-slice route-slice final-slice gds-slice picture-slice ir-slice \
-  synth-top floorplan-top place-top groute-top
+  synth-top floorplan-top place-top cts-top groute-top route-top final-top gds-top picture-top
 
-all: gds-slice eqcheck-slice views-slice place-top groute-top
-
-model:
-	$(MAKE) -C model
+all: gds-slice eqcheck-slice views-slice gds-top picture-top
 
 synth-slice: $(SLICE_DIR)/synth.v
 floorplan-slice: $(SLICE_DIR)/floorplan.odb
@@ -81,13 +87,20 @@ views-slice: $(SLICE_VIEWS)
 synth-top: $(TOP_DIR)/synth.v
 floorplan-top: $(TOP_DIR)/floorplan.odb
 place-top: $(TOP_DIR)/place.odb $(TOP_DIR)/reports/place.png
+cts-top: $(TOP_DIR)/cts.odb
 groute-top: $(TOP_DIR)/groute.odb $(TOP_DIR)/reports/congestion.png
+route-top: $(TOP_DIR)/route.odb
+final-top: $(TOP_DIR)/final.odb $(TOP_DIR)/reports/final.png
+gds-top: $(TOP_DIR)/final.gds
+picture-top: doc/images/boreray_kve.png
 
 clean:
 	rm -rf $(SLICE_DIR) $(TOP_DIR)
 
 include tools/tools.mk
 include ci.mk
+include model/model.mk
+include signoff.mk
 
 # PICTURES
 # Drawn from the DEF, because the viewer cannot read the router's database.
@@ -123,6 +136,19 @@ $(TOP_DIR)/reports/congestion.png: $(TOP_DIR)/place.def flow/picture.tcl
 	  openroad -exit -no_splash -gui flow/picture.tcl > $(TOP_DIR)/logs/congestion_picture.log 2>&1
 	test -s $@
 
+$(TOP_DIR)/reports/final.png: $(TOP_DIR)/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< IMAGE=$@ RESOLUTION=0.25 HEATMAP= \
+	  MACRO_LEFS='$(TOP_MACRO_LEFS)' \
+	  openroad -exit -no_splash -gui flow/picture.tcl > $(TOP_DIR)/logs/final_picture.log 2>&1
+	test -s $@
+
+doc/images/boreray_kve.png: $(TOP_DIR)/final.def flow/picture.tcl
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< IMAGE=$@ RESOLUTION=0.5 HEATMAP= \
+	  MACRO_LEFS='$(TOP_MACRO_LEFS)' \
+	  openroad -exit -no_splash -gui flow/picture.tcl > $(TOP_DIR)/logs/doc_picture.log 2>&1
+	test -s $@
+
 # GDS
 # The routed DEF is streamed with the kit's layer map, and every cell keeps
 # its place as an instance of the library's layout. The SRAMs have none.
@@ -131,3 +157,8 @@ CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a
 $(SLICE_DIR)/final.gds: $(SLICE_DIR)/final.def flow/gds.py
 	PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS='$(SLICE_MACRO_LEFS)' CELL_GDS='$(CELL_GDS)' \
 	  $(PYTHON_EXE) flow/gds.py $< $@ > $(SLICE_DIR)/logs/gds.log 2>&1
+
+# Each slice instance references one cell, the slice's own GDS.
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(SLICE_DIR)/final.gds flow/top/gds.py
+	PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS='$(TOP_MACRO_LEFS)' CELL_GDS='$(CELL_GDS)' \
+	  BLOCK_GDS=$(SLICE_DIR)/final.gds $(PYTHON_EXE) flow/top/gds.py $< $@ > $(TOP_DIR)/logs/gds.log 2>&1

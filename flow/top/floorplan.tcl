@@ -87,7 +87,9 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 # The registers of the units that the placer would else scatter are held in
 # boxes of the strip: the test logic at the centre of the south side, where
 # the clock enters, and the parser at the west end by the command pins. The
-# logic between registers stays free.
+# logic between registers stays free. The test box holds about 720 registers:
+# at 30 x 20 um its rows overflowed east-west, and 40 x 30 um still crowded
+# the crossbar's wires at the centre, so it runs 60 um along the strip's edge.
 proc fence {block name box patterns} {
   set dbu [$block getDbUnitsPerMicron]
   set region [odb::dbRegion_create $block $name]
@@ -107,7 +109,7 @@ proc fence {block name box patterns} {
   puts "fence $name: $count registers"
 }
 set middle [expr {$die_width / 2}]
-fence $block test [list [expr {$middle - 15}] $strip_bottom [expr {$middle + 15}] [expr {$strip_bottom + 20}]] \
+fence $block test [list [expr {$middle - 30}] $strip_bottom [expr {$middle + 30}] [expr {$strip_bottom + 20}]] \
   {u_tap.* u_ring.* u_ring_* u_test_ctrl.* u_mbist.* u_core_reset_sync.*}
 fence $block parser [list 20 $strip_bottom 32 $strip_top] {u_parser.*}
 

@@ -1,17 +1,36 @@
+set ::clock_tree_built 1
 source flow/common.tcl
-set_routing_layers -signal M2-M7 -clock M4-M7
+source $::env(TOOL_SETTINGS)
+set_propagated_clock [all_clocks]
+set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
+source flow/figures.tcl
 
 # GLOBAL ROUTE
-# The route is allowed to end with overflow, because its count and map are
-# what this stage is for.
-set_global_routing_layer_adjustment M2-M7 0.25
-global_route -allow_congestion -verbose \
-  -congestion_report_file $::env(REPORTS)/congestion.rpt
+# The strip's wires run east-west on M2, M4 and M6, which keep more of their
+# tracks than the vertical layers: at 0.25 on every layer the route ended
+# with overflow along the test box. No overflow is accepted: the route stops
+# with an error instead.
+set_global_routing_layer_adjustment M2-$::env(TOP_LAYER) $::env(ROUTING_ADJUSTMENT)
+foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -verbose -congestion_report_file $::env(REPORTS)/groute_congestion.rpt
+
+# REPAIR
+# Wires are now known from the route, so timing is repaired once more with
+# the same margins as after the tree, and the route follows the changes.
+estimate_parasitics -global_routing
+report_stage groute_before_repair
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS)/groute_congestion_repaired.rpt
 
 write_db $::env(RESULTS)/groute.odb
 
 # REPORTS
 estimate_parasitics -global_routing
-report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded -fields {fanout cap slew} > $::env(REPORTS)/groute_paths.txt
-report_worst_slack -max > $::env(REPORTS)/groute_summary.txt
-report_tns >> $::env(REPORTS)/groute_summary.txt
+report_stage groute

@@ -1,0 +1,286 @@
+source flow/common.tcl
+source $::env(TOOL_SETTINGS)
+set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set tree_master [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) 0]]
+set root_master [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
+set hand_buffers {}
+
+proc add_clock_net {name} {
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# A clock buffer placed by hand, which later repairs leave alone.
+proc add_buffer {master name input output x y} {
+  set inst [odb::dbInst_create $::block $master $name]
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $inst setPlacementStatus PLACED
+  lappend ::hand_buffers $name
+  return $inst
+}
+
+# A buffer put in ahead of another one, beside it: one step of a delay chain.
+proc add_delay {name ahead_of} {
+  set input [$ahead_of findITerm A]
+  set net [$input getNet]
+  set delayed [add_clock_net ${name}_net]
+  $input disconnect
+  $input connect $delayed
+  lassign [$ahead_of getLocation] x y
+  add_buffer $::tree_master $name $net $delayed [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]
+}
+
+# Moves every pin of a net to a new net behind an entry buffer at the port.
+proc add_entry {port_name master} {
+  set port_net [$::block findNet $port_name]
+  set net [add_clock_net ${port_name}_tree]
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  set box [[$::block findBTerm $port_name] getBBox]
+  set x [expr {[$box xMin] / double($::dbu)}]
+  add_buffer $master ${port_name}_entry $port_net $net $x 5.0
+  return $net
+}
+
+# The mean of a clock's arrival at some pins, midway between early and late.
+proc arrival {pins corner} {
+  set times {}
+  foreach pin $pins {
+    with_output_to_variable text {report_arrival -scene $corner -digits 3 [get_pins $pin]}
+    if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      error "no rising clock arrival at $pin"
+    }
+    lappend times [expr {($early + $late) / 2.0}]
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# DIE CENTRE
+set die [$block getDieArea]
+set centre_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
+set centre_y [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
+
+# CLOCK PINS OFF THE TREE
+# The slices, the SRAMs and the ring clock mux come off clk before the tree.
+# Each gets a branch of its own from the die centre afterwards, balanced by
+# hand, because the tree builder would put the blocks and SRAMs on a macro
+# tree clocked apart from the registers.
+set clock_net [$block findNet clk]
+set slice_pins {}
+set ram_pins {}
+set mux_pin ""
+foreach iterm [$clock_net getITerms] {
+  set master [[$iterm getInst] getMaster]
+  if {[$master getName] eq "kve_slice"} {
+    lappend slice_pins $iterm
+  } elseif {[$master isBlock]} {
+    lappend ram_pins $iterm
+  } elseif {![$master isSequential]} {
+    set mux_pin $iterm
+  } else {
+    continue
+  }
+  $iterm disconnect
+}
+
+# TRUNK
+# The clock enters at the south end of the channel between the south slices,
+# where that channel has rows, and runs up to the die centre, where the top's
+# tree starts. The entry buffer first takes the registers' net over from the
+# port, then drives the trunk, and a root at the centre drives the registers.
+set register_net [add_entry clk $root_master]
+set trunk [add_clock_net clk_trunk]
+set centre [add_clock_net clk_centre]
+set entry [$block findInst clk_entry]
+[$entry findITerm Y] disconnect
+[$entry findITerm Y] connect $trunk
+add_buffer $root_master clk_centre_buffer $trunk $centre $centre_x $centre_y
+set register_root [add_buffer $root_master clk_registers_root $centre $register_net $centre_x $centre_y]
+
+# SLICE BRANCHES
+# A driver at the centre and a buffer at each slice's clock pin, just inside
+# the strip.
+set slice_names {}
+foreach pin $slice_pins {
+  set slice [[$pin getInst] getName]
+  lappend slice_names $slice
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set inward [expr {[[[$pin getInst] getBBox] yMin] > $pin_y - 1 ? -1.5 : 1.5}]
+  set wire [add_clock_net ${slice}_clock_wire]
+  set net [add_clock_net ${slice}_clock]
+  add_buffer $tree_master ${slice}_clock_driver $centre $wire $centre_x $centre_y
+  add_buffer $tree_master ${slice}_clock_buffer $wire $net [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu) + $inward}]
+  $pin connect $net
+}
+
+# RING CLOCK IN THE SCAN MODES
+# The mux's clk input gets a driver of its own at the centre, delayed below so
+# that the ring registers land on the core's mean in the scan modes.
+set mux_net [add_clock_net ring_scan_clock]
+set mux_driver [add_buffer $tree_master ring_scan_clock_driver $centre $mux_net $centre_x $centre_y]
+$mux_pin connect $mux_net
+
+# RING CLOCK AND TCK ENTRIES
+set ring_entry_net [add_entry ring_clk $tree_master]
+set tck_net [add_entry tck $root_master]
+set mux [$block findInst u_ring_clock_mux.u_mux]
+set tree_nets [list [$register_net getName] [[[$mux findITerm Y] getNet] getName] [$tck_net getName]]
+# The TAP's falling-edge flops sit behind an inverter of tck.
+foreach iterm [$tck_net getITerms] {
+  set inst [$iterm getInst]
+  if {![[$inst getMaster] isSequential] && [[$iterm getMTerm] getIoType] eq "INPUT"} {
+    lappend tree_nets [[[$inst findITerm Y] getNet] getName]
+  }
+}
+set registers {}
+foreach iterm [$register_net getITerms] {
+  if {[[$iterm getInst] getName] ne "clk_registers_root"} {
+    lappend registers [$iterm getInst]
+  }
+}
+detailed_placement
+
+# TREES
+# The skew bound keeps the builder from spending skew on timing.
+set ::clock_tree_built 1
+estimate_parasitics -placement
+clock_tree_synthesis -clk_nets $tree_nets -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
+  -max_skew $::env(CTS_MAX_SKEW) -max_sink_slew $::env(CTS_MAX_SLEW)
+
+# SRAM BRANCHES
+# As in the slice: a driver beside the nearest leaf buffer, fed from the tree
+# net CTS_MACRO_TAP_LEVELS buffers above that leaf, and a buffer at the pin.
+set leaves {}
+foreach register $registers {
+  dict set leaves [[[[$register findITerm CLK] getNet] getFirstOutput] getInst] 1
+}
+set leaves [dict keys $leaves]
+foreach pin $ram_pins {
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set nearest ""
+  set nearest_distance 0
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $leaf
+      set nearest_distance $distance
+    }
+  }
+  set tap [[$nearest findITerm A] getNet]
+  for {set level 1} {$level < $::env(CTS_MACRO_TAP_LEVELS)} {incr level} {
+    set tap [[[[$tap getFirstOutput] getInst] findITerm A] getNet]
+  }
+  set ram [[$pin getInst] getName]
+  set name [string map {. _} $ram]_clock
+  set wire [add_clock_net ${name}_wire]
+  set net [add_clock_net $name]
+  lassign [$nearest getLocation] x y
+  add_buffer $tree_master ${name}_driver $tap $wire [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
+  set inward [expr {[[$pin getInst] getOrient] eq "MY" ? 2 : -2}]
+  add_buffer $tree_master ${name}_buffer $wire $net [expr {$pin_x / double($dbu) + $inward}] [expr {$pin_y / double($dbu) - 1}]
+  $pin connect $net
+  puts "clock of $ram from [$tap getName] by [$nearest getName], [expr {$nearest_distance / double($dbu)}] um away"
+}
+detailed_placement
+
+# BALANCE ACROSS THE HIERARCHY
+# The top's registers are to be clocked when the slices' registers are: at the
+# slice pin's arrival plus the slice's own mean register latency. The register
+# tree is delayed, or else the slice branches, by buffers at the centre, first
+# one to learn the step at the typical corner and then the rest.
+set_propagated_clock [all_clocks]
+set slice_latency $::env(SLICE_CLOCK_LATENCY)
+set slice_clock_pins [lmap slice $slice_names {string cat $slice /clk}]
+proc hierarchy_gap {corner} {
+  estimate_parasitics -placement
+  set top [mean_clock_arrival clk $corner]
+  set slices [expr {[arrival $::slice_clock_pins $corner] + [dict get $::slice_latency $corner]}]
+  return [expr {$slices - $top}]
+}
+set gap [hierarchy_gap typical]
+puts [format "hierarchy gap before balancing: %.1f ps at typical" $gap]
+set delays 0
+proc delay_step {} {
+  global gap delays slice_names block register_root
+  incr delays
+  if {$gap > 0} {
+    add_delay clk_registers_delay_$delays $register_root
+  } else {
+    foreach slice $slice_names {
+      add_delay ${slice}_clock_delay_$delays [$block findInst ${slice}_clock_driver]
+    }
+  }
+  detailed_placement
+}
+if {abs($gap) > 10} {
+  set before $gap
+  delay_step
+  set gap [hierarchy_gap typical]
+  set step [expr {max(abs($before - $gap), 1.0)}]
+  set more [expr {round(abs($gap) / $step)}]
+  puts [format "one delay buffer moves the gap by %.1f ps, %d more to go" $step $more]
+  for {set count 0} {$count < $more && $count < 40} {incr count} {
+    delay_step
+  }
+  set gap [hierarchy_gap typical]
+}
+
+# The ring registers are clocked through the mux's clk input in the scan modes.
+# That input is delayed until the ring registers' latency through the mux, as
+# ring_clk gives it, meets the core's mean.
+proc ring_gap {corner} {
+  estimate_parasitics -placement
+  set through [expr {[mean_clock_arrival ring_clk $corner] - [arrival {u_ring_clock_mux.u_mux/A1} $corner]}]
+  set scan [expr {[arrival {u_ring_clock_mux.u_mux/B1} $corner] + $through}]
+  return [expr {[mean_clock_arrival clk $corner] - $scan}]
+}
+set ring [ring_gap typical]
+puts [format "ring gap before balancing: %.1f ps at typical" $ring]
+set ring_delays 0
+while {$ring > 8 && $ring_delays < 40} {
+  incr ring_delays
+  add_delay ring_scan_clock_delay_$ring_delays $mux_driver
+  detailed_placement
+  set ring [ring_gap typical]
+}
+
+foreach corner $::env(CORNERS) {
+  puts [format "balance at %s: slices minus top %.1f ps, top minus ring through clk %.1f ps" \
+    $corner [hierarchy_gap $corner] [ring_gap $corner]]
+}
+puts "balancing buffers: $delays on the register or slice side, $ring_delays on the ring clock"
+set_dont_touch [get_cells $hand_buffers]
+
+# CONSTRAINTS AFTER THE TREE
+# Port budgets count from the mean arrival at the registers, which the SDC
+# finds once the tree is built.
+read_constraints
+set_propagated_clock [all_clocks]
+
+# REPAIR
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0
+detailed_placement
+optimize_mirroring
+check_placement
+
+write_db $::env(RESULTS)/cts.odb
+
+# REPORTS
+estimate_parasitics -placement
+source flow/figures.tcl
+report_stage cts
+foreach corner $::env(CORNERS) {
+  puts [format "after repair at %s: slices minus top %.1f ps, top minus ring through clk %.1f ps" \
+    $corner [hierarchy_gap $corner] [ring_gap $corner]]
+}
