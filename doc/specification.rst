@@ -29,7 +29,8 @@ partition  ``kve_slice``     ``u_slice_0`` to ``u_slice_3``
 Both levels are timed in the modes ``func``, ``scan_shift``, ``scan_capture``
 and ``mbist`` and use the clock names ``clk``, ``ring_clk`` and ``tck``. The
 top parameter ``IN_FLIGHT`` sets the number of hazard tracker entries. We set
-it to 32, the floor derived under Budgets. Tags are 6 bits wide, so every
+it to 34, the smallest value above the floor derived under Budgets that the
+workload run showed to meet the intake rate with an entry to spare. Tags are 6 bits wide, so every
 allowed value fits. The top also has the parameters ``RING_NODE_ID`` and
 ``JEDEC_ID``, which chip integration sets.
 
