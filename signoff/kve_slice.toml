@@ -45,6 +45,14 @@ output_pct = [0.0, 60.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
+# SLICE BENCH
+# The top's bench reaches the slice only through the top's pipeline, so the slice's own bench adds the
+# forwarding distances, held response credits and a BIST run with a stuck meta bit.
+[[extra_bench]]
+top = "kve_slice_tb"
+files = ["tests/unit/kve_slice_tb.sv"]
+plusargs = ["+verilator+rand+reset+2", "+expect_fail=16 +kve_stuck_macro=u_sram_meta +kve_stuck_bit=3"]
+
 # MACROS
 [[macro]]
 name = "fakeram_256x128"
