@@ -29,3 +29,7 @@ r10,kve_slice,e7f82d9,cts,19108,21529,0.1,57.5,180.8,0.0,10.1,,,3690.4,r10_slice
 r10,kve_slice,e7f82d9,groute,19108,21773,0.1,57.6,181.1,0.0,13.5,0,,3707.2,r10_slice_grid.rst
 r10,kve_slice,e7f82d9,route,19108,21773,0.1,57.6,189.5,0.0,12.9,,0,3707.2,r10_slice_grid.rst
 r10,kve_slice,e7f82d9,signoff,19108,21773,0.1,57.6,210.0,0.0,11.2,,0,3707.2,r10_slice_grid.rst
+r11,boreray_kve,8541f53,place,42282,46252,0.4,88.9,115.3,0.0,5.7,,,7275.4,r11_top_route.rst
+r11,boreray_kve,8541f53,cts,42282,47533,0.3,89.1,63.8,0.0,8.3,,,7429.8,r11_top_route.rst
+r11,boreray_kve,8541f53,groute,42282,48165,0.3,89.1,48.6,0.0,10.8,0,,7484.7,r11_top_route.rst
+r11,boreray_kve,8541f53,route,42282,48165,0.3,89.1,65.6,0.0,9.1,,0,7484.7,r11_top_route.rst
