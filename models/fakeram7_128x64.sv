@@ -15,10 +15,11 @@ module fakeram7_128x64 (
 
   // STUCK BIT
   // +kve_stuck_macro=TEXT picks every instance whose path holds the levels of
-  // TEXT in order, +kve_stuck_bit=N the bit and +kve_stuck_value=V its level
-  // (1 unless told). A netlist flattens the levels above the macro into one
-  // escaped name, sometimes with a prefix, so both paths are compared with
-  // backslashes and spaces dropped and '/', '_' and '.' taken alike.
+  // TEXT in order (TEXT may list several, separated by commas),
+  // +kve_stuck_bit=N the bit and +kve_stuck_value=V its level (1 unless told).
+  // A netlist flattens the levels above the macro into one escaped name,
+  // sometimes with a prefix, so both paths are compared with backslashes and
+  // spaces dropped and '/', '_' and '.' taken alike.
   bit stuck_enable;
   int stuck_bit;
   bit stuck_value;
@@ -75,6 +76,20 @@ module fakeram7_128x64 (
     return found > 0;
   endfunction
 
+  function automatic bit picks(string path, string text);
+    int from;
+    from = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == ",") begin
+        if (i > from && names(path, text.substr(from, i - 1))) begin
+          return 1;
+        end
+        from = i + 1;
+      end
+    end
+    return 0;
+  endfunction
+
   function automatic logic [WIDTH-1:0] plant(logic [WIDTH-1:0] word);
     logic [WIDTH-1:0] result;
     result = word;
@@ -96,7 +111,7 @@ module fakeram7_128x64 (
     stuck_bit = 0;
     stuck_value = 1;
     if ($value$plusargs("kve_stuck_macro=%s", macro)) begin
-      stuck_enable = names(path, macro);
+      stuck_enable = picks(path, macro);
     end
     if ($value$plusargs("kve_stuck_bit=%d", value)) begin
       stuck_bit = value % WIDTH;
