@@ -94,7 +94,7 @@
       "+test=ring",
       "+test=tap +verilator+rand+reset+2",
       "+test=bist",
-      "+test=bist_stuck +kve_stuck_macro=u_slice_2.u_sram_way_1 +kve_stuck_bit=37 +kve_stuck_value=1 +stuck_status_bit=15"
+      "+test=bist_stuck +kve_stuck_macro=u_slice_2.u_sram_way_1,u_sram_meta +kve_stuck_bit=96 +kve_stuck_value=0 +stuck_fail_bits=0084A100"
     ]
   },
   "spec": "doc/specification.rst",

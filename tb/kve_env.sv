@@ -225,10 +225,10 @@ package kve_env_pkg;
       end
     endtask
 
-    function bit take_group(int need, ref kv_key group[$]);
+    function bit take_group(int need, ref kv_key group[$], input int slice = -1);
       group.delete();
       for (int s = 0; s < SETS; s++) begin
-        if (!bucket_taken[s] && bucket[s].size() >= need) begin
+        if (!bucket_taken[s] && bucket[s].size() >= need && (slice < 0 || s % 4 == slice)) begin
           bucket_taken[s] = 1;
           for (int i = 0; i < need; i++) begin
             group.push_back(bucket[s][i]);
@@ -961,22 +961,26 @@ package kve_env_pkg;
       int model;
       kve_log::phase = "ordering/lru";
       sb.predict_all = 0;
-      void'(take_group(5, g));
-      foreach (g[i]) begin
-        preload(g[i]);
-      end
-      for (int i = 0; i < 18; i++) begin
-        if (hits[i] < 0) begin
-          e = entry(OP_STORE, g[keys[i]]);
-        end else begin
-          e = entry((i >= 12 && i < 14) ? OP_EXIST : OP_RETRIEVE, g[keys[i]]);
-          e.predict = hits[i];
-          model = (sb.cache.find(g[keys[i]].length, g[keys[i]].key) >= 0);
-          if (model != hits[i]) begin
-            kve_log::error($sformatf("bench cache model predicts %0d at step %0d of the replacement sequence", model, i));
-          end
+      // once in every slice, since each slice keeps its own ages
+      for (int slice = 0; slice < 4; slice++) begin
+        void'(take_group(5, g, slice));
+        foreach (g[i]) begin
+          preload(g[i]);
         end
-        run_entry(e, 32);
+        for (int i = 0; i < 18; i++) begin
+          if (hits[i] < 0) begin
+            e = entry(OP_STORE, g[keys[i]]);
+          end else begin
+            e = entry((i >= 12 && i < 14) ? OP_EXIST : OP_RETRIEVE, g[keys[i]]);
+            e.predict = hits[i];
+            model = (sb.cache.find(g[keys[i]].length, g[keys[i]].key) >= 0);
+            if (model != hits[i]) begin
+              kve_log::error($sformatf("bench cache model predicts %0d at step %0d of the replacement sequence in slice %0d",
+                                       model, i, slice));
+            end
+          end
+          run_entry(e, 32);
+        end
       end
     endtask
 
@@ -1239,6 +1243,7 @@ package kve_env_pkg;
       string optional[string];
       longint stall;
       key_t full;
+      kv_key full_set[$];
 
       // keys beginning 3C (some 3C 7E), one 3C 00 of two bytes, others beginning C3
       sb.predict_all = 1;
@@ -1281,6 +1286,20 @@ package kve_env_pkg;
       list_exact(1, 128'h3C, 16'hFFFF);
       list_exact(2, 128'h7E3C, 16'd7);
       cpl_ready_permille = 1000;
+
+      // a full set in every slice, listed by the first byte of each way's key,
+      // so every way's compare sees key bytes beyond a short prefix
+      kve_log::phase = "lists/full-sets";
+      build_buckets(4096);
+      for (int slice = 0; slice < 4; slice++) begin
+        void'(take_group(4, full_set, slice));
+        foreach (full_set[i]) begin
+          run_entry(entry(OP_STORE, full_set[i]), 16);
+        end
+        foreach (full_set[i]) begin
+          list_exact(1, full_set[i].key, 16'hFFFF);
+        end
+      end
 
       // 33 lists, the last one waits for a context, then retrieves
       kve_log::phase = "lists/33";
@@ -2544,21 +2563,21 @@ package kve_env_pkg;
       wait_quiet();
     endtask
 
-    // BIST with a stuck bit planted in one macro through the SRAM model plusargs
+    // BIST with a stuck bit planted in some macros through the SRAM model plusargs
     task test_bist_stuck();
       kv_key warm[$];
       kv_key cached[$];
       kv_key k;
       realtime t_update;
-      int fail_bit;
+      bit [31:0] fail_bits;
       bit [31:0] expected;
-      fail_bit = -1;
-      void'($value$plusargs("stuck_status_bit=%d", fail_bit));
-      if (fail_bit < 4 || fail_bit > 25) begin
-        kve_log::error("bist_stuck needs +stuck_status_bit=N, the MBIST_STATUS fail bit of the planted macro");
+      fail_bits = '0;
+      void'($value$plusargs("stuck_fail_bits=%h", fail_bits));
+      if (fail_bits == '0 || (fail_bits & ~32'h03FF_FFF0) != '0) begin
+        kve_log::error("bist_stuck needs +stuck_fail_bits=HEX, the MBIST_STATUS fail bits of the planted macros");
         return;
       end
-      expected = 32'h4 | (32'h1 << fail_bit);
+      expected = 32'h4 | fail_bits;
       warm_pool(warm, 300);
       for (int i = 0; i < 20; i++) begin
         k = fresh_key();
