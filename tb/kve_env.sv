@@ -2293,6 +2293,14 @@ package kve_env_pkg;
       if (cfg != 2'd3 && cfg != 2'd0) begin
         kve_log::error($sformatf("SCAN_CFG reads %0d after writing 3, expected 3 or 0", cfg));
       end
+
+      // only Update-DR with SCAN_CFG selected writes it, not a later selection
+      tap_select(IR_IDCODE);
+      read_idcode("between two SCAN_CFG scans");
+      scan_cfg(2'd1, cfg);
+      if (cfg != 2'd2) begin
+        kve_log::error($sformatf("SCAN_CFG reads %0d after a scan of IDCODE, expected 2", cfg));
+      end
       set_trst(0);
       #(100.0);
       trst_release_with_idcode("TCK running");
