@@ -241,3 +241,41 @@ vt-hold-selftest:
 	@if python3 scripts/vt_hold.py tests/cases/vt_hold_bad.def $(addprefix --lef ,$(CELL_LEFS)) > /dev/null; then \
 	  echo "FAIL vt-hold-selftest: a layout with 33% SLVT and 24% hold buffers passed"; exit 1; fi; \
 	echo "PASS vt-hold-selftest: a layout with 33% SLVT and 24% hold buffers rejected"
+
+# WHOLE SIGN-OFF
+# Every level is rebuilt to GDS first. The slice runs ahead of the top, whose
+# levels check reads the slice's whole run. Every step runs even when one
+# before it fails, and the target fails at the end unless both runs say
+# SIGNOFF PASS and the own checks pass.
+SIGNOFF_LEVELS := kve_slice boreray_kve
+
+.PHONY: signoff signoff-record
+
+# $(call signoff_all,OPTIONS)
+define signoff_all
+	@mkdir -p $(SIGNOFF_DIR)
+	@status=0; \
+	for name in $(SIGNOFF_LEVELS); do \
+	  echo "== signoff $$name"; \
+	  signoff run signoff/$$name.toml $1 2>&1 | tee $(SIGNOFF_DIR)/$$name.log; \
+	  grep -q '^SIGNOFF PASS ' $(SIGNOFF_DIR)/$$name.log || status=1; \
+	done; \
+	echo "== own-checks"; \
+	$(SELF) own-checks 2>&1 | tee $(SIGNOFF_DIR)/own_checks.log; \
+	grep -q '^PASS own-checks' $(SIGNOFF_DIR)/own_checks.log || status=1; \
+	echo "== verdicts"; \
+	for name in $(SIGNOFF_LEVELS); do \
+	  grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)[ :]' $(SIGNOFF_DIR)/$$name.log | tail -n 1 | grep . \
+	    || echo "SIGNOFF ERROR $$name: no verdict, see $(SIGNOFF_DIR)/$$name.log"; \
+	done; \
+	grep -E '^(PASS|FAIL) own-checks' $(SIGNOFF_DIR)/own_checks.log \
+	  || echo "FAIL own-checks: no result, see $(SIGNOFF_DIR)/own_checks.log"; \
+	exit $$status
+endef
+
+signoff: all
+	$(call signoff_all,)
+
+# CI can't record, so the figures in runs/signoff.csv are renewed from here.
+signoff-record: all
+	$(call signoff_all,--record)
