@@ -132,22 +132,39 @@ and reports in ``MBIST_STATUS``. The cache is empty after a run.
 Hand-off views
 --------------
 
-The Makefile builds these views for each level from the routed layouts. Chip
-integration needs only the top's. The slice views are listed because the top
-is built from them.
+``make handoff`` collects the views of both levels under
+``build/handoff/boreray_kve`` and ``build/handoff/kve_slice``. Chip
+integration needs only the top's. The slice's are kept beside them because the
+top is built and timed with them.
 
-===========  ==================================  ==========================
-view         content                             variants
-===========  ==================================  ==========================
-GDS          layout                              one
-LEF          abstract with pins and blockages    one
-Liberty      timing model                        slow and fast corner
-netlist      gate-level Verilog                  one
-SPEF         extracted parasitics                slow and fast corner
-SDC          constraints                         ``func``, ``mbist``, ``scan_shift``, ``scan_capture``
-===========  ==================================  ==========================
+=========  ============================  =============
+view       file                          level
+=========  ============================  =============
+GDS        ``final.gds``                 top and slice
+LEF        ``boreray_kve.lef``           top
+LEF        ``kve_slice.lef``             slice
+Liberty    ``boreray_kve_CORNER.lib``    top
+Liberty    ``kve_slice_CORNER.lib``      slice
+netlist    ``final.v``                   top and slice
+SPEF       ``final_CORNER.spef``         top and slice
+SDC        ``LEVEL.MODE.sdc``            top and slice
+=========  ============================  =============
 
-The Makefile targets that build them are listed in the README.
+``CORNER`` is ``slow``, ``typical`` or ``fast``, and ``MODE`` is ``func``,
+``mbist``, ``scan_shift`` or ``scan_capture``.
+
+Each Liberty file is written from the routed layout at one corner, with the
+clock tree's latency in its arcs. It holds the arcs of every mode and no input
+driver, load or budget. The ring ports therefore have arcs to ``clk`` as well
+as to ``ring_clk``, because the ring runs on ``clk`` in scan. In the system the
+two clocks are asynchronous and the chip's constraints must cut these arcs.
+
+The SPEF files are the parasitics that sign-off extracted from the same
+layout. The target refuses to copy them when the last whole sign-off run of
+the level was made on another layout. The mode files source the shared
+constraint files of their level, which are copied beside them, and the
+sign-off command's ``sdc.tcl`` for the port budgets, which count from the
+mean clock arrival at the registers.
 
 Power
 -----
