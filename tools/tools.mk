@@ -152,19 +152,19 @@ $(TOP_DIR)/synth.v: $(TOP_DIR)/stamps/synth.sum
 	env $(TOP_SYNTH) $(GATESYN) tools/synth.tcl > $(TOP_DIR)/logs/synth.log 2>&1
 
 $(TOP_DIR)/stamps/floorplan.sum: $(TOP_DIR)/synth.v $(SLICE_VIEWS) FORCE
-	$(call stamp,$< $(SLICE_VIEWS) $(TOP_SDC) $(FLOW_SCRIPTS) flow/top/floorplan.tcl flow/top/pdn.tcl,$(TOP_FLOW))
+	$(call stamp,$< $(SLICE_VIEWS) $(TOP_SDC) $(TOP_FLOW_SDC) $(FLOW_SCRIPTS) flow/top/floorplan.tcl flow/top/pdn.tcl,$(TOP_FLOW))
 
 $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/stamps/floorplan.sum
 	$(call place_and_route,$(TOP_FLOW),$(TOP_DIR)/synth.v,flow/top/floorplan.tcl,$(TOP_DIR)/logs/floorplan.log)
 
 $(TOP_DIR)/stamps/gpl.sum: $(TOP_DIR)/floorplan.odb FORCE
-	$(call stamp,$< $(SLICE_VIEWS) $(TOP_SDC) $(FLOW_SCRIPTS) flow/global_place.tcl,$(TOP_FLOW))
+	$(call stamp,$< $(SLICE_VIEWS) $(TOP_SDC) $(TOP_FLOW_SDC) $(FLOW_SCRIPTS) flow/global_place.tcl,$(TOP_FLOW))
 
 $(TOP_DIR)/gpl.odb: $(TOP_DIR)/stamps/gpl.sum
 	$(call place_and_route,$(TOP_FLOW),$(TOP_DIR)/floorplan.odb,flow/global_place.tcl,$(TOP_DIR)/logs/gpl.log)
 
 $(TOP_DIR)/stamps/place.sum: $(TOP_DIR)/gpl.odb FORCE
-	$(call stamp,$< $(SLICE_VIEWS) $(TOP_SDC) $(FLOW_SCRIPTS) flow/place.tcl,$(TOP_FLOW))
+	$(call stamp,$< $(SLICE_VIEWS) $(TOP_SDC) $(TOP_FLOW_SDC) $(FLOW_SCRIPTS) flow/place.tcl,$(TOP_FLOW))
 
 $(TOP_DIR)/place.odb: $(TOP_DIR)/stamps/place.sum
 	$(call place_and_route,$(TOP_FLOW),$(TOP_DIR)/gpl.odb,flow/place.tcl,$(TOP_DIR)/logs/place.log)
@@ -177,25 +177,25 @@ TOP_STAGES += TOOL_SETTINGS=tools/laypnr_settings.tcl
 TOP_TREE_STAGE = $(TOP_STAGES) CORNERS='$(VIEW_CORNERS)'
 
 $(TOP_DIR)/stamps/cts.sum: $(TOP_DIR)/place.odb FORCE
-	$(call stamp,$< $(SLICE_VIEWS) $(SLICE_FIGURES) $(TOP_SDC) $(STAGE_SCRIPTS) flow/top/cts.tcl tools/laypnr_settings.tcl,$(TOP_TREE_STAGE))
+	$(call stamp,$< $(SLICE_VIEWS) $(SLICE_FIGURES) $(TOP_SDC) $(TOP_FLOW_SDC) $(STAGE_SCRIPTS) flow/top/cts.tcl flow/top/sync_chains.tcl tools/laypnr_settings.tcl,$(TOP_TREE_STAGE))
 
 $(TOP_DIR)/cts.odb: $(TOP_DIR)/stamps/cts.sum
 	$(call place_and_route,$(TOP_TREE_STAGE),$(TOP_DIR)/place.odb,flow/top/cts.tcl,$(TOP_DIR)/logs/cts.log)
 
 $(TOP_DIR)/stamps/groute.sum: $(TOP_DIR)/cts.odb FORCE
-	$(call stamp,$< $(SLICE_VIEWS) $(TOP_SDC) $(STAGE_SCRIPTS) flow/top/groute.tcl tools/laypnr_settings.tcl,$(TOP_STAGES))
+	$(call stamp,$< $(SLICE_VIEWS) $(TOP_SDC) $(TOP_FLOW_SDC) $(STAGE_SCRIPTS) flow/top/groute.tcl tools/laypnr_settings.tcl,$(TOP_STAGES))
 
 $(TOP_DIR)/groute.odb: $(TOP_DIR)/stamps/groute.sum
 	$(call place_and_route,$(TOP_STAGES),$(TOP_DIR)/cts.odb,flow/top/groute.tcl,$(TOP_DIR)/logs/groute.log)
 
 $(TOP_DIR)/stamps/route.sum: $(TOP_DIR)/groute.odb FORCE
-	$(call stamp,$< $(SLICE_VIEWS) $(TOP_SDC) $(STAGE_SCRIPTS) flow/route.tcl,$(TOP_STAGES))
+	$(call stamp,$< $(SLICE_VIEWS) $(TOP_SDC) $(TOP_FLOW_SDC) $(STAGE_SCRIPTS) flow/route.tcl,$(TOP_STAGES))
 
 $(TOP_DIR)/route.odb: $(TOP_DIR)/stamps/route.sum
 	$(call place_and_route,$(TOP_STAGES),$(TOP_DIR)/groute.odb,flow/route.tcl,$(TOP_DIR)/logs/route.log)
 
 $(TOP_DIR)/stamps/final.sum: $(TOP_DIR)/route.odb FORCE
-	$(call stamp,$< $(SLICE_VIEWS) $(TOP_SDC) $(STAGE_SCRIPTS) flow/final.tcl,$(TOP_TREE_STAGE))
+	$(call stamp,$< $(SLICE_VIEWS) $(TOP_SDC) $(TOP_FLOW_SDC) $(STAGE_SCRIPTS) flow/final.tcl,$(TOP_TREE_STAGE))
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/stamps/final.sum
 	$(call place_and_route,$(TOP_TREE_STAGE),$(TOP_DIR)/route.odb,flow/final.tcl,$(TOP_DIR)/logs/final.log)
