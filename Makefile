@@ -14,6 +14,7 @@ SLICE_SDC ?= constraints/kve_slice.func.sdc
 SLICE_VIEWS_SDC ?= constraints/kve_slice.views.sdc
 SLICE_FLOW_SDC ?= flow/slice/scan_ports.tcl
 TOP_SDC ?= constraints/boreray_kve.func.sdc
+TOP_FLOW_SDC ?= flow/top/scan_ports.tcl
 
 # MACROS
 RAM_KEY := fakeram_256x128
@@ -49,7 +50,7 @@ SLICE_FLOW := PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=kve_slice SDC=$(SLICE_SDC) FLO
   CORNERS='slow fast' MACRO_LIBS='$(SLICE_MACRO_LIBS)' MACRO_LEFS='$(SLICE_MACRO_LEFS)' \
   BLOCKS= BLOCK_VIEWS= TOP_LAYER=M6 PLACE_DENSITY=0.62 $(TREE_SETTINGS) $(ROUTE_SETTINGS) \
   RESULTS=$(SLICE_DIR) REPORTS=$(SLICE_DIR)/reports
-TOP_FLOW := PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=boreray_kve SDC=$(TOP_SDC) \
+TOP_FLOW := PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=boreray_kve SDC=$(TOP_SDC) FLOW_SDC=$(TOP_FLOW_SDC) \
   CORNERS='slow fast' MACRO_LIBS='$(TOP_MACRO_LIBS)' MACRO_LEFS='$(TOP_MACRO_LEFS)' \
   BLOCKS=kve_slice BLOCK_VIEWS=$(SLICE_DIR) TOP_LAYER=M7 PLACE_DENSITY=0.60 \
   RESULTS=$(TOP_DIR) REPORTS=$(TOP_DIR)/reports
@@ -61,7 +62,7 @@ TOP_FLOW := PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=boreray_kve SDC=$(TOP_SDC) \
 SLICE_FIGURES := $(SLICE_DIR)/reports/final_figures.txt
 SLICE_LATENCY = $(shell awk '/^clock_latency_ps_/ {sub("clock_latency_ps_", "", $$1); printf "%s %s ", $$1, $$2}' $(SLICE_FIGURES))
 TOP_STAGES = $(TOP_FLOW) $(TREE_SETTINGS) HOLD_MARGIN=5 $(ROUTE_SETTINGS) \
-  LAYER_ADJUSTMENTS='M2 0.15 M4 0.15 M6 0.15' SLICE_CLOCK_LATENCY='$(SLICE_LATENCY)'
+  LAYER_ADJUSTMENTS='M2 0.10 M4 0.10 M6 0.10' SLICE_CLOCK_LATENCY='$(SLICE_LATENCY)'
 
 .PHONY: all clean \
   synth-slice floorplan-slice gpl-slice place-slice eqcheck-slice views-slice \

@@ -62,6 +62,19 @@ proc arrival {pins corner} {
   return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
+# FENCES
+# The unit fences have served the placer. Left in the database, they stop
+# OpenROAD's legality check with a range error, so they go.
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
+# SCAN CHAINS AT SYNCHRONIZERS
+source flow/top/sync_chains.tcl
+
 # DIE CENTRE
 set die [$block getDieArea]
 set centre_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
@@ -121,10 +134,12 @@ foreach pin $slice_pins {
 }
 
 # RING CLOCK IN THE SCAN MODES
-# The mux's clk input gets a driver of its own at the centre, delayed below so
-# that the ring registers land on the core's mean in the scan modes.
+# The mux's clk input gets a driver of its own beside the mux, delayed below
+# so that the ring registers land on the core's mean in the scan modes.
 set mux_net [add_clock_net ring_scan_clock]
-set mux_driver [add_buffer $tree_master ring_scan_clock_driver $centre $mux_net $centre_x $centre_y]
+lassign [$mux_pin getAvgXY] found mux_x mux_y
+set mux_driver [add_buffer $tree_master ring_scan_clock_driver $centre $mux_net \
+  [expr {$mux_x / double($dbu)}] [expr {$mux_y / double($dbu)}]]
 $mux_pin connect $mux_net
 
 # RING CLOCK AND TCK ENTRIES
@@ -270,6 +285,14 @@ estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0
+
+# In the scan modes the ring runs on clk through the mux, and its paths to
+# and from the core, which the functional constraints leave asynchronous, are
+# timed for hold. Test mode is set for one more hold repair.
+set_case_analysis 1 [get_ports test_mode]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0
+read_constraints
+set_propagated_clock [all_clocks]
 detailed_placement
 optimize_mirroring
 check_placement

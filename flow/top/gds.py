@@ -5,7 +5,9 @@ import klayout.db as db
 
 platform = os.environ["PLATFORM_DIR"]
 def_file, output = sys.argv[1], sys.argv[2]
-macro_lefs = os.environ.get("MACRO_LEFS", "").split()
+# The reader takes relative LEF paths from the DEF's folder, and makes up a
+# dummy of a macro that it does not find, which puts mirrored copies astray.
+macro_lefs = [os.path.abspath(path) for path in os.environ.get("MACRO_LEFS", "").split()]
 cell_gds = os.environ["CELL_GDS"].split()
 block_gds = os.environ.get("BLOCK_GDS", "").split()
 

@@ -8,13 +8,19 @@ source flow/figures.tcl
 # GLOBAL ROUTE
 # The strip's wires run east-west on M2, M4 and M6, which keep more of their
 # tracks than the vertical layers: at 0.25 on every layer the route ended
-# with overflow along the test box. No overflow is accepted: the route stops
-# with an error instead.
+# with overflow along the test box. No overflow is accepted. The router
+# writes its congestion report only where some is left, and goes on, so the
+# stage stops on the report.
 set_global_routing_layer_adjustment M2-$::env(TOP_LAYER) $::env(ROUTING_ADJUSTMENT)
 foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -verbose -congestion_report_file $::env(REPORTS)/groute_congestion.rpt
+set congestion $::env(REPORTS)/groute_congestion.rpt
+file delete $congestion
+global_route -verbose -congestion_report_file $congestion
+if {[file exists $congestion] && [file size $congestion] > 0} {
+  error "global route overflows, see $congestion"
+}
 
 # REPAIR
 # Wires are now known from the route, so timing is repaired once more with
@@ -25,8 +31,15 @@ global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0
+# Hold between the core and the ring as the scan modes time it, as after the
+# tree.
+set_case_analysis 1 [get_ports test_mode]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0
+read_constraints
+set_propagated_clock [all_clocks]
 detailed_placement
 check_placement
+file delete $::env(REPORTS)/groute_congestion_repaired.rpt
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/groute_congestion_repaired.rpt
 
 write_db $::env(RESULTS)/groute.odb

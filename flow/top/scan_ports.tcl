@@ -1,0 +1,10 @@
+# The functional constraints hold scan_en and the chain heads at 0, so no
+# step would see their paths, which sign-off times in the scan modes. Freed
+# here with 40% of the cycle as their input budget, they get port buffers, a
+# buffer tree for scan_en, limits on the wires of the chain muxes that the
+# heads feed, and hold repair against the clock's mean arrival.
+set scan_inputs [get_ports {scan_en scan_in*}]
+set scan_period [get_property [get_clocks clk] period]
+unset_case_analysis $scan_inputs
+set_input_delay {*}[at_mean_arrival clk] -max [expr {0.4 * $scan_period}] $scan_inputs
+set_input_delay {*}[at_mean_arrival clk] -min 0 $scan_inputs
