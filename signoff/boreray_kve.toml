@@ -1,5 +1,7 @@
 include = "signoff/boreray_kve.limits.toml"
 design = "designs/boreray_kve.json"
+# The top holds about 48,000 cells beside four slices, so every tool gets twice its usual time.
+patience = 2
 
 # A run on an earlier layout names it, such as -D layout=place.
 [vars]
