@@ -33,3 +33,4 @@ r11,boreray_kve,8541f53,place,42282,46252,0.4,88.9,115.3,0.0,5.7,,,7275.4,r11_to
 r11,boreray_kve,8541f53,cts,42282,47533,0.3,89.1,63.8,0.0,8.3,,,7429.8,r11_top_route.rst
 r11,boreray_kve,8541f53,groute,42282,48165,0.3,89.1,48.6,0.0,10.8,0,,7484.7,r11_top_route.rst
 r11,boreray_kve,8541f53,route,42282,48165,0.3,89.1,65.6,0.0,9.1,,0,7484.7,r11_top_route.rst
+r12,boreray_kve,8541f53,signoff,42276,48165,0.3,89.1,67.5,0.0,-15.9,,785958,7484.7,r12_top_signoff.rst
