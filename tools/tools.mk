@@ -116,6 +116,8 @@ SS_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF_$(vt)_SS_nldm_220122.
 $(SLICE_DIR)/stamps/eqcheck.sum: $(SLICE_DIR)/gpl.v $(SLICE_DIR)/synth.v FORCE
 	$(call stamp,$< $(SLICE_RTL),eqcheck)
 
+equiv-slice: $(SLICE_DIR)/eqcheck/passed
+
 $(SLICE_DIR)/eqcheck/passed: $(SLICE_DIR)/stamps/eqcheck.sum
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	$(GATESYN) ref --top kve_slice $(addprefix --lib ,$(SS_LIBS) $(SLICE_MACRO_LIBS)) \
