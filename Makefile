@@ -65,11 +65,11 @@ TOP_STAGES = $(TOP_FLOW) $(TREE_SETTINGS) HOLD_MARGIN=5 $(ROUTE_SETTINGS) \
   LAYER_ADJUSTMENTS='M2 0.10 M4 0.10 M6 0.10' SLICE_CLOCK_LATENCY='$(SLICE_LATENCY)'
 
 .PHONY: all clean \
-  synth-slice floorplan-slice gpl-slice place-slice eqcheck-slice views-slice \
+  synth-slice floorplan-slice gpl-slice place-slice equiv-slice views-slice \
   cts-slice groute-slice route-slice final-slice gds-slice picture-slice ir-slice \
   synth-top floorplan-top place-top cts-top groute-top route-top final-top gds-top picture-top
 
-all: gds-slice eqcheck-slice views-slice gds-top picture-top
+all: gds-slice equiv-slice views-slice gds-top picture-top
 
 synth-slice: $(SLICE_DIR)/synth.v
 floorplan-slice: $(SLICE_DIR)/floorplan.odb
@@ -82,7 +82,6 @@ final-slice: $(SLICE_DIR)/final.odb $(SLICE_DIR)/reports/final.png
 gds-slice: $(SLICE_DIR)/final.gds
 picture-slice: doc/images/kve_slice.png
 ir-slice: $(SLICE_DIR)/reports/ir_power.txt
-eqcheck-slice: $(SLICE_DIR)/eqcheck/passed
 views-slice: $(SLICE_VIEWS)
 
 synth-top: $(TOP_DIR)/synth.v

@@ -1,6 +1,6 @@
 CI_DIR := build/ci
 CI_CHECKS := lock,design,bench,mutants
-CI_STEPS := bench-slice bench-top gpl-slice eqcheck-slice early-slice early-top floorplan-slice floorplan-bad-case
+CI_STEPS := bench-slice bench-top gpl-slice equiv-slice early-slice early-top floorplan-slice floorplan-bad-case
 
 FLOORPLAN_ENV = PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS='$(SLICE_MACRO_LEFS)' \
   FLOORPLAN_SCRIPT=flow/slice/floorplan.tcl $(filter TOP_LAYER=%,$(SLICE_FLOW))
@@ -39,8 +39,8 @@ ci-bench-top:
 ci-gpl-slice:
 	$(call ci_step,gpl-slice,$(MAKE) gpl-slice)
 
-ci-eqcheck-slice:
-	$(call ci_step,eqcheck-slice,$(MAKE) eqcheck-slice)
+ci-equiv-slice:
+	$(call ci_step,equiv-slice,$(MAKE) equiv-slice)
 
 # EARLY SIGN-OFF
 # The top's synthesis reads every view of the slice, its abstract too.
