@@ -288,8 +288,10 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0
 
 # In the scan modes the ring runs on clk through the mux, and its paths to
 # and from the core, which the functional constraints leave asynchronous, are
-# timed for hold. Test mode is set for one more hold repair.
+# timed for hold, and so are the ring's inputs, which the tester drives on
+# clk. Test mode is set for one more hold repair.
 set_case_analysis 1 [get_ports test_mode]
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports {ring_in_data* ring_in_frame}]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0
 read_constraints
 set_propagated_clock [all_clocks]

@@ -23,17 +23,19 @@ if {[file exists $congestion] && [file size $congestion] > 0} {
 }
 
 # REPAIR
-# Wires are now known from the route, so timing is repaired once more with
-# the same margins as after the tree, and the route follows the changes.
+# Wires are now known from the route, so timing is repaired once more, and
+# the route follows the changes. The slew margin is twice that after the
+# tree: at 10% one pin ended 1 ps over its limit at sign-off.
 estimate_parasitics -global_routing
 report_stage groute_before_repair
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0
-# Hold between the core and the ring as the scan modes time it, as after the
-# tree.
+# Hold between the core and the ring, and at the ring's inputs, as the scan
+# modes time it, as after the tree.
 set_case_analysis 1 [get_ports test_mode]
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports {ring_in_data* ring_in_frame}]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0
 read_constraints
 set_propagated_clock [all_clocks]
