@@ -34,3 +34,10 @@ r11,boreray_kve,8541f53,cts,42282,47533,0.3,89.1,63.8,0.0,8.3,,,7429.8,r11_top_r
 r11,boreray_kve,8541f53,groute,42282,48165,0.3,89.1,48.6,0.0,10.8,0,,7484.7,r11_top_route.rst
 r11,boreray_kve,8541f53,route,42282,48165,0.3,89.1,65.6,0.0,9.1,,0,7484.7,r11_top_route.rst
 r12,boreray_kve,8541f53,signoff,42276,48165,0.3,89.1,67.5,0.0,-15.9,,785958,7484.7,r12_top_signoff.rst
+r13,boreray_kve,8541f53,place,42276,46380,2.4,88.9,-25.8,-25.8,5.6,,,7270.7,r13_top_rebuilt.rst
+r13,boreray_kve,8541f53,cts,42276,47545,4.2,89.1,-3.9,-3.9,8.3,,,7470.1,r13_top_rebuilt.rst
+r13,boreray_kve,8541f53,groute,42276,48613,4.0,89.2,41.5,0.0,11.6,0,,7555.7,r13_top_rebuilt.rst
+r13,boreray_kve,8541f53,route,42276,48613,4.0,89.2,63.9,0.0,11.1,,0,7555.7,r13_top_rebuilt.rst
+r13,boreray_kve,8541f53,signoff,42276,48613,4.0,89.2,,,-21.6,,,7555.7,r13_top_rebuilt.rst
+r13b,boreray_kve,8541f53,route,42276,48682,3.3,89.2,64.2,0.0,11.2,0,0,7550.4,r13_top_rebuilt.rst
+r13b,boreray_kve,8541f53,signoff,42276,48682,3.3,89.2,,,-1.3,,,7550.4,r13_top_rebuilt.rst
