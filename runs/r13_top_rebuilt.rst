@@ -100,7 +100,7 @@ Not checked
 -----------
 
 Drc on the layout of run 13 was 88 windows of 284 into its run when this
-record was written. Two rules that stock blocks keep had markers there:
+record was written. Two rules that stock blocks do not break had markers there:
 V1.M2.EN.2 (45, in one column at x = 178.3 um, y = 186 to 196 um) and
 M2.S.6 (one, at 117.8, 233.7 um). The layout of run 13b went through the
 timing group alone.
