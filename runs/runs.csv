@@ -41,3 +41,4 @@ r13,boreray_kve,8541f53,route,42276,48613,4.0,89.2,63.9,0.0,11.1,,0,7555.7,r13_t
 r13,boreray_kve,8541f53,signoff,42276,48613,4.0,89.2,,,-21.6,,,7555.7,r13_top_rebuilt.rst
 r13b,boreray_kve,8541f53,route,42276,48682,3.3,89.2,64.2,0.0,11.2,0,0,7550.4,r13_top_rebuilt.rst
 r13b,boreray_kve,8541f53,signoff,42276,48682,3.3,89.2,,,-1.3,,,7550.4,r13_top_rebuilt.rst
+r14,kve_slice,99324df,signoff,19108,21773,0.1,57.6,210.0,0.0,11.2,,0,3707.2,r14_slice_signoff_pass.rst
