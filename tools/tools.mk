@@ -36,20 +36,20 @@ TOP_SYNTH := PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=boreray_kve OUT_DIR=$(TOP_DIR) 
 
 # SLICE
 $(SLICE_DIR)/stamps/synth.sum: FORCE
-	$(call stamp,$(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl,$(SLICE_SYNTH))
+	$(call stamp,$(SLICE_RTL) $(SLICE_SDC) $(SLICE_SDC_PARTS) tools/synth.tcl,$(SLICE_SYNTH))
 
 $(SLICE_DIR)/synth.v: $(SLICE_DIR)/stamps/synth.sum
 	rm -rf $(SLICE_DIR)/stages
 	env $(SLICE_SYNTH) $(GATESYN) tools/synth.tcl > $(SLICE_DIR)/logs/synth.log 2>&1
 
 $(SLICE_DIR)/stamps/floorplan.sum: $(SLICE_DIR)/synth.v FORCE
-	$(call stamp,$< $(SLICE_SDC) $(SLICE_FLOW_SDC) $(FLOW_SCRIPTS) flow/slice/floorplan.tcl flow/slice/pdn.tcl,$(SLICE_FLOW))
+	$(call stamp,$< $(SLICE_SDC) $(SLICE_SDC_PARTS) $(SLICE_FLOW_SDC) $(FLOW_SCRIPTS) flow/slice/floorplan.tcl flow/slice/pdn.tcl,$(SLICE_FLOW))
 
 $(SLICE_DIR)/floorplan.odb: $(SLICE_DIR)/stamps/floorplan.sum
 	$(call place_and_route,$(SLICE_FLOW),$(SLICE_DIR)/synth.v,flow/slice/floorplan.tcl,$(SLICE_DIR)/logs/floorplan.log)
 
 $(SLICE_DIR)/stamps/gpl.sum: $(SLICE_DIR)/floorplan.odb FORCE
-	$(call stamp,$< $(SLICE_SDC) $(SLICE_FLOW_SDC) $(FLOW_SCRIPTS) flow/global_place.tcl,$(SLICE_FLOW))
+	$(call stamp,$< $(SLICE_SDC) $(SLICE_SDC_PARTS) $(SLICE_FLOW_SDC) $(FLOW_SCRIPTS) flow/global_place.tcl,$(SLICE_FLOW))
 
 $(SLICE_DIR)/gpl.odb: $(SLICE_DIR)/stamps/gpl.sum
 	$(call place_and_route,$(SLICE_FLOW),$(SLICE_DIR)/floorplan.odb,flow/global_place.tcl,$(SLICE_DIR)/logs/gpl.log)
@@ -57,7 +57,7 @@ $(SLICE_DIR)/gpl.odb: $(SLICE_DIR)/stamps/gpl.sum
 $(SLICE_DIR)/gpl.v: $(SLICE_DIR)/gpl.odb ;
 
 $(SLICE_DIR)/stamps/place.sum: $(SLICE_DIR)/gpl.odb FORCE
-	$(call stamp,$< $(SLICE_SDC) $(SLICE_FLOW_SDC) $(FLOW_SCRIPTS) flow/place.tcl,$(SLICE_FLOW))
+	$(call stamp,$< $(SLICE_SDC) $(SLICE_SDC_PARTS) $(SLICE_FLOW_SDC) $(FLOW_SCRIPTS) flow/place.tcl,$(SLICE_FLOW))
 
 $(SLICE_DIR)/place.odb: $(SLICE_DIR)/stamps/place.sum
 	$(call place_and_route,$(SLICE_FLOW),$(SLICE_DIR)/gpl.odb,flow/place.tcl,$(SLICE_DIR)/logs/place.log)
@@ -66,26 +66,26 @@ $(SLICE_DIR)/place.def: $(SLICE_DIR)/place.odb ;
 
 # Each stage after placement starts from the database of the one before.
 $(SLICE_DIR)/stamps/cts.sum: $(SLICE_DIR)/place.odb FORCE
-	$(call stamp,$< $(SLICE_SDC) $(SLICE_FLOW_SDC) $(STAGE_SCRIPTS) flow/cts.tcl,$(SLICE_FLOW))
+	$(call stamp,$< $(SLICE_SDC) $(SLICE_SDC_PARTS) $(SLICE_FLOW_SDC) $(STAGE_SCRIPTS) flow/cts.tcl,$(SLICE_FLOW))
 
 $(SLICE_DIR)/cts.odb: $(SLICE_DIR)/stamps/cts.sum
 	$(call place_and_route,$(SLICE_FLOW),$(SLICE_DIR)/place.odb,flow/cts.tcl,$(SLICE_DIR)/logs/cts.log)
 
 $(SLICE_DIR)/stamps/groute.sum: $(SLICE_DIR)/cts.odb FORCE
-	$(call stamp,$< $(SLICE_SDC) $(SLICE_FLOW_SDC) $(STAGE_SCRIPTS) flow/groute.tcl,$(SLICE_FLOW))
+	$(call stamp,$< $(SLICE_SDC) $(SLICE_SDC_PARTS) $(SLICE_FLOW_SDC) $(STAGE_SCRIPTS) flow/groute.tcl,$(SLICE_FLOW))
 
 $(SLICE_DIR)/groute.odb: $(SLICE_DIR)/stamps/groute.sum
 	$(call place_and_route,$(SLICE_FLOW),$(SLICE_DIR)/cts.odb,flow/groute.tcl,$(SLICE_DIR)/logs/groute.log)
 
 $(SLICE_DIR)/stamps/route.sum: $(SLICE_DIR)/groute.odb FORCE
-	$(call stamp,$< $(SLICE_SDC) $(SLICE_FLOW_SDC) $(STAGE_SCRIPTS) flow/route.tcl,$(SLICE_FLOW))
+	$(call stamp,$< $(SLICE_SDC) $(SLICE_SDC_PARTS) $(SLICE_FLOW_SDC) $(STAGE_SCRIPTS) flow/route.tcl,$(SLICE_FLOW))
 
 $(SLICE_DIR)/route.odb: $(SLICE_DIR)/stamps/route.sum
 	$(call place_and_route,$(SLICE_FLOW),$(SLICE_DIR)/groute.odb,flow/route.tcl,$(SLICE_DIR)/logs/route.log)
 
 # The final stage reports at all three corners, for the clock slew at typical.
 $(SLICE_DIR)/stamps/final.sum: $(SLICE_DIR)/route.odb FORCE
-	$(call stamp,$< $(SLICE_SDC) $(SLICE_FLOW_SDC) $(STAGE_SCRIPTS) flow/final.tcl,$(SLICE_FLOW))
+	$(call stamp,$< $(SLICE_SDC) $(SLICE_SDC_PARTS) $(SLICE_FLOW_SDC) $(STAGE_SCRIPTS) flow/final.tcl,$(SLICE_FLOW))
 
 $(SLICE_DIR)/final.odb: $(SLICE_DIR)/stamps/final.sum
 	$(call place_and_route,$(SLICE_FLOW) CORNERS='$(VIEW_CORNERS)',$(SLICE_DIR)/route.odb,flow/final.tcl,$(SLICE_DIR)/logs/final.log)
@@ -147,26 +147,26 @@ $(SLICE_DIR)/eqcheck/passed: $(SLICE_DIR)/stamps/eqcheck.sum
 
 # TOP
 $(TOP_DIR)/stamps/synth.sum: $(SLICE_DIR)/kve_slice_slow.lib FORCE
-	$(call stamp,$(TOP_RTL) $(TOP_SDC) $< tools/synth.tcl,$(TOP_SYNTH))
+	$(call stamp,$(TOP_RTL) $(TOP_SDC) $(TOP_SDC_PARTS) $< tools/synth.tcl,$(TOP_SYNTH))
 
 $(TOP_DIR)/synth.v: $(TOP_DIR)/stamps/synth.sum
 	rm -rf $(TOP_DIR)/stages
 	env $(TOP_SYNTH) $(GATESYN) tools/synth.tcl > $(TOP_DIR)/logs/synth.log 2>&1
 
 $(TOP_DIR)/stamps/floorplan.sum: $(TOP_DIR)/synth.v $(SLICE_VIEWS) FORCE
-	$(call stamp,$< $(SLICE_VIEWS) $(TOP_SDC) $(TOP_FLOW_SDC) $(FLOW_SCRIPTS) flow/top/floorplan.tcl flow/top/pdn.tcl,$(TOP_FLOW))
+	$(call stamp,$< $(SLICE_VIEWS) $(TOP_SDC) $(TOP_SDC_PARTS) $(TOP_FLOW_SDC) $(FLOW_SCRIPTS) flow/top/floorplan.tcl flow/top/pdn.tcl,$(TOP_FLOW))
 
 $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/stamps/floorplan.sum
 	$(call place_and_route,$(TOP_FLOW),$(TOP_DIR)/synth.v,flow/top/floorplan.tcl,$(TOP_DIR)/logs/floorplan.log)
 
 $(TOP_DIR)/stamps/gpl.sum: $(TOP_DIR)/floorplan.odb FORCE
-	$(call stamp,$< $(SLICE_VIEWS) $(TOP_SDC) $(TOP_FLOW_SDC) $(FLOW_SCRIPTS) flow/global_place.tcl,$(TOP_FLOW))
+	$(call stamp,$< $(SLICE_VIEWS) $(TOP_SDC) $(TOP_SDC_PARTS) $(TOP_FLOW_SDC) $(FLOW_SCRIPTS) flow/global_place.tcl,$(TOP_FLOW))
 
 $(TOP_DIR)/gpl.odb: $(TOP_DIR)/stamps/gpl.sum
 	$(call place_and_route,$(TOP_FLOW),$(TOP_DIR)/floorplan.odb,flow/global_place.tcl,$(TOP_DIR)/logs/gpl.log)
 
 $(TOP_DIR)/stamps/place.sum: $(TOP_DIR)/gpl.odb FORCE
-	$(call stamp,$< $(SLICE_VIEWS) $(TOP_SDC) $(TOP_FLOW_SDC) $(FLOW_SCRIPTS) flow/place.tcl,$(TOP_FLOW))
+	$(call stamp,$< $(SLICE_VIEWS) $(TOP_SDC) $(TOP_SDC_PARTS) $(TOP_FLOW_SDC) $(FLOW_SCRIPTS) flow/place.tcl,$(TOP_FLOW))
 
 $(TOP_DIR)/place.odb: $(TOP_DIR)/stamps/place.sum
 	$(call place_and_route,$(TOP_FLOW),$(TOP_DIR)/gpl.odb,flow/place.tcl,$(TOP_DIR)/logs/place.log)
@@ -179,25 +179,25 @@ TOP_STAGES += TOOL_SETTINGS=tools/laypnr_settings.tcl
 TOP_TREE_STAGE = $(TOP_STAGES) CORNERS='$(VIEW_CORNERS)'
 
 $(TOP_DIR)/stamps/cts.sum: $(TOP_DIR)/place.odb FORCE
-	$(call stamp,$< $(SLICE_VIEWS) $(SLICE_FIGURES) $(TOP_SDC) $(TOP_FLOW_SDC) $(STAGE_SCRIPTS) flow/top/cts.tcl flow/top/sync_chains.tcl tools/laypnr_settings.tcl,$(TOP_TREE_STAGE))
+	$(call stamp,$< $(SLICE_VIEWS) $(SLICE_FIGURES) $(TOP_SDC) $(TOP_SDC_PARTS) $(TOP_FLOW_SDC) $(STAGE_SCRIPTS) flow/top/cts.tcl flow/top/sync_chains.tcl tools/laypnr_settings.tcl,$(TOP_TREE_STAGE))
 
 $(TOP_DIR)/cts.odb: $(TOP_DIR)/stamps/cts.sum
 	$(call place_and_route,$(TOP_TREE_STAGE),$(TOP_DIR)/place.odb,flow/top/cts.tcl,$(TOP_DIR)/logs/cts.log)
 
 $(TOP_DIR)/stamps/groute.sum: $(TOP_DIR)/cts.odb FORCE
-	$(call stamp,$< $(SLICE_VIEWS) $(TOP_SDC) $(TOP_FLOW_SDC) $(STAGE_SCRIPTS) flow/top/groute.tcl tools/laypnr_settings.tcl,$(TOP_STAGES))
+	$(call stamp,$< $(SLICE_VIEWS) $(TOP_SDC) $(TOP_SDC_PARTS) $(TOP_FLOW_SDC) $(STAGE_SCRIPTS) flow/top/groute.tcl tools/laypnr_settings.tcl,$(TOP_STAGES))
 
 $(TOP_DIR)/groute.odb: $(TOP_DIR)/stamps/groute.sum
 	$(call place_and_route,$(TOP_STAGES),$(TOP_DIR)/cts.odb,flow/top/groute.tcl,$(TOP_DIR)/logs/groute.log)
 
 $(TOP_DIR)/stamps/route.sum: $(TOP_DIR)/groute.odb FORCE
-	$(call stamp,$< $(SLICE_VIEWS) $(TOP_SDC) $(TOP_FLOW_SDC) $(STAGE_SCRIPTS) flow/route.tcl,$(TOP_STAGES))
+	$(call stamp,$< $(SLICE_VIEWS) $(TOP_SDC) $(TOP_SDC_PARTS) $(TOP_FLOW_SDC) $(STAGE_SCRIPTS) flow/route.tcl,$(TOP_STAGES))
 
 $(TOP_DIR)/route.odb: $(TOP_DIR)/stamps/route.sum
 	$(call place_and_route,$(TOP_STAGES),$(TOP_DIR)/groute.odb,flow/route.tcl,$(TOP_DIR)/logs/route.log)
 
 $(TOP_DIR)/stamps/final.sum: $(TOP_DIR)/route.odb FORCE
-	$(call stamp,$< $(SLICE_VIEWS) $(TOP_SDC) $(TOP_FLOW_SDC) $(STAGE_SCRIPTS) flow/final.tcl,$(TOP_TREE_STAGE))
+	$(call stamp,$< $(SLICE_VIEWS) $(TOP_SDC) $(TOP_SDC_PARTS) $(TOP_FLOW_SDC) $(STAGE_SCRIPTS) flow/final.tcl,$(TOP_TREE_STAGE))
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/stamps/final.sum
 	$(call place_and_route,$(TOP_TREE_STAGE),$(TOP_DIR)/route.odb,flow/final.tcl,$(TOP_DIR)/logs/final.log)
