@@ -16,6 +16,11 @@ SLICE_FLOW_SDC ?= flow/slice/scan_ports.tcl
 TOP_SDC ?= constraints/boreray_kve.func.sdc
 TOP_FLOW_SDC ?= flow/top/scan_ports.tcl
 
+# A mode's constraints source the level's shared files, so every stage that
+# reads them is stamped with all of them.
+SLICE_SDC_PARTS := $(filter-out $(SLICE_SDC),$(sort $(wildcard constraints/kve_slice.*.sdc)))
+TOP_SDC_PARTS := $(filter-out $(TOP_SDC),$(sort $(wildcard constraints/boreray_kve.*.sdc)))
+
 # MACROS
 RAM_KEY := fakeram_256x128
 RAM_STAGING := fakeram7_64x256
