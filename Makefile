@@ -69,10 +69,16 @@ SLICE_LATENCY = $(shell awk '/^clock_latency_ps_/ {sub("clock_latency_ps_", "", 
 TOP_STAGES = $(TOP_FLOW) $(TREE_SETTINGS) HOLD_MARGIN=5 $(ROUTE_SETTINGS) \
   LAYER_ADJUSTMENTS='M2 0.10 M4 0.10 M6 0.10' SLICE_CLOCK_LATENCY='$(SLICE_LATENCY)'
 
+# The ECO on the routed top times the ring inputs at the fast corner in the
+# scan-shift mode, and pads each end under 40 ps of hold slack: sign-off
+# reads the ring's clock about 20 ps later than the router there (run 13b).
+TOP_ECO = $(TOP_STAGES) CORNERS=fast SDC=constraints/boreray_kve.scan_shift.sdc FLOW_SDC= \
+  ECO_HOLD_TARGET=40 ECO_BUFFER_DELAY=12 ECO_BUFFER=BUFx2_ASAP7_75t_R
+
 .PHONY: all clean \
   synth-slice floorplan-slice gpl-slice place-slice equiv-slice views-slice \
   cts-slice groute-slice route-slice final-slice gds-slice picture-slice ir-slice \
-  synth-top floorplan-top place-top cts-top groute-top route-top final-top gds-top picture-top
+  synth-top floorplan-top place-top cts-top groute-top route-top eco-top final-top gds-top picture-top
 
 all: gds-slice equiv-slice views-slice gds-top picture-top
 
@@ -95,6 +101,7 @@ place-top: $(TOP_DIR)/place.odb $(TOP_DIR)/reports/place.png
 cts-top: $(TOP_DIR)/cts.odb
 groute-top: $(TOP_DIR)/groute.odb $(TOP_DIR)/reports/congestion.png
 route-top: $(TOP_DIR)/route.odb
+eco-top: $(TOP_DIR)/eco.odb
 final-top: $(TOP_DIR)/final.odb $(TOP_DIR)/reports/final.png
 gds-top: $(TOP_DIR)/final.gds
 picture-top: doc/images/boreray_kve.png

@@ -46,4 +46,7 @@ for cell in list(layout.each_cell()):
 print(f"cells from the library: {replaced}")
 print(f"cells left empty: {' '.join(sorted(empty)) or 'none'}")
 
-layout.write(output)
+# No time stamps, so that a rebuild from the same database gives the same file.
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(output, options)
