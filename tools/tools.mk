@@ -196,10 +196,17 @@ $(TOP_DIR)/stamps/route.sum: $(TOP_DIR)/groute.odb FORCE
 $(TOP_DIR)/route.odb: $(TOP_DIR)/stamps/route.sum
 	$(call place_and_route,$(TOP_STAGES),$(TOP_DIR)/groute.odb,flow/route.tcl,$(TOP_DIR)/logs/route.log)
 
-$(TOP_DIR)/stamps/final.sum: $(TOP_DIR)/route.odb FORCE
+# The ECO on the routed top reads its own corner and mode (TOP_ECO).
+$(TOP_DIR)/stamps/eco.sum: $(TOP_DIR)/route.odb FORCE
+	$(call stamp,$< $(SLICE_VIEWS) $(TOP_SDC_PARTS) $(STAGE_SCRIPTS) flow/top/eco.tcl,$(TOP_ECO))
+
+$(TOP_DIR)/eco.odb: $(TOP_DIR)/stamps/eco.sum
+	$(call place_and_route,$(TOP_ECO),$(TOP_DIR)/route.odb,flow/top/eco.tcl,$(TOP_DIR)/logs/eco.log)
+
+$(TOP_DIR)/stamps/final.sum: $(TOP_DIR)/eco.odb FORCE
 	$(call stamp,$< $(SLICE_VIEWS) $(TOP_SDC) $(TOP_SDC_PARTS) $(TOP_FLOW_SDC) $(STAGE_SCRIPTS) flow/final.tcl,$(TOP_TREE_STAGE))
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/stamps/final.sum
-	$(call place_and_route,$(TOP_TREE_STAGE),$(TOP_DIR)/route.odb,flow/final.tcl,$(TOP_DIR)/logs/final.log)
+	$(call place_and_route,$(TOP_TREE_STAGE),$(TOP_DIR)/eco.odb,flow/final.tcl,$(TOP_DIR)/logs/final.log)
 
 $(TOP_DIR)/final.def $(TOP_DIR)/final.v: $(TOP_DIR)/final.odb ;
