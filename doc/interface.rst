@@ -129,7 +129,8 @@ Ports
      - in, out
      - 16
      - ``clk``
-     - scan chain heads and tails
+     - scan chain heads and tails; ``scan_out`` is held low while
+       ``test_mode`` is 0
 
 Submission entries
 ------------------

@@ -820,6 +820,12 @@ module boreray_kve #(
       end
       scan_out[0] = chain_out[15];
     end
+    // Outside test mode the chain tails carry functional flops, which no
+    // one reads: scan_out is held low there, so it is quiet in the system
+    // and no path from the core reaches it in the func and mbist modes.
+    if (!test_mode) begin
+      scan_out = 16'd0;
+    end
   end
 
   always_comb begin

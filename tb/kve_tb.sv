@@ -440,6 +440,16 @@ module kve_tb;
 
 
   // PINS SET BY THE TEST SEQUENCES
+  // Outside test mode scan_out is held low (boreray-kve interface, Ports): the
+  // functional and BIST constraints leave the chain tails untimed at the
+  // ports on that ground. It holds from any start value, so it is checked
+  // from the first clock edge, on the RTL and on every netlist.
+  always @(negedge clk) begin
+    if (test_mode === 1'b0 && scan_out !== 16'd0) begin
+      kve_log::error($sformatf("scan_out %04h while test_mode is low", scan_out));
+    end
+  end
+
   task automatic pin_loop();
     forever begin
       @(env.drive_change);
