@@ -156,6 +156,10 @@ FLAT_SLICE_NETLIST ?= $(SIGNOFF_DIR)/kve_slice/layout/final.v
 FLAT_TOP_PARASITICS ?= $(SIGNOFF_DIR)/boreray_kve/parasitics
 FLAT_SLICE_PARASITICS ?= $(SIGNOFF_DIR)/kve_slice/parasitics
 FLAT_SLICES := u_slice_0 u_slice_1 u_slice_2 u_slice_3
+# The slice's func and mbist constraints cut its paths to scan_out: the top
+# must read nothing from those pins in those modes.
+FLAT_QUIET_MODES := func mbist
+FLAT_QUIET_PINS := scan_out*
 SRAM_LIBS := $(foreach ram,fakeram_256x128 fakeram7_64x256 fakeram7_128x64,$(PLATFORM_DIR)/lib/NLDM/$(ram).lib)
 FLAT_INPUTS = $(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST) $(SRAM_LIBS) \
   $(foreach code,SS FF,$(FLAT_TOP_PARASITICS)/$(code).spef $(FLAT_SLICE_PARASITICS)/$(code).spef)
@@ -172,7 +176,8 @@ define flat_runs
 	    $(call time_flat,$1,PLATFORM_DIR=$(PLATFORM_DIR) MODE=$$mode CORNER=$$name SLICES='$(FLAT_SLICES)' \
 	      TOP_NETLIST=$(FLAT_TOP_NETLIST) SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
 	      TOP_SPEF=$(FLAT_TOP_PARASITICS)/$$code.spef SLICE_SPEF=$(FLAT_SLICE_PARASITICS)/$$code.spef \
-	      SDC=constraints/boreray_kve.$$mode.sdc MACRO_LIBS='$(SRAM_LIBS)' REPORT_DIR=$(FLAT_DIR),$$log) || status=1; \
+	      SDC=constraints/boreray_kve.$$mode.sdc MACRO_LIBS='$(SRAM_LIBS)' REPORT_DIR=$(FLAT_DIR) \
+	      QUIET_MODES='$(FLAT_QUIET_MODES)' QUIET_PINS='$(FLAT_QUIET_PINS)',$$log) || status=1; \
 	    grep -E '^(PASS|FAIL) ' $$log || { echo "FAIL $2 $$mode $$name: the timer stopped, see $$log"; status=1; }; \
 	    grep -q '^FAIL ' $$log && status=1; \
 	  done; \
@@ -195,11 +200,12 @@ FLAT_BAD_CASE = PLATFORM_DIR=$(PLATFORM_DIR) MODE=func CORNER=slow SLICES='$(FLA
 
 flat-timing-selftest:
 	@mkdir -p $(CHECK_DIR)/flat_bad
-	@if $(call time_flat,scripts/flat_timing.tcl,$(FLAT_BAD_CASE),$(CHECK_DIR)/flat_bad/flat_timing.log); then \
+	@if $(call time_flat,scripts/flat_timing.tcl,$(FLAT_BAD_CASE) QUIET_MODES=func QUIET_PINS=data_out,$(CHECK_DIR)/flat_bad/flat_timing.log); then \
 	  echo "FAIL flat-timing-selftest: a path that misses a 150 ps clock passed"; exit 1; fi; \
-	grep -q '^FAIL flat_timing func slow: setup -' $(CHECK_DIR)/flat_bad/flat_timing.log || \
+	grep -q '^FAIL flat_timing func slow: setup -' $(CHECK_DIR)/flat_bad/flat_timing.log && \
+	grep -q '^FAIL flat_timing func slow: 4 of 4 slice pins data_out reach a top endpoint' $(CHECK_DIR)/flat_bad/flat_timing.log || \
 	  { echo "FAIL flat-timing-selftest: the bad case failed for another reason, see $(CHECK_DIR)/flat_bad/flat_timing.log"; exit 1; }; \
-	echo "PASS flat-timing-selftest: $$(sed -n 's/^FAIL [^:]*: //p' $(CHECK_DIR)/flat_bad/flat_timing.log) rejected"
+	echo "PASS flat-timing-selftest: $$(sed -n 's/^FAIL [^:]*: //p' $(CHECK_DIR)/flat_bad/flat_timing.log | paste -sd ';') rejected"
 
 skew-selftest:
 	@mkdir -p $(CHECK_DIR)/flat_bad

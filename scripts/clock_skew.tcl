@@ -5,10 +5,22 @@ set skew_limit 100.0
 # ARRIVALS
 # The arrival at a register is midway between its early and late arrival of
 # the rising edge, in every level, SRAMs left out.
+# A register counts only if clk itself reaches it in this mode: the ring's
+# registers take ring_clk through the clock mux outside the scan modes, and
+# their arrival there is ring_clk's.
 set arrivals {}
 set unreached 0
+set other_clock 0
 foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
   if {![string match *_ASAP7_75t_* [get_property [get_property $pin instance] ref_name]]} {
+    continue
+  }
+  set names {}
+  foreach clock [get_property $pin clocks] {
+    lappend names [get_name $clock]
+  }
+  if {[lsearch -exact $names clk] < 0} {
+    incr other_clock
     continue
   }
   set early [get_property $pin arrival_min_rise]
@@ -43,6 +55,7 @@ foreach level [concat top $slices] {
       [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
   }
 }
+puts $report "registers reached by another clock than clk, left out: $other_clock"
 puts $report [format "earliest %.1f ps at %s" $earliest $earliest_pin]
 puts $report [format "latest %.1f ps at %s" $latest $latest_pin]
 
