@@ -1,6 +1,7 @@
 CI_DIR := build/ci
 CI_CHECKS := lock,design,bench,mutants
-CI_STEPS := bench-slice bench-top gpl-slice equiv-slice early-slice early-top floorplan-slice floorplan-bad-case
+CI_STEPS := bench-slice bench-top gpl-slice equiv-slice early-slice early-top floorplan-slice floorplan-bad-case \
+  floorplan-top floorplan-top-bad-case
 
 FLOORPLAN_ENV = PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS='$(SLICE_MACRO_LEFS)' \
   FLOORPLAN_SCRIPT=flow/slice/floorplan.tcl $(filter TOP_LAYER=%,$(SLICE_FLOW))
@@ -58,3 +59,16 @@ ci-floorplan-slice:
 # The check must reject a layout that breaks its targets.
 ci-floorplan-bad-case:
 	$(call ci_step,floorplan-bad-case,env $(FLOORPLAN_ENV) tests/floorplan_bad_case.sh)
+
+# The top's floorplan: slices, strip, channels, SRAMs and pins. Its bad case
+# reads the slice's abstract.
+TOP_FLOORPLAN_ENV = PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS='$(TOP_MACRO_LEFS)' \
+  FLOORPLAN_SCRIPT=flow/top/floorplan.tcl $(filter TOP_LAYER=%,$(TOP_FLOW))
+
+ci-floorplan-top:
+	$(call ci_step,floorplan-top,$(MAKE) $(TOP_DIR)/place.def && \
+	  env $(TOP_FLOORPLAN_ENV) DEF=$(TOP_DIR)/place.def openroad -exit -no_init -no_splash checks/top_floorplan.tcl)
+
+ci-floorplan-top-bad-case:
+	$(call ci_step,floorplan-top-bad-case,$(MAKE) $(SLICE_DIR)/kve_slice.lef && \
+	  env $(TOP_FLOORPLAN_ENV) tests/top_floorplan_bad_case.sh)
