@@ -9,7 +9,7 @@ the scan controls, the clock and the reset on the south. The ports are
 specified in *boreray-kve interface*, section Ports, and their sides and
 external delays in *boreray-kve specification*, section Ports and budgets.
 
-The first layout is 237.98 x 410.94 um, and the outline is not frozen yet
+The layout is 236.90 x 411.48 um, and the outline is frozen
 (*boreray-kve specification*, section Floorplan). The block uses M1 to M7 for
 signals and M8 and M9 for its power mesh, so chip routing must not cross it.
 

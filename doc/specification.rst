@@ -504,6 +504,13 @@ about 21 us at 100 MHz.
 fewer channels. The register sits on the TAP side and is not scanned, so it
 holds its value through shift and capture.
 
+While ``test_mode`` is 0, ``SCAN_CFG`` acts as 0 and ``scan_out`` is held
+low. The chain tails then carry functional flops that no one reads, so the
+outputs stay quiet in the system, and the func and mbist modes time no path
+to them without an exception. The slices' own func and mbist constraints cut
+their paths to ``scan_out``; at the top nothing reads those pins in these
+modes, which the own flat timing check confirms on the routed layouts.
+
 Memory BIST
 ~~~~~~~~~~~
 
@@ -587,8 +594,10 @@ core width (um)             120             113             168.21 um
 
 The plan's 120 um width thus follows from its cell estimate. The flow sizes
 the core from the synthesized cells after the scan swap, with 1.2% for taps,
-which gave a core of 111.83 x 168.21 um and 56.8% after placement. A margin of
-1.08 um on each side gives a slice of 113.99 x 170.37 um (aspect 1.49).
+which gave a core of 111.83 x 168.21 um and 56.8% after placement in the first
+runs, with a margin of 1.08 um on each side: a slice of 113.99 x 170.37 um
+(aspect 1.49). The frozen slice, from the synthesized netlist of the RTL
+freeze, is 113.454 x 170.64 um (aspect 1.50).
 
 Top
 ~~~
@@ -634,16 +643,22 @@ pin clusters of the east slices. The placer had also put the ring node and
 the TAP down in the south channel, far from the strip. The channels between
 the slices of a pair therefore have no rows, and fences hold the test logic
 in a 30 x 20 um box at the centre of the strip's south side and the parser's
-registers in a column at its west end. With the fences the units fall into
+registers in a column at its west end. At 30 x 20 um the test fence's rows
+overflowed east-west, and at 40 x 30 um it still crowded the crossbar's wires,
+so it runs 60 um along the strip's south edge and 20 um into it. With the fences the units fall into
 the plan's order, at a cost of 42 ps and 120 tracks of overflow (run 5),
 against 2 tracks without them (run 4). We keep the plan's order, with run 4
-as the fallback. Detailed routing has not yet shown that the overflow clears,
-so the outline is not frozen. The slice routes globally with no overflow.
+as the fallback. With the slices' channels left without rows the top routes
+globally with no overflow and in detail with no violation (runs 11 to 16),
+and the slice does too, so the outline is frozen.
 
 The die is two slices wide plus the channel and two slices tall plus the
-strip. With the first-run slice that is 2 x 113.99 + 9.97 = 237.95 um by
-2 x 170.37 + 70.2 = 410.94 um, and the flow gives 237.98 x 410.94 um after
-snapping to tracks. The plan's 250 x 420 um came from its 120 x 175 um slice.
+strip. With the first-run slice that was 2 x 113.99 + 9.97 = 237.95 um by
+2 x 170.37 + 70.2 = 410.94 um. With the frozen slice it is
+2 x 113.454 + 9.99 = 236.90 um by 2 x 170.64 + 70.2 = 411.48 um, as the flow
+gives it after snapping to tracks. The plan's 250 x 420 um came from its
+120 x 175 um slice. The channels measure 9.95 um between the slices' edges,
+within a site of the 10 um target.
 
 The first top synthesis (runs 2 and 3) placed 44,299 cells, 2.5 times the
 plan's 18,000. The strip absorbs them at its wiring height, so the cell count
@@ -664,7 +679,7 @@ Power
 -----
 
 Bumps sit on a 50 um pitch across the die, VDD and VSS alternating in a
-checkerboard, 40 bumps on the first-run die of 237.98 x 410.94 um. They are the power
+checkerboard, 40 bumps on the die of 236.90 x 411.48 um. They are the power
 sources of the top, each modelled as points on the straps under its pad.
 
 ==========  ===============================================================
