@@ -160,7 +160,9 @@ module kve_completion (
       out_tracker <= 1'b0;
     end else if (load) begin
       cpl_valid <= key_beat_due | direct_valid | source_found;
-      cpl_last <= beat_last;
+      // cpl_last is low with no beat, so that it is known whenever cpl_valid
+      // is, even where the fields of the next beat are still unknown after reset.
+      cpl_last <= beat_last & (key_beat_due | direct_valid | source_found);
       key_beat_due <= take_list & list_record;
       out_tracker <= ~key_beat_due & (direct_valid | take_tracker);
       if (take_tracker || take_error || take_list) begin
