@@ -203,7 +203,7 @@ flat-timing-selftest:
 	@if $(call time_flat,scripts/flat_timing.tcl,$(FLAT_BAD_CASE) QUIET_MODES=func QUIET_PINS=data_out,$(CHECK_DIR)/flat_bad/flat_timing.log); then \
 	  echo "FAIL flat-timing-selftest: a path that misses a 150 ps clock passed"; exit 1; fi; \
 	grep -q '^FAIL flat_timing func slow: setup -' $(CHECK_DIR)/flat_bad/flat_timing.log && \
-	grep -q '^FAIL flat_timing func slow: 4 of 4 slice pins data_out reach a top endpoint' $(CHECK_DIR)/flat_bad/flat_timing.log || \
+	grep -q '^FAIL flat_timing func slow: [0-9]* paths through the slice pins data_out reach a top endpoint other than a scan input' $(CHECK_DIR)/flat_bad/flat_timing.log || \
 	  { echo "FAIL flat-timing-selftest: the bad case failed for another reason, see $(CHECK_DIR)/flat_bad/flat_timing.log"; exit 1; }; \
 	echo "PASS flat-timing-selftest: $$(sed -n 's/^FAIL [^:]*: //p' $(CHECK_DIR)/flat_bad/flat_timing.log | paste -sd ';') rejected"
 

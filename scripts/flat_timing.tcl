@@ -11,8 +11,10 @@ report_checks -path_delay min -group_path_count 10 -sort_by_slack -format full_c
 # QUIET SLICE PINS
 # In the modes named by QUIET_MODES the slice's own constraints cut its paths
 # to the pins QUIET_PINS (scan_out outside the scan modes). That holds only if
-# the top reads nothing from them there: no path through them, timed or not,
-# may reach a top endpoint. Constants from case analysis stop such paths.
+# the top reads nothing from them there. A path through them may end only at
+# the scan input (SI) of the next flop of the chain, which scan_en = 0 leaves
+# unread and which the flat timing above times anyway; any other endpoint,
+# timed or not, fails. Constants from case analysis stop other paths.
 set quiet_failed 0
 if {[info exists ::env(QUIET_MODES)] && [lsearch -exact $::env(QUIET_MODES) $mode] >= 0} {
   set pins {}
@@ -25,16 +27,24 @@ if {[info exists ::env(QUIET_MODES)] && [lsearch -exact $::env(QUIET_MODES) $mod
     lappend pins {*}$found
   }
   set reached {}
+  set scan_inputs {}
   foreach pin $pins {
-    if {[llength [find_timing_paths -through $pin -path_delay min_max -unconstrained -group_path_count 1]] > 0} {
-      lappend reached [get_full_name $pin]
+    foreach path [find_timing_paths -through $pin -path_delay min_max -unconstrained \
+                    -group_path_count 1000 -endpoint_path_count 1] {
+      set end [get_full_name [get_property $path endpoint]]
+      if {[string match */SI $end]} {
+        lappend scan_inputs $end
+      } else {
+        lappend reached "[get_full_name $pin] to $end"
+      }
     }
   }
+  set reached [lsort -unique $reached]
   if {[llength $reached] > 0} {
-    puts "FAIL $label: [llength $reached] of [llength $pins] slice pins $::env(QUIET_PINS) reach a top endpoint, first [lindex $reached 0]"
+    puts "FAIL $label: [llength $reached] paths through the slice pins $::env(QUIET_PINS) reach a top endpoint other than a scan input, first [lindex $reached 0]"
     set quiet_failed 1
   } else {
-    puts "PASS $label: none of [llength $pins] slice pins $::env(QUIET_PINS) reaches a top endpoint"
+    puts "PASS $label: the paths through [llength $pins] slice pins $::env(QUIET_PINS) end at [llength [lsort -unique $scan_inputs]] scan inputs alone"
   }
 }
 
