@@ -4,6 +4,24 @@ set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 # REPAIR
 # Sign-off wants a buffer between every port and the logic.
 buffer_ports -inputs -outputs
+# buffer_ports leaves out outputs that case analysis holds constant: the
+# functional constraints hold the top's scan_out low through test_mode, and
+# sign-off found all 16 with no buffer (run 16). Those get one here.
+set serial 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} {
+    continue
+  }
+  set net [$bterm getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$net getName]] \
+    -buffer_name output_buffer_$serial -net_name output_buffer_net_$serial
+  incr serial
+}
+puts "outputs buffered after buffer_ports: $serial"
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0

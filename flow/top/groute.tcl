@@ -17,7 +17,9 @@ foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
 }
 set congestion $::env(REPORTS)/groute_congestion.rpt
 file delete $congestion
-global_route -verbose -congestion_report_file $congestion
+# The router ends its rounds early once two of them gain little; at the top
+# that once stopped with 1 track over (run 17), so the rounds run out.
+global_route -verbose -congestion_iterations 100 -congestion_report_file $congestion
 if {[file exists $congestion] && [file size $congestion] > 0} {
   error "global route overflows, see $congestion"
 }
