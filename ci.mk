@@ -1,5 +1,5 @@
 CI_DIR := build/ci
-CI_CHECKS := lock,design,bench,mutants
+CI_CHECKS := lock,design,bench,coverage,mutants
 CI_STEPS := bench-slice bench-top gpl-slice equiv-slice early-slice early-top floorplan-slice floorplan-bad-case \
   floorplan-top floorplan-top-bad-case
 

@@ -851,8 +851,13 @@ every chain, the four-state reset check, flat timing across the hierarchy,
 skew across the hierarchy, IR drop in the scan and BIST modes, the SLVT share,
 the hold buffer area and the floorplan targets.
 
-RTL freeze has not been declared. The outline joins the sign-off limits at
-freeze.
+The RTL is frozen at commit 5dd5403. Its last changes came from sign-off
+and own-check reports (``scan_out`` held low outside test mode, and
+``cpl_last`` low without a beat, after the four-state reset check failed on
+the routed top). A later RTL change needs a reason from a report, a review or
+a failing test. The outline is frozen with it: the slice is 113.454 x
+170.64 um and the top 236.898 x 411.48 um. The locked limits do not hold the
+outline yet, so both sign-off configurations carry it as goals.
 
 Model-checking results
 ----------------------

@@ -105,13 +105,6 @@ scheme = "static"
 from = ["u_tap.scan_config_register"]
 reason = "SCAN_CFG is written through the TAP before the tester shifts and stays put while clk runs the chains"
 
-[[crossing]]
-scheme = "other"
-from = ["scan_lockup_*"]
-to = ["scan_out*"]
-modes = ["func", "mbist"]
-reason = "a chain that ends in the ring domain leaves through a ring-clocked lockup latch. In the system scan_out carries nothing, and in the scan modes the ring runs on clk"
-
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -209,3 +202,16 @@ sources.VSS = [
   ["M9", 212.5, 305.5], ["M9", 212.5, 312.5], ["M9", 212.5, 319.5], ["M8", 205.5, 312.5], ["M8", 219.5, 312.5],
   ["M9", 212.5, 355.5], ["M9", 212.5, 362.5], ["M9", 212.5, 369.5], ["M8", 205.5, 362.5], ["M8", 219.5, 362.5],
 ]
+
+# OUTLINE
+# The outline is frozen with the RTL (specification, Floorplan, and the README's RTL freeze), so the die stands
+# here as goals until the locked limits take it.
+[[goal]]
+figure = "die_width_um"
+min = 236.897
+max = 236.899
+
+[[goal]]
+figure = "die_height_um"
+min = 411.479
+max = 411.481

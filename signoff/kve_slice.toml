@@ -83,3 +83,16 @@ reason = "a DLLx1 lockup latch ends each scan segment, so that the next segment 
 what = "unread_input"
 names = ["req_length[4]", "test_mode"]
 reason = "lengths of 1 to 16 are kept as their low four bits less one, and the slice has no test-mode logic because the top holds its reset released"
+
+# OUTLINE
+# The outline is frozen with the RTL (specification, Floorplan, and the README's RTL freeze), so the die stands
+# here as goals until the locked limits take it.
+[[goal]]
+figure = "die_width_um"
+min = 113.453
+max = 113.455
+
+[[goal]]
+figure = "die_height_um"
+min = 170.639
+max = 170.641
