@@ -42,3 +42,10 @@ r13,boreray_kve,8541f53,signoff,42276,48613,4.0,89.2,,,-21.6,,,7555.7,r13_top_re
 r13b,boreray_kve,8541f53,route,42276,48682,3.3,89.2,64.2,0.0,11.2,0,0,7550.4,r13_top_rebuilt.rst
 r13b,boreray_kve,8541f53,signoff,42276,48682,3.3,89.2,,,-1.3,,,7550.4,r13_top_rebuilt.rst
 r14,kve_slice,99324df,signoff,19108,21773,0.1,57.6,210.0,0.0,11.2,,0,3707.2,r14_slice_signoff_pass.rst
+r15,kve_slice,dfa7a53,signoff,19108,21773,0.1,57.6,210.0,0.0,11.2,,0,3707.2,r15_top_eco_and_whole_run.rst
+r15,boreray_kve,dfa7a53,eco,42276,48684,3.3,89.2,64.2,0.0,11.2,0,0,7550.6,r15_top_eco_and_whole_run.rst
+r15,boreray_kve,dfa7a53,signoff,42276,48684,3.3,89.2,106.2,,10.5,,,7550.6,r15_top_eco_and_whole_run.rst
+r16,boreray_kve,da40eee,final,42425,48775,3.3,89.2,59.1,0.0,10.1,0,0,7528.3,r15_top_eco_and_whole_run.rst
+r16,boreray_kve,da40eee,signoff,42425,48775,3.3,89.2,76.7,,9.5,,0,7528.3,r15_top_eco_and_whole_run.rst
+r17,boreray_kve,5bad7b2,final,,49290,3.1,89.2,28.4,0.0,12.0,0,0,7578.5,r15_top_eco_and_whole_run.rst
+r17,boreray_kve,5bad7b2,signoff,,49290,3.1,89.2,28.6,,2.9,,,7578.5,r15_top_eco_and_whole_run.rst
