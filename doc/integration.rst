@@ -175,7 +175,7 @@ bump to cell, is held within 3% per rail at 1.25 times the highest of workload,
 scan-shift and BIST power. The package and bump supply are outside that
 budget.
 
-For analysis we use these macro powers:
+Analysis uses these macro powers:
 
 =====================  ========  =====  ==========
 macro                  power     count  total

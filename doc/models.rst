@@ -1,7 +1,7 @@
 boreray-kve protocol models
 ===========================
 
-We check two parts of the design in Murphi before their RTL exists: the
+Two parts of the design are checked in Murphi before their RTL exists: the
 messages between the hazard tracker, the slices and the mapping engine
 (``model/kve_tracker.m``), and the read-modify-write pipeline of one slice set,
 cycle by cycle (``model/kve_slice_pipe.m``). Both are checked with rumur, and
@@ -170,8 +170,8 @@ Tracker:
    Commands) makes the store's fill depend on ``FILL_ENABLE``, and with the bit
    clear a cached key keeps its old location, so a later retrieve hits and
    returns it. An update operation that only rewrites a cached key would
-   need a fourth ``req_kind`` value at the slice boundary. We chose the
-   simpler rule that a successful store fills whatever the bit says, and the
+   need a fourth ``req_kind`` value at the slice boundary. The simpler rule
+   was chosen instead: a successful store fills whatever the bit says, and the
    interface specification now states it. The model's constant
    ``STORES_ALWAYS_FILL`` holds that rule.
 #. The BIST drain also waits for every accepted entry in the parser, hasher

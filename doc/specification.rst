@@ -10,13 +10,13 @@ and the command units sit in a strip of top logic between them. The block runs
 at 900 MHz on ASAP7 and carries full scan, memory BIST and a TAP.
 
 What is seen at the ports and registers is specified in *boreray-kve
-interface*. This note describes how we build it: units, pipeline, memories,
+interface*. This note describes how it is built: units, pipeline, memories,
 clocks, test, floorplan, power and the budgets behind them.
 
 Levels and names
 ----------------
 
-We harden one partition and place it four times. The top is the block that is
+One partition is hardened and placed four times. The top is the block that is
 handed to chip integration.
 
 =========  ================  ================================
@@ -28,8 +28,8 @@ partition  ``kve_slice``     ``u_slice_0`` to ``u_slice_3``
 
 Both levels are timed in the modes ``func``, ``scan_shift``, ``scan_capture``
 and ``mbist`` and use the clock names ``clk``, ``ring_clk`` and ``tck``. The
-top parameter ``IN_FLIGHT`` sets the number of hazard tracker entries. We set
-it to 34, the smallest value above the floor derived under Budgets that the
+top parameter ``IN_FLIGHT`` sets the number of hazard tracker entries. It is
+set to 34, the smallest value above the floor derived under Budgets that the
 workload run showed to meet the intake rate with an entry to spare. Tags are 6 bits wide, so every
 allowed value fits. The top also has the parameters ``RING_NODE_ID`` and
 ``JEDEC_ID``, which chip integration sets.
@@ -69,8 +69,8 @@ Retrieve hit pipeline
 ---------------------
 
 A retrieve or exist that hits passes 13 register stages, counted from the
-capture of beat 3, against a bound of 16. We keep the three spare stages for
-timing repair rather than for features.
+capture of beat 3, against a bound of 16. The three spare stages are kept
+for timing repair rather than for features.
 
 =====  ==========  ===================================================
 stage  unit        work
@@ -223,9 +223,9 @@ list contexts   ``fakeram7_128x64``    1 at the top  four words per context, 32 
 
 All are single port and sit behind the ``kve_sram_*`` wrappers, which also
 hold the BIST collar. No logic relies on read data after the cycle that
-follows the read. The two top macros ship no model, so we write behavioral
-models for all three macro types, with writes that replace the word rather
-than OR into it.
+follows the read. The two top macros ship no model, so behavioral models
+are written for all three macro types, with writes that replace the word
+rather than OR into it.
 
 A meta word holds four 32-bit way fields, way ``w`` in bits ``32w+31:32w``.
 Within a field:
@@ -445,7 +445,7 @@ Resets
 The resets are ``rst_n`` (core), ``ring_rst_n`` (ring) and ``trst_n`` (TAP),
 all active low. Their minimum lengths and what each one alone does to work in
 progress are specified in *boreray-kve interface*, section Resets. This
-section says how we build that.
+section says how that is built.
 
 ``rst_n``
    A reset synchronizer on ``clk`` (two of the kit's asynchronous-reset
@@ -608,7 +608,7 @@ the north and south pairs. They sit ``R0`` (north-west), ``MY`` (north-east),
 strip and all four pin clusters face the die centre. The channel between the
 two slices of a pair is 10 um wide.
 
-West to east along the strip we place the parser, completion builder and list
+West to east along the strip sit the parser, completion builder and list
 iterator, then the hasher and tracker, the dispatch crossbar at the centre,
 and the staging SRAM with the mapping interface in the east half. Both top
 SRAMs stand against a long edge of the strip, off the main east-west flow,
@@ -618,7 +618,7 @@ synchronizers sit at the centre of the strip's south side, next to the channel
 that carries the south-edge pins.
 
 The strip's height is set by the nets that cross its busiest cut, next to the
-crossbar, which we count at about 1,250. Horizontal wiring runs on M2, M4 and
+crossbar, counted at about 1,250. Horizontal wiring runs on M2, M4 and
 M6:
 
 =====  =========================  ==============
@@ -629,8 +629,8 @@ M4     0.048 um                   20.8
 M6     0.064 um                   15.6
 =====  =========================  ==============
 
-We leave M2 to cell pin access and local nets, and take half of the M4 and
-M6 tracks for long nets, because the rest goes to local wiring, via access and
+M2 is left to cell pin access and local nets, and half of the M4 and M6
+tracks serve long nets, because the rest goes to local wiring, via access and
 the grid. That gives 0.5 x (20.8 + 15.6) = 18.2 nets per um of height, and
 1,250 / 18.2 = 69 um, so the strip is 70 um tall (260 rows, 70.2 um).
 Beside the staging SRAM (46.8 um tall) only 23.4 um keep M4, and the cut
@@ -647,7 +647,7 @@ registers in a column at its west end. At 30 x 20 um the test fence's rows
 overflowed east-west, and at 40 x 30 um it still crowded the crossbar's wires,
 so it runs 60 um along the strip's south edge and 20 um into it. With the fences the units fall into
 the plan's order, at a cost of 42 ps and 120 tracks of overflow (run 5),
-against 2 tracks without them (run 4). We keep the plan's order, with run 4
+against 2 tracks without them (run 4). The plan's order is kept, with run 4
 as the fallback. With the slices' channels left without rows the top routes
 globally with no overflow and in detail with no violation (runs 11 to 16),
 and the slice does too, so the outline is frozen.
@@ -691,7 +691,7 @@ top         M1 and M2 rails and M5 and M6 straps in the strip and channels, M7 s
 
 Static IR drop must stay within 3% per rail at 1.25 times the highest of the
 workload, scan-shift and parallel-BIST power. The slice and top drops add, so
-we share the 3% out as 0.5% in the slice and 2.5% at the top, because the top
+the 3% is shared out as 0.5% in the slice and 2.5% at the top, because the top
 mesh carries the current of all four slices. Sign-off measures the drop at
 workload power, so its limits are 0.5 / 1.25 = 0.4% and 2.5 / 1.25 = 2.0%. A
 project script scales the measured drop by the ratio of scan-shift power and
@@ -722,7 +722,7 @@ The cycle at 900 MHz is 1111 ps. Setup uncertainty takes 30 ps, leaving
 for logic and wire, including clock-to-output and setup of the flops.
 
 The SRAM clock-to-output time is 218 ps in the typical-only views, and
-sign-off adds 10%, so we budget 240 ps. The stage-8 read path then leaves
+sign-off adds 10%, so the budget is 240 ps. The stage-8 read path then leaves
 about 790 ps to bring the 640 read bits to their stage-9 flops, which is why
 each way's compare sits at its SRAM's pin edge. SRAM figures are estimates
 until a view with corners exists.
@@ -791,7 +791,7 @@ IN_FLIGHT   cycles per command
 36          4.000
 ==========  ======================
 
-We set ``IN_FLIGHT`` to 34, the smallest value that meets the target with one
+``IN_FLIGHT`` is 34, the smallest value that meets the target with one
 entry to spare for arbitration. The requirements accept 24 to 40, and values
 below 33 miss the throughput target at the assumed latency.
 

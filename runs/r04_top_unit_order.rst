@@ -83,7 +83,7 @@ test logic, dispatch, staging SRAM and mapping interface.
      - 104%, by the tracker
 
 The order costs 42 ps and about 118 tracks of overflow against run 4, all
-east-west, and no part of the die is above 100%. We keep the plan's order,
+east-west, and no part of the die is above 100%. The plan's order is kept,
 because it puts the clock entry, the test logic and the crossbar at the
 centre. Run 4 is the fallback if detailed routing does not clear the
 overflow.

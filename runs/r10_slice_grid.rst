@@ -2,7 +2,7 @@ Run 10: a denser M5 grid, and power and drop measured
 =====================================================
 
 Run 9 could not measure power or static drop, because the sign-off workload
-failed on the RTL's throughput. We estimated the drop ourselves instead
+failed on the RTL's throughput. The drop was estimated outside sign-off instead
 (``make ir-slice``), with every input toggling at 10% of the clock and the
 supplies fed at the M6 pins, as sign-off feeds them. At 42.7 mW the worst
 drop was 0.48% on VDD and 0.49% on VSS, over the slice's limit of 0.4%. The

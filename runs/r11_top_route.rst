@@ -49,13 +49,13 @@ centre. Each change below was judged at global route on the same netlist.
      - 0.15 / 0.25
      - none
 
-We keep the strip and the die (236.9 x 411.5 um) and stretch the test box to
-60 x 20 um along the strip's south edge. The east-west layers M2, M4 and M6
-keep 85% of their tracks at global route, the vertical ones 75%. The
-placement then met setup by 115.3 ps. After the clock tree, global route
-ends with no overflow. The repair that follows and its incremental route
-leave 3 tracks over, vertical, at the north edge of the test box, which
-detailed routing clears.
+Run 11 keeps the strip and the die (236.9 x 411.5 um) and stretches the test
+box to 60 x 20 um along the strip's south edge. The east-west layers M2, M4
+and M6 keep 85% of their tracks at global route, the vertical ones 75%. The
+placement then met setup by 115.3 ps. After the clock tree, global route ends
+with no overflow. The repair that follows and its incremental route leave 3
+tracks over, vertical, at the north edge of the test box, which detailed
+routing clears.
 
 Clock tree
 ----------
