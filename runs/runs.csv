@@ -49,3 +49,5 @@ r16,boreray_kve,da40eee,final,42425,48775,3.3,89.2,59.1,0.0,10.1,0,0,7528.3,r15_
 r16,boreray_kve,da40eee,signoff,42425,48775,3.3,89.2,76.7,,9.5,,0,7528.3,r15_top_eco_and_whole_run.rst
 r17,boreray_kve,5bad7b2,final,,49290,3.1,89.2,28.4,0.0,12.0,0,0,7578.5,r15_top_eco_and_whole_run.rst
 r17,boreray_kve,5bad7b2,signoff,,49290,3.1,89.2,28.6,,2.9,,,7578.5,r15_top_eco_and_whole_run.rst
+r18,kve_slice,67e9a0a,signoff,19108,21773,0.1,57.6,210.0,0.0,11.2,0,0,3707.2,r18_clean_signoff.rst
+r18,boreray_kve,67e9a0a,signoff,42573,49290,3.1,89.2,28.6,0.0,2.9,0,0,7578.5,r18_clean_signoff.rst
