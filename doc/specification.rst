@@ -747,14 +747,14 @@ per entry, because every entry keeps its own CID, state, location and a
 dependency vector of ``IN_FLIGHT`` bits, and storage flops carry enable
 multiplexers rather than clock gates.
 
-================  ==============  ========================
-level             plan estimate   first placement
-================  ==============  ========================
-slice             25,000          20,919 (run 1)
-top               18,000          44,299 (run 3)
-unique            43,000          65,218
-placed in all     118,000         127,975
-================  ==============  ========================
+================  ==============  ========================  ==================================
+level             plan estimate   first placement           frozen RTL, synthesis (run 18)
+================  ==============  ========================  ==================================
+slice             25,000          20,919 (run 1)            19,102 logic cells
+top               18,000          44,299 (run 3)            42,559 logic cells
+unique            43,000          65,218                    61,661
+in all levels     118,000         127,975                   118,967
+================  ==============  ========================  ==================================
 
 The top is the level that grew. ``IN_FLIGHT`` was to be set within its range
 to bring the top nearest 18,000 cells, and with the top well above that it
