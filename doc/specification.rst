@@ -457,8 +457,9 @@ section says how that is built.
    makes the node refuse writes.
 
 ``ring_rst_n``
-   A synchronizer on ``ring_clk``, also forced inactive in test mode, resets
-   the ring node and the mirror. It clears the node's write request but not
+   A synchronizer on ``ring_clk``, built as the core's (it asserts at once and
+   releases on the second ``ring_clk`` edge), also forced inactive in test
+   mode, resets the ring node and the mirror. It clears the node's write request but not
    the held write, so a write that the core has already seen is applied
    whole, and one it has not seen is dropped.
 

@@ -802,6 +802,7 @@ package kve_env_pkg;
       ordering_retire_race();
       ordering_fill_race();
       ordering_two_fills();
+      ordering_victim_ways();
       ordering_refill();
     endtask
 
@@ -1116,6 +1117,76 @@ package kve_env_pkg;
         expect_lookup(all[5 * i + 2], 0);
       end
       kve_log::note($sformatf("fill race: the lookup of the victim hit in %0d of %0d offsets", tally["victim hits"], groups));
+    endtask
+
+    // The fill race again in slice 0, the slice level of the bench, with the
+    // victim aged into each way in turn and the lookup 1 to 3 cycles behind
+    // the fill, where its read misses the fill's write and only the forwarding
+    // can drop the stale hit
+    task ordering_victim_ways();
+      kv_key all[$];
+      kv_key g[$];
+      kv_entry a;
+      kv_entry c;
+      longint t_response;
+      int victim;
+      int first_touched;
+      int offset;
+      int groups;
+      int t;
+      kve_log::phase = "ordering/victim-ways";
+      core_reset_pulse();
+      sb.predict_all = 0;
+      groups = 16;
+      for (int i = 0; i < groups; i++) begin
+        void'(take_group(5, g, 0));
+        foreach (g[j]) begin
+          all.push_back(g[j]);
+          preload(g[j]);
+        end
+      end
+      fill_sets(all, 5, 0, groups, 1, 4);
+
+      // keys 1 to 4 sit in ways 0 to 3, and hits on the other three leave the victim oldest
+      for (int i = 0; i < groups; i++) begin
+        victim = 1 + i % 4;
+        for (int k = 1; k <= 4; k++) begin
+          if (k != victim) begin
+            expect_lookup(all[5 * i + k], 1);
+          end
+        end
+      end
+
+      for (int i = 0; i < groups; i++) begin
+        victim = 1 + i % 4;
+        first_touched = (victim == 1) ? 2 : 1;
+        offset = i / 4 - 1;
+        a = entry(OP_RETRIEVE, all[5 * i]);
+        a.force_latency = 60;
+        a.predict = 0;
+        send(a);
+        t = 0;
+        while (!a.request_seen && t < 2000) begin
+          @(core_tick);
+          t++;
+        end
+        t_response = a.request_cycle + 60;
+        c = entry((i % 3 == 0) ? OP_EXIST : OP_RETRIEVE, all[5 * i + victim]);
+        c.start_cycle = t_response + offset - 3;
+        send(c);
+        wait_entry(a);
+        wait_entry(c);
+        wait_quiet();
+        tick(32);
+
+        // whichever came first, the victim is cached again and the next oldest key is gone
+        for (int k = 0; k <= 4; k++) begin
+          if (k != first_touched) begin
+            expect_lookup(all[5 * i + k], 1);
+          end
+        end
+        expect_lookup(all[5 * i + first_touched], 0);
+      end
     endtask
 
     // Two fills into one set, their responses 0 to 5 cycles apart, into full,
@@ -1618,6 +1689,7 @@ package kve_env_pkg;
       bit [31:0] data;
       bit ok;
       longint released;
+      longint first_taken;
       f = frame7(1, REG_SCRATCH, $urandom);
       ring.txq.push_back(f);
       while (ring_rst_level !== 1'b1) begin
@@ -1628,14 +1700,23 @@ package kve_env_pkg;
         @(ring_tick);
       end
       ring.forget(f);
-      if (f.start_cycle != ring.check_from - 6) begin
-        kve_log::note($sformatf("ring frame after release started at ring cycle %0d, release at %0d", f.start_cycle, ring.check_from - 6));
+      released = ring.check_from - 6;
+      if (f.start_cycle != released) begin
+        kve_log::note($sformatf("ring frame after release started at ring cycle %0d, release at %0d", f.start_cycle, released));
+      end
+
+      // The ring synchronizer releases on the second ring_clk edge, as the core
+      // one does, so bytes on the first two edges are lost and the first byte
+      // taken leaves two ring cycles after it arrives
+      first_taken = (f.start_cycle > released + 3) ? f.start_cycle : released + 3;
+      if (ring.first_out != first_taken + 2) begin
+        kve_log::error($sformatf("first ring_out frame byte after ring_rst_n at ring cycle %0d, expected %0d for a frame sent from %0d (release at %0d, %s)",
+                                 ring.first_out, first_taken + 2, f.start_cycle, released, what));
       end
       if (f.answered() && f.data() != value && f.data() != 0) begin
         kve_log::error($sformatf("ring read in the first cycle after ring_rst_n returned %08h, expected %08h or 0 (%s)", f.data(), value, what));
       end
       kve_log::note($sformatf("ring read in the first cycle after release: %s", f.answered() ? "answered" : "not answered"));
-      released = ring.check_from - 6;
       ring_tick_wait(8);
       ring_read(REG_SCRATCH, data, ok);
       if (ok && data != value && data != 0) begin

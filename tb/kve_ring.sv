@@ -71,6 +71,7 @@ package kve_ring_pkg;
 
     longint cycle;
     longint check_from;
+    longint first_out;
     bit rx_on;
     bit [7:0] rx[$];
     ring_frame rx_owner;
@@ -79,6 +80,7 @@ package kve_ring_pkg;
     function new();
       cycle = 0;
       check_from = 1 << 30;
+      first_out = -1;
       sending = null;
       position = 0;
       idle_left = 0;
@@ -158,6 +160,9 @@ package kve_ring_pkg;
       checking = (cycle - 2 >= check_from);
       if (checking && out_frame !== expect_frame) begin
         kve_log::error($sformatf("ring_out_frame %b two ring cycles after ring_in_frame %b (ring cycle %0d)", out_frame, expect_frame, cycle));
+      end
+      if (out_frame === 1'b1 && first_out < 0) begin
+        first_out = cycle;
       end
       if (out_frame === 1'b1) begin
         if (checking && $isunknown(out_data)) begin
@@ -262,6 +267,7 @@ package kve_ring_pkg;
 
     function void ring_release(int settle);
       check_from = cycle + settle;
+      first_out = -1;
     endfunction
   endclass
 
