@@ -112,3 +112,46 @@ Thin margins and weaknesses that this run shows:
 * Sign-off's own clock skew figure for the top is 90.5 ps, under the 100 ps
   target; the own check, which counts only registers that clk reaches in
   each mode, reads 41.7 ps in func and 56.9 ps in the scan modes.
+
+Run 19: the bench against the surviving mutants
+-----------------------------------------------
+
+Run 18's mutation check left six of the top's mutants alive (5, 23, 25 and
+29 of the 30 drawn, 92 and 103 of the 20 control ones). Each was read
+against the RTL and the sign-off's mutated netlist:
+
+* 5, the forwarding term ``read_hit[w] & ~replaced[w]`` with the term stuck
+  at 1, acts on way 2 only, and the fill race of the ordering run always
+  evicted way 0. The run now repeats the race in slice 0 with the victim
+  aged into each way and the lookup swept over four offsets, and checks the
+  set afterwards. Caught: the victim hits with the location of the key that
+  evicted it.
+* 25, the ring synchronizer's first stage without reset, releases the ring
+  node one ``ring_clk`` edge early. The resets run now checks that the
+  first ``ring_out`` frame byte after a release leaves two ring cycles after
+  the first byte taken on the second edge. Caught, in both reset cases.
+* 23 inverts bit 30 of the CRC for every key. That bit feeds only the
+  tracker's signature, which is compared only with another signature made
+  the same way, so every match and every completion is unchanged.
+* 29 writes an entry's CID whenever the allocation pointer names it, with or
+  without an allocation. The pointer names a free entry in that cycle, the
+  allocation rewrites the CID, and the CID is read only for valid entries,
+  so nothing changes at the ports.
+* 103 lets the mapping interface's result flag take one response in the
+  first cycle of a reset. Every reader of the flag is held in reset at that
+  edge or gated by a state that the reset has cleared, and a core reset lasts
+  two edges or more, so nothing changes while ``test_mode`` is static.
+* 92 holds bit 13 of the high half of the ring's hit counter at 0, which
+  shows after 2^29 hits, far beyond a bench run.
+
+These four arguments are written only; no proof was run. The slice's one
+survivor, 8, inverts bit 7 of the meta sweep's address register: the sweep
+then writes the same 256 words in another order.
+
+Run 19 reran the bench, gate-level, coverage and mutant checks of both
+levels on the bench of commit 4e754c7 and the layouts of run 18::
+
+    kve_slice:   PASS bench 15 of 15, gatesim 24 of 24, coverage 3 of 3, mutants 2 of 2
+                 all 29 of 30 caught, control 20 of 20 (1 set aside)
+    boreray_kve: PASS bench 17 of 17, gatesim 24 of 24, coverage 3 of 3, mutants 2 of 2
+                 all 28 of 30 caught, control 18 of 20 (1 proved equivalent)
