@@ -73,8 +73,9 @@ TOP_STAGES = $(TOP_FLOW) $(TREE_SETTINGS) HOLD_MARGIN=5 $(ROUTE_SETTINGS) \
 # The ECO on the routed top times the ring inputs at the fast corner in the
 # scan-shift mode, and pads each end under 40 ps of hold slack: sign-off
 # reads the ring's clock about 20 ps later than the router there (run 13b).
+# The ring node's other registers get 15 ps.
 TOP_ECO = $(TOP_STAGES) CORNERS=fast SDC=constraints/boreray_kve.scan_shift.sdc FLOW_SDC= \
-  ECO_HOLD_TARGET=40 ECO_BUFFER_DELAY=12 ECO_BUFFER=BUFx2_ASAP7_75t_R
+  ECO_HOLD_TARGET=40 ECO_RING_TARGET=15 ECO_BUFFER_DELAY=12 ECO_BUFFER=BUFx2_ASAP7_75t_R
 
 .PHONY: all clean \
   synth-slice floorplan-slice gpl-slice place-slice equiv-slice views-slice \

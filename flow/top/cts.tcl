@@ -135,10 +135,14 @@ foreach pin $slice_pins {
 
 # RING CLOCK IN THE SCAN MODES
 # The mux's clk input gets a driver of its own beside the mux, delayed below
-# so that the ring registers land on the core's mean in the scan modes.
+# so that the ring registers land on the core's mean in the scan modes. It
+# taps the trunk at its south end, next to the ring node: from the centre,
+# the 200 um wire back down the channel read 189 ps of slew at SS and about
+# 30 ps more delay at sign-off than in the router (runs 18 and 20), which
+# left the core-to-ring hold at +3 ps in the scan modes.
 set mux_net [add_clock_net ring_scan_clock]
 lassign [$mux_pin getAvgXY] found mux_x mux_y
-set mux_driver [add_buffer $tree_master ring_scan_clock_driver $centre $mux_net \
+set mux_driver [add_buffer $tree_master ring_scan_clock_driver $trunk $mux_net \
   [expr {$mux_x / double($dbu)}] [expr {$mux_y / double($dbu)}]]
 $mux_pin connect $mux_net
 

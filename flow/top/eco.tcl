@@ -1,4 +1,4 @@
-# ECO ON THE ROUTED TOP: HOLD AT THE RING INPUTS IN THE SCAN MODES
+# ECO ON THE ROUTED TOP: HOLD AT THE RING NODE IN THE SCAN MODES
 #
 # In the scan modes the ring's registers take clk through the ring's own
 # delay chain and clock mux, so they clock later than the core registers
@@ -8,11 +8,14 @@
 # misses hold there by about 1 ps (run 13b). This stage reads the routed
 # top at the fast corner under the scan-shift constraints, and puts delay
 # buffers in front of each ring input register whose hold slack is under
-# ECO_HOLD_TARGET, enough to reach it. Only the new buffers move; the
-# touched nets are routed again, and every other wire stays.
+# ECO_HOLD_TARGET, enough to reach it, and in front of each data or scan
+# input of the ring node's other registers under ECO_RING_TARGET. Only the
+# new buffers move; the touched nets are routed again, and every other wire
+# stays.
 #
 # Settings: CORNERS (fast alone), SDC (the scan-shift mode), ECO_HOLD_TARGET
-# and ECO_BUFFER_DELAY in ps, ECO_BUFFER (the cell).
+# (ring inputs) and ECO_RING_TARGET (the ring node's other registers) and
+# ECO_BUFFER_DELAY in ps, ECO_BUFFER (the cell).
 set ::clock_tree_built 1
 source flow/common.tcl
 set_propagated_clock [all_clocks]
@@ -31,6 +34,7 @@ set report [open $::env(REPORTS)/eco_changes.txt w]
 puts $report "# ring input ends under $target ps of hold slack at $::env(CORNERS), $::env(SDC)"
 puts $report "# end, slack before (ps), buffers added"
 set plan {}
+set planned [dict create]
 foreach port [get_ports {ring_in_data* ring_in_frame}] {
   foreach pin [get_fanout -from $port -endpoints_only] {
     set slack [get_property $pin slack_min]
@@ -40,9 +44,34 @@ foreach port [get_ports {ring_in_data* ring_in_frame}] {
     set count 0
     if {$slack < $target} {
       set count [expr {int(ceil(($target - $slack) / double($step)))}]
-      lappend plan [get_full_name $pin] $count
+      lappend plan [get_full_name $pin] $count $target
     }
+    dict set planned [get_full_name $pin] 1
     puts $report [format "%s %.1f %d" [get_full_name $pin] $slack $count]
+  }
+}
+
+# The ring node's other registers take data from the core's. In the scan
+# modes the ring's clock reaches them about 10 ps after the core's mean, and
+# sign-off read +2.9 ps of hold there (run 18). Each of them under
+# ECO_RING_TARGET gets delay up to it, from whatever start.
+set ring_target $::env(ECO_RING_TARGET)
+puts $report "# other ring node ends under $ring_target ps of hold slack"
+foreach ring_cell [get_cells {u_ring.u_node.*}] {
+  foreach pin_name {D SI} {
+    set pin [get_pins -quiet "[get_full_name $ring_cell]/$pin_name"]
+    if {$pin eq ""} {
+      continue
+    }
+    set name [get_full_name $pin]
+    set slack [get_property $pin slack_min]
+    if {[dict exists $planned $name] || $slack eq "" || $slack eq "INF" || $slack >= $ring_target} {
+      continue
+    }
+    dict set planned $name 1
+    set count [expr {int(ceil(($ring_target - $slack) / double($step)))}]
+    lappend plan $name $count $ring_target
+    puts $report [format "%s %.1f %d" $name $slack $count]
   }
 }
 
@@ -58,7 +87,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 set touched {}
 set serial 0
-foreach {pin count} $plan {
+foreach {pin count end_target} $plan {
   set iterm [$block findITerm $pin]
   if {$iterm eq "NULL"} {
     error "no pin $pin in the database"
@@ -98,10 +127,10 @@ write_db $::env(RESULTS)/eco.odb
 # less one buffer's delay, or the stage fails.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 set report [open $::env(REPORTS)/eco_changes.txt a]
-foreach {pin count} $plan {
+foreach {pin count end_target} $plan {
   set slack [get_property [get_pins $pin] slack_min]
   puts $report [format "after: %s %.1f" $pin $slack]
-  if {$slack < $target - $step} {
+  if {$slack < $end_target - $step} {
     close $report
     error "hold at $pin is $slack ps after the ECO"
   }
