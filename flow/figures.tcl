@@ -18,7 +18,7 @@ proc report_stage {stage} {
     if {[string match *_SL $name]} {
       incr slvt
     }
-    if {[string match hold* [$inst getName]]} {
+    if {[regexp {^(eco_)?hold_?[0-9]+$} [$inst getName]]} {
       set hold_area [expr {$hold_area + $area}]
     }
     set cell_area [expr {$cell_area + $area}]

@@ -90,8 +90,9 @@ for instance, master in components:
     cell_area += area
     if master.endswith("_SL"):
         slvt += 1
-    # The timing repair names every buffer that it adds for hold hold<N>.
-    if re.match(r"hold\d+$", instance):
+    # The timing repair names every buffer that it adds for hold hold<N>, and
+    # the top's ECO stage its own eco_hold_<N>.
+    if re.match(r"(eco_)?hold_?\d+$", instance):
         hold_area += area
         hold_count += 1
 
