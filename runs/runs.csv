@@ -51,3 +51,7 @@ r17,boreray_kve,5bad7b2,final,,49290,3.1,89.2,28.4,0.0,12.0,0,0,7578.5,r15_top_e
 r17,boreray_kve,5bad7b2,signoff,,49290,3.1,89.2,28.6,,2.9,,,7578.5,r15_top_eco_and_whole_run.rst
 r18,kve_slice,67e9a0a,signoff,19108,21773,0.1,57.6,210.0,0.0,11.2,0,0,3707.2,r18_clean_signoff.rst
 r18,boreray_kve,67e9a0a,signoff,42573,49290,3.1,89.2,28.6,0.0,2.9,0,0,7578.5,r18_clean_signoff.rst
+r20,boreray_kve,82dd25d,final,42573,48776,3.3,89.2,43.8,0.0,12.6,0,0,7539.3,r20_ring_scan_clock.rst
+r20,boreray_kve,82dd25d,signoff,42573,48776,3.3,89.2,46.0,,12.0,,,7539.3,r20_ring_scan_clock.rst
+r21,kve_slice,2a77ad3,signoff,19108,21773,0.1,57.6,210.0,0.0,11.2,0,0,3707.2,r21_clean_signoff.rst
+r21,boreray_kve,2a77ad3,signoff,42573,48776,3.3,89.2,46.0,0.0,12.0,0,0,7539.3,r21_clean_signoff.rst

@@ -1,19 +1,19 @@
 name,figure,value
 boreray_kve,bench_cycles_per_command,4
 boreray_kve,bench_hit_latency_cycles,13
-boreray_kve,cell_area_um2,7578.54
+boreray_kve,cell_area_um2,7539.29
 boreray_kve,core_area_um2,57054.5
 boreray_kve,die_area_um2,97478.8
 boreray_kve,excepted_endpoints,1828
 boreray_kve,exceptions,21
-boreray_kve,hold_slack_ns,0.002948
+boreray_kve,hold_slack_ns,0.011959
 boreray_kve,max_delays_ns,35.111
 boreray_kve,period_ns,1.111
-boreray_kve,power_mw,152.624
-boreray_kve,setup_slack_ns,0.028582
+boreray_kve,power_mw,152.661
+boreray_kve,setup_slack_ns,0.045952
 boreray_kve,synth_cells,42573
 boreray_kve,timed_endpoints,100021
-boreray_kve,wire_length_um,495091
+boreray_kve,wire_length_um,494928
 kve_slice,bench_cycles_per_command,4
 kve_slice,bench_hit_latency_cycles,13
 kve_slice,cell_area_um2,3707.18
