@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 36000
+cells = 43000
 
 [limits]
 ir_drop_pct = 2.0
@@ -121,3 +121,10 @@ max = 4.0
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 16
+
+# OUTLINE
+# Frozen with the RTL: four slices two by two around a 70 um strip, 236.898 x 411.48 um.
+[[goal]]
+figure = "die_area_um2"
+min = 97300.0
+max = 97700.0

@@ -204,8 +204,8 @@ sources.VSS = [
 ]
 
 # OUTLINE
-# The outline is frozen with the RTL (specification, Floorplan, and the README's RTL freeze), so the die stands
-# here as goals until the locked limits take it.
+# The locked limits hold the frozen outline's area. Its width and height stand here as well, so that a
+# change of aspect at the same area is seen too.
 [[goal]]
 figure = "die_width_um"
 min = 236.897

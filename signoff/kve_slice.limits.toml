@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 50000
+cells = 19000
 
 [limits]
 ir_drop_pct = 0.4
@@ -28,3 +28,10 @@ uncertainty_ns = [0.008, 0.030]
 
 [power]
 macro_mw.fakeram_256x128 = 1.6
+
+# OUTLINE
+# Frozen with the RTL: 113.454 x 170.64 um at 56% utilization.
+[[goal]]
+figure = "die_area_um2"
+min = 19300.0
+max = 19400.0

@@ -85,8 +85,8 @@ names = ["req_length[4]", "test_mode"]
 reason = "lengths of 1 to 16 are kept as their low four bits less one, and the slice has no test-mode logic because the top holds its reset released"
 
 # OUTLINE
-# The outline is frozen with the RTL (specification, Floorplan, and the README's RTL freeze), so the die stands
-# here as goals until the locked limits take it.
+# The locked limits hold the frozen outline's area. Its width and height stand here as well, so that a
+# change of aspect at the same area is seen too.
 [[goal]]
 figure = "die_width_um"
 min = 113.453
