@@ -110,11 +110,16 @@ Ports
      - 8, 1
      - ``ring_clk``
      - ring bytes to the next node
-   * - ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``
-     - in, in, in, out, in
+   * - ``tck``, ``tms``, ``tdi``, ``tdo``
+     - in, in, in, out
      - 1
      - ``tck``
      - IEEE 1149.1 test access port, 50 MHz at most
+   * - ``trst_n``
+     - in
+     - 1
+     - async
+     - TAP reset, active low
    * - ``test_mode``
      - in
      - 1
@@ -549,33 +554,57 @@ IDCODE layout follows *Automated Identification Register Auditing across
 Multi-Die Chiplet Assemblies*, section Electronic Chip Identifier Bitfield
 Layout, and the private registers sit behind their own instructions as in
 *Automated Boundary Scan Test Vectors for Multi Site Register Verification*,
-section Instruction Decoders and Shadow Latches. TDI and TMS are sampled on the rising edge of
-``tck``. Capture and shift happen on the rising edge, update on the falling
-edge, and ``tdo`` changes on the falling edge. ``tdo`` is driven low when no
-register is being shifted. The instruction register is 4 bits and captures
-``0b0001``. Test-Logic-Reset selects ``IDCODE``.
+section Instruction Decoders and Shadow Latches. The TAP runs on ``tck`` alone
+and is reset by ``trst_n``, never by ``rst_n``.
+
+TMS and TDI are sampled on the rising edge of ``tck``. Capture and shift happen
+on the rising edge, update on the falling edge, and ``tdo`` changes on the
+falling edge. Every register shifts least significant bit first. TDI enters at
+the top bit of the selected register, and ``tdo`` shows bit 0, so the captured
+bit 0 is on ``tdo`` from the first falling edge in Shift-IR or Shift-DR. In
+every other state ``tdo`` is driven low, not left floating.
+
+The instruction register is 4 bits long. Capture-IR loads ``0b0001``, and the
+shifted code takes effect at the falling edge in Update-IR. ``trst_n`` and every
+falling edge in Test-Logic-Reset select ``IDCODE``.
 
 .. list-table:: Instructions
    :header-rows: 1
 
    * - code
-     - name
-     - data register
+     - instruction
+     - length
+     - Capture-DR loads
+     - Update-DR
    * - ``0x1``
      - ``IDCODE``
-     - 32-bit identification
+     - 32
+     - the identification code
+     - no effect
    * - ``0x8``
      - ``MBIST_CTRL``
-     - 1 bit; updating a 1 requests a BIST run
+     - 1
+     - the pending request
+     - a 1 requests a BIST run, a 0 has no effect
    * - ``0x9``
      - ``MBIST_STATUS``
-     - 32 bits, read only
+     - 32
+     - the TAP's copy of the BIST status
+     - no effect
    * - ``0xA``
      - ``SCAN_CFG``
-     - 2 bits
-   * - ``0xF`` and all others
+     - 2
+     - the stored value
+     - stores bits 1:0
+   * - all other codes, ``0x0`` and ``0xF`` included
      - ``BYPASS``
-     - 1 bit, captures 0
+     - 1
+     - 0
+     - no effect
+
+The block has no boundary register, so it has no ``EXTEST``, ``SAMPLE`` or
+``PRELOAD``, and ``0x0`` selects ``BYPASS`` like every unused code. Bits shifted
+into ``IDCODE`` and ``MBIST_STATUS`` are dropped.
 
 .. list-table:: IDCODE
    :header-rows: 1
@@ -591,50 +620,186 @@ register is being shifted. The instruction register is 4 bits and captures
      - ``0x4B56``
    * - 11:1
      - manufacturer
-     - parameter ``JEDEC_ID``, set by chip integration
+     - parameter ``JEDEC_ID`` of ``boreray_kve``, default ``0x000``
    * - 0
      - fixed
      - 1
+
+``JEDEC_ID`` is set when the top is built. Its default is no valid
+manufacturer code, and with it ``IDCODE`` reads ``0x14B56001``, so chip
+integration must give the chip's own code.
+
+.. list-table:: MBIST_CTRL
+   :header-rows: 1
+
+   * - bit
+     - field
+     - capture
+     - update
+   * - 0
+     - ``REQUEST``
+     - 1 while a request waits for the core's acknowledge, else 0
+     - 1 raises the request, 0 leaves it as it is
+
+The request is a level that the TAP holds from the falling edge in Update-DR
+until the core's acknowledge has passed a two-flop synchronizer on ``tck``,
+which takes a few ``tck`` cycles while the core is out of reset. The core
+samples the request through its own two-flop synchronizer, acknowledges every
+request it sees, and starts a run only for a request that rises while its
+sequencer is idle and out of reset. A request written while a run drains or
+runs, or while the core is held in reset, is acknowledged and dropped.
+``MBIST_CTRL`` reads 1 for as long as the core stays in reset. An Update-DR
+that comes while the TAP still sees the previous acknowledge, up to six ``tck``
+cycles after the previous request, does not raise the request at all. A 0
+cannot cancel a run, and only ``rst_n`` ends one. Whether a request was taken
+shows in ``DRAINING`` or ``RUNNING``.
 
 .. list-table:: MBIST_STATUS
    :header-rows: 1
 
    * - bits
      - field
+     - meaning
    * - 0
-     - ``DRAINING``: a run was requested and the core is emptying
+     - ``DRAINING``
+     - a request was taken and the core is emptying
    * - 1
      - ``RUNNING``
+     - March C- on every macro, then the meta sweep
    * - 2
-     - ``DONE``: the last run has finished
+     - ``DONE``
+     - the last run has finished
    * - 3
-     - ``PASS``: ``DONE`` and no macro failed
+     - ``PASS``
+     - ``DONE`` and no fail bit set
    * - 23:4
-     - fail bits of the slice macros, bit ``4 + 5s + m`` for slice ``s``,
-       macro ``m`` (ways 0 to 3, then meta)
+     - slice macro failed
+     - one bit per macro, ``4 + 5s + m`` for slice ``s`` and macro ``m``
+       (ways 0 to 3, then meta), see below
    * - 24
      - staging SRAM failed
+     - ``u_staging``, 64 words of 256 bits
    * - 25
      - list context SRAM failed
+     - ``u_list_contexts``, 128 words of 64 bits
    * - 31:26
      - zero
+     -
 
-``SCAN_CFG`` selects the scan chain arrangement: 0 for 16 chains, 1 for 4
-chains (chains ``4g`` to ``4g+3`` in series from ``scan_in[g]`` to
-``scan_out[g]``), 2 for one chain from ``scan_in[0]`` to ``scan_out[0]``, and 3
-acts as 0 but reads back as 3. Only ``trst_n`` resets it to 0, not a pass
-through Test-Logic-Reset. ``MBIST_CTRL`` captures the request that is still
-waiting to cross to the core.
+.. list-table:: Fail bits of the slice macros (256 words of 128 bits each)
+   :header-rows: 1
+   :stub-columns: 1
 
-A BIST request first drains the core. ``cmd_ready`` falls at once. The run
-starts when no accepted entry is anywhere in the pipeline, no error completion
-is pending, the tracker is empty, every list has completed and no mapping
-request is outstanding. A partly received entry may stay in the parser. Every
-macro runs March C- in parallel, the meta sweep follows, and ``cmd_ready``
-rises again. The cache is empty afterwards. A request while a run drains or
-runs is ignored. ``DONE``, ``PASS`` and the fail bits clear when a new request
-is taken, and ``RUNNING`` covers the March run and the meta sweep. The MBIST status reaches the TAP side within 16 ``tck``
-cycles of a change.
+   * - slice
+     - ``u_sram_way_0``
+     - ``u_sram_way_1``
+     - ``u_sram_way_2``
+     - ``u_sram_way_3``
+     - ``u_sram_meta``
+   * - ``u_slice_0``
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - ``u_slice_1``
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+   * - ``u_slice_2``
+     - 14
+     - 15
+     - 16
+     - 17
+     - 18
+   * - ``u_slice_3``
+     - 19
+     - 20
+     - 21
+     - 22
+     - 23
+
+Instance names are those below ``boreray_kve`` (``u_slice_2.u_sram_way_1`` sets
+bit 15). Each names the BIST collar, and the macro itself is its instance
+``u_macro``. A macro is tested over its own depth and every bit of its width.
+
+``DRAINING`` and ``RUNNING`` follow the core's sequencer. ``DONE``, ``PASS`` and
+the fail bits are cleared in the core cycle in which a request is taken, and by
+``rst_n``. Reading them does not clear them, nor does ``trst_n``. ``PASS`` and
+the fail bits are valid only with ``DONE``.
+
+The core offers the whole status word, held steady, on a four-phase handshake
+that it restarts after every acknowledge, and the TAP copies it on a rising
+edge of ``tck``. The 32 bits of a copy therefore come from one core cycle. A
+Capture-DR of ``MBIST_STATUS`` at least 16 ``tck`` cycles after a change in the
+core sees the change. ``trst_n`` clears the copy, and the next handshake
+refills it before an instruction scan can select ``MBIST_STATUS``. While
+``rst_n`` is low the core offers nothing, so the copy keeps the status from
+before the reset (or 0 after ``trst_n``), and the cleared status arrives once
+``rst_n`` has released.
+
+A BIST request first drains the core. ``cmd_ready`` falls within three core
+cycles of the core taking the request. The run starts when no accepted entry is
+anywhere in the pipeline, no error completion is pending, the tracker is empty,
+every list has completed, the last completion has been taken and no mapping
+request is outstanding, and no sooner than eight cycles after the request was
+taken. A partly received entry may stay in the parser. There is no time-out, so
+a host that holds ``cpl_ready`` low, or a mapping engine that does not answer,
+keeps the block in ``DRAINING`` until ``rst_n``. Every macro then runs March C-
+in parallel and the meta sweep follows. ``RUNNING`` is high for 2,822 core
+cycles (3.1 µs at 900 MHz), ``DONE`` is set as it falls, and ``cmd_ready``
+rises two cycles later. The cache is empty afterwards.
+
+.. list-table:: SCAN_CFG
+   :header-rows: 1
+
+   * - value
+     - arrangement
+   * - 0
+     - 16 chains, ``scan_in[c]`` to ``scan_out[c]``
+   * - 1
+     - 4 chains, chains ``4g`` to ``4g+3`` in series from ``scan_in[g]`` to
+       ``scan_out[g]``, ``scan_out[15:4]`` low
+   * - 2
+     - one chain, chains 0 to 15 in series from ``scan_in[0]`` to
+       ``scan_out[0]``, ``scan_out[15:1]`` low
+   * - 3
+     - acts as 0 but reads back as 3
+
+``SCAN_CFG`` takes effect only while ``test_mode`` is 1. In the system the chain
+muxes stay in the 16-chain arrangement and ``scan_out`` is low. Capture-DR
+loads the stored value and Update-DR stores bits 1:0 at its falling edge.
+``trst_n`` resets it to 0, and a pass through Test-Logic-Reset keeps it.
+
+``trst_n`` puts the controller in Test-Logic-Reset and clears the TAP flops.
+A pass through Test-Logic-Reset changes only the state and the instruction.
+
+.. list-table:: TAP resets
+   :header-rows: 1
+
+   * - state
+     - ``trst_n``
+     - Test-Logic-Reset
+   * - instruction
+     - ``IDCODE``
+     - ``IDCODE``
+   * - ``SCAN_CFG``
+     - 0
+     - kept
+   * - BIST request
+     - cleared, so a request the core has not yet taken is lost
+     - kept
+   * - ``MBIST_STATUS`` copy
+     - 0 until refilled
+     - kept
+   * - ``tdo``
+     - low
+     - low
+   * - core side (sequencer, status, a run in progress)
+     - not affected
+     - not affected
 
 Slice boundary
 --------------
