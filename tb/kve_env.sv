@@ -201,6 +201,26 @@ package kve_env_pkg;
       return result;
     endfunction
 
+    // A new key of a given slice whose set lies in first_set..last_set, with
+    // a given first byte when prefix is 0 to 255
+    function kv_key placed_key(int slice, int first_set = 0, int last_set = 255, int prefix = -1);
+      key_t k;
+      kv_key result;
+      forever begin
+        k = random_key();
+        if (prefix >= 0) begin
+          k[7:0] = 8'(prefix);
+        end
+        result = make_key((prefix >= 0) ? $urandom_range(2, 16) : $urandom_range(1, 16), k);
+        if (result.index % 4 == slice && result.index / 4 >= first_set && result.index / 4 <= last_set &&
+            !issued.exists(result.name)) begin
+          break;
+        end
+      end
+      issued[result.name] = 1;
+      return result;
+    endfunction
+
     // Random keys bucketed by set, and pairs of different keys that share a signature
     task build_buckets(int count);
       kv_key k;
@@ -225,9 +245,9 @@ package kve_env_pkg;
       end
     endtask
 
-    function bit take_group(int need, ref kv_key group[$], input int slice = -1);
+    function bit take_group(int need, ref kv_key group[$], input int slice = -1, input int first_set = 0);
       group.delete();
-      for (int s = 0; s < SETS; s++) begin
+      for (int s = 4 * first_set; s < SETS; s++) begin
         if (!bucket_taken[s] && bucket[s].size() >= need && (slice < 0 || s % 4 == slice)) begin
           bucket_taken[s] = 1;
           for (int i = 0; i < need; i++) begin
@@ -1122,7 +1142,8 @@ package kve_env_pkg;
     // The fill race again in slice 0, the slice level of the bench, with the
     // victim aged into each way in turn and the lookup 1 to 3 cycles behind
     // the fill, where its read misses the fill's write and only the forwarding
-    // can drop the stale hit
+    // can drop the stale hit. The last 12 groups sit in sets 128 to 255, so
+    // the history compares see set bit 7 at every distance.
     task ordering_victim_ways();
       kv_key all[$];
       kv_key g[$];
@@ -1137,9 +1158,9 @@ package kve_env_pkg;
       kve_log::phase = "ordering/victim-ways";
       core_reset_pulse();
       sb.predict_all = 0;
-      groups = 16;
+      groups = 28;
       for (int i = 0; i < groups; i++) begin
-        void'(take_group(5, g, 0));
+        void'(take_group(5, g, 0, (i < 16) ? 0 : 128));
         foreach (g[j]) begin
           all.push_back(g[j]);
           preload(g[j]);
@@ -1160,7 +1181,7 @@ package kve_env_pkg;
       for (int i = 0; i < groups; i++) begin
         victim = 1 + i % 4;
         first_touched = (victim == 1) ? 2 : 1;
-        offset = i / 4 - 1;
+        offset = (i < 16) ? i / 4 - 1 : (i - 16) / 4;
         a = entry(OP_RETRIEVE, all[5 * i]);
         a.force_latency = 60;
         a.predict = 0;
@@ -1444,6 +1465,71 @@ package kve_env_pkg;
         end
       end
       wait_quiet();
+      lists_write_backs();
+    endtask
+
+    // A list walks while retrieves hit the oldest way of two sets of slice 0
+    // at the full intake rate, so a meta write-back follows every hit and
+    // holds some scans for a cycle at the head of the slice. Each of the
+    // other 254 sets of slice 0 holds one listed key, so every scan answers
+    // with a record ahead of its closing beat.
+    task lists_write_backs();
+      kv_key stream[$];
+      kv_key listed[$];
+      kv_key k;
+      key_t bits;
+      kv_entry list;
+      bit taken[int];
+      int stream_sets[2] = '{20, 150};
+      int n;
+      longint start;
+      kve_log::phase = "lists/write-backs";
+      core_reset_pulse();
+      sb.predict_all = 1;
+      foreach (stream_sets[g]) begin
+        taken[stream_sets[g]] = 1;
+        for (int i = 0; i < 4; i++) begin
+          stream.push_back(placed_key(0, stream_sets[g], stream_sets[g], 8'hA5));
+        end
+      end
+      while (taken.size() < 256) begin
+        bits = random_key();
+        bits[7:0] = 8'h5A;
+        k = make_key($urandom_range(2, 16), bits);
+        if (k.index % 4 == 0 && !taken.exists(k.index / 4) && !issued.exists(k.name)) begin
+          taken[k.index / 4] = 1;
+          issued[k.name] = 1;
+          listed.push_back(k);
+        end
+      end
+      foreach (stream[i]) begin
+        run_entry(entry(OP_STORE, stream[i]), 4);
+      end
+      foreach (listed[i]) begin
+        feed(entry(OP_STORE, listed[i]));
+      end
+      wait_quiet();
+
+      // hits in way order, each on the oldest way of its set
+      list = list_entry(1, 128'h5A, 16'hFFFF, 1);
+      send(list);
+      n = 0;
+      start = cycle;
+      while (!list.completed && cycle < start + 12000) begin
+        if (host.pending.size() < 2) begin
+          send(entry(OP_RETRIEVE, stream[4 * (n % 2) + (n / 2) % 4]));
+          n++;
+        end
+        tick();
+      end
+      if (!list.completed) begin
+        kve_log::error("list did not complete within 12000 cycles of retrieve hits");
+      end
+      wait_quiet();
+      if (list.records != listed.size()) begin
+        kve_log::error($sformatf("list during write-backs reported %0d of %0d keys", list.records, listed.size()));
+      end
+      kve_log::note($sformatf("%0d hits while the list walked", n));
     endtask
 
     // ERRORS
@@ -1641,6 +1727,72 @@ package kve_env_pkg;
         end
       join
       wait_quiet(40000);
+      backpressure_slice_credits();
+    endtask
+
+    // A list record held by cpl_ready keeps the scan beats of slice 0 at the
+    // head of its response buffer. Lookups behind them use up the slice's
+    // response credits, fill its beat queue and stop its intake. One more
+    // record then lets a single beat leave, so the slice takes back one credit
+    // and must admit no more lookups than its queue has room for.
+    task backpressure_slice_credits();
+      kv_key pair[2];
+      kv_key cached[$];
+      kv_entry e;
+      kv_entry list;
+      kv_entry lookups[$];
+      int records;
+      int t;
+      kve_log::phase = "backpressure/slice-credits";
+      core_reset_pulse();
+      sb.predict_all = 0;
+      foreach (pair[i]) begin
+        pair[i] = placed_key(0, 0, 0, 8'h69);
+      end
+      for (int i = 0; i < 20; i++) begin
+        cached.push_back(placed_key(0, 1, 255, 8'h96));
+      end
+      foreach (pair[i]) begin
+        feed(entry(OP_STORE, pair[i]));
+      end
+      foreach (cached[i]) begin
+        feed(entry(OP_STORE, cached[i]));
+      end
+      wait_quiet();
+
+      // both keys of set 0 match, and the first record waits on cpl_ready
+      cpl_hold = 1;
+      list = list_entry(1, 128'h69, 16'hFFFF, 1);
+      send(list);
+      tick(60);
+      foreach (cached[i]) begin
+        e = entry((i % 3 == 2) ? OP_EXIST : OP_RETRIEVE, cached[i]);
+        e.predict = 1;
+        lookups.push_back(e);
+        send(e);
+      end
+      tick(200);
+
+      // the first record goes, the second match follows it out, the closing beat waits
+      records = sb.records_total;
+      cpl_hold = 0;
+      for (t = 0; t < 400 && sb.records_total == records; t++) begin
+        tick();
+      end
+      cpl_hold = 1;
+      if (t >= 400) begin
+        kve_log::error("first list record not sent within 400 cycles of cpl_ready");
+      end
+      tick(100);
+      cpl_hold = 0;
+      foreach (lookups[i]) begin
+        wait_entry(lookups[i], 4000);
+      end
+      wait_entry(list, 4000);
+      wait_quiet();
+      if (list.records != 2) begin
+        kve_log::error($sformatf("list with cpl_ready held reported %0d of the 2 keys in set 0", list.records));
+      end
     endtask
 
     // RESETS
@@ -2313,12 +2465,166 @@ package kve_env_pkg;
     endtask
 
     // TAP
+    // The marker goes in first and the value for Update-DR last, so that a
+    // register of the given length ends up holding update
+    function bit [63:0] probe_bits(int bits, int length, bit [31:0] update);
+      bit [63:0] sent;
+      sent = {48'h0, PROBE_MARKER};
+      for (int i = 0; i < length && i < 32; i++) begin
+        sent[bits - length + i] = update[i];
+      end
+      return sent;
+    endfunction
+
+    function void check_probe(bit [63:0] sent, bit [63:0] got, int bits, int length, bit [31:0] capture, string row,
+                              output bit [31:0] value);
+      int seen;
+      bit [31:0] mask;
+      seen = shifted_length(sent, got, bits, 12);
+      mask = (length >= 32) ? 32'hFFFF_FFFF : ((32'h1 << length) - 1);
+      value = got[31:0] & mask;
+      if (seen != length) begin
+        map_error(row, (seen == 0) ? $sformatf("the marker did not come back within %0d bits, expected a %0d-bit register",
+                                               bits - 12, length)
+                                   : $sformatf("the register is %0d bits long, expected %0d", seen, length));
+      end else if (value != capture) begin
+        map_error(row, $sformatf("Capture-DR loads %0h, expected %0h", value, capture));
+      end
+    endfunction
+
+    // Data scan of the selected register with a marker behind the value
+    task probe_data(int length, bit [31:0] capture, bit [31:0] update, string row, output bit [31:0] value);
+      bit [63:0] sent;
+      bit [63:0] got;
+      int bits;
+      bits = length + 16;
+      sent = probe_bits(bits, length, update);
+      tap_dr(bits, sent, got);
+      check_probe(sent, got, bits, length, capture, row, value);
+    endtask
+
+    // Instruction scan with a marker, then from Update-IR straight through
+    // Select-DR into the data scan
+    task probe_instruction(bit [3:0] code, int length, bit [31:0] capture, bit [31:0] update, output bit [31:0] value);
+      bit [63:0] ir_sent;
+      bit [63:0] ir_got;
+      bit [63:0] sent;
+      bit [63:0] got;
+      int bits;
+      int seen;
+      bits = length + 16;
+      ir_sent = {44'h0, code, PROBE_MARKER};
+      sent = probe_bits(bits, length, update);
+      tap.aborted = 0;
+      tap_to_idle();
+      tap.captured.delete();
+      tap.push(1, 0, 0);
+      tap.push(1, 0, 0);
+      tap.push(0, 0, 0);
+      tap.push(0, 0, 0);
+      for (int i = 0; i < 20; i++) begin
+        tap.push(i == 19, ir_sent[i], 1);
+      end
+      tap.push(1, 0, 0);
+      tap.push(1, 0, 0);
+      tap.push(0, 0, 0);
+      tap.push(0, 0, 0);
+      for (int i = 0; i < bits; i++) begin
+        tap.push(i == bits - 1, sent[i], 1);
+      end
+      tap.push(1, 0, 0);
+      tap.push(0, 0, 0);
+      tap_wait();
+      ir_got = '0;
+      got = '0;
+      foreach (tap.captured[i]) begin
+        if (i < 20) begin
+          ir_got[i] = tap.captured[i];
+        end else if (i < 20 + bits) begin
+          got[i - 20] = tap.captured[i];
+        end
+      end
+      seen = shifted_length(ir_sent, ir_got, 20, 12);
+      if (seen != 4) begin
+        map_error("instruction register, 4 bits long", $sformatf("the marker came back after %0d bits", seen));
+      end else if (ir_got[3:0] != 4'b0001) begin
+        map_error("instruction register, Capture-IR loads 0b0001", $sformatf("it loads %b", ir_got[3:0]));
+      end
+      check_probe(sent, got, bits, length, capture, instruction_row(code), value);
+    endtask
+
+    function void check_idcode(bit [31:0] value);
+      if (value[31:28] != IDCODE_VERSION) begin
+        map_error("IDCODE bits 31:28 version", $sformatf("%h, expected %h", value[31:28], IDCODE_VERSION));
+      end
+      if (value[27:12] != IDCODE_PART) begin
+        map_error("IDCODE bits 27:12 part number", $sformatf("%h, expected %h", value[27:12], IDCODE_PART));
+      end
+      if (value[11:1] != IDCODE_MANUFACTURER) begin
+        map_error("IDCODE bits 11:1 manufacturer", $sformatf("%h, expected the default JEDEC_ID %h", value[11:1],
+                                                             IDCODE_MANUFACTURER));
+      end
+      if (value[0] != 1'b1) begin
+        map_error("IDCODE bit 0 fixed", "0, expected 1");
+      end
+    endfunction
+
+    // Writes MBIST_CTRL and returns what its Capture-DR loaded
+    task mbist_write(bit value, output bit pending);
+      bit [63:0] r;
+      tap_select(IR_MBIST_CTRL);
+      tap_dr(1, {63'h0, value}, r);
+      pending = r[0];
+    endtask
+
+    task mbist_expect_pending(bit expected, string row);
+      bit pending;
+      mbist_write(0, pending);
+      if (pending != expected) begin
+        map_error(row, $sformatf("MBIST_CTRL reads %b, expected %b", pending, expected));
+      end
+    endtask
+
+    task status_expect(bit [31:0] expected, string what);
+      bit [31:0] status;
+      tap_tick_wait(20);
+      mbist_status(status);
+      if (status != expected) begin
+        map_error(status_difference(status, expected), $sformatf("MBIST_STATUS %08h, expected %08h %s", status, expected, what));
+      end
+    endtask
+
+    task test_logic_reset();
+      for (int i = 0; i < 5; i++) begin
+        tap.push(1, 0, 0);
+      end
+      tap.push(0, 0, 0);
+      tap_wait();
+    endtask
+
+    // Holds rst_n low until core_release
+    task core_hold();
+      rst_hold = 1_000_000;
+      while (rst_level !== 1'b0) begin
+        @(core_tick);
+      end
+    endtask
+
+    task core_release(string row);
+      rst_hold = 0;
+      wait_core_ready();
+      if (!core_ready) begin
+        map_error(row, "cmd_ready did not rise after rst_n");
+      end
+    endtask
+
     task test_tap();
       bit [63:0] r;
       bit [63:0] pattern;
-      bit [3:0] codes[12] = '{4'h0, 4'h2, 4'h3, 4'h4, 4'h5, 4'h6, 4'h7, 4'hB, 4'hC, 4'hD, 4'hE, 4'hF};
       bit [1:0] cfg;
       bit [31:0] status;
+      bit [31:0] value;
+      bit pending;
       kv_key keys[$];
       kv_entry e;
       realtime t_update;
@@ -2328,75 +2634,112 @@ package kve_env_pkg;
       kve_log::phase = "tap/idcode";
       tick(200);
       set_tck(1);
+      probe_data(32, IDCODE, $urandom, "trst_n selects IDCODE", value);
+      check_idcode(value);
       pattern = {$urandom, $urandom};
       tap_dr(64, pattern, r);
       if (r[31:0] != IDCODE || r[63:32] != pattern[31:0]) begin
-        kve_log::error($sformatf("IDCODE scan of 64 bits gave %016h, expected %08h then %08h", r, pattern[31:0], IDCODE));
+        map_error("Instructions, 0x1 IDCODE", $sformatf("a scan of 64 bits gave %016h, expected %08h then %08h", r,
+                                                      pattern[31:0], IDCODE));
       end
       tap_dr(32, 64'h0, r, 1);
       if (r[31:0] != IDCODE) begin
-        kve_log::error($sformatf("IDCODE through Pause-DR %08h", r[31:0]));
+        map_error("Instructions, 0x1 IDCODE", $sformatf("%08h through Pause-DR", r[31:0]));
       end
       if (ready_low_cycles != 0 || bist_runs_seen != 0) begin
-        kve_log::error($sformatf("cmd_ready fell for %0d cycles after a TRST with TCK stopped", ready_low_cycles));
+        map_error("TAP resets, core side", $sformatf("cmd_ready fell for %0d cycles after a TRST with TCK stopped",
+                                                     ready_low_cycles));
       end
       mbist_status(status);
       if (status != 32'h0) begin
-        kve_log::error($sformatf("MBIST_STATUS %08h after trst_n with TCK stopped, expected 0", status));
+        map_error(status_difference(status, 32'h0), $sformatf("MBIST_STATUS %08h after rst_n, and trst_n with TCK stopped", status));
       end
 
-      // instruction capture and BYPASS
-      kve_log::phase = "tap/bypass";
-      foreach (codes[i]) begin
-        tap_ir(codes[i]);
-        pattern = {$urandom, $urandom};
-        tap_dr(9, pattern, r);
-        if (r[0] != 1'b0 || r[8:1] != pattern[7:0]) begin
-          kve_log::error($sformatf("instruction %h: scan of 9 bits gave %03h for %02h, expected BYPASS", codes[i], r[8:0], pattern[7:0]));
-        end
+      // every instruction code; the registers whose Update-DR has no effect
+      // get random bits
+      kve_log::phase = "tap/instructions";
+      low_before = ready_low_cycles;
+      for (int code = 0; code < 16; code++) begin
+        case (4'(code))
+          IR_IDCODE: probe_instruction(4'(code), 32, IDCODE, $urandom, value);
+          IR_MBIST_CTRL: probe_instruction(4'(code), 1, 32'h0, 32'h0, value);
+          IR_MBIST_STATUS: probe_instruction(4'(code), 32, 32'h0, $urandom, value);
+          IR_SCAN_CFG: probe_instruction(4'(code), 2, 32'h0, 32'h2, value);
+          default: probe_instruction(4'(code), 1, 32'h0, $urandom, value);
+        endcase
+      end
+      tap_select(IR_IDCODE);
+      probe_data(32, IDCODE, $urandom, "Instructions, 0x1 IDCODE, Update-DR has no effect", value);
+      tap_select(IR_MBIST_STATUS);
+      probe_data(32, 32'h0, $urandom, "Instructions, 0x9 MBIST_STATUS, Update-DR has no effect", value);
+      tap_tick_wait(20);
+      if (ready_low_cycles != low_before || bist_runs_seen != 0) begin
+        map_error("Instructions, BYPASS and MBIST_CTRL 0, Update-DR has no effect", "cmd_ready fell");
       end
 
-      // SCAN_CFG
+      // SCAN_CFG keeps 2 from the sweep, through the BYPASS scans after it
       kve_log::phase = "tap/scan-cfg";
       scan_cfg(2'd1, cfg);
-      if (cfg != 2'd0) begin
-        kve_log::error($sformatf("SCAN_CFG reset value %0d", cfg));
+      if (cfg != 2'd2) begin
+        map_error("Instructions, BYPASS, Update-DR has no effect", $sformatf("SCAN_CFG reads %0d, expected 2", cfg));
       end
       scan_cfg(2'd2, cfg);
       if (cfg != 2'd1) begin
-        kve_log::error($sformatf("SCAN_CFG reads %0d, expected 1", cfg));
+        map_error("SCAN_CFG value 1", $sformatf("SCAN_CFG reads %0d, expected 1", cfg));
       end
       scan_cfg(2'd3, cfg);
       if (cfg != 2'd2) begin
-        kve_log::error($sformatf("SCAN_CFG reads %0d, expected 2", cfg));
+        map_error("SCAN_CFG value 2", $sformatf("SCAN_CFG reads %0d, expected 2", cfg));
+      end
+      scan_cfg(2'd0, cfg);
+      if (cfg != 2'd3) begin
+        map_error("SCAN_CFG value 3 reads back as 3", $sformatf("SCAN_CFG reads %0d", cfg));
       end
       scan_cfg(2'd2, cfg);
-      if (cfg != 2'd3 && cfg != 2'd0) begin
-        kve_log::error($sformatf("SCAN_CFG reads %0d after writing 3, expected 3 or 0", cfg));
+      if (cfg != 2'd0) begin
+        map_error("SCAN_CFG value 0", $sformatf("SCAN_CFG reads %0d, expected 0", cfg));
       end
 
       // only Update-DR with SCAN_CFG selected writes it, not a later selection
       tap_select(IR_IDCODE);
-      read_idcode("between two SCAN_CFG scans");
+      probe_data(32, IDCODE, $urandom, "Instructions, 0x1 IDCODE", value);
       scan_cfg(2'd1, cfg);
       if (cfg != 2'd2) begin
-        kve_log::error($sformatf("SCAN_CFG reads %0d after a scan of IDCODE, expected 2", cfg));
+        map_error("SCAN_CFG, Update-DR stores bits 1:0", $sformatf("SCAN_CFG reads %0d after a scan of IDCODE, expected 2", cfg));
       end
+
+      // Test-Logic-Reset selects IDCODE and keeps SCAN_CFG
+      test_logic_reset();
+      probe_data(32, IDCODE, $urandom, "Test-Logic-Reset selects IDCODE", value);
+      scan_cfg(2'd3, cfg);
+      if (cfg != 2'd1) begin
+        map_error("TAP resets, SCAN_CFG kept by Test-Logic-Reset", $sformatf("SCAN_CFG reads %0d, expected 1", cfg));
+      end
+
+      // a single falling edge in Test-Logic-Reset, from Select-IR
+      tap.push(1, 0, 0);
+      tap.push(1, 0, 0);
+      tap.push(1, 0, 0);
+      tap.push(0, 0, 0);
+      tap_wait();
+      probe_data(32, IDCODE, $urandom, "every falling edge in Test-Logic-Reset selects IDCODE", value);
+      scan_cfg(2'd1, cfg);
+      if (cfg != 2'd3) begin
+        map_error("TAP resets, SCAN_CFG kept by Test-Logic-Reset", $sformatf("SCAN_CFG reads %0d after one cycle there, expected 3",
+                                                                          cfg));
+      end
+
+      // rst_n leaves the instruction and SCAN_CFG alone
+      core_reset_pulse();
+      probe_data(2, 32'h1, 32'h1, "the TAP is reset by trst_n, never by rst_n", value);
+
       set_trst(0);
       #(100.0);
       trst_release_with_idcode("TCK running");
       scan_cfg(2'd0, cfg);
       if (cfg != 2'd0) begin
-        kve_log::error($sformatf("SCAN_CFG reads %0d after trst_n", cfg));
+        map_error("TAP resets, SCAN_CFG is 0 after trst_n", $sformatf("SCAN_CFG reads %0d", cfg));
       end
-
-      // Test-Logic-Reset through TMS selects IDCODE
-      tap_ir(IR_SCAN_CFG);
-      for (int i = 0; i < 5; i++) begin
-        tap.push(1, 0, 0);
-      end
-      tap_wait();
-      read_idcode("after five TMS ones");
 
       // Capture-IR straight to Update-IR loads the captured 0001, IDCODE
       kve_log::phase = "tap/paths";
@@ -2408,7 +2751,7 @@ package kve_env_pkg;
       tap.push(1, 0, 0);
       tap.push(0, 0, 0);
       tap_wait();
-      read_idcode("after an instruction scan with no shift");
+      probe_data(32, IDCODE, $urandom, "instruction register, Capture-IR loads 0b0001", value);
 
       // an instruction shifted through Pause-IR and Exit2-IR
       tap.captured.delete();
@@ -2428,11 +2771,11 @@ package kve_env_pkg;
       tap.push(0, 0, 0);
       tap_wait();
       if (tap.captured.size() != 4 || tap.captured[0] != 1 || tap.captured[1] != 0 || tap.captured[2] != 0 || tap.captured[3] != 0) begin
-        kve_log::error("instruction register shifted through Pause-IR did not give 0001");
+        map_error("instruction register, Capture-IR loads 0b0001", "an instruction scan through Pause-IR did not give 0001");
       end
       scan_cfg(2'd1, cfg);
       if (cfg != 2'd0) begin
-        kve_log::error($sformatf("SCAN_CFG reads %0d after an instruction loaded through Pause-IR", cfg));
+        map_error("Instructions, 0xA SCAN_CFG", $sformatf("SCAN_CFG reads %0d after an instruction loaded through Pause-IR", cfg));
       end
 
       // Capture-DR straight to Update-DR writes back what it captured
@@ -2444,7 +2787,8 @@ package kve_env_pkg;
       tap_wait();
       scan_cfg(2'd0, cfg);
       if (cfg != 2'd1) begin
-        kve_log::error($sformatf("SCAN_CFG reads %0d after a data scan with no shift, expected 1", cfg));
+        map_error("SCAN_CFG, Update-DR stores bits 1:0", $sformatf("SCAN_CFG reads %0d after a data scan with no shift, expected 1",
+                                                                  cfg));
       end
 
       // a zero written to MBIST_CTRL starts nothing
@@ -2454,14 +2798,14 @@ package kve_env_pkg;
       tap_wait();
       tap_tick_wait(40);
       if (ready_low_cycles != low_before) begin
-        kve_log::error("cmd_ready fell after MBIST_CTRL was written with 0");
+        map_error("MBIST_CTRL bit 0 REQUEST, a 0 has no effect", "cmd_ready fell");
       end
       mbist_status(status);
       if (status != 32'h0) begin
-        kve_log::error($sformatf("MBIST_STATUS %08h after MBIST_CTRL was written with 0", status));
+        map_error("MBIST_CTRL bit 0 REQUEST, a 0 has no effect", $sformatf("MBIST_STATUS %08h", status));
       end
 
-      // a clean run empties the cache
+      // a clean run empties the cache; the status is read all through it
       for (int i = 0; i < 12; i++) begin
         keys.push_back(fresh_key());
         send(entry(OP_STORE, keys[i]));
@@ -2469,16 +2813,160 @@ package kve_env_pkg;
       wait_quiet();
       bist_request_start(1, t_update);
       tap_wait();
-      tap_tick_wait(12);
-      mbist_status(status);
-      if (status != 32'h1 && status != 32'h2) begin
-        kve_log::error($sformatf("MBIST_STATUS %08h during a run, expected DRAINING or RUNNING", status));
+      tally["stage"] = 0;
+      tally["running seen"] = 0;
+      for (int poll = 0; poll < 12 && tally["stage"] < 3; poll++) begin
+        mbist_status(status);
+        case (status)
+          STATUS_DRAINING: tally["next"] = 1;
+          STATUS_RUNNING: tally["next"] = 2;
+          STATUS_DONE | STATUS_PASS: tally["next"] = 3;
+          default: begin
+            map_error("MBIST_STATUS bits 0 DRAINING, 1 RUNNING, 2 DONE, 3 PASS, fail bits and 31:26 zero",
+                      $sformatf("%08h during a clean run, expected DRAINING, RUNNING, or DONE with PASS", status));
+            tally["next"] = tally["stage"];
+          end
+        endcase
+        if (tally["next"] < tally["stage"]) begin
+          map_error("MBIST_STATUS bits 0 DRAINING, 1 RUNNING, 2 DONE", $sformatf("%08h after stage %0d of the run", status,
+                                                                               tally["stage"]));
+        end
+        tally["stage"] = tally["next"];
+        if (tally["next"] == 2) begin
+          tally["running seen"] = 1;
+        end
+      end
+      if (tally["running seen"] == 0) begin
+        map_error("MBIST_STATUS bit 1 RUNNING", "never read as 1 during a clean run");
       end
       bist_wait_end();
-      bist_expect_status(32'h0000_000C, "after a clean run");
+      status_expect(STATUS_DONE | STATUS_PASS, "after a clean run");
       bist_window = 0;
+
+      // The core takes the request a few core cycles after the falling edge
+      // in Update-DR. An update on the next rising edge would move the fall
+      // of cmd_ready 9 cycles later, past this bound.
+      if (bist_fall_cycle > bist_update_edge + 8) begin
+        map_error("Update-DR acts on the falling edge", $sformatf("cmd_ready fell %0d core cycles after the Update-DR edge of MBIST_CTRL",
+                                                                bist_fall_cycle - bist_update_edge));
+      end
       foreach (keys[i]) begin
         expect_lookup(keys[i], 0);
+      end
+
+      // run held in DRAINING by a completion, requests in the drain and the
+      // run, and the TAP reset while it runs
+      kve_log::phase = "tap/mbist-drain";
+      wait_quiet();
+      cpl_hold = 1;
+      e = entry(OP_STORE, fresh_key());
+      send(e);
+      tick(200);
+      bist_request_start(1, t_update);
+      tap_wait();
+      status_expect(STATUS_DRAINING, "while a completion is held, with the last run's DONE and PASS cleared");
+      tap_tick_wait(7);
+      mbist_write(1, pending);
+      tap_tick_wait(12);
+      mbist_expect_pending(0, "MBIST_CTRL bit 0 REQUEST, 0 once the core acknowledged it");
+      cpl_hold = 0;
+      tap_tick_wait(16);
+      mbist_write(1, pending);
+      tap_tick_wait(12);
+      mbist_expect_pending(0, "MBIST_CTRL bit 0 REQUEST, 0 once the core acknowledged it");
+      mbist_write(0, pending);
+      test_logic_reset();
+      set_trst(0);
+      #(100.0);
+      trst_release_with_idcode("during a run");
+      status_expect(STATUS_RUNNING, "after the completion was taken, a 0 written and trst_n");
+      bist_wait_end();
+      status_expect(STATUS_DONE | STATUS_PASS, "after a run with a request in the drain, another and a 0 in the run, and trst_n");
+      bist_window = 0;
+      if (bist_runs_seen != 2) begin
+        map_error("TAP resets, core side", $sformatf("%0d BIST runs seen, expected 2", bist_runs_seen));
+      end
+      low_before = ready_low_cycles;
+      tap_tick_wait(40);
+      if (ready_low_cycles != low_before) begin
+        map_error("MBIST_CTRL, a request written while a run drains or runs is dropped", "cmd_ready fell after the run");
+      end
+      wait_entry(e);
+
+      // with rst_n low the request waits and the status copy stays
+      kve_log::phase = "tap/core-reset";
+      core_hold();
+      status_expect(STATUS_DONE | STATUS_PASS, "with rst_n low, kept from before the reset");
+      mbist_write(1, pending);
+      tap_tick_wait(20);
+      mbist_expect_pending(1, "MBIST_CTRL, reads 1 for as long as the core stays in reset");
+      mbist_expect_pending(1, "MBIST_CTRL bit 0 REQUEST, a 0 leaves it as it is");
+      test_logic_reset();
+      tap_select(IR_MBIST_CTRL);
+      mbist_expect_pending(1, "TAP resets, BIST request kept by Test-Logic-Reset");
+      status_expect(STATUS_DONE | STATUS_PASS, "after Test-Logic-Reset with rst_n low");
+      low_before = ready_low_cycles;
+      core_release("MBIST_CTRL, a request written while the core is held in reset is dropped");
+      tap_tick_wait(12);
+      mbist_expect_pending(0, "MBIST_CTRL, a request written while the core is held in reset is acknowledged");
+      status_expect(32'h0, "after rst_n, which clears DONE and PASS, with a request written in the reset");
+      if (ready_low_cycles != low_before) begin
+        map_error("MBIST_CTRL, a request written while the core is held in reset is dropped", "cmd_ready fell after rst_n");
+      end
+
+      // a run with no traffic, read 16 TCK cycles after its end
+      kve_log::phase = "tap/mbist-idle";
+      bist_request_start(1, t_update);
+      tap_wait();
+      tap_select(IR_MBIST_STATUS);
+      bist_wait_end();
+      tap_tick_wait(14);
+      tap_dr(32, {$urandom, $urandom}, r);
+      if (r[31:0] != (STATUS_DONE | STATUS_PASS)) begin
+        map_error("MBIST_STATUS, a Capture-DR 16 TCK cycles after a change sees it",
+                  $sformatf("%08h, expected 0000000C", r[31:0]));
+      end
+      bist_window = 0;
+
+      // With no traffic the run starts 8 cycles after the request is taken,
+      // and cmd_ready falls 1 to 3 cycles after it and rises 2 after DONE
+      if (bist_end_cycle - bist_fall_cycle < 2822 + 2 + 8 - 3 || bist_end_cycle - bist_fall_cycle > 2822 + 2 + 8 - 1) begin
+        map_error("MBIST_STATUS bit 1 RUNNING, high for 2,822 core cycles",
+                  $sformatf("cmd_ready low for %0d cycles in a run with no traffic, expected 2829 to 2831",
+                            bist_end_cycle - bist_fall_cycle));
+      end
+
+      // trst_n leaves DONE and PASS alone, and the copy is refilled before
+      // the first instruction scan can select MBIST_STATUS
+      @(tap_tick);
+      set_trst(0);
+      #(98.0);
+      set_trst(1);
+      mbist_status(status);
+      if (status != (STATUS_DONE | STATUS_PASS)) begin
+        map_error(status_difference(status, STATUS_DONE | STATUS_PASS),
+                  $sformatf("MBIST_STATUS %08h in the first scan after trst_n, expected 0000000C", status));
+      end
+
+      // trst_n with rst_n low loses the request and clears the copy
+      kve_log::phase = "tap/trst-core-reset";
+      core_hold();
+      mbist_write(1, pending);
+      tap_tick_wait(12);
+      mbist_expect_pending(1, "MBIST_CTRL, reads 1 for as long as the core stays in reset");
+      set_trst(0);
+      #(100.0);
+      trst_release_with_idcode("with rst_n low");
+      mbist_expect_pending(0, "TAP resets, BIST request cleared by trst_n");
+      mbist_status(status);
+      if (status != 32'h0) begin
+        map_error("TAP resets, MBIST_STATUS copy is 0 after trst_n", $sformatf("%08h with rst_n low", status));
+      end
+      low_before = ready_low_cycles;
+      core_release("TAP resets, BIST request cleared by trst_n");
+      status_expect(32'h0, "after rst_n");
+      if (ready_low_cycles != low_before) begin
+        map_error("TAP resets, BIST request cleared by trst_n", "cmd_ready fell after rst_n");
       end
 
       // trst_n with TCK stopped in the middle of a scan
@@ -2503,14 +2991,37 @@ package kve_env_pkg;
       force_tms(1);
       set_tck(1);
       tap_tick_wait(2);
-      read_idcode("after trst_n with TCK stopped");
+      probe_data(32, IDCODE, $urandom, "trst_n selects IDCODE", value);
       scan_cfg(2'd0, cfg);
       if (cfg != 2'd0) begin
-        kve_log::error($sformatf("SCAN_CFG reads %0d after trst_n with TCK stopped", cfg));
+        map_error("TAP resets, SCAN_CFG is 0 after trst_n", $sformatf("SCAN_CFG reads %0d after trst_n with TCK stopped", cfg));
       end
       tap_tick_wait(40);
-      if (bist_runs_seen != 1) begin
-        kve_log::error($sformatf("%0d BIST runs seen, expected 1", bist_runs_seen));
+      if (bist_runs_seen != 3) begin
+        map_error("TAP resets, core side", $sformatf("%0d BIST runs seen, expected 3", bist_runs_seen));
+      end
+
+      // rst_n ends a run, at every other TCK cycle across one 16-cycle
+      // handshake of the status copy
+      kve_log::phase = "tap/core-reset-phases";
+      for (int step = 0; step < 8; step++) begin
+        bist_request_start(1, t_update);
+        tap_wait();
+        tap_tick_wait(20 + 2 * step);
+        core_hold();
+        bist_window = 0;
+        tap_tick_wait(16);
+        mbist_status(status);
+        if (status != STATUS_RUNNING) begin
+          map_error("MBIST_STATUS, the copy keeps the status from before rst_n",
+                    $sformatf("%08h with rst_n low from %0d TCK cycles after the request, expected 00000002 (%s)", status,
+                              20 + 2 * step, status_difference(status, STATUS_RUNNING)));
+        end
+        core_release("MBIST_CTRL, only rst_n ends a run");
+        mbist_status(status);
+        if (status != 32'h0) begin
+          map_error(status_difference(status, 32'h0), $sformatf("MBIST_STATUS %08h after rst_n ended a run", status));
+        end
       end
     endtask
 
@@ -2660,6 +3171,7 @@ package kve_env_pkg;
       realtime t_update;
       bit [31:0] fail_bits;
       bit [31:0] expected;
+      bit [31:0] status;
       fail_bits = '0;
       void'($value$plusargs("stuck_fail_bits=%h", fail_bits));
       if (fail_bits == '0 || (fail_bits & ~32'h03FF_FFF0) != '0) begin
@@ -2684,7 +3196,7 @@ package kve_env_pkg;
       end
       tap_wait();
       bist_wait_end();
-      bist_expect_status(expected, "with a stuck bit");
+      status_expect(expected, "with a stuck bit");
       bist_window = 0;
       wait_quiet();
 
@@ -2699,7 +3211,26 @@ package kve_env_pkg;
         feed(traffic_entry(warm));
       end
       wait_quiet();
-      bist_run(expected, "in a second run");
+
+      // second run, held in DRAINING by a completion: the first run's DONE
+      // and fail bits are cleared when the request is taken
+      cpl_hold = 1;
+      send(entry(OP_STORE, fresh_key()));
+      tick(200);
+      bist_request_start(1, t_update);
+      tap_wait();
+      status_expect(STATUS_DRAINING, "while a completion is held in a second run");
+      cpl_hold = 0;
+      tap_tick_wait(20);
+      mbist_status(status);
+      if (!status[1] || (status & ~(STATUS_RUNNING | fail_bits)) != 32'h0) begin
+        map_error("MBIST_STATUS while a run runs", $sformatf("%08h in a second run: %s", status,
+                                                             status_difference(status, STATUS_RUNNING | (status & fail_bits))));
+      end
+      bist_wait_end();
+      status_expect(expected, "in a second run");
+      bist_window = 0;
+      wait_quiet();
     endtask
 
     task power_on();

@@ -27,6 +27,82 @@ package kve_tap_pkg;
   localparam bit [3:0] IR_SCAN_CFG = 4'hA;
   localparam bit [3:0] IR_BYPASS = 4'hF;
 
+  localparam bit [3:0] IDCODE_VERSION = 4'h1;
+  localparam bit [15:0] IDCODE_PART = 16'h4B56;
+  localparam bit [10:0] IDCODE_MANUFACTURER = 11'h000;
+  localparam bit [31:0] STATUS_DRAINING = 32'h1;
+  localparam bit [31:0] STATUS_RUNNING = 32'h2;
+  localparam bit [31:0] STATUS_DONE = 32'h4;
+  localparam bit [31:0] STATUS_PASS = 32'h8;
+
+  localparam bit [15:0] PROBE_MARKER = 16'hC5A3;
+
+  function automatic string instruction_row(bit [3:0] code);
+    case (code)
+      IR_IDCODE: return "Instructions, 0x1 IDCODE";
+      IR_MBIST_CTRL: return "Instructions, 0x8 MBIST_CTRL";
+      IR_MBIST_STATUS: return "Instructions, 0x9 MBIST_STATUS";
+      IR_SCAN_CFG: return "Instructions, 0xA SCAN_CFG";
+      default: return $sformatf("Instructions, 0x%h BYPASS", code);
+    endcase
+  endfunction
+
+  // A failed check of the TAP map: counted with the bench's errors, and
+  // $error so that the run ends with a failing exit status
+  function automatic void map_error(string row, string message);
+    kve_log::error($sformatf("TAP map, %s: %s", row, message));
+    $error("TAP map, %s: %s", row, message);
+  endfunction
+
+  function automatic string status_field(int b);
+    string macros[5] = '{"u_sram_way_0", "u_sram_way_1", "u_sram_way_2", "u_sram_way_3", "u_sram_meta"};
+    case (b)
+      0: return "MBIST_STATUS bit 0 DRAINING";
+      1: return "MBIST_STATUS bit 1 RUNNING";
+      2: return "MBIST_STATUS bit 2 DONE";
+      3: return "MBIST_STATUS bit 3 PASS";
+      24: return "MBIST_STATUS bit 24 u_staging failed";
+      25: return "MBIST_STATUS bit 25 u_list_contexts failed";
+      default: begin
+        if (b >= 4 && b <= 23) begin
+          return $sformatf("MBIST_STATUS bit %0d u_slice_%0d.%s failed", b, (b - 4) / 5, macros[(b - 4) % 5]);
+        end
+        return $sformatf("MBIST_STATUS bit %0d zero", b);
+      end
+    endcase
+  endfunction
+
+  // Every field in which a status word differs from the expected one
+  function automatic string status_difference(bit [31:0] seen, bit [31:0] expected);
+    string text;
+    text = "";
+    for (int b = 0; b < 32; b++) begin
+      if (seen[b] != expected[b]) begin
+        text = {text, (text == "") ? "" : ", ", $sformatf("%s is %b", status_field(b), seen[b])};
+      end
+    end
+    return text;
+  endfunction
+
+  // Length of a register from a scan that shifted sent[bits-1:0] in and
+  // got[bits-1:0] out, as the first offset at which the sent bits come back
+  // over at least least bits, or 0 when they never do
+  function automatic int shifted_length(bit [63:0] sent, bit [63:0] got, int bits, int least);
+    bit same;
+    for (int length = 1; length <= bits - least; length++) begin
+      same = 1;
+      for (int i = 0; i < bits - length; i++) begin
+        if (got[length + i] != sent[i]) begin
+          same = 0;
+        end
+      end
+      if (same) begin
+        return length;
+      end
+    end
+    return 0;
+  endfunction
+
   function automatic int next_state(int s, bit tms);
     case (s)
       TLR: return tms ? TLR : RTI;
@@ -169,17 +245,17 @@ package kve_tap_pkg;
 
     function void bool_check(logic tdo);
       if (state != SHIFT_DR && state != SHIFT_IR && tdo !== 1'b0) begin
-        kve_log::error($sformatf("tdo is %b in TAP state %0d, where no register shifts", tdo, state));
+        map_error("tdo outside Shift-IR and Shift-DR", $sformatf("tdo is %b in TAP state %0d, expected a driven 0", tdo, state));
       end
       if ((state == SHIFT_DR || state == SHIFT_IR) && $isunknown(tdo)) begin
-        kve_log::error($sformatf("tdo unknown while shifting (TAP state %0d)", state));
+        map_error("tdo in Shift-IR and Shift-DR", $sformatf("tdo is %b while shifting (TAP state %0d)", tdo, state));
       end
     endfunction
 
     // TDO sampled after the rising edge must not have moved
     function void after_rising(logic tdo);
       if (last_tdo_valid && tdo !== last_tdo) begin
-        kve_log::error($sformatf("tdo changed from %b to %b on a rising edge of tck", last_tdo, tdo));
+        map_error("tdo changes on the falling edge", $sformatf("tdo changed from %b to %b on a rising edge of tck", last_tdo, tdo));
       end
     endfunction
   endclass
