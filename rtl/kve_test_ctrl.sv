@@ -137,9 +137,10 @@ module kve_test_ctrl (
       status_request <= !status_acknowledge_synced;
   end
 
-  // The held value is not reset, to keep it stable while the TAP may still sample it.
+  // The held value is not reset, to keep it stable while the TAP may still sample it. A reset drops the request
+  // without waiting for the acknowledge, so the value is also held while rst_n is low.
   always_ff @(posedge clk) begin
-    if (!status_request && !status_acknowledge_synced)
+    if (rst_n && !status_request && !status_acknowledge_synced)
       status_data <= status_value;
   end
 
