@@ -11,13 +11,13 @@ include tools/checks.mk
 SELF := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 .PHONY: own-checks own-checks-selftest check-netlists scan-sim scan-sim-selftest xcheck xcheck-rtl xcheck-netlist \
-  xcheck-selftest flat-timing flat-timing-selftest skew skew-selftest ir-scaled ir-scaled-selftest vt-hold \
+  xcheck-selftest flat-timing flat-timing-selftest skew skew-selftest clock-slew clock-slew-selftest ir-scaled ir-scaled-selftest vt-hold \
   vt-hold-selftest
 
 # CHECKS
 # Every check prints PASS or FAIL lines with its figure, and fails on a
 # missing input.
-OWN_CHECKS := scan-sim xcheck flat-timing skew ir-scaled vt-hold
+OWN_CHECKS := scan-sim xcheck flat-timing skew clock-slew ir-scaled vt-hold
 
 own-checks:
 	@failed=""; \
@@ -214,6 +214,25 @@ skew-selftest:
 	grep -q '^FAIL clock_skew func slow: skew' $(CHECK_DIR)/flat_bad/clock_skew.log || \
 	  { echo "FAIL skew-selftest: the bad case failed for another reason, see $(CHECK_DIR)/flat_bad/clock_skew.log"; exit 1; }; \
 	echo "PASS skew-selftest: $$(sed -n 's/^FAIL [^:]*: \(skew [0-9.]* ps\).*/\1/p' $(CHECK_DIR)/flat_bad/clock_skew.log) rejected"
+
+# CLOCK SLEW
+# Every pin that carries a clock, in both levels, against the clock-path
+# limit of the mode's constraints.
+clock-slew:
+	$(call flat_runs,scripts/clock_slew.tcl,clock_slew)
+
+# The bad slice has 100 um of wire inside its clock chain.
+CLOCK_SLEW_BAD_CASE = $(FLAT_BAD_CASE) SDC=tests/cases/clock_slew_bad.sdc \
+  SLICE_SPEF=tests/cases/clock_slew_bad_slice.spef REPORT_DIR=$(CHECK_DIR)/clock_slew_bad
+
+clock-slew-selftest:
+	@mkdir -p $(CHECK_DIR)/clock_slew_bad
+	@if $(call time_flat,scripts/clock_slew.tcl,$(CLOCK_SLEW_BAD_CASE),$(CHECK_DIR)/clock_slew_bad/clock_slew.log); then \
+	  echo "FAIL clock-slew-selftest: a clock wire of 100 um behind a small buffer passed"; exit 1; fi; \
+	grep -q '^FAIL clock_slew func slow: [0-9]* of [0-9]* clock pins over 80 ps, worst [0-9.]* ps at u_slice_[0-3]/clock_delay_6/A' \
+	  $(CHECK_DIR)/clock_slew_bad/clock_slew.log || \
+	  { echo "FAIL clock-slew-selftest: the bad case failed for another reason, see $(CHECK_DIR)/clock_slew_bad/clock_slew.log"; exit 1; }; \
+	echo "PASS clock-slew-selftest: $$(sed -n 's/^FAIL clock_slew func slow: \([^;]*\);.*/\1/p' $(CHECK_DIR)/clock_slew_bad/clock_slew.log) rejected"
 
 # STATIC IR DROP IN THE TEST MODES
 # The sign-off drop at workload power is scaled to the highest of workload,

@@ -2,6 +2,9 @@
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# CLOCK SLEW
+set_max_transition -clock_path 80 [all_clocks]
+
 # DERATES
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05

@@ -2,6 +2,9 @@
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
+# CLOCK SLEW
+set_max_transition -clock_path 80 [all_clocks]
+
 # DERATES
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05

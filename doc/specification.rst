@@ -417,6 +417,34 @@ from its clock pin. The top tree treats each slice clock pin as a sink with
 the slice's insertion delay, taken from the slice's timing view, so the skew
 is balanced down to the slice registers in every mode.
 
+Clock slew
+~~~~~~~~~~
+
+Every pin of every clock path (ports, buffers, inverters, gates, muxes and
+the clock pins of registers, latches and SRAMs) is limited to 80 ps at both
+corners in every mode, by ``set_max_transition -clock_path`` in the common
+constraints of both levels. The limit is derived from the sign-off bar of
+60 ps at the register clock pins at the typical corner. The ASAP7 clock
+buffers' output transitions are 1.52 times slower at SS than at typical
+(``BUFx12f`` and ``BUFx24`` tables, 20 ps input), so that bar is worth about
+91 ps at SS. We take 80 ps, about 10 ps below, for two reasons:
+
+* the router and sign-off read long clock wires 20 to 30 ps apart in delay
+  (runs 18 and 20), and the gap grows with the wire's RC, so a tree whose
+  every wire is short enough for 80 ps leaves only a few ps of it;
+* the trunk, the entries and the tree roots carry every edge of their clock,
+  so they are held to the same bar as the leaves.
+
+The clock, ``ring_clk`` and ``tck`` all come up the south channel, 150 to
+200 um, and the channel has rows only at its south end. Two islands of four
+rows, at a third and two thirds of the way up, are kept for repeaters. Each
+clock gets one repeater in each island, and the core clock one more at the
+strip's south edge, so no clock wire in the channel is longer than about
+65 um. The islands are held empty under placement blockages until the trees
+are built. ``make clock-slew`` measures the slew at every clock pin of both
+levels, flat, in every mode at SS and FF from the sign-off parasitics, and
+fails where one is over the limit.
+
 Ports and budgets
 -----------------
 
@@ -762,6 +790,14 @@ to bring the top nearest 18,000 cells, and with the top well above that it
 takes the smallest value that meets the throughput target with a spare entry
 (see Tracker depth).
 
+The planned sizes in the specification's limits follow the frozen design:
+19,000 cells for the slice and 43,000 for the top, against which sign-off
+holds the synthesized cell counts. The estimates of 25,000 and 18,000 were
+made with ``IN_FLIGHT`` free within its range. Throughput sets it at 34, and
+at about 510 cells an entry the tracker alone takes about 17,000 of the
+top's cells, so the top cannot come near 18,000. The slice came out below
+its estimate because its storage is in the five SRAMs.
+
 Tracker depth
 ~~~~~~~~~~~~~
 
@@ -849,16 +885,19 @@ The tracker's ordering rules and the slice pipeline with its forwarding are
 model-checked in Murphi, in the models ``kve_tracker`` and
 ``kve_slice_pipe``. Project scripts cover the scan shift simulation through
 every chain, the four-state reset check, flat timing across the hierarchy,
-skew across the hierarchy, IR drop in the scan and BIST modes, the SLVT share,
+skew across the hierarchy, the slew at every clock pin, IR drop in the scan
+and BIST modes, the SLVT share,
 the hold buffer area and the floorplan targets.
 
-The RTL is frozen at commit 5dd5403. Its last changes came from sign-off
-and own-check reports (``scan_out`` held low outside test mode, and
+The RTL is frozen at commit 97d7ad3. Its last changes came from sign-off,
+own-check and bench reports (``scan_out`` held low outside test mode, and
 ``cpl_last`` low without a beat, after the four-state reset check failed on
-the routed top). A later RTL change needs a reason from a report, a review or
+the routed top; the BIST status word held while ``rst_n`` is low, after the
+TAP run's map checks failed). A later RTL change needs a reason from a report, a review or
 a failing test. The outline is frozen with it: the slice is 113.454 x
-170.64 um and the top 236.898 x 411.48 um. The locked limits do not hold the
-outline yet, so both sign-off configurations carry it as goals.
+170.64 um and the top 236.898 x 411.48 um. The specification's limits hold
+its area (slice 19,300 to 19,400 um2, top 97,300 to 97,700 um2), and both
+sign-off configurations also hold its width and height as goals.
 
 Model-checking results
 ----------------------

@@ -55,3 +55,6 @@ r20,boreray_kve,82dd25d,final,42573,48776,3.3,89.2,43.8,0.0,12.6,0,0,7539.3,r20_
 r20,boreray_kve,82dd25d,signoff,42573,48776,3.3,89.2,46.0,,12.0,,,7539.3,r20_ring_scan_clock.rst
 r21,kve_slice,2a77ad3,signoff,19108,21773,0.1,57.6,210.0,0.0,11.2,0,0,3707.2,r21_clean_signoff.rst
 r21,boreray_kve,2a77ad3,signoff,42573,48776,3.3,89.2,46.0,0.0,12.0,0,0,7539.3,r21_clean_signoff.rst
+r22,kve_slice,5dd5403,signoff,19108,21709,0.1,57.7,189.3,0.0,11.7,0,,3715.6,r22_clock_trunk_slew.rst
+r22,boreray_kve,5dd5403,final,42573,49448,3.8,89.2,51.5,0.0,12.1,0,,7570.5,r22_clock_trunk_slew.rst
+r22,boreray_kve,5dd5403,signoff,42573,49448,3.8,89.2,70.0,,10.7,,,7570.5,r22_clock_trunk_slew.rst

@@ -58,61 +58,7 @@ foreach level [concat top $slices] {
 puts $report "registers reached by another clock than clk, left out: $other_clock"
 puts $report [format "earliest %.1f ps at %s" $earliest $earliest_pin]
 puts $report [format "latest %.1f ps at %s" $latest $latest_pin]
-
-# CLOCK TREE SLEW
-# Every pin of the cells that carry a clock to the registers and SRAMs, found
-# backwards from their clock pins within each level.
-set sinks [all_registers -clock_pins]
-set tree_pins $sinks
-set seen {}
-set queue $sinks
-while {[llength $queue] > 0} {
-  set queue [lassign $queue pin]
-  set driver {}
-  foreach net_pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]] {
-    if {[get_property $net_pin direction] eq "output" && ![get_property $net_pin is_hierarchical]} {
-      lappend driver $net_pin
-    }
-  }
-  if {[llength $driver] != 1} {
-    continue
-  }
-  set instance [get_property $driver instance]
-  set instance_name [get_full_name $instance]
-  if {[dict exists $seen $instance_name]} {
-    continue
-  }
-  dict set seen $instance_name 1
-  foreach cell_pin [get_pins -of_objects $instance] {
-    lappend tree_pins $cell_pin
-    if {[get_property $cell_pin direction] eq "input" && [llength [get_property $cell_pin clocks]] > 0} {
-      lappend queue $cell_pin
-    }
-  }
-}
-set worst_slew 0.0
-set worst_slew_pin ""
-foreach pin $tree_pins {
-  set slew [get_property $pin slew_max]
-  if {[string is double -strict $slew] && $slew > $worst_slew} {
-    set worst_slew $slew
-    set worst_slew_pin [get_full_name $pin]
-  }
-}
-puts $report [format "clock tree: %d cells, worst slew %.1f ps at %s" [dict size $seen] $worst_slew $worst_slew_pin]
 close $report
-
-# A clock-path slew limit counts only where the constraints set one.
-set slew_limit ""
-foreach sdc [glob -nocomplain [file dirname $::env(SDC)]/*.sdc] {
-  set text [read [set file [open $sdc]]]
-  close $file
-  foreach line [split $text "\n"] {
-    if {[regexp {^\s*set_max_transition\s+.*-clock_path} $line] && [regexp {\s(\d+(\.\d+)?)\s} "$line " -> value]} {
-      set slew_limit $value
-    }
-  }
-}
 
 # VERDICT
 set skew [expr {$latest - $earliest}]
@@ -127,15 +73,6 @@ if {$skew <= $skew_limit} {
   puts "PASS $label: $figure"
 } else {
   puts "FAIL $label: $figure, from $earliest_pin to $latest_pin"
-  set status 1
-}
-if {$slew_limit eq ""} {
-  puts [format "PASS $label clock slew: worst %.1f ps at %s, no clock-path limit in the constraints" \
-    $worst_slew $worst_slew_pin]
-} elseif {$worst_slew <= $slew_limit} {
-  puts [format "PASS $label clock slew: worst %.1f ps (limit %s)" $worst_slew $slew_limit]
-} else {
-  puts [format "FAIL $label clock slew: worst %.1f ps at %s (limit %s)" $worst_slew $worst_slew_pin $slew_limit]
   set status 1
 }
 exit $status

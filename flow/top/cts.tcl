@@ -49,6 +49,29 @@ proc add_entry {port_name master} {
   return $net
 }
 
+# Moves the loads of a net behind a chain of buffers at the given points.
+proc add_repeaters {net name master points} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set input $net
+  set index 0
+  foreach point $points {
+    incr index
+    set output [add_clock_net ${name}_$index]
+    add_buffer $master ${name}_repeater_$index $input $output {*}$point
+    set input $output
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  return $input
+}
+
 # The mean of a clock's arrival at some pins, midway between early and late.
 proc arrival {pins corner} {
   set times {}
@@ -79,6 +102,27 @@ source flow/top/sync_chains.tcl
 set die [$block getDieArea]
 set centre_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
 set centre_y [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
+
+# CLOCK REPEATER ISLANDS
+# The floorplan held the islands in the south channel empty under blockages,
+# which go now. Each clock that comes up the channel gets a repeater in each
+# island, one row apiece: the bare 200 um wire read 130 ps of slew at SS.
+set islands {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend islands [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {[$box yMin] / double($dbu)}]]
+  odb::dbBlockage_destroy $blockage
+}
+set islands [lsort -real -index 1 $islands]
+if {[llength $islands] != 2} {
+  error "expected two clock repeater islands, found [llength $islands]"
+}
+proc island_points {row} {
+  lmap island $::islands {
+    lassign $island x y
+    list [expr {$x - 0.5}] [expr {$y + $row * 0.27}]
+  }
+}
 
 # CLOCK PINS OFF THE TREE
 # The slices, the SRAMs and the ring clock mux come off clk before the tree.
@@ -115,6 +159,10 @@ set entry [$block findInst clk_entry]
 [$entry findITerm Y] disconnect
 [$entry findITerm Y] connect $trunk
 add_buffer $root_master clk_centre_buffer $trunk $centre $centre_x $centre_y
+# The last repeater stands at the strip's south edge, 35 um short of the centre.
+set strip_bottom [expr {[[[ord::get_db] findMaster kve_slice] getHeight] / double($dbu)}]
+add_repeaters $trunk clk_trunk $root_master \
+  [concat [island_points 0] [list [list [expr {$centre_x - 0.8}] [expr {$strip_bottom + 0.5}]]]]
 set register_root [add_buffer $root_master clk_registers_root $centre $register_net $centre_x $centre_y]
 
 # SLICE BRANCHES
@@ -147,10 +195,15 @@ set mux_driver [add_buffer $tree_master ring_scan_clock_driver $trunk $mux_net \
 $mux_pin connect $mux_net
 
 # RING CLOCK AND TCK ENTRIES
+# The ring clock mux stays by the ports. A buffer beside it and the islands'
+# repeaters take its output up to the ring, and the tree is built above them.
 set ring_entry_net [add_entry ring_clk $tree_master]
-set tck_net [add_entry tck $root_master]
+set tck_net [add_repeaters [add_entry tck $root_master] tck $tree_master [island_points 1]]
 set mux [$block findInst u_ring_clock_mux.u_mux]
-set tree_nets [list [$register_net getName] [[[$mux findITerm Y] getNet] getName] [$tck_net getName]]
+lassign [$mux getLocation] mux_x mux_y
+set ring_net [add_repeaters [[$mux findITerm Y] getNet] ring_clock $tree_master \
+  [concat [list [list [expr {$mux_x / double($dbu)}] [expr {$mux_y / double($dbu) + 0.27}]]] [island_points 2]]]
+set tree_nets [list [$register_net getName] [$ring_net getName] [$tck_net getName]]
 # The TAP's falling-edge flops sit behind an inverter of tck.
 foreach iterm [$tck_net getITerms] {
   set inst [$iterm getInst]

@@ -71,12 +71,29 @@ foreach inst [$block getInsts] {
 # The channels between the slices of a pair get no rows, but for 20 um at the
 # south end, where the ports that come up that channel get their buffers:
 # 170 um of wire from the pin breaks the slew limit. Cells anywhere else in a
-# channel crowd its mouth.
+# channel crowd its mouth. Two islands of four rows, at a third and two
+# thirds of the way up the south channel, are kept for the clock repeaters.
 set port_rows 20.0
+set island_rows 4
+set islands {}
+foreach step {1 2} {
+  set bottom [expr {floor(($port_rows + $step * ($strip_bottom - $port_rows) / 3.0) / $row_height) * $row_height}]
+  lappend islands [list $bottom [expr {$bottom + $island_rows * $row_height}]]
+}
+proc in_island {box islands dbu} {
+  foreach island $islands {
+    lassign $island bottom top
+    if {[$box yMin] >= round($bottom * $dbu) && [$box yMax] <= round($top * $dbu)} {
+      return 1
+    }
+  }
+  return 0
+}
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box yMin] >= round($strip_top * $dbu) ||
-      ([$box yMin] >= round($port_rows * $dbu) && [$box yMax] <= round($strip_bottom * $dbu))} {
+      ([$box yMin] >= round($port_rows * $dbu) && [$box yMax] <= round($strip_bottom * $dbu)
+       && ![in_island $box $islands $dbu])} {
     odb::dbRow_destroy $row
   }
 }
@@ -115,6 +132,32 @@ fence $block parser [list 20 $strip_bottom 32 $strip_top] {u_parser.*}
 
 # POWER
 source flow/top/pdn.tcl
+
+# CLOCK REPEATER ISLANDS
+# Held empty through placement, and opened again when the clock trees are
+# built. Each blockage lies between the island's taps, which the placement
+# check would else find under it.
+foreach island $islands {
+  lassign $island bottom top
+  set left [expr {round($slice_width * $dbu)}]
+  set right [expr {round($east * $dbu)}]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] getType] eq "CORE_WELLTAP" || [string match PHY_EDGE* [$inst getName]]} {
+      if {[$box yMin] >= round($bottom * $dbu) && [$box yMax] <= round($top * $dbu) &&
+          [$box xMin] >= $left && [$box xMax] <= round($east * $dbu)} {
+        if {[$box xMin] < round(($slice_width + $channel / 2) * $dbu)} {
+          set left [expr {max($left, [$box xMax])}]
+        } else {
+          set right [expr {min($right, [$box xMin])}]
+        }
+      }
+    }
+  }
+  odb::dbBlockage_create $block $left [expr {round($bottom * $dbu)}] $right [expr {round($top * $dbu)}]
+  puts [format "clock repeater island: %.3f to %.3f um up, %.3f to %.3f um across" $bottom $top \
+    [expr {$left / double($dbu)}] [expr {$right / double($dbu)}]]
+}
 
 # PINS
 # Host streams enter the strip from the west and the mapping engine from the
