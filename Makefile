@@ -115,6 +115,7 @@ include tools/tools.mk
 include ci.mk
 include model/model.mk
 include signoff.mk
+include handoff.mk
 
 # PICTURES
 # Drawn from the DEF, because the viewer cannot read the router's database.

@@ -274,7 +274,7 @@ vt-hold-selftest:
 # SIGNOFF PASS and the own checks pass.
 SIGNOFF_LEVELS := kve_slice boreray_kve
 
-.PHONY: signoff signoff-record handoff
+.PHONY: signoff signoff-record
 
 # $(call signoff_all,OPTIONS)
 define signoff_all
@@ -304,85 +304,3 @@ signoff: all
 # CI can't record, so the figures in runs/signoff.csv are renewed from here.
 signoff-record: all
 	$(call signoff_all,--record)
-
-# HAND-OFF VIEWS
-# Each level gets its layout, abstract, netlist, a timing view and the
-# sign-off parasitics for every corner, and the constraints of every mode
-# with the files that they source.
-HANDOFF_DIR := build/handoff
-SLICE_HANDOFF := $(HANDOFF_DIR)/kve_slice
-TOP_HANDOFF := $(HANDOFF_DIR)/boreray_kve
-TOP_VIEWS_SDC := constraints/boreray_kve.views.sdc
-
-mode_constraints = $(notdir $(filter-out %.views.sdc,$(wildcard constraints/$1.*.sdc)))
-SLICE_HANDOFF_SDC := $(addprefix $(SLICE_HANDOFF)/,$(call mode_constraints,kve_slice))
-TOP_HANDOFF_SDC := $(addprefix $(TOP_HANDOFF)/,$(call mode_constraints,boreray_kve))
-SLICE_HANDOFF_COPIES := $(addprefix $(SLICE_HANDOFF)/,final.gds final.v $(notdir $(SLICE_VIEWS)))
-TOP_HANDOFF_COPIES := $(addprefix $(TOP_HANDOFF)/,final.gds final.v)
-TOP_HANDOFF_VIEWS := $(TOP_HANDOFF)/boreray_kve.lef $(foreach corner,$(VIEW_CORNERS),$(TOP_HANDOFF)/boreray_kve_$(corner).lib)
-HANDOFF_PARASITICS := $(foreach level,$(SLICE_HANDOFF) $(TOP_HANDOFF),$(foreach corner,$(VIEW_CORNERS),$(level)/final_$(corner).spef))
-HANDOFF_FILES := $(SLICE_HANDOFF_COPIES) $(SLICE_HANDOFF_SDC) $(TOP_HANDOFF_COPIES) $(TOP_HANDOFF_VIEWS) $(TOP_HANDOFF_SDC) \
-  $(HANDOFF_PARASITICS)
-
-handoff: $(HANDOFF_FILES)
-	@echo "handoff: $(words $(HANDOFF_FILES)) files under $(HANDOFF_DIR)"
-
-$(SLICE_HANDOFF_COPIES): $(SLICE_HANDOFF)/%: $(SLICE_DIR)/%
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(TOP_HANDOFF_COPIES): $(TOP_HANDOFF)/%: $(TOP_DIR)/%
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(SLICE_HANDOFF_SDC): $(SLICE_HANDOFF)/%: constraints/%
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(TOP_HANDOFF_SDC): $(TOP_HANDOFF)/%: constraints/%
-	@mkdir -p $(@D)
-	cp $< $@
-
-# TOP VIEWS
-# As for the slice, each corner's view is written in a session of its own,
-# from constraints without the input driver.
-TOP_VIEW_FLOW = $(TOP_FLOW) SDC=$(TOP_VIEWS_SDC) FLOW_SDC=
-
-$(HANDOFF_DIR)/stamps $(HANDOFF_DIR)/logs:
-	mkdir -p $@
-
-$(HANDOFF_DIR)/stamps/top_views.sum: $(TOP_DIR)/final.odb $(SLICE_VIEWS) FORCE | $(HANDOFF_DIR)/stamps
-	$(call stamp,$< $(SLICE_VIEWS) $(TOP_VIEWS_SDC) flow/common.tcl flow/timing_model.tcl flow/abstract.tcl,$(TOP_VIEW_FLOW))
-
-$(TOP_HANDOFF)/boreray_kve_%.lib: $(HANDOFF_DIR)/stamps/top_views.sum | $(HANDOFF_DIR)/logs
-	@mkdir -p $(@D)
-	$(call place_and_route,$(TOP_VIEW_FLOW) CORNERS=$* VIEW=$@,$(TOP_DIR)/final.odb,flow/timing_model.tcl,$(HANDOFF_DIR)/logs/boreray_kve_$*.log)
-
-$(TOP_HANDOFF)/boreray_kve.lef: $(HANDOFF_DIR)/stamps/top_views.sum | $(HANDOFF_DIR)/logs
-	@mkdir -p $(@D)
-	$(call place_and_route,$(TOP_VIEW_FLOW) CORNERS=slow VIEW=$@,$(TOP_DIR)/final.odb,flow/abstract.tcl,$(HANDOFF_DIR)/logs/boreray_kve_lef.log)
-
-# PARASITICS
-# The sign-off command extracts each corner from the routed DEF. Its copies
-# are taken only when its report names the DEF that the level has now.
-SIGNOFF_CORNER_slow := SS
-SIGNOFF_CORNER_typical := TT
-SIGNOFF_CORNER_fast := FF
-
-$(SIGNOFF_DIR)/%/report.json:
-	@echo "FAIL handoff: $* has no whole sign-off run under $(SIGNOFF_DIR), run make signoff"; exit 1
-
-# $(call signoff_parasitics,LEVEL,DEF,CORNER)
-define signoff_parasitics
-	@mkdir -p $(@D)
-	@python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["inputs"].get(sys.argv[2]) != sys.argv[3])' \
-	  $(SIGNOFF_DIR)/$1/report.json $2 $$(sha256sum $2 | cut -d' ' -f1) \
-	  || { echo "FAIL handoff: the sign-off run of $1 was made on another $2, run make signoff"; exit 1; }
-	cp $(SIGNOFF_DIR)/$1/parasitics/$(SIGNOFF_CORNER_$3).spef $@
-endef
-
-$(SLICE_HANDOFF)/final_%.spef: $(SLICE_DIR)/final.def $(SIGNOFF_DIR)/kve_slice/report.json
-	$(call signoff_parasitics,kve_slice,$(SLICE_DIR)/final.def,$*)
-
-$(TOP_HANDOFF)/final_%.spef: $(TOP_DIR)/final.def $(SIGNOFF_DIR)/boreray_kve/report.json
-	$(call signoff_parasitics,boreray_kve,$(TOP_DIR)/final.def,$*)
