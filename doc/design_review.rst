@@ -190,3 +190,49 @@ same columns.
        bit only governs fills after retrieve and exist misses.
      - ``kve_tracker`` model (``tracker-store-no-update``) and ``ordering``
        run
+
+The layout runs and the release bars brought three more findings. The
+clock-slew finding came from the specification's limit set after run 21,
+and the other two from checks that a release applies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 18
+     - The clock, ``ring_clk`` and ``tck`` come 150 to 200 um up the south
+       channel, which has rows only at its south end. The trunk's far end
+       reads 130.6 ps of slew at SS, the ``tck`` tree's root 100.7 ps and a
+       ring tree buffer 89.6 ps, and the router and sign-off read such wires
+       20 to 30 ps apart, which is what took run 18's scan-mode hold to
+       +2.9 ps.
+     - medium
+     - An 80 ps limit on every clock path in every mode, derived in the
+       specification. Two islands of rows in the channel hold a repeater for
+       each clock, and the trunk gets a third at the strip's edge.
+     - run 22 (worst clock pin 56.6 ps at SS); ``make clock-slew`` in every
+       whole sign-off run
+   * - 19
+     - At a release the slice's own bench does not count, and the top's bench
+       alone caught 24 of the slice's 30 mutants (80%, the bar is 85%):
+       forwarding at every distance, held response credits and write-backs
+       that delay a list's scan were reached only from the slice's ports.
+     - medium
+     - The top's ``ordering``, ``backpressure`` and ``lists`` runs gained
+       phases driven at the top's ports; 28 of 30 and 17 of 20 caught. The
+       two survivors are argued in run 23's record.
+     - the slice's mutants check at ``signoff run --release`` (run 23)
+   * - 20
+     - A core reset drops the BIST status request without waiting for the
+       TAP's acknowledge, and the held status word then changed while the
+       TAP could still copy it, so ``MBIST_STATUS`` read 0 during the reset
+       and a copy could meet the word as it changed.
+     - medium
+     - The core holds the offered word while ``rst_n`` is low (RTL, commit
+       97d7ad3).
+     - ``tap`` run, a core reset at eight points of the status handshake
