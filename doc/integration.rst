@@ -80,22 +80,22 @@ no input delay. Each is bounded by one period of its own domain and its removal 
 not timed, because it releases through a synchronizer.
 
 The mean arrivals and the spread of the port registers around them are those
-of sign-off in run 21:
+of sign-off in run 23:
 
 ==============  ============  ==============================  ==============  ==============  =========
 clock           modes         mean arrival SS / TT / FF (ps)  port registers  largest offset  limit
 ==============  ============  ==============================  ==============  ==============  =========
-``clk``         system        484.9 / 359.7 / 285.6           799             6.4 ps (FF)     55.6 ps
-``clk``         scan shift    485.3 / 359.7 / 285.4           869             54.5 ps (SS)    500 ps
-``ring_clk``    system        274.4 / 200.8 / 157.4           54              1.4 ps (FF)     200 ps
-``tck``         every mode    183.8 / 141.9 / 115.8           9               81.3 ps (SS)    1 ns
+``clk``         system        507.4 / 370.4 / 291.0           799             6.5 ps (SS)     55.6 ps
+``clk``         scan shift    507.5 / 370.2 / 290.8           869             41.0 ps (SS)    500 ps
+``ring_clk``    system        272.5 / 197.7 / 155.0           54              1.7 ps (FF)     200 ps
+``tck``         every mode    207.0 / 152.3 / 120.5           9               91.9 ps (SS)    1 ns
 ==============  ============  ==============================  ==============  ==============  =========
 
 The widest offsets belong to the scan lockup latches that end the chains
-(``scan_lockup_0``) and to the ``tdo`` flop, which is clocked on the falling
+(``scan_lockup_11`` at SS) and to the ``tdo`` flop, which is clocked on the falling
 edge of ``tck``. The same latency is carried in the top's Liberty as the
-clock-tree arcs of each clock pin (484.6 ps at SS on ``clk`` for a sharp
-edge), so a chip that times the block by its views gets it without these
+clock-tree arcs of each clock pin (504.3 ps at SS on ``clk``, rising, for a
+sharp edge), so a chip that times the block by its views gets it without these
 figures.
 
 Resets
@@ -219,12 +219,12 @@ highest of workload, scan-shift and BIST power, counted from the bump to the
 cell. The levels share it out as 0.5% in the slice and 2.5% at the top, so
 the whole 3% is taken inside the block and none of it is left to the chip.
 The package, the bumps and the chip's supply up to the bumps must be budgeted
-by the chip on top of it. At 1.25 times workload power, run 21 measured 0.226%
-in the slice and 1.958% at the top, 2.184% together. The scan-shift and BIST
+by the chip on top of it. At 1.25 times workload power, run 23 measured 0.226%
+in the slice and 1.945% at the top, 2.170% together. The scan-shift and BIST
 powers behind the factor are estimates until the test modes' activity is
 measured.
 
-Sign-off puts the workload power of the whole block at 152.7 mW, of which
+Sign-off puts the workload power of the whole block at 152.0 mW (run 23), of which
 133.6 mW is in the slices and the top SRAMs. The SRAM figures are the
 specification's analysis values (1.6 mW for each of the 20 ``fakeram_256x128``,
 2.0 mW for ``fakeram7_64x256`` and 0.8 mW for ``fakeram7_128x64``) and rest on
@@ -239,10 +239,10 @@ Hand-off views
 its size and the file it was made from, and names the checkout's commit, the
 run, the sign-off verdict of each level and the tools. ``SHA256SUMS`` beside
 it is read by ``sha256sum -c``. The run is named on the command line, as in
-``make handoff HANDOFF_RUN='run 21'``.
+``make handoff HANDOFF_RUN='run 23'``.
 
-The files below come from the layout and sign-off of the clean run 21 of
-commit 2a77ad3, whose layout is unchanged at 790cfbd.
+The files below come from the layout and sign-off of run 23, the release
+1.0 run from a clean checkout of commit bbcbe8f.
 
 Chip integration needs only the top's files:
 
@@ -311,15 +311,15 @@ slack, an unconstrained endpoint, or a loaded net without parasitics. Its bad
 case, a slice view cut off inside its clock pin, is rejected by
 ``make handoff-read-selftest``.
 
-On the views of run 21 every mode passes:
+On the views of run 23 every mode passes:
 
 =============  ======  ==================  ==================  ==================
 mode           corner  hand-off views      sign-off            flat netlists
 =============  ======  ==================  ==================  ==================
-func, mbist    SS      +45.6 / +35.4 ps    +46.0 / +35.4 ps    +67.3 / +35.4 ps
-func, mbist    FF      +260.9 / +12.0 ps   +264.2 / +12.0 ps   +269.4 / +12.0 ps
-scan modes     SS      +323.7 / +29.4 ps   +393.9 / +28.8 ps   +302.5 / +8.2 ps
-scan modes     FF      +653.6 / +12.0 ps   +685.9 / +12.0 ps   +645.8 / +12.0 ps
+func, mbist    SS      +58.1 / +24.8 ps    +57.9 / +24.8 ps    +92.7 / +24.8 ps
+func, mbist    FF      +268.4 / +8.5 ps    +268.7 / +8.5 ps    +286.1 / +6.2 ps
+scan modes     SS      +301.7 / +24.8 ps   +347.9 / +24.8 ps   +278.7 / +24.8 ps
+scan modes     FF      +643.7 / +8.5 ps    +668.2 / +8.5 ps    +631.2 / +6.2 ps
 =============  ======  ==================  ==================  ==================
 
 Each cell gives setup and then hold slack. No endpoint is unconstrained. The
@@ -329,7 +329,10 @@ resets, which have no input delay because they are bounded by
 ``set_max_delay``. The 341 drivers without parasitics are the 31 unread
 inputs and 310 full-adder outputs (``CON``) that drive nothing.
 
-The worst paths are those that sign-off names, or their neighbours:
+The paths and differences below were traced on the views of run 21, whose
+table read +45.6 / +12.0 ps (views) against +46.0 / +12.0 ps (sign-off) in
+``func``; run 23's differences follow the same pattern. In run 21 the worst
+paths were those that sign-off names, or their neighbours:
 ``cmd_valid`` into
 ``u_parser.raw_key[11]`` for setup at SS, ``map_req_ready`` into the hazard
 tracker at FF, ``scan_lockup_0`` to ``scan_out[0]`` in the scan modes, and
@@ -363,7 +366,7 @@ port budgets and from the two timers:
   covers them, and the flat run found none worse than the top's.
 
 The reading also reports the worst paths through the slice pins. Against the
-same paths read flat in ``func``:
+same paths read flat in ``func`` (run 21):
 
 ==========================  ==========  ==========  ==========  ==========
 path                        SS views    SS flat     FF views    FF flat
@@ -383,6 +386,14 @@ These paths keep over 300 ps. The top's views are written in the same way,
 so a chip that times the block by them should expect its inputs to read
 optimistic by a like share of the top's own clock and data paths. That has
 not been measured at chip level.
+
+The top's Liberty also carries a ``minimum_period`` on ``clk`` that is above
+the clock's period (1138.7 ps at SS in run 23, 1729.3 ps in run 21). The
+views are written from the clock alone, without the modes' case analysis and
+exceptions, so the figure comes from a path that no mode times at 900 MHz;
+which path sets it has not been traced. The reading times the block with the
+mode constraints and passes. A chip flow that checks the attribute must
+ignore it for this block or time it with the hand-off constraints.
 
 The flat figures through the slice pins come from a session with the flat
 timing check's loading script, since that check reports only the worst path

@@ -707,8 +707,10 @@ power only. Over the slices the top uses M7 only.
 Power
 -----
 
-Bumps sit on a 50 um pitch across the die, VDD and VSS alternating in a
-checkerboard, 40 bumps on the die of 236.90 x 411.48 um. They are the power
+Each rail's bumps sit on a 50 um pitch across the die, with VSS offset from
+VDD by 25 um in both directions, so that the two rails alternate in a
+checkerboard: 72 bumps on the die of 236.90 x 411.48 um, 32 for VDD and 40
+for VSS. They are the power
 sources of the top, each modelled as points on the straps under its pad.
 
 ==========  ===============================================================
@@ -870,15 +872,16 @@ run               checks
 ================  ===============================================================
 ``workload``      at least 2,000 stores, retrieves and exists with distinct keys, mapping latency up to 96 and a variant fixed at 96, every completion, ``cycles_per_command``
 ``latency``       longest retrieve hit without contention, ``hit_latency_cycles``
-``ordering``      same-key and same-set sequences, back-to-back fill and lookup of the victim, two fills to one set
-``lists``         prefixes and counts, 33 lists followed by retrieves, stall and recovery
+``ordering``      same-key and same-set sequences, back-to-back fill and lookup of the victim in every way at the three closest timings, two fills to one set
+``lists``         prefixes and counts, 33 lists followed by retrieves, stall and recovery, a walk over 254 sets while hits keep the meta write-back busy
 ``errors``        short, long and malformed entries followed by good ones, stale and out-of-range mapping responses
-``backpressure``  ``cpl_ready`` and ``map_req_ready`` held low at random
+``backpressure``  ``cpl_ready`` and ``map_req_ready`` held low at random, a held list that uses up a slice's response credits
 ``resets``        each reset alone and together, in mid-traffic, at minimum length, from random and all-ones starts, first access after release
 ``crossings``     each reset in each cycle of a ring and a TAP transfer
 ``ring``          reads, writes, refusal while the core is in reset, back-to-back writes, frames of other lengths and for other nodes
-``tap``           IDCODE, BYPASS, instruction capture, ``trst_n`` held with ``tck`` stopped
+``tap``           every row of the TAP instruction and register map: register lengths and capture values, opcodes 0x0 to 0xF, IDCODE fields, ``MBIST_CTRL``, ``MBIST_STATUS`` bit by bit, ``SCAN_CFG``, ``trst_n`` and Test-Logic-Reset, a core reset at eight points of the status handshake
 ``bist``          BIST started over the TAP in mid-traffic and right after beat 3 of a retrieve, drain, result and traffic afterwards
+``bist_stuck``    stuck bits planted in ``u_slice_2.u_sram_way_1`` and every slice's ``u_sram_meta``, ``MBIST_STATUS`` read exactly
 ================  ===============================================================
 
 The tracker's ordering rules and the slice pipeline with its forwarding are
@@ -886,15 +889,15 @@ model-checked in Murphi, in the models ``kve_tracker`` and
 ``kve_slice_pipe``. Project scripts cover the scan shift simulation through
 every chain, the four-state reset check, flat timing across the hierarchy,
 skew across the hierarchy, the slew at every clock pin, IR drop in the scan
-and BIST modes, the SLVT share,
-the hold buffer area and the floorplan targets.
+and BIST modes, the SLVT share, the hold buffer area and the floorplan
+targets.
 
 The RTL is frozen at commit 97d7ad3. Its last changes came from sign-off,
 own-check and bench reports (``scan_out`` held low outside test mode, and
 ``cpl_last`` low without a beat, after the four-state reset check failed on
 the routed top; the BIST status word held while ``rst_n`` is low, after the
-TAP run's map checks failed). A later RTL change needs a reason from a report, a review or
-a failing test. The outline is frozen with it: the slice is 113.454 x
+TAP run's map checks failed). A later RTL change needs a reason from a
+report, a review or a failing test. The outline is frozen with it: the slice is 113.454 x
 170.64 um and the top 236.898 x 411.48 um. The specification's limits hold
 its area (slice 19,300 to 19,400 um2, top 97,300 to 97,700 um2), and both
 sign-off configurations also hold its width and height as goals.
