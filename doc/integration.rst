@@ -389,11 +389,16 @@ not been measured at chip level.
 
 The top's Liberty also carries a ``minimum_period`` on ``clk`` that is above
 the clock's period (1138.7 ps at SS in run 23, 1729.3 ps in run 21). The
-views are written from the clock alone, without the modes' case analysis and
-exceptions, so the figure comes from a path that no mode times at 900 MHz;
-which path sets it has not been traced. The reading times the block with the
-mode constraints and passes. A chip flow that checks the attribute must
-ignore it for this block or time it with the hand-off constraints.
+views are written from the clocks alone, without the modes' case analysis,
+so the figure comes from a path that no mode times at 900 MHz. Timed the
+same way on run 23's hand-off netlist and parasitics, the router's timer
+gives a minimum period of 1149.9 ps at SS, set by the half-cycle shift path
+from the lockup latch ``scan_lockup_11`` (open while ``clk`` is low) to
+``u_slice_3/scan_in[0]``, at -19.4 ps (1111 + 2 x 19.4 ps). That path moves
+data only in the scan modes, at 100 MHz, and ``test_mode`` = 0 blocks it at
+the chain muxes in the others. The reading times the block with the mode
+constraints and passes. A chip flow that checks the attribute must ignore it
+for this block or time it with the hand-off constraints.
 
 The flat figures through the slice pins come from a session with the flat
 timing check's loading script, since that check reports only the worst path
