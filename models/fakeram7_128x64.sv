@@ -19,7 +19,9 @@ module fakeram7_128x64 (
   // +kve_stuck_bit=N the bit and +kve_stuck_value=V its level (1 unless told).
   // A netlist flattens the levels above the macro into one escaped name,
   // sometimes with a prefix, so both paths are compared with backslashes and
-  // spaces dropped and '/', '_' and '.' taken alike.
+  // spaces dropped and '/', '_' and '.' taken alike. A testbench replaces
+  // the plant at run time through kve_sram_fault_pkg::plant.
+  string path;
   bit stuck_enable;
   int stuck_bit;
   bit stuck_value;
@@ -99,10 +101,18 @@ module fakeram7_128x64 (
     return result;
   endfunction
 
+  always @(kve_sram_fault_pkg::changed) begin
+    stuck_enable = picks(path, kve_sram_fault_pkg::macros);
+    stuck_bit = kve_sram_fault_pkg::stuck_bit % WIDTH;
+    stuck_value = kve_sram_fault_pkg::stuck_value;
+    if (stuck_enable) begin
+      $display("%s: bit %0d stuck at %0d", path, stuck_bit, stuck_value);
+    end
+  end
+
   // POWER-UP CONTENT
   // +kve_sram_init=zero, one or x, else random words.
   initial begin
-    string path;
     string init;
     string macro;
     int value;

@@ -1,6 +1,7 @@
 # make -f tb/bench.mk bench      builds the testbench under build/bench
 # make -f tb/bench.mk runs       runs every entry of designs/bench_runs.txt
 # make -f tb/bench.mk run ARGS="+test=ring"
+# make -f tb/bench.mk bist-bits-selftest
 
 BENCH_DIR ?= build/bench
 PERIOD_NS ?= 1.111
@@ -8,7 +9,9 @@ THREADS ?= 4
 
 BENCH_FILES = tb/kve_ref.sv tb/kve_mapper.sv tb/kve_host.sv tb/kve_scoreboard.sv tb/kve_ring.sv \
               tb/kve_tap.sv tb/kve_env.sv tb/kve_tb.sv
-DESIGN_FILES = $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard models/*.sv))
+RTL_DIR ?= rtl
+MODEL_PACKAGE = models/kve_sram_fault_pkg.sv
+DESIGN_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv)) $(MODEL_PACKAGE) $(filter-out $(MODEL_PACKAGE),$(sort $(wildcard models/*.sv)))
 BENCH_BIN = $(BENCH_DIR)/obj/Vkve_tb
 CELL_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CELL_FILES = $(CELL_DIR)/asap7sc7p5t_INVBUF_RVT_TT_201020.v $(CELL_DIR)/asap7sc7p5t_AO_RVT_TT_201020.v \
@@ -19,7 +22,7 @@ VERILATOR_FLAGS = --binary --timing --timescale 1ns/1ps --top-module kve_tb \
                   -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
                   -DFUNCTIONAL -DUNIT_DELAY= -j $(THREADS) -O1 --Mdir $(BENCH_DIR)/obj
 
-.PHONY: bench runs run
+.PHONY: bench runs run bist-bits-selftest
 
 bench: $(BENCH_BIN)
 
@@ -44,3 +47,26 @@ runs: $(BENCH_BIN)
 	  printf '%-4s %6.1f s  %s\n' $$verdict $$(echo "$$end - $$start" | bc) "$$args"; \
 	done < designs/bench_runs.txt; \
 	echo "$$fails of $$n runs failed"; [ $$fails -eq 0 ]
+
+# BIST FAIL BITS SELFTEST
+# The staging SRAM's fail bit (MBIST_STATUS bit 24) is tied low in a copy of
+# the RTL, and bist_stuck must fail there and name that bit.
+SELFTEST_DIR = $(BENCH_DIR)/bist-bits-selftest
+BIST_STUCK_ARGS = $(shell grep '^+test=bist_stuck ' designs/bench_runs.txt)
+
+bist-bits-selftest:
+	@rm -rf $(SELFTEST_DIR) && mkdir -p $(SELFTEST_DIR)/rtl
+	@cp rtl/*.sv $(SELFTEST_DIR)/rtl/
+	@sed -i -f tests/cases/bist_bits_bad.sed $(SELFTEST_DIR)/rtl/kve_test_ctrl.sv
+	@if cmp -s rtl/kve_test_ctrl.sv $(SELFTEST_DIR)/rtl/kve_test_ctrl.sv; then \
+	  echo "FAIL bist-bits-selftest: tests/cases/bist_bits_bad.sed changed nothing"; exit 1; fi
+	@test -n "$(BIST_STUCK_ARGS)" || { echo "FAIL bist-bits-selftest: no bist_stuck run in designs/bench_runs.txt"; exit 1; }
+	@$(MAKE) -s --no-print-directory -f tb/bench.mk bench BENCH_DIR=$(SELFTEST_DIR) RTL_DIR=$(SELFTEST_DIR)/rtl
+	@log=$(SELFTEST_DIR)/bist_stuck.log; \
+	$(SELFTEST_DIR)/obj/Vkve_tb +verilator+seed+1 $(BIST_STUCK_ARGS) +period_ns=$(PERIOD_NS) > $$log 2>&1; code=$$?; \
+	last=$$(grep -v -e '^- ' -e '^FIGURE ' $$log | grep -v '^\s*$$' | tail -1); \
+	if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	  echo "FAIL bist-bits-selftest: bist_stuck passed with the staging SRAM's fail bit tied low"; exit 1; fi; \
+	grep -m 1 'BENCH ERROR.*MBIST_STATUS bit 24 u_staging failed is 0' $$log || \
+	  { echo "FAIL bist-bits-selftest: bist_stuck failed for another reason, see $$log"; exit 1; }; \
+	echo "PASS bist-bits-selftest: bist_stuck rejected the RTL with the staging SRAM's fail bit tied low"

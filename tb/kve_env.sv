@@ -22,6 +22,11 @@ package kve_env_pkg;
   localparam real TCK_PERIOD_NS = 20.0;
   localparam int RING_RESET_CYCLES = 25;
   localparam int READY_LIMIT = 300;
+  localparam int BIST_RUNNING_CYCLES = 2822;
+  localparam int SCAN_CHAIN_LENGTH = 2137;  // longest of the 16 chains
+  localparam int SCAN_FILLS = 4;
+  // stuck bit of each code run, taken modulo the macro's width
+  localparam int CODE_STUCK_BITS[5] = '{96, 3, 200, 63, 127};
 
 
   typedef struct {
@@ -69,6 +74,8 @@ package kve_env_pkg;
     int map_ready_permille;
     bit map_hold;
     longint ready_low_cycles;
+    realtime clk_rise_ns;
+    realtime clk_fall_ns;
 
     bit bist_window;
     longint bist_update_edge;
@@ -76,6 +83,15 @@ package kve_env_pkg;
     longint bist_end_cycle;
     int bist_low_run;
     int bist_runs_seen;
+    realtime bist_fall_ns;
+    realtime bist_end_ns;
+
+    // test pins
+    bit test_mode_level;
+    bit scan_en_level;
+    bit scan_window;
+    bit scan_shifting;
+    longint scan_out_changes;
 
     // ring and TAP domains
     int ring_rst_hold;
@@ -85,6 +101,7 @@ package kve_env_pkg;
     bit tck_run;
     bit tms_forced;
     bit tms_value;
+    bit ring_clk_run;
 
 
     kv_key bucket[SETS][$];
@@ -129,6 +146,15 @@ package kve_env_pkg;
       bist_end_cycle = -1;
       bist_low_run = 0;
       bist_runs_seen = 0;
+      bist_fall_ns = 0.0;
+      bist_end_ns = 0.0;
+      clk_rise_ns = 0.0;
+      clk_fall_ns = 0.0;
+      test_mode_level = 0;
+      scan_en_level = 0;
+      scan_window = 0;
+      scan_shifting = 0;
+      scan_out_changes = 0;
       ring_rst_hold = 0;
       ring_rst_level = 0;
       trst_level = 0;
@@ -136,6 +162,7 @@ package kve_env_pkg;
       tck_run = (test != "tap");
       tms_forced = 0;
       tms_value = 1;
+      ring_clk_run = 1;
     endfunction
 
     // PINS DRIVEN BY THE MODULE
@@ -152,6 +179,17 @@ package kve_env_pkg;
     function void force_tms(bit value);
       tms_forced = 1;
       tms_value = value;
+      -> drive_change;
+    endfunction
+
+    function void set_ring_clock(bit run);
+      ring_clk_run = run;
+      -> drive_change;
+    endfunction
+
+    function void set_test_pins(bit test_mode, bit scan_en);
+      test_mode_level = test_mode;
+      scan_en_level = scan_en;
       -> drive_change;
     endfunction
 
@@ -649,6 +687,8 @@ package kve_env_pkg;
         "tap": test_tap();
         "bist": test_bist();
         "bist_stuck": test_bist_stuck();
+        "bist_power": test_bist_power();
+        "scan_shift_power": test_scan_shift_power();
         default: kve_log::error($sformatf("unknown test %s", test));
       endcase
     endtask
@@ -3230,6 +3270,138 @@ package kve_env_pkg;
       bist_wait_end();
       status_expect(expected, "in a second run");
       bist_window = 0;
+      wait_quiet();
+
+      // Five code runs. The macro of fail bit b is planted in run r when bit
+      // r of b - 3 is set, so every bit shows in its own mix of runs. The
+      // first code run replaces the plant of the plusargs.
+      kve_log::phase = "bist_stuck/codes";
+      for (int run = 0; run < 5; run++) begin
+        bist_code_run(run, CODE_STUCK_BITS[run], run % 2 == 1);
+      end
+
+      // the plant cleared
+      kve_log::phase = "bist_stuck/clear";
+      kve_sram_fault_pkg::plant("", 0, 0);
+      bist_request_start(1, t_update);
+      tap_wait();
+      bist_wait_end();
+      status_expect(STATUS_DONE | STATUS_PASS, "with no macro planted");
+      bist_window = 0;
+    endtask
+
+    task bist_code_run(int run, int stuck_bit, bit stuck_value);
+      realtime t_update;
+      string macros;
+      bit [31:0] fail_bits;
+      macros = "";
+      fail_bits = '0;
+      for (int b = 4; b <= 25; b++) begin
+        if (((b - 3) >> run) & 1) begin
+          macros = {macros, (macros == "") ? "" : ",", fail_macro(b)};
+          fail_bits[b] = 1;
+        end
+      end
+      kve_log::note($sformatf("code run %0d: bit %0d stuck at %0d in %s", run, stuck_bit, stuck_value, macros));
+      kve_sram_fault_pkg::plant(macros, stuck_bit, stuck_value);
+      bist_request_start(1, t_update);
+      tap_wait();
+      bist_wait_end();
+      status_expect(STATUS_DONE | fail_bits, $sformatf("in code run %0d", run));
+      bist_window = 0;
+    endtask
+
+    // POWER WORKLOADS
+    // One BIST run with no traffic. RUNNING ends two cycles before cmd_ready
+    // rises, and with no traffic starts 5 to 7 cycles after cmd_ready falls.
+    task test_bist_power();
+      realtime t_update;
+      realtime start_ns;
+      realtime end_ns;
+      bist_request_start(1, t_update);
+      tap_wait();
+      bist_wait_end();
+      status_expect(STATUS_DONE | STATUS_PASS, "after a run with no traffic");
+      bist_window = 0;
+      end_ns = bist_end_ns - 2.0 * period_ps / 1000.0;
+      start_ns = end_ns - BIST_RUNNING_CYCLES * period_ps / 1000.0;
+      if (start_ns <= bist_fall_ns || start_ns > bist_fall_ns + 8.0 * period_ps / 1000.0) begin
+        kve_log::error($sformatf("RUNNING would start at %0.3f ns, cmd_ready fell at %0.3f ns", start_ns, bist_fall_ns));
+      end
+      $display("FIGURE bist_start_ns %0.3f", start_ns);
+      $display("FIGURE bist_end_ns %0.3f", end_ns);
+    endtask
+
+    // Random words into the 16 parallel chains (SCAN_CFG 0) for four fills
+    // of the longest chain. rst_n and ring_rst_n stay low throughout, and
+    // ring_clk stops because the ring runs on clk in test mode. Leaving test
+    // mode under reset clears whatever the shift left in the flops.
+    task test_scan_shift_power();
+      kv_key warm[$];
+      bit [1:0] cfg;
+      realtime start_ns;
+      realtime end_ns;
+
+      scan_cfg(2'd0, cfg);
+      scan_cfg(2'd0, cfg);
+      if (cfg != 2'd0) begin
+        kve_log::error($sformatf("SCAN_CFG reads %0d after a write of 0", cfg));
+      end
+
+      // enter test mode
+      kve_log::phase = "scan_shift_power/enter";
+      rst_hold = 1_000_000;
+      ring_rst_hold = 1_000_000;
+      while (rst_level !== 1'b0 || ring_rst_level !== 1'b0) begin
+        @(core_tick);
+      end
+      set_ring_clock(0);
+      scan_window = 1;
+      tick(2);
+      set_test_pins(1, 0);
+      tick(2);
+      set_test_pins(1, 1);
+      tick(2);
+
+      // shift
+      kve_log::phase = "scan_shift_power/shift";
+      scan_shifting = 1;
+      tick(1);
+      start_ns = clk_fall_ns;
+      tick(SCAN_FILLS * SCAN_CHAIN_LENGTH - 1);
+      scan_shifting = 0;
+      tick(1);
+      end_ns = clk_fall_ns;
+
+      // leave test mode, then release the resets
+      kve_log::phase = "scan_shift_power/exit";
+      set_test_pins(1, 0);
+      tick(2);
+      set_test_pins(0, 0);
+      tick(4);
+      scan_window = 0;
+      tick(4);
+      set_ring_clock(1);
+      ring_rst_hold = RING_RESET_CYCLES + 1;
+      rst_hold = rst_cycles;
+      wait_core_ready();
+      while (ring_rst_level !== 1'b1) begin
+        @(ring_tick);
+      end
+      ring_tick_wait(8);
+      $display("FIGURE scan_start_ns %0.3f", start_ns);
+      $display("FIGURE scan_end_ns %0.3f", end_ns);
+      // none on the RTL, which has no chains
+      kve_log::note($sformatf("scan_out bits changed %0d times in the shift", scan_out_changes));
+
+      // the block works afterwards
+      kve_log::phase = "scan_shift_power/after";
+      status_expect(32'h0, "after the scan shift and rst_n");
+      ring_expect(REG_BLOCK_ID, BLOCK_ID, 32'hFFFF_FFFF, "after the scan shift");
+      warm_pool(warm, 40);
+      for (int i = 0; i < 60; i++) begin
+        feed(traffic_entry(warm));
+      end
       wait_quiet();
     endtask
 

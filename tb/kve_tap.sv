@@ -54,18 +54,28 @@ package kve_tap_pkg;
     $error("TAP map, %s: %s", row, message);
   endfunction
 
-  function automatic string status_field(int b);
+  // Macro whose fail bit is MBIST_STATUS bit b, by its instance below boreray_kve
+  function automatic string fail_macro(int b);
     string macros[5] = '{"u_sram_way_0", "u_sram_way_1", "u_sram_way_2", "u_sram_way_3", "u_sram_meta"};
+    if (b >= 4 && b <= 23) begin
+      return $sformatf("u_slice_%0d.%s", (b - 4) / 5, macros[(b - 4) % 5]);
+    end
+    case (b)
+      24: return "u_staging";
+      25: return "u_list_contexts";
+      default: return "";
+    endcase
+  endfunction
+
+  function automatic string status_field(int b);
     case (b)
       0: return "MBIST_STATUS bit 0 DRAINING";
       1: return "MBIST_STATUS bit 1 RUNNING";
       2: return "MBIST_STATUS bit 2 DONE";
       3: return "MBIST_STATUS bit 3 PASS";
-      24: return "MBIST_STATUS bit 24 u_staging failed";
-      25: return "MBIST_STATUS bit 25 u_list_contexts failed";
       default: begin
-        if (b >= 4 && b <= 23) begin
-          return $sformatf("MBIST_STATUS bit %0d u_slice_%0d.%s failed", b, (b - 4) / 5, macros[(b - 4) % 5]);
+        if (b >= 4 && b <= 25) begin
+          return $sformatf("MBIST_STATUS bit %0d %s failed", b, fail_macro(b));
         end
         return $sformatf("MBIST_STATUS bit %0d zero", b);
       end

@@ -88,6 +88,7 @@ module kve_tb;
   bit prev_cmd_ready;
   bit debug_stalls;
   bit trace_ring;
+  logic [15:0] prev_scan_out;
 
   // CLOCKS
   task automatic clock_core();
@@ -95,8 +96,10 @@ module kve_tb;
     forever begin
       #(env.clk_low_ps * 1ps);
       clk = 1;
+      env.clk_rise_ns = $realtime;
       #(env.clk_high_ps * 1ps);
       clk = 0;
+      env.clk_fall_ns = $realtime;
     end
   endtask
 
@@ -104,6 +107,12 @@ module kve_tb;
     ring_clk = 0;
     #(0.37);
     forever begin
+      if (!env.ring_clk_run) begin
+        while (!env.ring_clk_run) begin
+          @(env.drive_change);
+        end
+        #(0.37);
+      end
       #(RING_PERIOD_NS / 2.0);
       ring_clk = 1;
       #(RING_PERIOD_NS / 2.0);
@@ -198,10 +207,17 @@ module kve_tb;
       env.mapper.drive(env.cycle, rsp_valid, rsp_word);
       map_rsp_valid = rsp_valid && (rst_n === 1'b1);
       map_rsp_data = rsp_word;
+      scan_in = env.scan_shifting ? 16'($urandom) : 16'h0;
       #(env.period_ns / 4.0);
 
       // sample
-      if (rst_n !== 1'b1) begin
+      if (env.scan_shifting) begin
+        env.scan_out_changes += $countones(scan_out ^ prev_scan_out);
+      end
+      prev_scan_out = scan_out;
+      if (env.scan_window) begin
+        rst_low_iterations = 0;
+      end else if (rst_n !== 1'b1) begin
         rst_low_iterations++;
         if (rst_low_iterations >= 2 &&
             (cmd_ready !== 1'b0 || cpl_valid !== 1'b0 || map_req_valid !== 1'b0 || map_rsp_ready !== 1'b0)) begin
@@ -337,12 +353,14 @@ module kve_tb;
     if (cmd_ready !== 1'b1) begin
       if (env.bist_fall_cycle < 0) begin
         env.bist_fall_cycle = env.cycle;
+        env.bist_fall_ns = env.clk_rise_ns;
       end
       env.bist_low_run++;
     end else begin
       if (env.bist_low_run >= 1500) begin
         env.bist_runs_seen++;
         env.bist_end_cycle = env.cycle;
+        env.bist_end_ns = env.clk_rise_ns;
         env.sb.cache_cleared();
       end else if (env.bist_fall_cycle >= 0 && env.bist_low_run > 0 && env.cycle > env.bist_fall_cycle + 32 && env.bist_end_cycle < 0) begin
         kve_log::error($sformatf("cmd_ready rose after %0d low cycles while a BIST run drains or runs", env.bist_low_run));
@@ -454,6 +472,8 @@ module kve_tb;
     forever begin
       @(env.drive_change);
       trst_n = env.trst_level;
+      test_mode = env.test_mode_level;
+      scan_en = env.scan_en_level;
       if (env.tms_forced) begin
         tms = env.tms_value;
         env.tms_forced = 0;
@@ -473,6 +493,10 @@ module kve_tb;
     end
     period = 1.111;
     void'($value$plusargs("period_ns=%f", period));
+    // Scan shift runs at the tester's 100 MHz, whatever +period_ns the sign-off adds
+    if (name == "scan_shift_power") begin
+      period = 10.0;
+    end
     limit_us = 400.0;
     void'($value$plusargs("limit_us=%f", limit_us));
     env = new(name, period);

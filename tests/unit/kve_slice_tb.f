@@ -9,4 +9,5 @@ rtl/kve_slice_pipe.sv
 rtl/kve_slice_response.sv
 rtl/kve_slice_sweep.sv
 rtl/kve_slice.sv
+models/kve_sram_fault_pkg.sv
 models/fakeram_256x128.sv
