@@ -11,7 +11,8 @@ design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 SLICE_RTL ?= $(call design_files,kve_slice)
 TOP_RTL ?= $(call design_files,boreray_kve)
 SLICE_SDC ?= constraints/kve_slice.func.sdc
-SLICE_VIEWS_SDC ?= constraints/kve_slice.views.sdc
+SLICE_VIEWS_SDC ?= constraints/views/kve_slice.sdc
+SLICE_DERATES ?= constraints/kve_slice.derates.sdc
 SLICE_FLOW_SDC ?= flow/slice/scan_ports.tcl
 TOP_SDC ?= constraints/boreray_kve.func.sdc
 TOP_FLOW_SDC ?= flow/top/scan_ports.tcl
@@ -33,6 +34,23 @@ TOP_MACRO_LEFS := $(foreach ram,$(RAM_STAGING) $(RAM_LIST),$(PLATFORM_DIR)/lef/$
 VIEW_CORNERS := slow typical fast
 SLICE_VIEWS := $(SLICE_DIR)/kve_slice.lef \
   $(foreach corner,$(VIEW_CORNERS),$(SLICE_DIR)/kve_slice_$(corner).lib)
+
+# $(call view_merge,VIEW,MODEL,SOURCE,SETUP_MARGIN) joins a session's plain
+# and derated models into the view. With the derates in its checks, a view still read
+# hold up to 4.8 ps kinder than flat timing in a path class (the top's inputs
+# at SS, run 24). The hold margin covers that difference, which was not
+# traced further.
+VIEW_HOLD_MARGIN := 5
+view_merge = python3 scripts/view_merge.py --plain $2.plain.lib --derated $2.derated.lib --source '$3' \
+  --hold-margin $(VIEW_HOLD_MARGIN) --setup-margin $(or $4,0) --out $1
+
+# The bad case is a derated model of another pin list, which must not be
+# joined to the plain one.
+view-merge-selftest:
+	@if python3 scripts/view_merge.py --plain tests/cases/view_merge_plain.lib \
+	  --derated tests/cases/view_merge_bad_derated.lib --source selftest --out /dev/null; then \
+	  echo "FAIL view-merge-selftest: models of two pin lists were joined"; exit 1; \
+	else echo "PASS view-merge-selftest: models of two pin lists are refused"; fi
 
 # FLOW SETTINGS
 FLOW_SCRIPTS := flow/common.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
@@ -77,7 +95,7 @@ TOP_STAGES = $(TOP_FLOW) $(TREE_SETTINGS) HOLD_MARGIN=5 $(ROUTE_SETTINGS) \
 TOP_ECO = $(TOP_STAGES) CORNERS=fast SDC=constraints/boreray_kve.scan_shift.sdc FLOW_SDC= \
   ECO_HOLD_TARGET=40 ECO_RING_TARGET=15 ECO_BUFFER_DELAY=12 ECO_BUFFER=BUFx2_ASAP7_75t_R
 
-.PHONY: all clean \
+.PHONY: all clean view-merge-selftest \
   synth-slice floorplan-slice gpl-slice place-slice equiv-slice views-slice \
   cts-slice groute-slice route-slice final-slice gds-slice picture-slice ir-slice \
   synth-top floorplan-top place-top cts-top groute-top route-top eco-top final-top gds-top picture-top

@@ -6,11 +6,8 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_max_transition -clock_path 80 [all_clocks]
 
 # DERATES
-set_timing_derate -early 0.95
-set_timing_derate -late 1.05
-# The SRAM views are typical only, so they take 10% each way.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
+# The timing views are written with the same file, so it stands alone.
+source $sdc_dir/boreray_kve.derates.sdc
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

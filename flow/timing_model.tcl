@@ -6,4 +6,14 @@ set_propagated_clock [all_clocks]
 # which the top balances its own tree against.
 set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-write_timing_model -corner $::env(CORNERS) -library_name $::env(DESIGN)_$::env(CORNERS) $::env(VIEW)
+
+# DELAY AND CHECK ARCS
+# A reader derates a view's delay arcs as it derates any cell, but not its
+# checks, which fold in clock and data paths inside the level. So the model
+# is written twice, once plain and once with the level's derates, and the
+# view takes its delay arcs from the first and its checks from the second.
+set library [file tail $::env(MODEL)]
+file mkdir [file dirname $::env(MODEL)]
+write_timing_model -corner $::env(CORNERS) -library_name $library $::env(MODEL).plain.lib
+source $::env(DERATES)
+write_timing_model -corner $::env(CORNERS) -library_name $library $::env(MODEL).derated.lib

@@ -35,7 +35,6 @@ parser.add_argument("--root", required=True)
 parser.add_argument("--run", default="")
 parser.add_argument("--tools", default="")
 parser.add_argument("--signoff", action="append", default=[])
-parser.add_argument("--external", action="append", default=[])
 parser.add_argument("files", nargs="+", help="HANDOFF_FILE=ORIGIN")
 arguments = parser.parse_args()
 
@@ -57,10 +56,6 @@ for folder in arguments.signoff:
         lines.append(f"signoff   {signoff_run(folder)}")
     except (OSError, ValueError, KeyError) as error:
         sys.exit(f"FAIL handoff manifest: no whole sign-off run in {folder} ({error})")
-for path in arguments.external:
-    if not os.path.isfile(path):
-        sys.exit(f"FAIL handoff manifest: missing {path}, which the constraints source")
-    lines.append(f"sourced   {file_sum(path)}  {path} (not copied)")
 
 # FILES
 lines += ["", "sha256" + " " * 60 + "bytes      file  from"]

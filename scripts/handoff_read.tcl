@@ -46,13 +46,13 @@ if {[llength $slices] != 4} {
 }
 
 # PARASITICS AND CONSTRAINTS
-# The port budgets take their reference register when the constraints are
-# read, as the one nearest the mean clock arrival, so the wires must be there
-# by then. Read before them, the constraints found a mean 146 ps short and
-# took another register.
+# The hand-off constraints name the reference register of every port budget,
+# as sign-off picked it at this corner, so the reading picks none of its own.
 read_spef $::env(SPEF)
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
+if {[catch {read_sdc $::env(SDC)} error]} {
+  puts "FAIL $label: cannot read $::env(SDC) ($error)"
+  exit 1
+}
 set_propagated_clock [all_clocks]
 
 # REPORTS

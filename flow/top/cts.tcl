@@ -349,6 +349,9 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0
 # clk. Test mode is set for one more hold repair.
 set_case_analysis 1 [get_ports test_mode]
 set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports {ring_in_data* ring_in_frame}]
+# Nets that test_mode = 0 holds constant get no slew in the system
+# constraints, so they are sized here (as at global route).
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0
 read_constraints
 set_propagated_clock [all_clocks]

@@ -38,6 +38,10 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0
 # modes time it, as after the tree.
 set_case_analysis 1 [get_ports test_mode]
 set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports {ring_in_data* ring_in_frame}]
+# The system's test_mode = 0 holds some nets constant, so the timer gives
+# them no slew and the repair above passes them by. Sign-off reads their slew
+# in every mode: one left on an INVx1 with nine loads read 341 ps.
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0
 read_constraints
 set_propagated_clock [all_clocks]
