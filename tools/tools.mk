@@ -98,10 +98,11 @@ $(SLICE_DIR)/reports/ir_power.txt: $(SLICE_DIR)/final.odb flow/ir.tcl
 # Each corner's view is written in a session of its own, from constraints
 # without the input driver, which would else be counted into every arc.
 $(SLICE_DIR)/stamps/views.sum: $(SLICE_DIR)/final.odb FORCE
-	$(call stamp,$< $(SLICE_VIEWS_SDC) flow/common.tcl flow/timing_model.tcl flow/abstract.tcl,$(SLICE_FLOW))
+	$(call stamp,$< $(SLICE_VIEWS_SDC) $(SLICE_DERATES) flow/common.tcl flow/timing_model.tcl flow/abstract.tcl scripts/view_merge.py,$(SLICE_FLOW) VIEW_HOLD_MARGIN=$(VIEW_HOLD_MARGIN))
 
 $(SLICE_DIR)/kve_slice_%.lib: $(SLICE_DIR)/stamps/views.sum
-	$(call place_and_route,$(SLICE_FLOW) SDC=$(SLICE_VIEWS_SDC) FLOW_SDC= CORNERS=$* VIEW=$@,$(SLICE_DIR)/final.odb,flow/timing_model.tcl,$(SLICE_DIR)/logs/views_$*.log)
+	$(call place_and_route,$(SLICE_FLOW) SDC=$(SLICE_VIEWS_SDC) FLOW_SDC= DERATES=$(SLICE_DERATES) CORNERS=$* MODEL=$(SLICE_DIR)/models/kve_slice_$*,$(SLICE_DIR)/final.odb,flow/timing_model.tcl,$(SLICE_DIR)/logs/views_$*.log)
+	$(call view_merge,$@,$(SLICE_DIR)/models/kve_slice_$*,the routed kve_slice at $* with $(SLICE_VIEWS_SDC) and $(SLICE_DERATES))
 
 $(SLICE_DIR)/kve_slice.lef: $(SLICE_DIR)/stamps/views.sum
 	$(call place_and_route,$(SLICE_FLOW) SDC=$(SLICE_VIEWS_SDC) FLOW_SDC= CORNERS=slow VIEW=$@,$(SLICE_DIR)/final.odb,flow/abstract.tcl,$(SLICE_DIR)/logs/views_lef.log)
