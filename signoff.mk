@@ -11,7 +11,7 @@ include tools/checks.mk
 SELF := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 .PHONY: own-checks own-checks-selftest check-netlists scan-sim scan-sim-selftest xcheck xcheck-rtl xcheck-netlist \
-  xcheck-selftest flat-timing flat-timing-selftest skew skew-selftest clock-slew clock-slew-selftest ir-scaled ir-scaled-selftest vt-hold \
+  xcheck-selftest flat-timing flat-timing-selftest skew skew-selftest clock-slew clock-slew-selftest signoff-power ir-scaled ir-scaled-selftest vt-hold \
   vt-hold-selftest
 
 # CHECKS
@@ -235,25 +235,64 @@ clock-slew-selftest:
 	echo "PASS clock-slew-selftest: $$(sed -n 's/^FAIL clock_slew func slow: \([^;]*\);.*/\1/p' $(CHECK_DIR)/clock_slew_bad/clock_slew.log) rejected"
 
 # STATIC IR DROP IN THE TEST MODES
-# The sign-off drop at workload power is scaled to the highest of workload,
-# scan-shift and BIST power. Ratios measured on bench runs replace the
-# script's estimates, such as IR_SHIFT_RATIO=0.6 IR_BIST_RATIO=0.9.
-IR_SHIFT_RATIO ?=
-IR_BIST_RATIO ?=
-IR_OPTIONS = $(if $(IR_SHIFT_RATIO),--shift-ratio $(IR_SHIFT_RATIO)) $(if $(IR_BIST_RATIO),--bist-ratio $(IR_BIST_RATIO))
+# Each level has a power run in BIST and one in scan shift beside its whole
+# run's workload. The check takes 1.25 times the highest drop of the three on
+# each rail, and adds the slice's to the top's. The power runs go one at a
+# time, each top run after the slice's in its mode, whose power it counts for
+# every slice. The slice's runs take LVS as well, because a top counts a
+# slice's power only from a run that has read the slice's GDS.
+SIGNOFF_POWER_DIR ?= build/signoff_power
+POWER_MODES := bist scan_shift
+POWER_RUNS := $(foreach mode,$(POWER_MODES),kve_slice_$(mode) boreray_kve_$(mode))
 
-ir-scaled:
-	@python3 scripts/ir_scaled.py --slice $(SIGNOFF_DIR)/kve_slice/report.json \
-	  --top $(SIGNOFF_DIR)/boreray_kve/report.json $(IR_OPTIONS)
+# A run that stops at its configuration leaves its folder as it was, so the
+# previous runs are removed first.
+signoff-power:
+	@rm -rf $(addprefix $(SIGNOFF_POWER_DIR)/,$(POWER_RUNS))
+	@mkdir -p $(SIGNOFF_POWER_DIR)
+	@status=0; \
+	for mode in $(POWER_MODES); do \
+	  slice=$(SIGNOFF_POWER_DIR)/kve_slice_$$mode; top=$(SIGNOFF_POWER_DIR)/boreray_kve_$$mode; \
+	  echo "== signoff-power kve_slice $$mode"; \
+	  $(call signoff_run,signoff/kve_slice.$${mode}_power.toml,--only power$(comma)ir$(comma)lvs --out $$slice,$$slice.log); \
+	  echo "== signoff-power boreray_kve $$mode"; \
+	  $(call signoff_run,signoff/boreray_kve.$${mode}_power.toml,--only power$(comma)ir --out $$top -D slice_run=$$slice,$$top.log); \
+	done; \
+	for run in $(POWER_RUNS); do \
+	  test -s $(SIGNOFF_POWER_DIR)/$$run/report.json \
+	    || { echo "FAIL signoff-power: $$run left no report, see $(SIGNOFF_POWER_DIR)/$$run.log"; status=1; }; \
+	done; \
+	exit $$status
+
+# $(call ir_runs,LEVEL,OPTION)
+ir_runs = --$2 workload=$(SIGNOFF_DIR)/$1/report.json \
+  $(foreach mode,$(POWER_MODES),--$2 $(mode)=$(SIGNOFF_POWER_DIR)/$1_$(mode)/report.json)
+
+ir-scaled: signoff-power
+	@python3 scripts/ir_scaled.py $(call ir_runs,kve_slice,slice) $(call ir_runs,boreray_kve,top)
+
+# The bad case's slice drops 0.45% on VSS in scan shift, over its share once
+# scaled. Other top runs stand in for an unreadable drop, a failed power check
+# and slices that still count at workload power, and the slice's BIST report
+# is left out (ir_bad_slice_missing.json does not exist).
+IR_BAD_CASE := $(foreach level,slice top,$(foreach mode,workload bist scan_shift,--$(level) $(mode)=tests/cases/ir_bad_$(level)_$(mode).json))
+
+# $(call ir_rejects,NAME,OPTIONS,PATTERN,WHAT)
+define ir_rejects
+	if python3 scripts/ir_scaled.py $2 > $(CHECK_DIR)/ir-scaled-$1.log; then \
+	  echo "FAIL ir-scaled-selftest: $4 passed"; exit 1; fi; \
+	grep -q '$3' $(CHECK_DIR)/ir-scaled-$1.log || \
+	  { echo "FAIL ir-scaled-selftest: $4 failed for another reason, see $(CHECK_DIR)/ir-scaled-$1.log"; exit 1; }
+endef
 
 ir-scaled-selftest:
 	@mkdir -p $(CHECK_DIR)
-	@if python3 scripts/ir_scaled.py --slice tests/cases/ir_bad_slice.json --top tests/cases/ir_bad_top.json \
-	  > $(CHECK_DIR)/ir-scaled-selftest.log; then \
-	  echo "FAIL ir-scaled-selftest: a slice over its share at scan-shift power passed"; exit 1; fi; \
-	grep -q '^FAIL ir_scaled slice:.*scan_shift' $(CHECK_DIR)/ir-scaled-selftest.log || \
-	  { echo "FAIL ir-scaled-selftest: the bad case failed for another reason, see $(CHECK_DIR)/ir-scaled-selftest.log"; exit 1; }; \
-	echo "PASS ir-scaled-selftest: $$(sed -n 's/^FAIL ir_scaled slice: //p' $(CHECK_DIR)/ir-scaled-selftest.log) rejected"
+	@$(call ir_rejects,share,$(IR_BAD_CASE),^FAIL ir_scaled slice VSS:.*scan_shift drop,a slice over its share in scan shift)
+	@$(call ir_rejects,unread,$(subst ir_bad_top_bist,ir_bad_top_unread_drop,$(IR_BAD_CASE)),^FAIL ir_scaled: cannot read the drop of VDD,an unreadable drop)
+	@$(call ir_rejects,slice_power,$(subst ir_bad_top_scan_shift,ir_bad_top_slice_power,$(IR_BAD_CASE)),^FAIL ir_scaled: the top.s scan_shift run counts each slice at 31.31 mW,slices at workload power in a scan-shift run)
+	@$(call ir_rejects,no_power,$(subst ir_bad_top_bist,ir_bad_top_no_power,$(IR_BAD_CASE)),^FAIL ir_scaled: .* has no power_mw,a top run without power figures)
+	@$(call ir_rejects,missing,$(subst ir_bad_slice_bist,ir_bad_slice_missing,$(IR_BAD_CASE)),^FAIL ir_scaled: missing input,a missing report)
+	@echo "PASS ir-scaled-selftest: $$(sed -n 's/^FAIL ir_scaled slice VSS: //p' $(CHECK_DIR)/ir-scaled-share.log) rejected, and an unreadable drop, a run without power, slices at workload power and a missing report"
 
 # SLVT SHARE AND HOLD BUFFERS
 vt-hold:
@@ -276,13 +315,16 @@ SIGNOFF_LEVELS := kve_slice boreray_kve
 
 .PHONY: signoff signoff-record
 
+# $(call signoff_run,CONFIG,OPTIONS,LOG)
+signoff_run = signoff run $1 $2 2>&1 | tee $3
+
 # $(call signoff_all,OPTIONS)
 define signoff_all
 	@mkdir -p $(SIGNOFF_DIR)
 	@status=0; \
 	for name in $(SIGNOFF_LEVELS); do \
 	  echo "== signoff $$name"; \
-	  signoff run signoff/$$name.toml $1 2>&1 | tee $(SIGNOFF_DIR)/$$name.log; \
+	  $(call signoff_run,signoff/$$name.toml,$1,$(SIGNOFF_DIR)/$$name.log); \
 	  grep -q '^SIGNOFF PASS ' $(SIGNOFF_DIR)/$$name.log || status=1; \
 	done; \
 	echo "== own-checks"; \

@@ -6,6 +6,9 @@ patience = 2
 # A run on an earlier layout names it, such as -D layout=place.
 [vars]
 layout = "final"
+# The slice's run that gives its verdict and the power of each copy: the newest whole run on this GDS. A power
+# run in a test mode names the slice's run in that mode, such as -D slice_run=build/signoff_power/kve_slice_bist.
+slice_run = "build/signoff*/kve_slice"
 
 [files]
 synth = "build/boreray_kve/synth.v"
@@ -49,23 +52,25 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10.0
 
 # MACROS
+# Each SRAM model reads the bench's stuck-bit plant from kve_sram_fault_pkg, so the package comes first.
 [[macro]]
 name = "fakeram_256x128"
-model = ["models/fakeram_256x128.sv"]
+model = ["models/kve_sram_fault_pkg.sv", "models/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fakeram7_64x256"
-model = ["models/fakeram7_64x256.sv"]
+model = ["models/kve_sram_fault_pkg.sv", "models/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "fakeram7_128x64"
-model = ["models/fakeram7_128x64.sv"]
+model = ["models/kve_sram_fault_pkg.sv", "models/fakeram7_128x64.sv"]
 
 [[macro]]
 name = "kve_slice"
 lef = "build/kve_slice/kve_slice.lef"
 gds = "build/kve_slice/final.gds"
 lib = { slow = "build/kve_slice/kve_slice_slow.lib", typical = "build/kve_slice/kve_slice_typical.lib", fast = "build/kve_slice/kve_slice_fast.lib" }
+report = "$slice_run/report.json"
 
 # RESETS
 [[crossing]]

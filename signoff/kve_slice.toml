@@ -54,18 +54,19 @@ files = ["tests/unit/kve_slice_tb.sv"]
 plusargs = ["+verilator+rand+reset+2", "+expect_fail=16 +kve_stuck_macro=u_sram_meta +kve_stuck_bit=3"]
 
 # MACROS
+# Each SRAM model reads the bench's stuck-bit plant from kve_sram_fault_pkg, so the package comes first.
 [[macro]]
 name = "fakeram_256x128"
-model = ["models/fakeram_256x128.sv"]
+model = ["models/kve_sram_fault_pkg.sv", "models/fakeram_256x128.sv"]
 
 # The bench is the top's, whose staging and list-context SRAMs need their models too.
 [[macro]]
 name = "fakeram7_64x256"
-model = ["models/fakeram7_64x256.sv"]
+model = ["models/kve_sram_fault_pkg.sv", "models/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "fakeram7_128x64"
-model = ["models/fakeram7_128x64.sv"]
+model = ["models/kve_sram_fault_pkg.sv", "models/fakeram7_128x64.sv"]
 
 # SCAN
 [[inserted]]
