@@ -1,6 +1,6 @@
 CI_DIR := build/ci
 CI_CHECKS := lock,design,bench,coverage,mutants
-CI_STEPS := bench-slice bench-top gpl-slice equiv-slice early-slice early-top floorplan-slice floorplan-bad-case \
+CI_STEPS := bench-slice bench-top selftests gpl-slice equiv-slice early-slice early-top floorplan-slice floorplan-bad-case \
   floorplan-top floorplan-top-bad-case
 
 FLOORPLAN_ENV = PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS='$(SLICE_MACRO_LEFS)' \
@@ -33,6 +33,11 @@ ci-bench-slice:
 
 ci-bench-top:
 	$(call ci_step,bench-top,signoff run signoff/boreray_kve.toml --only $(CI_CHECKS))
+
+# Checks that need no layout are shown rejecting their bad inputs.
+ci-selftests:
+	$(call ci_step,selftests,$(MAKE) view-merge-selftest handoff-modes-selftest ir-scaled-selftest && \
+	  $(MAKE) -f tb/bench.mk bist-bits-selftest BENCH_DIR=$(CI_DIR)/bench)
 
 # SLICE FLOW
 # Unconstrained endpoints and constraints that match nothing fail the early
