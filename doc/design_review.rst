@@ -236,3 +236,75 @@ and the other two from checks that a release applies.
      - The core holds the offered word while ``rst_n`` is low (RTL, commit
        97d7ad3).
      - ``tap`` run, a core reset at eight points of the status handshake
+
+Release 1.0.1 brought six more findings. Five concern what the hand-off and
+the test modes tell chip integration, and the last came from sign-off on the
+layout that the new views gave.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 21
+     - The timing views were written without the derates, so each check at a
+       level's input folded in the level's own clock and data paths at 1.0.
+       On run 23's views, setup into the slice read 17.6 ps kinder than flat
+       timing at SS and hold into it 14.4 ps, and the top's inputs 36.8 ps
+       (setup) and 35.1 ps (hold).
+     - medium
+     - Each view is written twice in its session, plain and with the level's
+       derates. The view takes its checks from the second and its delay arcs
+       from the first, and a 5 ps hold margin covers what is left.
+     - ``make views-compare`` in ``make handoff-read``, every mode at SS and
+       FF (run 25)
+   * - 22
+     - The top's views were written from its clocks alone. The slow view
+       carried a ``minimum_period`` of 1138.7 ps on ``clk``, above the
+       1111 ps period, from the half-cycle shift path into
+       ``u_slice_3/scan_in[0]``, and the ring inputs had checks against
+       ``clk``.
+     - medium
+     - A view for each mode and corner, written with the mode's clocks and
+       case analysis. The scan modes' views run at 100 MHz.
+     - ``make handoff-modes`` (run 25)
+   * - 23
+     - The hand-off constraints sourced the sign-off installation's
+       ``sdc.tcl``, which is not in the hand-off, so they could not be read
+       on a chip team's machine.
+     - medium
+     - One generated file for each mode and corner, with every budget
+       written out against its reference register. Each is read back alone
+       and compared with sign-off's own reading.
+     - ``make handoff`` and the path check of ``make handoff-read``
+       (run 25)
+   * - 24
+     - Only 5 of the 22 SRAM fail bits in ``MBIST_STATUS`` were ever seen
+       set, so a fail bit stuck at 0 in any other macro would pass.
+     - medium
+     - ``bist_stuck`` runs five more BIST runs, each with a planted set of
+       macros from a binary code, so every fail bit is seen set in its own
+       set of runs, read through the TAP.
+     - ``bist_stuck`` on the RTL and on both levels' final netlists
+       (run 25); ``make -f tb/bench.mk bist-bits-selftest``
+   * - 25
+     - The IR-drop requirement rested on estimates of scan-shift and BIST
+       power and on the workload's spread of current.
+     - medium
+     - A power run of each level in BIST and in scan shift, each with its own
+       drop. The scaled check takes 1.25 times the highest measured drop on
+       each rail.
+     - ``make signoff-power`` and ``make ir-scaled`` (run 25)
+   * - 26
+     - On the layout that the new views gave, sign-off read 341 ps of slew
+       (the limit is 320 ps) on ten pins of a net that the flow's own
+       constraints hold constant with ``test_mode`` low, so the flow never
+       timed it and never sized its driver.
+     - medium
+     - The top's tree and global-route stages repair slew once more with
+       ``test_mode`` high.
+     - sign-off's electrical check (runs 24 and 25)
