@@ -80,23 +80,23 @@ no input delay. Each is bounded by one period of its own domain and its removal 
 not timed, because it releases through a synchronizer.
 
 The mean arrivals and the spread of the port registers around them are those
-of sign-off in run 23:
+of sign-off in run 25:
 
 ==============  ============  ==============================  ==============  ==============  =========
 clock           modes         mean arrival SS / TT / FF (ps)  port registers  largest offset  limit
 ==============  ============  ==============================  ==============  ==============  =========
-``clk``         system        507.4 / 370.4 / 291.0           799             6.5 ps (SS)     55.6 ps
-``clk``         scan shift    507.5 / 370.2 / 290.8           869             41.0 ps (SS)    500 ps
-``ring_clk``    system        272.5 / 197.7 / 155.0           54              1.7 ps (FF)     200 ps
-``tck``         every mode    207.0 / 152.3 / 120.5           9               91.9 ps (SS)    1 ns
+``clk``         system        511.7 / 371.1 / 289.9           799             4.9 ps (FF)     55.6 ps
+``clk``         scan shift    511.9 / 371.1 / 289.8           869             55.8 ps (SS)    500 ps
+``ring_clk``    system        259.9 / 188.2 / 147.1           54              3.3 ps (FF)     200 ps
+``tck``         every mode    200.7 / 147.2 / 116.1           9 (11 in scan)  82.8 ps (SS)    1 ns
 ==============  ============  ==============================  ==============  ==============  =========
 
 The widest offsets belong to the scan lockup latches that end the chains
-(``scan_lockup_11`` at SS) and to the ``tdo`` flop, which is clocked on the falling
+(``scan_lockup_0`` at SS) and to the ``tdo`` flop, which is clocked on the falling
 edge of ``tck``. The same latency is carried in the top's Liberty as the
-clock-tree arcs of each clock pin (504.3 ps at SS on ``clk``, rising, for a
-sharp edge), so a chip that times the block by its views gets it without these
-figures.
+clock-tree arcs of each clock pin (506.9 ps at SS on ``clk`` in the ``func``
+view, late, for a sharp edge), so a chip that times the block by its views
+gets it without these figures.
 
 Resets
 ------
@@ -219,13 +219,14 @@ highest of workload, scan-shift and BIST power, counted from the bump to the
 cell. The levels share it out as 0.5% in the slice and 2.5% at the top, so
 the whole 3% is taken inside the block and none of it is left to the chip.
 The package, the bumps and the chip's supply up to the bumps must be budgeted
-by the chip on top of it. At 1.25 times workload power, run 23 measured 0.226%
-in the slice and 1.945% at the top, 2.170% together. The scan-shift and BIST
-powers behind the factor are estimates until the test modes' activity is
-measured.
+by the chip on top of it. Each level's drop is measured at workload, BIST
+and scan-shift power, and at 1.25 times the highest of the three on each rail
+run 25 measured 0.181% (VDD) and 0.226% (VSS) in the slice and 1.945% and
+1.883% at the top, 2.125% and 2.109% together. The workload sets the top's
+VDD and the slice's VSS, and BIST the top's VSS and the slice's VDD.
 
-Sign-off puts the workload power of the whole block at 152.0 mW (run 23), of which
-133.6 mW is in the slices and the top SRAMs. The SRAM figures are the
+Sign-off puts the workload power of the whole block at 152.0 mW (run 25), of which
+133.4 mW is in the slices and the top SRAMs. The SRAM figures are the
 specification's analysis values (1.6 mW for each of the 20 ``fakeram_256x128``,
 2.0 mW for ``fakeram7_64x256`` and 0.8 mW for ``fakeram7_128x64``) and rest on
 typical-only views, so they are estimates.
@@ -239,10 +240,13 @@ Hand-off views
 its size and the file it was made from, and names the checkout's commit, the
 run, the sign-off verdict of each level and the tools. ``SHA256SUMS`` beside
 it is read by ``sha256sum -c``. The run is named on the command line, as in
-``make handoff HANDOFF_RUN='run 23'``.
+``make handoff HANDOFF_RUN='run 25'``.
 
-The files below come from the layout and sign-off of run 23, the release
-1.0 run from a clean checkout of commit bbcbe8f.
+The files below come from the layout and sign-off of run 25, the release
+1.0.1 run from a clean checkout, with ``MANIFEST`` naming commit b1d764d.
+There are 51 files: 12 views, 12 constraint files, the LEF, GDS, netlist and
+three SPEF files of the top, and the slice's three views, 12 constraint
+files, LEF, GDS, netlist and three SPEF files.
 
 Chip integration needs only the top's files:
 
@@ -251,36 +255,60 @@ file                               use
 =================================  ==========================================================
 ``final.gds``                      layout with the slice's layout inside, SRAMs as empty cells
 ``boreray_kve.lef``                abstract for placement, with power pins on M7 to M9
-``boreray_kve_slow.lib``           timing view at SS (0.63 V, 100 C)
-``boreray_kve_typical.lib``        timing view at TT
-``boreray_kve_fast.lib``           timing view at FF
+``boreray_kve_MODE_slow.lib``      timing view of a mode at SS (0.63 V, 100 C)
+``boreray_kve_MODE_typical.lib``   timing view of a mode at TT
+``boreray_kve_MODE_fast.lib``      timing view of a mode at FF
 ``final.v``                        netlist without fill and tap cells, slices as instances
 ``final_slow.spef``                parasitics of the top for the SS corner
 ``final_typical.spef``             parasitics of the top for the TT corner
 ``final_fast.spef``                parasitics of the top for the FF corner
-``boreray_kve.func.sdc``           constraints of the ``func`` mode
-``boreray_kve.mbist.sdc``          constraints of the ``mbist`` mode
-``boreray_kve.scan_shift.sdc``     constraints of the ``scan_shift`` mode
-``boreray_kve.scan_capture.sdc``   constraints of the ``scan_capture`` mode
-``boreray_kve.common.sdc``         uncertainty, derates, drivers, loads, TAP and crossings
-``boreray_kve.system.sdc``         system port budgets, sourced by ``func`` and ``mbist``
-``boreray_kve.scan_idle.sdc``      scan ports held in the system modes
-``boreray_kve.scan.sdc``           tester budgets, sourced by the scan modes
+``boreray_kve.MODE.slow.sdc``      constraints of a mode at SS, standing alone
+``boreray_kve.MODE.typical.sdc``   constraints of a mode at TT, standing alone
+``boreray_kve.MODE.fast.sdc``      constraints of a mode at FF, standing alone
 =================================  ==========================================================
 
 The slice's files are kept beside them because the top is built and timed
 with them, and a flat chip analysis reads them too: ``final.gds``,
 ``kve_slice.lef``, ``kve_slice_slow.lib``, ``kve_slice_typical.lib``,
 ``kve_slice_fast.lib``, ``final.v``, ``final_slow.spef``,
-``final_typical.spef``, ``final_fast.spef`` and the slice's constraint files
-of the same names.
+``final_typical.spef``, ``final_fast.spef`` and the slice's constraints,
+``kve_slice.MODE.CORNER.sdc``.
 
-Each Liberty file is written from the routed layout in a session of its own
-corner, with the clock tree's latency in its arcs. It holds the arcs of every
-mode and no input driver, load or budget, so the chip applies its own. The
-ring inputs therefore have checks against ``clk`` as well as ``ring_clk``,
-because the ring runs on ``clk`` in scan. In the system the two clocks are
-asynchronous, and the chip's constraints must cut these arcs.
+The top has a timing view for each mode (``MODE`` is ``func``, ``mbist``,
+``scan_shift`` or ``scan_capture``) and corner, 12 in all. The chip times the
+block in each of its own modes by the view and the constraints of that mode
+and corner:
+
+=================================  =================================  ======================================
+chip mode                          view                               constraints
+=================================  =================================  ======================================
+system, test controls low          ``boreray_kve_func_CORNER.lib``    ``boreray_kve.func.CORNER.sdc``
+BIST run through the TAP           ``boreray_kve_mbist_CORNER.lib``   ``boreray_kve.mbist.CORNER.sdc``
+scan shift at the tester           ``boreray_kve_scan_shift_...``     ``boreray_kve.scan_shift.CORNER.sdc``
+scan capture at the tester         ``boreray_kve_scan_capture_...``   ``boreray_kve.scan_capture.CORNER.sdc``
+=================================  =================================  ======================================
+
+Each view is written from the routed layout in a session of its own mode and
+corner, with the mode's clocks and case analysis and the clock tree's latency
+in its arcs. It holds no input driver, load or budget, so the chip applies
+its own. In the system modes the scan inputs, ``scan_en`` and ``test_mode``
+are held, so those views carry no arc on the scan pins and no check that the
+scan modes alone use, and the ring inputs are checked against ``ring_clk``
+only. The scan modes' views are timed at 100 MHz, with the ring on ``clk``.
+``make handoff-modes`` checks that no view carries a ``minimum_period`` above
+its clock's period and that the system modes' views have no arc on a scan
+pin.
+
+The views are written twice in each session, once plain and once with the
+level's derates (``LEVEL.derates.sdc``), and ``scripts/view_merge.py`` takes
+the delay arcs from the first and the checks (setup, hold, recovery, removal,
+pulse width and minimum period) from the second. A chip applies its own
+derates to a view's delay arcs as to any cell, but not to its checks, which
+fold in the block's clock and data paths behind each input.
+
+The slice keeps one view for each corner, which the top's sign-off reads in
+every mode. Its minimum period is below the clock's at every corner, and its
+scan pins are held by the top's case analysis in the system modes.
 
 The netlists and parasitics are those of the level's last whole sign-off
 run. Sign-off writes the netlist from the routed DEF and extracts the
@@ -289,45 +317,111 @@ to copy them when that run was made on another layout. The kit has one set of
 extraction rules, so the three SPEF files of a level are the same file. Each
 corner differs in its libraries only.
 
-The mode files source the shared files of their level, which are copied
-beside them, and the sign-off installation's ``sdc.tcl``, which provides
-``at_mean_arrival``. That file is not copied, and the manifest gives the sum
-of the one the views were read with. At chip level the budgets can also be
-given against the mean arrivals in the table above.
+Each constraint file holds one mode at one corner and stands alone. It
+sources nothing and names no other file, so it reads the same on a machine
+without the sign-off installation. ``scripts/handoff_sdc.tcl`` writes it in
+an ``openroad`` session that loads the level's hand-off netlist, parasitics
+and Liberty at that corner, and reads the mode's constraints from
+``constraints/`` as sign-off reads them, one corner a session and with the
+installation's ``at_mean_arrival``. The files that the mode sources are
+inlined with their comments, and every port budget is written out with the
+clock and the reference register that ``at_mean_arrival`` returned. The
+clocks are propagated at the point where that call propagates them. The first
+lines of each file name the generator, the constraint files, the netlist, the
+parasitics and the Liberty.
+
+``at_mean_arrival`` leaves the registers of block macros (the SRAMs and, at
+the top, the slices) out of the mean, and it finds them in the database, so
+the session also reads the kit's abstracts and the slice's. Without them the
+six macros count as registers, the mean at SS in ``func`` falls by 0.1 ps and
+another register is picked.
+
+The mean arrival moves with the corner, and so does the register nearest it,
+so every corner has its own file. Sign-off picked these at the top in run 25:
+
+============  ======  ======  ===============================================================
+clock         modes   corner  reference register
+============  ======  ======  ===============================================================
+``clk``       system  SS      ``u_map_if.result_tag[1]``
+``clk``       system  TT      ``u_dispatch.g_buffer[2].u_buffer.u_key_fifo.entries[0][96]``
+``clk``       system  FF      ``u_list.outstanding[3]``
+``clk``       scan    SS      ``u_hazard.signature[17][9]``
+``clk``       scan    TT      ``u_dispatch.g_buffer[3].u_buffer.u_key_fifo.entries[0][111]``
+``clk``       scan    FF      ``u_hazard.command[21][1]``
+``ring_clk``  system  SS      ``u_ring.u_node.mirror[7]``
+``ring_clk``  system  TT      ``u_ring.u_node.write_data[13]``
+``ring_clk``  system  FF      ``u_ring.u_node.mirror[42]``
+``tck``       every   SS      ``u_tap.status_shadow[28]``
+``tck``       every   TT, FF  ``u_tap.u_status_request_sync.sync_stage2``
+============  ======  ======  ===============================================================
+
+The slice's budgets count from ``u_response.u_scan_fifo.entries[0][123]``,
+``[636]`` and ``[55]`` at SS, TT and FF, in every mode.
+
+``make handoff`` reads every file back alone in the plain timer, writes out
+what the timer then holds and compares it, line by line and in any order, with
+what sign-off's own reading held in that mode and corner. A difference fails
+the target. All 24 files of run 25 hold exactly sign-off's constraints. The
+bad case of ``make handoff-sdc-selftest``, the slice's ``func`` constraints
+with every budget counted from the clock's edge, differs in 1436 lines and is
+rejected. At chip level the budgets can also be given against the mean
+arrivals in the table above.
 
 Reading the views
 -----------------
 
-``make handoff-read`` reads the views as chip integration would. For each
-mode at SS and FF it loads the top's hand-off netlist, the slice's hand-off
-Liberty in place of the slice's netlist, the SRAMs' Liberty, the top's
-hand-off SPEF and the hand-off constraints of the mode, in a session of its
+``make handoff-read`` reads the views as chip integration would. For each mode
+at SS and FF it loads the top's hand-off netlist, the slice's hand-off Liberty
+in place of the slice's netlist, the SRAMs' Liberty, the top's hand-off SPEF
+and the hand-off constraints of the mode at that corner, in a session of its
 own. It reports setup and hold slack, unconstrained endpoints, the
 ``check_setup`` warnings and the drivers that have no parasitics, under
-``build/handoff_read``, and compares the slack with sign-off and with the
-flat timing of both netlists. It fails on a missing file, a view or netlist
-that cannot be read, a stopped timer, a missing report section, negative
-slack, an unconstrained endpoint, or a loaded net without parasitics. Its bad
-case, a slice view cut off inside its clock pin, is rejected by
-``make handoff-read-selftest``.
+``build/handoff_read``, and compares the slack with sign-off and with the flat
+timing of both netlists. It fails on a missing file, a view, netlist or
+constraint file that cannot be read, a stopped timer, a missing report
+section, negative slack, an unconstrained endpoint, or a loaded net without
+parasitics.
 
-On the views of run 23 every mode passes:
+It also fails when a hand-off file names a file outside the hand-off.
+``scripts/handoff_paths.py`` reads every file under both levels' folders:
+
+* in the constraints, every line for a command that reads a file
+  (``source``, ``include``, ``load``, ``open``, ``exec`` or any ``read_``
+  command), an absolute or home path, the environment and a parent folder
+* in the Liberty, LEF and netlist files, every line for an absolute or home
+  path, and for an include (Liberty's ``include_file`` or Verilog's)
+* in the SPEF files, the header up to the name map or the first net, for an
+  absolute path
+* in the GDS files, every string of six or more printable characters, for an
+  absolute path
+
+A file of any other kind fails, since nothing checks it. ``MANIFEST`` names
+the build folder and is not read. The bad cases of
+``make handoff-read-selftest`` are a slice view cut off inside its clock pin
+and a mode's constraints that source the sign-off installation's
+``sdc.tcl``, and both are rejected.
+
+On the views of run 25 every mode passes:
 
 =============  ======  ==================  ==================  ==================
 mode           corner  hand-off views      sign-off            flat netlists
 =============  ======  ==================  ==================  ==================
-func, mbist    SS      +58.1 / +24.8 ps    +57.9 / +24.8 ps    +92.7 / +24.8 ps
-func, mbist    FF      +268.4 / +8.5 ps    +268.7 / +8.5 ps    +286.1 / +6.2 ps
-scan modes     SS      +301.7 / +24.8 ps   +347.9 / +24.8 ps   +278.7 / +24.8 ps
-scan modes     FF      +643.7 / +8.5 ps    +668.2 / +8.5 ps    +631.2 / +6.2 ps
+func, mbist    SS      +33.8 / +25.7 ps    +33.8 / +25.7 ps    +57.0 / +25.7 ps
+func, mbist    FF      +276.0 / +9.6 ps    +280.9 / +9.6 ps    +281.9 / +9.6 ps
+scan modes     SS      +355.4 / +25.7 ps   +401.3 / +25.7 ps   +322.0 / +25.7 ps
+scan modes     FF      +661.0 / +9.6 ps    +682.0 / +9.6 ps    +646.4 / +9.6 ps
 =============  ======  ==================  ==================  ==================
 
-Each cell gives setup and then hold slack. No endpoint is unconstrained. The
-31 unread inputs ``map_rsp_data[63:33]`` show among the endpoints and are
-counted apart. ``check_setup`` warns in every mode of those and of the three
-resets, which have no input delay because they are bounded by
-``set_max_delay``. The 341 drivers without parasitics are the 31 unread
-inputs and 310 full-adder outputs (``CON``) that drive nothing.
+Each cell gives setup and then hold slack, read on the stand-alone
+constraints. On run 23's hand-off, the copies that sourced ``sdc.tcl`` let
+the router's timer pick reference registers of its own, whose clock arrived
+within 1.1 ps of sign-off's, and setup read +58.1 ps against +57.7 ps with
+the stand-alone files in ``func`` at SS. Hold did not move. No endpoint is unconstrained. The 31 unread inputs
+``map_rsp_data[63:33]`` show among the endpoints and are counted apart.
+``check_setup`` warns in every mode of those and of the three resets, which
+have no input delay because they are bounded by ``set_max_delay``. The 341
+drivers without parasitics are the 31 unread inputs and 310 full-adder outputs
+(``CON``) that drive nothing.
 
 The paths and differences below were traced on the views of run 21, whose
 table read +45.6 / +12.0 ps (views) against +46.0 / +12.0 ps (sign-off) in
@@ -340,11 +434,11 @@ for hold the parser's ``entry_value_size[14]`` scan input, or
 ``ring_in_data[4]`` in the scan modes at SS. The differences come from the
 port budgets and from the two timers:
 
-* The port budgets take their reference register when the constraints are
-  read. The reading takes it as sign-off does, among the top's registers
-  with the slices as views, and reads the parasitics first. The flat run
-  counts the slices' registers as well, reads its constraints before its
-  parasitics and picks ``u_slice_0/u_pipe.s10_key[40]``. Its clock arrives
+* The reading counts the port budgets from the reference registers that its
+  constraints name, which are sign-off's. The flat run reads
+  ``constraints/`` with ``sdc.tcl``, so it picks its own. It counts the
+  slices' registers as well, reads its constraints before its parasitics
+  and picks ``u_slice_0/u_pipe.s10_key[40]``. Its clock arrives
   21.7 ps before the reading's reference in ``func`` (500.4 against 522.1 ps,
   late, at SS) and 21.3 ps before it in the scan modes (426.9 against
   448.2 ps, early). Input paths gain that much setup slack and lose as much
@@ -365,41 +459,68 @@ port budgets and from the two timers:
 * Paths inside the slices are not in the views. The slice's own sign-off
   covers them, and the flat run found none worse than the top's.
 
-The reading also reports the worst paths through the slice pins. Against the
-same paths read flat in ``func`` (run 21):
+Views against flat timing
+-------------------------
 
-==========================  ==========  ==========  ==========  ==========
-path                        SS views    SS flat     FF views    FF flat
-==========================  ==========  ==========  ==========  ==========
-setup into the slice        +344.2 ps   +324.9 ps   +742.6 ps   +733.0 ps
-setup out of the slice      +210.5 ps   +215.5 ps   +375.5 ps   +376.6 ps
-hold out of the slice       +71.3 ps    +70.3 ps    +32.1 ps    +30.6 ps
-==========================  ==========  ==========  ==========  ==========
+``make views-compare``, which ``make handoff-read`` runs, times each mode at SS
+and FF two ways and compares them path class by path class. At the slice pins
+it reads the top's hand-off netlist with the slice's views against the top
+and slice netlists read flat with their parasitics, both with the hand-off
+constraints and the same reference registers. At the top's ports it reads the
+top's view of the mode as one cell of a chip against the top read flat, with
+every port budget given against the clock port itself. A class reads kinder
+from the views when its worst slack there is higher than flat. The target
+fails where a class reads more than 2 ps kinder, and on a missing file, an
+unread line or a stopped timer. Its bad case, the slice's slow view with every
+setup table 10 ps lower, is rejected by ``make views-compare-selftest``.
 
-The slice's views are written from its clock alone, without input driver,
-derates or budgets. Without the driver, the top's own cells drive the slice
-pins, and hold out of the slice reads within 1.5 ps of flat timing. Without
-the derates, the slice's clock and data paths behind its inputs are folded
-into the views' setup checks, which the top's 5% derate does not reach, so
-setup into the slice reads 19.3 ps better than flat at SS and 9.6 ps at FF.
-These paths keep over 300 ps. The top's views are written in the same way,
-so a chip that times the block by them should expect its inputs to read
-optimistic by a like share of the top's own clock and data paths. That has
-not been measured at chip level.
+Two kinds of path are shown and not judged. Paths across clocks and from the
+resets are bounded by ``set_max_delay -ignore_clock_latency``, and a view's
+check holds the clock latency inside the level, which that bound leaves out
+flat, so they read kinder from the views by about that latency (up to
+455.7 ps at SS on ``ring_rst_n`` in run 25). These are synchronized crossings and
+resets, whose bound is one period. Single pins are shown by the worst one
+of each class, and can read kinder than their own flat path while the class
+does not.
 
-The top's Liberty also carries a ``minimum_period`` on ``clk`` that is above
-the clock's period (1138.7 ps at SS in run 23, 1729.3 ps in run 21). The
-views are written from the clocks alone, without the modes' case analysis,
-so the figure comes from a path that no mode times at 900 MHz. Timed the
-same way on run 23's hand-off netlist and parasitics, the router's timer
-gives a minimum period of 1149.9 ps at SS, set by the half-cycle shift path
-from the lockup latch ``scan_lockup_11`` (open while ``clk`` is low) to
-``u_slice_3/scan_in[0]``, at -19.4 ps (1111 + 2 x 19.4 ps). That path moves
-data only in the scan modes, at 100 MHz, and ``test_mode`` = 0 blocks it at
-the chain muxes in the others. The reading times the block with the mode
-constraints and passes. A chip flow that checks the attribute must ignore it
-for this block or time it with the hand-off constraints.
+The slice has no path from an input to an output, so the classes through
+the slice are empty. With the views of run 23, written without derates, the
+classes read kinder than flat by (views minus flat, ps, ``func``):
 
-The flat figures through the slice pins come from a session with the flat
-timing check's loading script, since that check reports only the worst path
-of each mode.
+==========================  ========  ========
+class                       SS        FF
+==========================  ========  ========
+setup into the slice        +17.6     +8.8
+hold into the slice         +14.4     +8.0
+hold out of the slice       +2.2      +1.4
+top input setup             +36.8     +19.2
+top input hold              +35.1     +22.2
+top output setup            -9.4      +2.5
+==========================  ========  ========
+
+On the views of run 25 no class reads more than 2 ps kinder in any mode:
+
+==========================  ========  ========
+class                       SS        FF
+==========================  ========  ========
+setup into the slice        +1.3      +0.2
+hold into the slice         -5.5      -5.3
+setup out of the slice      -3.9      -1.1
+hold out of the slice       -1.7      -3.7
+top input setup             -16.8     -7.1
+top input hold              +0.8      -0.9
+top output setup            -6.0      -1.2
+top output hold             -1.2      -5.7
+==========================  ========  ========
+
+Each figure is the highest of the four modes.
+
+Single pins read up to 7.3 ps kinder than their own flat paths
+(``cpl_data[16]`` for hold at SS), and 6.9 ps (``ring_in_data[3]``, input
+hold), where a worse pin sets the class. That difference was not traced. The
+5 ps hold margin of both levels' views takes back the class differences that
+were left with the derates in place (+3.1 ps for hold out of the slice and
++4.8 ps for the top's input hold at SS in run 24), and the 10 ps setup margin
+of the top's views those of its scan ports (+9.3 ps for ``scan_out`` at FF).
+A chip that times single ports more closely than about 8 ps should not rely
+on the views for that.

@@ -724,11 +724,40 @@ Static IR drop must stay within 3% per rail at 1.25 times the highest of the
 workload, scan-shift and parallel-BIST power. The slice and top drops add, so
 the 3% is shared out as 0.5% in the slice and 2.5% at the top, because the top
 mesh carries the current of all four slices. Sign-off measures the drop at
-workload power, so its limits are 0.5 / 1.25 = 0.4% and 2.5 / 1.25 = 2.0%. A
-project script scales the measured drop by the ratio of scan-shift power and
-of BIST power to workload power, and checks each against the same 0.4% and
-2.0%. The scaling assumes that the current is spread as in the workload, which
-is least true for BIST, where the macros carry most of it.
+workload power, so its limits are 0.5 / 1.25 = 0.4% and 2.5 / 1.25 = 2.0%.
+
+We measure the drop of each level in all three modes, each time on the final
+layout with the activity of a bench run and the mode's constraints:
+
+* Workload: the ``workload`` run at 900 MHz, in ``func``.
+* BIST: the ``bist_power`` run, in which every macro runs March C- in
+  parallel at 900 MHz, counted while ``RUNNING`` is high, in ``mbist``.
+* Scan shift: the ``scan_shift_power`` run, random words through all 16
+  chains at 100 MHz, counted over the shift, in ``scan_shift``.
+
+At the top, each slice counts with the power of the slice's own run in the
+same mode. ``make ir-scaled`` takes 1.25 times the highest of the three drops
+on each rail of each level, adds the slice's to the top's, and holds the slice
+to 0.5%, the top to 2.5% and their sum to 3%. The figures below are from run
+25, the release run of 1.0.1. The top's power includes its four slices.
+
+=====  ==========  ==========  =========  ========  ========
+level  mode        power       macros     VDD drop  VSS drop
+=====  ==========  ==========  =========  ========  ========
+slice  workload    31.3 mW     20.9 mW    0.141%    0.181%
+slice  BIST        31.9 mW     20.8 mW    0.144%    0.181%
+slice  scan shift  12.3 mW     10.1 mW    0.035%    0.035%
+top    workload    152.0 mW    133.4 mW   1.556%    1.480%
+top    BIST        152.5 mW    135.5 mW   1.529%    1.507%
+top    scan shift  54.7 mW     52.6 mW    0.602%    0.578%
+=====  ==========  ==========  =========  ========  ========
+
+BIST gives the highest drop on the slice's VDD and the top's VSS, and the
+workload on the top's VDD. The slice's VSS drop is the same in both. Scaled by
+1.25, the slice takes 0.181% on VDD and 0.226% on VSS, and the top 1.945% and
+1.883%, so VDD reaches 2.125% and VSS 2.109% of the 3%. BIST power lies within
+2% of the workload's at both levels. Scan shift draws 36 to 39% of the
+workload power, most of it in the fixed macro figures below.
 
 =====================  ========  =============
 macro                  power     count
@@ -739,8 +768,11 @@ macro                  power     count
 =====================  ========  =============
 
 The macros take 8.0 mW per slice and 34.8 mW in all. These figures rest on
-the typical-only SRAM views and are estimates. Cell power comes from the
-activity of the workload run.
+the typical-only SRAM views and are estimates. They are added in every mode,
+scan shift included. Cell power comes from the activity of each mode's run.
+The SRAM views charge their power to the clock edge alone, whatever the
+access, so BIST, which keeps every SRAM busy, shows no more macro power than
+the workload.
 
 Budgets
 -------
@@ -881,8 +913,43 @@ run               checks
 ``ring``          reads, writes, refusal while the core is in reset, back-to-back writes, frames of other lengths and for other nodes
 ``tap``           every row of the TAP instruction and register map: register lengths and capture values, opcodes 0x0 to 0xF, IDCODE fields, ``MBIST_CTRL``, ``MBIST_STATUS`` bit by bit, ``SCAN_CFG``, ``trst_n`` and Test-Logic-Reset, a core reset at eight points of the status handshake
 ``bist``          BIST started over the TAP in mid-traffic and right after beat 3 of a retrieve, drain, result and traffic afterwards
-``bist_stuck``    stuck bits planted in ``u_slice_2.u_sram_way_1`` and every slice's ``u_sram_meta``, ``MBIST_STATUS`` read exactly
+``bist_stuck``    stuck bits planted in ``u_slice_2.u_sram_way_1`` and every slice's ``u_sram_meta`` in mid-traffic, then five runs that set each of the 22 fail bits in its own mix of runs, then a run with nothing planted, ``MBIST_STATUS`` read exactly after each run
 ================  ===============================================================
+
+The SRAM models plant a stuck bit in the instances that a run's plusargs
+name. ``bist_stuck`` replaces that set between its runs through the models'
+package ``kve_sram_fault_pkg``, which the bench writes and every model reads.
+Code run r plants each macro whose fail bit b has bit r of b - 3 set, so no
+two macros fail in the same runs, and the status is compared with ``DONE``
+and exactly the planted fail bits:
+
+====  =========  =====  ==============  ================
+run   stuck bit  level  macros planted  ``MBIST_STATUS``
+====  =========  =====  ==============  ================
+0     96         0      11              ``0x01555554``
+1     3          1      11              ``0x02666664``
+2     200        0      11              ``0x03878784``
+3     63         1      8               ``0x0007F804``
+4     127        0      7               ``0x03F80004``
+====  =========  =====  ==============  ================
+
+The stuck bit is taken modulo the width of each macro. The target
+``bist-bits-selftest`` of the bench makefile ties the staging SRAM's fail bit
+low in a copy of the RTL and passes only if ``bist_stuck`` then fails on bit 24.
+
+Two more runs give the activity of the power checks and are not among the
+runs above. ``bist_power`` requests one BIST run at 900 MHz with no traffic,
+expects ``MBIST_STATUS`` to read ``0x0000000C``, and prints ``bist_start_ns``
+and ``bist_end_ns`` at the rise and fall of ``RUNNING``. These are found from
+the ports, 2,824 and 2 cycles before ``cmd_ready`` rises again.
+``scan_shift_power`` runs ``clk`` at 10 ns whatever period it is given,
+selects the 16-chain arrangement, holds ``rst_n`` and ``ring_rst_n`` low and
+stops ``ring_clk``, because the ring runs on ``clk`` in test mode. It then
+shifts random words into every chain for 8,548 cycles, four times the longest
+chain of 2,137 flops, and prints ``scan_start_ns`` and ``scan_end_ns`` around
+the shift. The RTL has no chains, so the run passes there as well. It checks
+``scan_out`` low outside test mode and that the block answers traffic after it
+leaves test mode and takes its resets.
 
 The tracker's ordering rules and the slice pipeline with its forwarding are
 model-checked in Murphi, in the models ``kve_tracker`` and
