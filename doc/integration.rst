@@ -304,7 +304,11 @@ level's derates (``LEVEL.derates.sdc``), and ``scripts/view_merge.py`` takes
 the delay arcs from the first and the checks (setup, hold, recovery, removal,
 pulse width and minimum period) from the second. A chip applies its own
 derates to a view's delay arcs as to any cell, but not to its checks, which
-fold in the block's clock and data paths behind each input.
+fold in the block's clock and data paths behind each input. The script then
+adds 5 ps to every hold check and takes 5 ps off every early delay arc, and
+on the top's views adds 10 ps to every setup check and late delay arc, which
+cover the differences against flat timing given under Views against flat
+timing.
 
 The slice keeps one view for each corner, which the top's sign-off reads in
 every mode. Its minimum period is below the clock's at every corner, and its

@@ -62,3 +62,5 @@ r23,kve_slice,97d7ad3,signoff,19108,21709,0.1,57.7,189.3,0.0,11.7,0,0,3715.6,r23
 r23,boreray_kve,97d7ad3,signoff,42797,49961,4.1,89.3,57.9,0.0,8.5,0,0,7625.7,r23_release.rst
 r24,boreray_kve,97d7ad3,final,,49407,3.8,89.2,19.1,0.0,9.8,0,,7573.9,r24_views_and_test_modes.rst
 r24,boreray_kve,97d7ad3,signoff_timing,,49407,3.8,89.2,33.8,,9.6,,,7573.9,r24_views_and_test_modes.rst
+r25,kve_slice,97d7ad3,signoff,19108,21709,0.1,57.7,189.3,0.0,11.7,0,0,3715.6,r25_release.rst
+r25,boreray_kve,97d7ad3,signoff,42797,49407,3.8,89.2,33.8,0.0,9.6,0,0,7573.9,r25_release.rst
