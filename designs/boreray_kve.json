@@ -2,6 +2,7 @@
   "top": "boreray_kve",
   "files": [
     "rtl/boreray_kve.sv",
+    "rtl/kve_clock_gate.sv",
     "rtl/kve_clock_mux.sv",
     "rtl/kve_completion.sv",
     "rtl/kve_dispatch.sv",

@@ -1,6 +1,7 @@
 {
   "top": "kve_slice",
   "files": [
+    "rtl/kve_clock_gate.sv",
     "rtl/kve_fifo.sv",
     "rtl/kve_mbist.sv",
     "rtl/kve_slice.sv",

@@ -399,6 +399,7 @@ module boreray_kve #(
   // STAGING SRAM
   kve_sram_64x256 u_staging (
     .clk         (clk),
+    .test_enable (scan_en),
     .ce          (staging_enable),
     .we          (staging_write),
     .addr        (staging_address),
@@ -531,6 +532,7 @@ module boreray_kve #(
 
   kve_sram_128x64 u_list_contexts (
     .clk         (clk),
+    .test_enable (scan_en),
     .ce          (context_enable),
     .we          (context_write),
     .addr        (context_address),

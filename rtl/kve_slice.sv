@@ -38,7 +38,7 @@ module kve_slice (
   // Chains are stitched after placement, and scan_out is tied off until then.
   logic unused_scan;
 
-  assign unused_scan = ^{test_mode, scan_en, scan_in};
+  assign unused_scan = ^{test_mode, scan_in};
   assign scan_out = '0;
 
   // PORT REGISTERS
@@ -255,6 +255,7 @@ module kve_slice (
   // SRAMS
   kve_sram_256x128 u_sram_way_0 (
     .clk         (clk),
+    .test_enable (scan_en),
     .ce          (way_ce[0]),
     .we          (way_we[0]),
     .addr        (way_addr),
@@ -269,6 +270,7 @@ module kve_slice (
 
   kve_sram_256x128 u_sram_way_1 (
     .clk         (clk),
+    .test_enable (scan_en),
     .ce          (way_ce[1]),
     .we          (way_we[1]),
     .addr        (way_addr),
@@ -283,6 +285,7 @@ module kve_slice (
 
   kve_sram_256x128 u_sram_way_2 (
     .clk         (clk),
+    .test_enable (scan_en),
     .ce          (way_ce[2]),
     .we          (way_we[2]),
     .addr        (way_addr),
@@ -297,6 +300,7 @@ module kve_slice (
 
   kve_sram_256x128 u_sram_way_3 (
     .clk         (clk),
+    .test_enable (scan_en),
     .ce          (way_ce[3]),
     .we          (way_we[3]),
     .addr        (way_addr),
@@ -311,6 +315,7 @@ module kve_slice (
 
   kve_sram_256x128 u_sram_meta (
     .clk         (clk),
+    .test_enable (scan_en),
     .ce          (meta_ce),
     .we          (meta_we),
     .addr        (meta_addr),

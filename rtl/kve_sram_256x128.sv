@@ -1,6 +1,7 @@
 // Key-way and meta SRAM macro behind its BIST collar.
 module kve_sram_256x128 (
   input  logic         clk,
+  input  logic         test_enable,
   input  logic         ce,
   input  logic         we,
   input  logic [7:0]   addr,
@@ -13,6 +14,7 @@ module kve_sram_256x128 (
   input  logic [127:0] bist_wd
 );
 
+  logic         macro_clock;
   logic         macro_ce;
   logic         macro_we;
   logic [7:0]   macro_addr;
@@ -24,12 +26,21 @@ module kve_sram_256x128 (
   assign macro_addr = bist_active ? bist_addr : addr;
   assign macro_wd = bist_active ? bist_wd : wd;
 
+  // MACRO CLOCK GATE
+  // The macro is clocked only in cycles with an access, BIST's included.
+  kve_clock_gate u_clock_gate (
+    .clock       (clk),
+    .enable      (macro_ce),
+    .test_enable (test_enable),
+    .gated_clock (macro_clock)
+  );
+
   fakeram_256x128 u_macro (
     .rd_out  (rd),
     .addr_in (macro_addr),
     .we_in   (macro_we),
     .wd_in   (macro_wd),
-    .clk     (clk),
+    .clk     (macro_clock),
     .ce_in   (macro_ce)
   );
 
