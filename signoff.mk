@@ -274,7 +274,10 @@ ir-scaled: signoff-power
 # The bad case's slice drops 0.45% on VSS in scan shift, over its share once
 # scaled. Other top runs stand in for an unreadable drop, a failed power check
 # and slices that still count at workload power, and the slice's BIST report
-# is left out (ir_bad_slice_missing.json does not exist).
+# is left out (ir_bad_slice_missing.json does not exist). A slice BIST run on
+# another DEF, one that names no layout file and a top BIST run taken in the
+# func mode stand in for a run on another layout, a run that cannot be
+# compared and a run in the wrong mode.
 IR_BAD_CASE := $(foreach level,slice top,$(foreach mode,workload bist scan_shift,--$(level) $(mode)=tests/cases/ir_bad_$(level)_$(mode).json))
 
 # $(call ir_rejects,NAME,OPTIONS,PATTERN,WHAT)
@@ -291,8 +294,11 @@ ir-scaled-selftest:
 	@$(call ir_rejects,unread,$(subst ir_bad_top_bist,ir_bad_top_unread_drop,$(IR_BAD_CASE)),^FAIL ir_scaled: cannot read the drop of VDD,an unreadable drop)
 	@$(call ir_rejects,slice_power,$(subst ir_bad_top_scan_shift,ir_bad_top_slice_power,$(IR_BAD_CASE)),^FAIL ir_scaled: the top.s scan_shift run counts each slice at 31.31 mW,slices at workload power in a scan-shift run)
 	@$(call ir_rejects,no_power,$(subst ir_bad_top_bist,ir_bad_top_no_power,$(IR_BAD_CASE)),^FAIL ir_scaled: .* has no power_mw,a top run without power figures)
+	@$(call ir_rejects,other_layout,$(subst ir_bad_slice_bist,ir_bad_slice_other_layout,$(IR_BAD_CASE)),^FAIL ir_scaled: the slice.s bist run read another build/kve_slice/final.def than its workload run,a run on another layout)
+	@$(call ir_rejects,wrong_mode,$(subst ir_bad_top_bist,ir_bad_top_wrong_mode,$(IR_BAD_CASE)),^FAIL ir_scaled: .*ir_bad_top_wrong_mode.json took its power in the mode func$(comma) and the bist run is signed off in mbist,a BIST run in the func mode)
+	@$(call ir_rejects,no_layout,$(subst ir_bad_slice_bist,ir_bad_slice_no_layout,$(IR_BAD_CASE)),^FAIL ir_scaled: the slice.s bist run names other layout files than its workload run,a run that names no layout)
 	@$(call ir_rejects,missing,$(subst ir_bad_slice_bist,ir_bad_slice_missing,$(IR_BAD_CASE)),^FAIL ir_scaled: missing input,a missing report)
-	@echo "PASS ir-scaled-selftest: $$(sed -n 's/^FAIL ir_scaled slice VSS: //p' $(CHECK_DIR)/ir-scaled-share.log) rejected, and an unreadable drop, a run without power, slices at workload power and a missing report"
+	@echo "PASS ir-scaled-selftest: $$(sed -n 's/^FAIL ir_scaled slice VSS: //p' $(CHECK_DIR)/ir-scaled-share.log) rejected, and an unreadable drop, a run without power, slices at workload power, a run on another layout, a run that names no layout, a run in the wrong mode and a missing report"
 
 # SLVT SHARE AND HOLD BUFFERS
 vt-hold:
