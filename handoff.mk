@@ -18,13 +18,14 @@ HANDOFF_MODES := func scan_shift scan_capture mbist
 handoff_constraints = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),$1/$(notdir $1).$(mode).$(corner).sdc))
 SLICE_HANDOFF_SDC := $(call handoff_constraints,$(SLICE_HANDOFF))
 TOP_HANDOFF_SDC := $(call handoff_constraints,$(TOP_HANDOFF))
-SLICE_HANDOFF_COPIES := $(addprefix $(SLICE_HANDOFF)/,final.gds $(notdir $(SLICE_VIEWS)))
+SLICE_HANDOFF_COPIES := $(addprefix $(SLICE_HANDOFF)/,final.gds kve_slice.lef)
+SLICE_HANDOFF_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(SLICE_HANDOFF)/kve_slice_$(corner).lib)
 TOP_HANDOFF_COPIES := $(TOP_HANDOFF)/final.gds
 TOP_MODE_VIEWS := $(foreach mode,$(TOP_VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(TOP_HANDOFF)/boreray_kve_$(mode)_$(corner).lib))
 TOP_HANDOFF_VIEWS := $(TOP_HANDOFF)/boreray_kve.lef $(TOP_MODE_VIEWS)
 HANDOFF_SIGNOFF_FILES := $(foreach level,$(SLICE_HANDOFF) $(TOP_HANDOFF),$(level)/final.v \
   $(foreach corner,$(VIEW_CORNERS),$(level)/final_$(corner).spef))
-HANDOFF_FILES := $(SLICE_HANDOFF_COPIES) $(SLICE_HANDOFF_SDC) $(TOP_HANDOFF_COPIES) $(TOP_HANDOFF_VIEWS) $(TOP_HANDOFF_SDC) \
+HANDOFF_FILES := $(SLICE_HANDOFF_COPIES) $(SLICE_HANDOFF_VIEWS) $(SLICE_HANDOFF_SDC) $(TOP_HANDOFF_COPIES) $(TOP_HANDOFF_VIEWS) $(TOP_HANDOFF_SDC) \
   $(HANDOFF_SIGNOFF_FILES)
 
 handoff: $(HANDOFF_DIR)/MANIFEST
@@ -101,38 +102,49 @@ handoff-sdc-selftest:
 	  { echo "FAIL handoff-sdc-selftest: the bad case failed for another reason, see $(HANDOFF_SDC_WORK)/selftest/func_slow.txt"; exit 1; }; \
 	echo "PASS handoff-sdc-selftest: $$(sed -n 's/^FAIL [^:]*: \(.* lines\),.*/\1/p' $(HANDOFF_SDC_WORK)/selftest/func_slow.txt), rejected"
 
-# TOP VIEWS
-# As for the slice, each corner's view is written in a session of its own,
-# from constraints without the input driver. The top's views are also written
-# for each mode, with its clocks and case analysis, so that the system modes'
-# views carry no scan arc and the scan modes' are timed at 100 MHz.
-TOP_VIEW_FLOW = $(TOP_FLOW) FLOW_SDC= DERATES=$(TOP_DERATES)
-# In the scan modes the top's views read the scan outputs up to 9.3 ps kinder
-# than flat timing as a class, and its inputs 2.9 ps (FF, run 24), which was
-# not traced further. The setup margin covers that on the top's views alone,
-# since the slice's setup classes were within 1.3 ps.
-TOP_VIEW_SETUP_MARGIN := 10
-view_corner = $(lastword $(subst _, ,$1))
-view_mode = $(patsubst %_$(call view_corner,$1),%,$1)
-
+# SLICE VIEWS
+# Every hand-off view is timed on the sign-off parasitics of its corner,
+# which flat timing and the chip read too, and takes no margin. The router's
+# own extraction puts more capacitance on the same wires (7.07 fF against
+# 5.68 fF on a leaf net of the slice's tree), and views timed on it read hold
+# up to 5.8 ps kinder than flat timing as a class and 15 ps at single ports.
 $(HANDOFF_DIR)/stamps $(HANDOFF_DIR)/logs:
 	mkdir -p $@
 
-$(HANDOFF_DIR)/stamps/top_views.sum: $(TOP_DIR)/final.odb $(SLICE_VIEWS) FORCE | $(HANDOFF_DIR)/stamps
-	$(call stamp,$< $(SLICE_VIEWS) $(TOP_VIEWS_SDC) $(TOP_DERATES) flow/common.tcl flow/timing_model.tcl flow/abstract.tcl scripts/view_merge.py,$(TOP_VIEW_FLOW) VIEW_HOLD_MARGIN=$(VIEW_HOLD_MARGIN) TOP_VIEW_SETUP_MARGIN=$(TOP_VIEW_SETUP_MARGIN))
+$(HANDOFF_DIR)/stamps/slice_views.sum: $(SLICE_DIR)/final.odb FORCE | $(HANDOFF_DIR)/stamps
+	$(call stamp,$< $(SLICE_VIEWS_SDC) $(SLICE_DERATES) flow/common.tcl flow/timing_model.tcl scripts/view_merge.py,$(SLICE_FLOW))
+
+$(SLICE_HANDOFF_VIEWS): $(SLICE_HANDOFF)/kve_slice_%.lib: $(HANDOFF_DIR)/stamps/slice_views.sum $(SLICE_HANDOFF)/final_%.spef | $(HANDOFF_DIR)/logs
+	$(call place_and_route,$(SLICE_FLOW) SDC=$(SLICE_VIEWS_SDC) FLOW_SDC= DERATES=$(SLICE_DERATES) CORNERS=$* SPEF=$(SLICE_HANDOFF)/final_$*.spef \
+	  MODEL=$(HANDOFF_DIR)/models/kve_slice_$*,$(SLICE_DIR)/final.odb,flow/timing_model.tcl,$(HANDOFF_DIR)/logs/kve_slice_$*.log)
+	$(call view_merge,$@,$(HANDOFF_DIR)/models/kve_slice_$*,the routed kve_slice at $* on its sign-off parasitics with $(SLICE_VIEWS_SDC) and $(SLICE_DERATES))
+
+# TOP VIEWS
+# As for the slice, each corner's view is written in a session of its own,
+# from constraints without the input driver, on the sign-off parasitics and
+# the slice's hand-off views. The top's views are also written for each mode,
+# with its clocks and case analysis, so that the system modes' views carry no
+# scan arc and the scan modes' are timed at 100 MHz.
+TOP_VIEW_FLOW = $(TOP_FLOW) FLOW_SDC= DERATES=$(TOP_DERATES) BLOCK_VIEWS=$(SLICE_HANDOFF)
+TOP_VIEW_SPEF := $(foreach corner,$(VIEW_CORNERS),$(TOP_HANDOFF)/final_$(corner).spef)
+view_corner = $(lastword $(subst _, ,$1))
+view_mode = $(patsubst %_$(call view_corner,$1),%,$1)
+
+$(HANDOFF_DIR)/stamps/top_views.sum: $(TOP_DIR)/final.odb $(SLICE_HANDOFF_VIEWS) $(TOP_VIEW_SPEF) FORCE | $(HANDOFF_DIR)/stamps
+	$(call stamp,$< $(SLICE_HANDOFF_VIEWS) $(TOP_VIEW_SPEF) $(TOP_VIEWS_SDC) $(TOP_DERATES) flow/common.tcl flow/timing_model.tcl flow/abstract.tcl scripts/view_merge.py,$(TOP_VIEW_FLOW))
 
 $(TOP_MODE_VIEWS): $(TOP_HANDOFF)/boreray_kve_%.lib: $(HANDOFF_DIR)/stamps/top_views.sum | $(HANDOFF_DIR)/logs
 	@mkdir -p $(@D)
 	$(call place_and_route,$(TOP_VIEW_FLOW) SDC=constraints/views/boreray_kve.$(call view_mode,$*).sdc CORNERS=$(call view_corner,$*) \
-	  MODEL=$(HANDOFF_DIR)/models/boreray_kve_$*,$(TOP_DIR)/final.odb,flow/timing_model.tcl,$(HANDOFF_DIR)/logs/boreray_kve_$*.log)
-	$(call view_merge,$@,$(HANDOFF_DIR)/models/boreray_kve_$*,the routed boreray_kve at $(call view_corner,$*) with constraints/views/boreray_kve.$(call view_mode,$*).sdc and $(TOP_DERATES),$(TOP_VIEW_SETUP_MARGIN))
+	  SPEF=$(TOP_HANDOFF)/final_$(call view_corner,$*).spef MODEL=$(HANDOFF_DIR)/models/boreray_kve_$*,$(TOP_DIR)/final.odb,flow/timing_model.tcl,$(HANDOFF_DIR)/logs/boreray_kve_$*.log)
+	$(call view_merge,$@,$(HANDOFF_DIR)/models/boreray_kve_$*,the routed boreray_kve at $(call view_corner,$*) on its sign-off parasitics with constraints/views/boreray_kve.$(call view_mode,$*).sdc and $(TOP_DERATES))
 
 # The system modes' views must carry no scan arc, and no view a minimum
 # period above its clock's. The slice's views serve every mode of the top.
 SYSTEM_MODES := func mbist
 SCAN_PINS := 'scan_*' test_mode
 
-handoff-modes: $(TOP_MODE_VIEWS) $(SLICE_VIEWS)
+handoff-modes: $(TOP_MODE_VIEWS) $(SLICE_HANDOFF_VIEWS)
 	@status=0; \
 	for view in $(TOP_MODE_VIEWS); do \
 	  name=$$(basename $$view .lib); corner=$${name##*_}; mode=$${name#boreray_kve_}; mode=$${mode%_$$corner}; \
@@ -140,7 +152,7 @@ handoff-modes: $(TOP_MODE_VIEWS) $(SLICE_VIEWS)
 	  python3 scripts/view_modes.py --view $$view --sdc constraints/views/boreray_kve.$$mode.sdc $$held || status=1; \
 	done; \
 	for corner in $(VIEW_CORNERS); do \
-	  python3 scripts/view_modes.py --view $(SLICE_DIR)/kve_slice_$$corner.lib --sdc $(SLICE_VIEWS_SDC) || status=1; \
+	  python3 scripts/view_modes.py --view $(SLICE_HANDOFF)/kve_slice_$$corner.lib --sdc $(SLICE_VIEWS_SDC) || status=1; \
 	done; \
 	exit $$status
 
@@ -196,7 +208,7 @@ HANDOFF_ORIGINS := $(foreach file,$(SLICE_HANDOFF_COPIES),$(file)=$(SLICE_DIR)/$
   $(foreach file,$(TOP_HANDOFF_COPIES),$(file)=$(TOP_DIR)/$(notdir $(file))) \
   $(foreach file,$(SLICE_HANDOFF_SDC) $(TOP_HANDOFF_SDC),$(file)=constraints/$(basename $(basename $(notdir $(file)))).sdc) \
   $(TOP_HANDOFF)/boreray_kve.lef=$(HANDOFF_DIR)/logs/boreray_kve_lef.log \
-  $(foreach view,$(TOP_MODE_VIEWS),$(view)=$(HANDOFF_DIR)/logs/$(basename $(notdir $(view))).log) \
+  $(foreach view,$(SLICE_HANDOFF_VIEWS) $(TOP_MODE_VIEWS),$(view)=$(HANDOFF_DIR)/logs/$(basename $(notdir $(view))).log) \
   $(foreach level,kve_slice boreray_kve,$(HANDOFF_DIR)/$(level)/final.v=$(SIGNOFF_DIR)/$(level)/layout/final.v \
     $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(level)/final_$(corner).spef=$(SIGNOFF_DIR)/$(level)/parasitics/$(SIGNOFF_CORNER_$(corner)).spef))
 
