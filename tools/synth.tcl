@@ -31,6 +31,7 @@ set_thread_count $env(THREADS)
 # DFFHQx4 and DFFLQx4 have no scan twin, so every flop maps to DFFHQN*, which
 # the scan swap after the floorplan turns into SDFH*.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF* ICG*}
+unset_dont_use ICGx1_ASAP7_75t_R
 
 # The price of the leakiest twin keeps SLVT to the late paths.
 set_layout_estimate -figures [list leak_price $env(SLVT_PRICE)]
@@ -41,6 +42,13 @@ set_layout_estimate -figures [list leak_price $env(SLVT_PRICE)]
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
+
+# CLOCK GATES
+# Registers that share an enable get a clock gate in place of their hold
+# multiplexers, at most 32 bits a gate so that each gate drives one cluster
+# of the tree. Registers named in CLOCK_GATE_EXCEPT keep their multiplexers.
+# The gates' test enables are tied low here and join scan_en at the scan swap.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 4 -max_bits 32 -except $env(CLOCK_GATE_EXCEPT)
 
 # DESIGN
 set blackboxes {}
@@ -57,6 +65,7 @@ if {[llength $gates] > 0} {
 }
 
 synthesize -stages $out/stages
+write_hints $out/hints
 
 # RESULTS
 write_netlist $out/synth.v

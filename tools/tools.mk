@@ -29,9 +29,11 @@ place_and_route = env $1 INPUT=$2 $(LAYPNR) -threads $(THREADS) -exit $3 > $4 2>
 
 SLICE_SYNTH := PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=kve_slice OUT_DIR=$(SLICE_DIR) \
   SDC=$(SLICE_SDC) RTL_FILES='$(SLICE_RTL)' BLACKBOXES= THREADS=$(THREADS) SLVT_PRICE=$(SLVT_PRICE) \
+  CLOCK_GATE_EXCEPT='$(SLICE_UNGATED)' \
   MACRO_LIBS='$(SLICE_MACRO_LIBS)' MACRO_LEFS='$(SLICE_MACRO_LEFS)'
 TOP_SYNTH := PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=boreray_kve OUT_DIR=$(TOP_DIR) \
   SDC=$(TOP_SDC) RTL_FILES='$(TOP_RTL)' BLACKBOXES=kve_slice THREADS=$(THREADS) SLVT_PRICE=$(SLVT_PRICE) \
+  CLOCK_GATE_EXCEPT='$(TOP_UNGATED)' \
   MACRO_LIBS='$(TOP_MACRO_LIBS) $(SLICE_DIR)/kve_slice_slow.lib' MACRO_LEFS='$(TOP_MACRO_LEFS)'
 
 # SLICE
@@ -39,7 +41,7 @@ $(SLICE_DIR)/stamps/synth.sum: FORCE
 	$(call stamp,$(SLICE_RTL) $(SLICE_SDC) $(SLICE_SDC_PARTS) tools/synth.tcl,$(SLICE_SYNTH))
 
 $(SLICE_DIR)/synth.v: $(SLICE_DIR)/stamps/synth.sum
-	rm -rf $(SLICE_DIR)/stages
+	rm -rf $(SLICE_DIR)/stages $(SLICE_DIR)/hints
 	env $(SLICE_SYNTH) $(GATESYN) tools/synth.tcl > $(SLICE_DIR)/logs/synth.log 2>&1
 
 $(SLICE_DIR)/stamps/floorplan.sum: $(SLICE_DIR)/synth.v FORCE
@@ -102,7 +104,7 @@ $(SLICE_DIR)/stamps/views.sum: $(SLICE_DIR)/final.odb FORCE
 
 $(SLICE_DIR)/kve_slice_%.lib: $(SLICE_DIR)/stamps/views.sum
 	$(call place_and_route,$(SLICE_FLOW) SDC=$(SLICE_VIEWS_SDC) FLOW_SDC= DERATES=$(SLICE_DERATES) CORNERS=$* MODEL=$(SLICE_DIR)/models/kve_slice_$*,$(SLICE_DIR)/final.odb,flow/timing_model.tcl,$(SLICE_DIR)/logs/views_$*.log)
-	$(call view_merge,$@,$(SLICE_DIR)/models/kve_slice_$*,the routed kve_slice at $* with $(SLICE_VIEWS_SDC) and $(SLICE_DERATES))
+	$(call view_merge,$@,$(SLICE_DIR)/models/kve_slice_$*,the routed kve_slice at $* with $(SLICE_VIEWS_SDC) and $(SLICE_DERATES),$(VIEW_HOLD_MARGIN))
 
 $(SLICE_DIR)/kve_slice.lef: $(SLICE_DIR)/stamps/views.sum
 	$(call place_and_route,$(SLICE_FLOW) SDC=$(SLICE_VIEWS_SDC) FLOW_SDC= CORNERS=slow VIEW=$@,$(SLICE_DIR)/final.odb,flow/abstract.tcl,$(SLICE_DIR)/logs/views_lef.log)
@@ -125,7 +127,7 @@ $(SLICE_DIR)/eqcheck/passed: $(SLICE_DIR)/stamps/eqcheck.sum
 	  --remove-port scan_out -o $(EQ_DIR)/in/ref.v $(SLICE_RTL) > $(SLICE_DIR)/logs/eqcheck_ref.log 2>&1
 	perl -0pe 's/\n\s*scan_out,//; s/,\n\s*scan_out\);/);/; s/\boutput\s*\[3:0\]\s*scan_out;/wire [3:0] scan_out;/' \
 	  $(SLICE_DIR)/gpl.v > $(EQ_DIR)/in/net.v
-	cp -r $(SLICE_DIR)/stages $(EQ_DIR)/in/stages
+	cp -r $(SLICE_DIR)/hints $(EQ_DIR)/in/hints
 	printf '%s\n' \
 	  "input_paths:" \
 	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
@@ -138,7 +140,7 @@ $(SLICE_DIR)/eqcheck/passed: $(SLICE_DIR)/stamps/eqcheck.sum
 	  "coarse_cells: true" \
 	  "clock: ['clk']" \
 	  "constants: {scan_en: 0}" \
-	  "hints: ['in/stages']" \
+	  "hints: ['in/hints']" \
 	  "threads: $(THREADS)" \
 	  "budget_wall_s: 3600" \
 	  "report_json: report.json" > $(EQ_DIR)/job.yaml
@@ -151,7 +153,7 @@ $(TOP_DIR)/stamps/synth.sum: $(SLICE_DIR)/kve_slice_slow.lib FORCE
 	$(call stamp,$(TOP_RTL) $(TOP_SDC) $(TOP_SDC_PARTS) $< tools/synth.tcl,$(TOP_SYNTH))
 
 $(TOP_DIR)/synth.v: $(TOP_DIR)/stamps/synth.sum
-	rm -rf $(TOP_DIR)/stages
+	rm -rf $(TOP_DIR)/stages $(TOP_DIR)/hints
 	env $(TOP_SYNTH) $(GATESYN) tools/synth.tcl > $(TOP_DIR)/logs/synth.log 2>&1
 
 $(TOP_DIR)/stamps/floorplan.sum: $(TOP_DIR)/synth.v $(SLICE_VIEWS) FORCE
