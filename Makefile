@@ -55,13 +55,22 @@ view-merge-selftest:
 	  echo "FAIL view-merge-selftest: models of two pin lists were joined"; exit 1; \
 	else echo "PASS view-merge-selftest: models of two pin lists are refused"; fi
 
+# CLOCK GATING
+# Synthesis gates every register set that shares an enable, except these. The
+# BIST controllers' words load in every cycle of a run and idle at the
+# workload, the TAP is clocked by tck with its own asynchronous reset and
+# stays out of scan, and the ring node is clocked by ring_clk on a tree built
+# by hand.
+SLICE_UNGATED := u_mbist.*
+TOP_UNGATED := u_mbist.* u_tap.* u_ring.u_node.*
+
 # FLOW SETTINGS
 FLOW_SCRIPTS := flow/common.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
 STAGE_SCRIPTS := flow/common.tcl flow/figures.tcl
 
 # Clock tree, repair margins and fill. The hold margin covers the 4 to 6 ps
 # by which flat timing reads hold inside a block worse than the block alone.
-TREE_SETTINGS := CTS_BUFFERS=BUFx12f_ASAP7_75t_R CTS_ROOT_BUFFER=BUFx24_ASAP7_75t_R \
+TREE_SETTINGS := CTS_BUFFERS=BUFx12f_ASAP7_75t_R CTS_ROOT_BUFFER=BUFx24_ASAP7_75t_R CTS_SRAM_GATE=ICGx8DC_ASAP7_75t_R \
   CTS_MAX_SKEW=20 CTS_MAX_SLEW=50 CTS_MACRO_TAP_LEVELS=2 SETUP_MARGIN=20 HOLD_MARGIN=10
 # Fill comes in every threshold voltage, since each gap takes the implant of
 # its neighbours.

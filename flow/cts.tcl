@@ -2,17 +2,36 @@ source flow/common.tcl
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 set block [ord::get_db_block]
 
-# SRAM CLOCK PINS
-# The tree builder would put the SRAMs on a macro tree of their own, clocked
-# apart from the registers. Their pins come off the clock before the tree and
-# are hung on the register tree after it.
+# SRAM CLOCK GATES
+# Each SRAM is clocked through the gate in its wrapper. The tree builder would
+# put the gates on a tree of their own, clocked apart from the registers, so
+# they come off the clock before the tree and are hung on the register tree
+# after it.
+# The wrapper's gate is the smallest, and an SRAM's 25 fF clock pin wants a
+# strong one: it is swapped for CTS_SRAM_GATE, of the same function.
 set clock_net [$block findNet clk]
+set sram_gate_master [[ord::get_db] findMaster $::env(CTS_SRAM_GATE)]
 set rams {}
-foreach iterm [$clock_net getITerms] {
-  if {[[[$iterm getInst] getMaster] isBlock]} {
-    lappend rams $iterm
-    $iterm disconnect
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pin [$inst findITerm clk]
+    set gate [[[$pin getNet] getFirstOutput] getInst]
+    [$gate findITerm CLK] disconnect
+    $gate swapMaster $sram_gate_master
+    lappend rams [list $pin $gate]
   }
+}
+
+# A tree net above which no clock gate stands.
+proc ungated {net} {
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return 0
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return 1
 }
 
 # TREE
@@ -23,60 +42,61 @@ clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUF
 
 # SRAM BRANCHES
 # No register lies near the north SRAMs' clock pins, so the nearest leaf
-# buffer is up to 90 um away. Hung on a tree net directly, the SRAM's 25 fF
-# at the end of that wire cost 140 ps of latency and 97 ps of hold misses.
-# Each SRAM gets a driver beside the nearest leaf and a buffer at its pin,
-# fed from the tree net CTS_MACRO_TAP_LEVELS buffers above that leaf. With
-# two, its clock passes as many buffers as the registers' clocks do.
+# buffer is up to 90 um away. Each SRAM's gate moves to its clock pin and is
+# fed by a driver beside the nearest leaf, from the tree net
+# CTS_MACRO_TAP_LEVELS buffers above that leaf, so that the SRAM's clock
+# passes as many cells as the registers' clocks do. Leaves behind register
+# gates are passed over.
 set dbu [$block getDbUnitsPerMicron]
 set leaves {}
 foreach inst [$block getInsts] {
   if {[regexp {^(SDFH|DFF|DLL)} [[$inst getMaster] getName]]} {
     set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
-    dict set leaves [$driver getInst] 1
+    if {[string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      dict set leaves [$driver getInst] 1
+    }
   }
 }
 set leaves [dict keys $leaves]
 set ram_buffer_master [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) 0]]
 set ram_buffers {}
-foreach pin $rams {
+foreach ram $rams {
+  lassign $ram pin gate
   lassign [$pin getAvgXY] found pin_x pin_y
   set nearest ""
   set nearest_distance 0
   foreach leaf $leaves {
+    set tap [[$leaf findITerm A] getNet]
+    if {![ungated $tap]} {
+      continue
+    }
+    for {set level 1} {$level < $::env(CTS_MACRO_TAP_LEVELS)} {incr level} {
+      set tap [[[[$tap getFirstOutput] getInst] findITerm A] getNet]
+    }
     lassign [$leaf getLocation] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$nearest eq "" || $distance < $nearest_distance} {
       set nearest $leaf
       set nearest_distance $distance
+      set nearest_tap $tap
     }
   }
-  set tap [[$nearest findITerm A] getNet]
-  for {set level 1} {$level < $::env(CTS_MACRO_TAP_LEVELS)} {incr level} {
-    set tap [[[[$tap getFirstOutput] getInst] findITerm A] getNet]
-  }
 
-  set ram [[$pin getInst] getName]
-  set name [string map {. _} $ram]_clock
+  set name [string map {. _} [[$pin getInst] getName]]_clock
   set driver [odb::dbInst_create $block $ram_buffer_master ${name}_driver]
   set wire [odb::dbNet_create $block ${name}_wire]
-  set buffer [odb::dbInst_create $block $ram_buffer_master ${name}_buffer]
-  set net [odb::dbNet_create $block $name]
   $wire setSigType CLOCK
-  $net setSigType CLOCK
-  [$driver findITerm A] connect $tap
+  [$driver findITerm A] connect $nearest_tap
   [$driver findITerm Y] connect $wire
-  [$buffer findITerm A] connect $wire
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
+  [$gate findITerm CLK] connect $wire
   set inward [expr {([[$pin getInst] getOrient] eq "MY" ? 2 : -2) * $dbu}]
   $driver setLocation {*}[$nearest getLocation]
-  $buffer setLocation [expr {$pin_x + $inward}] [expr {$pin_y - $dbu}]
-  foreach inst [list $driver $buffer] {
+  $gate setLocation [expr {$pin_x + $inward}] [expr {$pin_y - $dbu}]
+  foreach inst [list $driver $gate] {
     $inst setPlacementStatus PLACED
     lappend ram_buffers [$inst getName]
   }
-  puts "clock of $ram from [$tap getName] by [$nearest getName], [expr {$nearest_distance / double($dbu)}] um away"
+  puts "clock of [[$pin getInst] getName] from [$nearest_tap getName] by [$nearest getName], [expr {$nearest_distance / double($dbu)}] um away"
 }
 detailed_placement
 set_dont_touch [get_cells $ram_buffers]

@@ -31,6 +31,23 @@ proc add_lockup {block master name last next_net} {
   $lockup setPlacementStatus PLACED
 }
 
+# Flops behind one clock gate share a branch of the tree, while the next
+# branch may be clocked some picoseconds apart, which a shift path with no
+# logic on it must absorb in hold buffers. So each gate's flops are gathered
+# at the place of the first of them in the order, and the others keep theirs.
+proc gather_gated {order} {
+  set groups [dict create]
+  foreach flop $order {
+    set driver [[[[lindex $flop 0] findITerm CLK] getNet] getFirstOutput]
+    set gate ""
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      set gate [[$driver getInst] getName]
+    }
+    dict lappend groups [expr {$gate eq "" ? "flop [[lindex $flop 0] getName]" : "gate $gate"}] $flop
+  }
+  return [concat {*}[dict values $groups]]
+}
+
 # BANDS
 # Flops are cut into one band a segment by x. Each segment climbs the west
 # half of its band and comes down the east half, so that both ends lie near
@@ -100,7 +117,7 @@ foreach end [lsort -integer -index 1 $ends] {
   set up [lsort -integer -index 2 [lrange $band 0 [expr {$half - 1}]]]
   set down [lsort -integer -decreasing -index 2 [lrange $band $half end]]
   set runs [dict create]
-  foreach flop [concat $up $down] {
+  foreach flop [gather_gated [concat $up $down]] {
     dict lappend runs [lindex $flop 3] [lindex $flop 0]
   }
 

@@ -39,3 +39,36 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 puts "scan swap: $swapped flops to SDFH, $skipped left out"
+
+# CLOCK GATE TEST ENABLES
+# Synthesis ties the test enable of each gate that it infers low. Every gate
+# takes scan_en instead, so that the registers behind it shift, and a tie cell
+# left with no load goes.
+set joined 0
+set ties {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_enable [$inst findITerm SE]
+  set net [$test_enable getNet]
+  if {$net eq $scan_enable} {
+    continue
+  }
+  if {$net ne "NULL"} {
+    dict set ties [$net getName] $net
+  }
+  $test_enable disconnect
+  $test_enable connect $scan_enable
+  incr joined
+}
+dict for {name net} $ties {
+  set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] {$iterm isOutputSignal}] 1]
+  if {[llength $loads] == 0 && [llength [$net getBTerms]] == 0} {
+    foreach iterm [$net getITerms] {
+      odb::dbInst_destroy [$iterm getInst]
+    }
+    odb::dbNet_destroy $net
+  }
+}
+puts "clock gates: $joined test enables joined to scan_en"

@@ -5,12 +5,14 @@ source flow/common.tcl
 source flow/scan_swap.tcl
 
 # OUTLINE
-# The two stacked way SRAMs set the height; the width follows from the
-# utilization, counting cells, taps and macros over the core.
+# The two stacked way SRAMs set the height. The width was set by a
+# utilization of 56%, counting cells, taps and macros over the core, and was
+# frozen with the RTL at 113.454 um. It stays there: clock gating took the
+# enable multiplexers out, so the same core now holds fewer cells, and the
+# utilization that this gives is reported against the target.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set row_height 0.270
-set site_width 0.054
 set utilization 0.56
 set margin 1.08
 
@@ -37,10 +39,13 @@ set tap_area [expr {0.012 * $cell_area}]
 # lowest pin of the upper SRAM broke M4 spacing to the lower one's obstruction.
 set stack_gap 0.48
 set core_height [expr {ceil((2 * $ram_height + $stack_gap) / $row_height) * $row_height}]
-set core_width [expr {ceil(($cell_area + $tap_area + $macro_area) / $utilization / $core_height / $site_width) * $site_width}]
+set frozen_die_width 113.454
+set core_width [expr {$frozen_die_width - 2 * $margin}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
-puts [format "outline: core %.2f x %.2f um, cells %.1f um2, macros %.1f um2" $core_width $core_height $cell_area $macro_area]
+puts [format "outline: core %.2f x %.2f um, cells %.1f um2, macros %.1f um2, %.1f%% utilized (target %.0f%%)" \
+  $core_width $core_height $cell_area $macro_area \
+  [expr {100 * ($cell_area + $tap_area + $macro_area) / ($core_width * $core_height)}] [expr {100 * $utilization}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

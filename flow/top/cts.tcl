@@ -125,20 +125,34 @@ proc island_points {row} {
 }
 
 # CLOCK PINS OFF THE TREE
-# The slices, the SRAMs and the ring clock mux come off clk before the tree.
-# Each gets a branch of its own from the die centre afterwards, balanced by
-# hand, because the tree builder would put the blocks and SRAMs on a macro
-# tree clocked apart from the registers.
+# The slices, the SRAMs' clock gates and the ring clock mux come off clk
+# before the tree. Each gets a branch of its own from the die centre
+# afterwards, balanced by hand, because the tree builder would put the blocks
+# and SRAMs on a macro tree clocked apart from the registers. The registers'
+# own clock gates stay on the register tree. An SRAM gate is swapped for
+# CTS_SRAM_GATE, of the same function, to drive the SRAM's 25 fF clock pin.
 set clock_net [$block findNet clk]
+set sram_gate_master [[ord::get_db] findMaster $::env(CTS_SRAM_GATE)]
 set slice_pins {}
-set ram_pins {}
+set ram_gates {}
 set mux_pin ""
 foreach iterm [$clock_net getITerms] {
-  set master [[$iterm getInst] getMaster]
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
   if {[$master getName] eq "kve_slice"} {
     lappend slice_pins $iterm
-  } elseif {[$master isBlock]} {
-    lappend ram_pins $iterm
+  } elseif {[string match ICG* [$master getName]]} {
+    set ram ""
+    foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[[[$load getInst] getMaster] isBlock]} {
+        set ram $load
+      }
+    }
+    if {$ram eq ""} {
+      continue
+    }
+    $inst swapMaster $sram_gate_master
+    lappend ram_gates [list $ram $inst]
   } elseif {![$master isSequential]} {
     set mux_pin $iterm
   } else {
@@ -212,9 +226,15 @@ foreach iterm [$tck_net getITerms] {
   }
 }
 set registers {}
+set gated_nets {}
 foreach iterm [$register_net getITerms] {
-  if {[[$iterm getInst] getName] ne "clk_registers_root"} {
-    lappend registers [$iterm getInst]
+  set inst [$iterm getInst]
+  if {[$inst getName] eq "clk_registers_root"} {
+    continue
+  }
+  lappend registers $inst
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
 detailed_placement
@@ -223,18 +243,26 @@ detailed_placement
 # The skew bound keeps the builder from spending skew on timing.
 set ::clock_tree_built 1
 estimate_parasitics -placement
+# The trees behind the register gates come first. The register tree is built
+# after them, so that it counts their delay when it balances.
+clock_tree_synthesis -clk_nets $gated_nets -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
+  -max_skew $::env(CTS_MAX_SKEW) -max_sink_slew $::env(CTS_MAX_SLEW)
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
   -max_skew $::env(CTS_MAX_SKEW) -max_sink_slew $::env(CTS_MAX_SLEW)
 
 # SRAM BRANCHES
 # As in the slice: a driver beside the nearest leaf buffer, fed from the tree
-# net CTS_MACRO_TAP_LEVELS buffers above that leaf, and a buffer at the pin.
+# net CTS_MACRO_TAP_LEVELS buffers above that leaf, and the SRAM's gate moved
+# to its clock pin. Leaves behind register gates are passed over.
 set leaves {}
 foreach register $registers {
-  dict set leaves [[[[$register findITerm CLK] getNet] getFirstOutput] getInst] 1
+  if {![string match ICG* [[$register getMaster] getName]]} {
+    dict set leaves [[[[$register findITerm CLK] getNet] getFirstOutput] getInst] 1
+  }
 }
 set leaves [dict keys $leaves]
-foreach pin $ram_pins {
+foreach ram_gate $ram_gates {
+  lassign $ram_gate pin gate
   lassign [$pin getAvgXY] found pin_x pin_y
   set nearest ""
   set nearest_distance 0
@@ -253,12 +281,13 @@ foreach pin $ram_pins {
   set ram [[$pin getInst] getName]
   set name [string map {. _} $ram]_clock
   set wire [add_clock_net ${name}_wire]
-  set net [add_clock_net $name]
   lassign [$nearest getLocation] x y
   add_buffer $tree_master ${name}_driver $tap $wire [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
   set inward [expr {[[$pin getInst] getOrient] eq "MY" ? 2 : -2}]
-  add_buffer $tree_master ${name}_buffer $wire $net [expr {$pin_x / double($dbu) + $inward}] [expr {$pin_y / double($dbu) - 1}]
-  $pin connect $net
+  [$gate findITerm CLK] connect $wire
+  $gate setLocation [expr {round(($pin_x / double($dbu) + $inward) * $dbu)}] [expr {round(($pin_y / double($dbu) - 1) * $dbu)}]
+  $gate setPlacementStatus PLACED
+  lappend hand_buffers [$gate getName]
   puts "clock of $ram from [$tap getName] by [$nearest getName], [expr {$nearest_distance / double($dbu)}] um away"
 }
 detailed_placement

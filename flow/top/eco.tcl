@@ -84,6 +84,13 @@ foreach inst [$block getInsts] {
     lappend placed $inst
   }
 }
+# The markers of the global route stage's last repair stay in the database,
+# and the router writes them into this route's report when it stores none of
+# its own, so they go first.
+set markers [$block findMarkerCategory "Global route"]
+if {$markers ne "NULL"} {
+  odb::dbMarkerCategory_destroy $markers
+}
 global_route -start_incremental
 set touched {}
 set serial 0

@@ -8,3 +8,9 @@ set scan_period [get_property [get_clocks clk] period]
 unset_case_analysis $scan_inputs
 set_input_delay {*}[at_mean_arrival clk] -max [expr {0.4 * $scan_period}] $scan_inputs
 set_input_delay {*}[at_mean_arrival clk] -min 0 $scan_inputs
+# scan_en moves only between shift and capture, and sign-off times it in the
+# scan modes at 10 ns. Behind a clock gate's test enable it meets the gate's
+# early clock, so its setup takes eight cycles here and its hold stays at the
+# same edge.
+set_multicycle_path -setup 8 -from [get_ports scan_en]
+set_multicycle_path -hold 7 -from [get_ports scan_en]
