@@ -220,3 +220,11 @@ max = 236.899
 figure = "die_height_um"
 min = 411.479
 max = 411.481
+
+# WORKLOAD POWER
+# Release 1.1 gates the clocks of the SRAMs and of the registers that share an enable. Its target is at most
+# 90.0 mW at the workload with each slice at its own run's power, from 152.0 mW in release 1.0.1 (run 25).
+[[goal]]
+figure = "power_mw"
+min = 0.0
+max = 90.0

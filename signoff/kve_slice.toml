@@ -97,3 +97,11 @@ max = 113.455
 figure = "die_height_um"
 min = 170.639
 max = 170.641
+
+# WORKLOAD POWER
+# Release 1.1 gates the clocks of the SRAMs and of the registers that share an enable. Its target is at most
+# 18.0 mW at the workload, from 31.3 mW in release 1.0.1 (run 25).
+[[goal]]
+figure = "power_mw"
+min = 0.0
+max = 18.0
