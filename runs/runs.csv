@@ -64,3 +64,10 @@ r24,boreray_kve,97d7ad3,final,,49407,3.8,89.2,19.1,0.0,9.8,0,,7573.9,r24_views_a
 r24,boreray_kve,97d7ad3,signoff_timing,,49407,3.8,89.2,33.8,,9.6,,,7573.9,r24_views_and_test_modes.rst
 r25,kve_slice,97d7ad3,signoff,19108,21709,0.1,57.7,189.3,0.0,11.7,0,0,3715.6,r25_release.rst
 r25,boreray_kve,97d7ad3,signoff,42797,49407,3.8,89.2,33.8,0.0,9.6,0,0,7573.9,r25_release.rst
+r27,kve_slice,2565b3a,final,13166,16940,0.1,58.4,97.5,0.0,9.5,0,,3306.3,r27_clock_gates_in_layout.rst
+r27,kve_slice,2565b3a,final,13166,15578,0.2,54.9,198.5,0.0,9.2,0,,3201.2,r27_clock_gates_in_layout.rst
+r27,kve_slice,2565b3a,signoff_timing,13166,15578,0.2,54.9,209.7,0.0,8.6,,,3201.2,r27_clock_gates_in_layout.rst
+r27,boreray_kve,2565b3a,cts,31071,43045,3.4,89.2,-166.6,-122707.9,3.7,,,7239.6,r27_clock_gates_in_layout.rst
+r27,boreray_kve,2565b3a,final,31071,42638,3.4,89.1,-21.9,-29.2,8.3,0,,7120.5,r27_clock_gates_in_layout.rst
+r27,boreray_kve,2565b3a,final,31071,39389,6.2,88.5,12.4,0.0,11.2,0,,6861.0,r27_clock_gates_in_layout.rst
+r27,boreray_kve,2565b3a,signoff_timing,31071,39389,6.2,88.5,59.1,,9.7,,,6861.0,r27_clock_gates_in_layout.rst
