@@ -308,3 +308,77 @@ layout that the new views gave.
      - The top's tree and global-route stages repair slew once more with
        ``test_mode`` high.
      - sign-off's electrical check (runs 24 and 25)
+   * - 27
+     - Every register was clocked in every cycle and held its value through
+       an enable multiplexer. At the workload 5,116 of the slice's 5,946
+       registers load in under 1/8 of the cycles, and about 95% of its
+       6.80 mW of register power was clock-pin power of registers that held
+       their value (run 26).
+     - medium
+     - Synthesis turns every enable shared by 4 or more bits into a clock
+       gate of at most 32 bits, with ``scan_en`` on its test enable. The BIST
+       controllers, the TAP and the ring node keep their multiplexers.
+     - sign-off's power goal of each level, gatesim, equivalence and
+       ``make scan-sim`` (run 28)
+   * - 28
+     - Every SRAM was clocked on every edge, and its view charges 2.42 mW for
+       each macro whatever the access, while the ways are accessed in 11 to
+       13% of the cycles and the meta SRAM in 19%: 12.9 mW of the slice's
+       31.3 mW (run 26).
+     - medium
+     - Each SRAM wrapper clocks its macro through a gate that opens on the
+       macro's chip enable after the BIST collar, so BIST's accesses open it
+       too.
+     - sign-off's power goals; ``bist`` and ``bist_stuck`` on both levels'
+       final netlists; ``make signoff-power`` and ``make ir-scaled`` (run 28)
+   * - 29
+     - The timing views carried a 5 ps hold margin, and the top's a 10 ps
+       setup margin, for differences against flat timing that were never
+       traced. Without them, output hold read up to 12.0 ps kinder than flat
+       timing at a single pin and input hold 11.9 ps (run 25's layout).
+     - medium
+     - The cause was the parasitics: the views were timed on the router's own
+       extraction, which puts more capacitance on the same wires than
+       sign-off's SPEF (7.07 against 5.68 fF on a leaf net of the slice).
+       The hand-off views are timed on the sign-off SPEF with no margin. The
+       slice's views under ``build/``, which come before sign-off, keep the
+       5 ps hold margin with that cause written beside it.
+     - ``make views-compare`` in ``make handoff-read``, every mode at SS and
+       FF (run 28)
+   * - 30
+     - The scaled IR check's guards against a run on another layout and a
+       run in the wrong mode had no bad case, and the layout guard compared
+       only the files that both runs named, so a run that named none passed.
+     - low
+     - A bad case for each guard, and a run whose report names other layout
+       files than the workload run's is refused.
+     - ``make ir-scaled-selftest``
+   * - 31
+     - The slice's width was derived from 56% utilization of its cells, so
+       the gated netlist would have shrunk the slice to 107.73 um and the top
+       to 225.45 um, against the frozen outline (run 27).
+     - medium
+     - The slice keeps its frozen width of 113.454 um. The floorplan check
+       reads 53.9% utilization, within the 3 points allowed.
+     - the floorplan check in CI and sign-off's outline goals (run 28)
+   * - 32
+     - Built in one call with the register tree, the trees behind the top's
+       register gates were not balanced against it: -166.6 ps of setup at SS
+       and -122.7 ns of total negative slack after the tree, and 2,735 hold
+       buffers (run 27).
+     - high
+     - The trees behind the gates are built first and the register tree
+       after them, so that it counts their delay. The gated and the ungated
+       flops then arrive at 443.4 ps on average at typical.
+     - sign-off's slack and clocks checks and ``make skew`` (run 28)
+   * - 33
+     - The SRAM models return unknown read data after a clock edge without
+       an access, which shows a read of stale data in simulation. With the
+       gate in front of the macro that edge no longer comes, so stale data
+       holds its last value and would pass unseen. The mutant that holds a
+       way's chip enable high (slice mutant 96) survives for the same reason.
+     - low
+     - None in this release. The bench is frozen, and a check that the
+       pipeline reads each way only in the cycle after its own read would be
+       the test for it.
+     - listed as a weakness in the README

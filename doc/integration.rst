@@ -299,20 +299,46 @@ only. The scan modes' views are timed at 100 MHz, with the ring on ``clk``.
 its clock's period and that the system modes' views have no arc on a scan
 pin.
 
-The views are written twice in each session, once plain and once with the
-level's derates (``LEVEL.derates.sdc``), and ``scripts/view_merge.py`` takes
-the delay arcs from the first and the checks (setup, hold, recovery, removal,
-pulse width and minimum period) from the second. A chip applies its own
-derates to a view's delay arcs as to any cell, but not to its checks, which
-fold in the block's clock and data paths behind each input. The script then
-adds 5 ps to every hold check and takes 5 ps off every early delay arc, and
-on the top's views adds 10 ps to every setup check and late delay arc, which
-cover the differences against flat timing given under Views against flat
-timing.
+Every view is timed on its level's sign-off parasitics, the SPEF files of
+the hand-off, which flat timing and the chip read as well. The views are
+written twice in each session, once plain and once with the level's derates
+(``LEVEL.derates.sdc``), and ``scripts/view_merge.py`` takes the delay arcs
+from the first and the checks (setup, hold, recovery, removal, pulse width
+and minimum period) from the second. A chip applies its own derates to a
+view's delay arcs as to any cell, but not to its checks, which fold in the
+block's clock and data paths behind each input. The views take no margin.
+Until release 1.0.1 they were timed on the router's own extraction, which
+finds more capacitance on the same wires than sign-off, and carried a 5 ps
+hold margin and, at the top, a 10 ps setup margin for the difference
+(run 27).
 
-The slice keeps one view for each corner, which the top's sign-off reads in
-every mode. Its minimum period is below the clock's at every corner, and its
-scan pins are held by the top's case analysis in the system modes.
+The slice keeps one view for each corner, which serves every mode of the
+top. Its minimum period is below the clock's at every corner, and its scan
+pins are held by the top's case analysis in the system modes. The top itself
+is laid out and signed off against the slice's earlier views under
+``build/``, which come before the slice's sign-off and are timed on the
+router's extraction with a 5 ps hold margin. The hand-off holds the views
+timed on the SPEF.
+
+Clock gates in the views
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.1 both levels gate their register and SRAM clocks
+(*boreray-kve specification*, section Clock gating). The gates sit inside
+the levels, so a view shows them only through its arcs:
+
+* The clock latency that each view holds runs through the gates. The top's
+  tree meets the slice's mean register latency, which the gates moved (see
+  Clocks), and the chip should use the latencies below, not release 1.0.1's.
+* An input that feeds a gate's enable is checked against the gate's clock,
+  which comes a gate and its subtree ahead of the registers, so such an
+  input has a setup check up to that much earlier than one into a register.
+  The views carry it as an ordinary setup check at the pin.
+* ``scan_en`` reaches the gates' test enables as well as the scan flops,
+  and the slice's view has setup and hold checks on it. The top holds it low
+  in the system modes and high in scan shift, so those views carry no arc
+  on it. In scan capture it is free within its tester budget, and the top's
+  capture views carry its checks at the port.
 
 The netlists and parasitics are those of the level's last whole sign-off
 run. Sign-off writes the netlist from the routed DEF and extracts the

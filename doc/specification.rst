@@ -445,6 +445,40 @@ are built. ``make clock-slew`` measures the slew at every clock pin of both
 levels, flat, in every mode at SS and FF from the sign-off parasitics, and
 fails where one is over the limit.
 
+Clock gating
+~~~~~~~~~~~~
+
+From release 1.1 the clocks of registers and SRAMs are gated where they have
+nothing to load. The workload baseline (run 26) showed that every SRAM view
+charges its power on every clock edge while the ways are accessed in 11 to
+13% of the cycles, and that about 95% of the registers' power was clock-pin
+power of registers that held their value.
+
+* Each SRAM wrapper clocks its macro through a ``kve_clock_gate`` whose
+  enable is the macro's chip enable after the BIST collar, so BIST's
+  accesses open it too. The gate stands at the SRAM's clock pin, fed from
+  the register tree two levels above the nearest leaf, as the SRAM branch
+  was before.
+* Synthesis turns every enable that 4 or more register bits share into a
+  clock gate of at most 32 bits, in place of the hold multiplexers, and keeps
+  the multiplexer where the enable is late. The BIST controllers, the TAP and
+  the ring node keep their multiplexers and plain clocks. The synchronizers
+  have no enable and so no gate.
+* Every gate is an integrated clock gate (latch and AND) with ``scan_en`` on
+  its test enable, so that shift clocks every register. Synthesis ties the
+  test enables of the gates it makes low, and the scan swap joins them to
+  ``scan_en``.
+
+A gate's enable is timed against the gate's own clock pin, which sits one
+gate and its subtree ahead of the registers, so enables have less of the
+cycle than data. The top builds the trees behind its gates first and its
+register tree after them, so that the register tree balances against their
+delay, and the scan chains take each gate's flops one after another, so that
+shift paths seldom cross from one branch to another. The SRAM models return
+unknown read data after a clock edge without an access. With the gate in
+front of the macro such an edge no longer happens, so the read data holds and
+a read of stale data would no longer show as unknown in simulation.
+
 Ports and budgets
 -----------------
 
@@ -627,6 +661,12 @@ which gave a core of 111.83 x 168.21 um and 56.8% after placement in the first
 runs, with a margin of 1.08 um on each side: a slice of 113.99 x 170.37 um
 (aspect 1.49). The frozen slice, from the synthesized netlist of the RTL
 freeze, is 113.454 x 170.64 um (aspect 1.50).
+
+The clock gates of release 1.1 took the enable multiplexers out of the
+netlist (13,166 cells at synthesis in place of 19,113), and a core sized from
+them would have been 105.57 um wide. The flow keeps the frozen width
+instead, so the same core holds fewer cells: the floorplan check reads 53.9%
+after placement, within the 3 points that the target allows.
 
 Top
 ~~~
@@ -959,13 +999,16 @@ skew across the hierarchy, the slew at every clock pin, IR drop in the scan
 and BIST modes, the SLVT share, the hold buffer area and the floorplan
 targets.
 
-The RTL is frozen at commit 97d7ad3. Its last changes came from sign-off,
-own-check and bench reports (``scan_out`` held low outside test mode, and
-``cpl_last`` low without a beat, after the four-state reset check failed on
-the routed top; the BIST status word held while ``rst_n`` is low, after the
-TAP run's map checks failed). A later RTL change needs a reason from a
-report, a review or a failing test. The outline is frozen with it: the slice is 113.454 x
-170.64 um and the top 236.898 x 411.48 um. The specification's limits hold
+The RTL is frozen at commit 2565b3a. Its last change, for release 1.1, put a
+clock gate in front of every SRAM, for the workload power that run 26
+measured. The changes before it came from sign-off, own-check and bench
+reports (``scan_out`` held low outside test mode, and ``cpl_last`` low
+without a beat, after the four-state reset check failed on the routed top;
+the BIST status word held while ``rst_n`` is low, after the TAP run's map
+checks failed). The register clock gates are made by synthesis and are not in
+the RTL. A later RTL change needs a reason from a report, a review or a
+failing test. The outline stays frozen: the slice is 113.454 x 170.64 um and
+the top 236.898 x 411.48 um. The specification's limits hold
 its area (slice 19,300 to 19,400 um2, top 97,300 to 97,700 um2), and both
 sign-off configurations also hold its width and height as goals.
 
