@@ -41,8 +41,8 @@ $(TOP_HANDOFF_COPIES): $(TOP_HANDOFF)/%: $(TOP_DIR)/%
 
 # CONSTRAINTS
 # Every file is flat: the files that the mode sources are inlined, and each
-# port budget names the register that sign-off's at_mean_arrival picks on the
-# level's hand-off netlist and parasitics. Sign-off reads one corner a session
+# port budget names the register that sign-off's reading of the mode picked
+# at that corner, from its timing table. Sign-off reads one corner a session
 # and picks another register at each, so each corner gets its own file. Read
 # alone by the plain timer, a file must hold exactly what sign-off's reading
 # of the mode held at that corner. The two are compared line by line in any
@@ -73,6 +73,7 @@ $$(diff $6.read.sorted $6.signoff.sorted | grep -c '^[<>]') lines, see diff $6.r
 define handoff_sdc
 	@mkdir -p $(@D) $(HANDOFF_SDC_WORK)
 	@$(call sdc_session,$1,$2,$3,$4) SDC=constraints/$1.$(basename $2).sdc OUTPUT=$@ EFFECTIVE=$(HANDOFF_SDC_WORK)/$1.$2.held.sdc \
+	  SIGNOFF_TABLE=$(SIGNOFF_DIR)/$1/timing/$(basename $2)/$(SIGNOFF_CORNER_$(call sdc_corner,$2))/sta.tsv \
 	  $(sdc_tool) > $(HANDOFF_SDC_WORK)/$1.$2.log 2>&1 \
 	  || { grep '^FAIL' $(HANDOFF_SDC_WORK)/$1.$2.log \
 	  || echo "FAIL handoff_sdc $1 $(basename $2) $(call sdc_corner,$2): the timer stopped, see $(HANDOFF_SDC_WORK)/$1.$2.log"; exit 1; }

@@ -296,7 +296,7 @@ ir-scaled-selftest:
 	@$(call ir_rejects,no_power,$(subst ir_bad_top_bist,ir_bad_top_no_power,$(IR_BAD_CASE)),^FAIL ir_scaled: .* has no power_mw,a top run without power figures)
 	@$(call ir_rejects,other_layout,$(subst ir_bad_slice_bist,ir_bad_slice_other_layout,$(IR_BAD_CASE)),^FAIL ir_scaled: the slice.s bist run read another build/kve_slice/final.def than its workload run,a run on another layout)
 	@$(call ir_rejects,wrong_mode,$(subst ir_bad_top_bist,ir_bad_top_wrong_mode,$(IR_BAD_CASE)),^FAIL ir_scaled: .*ir_bad_top_wrong_mode.json took its power in the mode func$(comma) and the bist run is signed off in mbist,a BIST run in the func mode)
-	@$(call ir_rejects,no_layout,$(subst ir_bad_slice_bist,ir_bad_slice_no_layout,$(IR_BAD_CASE)),^FAIL ir_scaled: the slice.s bist run names other layout files than its workload run,a run that names no layout)
+	@$(call ir_rejects,no_layout,$(subst ir_bad_slice_bist,ir_bad_slice_no_layout,$(IR_BAD_CASE)),^FAIL ir_scaled: the slice.s bist run names no layout of its workload run,a run that names no layout)
 	@$(call ir_rejects,missing,$(subst ir_bad_slice_bist,ir_bad_slice_missing,$(IR_BAD_CASE)),^FAIL ir_scaled: missing input,a missing report)
 	@echo "PASS ir-scaled-selftest: $$(sed -n 's/^FAIL ir_scaled slice VSS: //p' $(CHECK_DIR)/ir-scaled-share.log) rejected, and an unreadable drop, a run without power, slices at workload power, a run on another layout, a run that names no layout, a run in the wrong mode and a missing report"
 

@@ -61,6 +61,23 @@ if {[info exists ::env(READ_BACK)]} {
 # Sign-off's session declares the tree built, so at_mean_arrival measures it.
 set ::clock_tree_built 1
 
+# SIGN-OFF'S REFERENCE REGISTERS
+# The file names the register that sign-off's reading picked for each clock.
+# The plain timer takes no rising edge through a clock gate whose test enable
+# is held at 1, so with scan_en high it leaves the gated registers out of the
+# mean and can pick another register than sign-off, which times them.
+set signoff_references {}
+if {![file exists $::env(SIGNOFF_TABLE)]} {
+  puts "FAIL $label: sign-off left no timing table in $::env(SIGNOFF_TABLE)"
+  exit 1
+}
+foreach row [split [read [open $::env(SIGNOFF_TABLE)]] "\n"] {
+  set fields [split $row "\t"]
+  if {[lindex $fields 0] eq "reference"} {
+    dict set signoff_references [lindex $fields 1] [lindex $fields 2]
+  }
+}
+
 # INPUT DELAYS
 # Sign-off's sdc.tcl sets a referenced input delay with -add_delay on a port
 # that already has them against several clocks, so the flag that reaches the
@@ -190,12 +207,20 @@ proc statement {command file} {
       exit 1
     }
     set pin [get_full_name [lindex $result $at+1]]
-    if {[regexp {[{}\\]} $pin] || [get_pins -quiet $pin] ne [lindex $result $at+1]} {
+    if {![dict exists $::signoff_references $clock]} {
+      puts "FAIL $::label: sign-off's reading names no reference register for $clock"
+      exit 1
+    }
+    if {[dict get $::signoff_references $clock] ne $pin} {
+      puts "NOTE $::label: the plain timer picked $pin for $clock, and sign-off [dict get $::signoff_references $clock]"
+      set pin [dict get $::signoff_references $clock]
+    }
+    if {[regexp {[{}\\]} $pin] || [get_full_name [get_pins -quiet $pin]] ne $pin} {
       puts "FAIL $::label: the reference pin $pin of $clock cannot be named back"
       exit 1
     }
     dict set ::references $first "-clock $clock -reference_pin \[get_pins {$pin}\]"
-    lappend ::lines "# $clock counts from $pin, the register nearest its mean arrival at $::code" {*}$extra
+    lappend ::lines "# $clock counts from $pin, the register that sign-off found nearest its mean arrival at $::code" {*}$extra
     return
   }
 

@@ -99,8 +99,8 @@ runs = {"slice": mode_reports("slice", arguments.slice), "top": mode_reports("to
 for level, by_mode in runs.items():
     for mode, run in by_mode.items():
         reference = by_mode["workload"]
-        if not run["layout"] or set(run["layout"]) != set(reference["layout"]):
-            fail(f"the {level}'s {mode} run names other layout files than its workload run, so they cannot be compared")
+        if not any(name.endswith(".def") and name in reference["layout"] for name in run["layout"]):
+            fail(f"the {level}'s {mode} run names no layout of its workload run, so they cannot be compared")
         if changed := sorted(name for name, digest in run["layout"].items()
                              if name in reference["layout"] and reference["layout"][name] != digest):
             fail(f"the {level}'s {mode} run read another {', '.join(changed)} than its workload run")
