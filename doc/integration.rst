@@ -22,18 +22,18 @@ x from the west edge and y from the south edge.
 ===========================================  =====  ======  ================
 pins                                         edge   layer   span (um)
 ===========================================  =====  ======  ================
-``cmd_*``                                    west   M4, M6  y 194.6 to 225.3
-``cpl_*``                                    west   M4, M6  y 201.5 to 235.3
+``cmd_*``                                    west   M4, M6  y 172.8 to 213.9
+``cpl_*``                                    west   M4, M6  y 171.2 to 222.5
 ``map_req_*``, ``map_rsp_*``                 east   M4, M6  y 170.8 to 190.8
-``clk``                                      south  M5      x 115.02
-``ring_clk``, ``ring_in_*``, ``ring_out_*``  south  M5      x 118.3 to 122.4
-``tck``, ``tms``, ``tdi``, ``tdo``           south  M5      x 121.1 to 121.9
-``rst_n``, ``ring_rst_n``, ``trst_n``        south  M5      x 120.8 to 121.6
-``scan_*``, ``test_mode``                    south  M5      x 113.6 to 123.3
+``clk``                                      south  M5      x 121.45
+``ring_clk``, ``ring_in_*``, ``ring_out_*``  south  M5      x 113.6 to 116.0
+``tck``, ``tms``, ``tdi``, ``tdo``           south  M5      x 122.5 to 122.8
+``rst_n``, ``ring_rst_n``, ``trst_n``        south  M5      x 118.6 to 122.9
+``scan_*``, ``test_mode``                    south  M5      x 115.3 to 123.3
 ===========================================  =====  ======  ================
 
 The west and east pins face the ends of the strip of top logic between the
-slice pairs. The south pins lie in the 9.99 um channel between the two south
+slice pairs. The south pins lie in the 9.95 um channel between the two south
 slices, which carries them to the strip. ``clk`` enters there and runs up the
 channel to a buffer at the die centre, from which the top's tree is built.
 The chip should bring the clock to ``clk`` with a short, well-driven wire,
@@ -80,21 +80,21 @@ no input delay. Each is bounded by one period of its own domain and its removal 
 not timed, because it releases through a synchronizer.
 
 The mean arrivals and the spread of the port registers around them are those
-of sign-off in run 25:
+of sign-off in run 28:
 
 ==============  ============  ==============================  ==============  ==============  =========
 clock           modes         mean arrival SS / TT / FF (ps)  port registers  largest offset  limit
 ==============  ============  ==============================  ==============  ==============  =========
-``clk``         system        511.7 / 371.1 / 289.9           799             4.9 ps (FF)     55.6 ps
-``clk``         scan shift    511.9 / 371.1 / 289.8           869             55.8 ps (SS)    500 ps
-``ring_clk``    system        259.9 / 188.2 / 147.1           54              3.3 ps (FF)     200 ps
-``tck``         every mode    200.7 / 147.2 / 116.1           9 (11 in scan)  82.8 ps (SS)    1 ns
+``clk``         system        518.4 / 379.2 / 299.1           793             16.3 ps (SS)    55.6 ps
+``clk``         scan shift    518.5 / 379.0 / 298.8           863             45.5 ps (SS)    500 ps
+``ring_clk``    system        262.7 / 190.2 / 148.6           54              1.1 ps (FF)     200 ps
+``tck``         every mode    203.7 / 149.9 / 118.7           9 (11 in scan)  81.9 ps (SS)    1 ns
 ==============  ============  ==============================  ==============  ==============  =========
 
 The widest offsets belong to the scan lockup latches that end the chains
-(``scan_lockup_0`` at SS) and to the ``tdo`` flop, which is clocked on the falling
-edge of ``tck``. The same latency is carried in the top's Liberty as the
-clock-tree arcs of each clock pin (506.9 ps at SS on ``clk`` in the ``func``
+(``scan_lockup_14`` at SS) and to the ``tdo`` flop, which is clocked on the falling
+edge of ``tck``. The tree's latency is carried in the top's Liberty as the
+clock-tree arcs of each clock pin (544.5 ps at SS on ``clk`` in the ``func``
 view, late, for a sharp edge), so a chip that times the block by its views
 gets it without these figures.
 
@@ -221,15 +221,32 @@ the whole 3% is taken inside the block and none of it is left to the chip.
 The package, the bumps and the chip's supply up to the bumps must be budgeted
 by the chip on top of it. Each level's drop is measured at workload, BIST
 and scan-shift power, and at 1.25 times the highest of the three on each rail
-run 25 measured 0.181% (VDD) and 0.226% (VSS) in the slice and 1.945% and
-1.883% at the top, 2.125% and 2.109% together. The workload sets the top's
-VDD and the slice's VSS, and BIST the top's VSS and the slice's VDD.
+run 28 measured 0.206% (VDD) and 0.178% (VSS) in the slice and 1.505% and
+1.519% at the top, 1.711% and 1.697% together. BIST sets every one of them.
 
-Sign-off puts the workload power of the whole block at 152.0 mW (run 25), of which
-133.4 mW is in the slices and the top SRAMs. The SRAM figures are the
-specification's analysis values (1.6 mW for each of the 20 ``fakeram_256x128``,
-2.0 mW for ``fakeram7_64x256`` and 0.8 mW for ``fakeram7_128x64``) and rest on
-typical-only views, so they are estimates.
+Both levels gate their register and SRAM clocks from release 1.1, so the
+block's power follows its traffic more than before. Sign-off's power check
+gives, with each slice at its own run's power:
+
+==========  =========  =========  ==========  ===========  =============  ==========
+mode        release    total      macros      clock tree   sequential     other
+==========  =========  =========  ==========  ===========  =============  ==========
+workload    1.0.1      152.0 mW   133.4 mW    5.0 mW       11.3 mW        2.3 mW
+workload    1.1        75.8 mW    65.8 mW     3.2 mW       4.3 mW         2.5 mW
+BIST        1.1        115.7 mW   107.7 mW    3.1 mW       3.8 mW         1.2 mW
+scan shift  1.1        55.6 mW    52.7 mW     1.3 mW       1.3 mW         0.2 mW
+==========  =========  =========  ==========  ===========  =============  ==========
+
+The macro column holds the slices' power and the SRAMs of the top. The
+SRAM figures are the specification's analysis values (1.6 mW for each of the
+20 ``fakeram_256x128``, 2.0 mW for ``fakeram7_64x256`` and 0.8 mW for
+``fakeram7_128x64``) and what the typical-only views charge on the clock
+edges that each SRAM's gate lets through, so they are estimates. BIST, which
+opens every SRAM gate in every cycle, now draws half as much again as the
+workload, and the chip's supply should be sized for it. A workload that
+reads and writes the SRAMs more often than the bench's workload draws more
+than 75.8 mW, up to about BIST's figure when every SRAM is accessed in every
+cycle.
 
 Hand-off views
 --------------
@@ -240,10 +257,10 @@ Hand-off views
 its size and the file it was made from, and names the checkout's commit, the
 run, the sign-off verdict of each level and the tools. ``SHA256SUMS`` beside
 it is read by ``sha256sum -c``. The run is named on the command line, as in
-``make handoff HANDOFF_RUN='run 25'``.
+``make handoff HANDOFF_RUN='run 28'``.
 
-The files below come from the layout and sign-off of run 25, the release
-1.0.1 run from a clean checkout, with ``MANIFEST`` naming commit b1d764d.
+The files below come from the layout and sign-off of run 28, the release
+1.1 run from a clean checkout, with ``MANIFEST`` naming commit 3afc711.
 There are 51 files: 12 views, 12 constraint files, the LEF, GDS, netlist and
 three SPEF files of the top, and the slice's three views, 12 constraint
 files, LEF, GDS, netlist and three SPEF files.
@@ -339,6 +356,13 @@ the levels, so a view shows them only through its arcs:
   in the system modes and high in scan shift, so those views carry no arc
   on it. In scan capture it is free within its tester budget, and the top's
   capture views carry its checks at the port.
+* OpenSTA, and the plain ``openroad`` timer with it, takes no rising edge
+  through an integrated clock gate whose test enable is held at 1. A flat
+  analysis of the block's netlists in scan shift with ``scan_en`` held high
+  by case analysis therefore leaves every gated register without a clock.
+  Sign-off and the router's timer, which wrote the views, do clock them. The
+  hand-off constraints name the reference registers that sign-off picked,
+  which the plain timer would pick otherwise in scan shift.
 
 The netlists and parasitics are those of the level's last whole sign-off
 run. Sign-off writes the netlist from the routed DEF and extracts the
@@ -367,31 +391,31 @@ six macros count as registers, the mean at SS in ``func`` falls by 0.1 ps and
 another register is picked.
 
 The mean arrival moves with the corner, and so does the register nearest it,
-so every corner has its own file. Sign-off picked these at the top in run 25:
+so every corner has its own file. Sign-off picked these at the top in run 28:
 
-============  ======  ======  ===============================================================
-clock         modes   corner  reference register
-============  ======  ======  ===============================================================
-``clk``       system  SS      ``u_map_if.result_tag[1]``
-``clk``       system  TT      ``u_dispatch.g_buffer[2].u_buffer.u_key_fifo.entries[0][96]``
-``clk``       system  FF      ``u_list.outstanding[3]``
-``clk``       scan    SS      ``u_hazard.signature[17][9]``
-``clk``       scan    TT      ``u_dispatch.g_buffer[3].u_buffer.u_key_fifo.entries[0][111]``
-``clk``       scan    FF      ``u_hazard.command[21][1]``
-``ring_clk``  system  SS      ``u_ring.u_node.mirror[7]``
-``ring_clk``  system  TT      ``u_ring.u_node.write_data[13]``
-``ring_clk``  system  FF      ``u_ring.u_node.mirror[42]``
-``tck``       every   SS      ``u_tap.status_shadow[28]``
-``tck``       every   TT, FF  ``u_tap.u_status_request_sync.sync_stage2``
-============  ======  ======  ===============================================================
+============  ======  ==========  ===============================================================
+clock         modes   corner      reference register
+============  ======  ==========  ===============================================================
+``clk``       system  SS          ``u_dispatch.g_buffer[1].u_buffer.u_key_fifo.entries[2][18]``
+``clk``       system  TT          ``u_dispatch.req_key[175]``
+``clk``       system  FF          ``u_hazard.location[7][14]``
+``clk``       scan    SS          ``u_hazard.location[1][4]``
+``clk``       scan    TT          ``u_dispatch.req_key[80]``
+``clk``       scan    FF          ``u_hazard.above_dispatch[9]``
+``ring_clk``  system  SS          ``u_ring.u_node.write_staging[30]``
+``ring_clk``  system  TT          ``u_ring.u_node.mirror[129]``
+``ring_clk``  system  FF          ``u_ring.u_node.write_data[17]``
+``tck``       every   SS, TT, FF  ``u_tap.instruction_shift[2]``
+============  ======  ==========  ===============================================================
 
-The slice's budgets count from ``u_response.u_scan_fifo.entries[0][123]``,
-``[636]`` and ``[55]`` at SS, TT and FF, in every mode.
+The slice's budgets count from ``u_response.u_scan_fifo.entries[3][473]``,
+``u_pipe.s9_location[17]`` and ``u_response.u_scan_fifo.entries[0][265]`` at
+SS, TT and FF, in every mode.
 
 ``make handoff`` reads every file back alone in the plain timer, writes out
 what the timer then holds and compares it, line by line and in any order, with
 what sign-off's own reading held in that mode and corner. A difference fails
-the target. All 24 files of run 25 hold exactly sign-off's constraints. The
+the target. All 24 files of run 28 hold exactly sign-off's constraints. The
 bad case of ``make handoff-sdc-selftest``, the slice's ``func`` constraints
 with every budget counted from the clock's edge, differs in 1436 lines and is
 rejected. At chip level the budgets can also be given against the mean
@@ -431,15 +455,16 @@ the build folder and is not read. The bad cases of
 and a mode's constraints that source the sign-off installation's
 ``sdc.tcl``, and both are rejected.
 
-On the views of run 25 every mode passes:
+On the views of run 28 every mode passes:
 
 =============  ======  ==================  ==================  ==================
 mode           corner  hand-off views      sign-off            flat netlists
 =============  ======  ==================  ==================  ==================
-func, mbist    SS      +33.8 / +25.7 ps    +33.8 / +25.7 ps    +57.0 / +25.7 ps
-func, mbist    FF      +276.0 / +9.6 ps    +280.9 / +9.6 ps    +281.9 / +9.6 ps
-scan modes     SS      +355.4 / +25.7 ps   +401.3 / +25.7 ps   +322.0 / +25.7 ps
-scan modes     FF      +661.0 / +9.6 ps    +682.0 / +9.6 ps    +646.4 / +9.6 ps
+func, mbist    SS      +53.7 / +35.2 ps    +59.1 / +35.2 ps    +53.4 / +28.7 ps
+func, mbist    FF      +275.2 / +9.7 ps    +277.7 / +9.7 ps    +264.0 / +8.6 ps
+scan modes     SS      +402.9 / +35.2 ps   +458.9 / +35.2 ps   +403.8 / +28.7 ps
+scan shift     FF      +666.0 / +9.7 ps    +696.4 / +9.7 ps    +675.1 / +8.6 ps
+scan capture   FF      +665.7 / +9.7 ps    +696.4 / +9.7 ps    +674.9 / +8.6 ps
 =============  ======  ==================  ==================  ==================
 
 Each cell gives setup and then hold slack, read on the stand-alone
@@ -449,8 +474,9 @@ within 1.1 ps of sign-off's, and setup read +58.1 ps against +57.7 ps with
 the stand-alone files in ``func`` at SS. Hold did not move. No endpoint is unconstrained. The 31 unread inputs
 ``map_rsp_data[63:33]`` show among the endpoints and are counted apart.
 ``check_setup`` warns in every mode of those and of the three resets, which
-have no input delay because they are bounded by ``set_max_delay``. The 341
-drivers without parasitics are the 31 unread inputs and 310 full-adder outputs
+have no input delay because they are bounded by ``set_max_delay``, and in the
+scan modes of ``ring_clk`` too, which is no clock there. The 336
+drivers without parasitics are the 31 unread inputs and 305 full-adder outputs
 (``CON``) that drive nothing.
 
 The paths and differences below were traced on the views of run 21, whose
@@ -508,7 +534,7 @@ Two kinds of path are shown and not judged. Paths across clocks and from the
 resets are bounded by ``set_max_delay -ignore_clock_latency``, and a view's
 check holds the clock latency inside the level, which that bound leaves out
 flat, so they read kinder from the views by about that latency (up to
-455.7 ps at SS on ``ring_rst_n`` in run 25). These are synchronized crossings and
+472.5 ps at SS on ``ring_rst_n`` in run 28). These are synchronized crossings and
 resets, whose bound is one period. Single pins are shown by the worst one
 of each class, and can read kinder than their own flat path while the class
 does not.
@@ -528,29 +554,30 @@ top input hold              +35.1     +22.2
 top output setup            -9.4      +2.5
 ==========================  ========  ========
 
-On the views of run 25 no class reads more than 2 ps kinder in any mode:
+On the views of run 28 no class reads more than 2 ps kinder in any mode:
 
 ==========================  ========  ========
 class                       SS        FF
 ==========================  ========  ========
-setup into the slice        +1.3      +0.2
-hold into the slice         -5.5      -5.3
-setup out of the slice      -3.9      -1.1
-hold out of the slice       -1.7      -3.7
-top input setup             -16.8     -7.1
-top input hold              +0.8      -0.9
-top output setup            -6.0      -1.2
-top output hold             -1.2      -5.7
+setup into the slice        +0.1      +0.1
+hold into the slice         -0.1      -0.1
+setup out of the slice      -0.6      -0.3
+hold out of the slice       -0.3      -0.1
+top input setup             +0.1      +0.2
+top input hold              +0.2      +0.1
+top output setup            -0.6      -0.3
+top output hold             -0.0      +0.1
 ==========================  ========  ========
 
 Each figure is the highest of the four modes.
 
-Single pins read up to 7.3 ps kinder than their own flat paths
-(``cpl_data[16]`` for hold at SS), and 6.9 ps (``ring_in_data[3]``, input
-hold), where a worse pin sets the class. That difference was not traced. The
-5 ps hold margin of both levels' views takes back the class differences that
-were left with the derates in place (+3.1 ps for hold out of the slice and
-+4.8 ps for the top's input hold at SS in run 24), and the 10 ps setup margin
-of the top's views those of its scan ports (+9.3 ps for ``scan_out`` at FF).
-A chip that times single ports more closely than about 8 ps should not rely
-on the views for that.
+Single pins read up to 5.8 ps kinder than their own flat paths. The worst is
+``map_rsp_data[25]`` for input hold in every mode, at 5.8 ps at SS and 5.4 ps
+at FF, and no other pin reads more than 2 ps kinder. That difference has not
+been traced. The 5 ps hold and 10 ps setup margins of the earlier views were
+traced to the parasitics in run 27. On run 25's layout without margins the
+classes read up to +3.1 ps kinder for hold out of the slice and +5.8 ps for
+the top's input hold at SS, and +9.3 ps for the scan modes' output setup at
+FF. Timed on the sign-off SPEF, no class read more than 0.1 ps kinder. A chip
+that times single ports more closely than about 6 ps should not rely on the
+views for that.

@@ -779,25 +779,26 @@ At the top, each slice counts with the power of the slice's own run in the
 same mode. ``make ir-scaled`` takes 1.25 times the highest of the three drops
 on each rail of each level, adds the slice's to the top's, and holds the slice
 to 0.5%, the top to 2.5% and their sum to 3%. The figures below are from run
-25, the release run of 1.0.1. The top's power includes its four slices.
+28, the release run of 1.1. The top's power includes its four slices.
 
 =====  ==========  ==========  =========  ========  ========
 level  mode        power       macros     VDD drop  VSS drop
 =====  ==========  ==========  =========  ========  ========
-slice  workload    31.3 mW     20.9 mW    0.141%    0.181%
-slice  BIST        31.9 mW     20.8 mW    0.144%    0.181%
+slice  workload    15.3 mW     10.3 mW    0.145%    0.141%
+slice  BIST        25.7 mW     19.9 mW    0.165%    0.142%
 slice  scan shift  12.3 mW     10.1 mW    0.035%    0.035%
-top    workload    152.0 mW    133.4 mW   1.556%    1.480%
-top    BIST        152.5 mW    135.5 mW   1.529%    1.507%
-top    scan shift  54.7 mW     52.6 mW    0.602%    0.578%
+top    workload    75.8 mW     65.8 mW    0.998%    0.723%
+top    BIST        115.7 mW    107.7 mW   1.204%    1.215%
+top    scan shift  55.6 mW     52.7 mW    0.595%    0.580%
 =====  ==========  ==========  =========  ========  ========
 
-BIST gives the highest drop on the slice's VDD and the top's VSS, and the
-workload on the top's VDD. The slice's VSS drop is the same in both. Scaled by
-1.25, the slice takes 0.181% on VDD and 0.226% on VSS, and the top 1.945% and
-1.883%, so VDD reaches 2.125% and VSS 2.109% of the 3%. BIST power lies within
-2% of the workload's at both levels. Scan shift draws 36 to 39% of the
-workload power, most of it in the fixed macro figures below.
+With the clock gates of release 1.1, BIST sets the highest drop on every
+rail of both levels, because every SRAM gate is open in every cycle of a
+March run while the workload opens them in about a tenth of the cycles.
+Scaled by 1.25, the slice takes 0.206% on VDD and 0.178% on VSS, and the top
+1.505% and 1.519%, so VDD reaches 1.711% and VSS 1.697% of the 3%. Release
+1.0.1 reached 2.125% and 2.109% (run 25), with BIST and workload within 2% of
+each other, because the SRAMs were clocked in every cycle in both.
 
 =====================  ========  =============
 macro                  power     count
@@ -811,8 +812,8 @@ The macros take 8.0 mW per slice and 34.8 mW in all. These figures rest on
 the typical-only SRAM views and are estimates. They are added in every mode,
 scan shift included. Cell power comes from the activity of each mode's run.
 The SRAM views charge their power to the clock edge alone, whatever the
-access, so BIST, which keeps every SRAM busy, shows no more macro power than
-the workload.
+access, so their share follows the clock edges that each SRAM's gate lets
+through.
 
 Budgets
 -------
@@ -847,8 +848,8 @@ The plan estimated 25,000 cells per slice and 18,000 at the top, which is
 about 250 cells per entry, so 32 entries take about 8,000 of the top's cells,
 and each further entry adds 250. The tracker as built costs about 510 cells
 per entry, because every entry keeps its own CID, state, location and a
-dependency vector of ``IN_FLIGHT`` bits, and storage flops carry enable
-multiplexers rather than clock gates.
+dependency vector of ``IN_FLIGHT`` bits, and until release 1.1 storage
+flops carried enable multiplexers rather than clock gates.
 
 ================  ==============  ========================  ==================================
 level             plan estimate   first placement           frozen RTL, synthesis (run 18)
@@ -858,6 +859,12 @@ top               18,000          44,299 (run 3)            42,559 logic cells
 unique            43,000          65,218                    61,661
 in all levels     118,000         127,975                   118,967
 ================  ==============  ========================  ==================================
+
+Release 1.1 turned the enable multiplexers into clock gates, and sign-off
+counts 13,161 cells in the slice and 31,801 at the top at synthesis, 84,419
+in all levels (run 28). The planned sizes below are upper bounds for
+sign-off, which allows 1.5 times them, so the smaller netlists need no
+change of plan, and no logic was added to reach a size.
 
 The top is the level that grew. ``IN_FLIGHT`` was to be set within its range
 to bring the top nearest 18,000 cells, and with the top well above that it

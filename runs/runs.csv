@@ -71,3 +71,5 @@ r27,boreray_kve,2565b3a,cts,31071,43045,3.4,89.2,-166.6,-122707.9,3.7,,,7239.6,r
 r27,boreray_kve,2565b3a,final,31071,42638,3.4,89.1,-21.9,-29.2,8.3,0,,7120.5,r27_clock_gates_in_layout.rst
 r27,boreray_kve,2565b3a,final,31071,39389,6.2,88.5,12.4,0.0,11.2,0,,6861.0,r27_clock_gates_in_layout.rst
 r27,boreray_kve,2565b3a,signoff_timing,31071,39389,6.2,88.5,59.1,,9.7,,,6861.0,r27_clock_gates_in_layout.rst
+r28,kve_slice,2565b3a,signoff,13161,15578,0.2,54.9,209.7,0.0,8.6,0,0,3201.2,r28_release.rst
+r28,boreray_kve,2565b3a,signoff,31801,39389,6.2,88.5,59.1,0.0,9.7,0,0,6861.0,r28_release.rst
