@@ -376,7 +376,8 @@ layout that the new views gave.
        an access, which shows a read of stale data in simulation. With the
        gate in front of the macro that edge no longer comes, so stale data
        holds its last value and would pass unseen. The mutant that holds a
-       way's chip enable high (slice mutant 96) survives for the same reason.
+       way's chip enable high (slice mutant 96), which adds reads that
+       nothing takes, survives with both benches since the gates came in.
      - low
      - None in this release. The bench is frozen, and a check that the
        pipeline reads each way only in the cycle after its own read would be
