@@ -123,8 +123,9 @@ figure = "bench_hit_latency_cycles"
 max = 16
 
 # OUTLINE
-# Frozen with the RTL: four slices two by two around a 70 um strip, 236.898 x 411.48 um.
+# Four slices at 56% two by two around the strip, channels no wider than 10 um;
+# was 236.898 x 411.48 um.
 [[goal]]
 figure = "die_area_um2"
-min = 97300.0
-max = 97700.0
+min = 89000.0
+max = 95600.0

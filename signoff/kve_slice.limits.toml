@@ -30,8 +30,9 @@ uncertainty_ns = [0.008, 0.030]
 macro_mw.fakeram_256x128 = 1.6
 
 # OUTLINE
-# Frozen with the RTL: 113.454 x 170.64 um at 56% utilization.
+# At 56% utilization with the gated netlist, its spare cells and the stacked
+# way SRAMs' height; was 113.454 x 170.64 um at 53.9%.
 [[goal]]
 figure = "die_area_um2"
-min = 19300.0
-max = 19400.0
+min = 18400.0
+max = 18950.0
