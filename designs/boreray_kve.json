@@ -9,6 +9,8 @@
     "rtl/kve_fifo.sv",
     "rtl/kve_hasher.sv",
     "rtl/kve_hazard.sv",
+    "rtl/kve_id_bit.sv",
+    "rtl/kve_id_code.sv",
     "rtl/kve_list.sv",
     "rtl/kve_map_if.sv",
     "rtl/kve_mbist.sv",

@@ -35,6 +35,8 @@
       "rtl/kve_dispatch.sv",
       "rtl/kve_hasher.sv",
       "rtl/kve_hazard.sv",
+      "rtl/kve_id_bit.sv",
+      "rtl/kve_id_code.sv",
       "rtl/kve_list.sv",
       "rtl/kve_map_if.sv",
       "rtl/kve_parser.sv",

@@ -2,7 +2,8 @@
 module boreray_kve #(
   parameter int          IN_FLIGHT = 34,
   parameter logic [6:0]  RING_NODE_ID = 7'h01,
-  parameter logic [10:0] JEDEC_ID = 11'h000
+  parameter logic [10:0] JEDEC_ID = 11'h000,
+  parameter logic [3:0]  VERSION = 4'h1
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -749,7 +750,8 @@ module boreray_kve #(
 
   // TAP
   kve_tap #(
-    .JEDEC_ID (JEDEC_ID)
+    .JEDEC_ID (JEDEC_ID),
+    .VERSION  (VERSION)
   ) u_tap (
     .tck                (tck),
     .trst_n             (trst_n),

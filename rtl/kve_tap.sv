@@ -1,6 +1,7 @@
 // IEEE 1149.1 test access port with the MBIST and scan configuration registers.
 module kve_tap #(
-  parameter logic [10:0] JEDEC_ID = 11'h000
+  parameter logic [10:0] JEDEC_ID = 11'h000,
+  parameter logic [3:0]  VERSION  = 4'h1
 ) (
   input  logic        tck,
   input  logic        trst_n,
@@ -21,7 +22,7 @@ module kve_tap #(
   localparam logic [3:0] MBIST_STATUS = 4'h9;
   localparam logic [3:0] SCAN_CFG     = 4'hA;
 
-  localparam logic [31:0] IDCODE_VALUE = {4'h1, 16'h4B56, JEDEC_ID, 1'b1};
+  localparam logic [15:0] PART_NUMBER = 16'h4B56;
 
   typedef enum logic [3:0] {
     EXIT2_DR         = 4'h0,
@@ -53,6 +54,8 @@ module kve_tap #(
   logic [31:0] status_shadow;
   logic        bist_acknowledge_synced;
   logic        status_request_synced;
+  logic [10:0] id_manufacturer;
+  logic [3:0]  id_version;
 
   // CONTROLLER
   always_comb begin
@@ -103,10 +106,21 @@ module kve_tap #(
       instruction <= instruction_shift;
   end
 
+  // IDENTIFICATION
+  // The manufacturer code and version come from cells that a metal revision
+  // can rewire, so synthesis must not fold them into the capture logic.
+  kve_id_code #(
+    .JEDEC_ID (JEDEC_ID),
+    .VERSION  (VERSION)
+  ) u_idcode (
+    .manufacturer (id_manufacturer),
+    .version      (id_version)
+  );
+
   // DATA REGISTERS
   always_comb begin
     case (instruction)
-      IDCODE:       data_capture = IDCODE_VALUE;
+      IDCODE:       data_capture = {id_version, PART_NUMBER, id_manufacturer, 1'b1};
       MBIST_CTRL:   data_capture = {31'b0, bist_request};
       MBIST_STATUS: data_capture = status_shadow;
       SCAN_CFG:     data_capture = {30'b0, scan_config_register};
