@@ -64,6 +64,14 @@ if {[llength $gates] > 0} {
   set_dont_touch $gates
 }
 
+# The identification tie pairs stay, both cells of each bit, and every bit
+# keeps a net of its own, so that a metal revision can rewire it.
+set id_ties [get_cells -hierarchical -filter "ref_name =~ TIE*"]
+if {[llength $id_ties] > 0} {
+  set_dont_touch $id_ties
+  set_dont_touch [get_nets -hierarchical {*u_idcode.u_bit_*.high *u_idcode.u_bit_*.low}]
+}
+
 synthesize -stages $out/stages
 write_hints $out/hints
 
