@@ -8,15 +8,9 @@ module kve_id_bit #(
   logic high;
   logic low;
 
-  // Both ties stay in the layout. Synthesis gets the kit's cells, the
-  // testbench plain constants.
-`ifdef SYNTHESIS
+  // Both ties stay in the layout, whichever one the bit uses.
   TIEHIx1_ASAP7_75t_R u_high (.H (high));
   TIELOx1_ASAP7_75t_R u_low  (.L (low));
-`else
-  assign high = 1'b1;
-  assign low  = 1'b0;
-`endif
 
   assign value = VALUE ? high : low;
 
