@@ -1,6 +1,6 @@
 # TARGETS
 set utilization 0.56
-set utilization_tolerance 0.03
+set utilization_tolerance 0.01
 set aspect_range {1.0 2.0}
 set keepout_um 2.0
 set pin_span_um 80.0

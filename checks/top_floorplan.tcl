@@ -10,6 +10,7 @@ set list_master fakeram7_128x64
 set sram_halo_um 2.0
 set top_layer M7
 set map_clearance_um 50.0
+set id_bits {1 2 3 4 5 6 7 8 9 10 11 28 29 30 31}
 set pin_groups {
   west {cmd_* cpl_*}
   east {map_*}
@@ -410,5 +411,59 @@ dict for {group span} $spans {
 }
 verdict pins/sides [expr {![llength $misplaced]}] \
   [expr {[llength $misplaced] ? "[llength $misplaced] pins out of place: [join [lrange $misplaced 0 5] {; }]" : "pins at [join $figures {, }] um (the east limit, $map_clearance_um um under the strip's north edge, is the floorplan script's)"}]
+
+# IDENTIFICATION CELLS
+# Each bit of the IDCODE's manufacturer code and version has a tie-high and a
+# tie-low cell side by side in one row, both fixed, and its own net, which
+# one of them drives and the TAP reads.
+set faults {}
+set bit_nets {}
+foreach bit $id_bits {
+  set pair {}
+  foreach {half prefix} {u_high TIEHI u_low TIELO} {
+    set inst [$block findInst u_tap.u_idcode.u_bit_$bit.$half]
+    if {$inst eq "NULL"} {
+      lappend faults "bit $bit has no $half"
+    } elseif {![string match $prefix* [[$inst getMaster] getName]]} {
+      lappend faults "bit $bit $half is [[$inst getMaster] getName]"
+    } elseif {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+      lappend faults "bit $bit $half is [$inst getPlacementStatus], not fixed"
+    } else {
+      lappend pair $inst
+    }
+  }
+  if {[llength $pair] != 2} {
+    continue
+  }
+  lassign $pair high low
+  set high_box [$high getBBox]
+  set low_box [$low getBBox]
+  if {[$high_box yMin] != [$low_box yMin] ||
+      ([$high_box xMax] != [$low_box xMin] && [$low_box xMax] != [$high_box xMin])} {
+    lappend faults "bit $bit's ties are not side by side"
+  }
+  set driven {}
+  foreach inst $pair {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL"} {
+        continue
+      }
+      set readers [llength [lsearch -all [lmap other [$net getITerms] {$other isInputSignal}] 1]]
+      if {$readers > 0 || [llength [$net getBTerms]] > 0} {
+        lappend driven [$net getName]
+      }
+    }
+  }
+  if {[llength $driven] != 1} {
+    lappend faults "bit $bit drives [llength $driven] nets"
+  } elseif {[lsearch -exact $bit_nets [lindex $driven 0]] >= 0} {
+    lappend faults "bit $bit shares net [lindex $driven 0]"
+  } else {
+    lappend bit_nets [lindex $driven 0]
+  }
+}
+verdict idcode [expr {![llength $faults] && [llength $bit_nets] == [llength $id_bits]}] \
+  [expr {[llength $faults] ? [join [lrange $faults 0 5] "; "] : "[llength $bit_nets] tie pairs fixed side by side, each bit on its own net"}]
 
 finish

@@ -5,14 +5,13 @@ source flow/common.tcl
 source flow/scan_swap.tcl
 
 # OUTLINE
-# The two stacked way SRAMs set the height. The width was set by a
-# utilization of 56%, counting cells, taps and macros over the core, and was
-# frozen with the RTL at 113.454 um. It stays there: clock gating took the
-# enable multiplexers out, so the same core now holds fewer cells, and the
-# utilization that this gives is reported against the target.
+# The two stacked way SRAMs set the height, and a utilization of 56% the
+# width, counting cells, taps and macros over the core as the placed design
+# will hold them.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set row_height 0.270
+set site_width 0.054
 set utilization 0.56
 set margin 1.08
 
@@ -39,13 +38,16 @@ set tap_area [expr {0.012 * $cell_area}]
 # lowest pin of the upper SRAM broke M4 spacing to the lower one's obstruction.
 set stack_gap 0.48
 set core_height [expr {ceil((2 * $ram_height + $stack_gap) / $row_height) * $row_height}]
-set frozen_die_width 113.454
-set core_width [expr {$frozen_die_width - 2 * $margin}]
+# Placement adds repair buffers and ties: 5.2% of the cells in run 28, where
+# 2,898 um2 at the floorplan read 53.9% of the frozen core at placement.
+set placement_growth 0.052
+set placed_area [expr {$cell_area * (1 + $placement_growth) + $tap_area + $macro_area}]
+set core_width [expr {ceil($placed_area / ($utilization * $core_height) / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
-puts [format "outline: core %.2f x %.2f um, cells %.1f um2, macros %.1f um2, %.1f%% utilized (target %.0f%%)" \
-  $core_width $core_height $cell_area $macro_area \
-  [expr {100 * ($cell_area + $tap_area + $macro_area) / ($core_width * $core_height)}] [expr {100 * $utilization}]]
+puts [format "outline: core %.3f x %.3f um, cells %.1f um2, macros %.1f um2, %.1f%% utilized at placement (target %.0f%%)" \
+  $core_width $core_height $cell_area $macro_area [expr {100 * $placed_area / ($core_width * $core_height)}] \
+  [expr {100 * $utilization}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

@@ -130,6 +130,53 @@ fence $block test [list [expr {$middle - 30}] $strip_bottom [expr {$middle + 30}
   {u_tap.* u_ring.* u_ring_* u_test_ctrl.* u_mbist.* u_core_reset_sync.*}
 fence $block parser [list 20 $strip_bottom 32 $strip_top] {u_parser.*}
 
+# IDENTIFICATION CELLS
+# The fifteen tie pairs of the IDCODE stand in the top row of the test box,
+# each bit's pair side by side, so that a metal revision rewires a bit where
+# it stands. They are fixed, and repair leaves them and their nets alone.
+set id_cells [lsort -dictionary [lmap inst [$block getInsts] {
+  expr {[string match u_tap.u_idcode.u_bit_* [$inst getName]] ? $inst : [continue]}
+}]]
+set id_row_y [expr {round((floor(($strip_bottom + 20.0) / $row_height) - 1) * $row_height * $dbu)}]
+set id_width 0
+foreach inst $id_cells {
+  incr id_width [[$inst getMaster] getWidth]
+}
+set site [expr {round($site_width * $dbu)}]
+set id_x [expr {(round($middle * $dbu) - $id_width / 2) / $site * $site}]
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMin] == $id_row_y} {
+    set id_orient [$row getOrient]
+  }
+}
+set row_cells {}
+foreach inst [$block getInsts] {
+  if {[$inst isPlaced] && [[$inst getBBox] yMin] == $id_row_y} {
+    lappend row_cells [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+  }
+}
+foreach inst $id_cells {
+  set width [[$inst getMaster] getWidth]
+  foreach span [lsort -integer -index 0 $row_cells] {
+    lassign $span left right
+    if {$id_x < $right && $id_x + $width > $left} {
+      set id_x [expr {($right + $site - 1) / $site * $site}]
+    }
+  }
+  $inst setOrient $id_orient
+  $inst setLocation $id_x $id_row_y
+  $inst setPlacementStatus FIRM
+  $inst setDoNotTouch 1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      [$iterm getNet] setDoNotTouch 1
+    }
+  }
+  set id_x [expr {$id_x + $width}]
+}
+puts [format "identification cells: %d at %.3f um up, from %.3f um across" [llength $id_cells] \
+  [expr {$id_row_y / double($dbu)}] [expr {([lindex [[lindex $id_cells 0] getLocation] 0]) / double($dbu)}]]
+
 # POWER
 source flow/top/pdn.tcl
 

@@ -14,3 +14,9 @@ set_input_delay {*}[at_mean_arrival clk] -min 0 $scan_inputs
 # same edge.
 set_multicycle_path -setup 8 -from [get_ports scan_en]
 set_multicycle_path -hold 7 -from [get_ports scan_en]
+# With the heads freed, the SCAN_CFG muxes pass the top segments' tails to
+# the slices' scan inputs, and the router would time them at the system clock
+# from the lockups' falling edge. They are live only under test_mode, where
+# sign-off times them in the scan modes at 10 ns; in the system, test_mode
+# selects the heads, which are held low there.
+set_false_path -setup -to [get_pins u_slice_*/scan_in*]
