@@ -65,7 +65,7 @@ SLICE_UNGATED := u_mbist.*
 TOP_UNGATED := u_mbist.* u_tap.* u_ring.u_node.*
 
 # FLOW SETTINGS
-FLOW_SCRIPTS := flow/common.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
+FLOW_SCRIPTS := flow/common.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/spare_create.tcl flow/spare_place.tcl
 STAGE_SCRIPTS := flow/common.tcl flow/figures.tcl
 
 # Clock tree, repair margins and fill. The hold margin covers the 4 to 6 ps
@@ -81,14 +81,24 @@ ROUTE_SETTINGS := ROUTING_ADJUSTMENT=0.25 FILL_CELLS='$(FILL_CELLS)'
 # cannot run.
 IR_SETTINGS := IR_ACTIVITY=0.1
 
+# Spare cells for metal-only fixes, in groups of two scan flops and twelve
+# gates with their own tie cells. The kit has tie cells in LVT and SLVT only.
+# Each level's group count gives at least 1.5% of its cell area after the
+# final repair, which adds about 7% to the slice's placed cells and 10% to the
+# top's. The top stays near that floor, since its rows are fuller.
+SPARE_MIX := SDFHx1_ASAP7_75t_R 2 NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2 AND2x2_ASAP7_75t_R 1 \
+  OR2x2_ASAP7_75t_R 1 XOR2x2_ASAP7_75t_R 1 AOI21x1_ASAP7_75t_R 1 OAI21x1_ASAP7_75t_R 1 INVx1_ASAP7_75t_R 2 \
+  BUFx2_ASAP7_75t_R 1
+SPARE_SETTINGS := SPARE_MIX='$(SPARE_MIX)' SPARE_TIES='TIEHIx1_ASAP7_75t_L TIELOx1_ASAP7_75t_L'
+
 SLICE_FLOW := PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=kve_slice SDC=$(SLICE_SDC) FLOW_SDC=$(SLICE_FLOW_SDC) \
   CORNERS='slow fast' MACRO_LIBS='$(SLICE_MACRO_LIBS)' MACRO_LEFS='$(SLICE_MACRO_LEFS)' \
   BLOCKS= BLOCK_VIEWS= TOP_LAYER=M6 PLACE_DENSITY=0.62 $(TREE_SETTINGS) $(ROUTE_SETTINGS) \
-  RESULTS=$(SLICE_DIR) REPORTS=$(SLICE_DIR)/reports
+  $(SPARE_SETTINGS) SPARE_GROUPS=30 RESULTS=$(SLICE_DIR) REPORTS=$(SLICE_DIR)/reports
 TOP_FLOW := PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=boreray_kve SDC=$(TOP_SDC) FLOW_SDC=$(TOP_FLOW_SDC) \
   CORNERS='slow fast' MACRO_LIBS='$(TOP_MACRO_LIBS)' MACRO_LEFS='$(TOP_MACRO_LEFS)' \
   BLOCKS=kve_slice BLOCK_VIEWS=$(SLICE_DIR) TOP_LAYER=M7 PLACE_DENSITY=0.60 \
-  RESULTS=$(TOP_DIR) REPORTS=$(TOP_DIR)/reports
+  $(SPARE_SETTINGS) SPARE_GROUPS=56 RESULTS=$(TOP_DIR) REPORTS=$(TOP_DIR)/reports
 
 # The top's tree meets the slice's mean register latency at each corner, as
 # the routed slice reports it. The strip's east-west layers keep more of their

@@ -11,6 +11,8 @@ set sram_halo_um 2.0
 set top_layer M7
 set map_clearance_um 50.0
 set id_bits {1 2 3 4 5 6 7 8 9 10 11 28 29 30 31}
+set spare_share_pct {1.5 3.0}
+set spare_reach_um 25.0
 set pin_groups {
   west {cmd_* cpl_*}
   east {map_*}
@@ -465,5 +467,202 @@ foreach bit $id_bits {
 }
 verdict idcode [expr {![llength $faults] && [llength $bit_nets] == [llength $id_bits]}] \
   [expr {[llength $faults] ? [join [lrange $faults 0 5] "; "] : "[llength $bit_nets] tie pairs fixed side by side, each bit on its own net"}]
+
+# SPARE CELLS
+# A group is the cells named spare_GROUP_*, and its place is the middle of
+# their box. Every other register must lie within the reach of a group.
+# Spare inputs are held by the group's tie cells, gate outputs stay open,
+# and a spare flop takes clk through buffers alone, scan_en and a segment.
+# A top segment runs from a slice's scan output through scan flops, SI to
+# QN, and lockup latches between clock domains, to the last lockup latch,
+# across the buffers and inverters that repair put in.
+proc next_stops {net} {
+  set stops {}
+  set waiting [list $net]
+  set seen {}
+  while {[llength $waiting]} {
+    set waiting [lassign $waiting net]
+    if {[dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[regexp {^(BUF|INV|HB)} $master]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend waiting [$out getNet]
+          }
+        }
+      } elseif {[string match SDFH* $master] && $pin eq "SI" || [string match DLL* $master] && $pin eq "D"} {
+        lappend stops $inst
+      }
+    }
+  }
+  return $stops
+}
+
+set cells [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [continue] : $inst}}]
+set chained {}
+foreach slice $slices {
+  foreach iterm [$slice getITerms] {
+    if {![string match scan_out* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set stops [next_stops [$iterm getNet]]
+    while {[llength $stops] == 1} {
+      set stop [lindex $stops 0]
+      if {[dict exists $chained $stop]} {
+        break
+      }
+      dict set chained $stop 1
+      set stops [next_stops [[$stop findITerm [expr {[string match DLL* [[$stop getMaster] getName]] ? "Q" : "QN"}]] getNet]]
+    }
+  }
+}
+
+proc source_port {net} {
+  set inversions 0
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [expr {$inversions % 2 ? "[$bterm getName] inverted" : [$bterm getName]}]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return "the undriven net [$net getName]"
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV|HB|CKINV)} $master]} {
+      return "[$inst getName] ($master)"
+    }
+    if {[string match *INV* $master]} {
+      incr inversions
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return "no port"
+}
+
+set kinds [dict create]
+set groups [dict create]
+set spare_area 0.0
+set cell_area 0.0
+set faults {}
+set open_inputs {}
+set loaded_outputs {}
+set flop_faults {}
+set spare_flops 0
+foreach inst $cells {
+  set master [$inst getMaster]
+  set master_name [$master getName]
+  if {[regexp {^(TAPCELL|FILLER|DECAP)} $master_name]} {
+    continue
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  set cell_area [expr {$cell_area + $area}]
+  if {![regexp {^spare_([0-9]+)_} [$inst getName] -> group]} {
+    continue
+  }
+  set spare_area [expr {$spare_area + $area}]
+  dict incr kinds [lindex [split $master_name _] 0]
+  dict lappend groups $group [$inst getBBox]
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    lappend faults "[$inst getName] is [$inst getPlacementStatus]"
+  }
+  if {[string match TIE* $master_name]} {
+    continue
+  }
+  set flop [string match SDFH* $master_name]
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL" || ($flop && $pin in {CLK SE SI QN})} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal]} {
+      if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend loaded_outputs "[$inst getName]/$pin"
+      }
+    } elseif {$net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL" ||
+              ![string match spare_${group}_* [[$driver getInst] getName]] ||
+              ![string match TIE* [[[$driver getInst] getMaster] getName]]} {
+      lappend open_inputs "[$inst getName]/$pin"
+    }
+  }
+  if {$flop} {
+    incr spare_flops
+    set clock [source_port [[$inst findITerm CLK] getNet]]
+    set enable [source_port [[$inst findITerm SE] getNet]]
+    if {$clock ne "clk"} {
+      lappend flop_faults "[$inst getName] clocked from $clock"
+    }
+    if {$enable ne "scan_en"} {
+      lappend flop_faults "[$inst getName] enabled from $enable"
+    }
+    if {![dict exists $chained $inst]} {
+      lappend flop_faults "[$inst getName] in no segment"
+    }
+  }
+}
+set share [expr {$cell_area > 0 ? 100 * $spare_area / $cell_area : 0}]
+set counts [join [lmap {kind count} [dict get $kinds] {string cat "$kind " $count}] ", "]
+verdict spares/share [expr {[dict size $groups] > 0 && $share >= [lindex $spare_share_pct 0] && $share <= [lindex $spare_share_pct 1]}] \
+  [format "%d spare cells in %d groups (%s), %.1f um2, %.2f%% of %.1f um2 of standard cells (target %s to %s%%)" \
+    [tcl::mathop::+ 0 {*}[dict values $kinds]] [dict size $groups] [expr {$counts eq "" ? "none" : $counts}] \
+    $spare_area $share $cell_area {*}$spare_share_pct]
+verdict spares/fixed [expr {![llength $faults]}] \
+  [expr {[llength $faults] ? "[llength $faults] spare cells not fixed: [join [lrange $faults 0 4] {, }]" : "every spare cell is fixed"}]
+set faults {}
+if {[llength $open_inputs]} {
+  lappend faults "[llength $open_inputs] spare inputs not on their group's tie cells: [join [lrange $open_inputs 0 4] {, }]"
+}
+if {[llength $loaded_outputs]} {
+  lappend faults "[llength $loaded_outputs] spare outputs in use: [join [lrange $loaded_outputs 0 4] {, }]"
+}
+verdict spares/ties [expr {![llength $faults]}] \
+  [expr {[llength $faults] ? [join $faults "; "] : "every spare input is on its group's tie cells, every gate output is open"}]
+verdict spares/flops [expr {$spare_flops > 0 && ![llength $flop_faults]}] \
+  [expr {[llength $flop_faults] ? "[llength $flop_faults] faults: [join [lrange $flop_faults 0 4] {, }]" : [expr {$spare_flops ? "$spare_flops spare flops clocked from clk through buffers alone, on scan_en, each in a segment" : "no spare flops"}]}]
+
+set middles [lmap {group boxes} $groups {
+  list [expr {([tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] + [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]) / 2.0}] \
+    [expr {([tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] + [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]) / 2.0}]
+}]
+set worst 0.0
+set worst_name none
+set registers 0
+set beyond 0
+foreach inst $cells {
+  if {[string match spare_* [$inst getName]] || ![regexp {^(SDFH|DFF|ASYNC_DFF|DLL|DHL)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr registers
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set nearest Inf
+  foreach middle $middles {
+    set nearest [expr {min($nearest, hypot($x - [lindex $middle 0], $y - [lindex $middle 1]))}]
+  }
+  set nearest [expr {$nearest / $dbu}]
+  if {$nearest > $spare_reach_um} {
+    incr beyond
+  }
+  if {$nearest > $worst} {
+    set worst $nearest
+    set worst_name [$inst getName]
+  }
+}
+verdict spares/reach [expr {[llength $middles] > 0 && $beyond == 0}] \
+  [format "%d of %d registers lie over %.0f um from a spare group, the farthest %s um (%s)" \
+    $beyond $registers $spare_reach_um [expr {$worst == Inf ? "Inf" : [format %.1f $worst]}] $worst_name]
 
 finish

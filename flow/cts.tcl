@@ -101,6 +101,10 @@ foreach ram $rams {
 detailed_placement
 set_dont_touch [get_cells $ram_buffers]
 
+# SPARE FLOPS
+# Held only now, since the tree builder moves their clock pins.
+set_dont_touch [get_cells -filter "ref_name =~ SDFH*" spare_*]
+
 # CONSTRAINTS AFTER THE TREE
 # Port budgets count from the mean arrival at the registers, which the SDC
 # finds once the tree is built.

@@ -209,12 +209,12 @@ sources.VSS = [
 ]
 
 # OUTLINE
-# The locked limits hold the frozen outline's area. Its width and height stand here as well, so that a
-# change of aspect at the same area is seen too.
+# The locked limits hold the outline's area. Its width and height stand here as well, so that a change of
+# aspect at the same area is seen too. Release 1.2 follows the slice at 56% utilization.
 [[goal]]
 figure = "die_width_um"
-min = 236.897
-max = 236.899
+min = 229.877
+max = 229.879
 
 [[goal]]
 figure = "die_height_um"

@@ -86,12 +86,12 @@ names = ["req_length[4]", "test_mode"]
 reason = "lengths of 1 to 16 are kept as their low four bits less one, and the slice has no test-mode logic because the top holds its reset released"
 
 # OUTLINE
-# The locked limits hold the frozen outline's area. Its width and height stand here as well, so that a
-# change of aspect at the same area is seen too.
+# The locked limits hold the outline's area. Its width and height stand here as well, so that a change of
+# aspect at the same area is seen too. Release 1.2 sizes the width at 56% of what placement holds.
 [[goal]]
 figure = "die_width_um"
-min = 113.453
-max = 113.455
+min = 109.943
+max = 109.945
 
 [[goal]]
 figure = "die_height_um"

@@ -3,6 +3,7 @@ source flow/common.tcl
 # SCAN FLOPS
 # The swap comes before sizing, so that the outline counts the scan flops.
 source flow/scan_swap.tcl
+source flow/spare_create.tcl
 
 # OUTLINE
 # The two stacked way SRAMs set the height, and a utilization of 56% the
@@ -87,6 +88,7 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 
 # POWER
 source flow/slice/pdn.tcl
+source flow/spare_place.tcl
 
 # PINS
 # Every port sits on the south edge, on the 80 um nearest the east corner,

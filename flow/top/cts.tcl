@@ -360,6 +360,11 @@ foreach corner $::env(CORNERS) {
 puts "balancing buffers: $delays on the register or slice side, $ring_delays on the ring clock"
 set_dont_touch [get_cells $hand_buffers]
 
+# SPARE FLOPS
+# Held only now, since the entry buffer and the tree builder move their clock
+# pins.
+set_dont_touch [get_cells -filter "ref_name =~ SDFH*" spare_*]
+
 # CONSTRAINTS AFTER THE TREE
 # Port budgets count from the mean arrival at the registers, which the SDC
 # finds once the tree is built.

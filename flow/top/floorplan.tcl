@@ -2,6 +2,7 @@ source flow/common.tcl
 
 # SCAN FLOPS
 source flow/scan_swap.tcl
+source flow/spare_create.tcl
 
 # OUTLINE
 # The slices stand two by two around a strip of top logic whose height is set
@@ -179,6 +180,7 @@ puts [format "identification cells: %d at %.3f um up, from %.3f um across" [llen
 
 # POWER
 source flow/top/pdn.tcl
+source flow/spare_place.tcl
 
 # CLOCK REPEATER ISLANDS
 # Held empty through placement, and opened again when the clock trees are
@@ -209,12 +211,15 @@ foreach island $islands {
 # PINS
 # Host streams enter the strip from the west and the mapping engine from the
 # east, below the staging SRAM. Clock, reset, ring, TAP and scan come up the
-# channel between the south slices.
+# channel between the south slices, a quarter micron clear of each slice: a
+# pin 0.03 um from a slice's edge left its M4 wire too close to the slice's
+# obstruction, and detailed routing ended with that spacing fault.
 set_io_pin_constraint -region [format "left:%.3f-%.3f" $strip_bottom $strip_top] \
   -pin_names [get_ports {cmd_* cpl_*}]
 set_io_pin_constraint -region [format "right:%.3f-%.3f" $strip_bottom [expr {$strip_top - 50}]] \
   -pin_names [get_ports {map_*}]
-set_io_pin_constraint -region [format "bottom:%.3f-%.3f" $slice_width $east] \
+set pin_clearance 0.25
+set_io_pin_constraint -region [format "bottom:%.3f-%.3f" [expr {$slice_width + $pin_clearance}] [expr {$east - $pin_clearance}]] \
   -pin_names [get_ports {clk rst_n ring_* tck tms tdi tdo trst_n test_mode scan_*}]
 place_pins -hor_layers {M4 M6} -ver_layers M5
 
