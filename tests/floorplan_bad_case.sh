@@ -10,7 +10,7 @@ if [ "$status" -eq 0 ]; then
 fi
 
 missing=0
-for name in utilization outline/aspect macros keepouts supplies pins/side segments; do
+for name in utilization outline/aspect macros keepouts supplies pins/side segments spares/share spares/flops spares/reach; do
   if ! echo "$report" | grep -q "^FAIL $name:"; then
     echo "the check did not fail $name"
     missing=1

@@ -11,7 +11,7 @@ fi
 
 missing=0
 for name in macros supplies pins/ports pins/edge pins/layers slices/grid slices/orientation slices/channel \
-  strip/height outline srams/staging srams/list pins/sides idcode; do
+  strip/height outline srams/staging srams/list pins/sides idcode spares/share spares/flops; do
   if ! echo "$report" | grep -q "^FAIL $name:"; then
     echo "the check did not fail $name"
     missing=1
