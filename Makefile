@@ -102,16 +102,15 @@ TOP_FLOW := PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=boreray_kve SDC=$(TOP_SDC) FLOW_
 
 # The top's tree meets the slice's mean register latency at each corner, as
 # the routed slice reports it. The strip's east-west layers keep more of their
-# tracks at global route. M4 keeps the most, since its last overflowing edge
-# sat next to the crossbar at 0.10 (run 17), and in the strip of release 1.2,
-# 3.5% shorter, one edge beside it stayed a track over on M4 at 0.05 and then
-# on M2 at 0.10, so M4 keeps all its tracks and M2 all but 5%. The top's hold
-# margin is a few ps, since the flat timing loss inside a slice is covered by
-# its own 10 ps.
+# tracks at global route. In the strip of release 1.2, 3.5% shorter, single
+# edges beside the crossbar and at the parser's fence stayed a track over with
+# M4 at 0.05 or M2 at 0.05 (run 29), so both keep all their tracks. The top's
+# hold margin is a few ps, since the flat timing loss inside a slice is
+# covered by its own 10 ps.
 SLICE_FIGURES := $(SLICE_DIR)/reports/final_figures.txt
 SLICE_LATENCY = $(shell awk '/^clock_latency_ps_/ {sub("clock_latency_ps_", "", $$1); printf "%s %s ", $$1, $$2}' $(SLICE_FIGURES))
 TOP_STAGES = $(TOP_FLOW) $(TREE_SETTINGS) HOLD_MARGIN=5 $(ROUTE_SETTINGS) \
-  LAYER_ADJUSTMENTS='M2 0.05 M4 0.00 M6 0.10' SLICE_CLOCK_LATENCY='$(SLICE_LATENCY)'
+  LAYER_ADJUSTMENTS='M2 0.00 M4 0.00 M6 0.10' SLICE_CLOCK_LATENCY='$(SLICE_LATENCY)'
 
 # The ECO on the routed top times the ring inputs at the fast corner in the
 # scan-shift mode, and pads each end under 40 ps of hold slack: sign-off

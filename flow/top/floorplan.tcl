@@ -135,9 +135,10 @@ fence $block parser [list 20 $strip_bottom 32 $strip_top] {u_parser.*}
 # The fifteen tie pairs of the IDCODE stand in the top row of the test box,
 # each bit's pair side by side, so that a metal revision rewires a bit where
 # it stands. They are fixed, and repair leaves them and their nets alone.
-set id_cells [lsort -dictionary [lmap inst [$block getInsts] {
-  expr {[string match u_tap.u_idcode.u_bit_* [$inst getName]] ? $inst : [continue]}
+set id_names [lsort -dictionary [lmap inst [$block getInsts] {
+  expr {[string match u_tap.u_idcode.u_bit_* [$inst getName]] ? [$inst getName] : [continue]}
 }]]
+set id_cells [lmap name $id_names {$block findInst $name}]
 set id_row_y [expr {round((floor(($strip_bottom + 20.0) / $row_height) - 1) * $row_height * $dbu)}]
 set id_width 0
 foreach inst $id_cells {
