@@ -4,7 +4,9 @@ boreray-kve design review
 The plan was reviewed against the requirements before design work began, by
 reviewers who had no part in it. They worked concrete cases through the plan
 and reported only faults they could show. A second review of the plan added
-five cases (rows 11 to 15). Every case below held for the plan, and the
+five cases (rows 11 to 15). The plan of release 1.2 was read against the
+flow's scripts and sign-off's help before work began, and its five findings
+are rows 37 to 41. Every case below held for the plan, and the
 specification was changed where a fix is given. The last column names the
 testbench run, model or layout run that must show the fix.
 
@@ -383,3 +385,131 @@ layout that the new views gave.
        pipeline reads each way only in the cycle after its own read would be
        the test for it.
      - listed as a weakness in the README
+   * - 34
+     - The frozen slice held the gated netlist at 53.9% utilization against
+       the specification's 56%, so the slice and the top spent about 3% more
+       die area than the content needs (release 1.1, review row 31).
+     - medium
+     - The slice's width is derived again at 56% of what placement holds
+       (cells with the spare and identification cells, taps, macros), and
+       the top follows. The floorplan check holds 56% within one point, and
+       the limits hold the new outline as goals on die area.
+     - the slice floorplan check and sign-off's goals (run 30)
+   * - 35
+     - Neither level had a spare cell, so after tape-out no functional fix
+       could be made in metal alone.
+     - high
+     - Groups of spare cells (scan flops, two-input gates, AOI, OAI,
+       inverters, buffers) over each level's logic, tied, fixed and kept by
+       every stage, within 25 um of every register.
+     - the floorplan checks (spare count, area, distance) and the ECO trial
+       (run 30)
+   * - 36
+     - The manufacturer code and the version of ``IDCODE`` were constants
+       folded into the netlist, so integration could not set the chip's code
+       without new synthesis, and a metal revision could not raise the
+       version.
+     - high
+     - A tie pair a bit (``kve_id_bit``), kept by synthesis and the router,
+       fixed side by side in the test box, each bit on its own net.
+     - the top floorplan check (15 pairs) and the ECO trial reading
+       ``0x24B56555`` at gate level (run 30)
+   * - 37
+     - Spare flops could break the scan stitch. A spare with its clock tied,
+       or on a ``tck`` leaf, becomes a scan flop at the swap, and the stitch
+       groups flops by clock net, so a run of flops that never shift would
+       land in a band. Frozen chain nets would also starve the shift paths
+       of hold repair.
+     - high
+     - Spare flops are scan flops on the ungated ``clk``, connected before
+       the tree, stitched with their band and counted in the 3%. Only the
+       spare cells and their tie nets are frozen.
+     - ``make scan-sim`` and the slice floorplan check on the release run;
+       hold at FF in ``scan_shift`` (run 30)
+   * - 38
+     - Synthesis would fold the identification ties away. It keeps only
+       instantiated clock gates, folds a tie pair a bit into the capture
+       logic and drops the unloaded partner, so a metal change would find
+       nothing to rewire while equivalence still passes.
+     - high
+     - The wrapper instantiates both kit cells, and the synthesis script
+       keeps every tie cell and each bit's net; the floorplan fixes the
+       pairs and marks them and their nets untouchable.
+     - the top floorplan check finding 15 pairs, each bit on its own net
+       (run 30)
+   * - 39
+     - The ECO could start from the routed database and write over the
+       release. The top's hold-repair ECO and fill come after routing, so
+       starting there loses them, and redoing them reads as cells added.
+       Writing the final stage's files again would change what the
+       release's sign-off and hand-off read.
+     - high
+     - The metal ECO starts from the final database and writes to its own
+       folder under its own stage name, with no fill and no hold repair.
+     - ``frozen`` on the trial, and the hashes of the released final DEF
+       and GDS before and after it (run 30)
+   * - 40
+     - The ECO's sign-off would read the released netlist. A configuration
+       that includes the released one cannot override its files, so
+       equivalence would compare against the released synthesis and fail on
+       the changed bits, and DRC and LVS would judge the released GDS.
+     - high
+     - make applies the ECO's patches to a copy and synthesizes it; the
+       ECO's configuration includes only the locked limits and names its own
+       netlist, database, DEF, GDS and design.
+     - ``equiv`` and ``rtl`` of the trial against the patched synthesis, and
+       the gate-level TAP run reading ``0x24B56555`` (run 30)
+   * - 41
+     - A stage that may only connect spare pins cannot make a real fix: any
+       logic fix moves an existing pin (a register's D) onto a spare's
+       output, and an ID-only trial shows no timing.
+     - medium
+     - The stage may move any existing pin, and adds, removes, resizes and
+       moves no cell. The trial also puts a pair of spare inverters in front
+       of one register's D on a timed path.
+     - the trial's slack before and after, and ``frozen``'s figures (run 30)
+   * - 42
+     - The first identification wrapper gave synthesis the kit's tie cells
+       and the testbench plain constants, behind a macro that only synthesis
+       defines. Sign-off's design check refused it, since the two tools
+       would read different code.
+     - medium
+     - The wrapper instantiates the kit's cells for every tool. The bench
+       build that loads only the kit's buffer, AOI and sequential models
+       takes the project's own two-line models of the tie cells.
+     - sign-off's ``design`` and ``bench`` checks, and ``make -f
+       tb/bench.mk bist-bits-selftest`` in CI (run 29)
+   * - 43
+     - The router's constraints free the scan heads, so the SCAN_CFG
+       multiplexers pass each top segment's tail to the next slice's
+       ``scan_in`` at the system clock, half a cycle after its lockup
+       latch. With the wider slice latency of the new outline these joins
+       read -82 ps at global route, and repair spent its effort on them,
+       while sign-off, which holds ``test_mode`` and the heads low in the
+       system, never times them there.
+     - medium
+     - The router's own constraints take them off setup. They stay timed
+       for hold, and sign-off times them in the scan modes at 10 ns.
+     - sign-off's ``slack`` in ``scan_shift`` and ``scan_capture`` (run 30)
+   * - 44
+     - The strip is 3.5% shorter with the 56% slices. Global routing left
+       single east-west edges a track over, beside the crossbar on M4 at a
+       layer adjustment of 0.05 and on M2 at 0.10, and at the parser's fence
+       on M2 at 0.05, as small changes moved the placement.
+     - medium
+     - M2 and M4 keep all their tracks at global route, and the strip keeps
+       its 70.2 um. Detailed routing then ended with no violation.
+     - the top's global route and sign-off's ``routing`` (run 29 and run 30)
+   * - 45
+     - The hand-off views read the input hold of ``map_rsp_data[25]`` 5.8 ps
+       kinder than flat timing (release 1.1). A Liberty view gives an input
+       its whole net as one capacitance, and this pin reaches its first
+       buffer through 57 um of wire (1.8 kohm, 12.1 fF), so the constraints'
+       driver is 7.0 ps slower into the lumped load than into the extracted
+       wire at SS.
+     - low
+     - None in the views, whose hold table agrees with flat timing within
+       0.2 ps when both are driven by the same transition. The cause is
+       written in the integration notes.
+     - the trace of release 1.1's hand-off (run 29) and views-compare on
+       the new layout (run 30)

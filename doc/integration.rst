@@ -8,8 +8,9 @@ mapping engine on the east, and the configuration ring, the chip TAP chain,
 the scan controls, the clock and the resets on the south. The ports are
 specified in *boreray-kve interface*, section Ports.
 
-The layout is 236.898 x 411.48 um, and the outline is frozen
-(*boreray-kve specification*, section Floorplan). The block uses M1 to M7 for
+The layout is 229.878 x 411.48 um, with each slice sized at 56% utilization
+(*boreray-kve specification*, section Floorplan); releases 1.0 and 1.1 were
+236.898 x 411.48 um. The block uses M1 to M7 for
 signals and M8 and M9 for its power mesh. Its abstract closes every layer
 from M1 to M9 over the whole die, so chip routing must not cross it.
 
@@ -22,20 +23,21 @@ x from the west edge and y from the south edge.
 ===========================================  =====  ======  ================
 pins                                         edge   layer   span (um)
 ===========================================  =====  ======  ================
-``cmd_*``                                    west   M4, M6  y 172.8 to 213.9
-``cpl_*``                                    west   M4, M6  y 171.2 to 222.5
+``cmd_*``                                    west   M4, M6  y 190.9 to 216.3
+``cpl_*``                                    west   M4, M6  y 214.4 to 230.8
 ``map_req_*``, ``map_rsp_*``                 east   M4, M6  y 170.8 to 190.8
-``clk``                                      south  M5      x 121.45
-``ring_clk``, ``ring_in_*``, ``ring_out_*``  south  M5      x 113.6 to 116.0
-``tck``, ``tms``, ``tdi``, ``tdo``           south  M5      x 122.5 to 122.8
-``rst_n``, ``ring_rst_n``, ``trst_n``        south  M5      x 118.6 to 122.9
-``scan_*``, ``test_mode``                    south  M5      x 115.3 to 123.3
+``clk``                                      south  M5      x 113.87
+``ring_clk``, ``ring_in_*``, ``ring_out_*``  south  M5      x 110.2 to 114.0
+``tck``, ``tms``, ``tdi``, ``tdo``           south  M5      x 119.1 to 119.3
+``rst_n``, ``ring_rst_n``, ``trst_n``        south  M5      x 111.6 to 119.4
+``scan_*``, ``test_mode``                    south  M5      x 111.8 to 119.6
 ===========================================  =====  ======  ================
 
 The west and east pins face the ends of the strip of top logic between the
-slice pairs. The south pins lie in the 9.95 um channel between the two south
-slices, which carries them to the strip. ``clk`` enters there and runs up the
-channel to a buffer at the die centre, from which the top's tree is built.
+slice pairs. The south pins lie in the 9.96 um channel between the two south
+slices, which carries them to the strip, 0.25 um clear of both slices.
+``clk`` enters there and runs up the channel to a buffer at the die centre,
+from which the top's tree is built.
 The chip should bring the clock to ``clk`` with a short, well-driven wire,
 because the block's latency figures below start at the pin.
 
@@ -149,10 +151,12 @@ parameter           bits   default  use
 ==================  =====  =======  ==============================================
 ``RING_NODE_ID``    7      0x01     node address in byte 0 of a ring frame
 ``JEDEC_ID``        11     0x000    manufacturer code in IDCODE bits 11:1
+``VERSION``         4      0x1      version in IDCODE bits 31:28
 ==================  =====  =======  ==============================================
 
-The default ``JEDEC_ID`` is no valid manufacturer code, so the build must be
-given the chip's code. ``IN_FLIGHT`` (34) is a parameter of the design and is
+The default ``JEDEC_ID`` is no valid manufacturer code, so the chip's code
+must be given, either by building the top with it or by a metal revision of
+the delivered block (section Identification code). ``IN_FLIGHT`` (34) is a parameter of the design and is
 not for chip integration to change.
 
 Configuration ring
@@ -180,6 +184,29 @@ The TAP is an IEEE 1149.1 controller for the chip's TAP chain:
 
 Instruction codes and the private registers are specified in *boreray-kve
 interface*, section Test access port.
+
+Identification code
+-------------------
+
+Each bit of the manufacturer code (``IDCODE`` bits 11:1) and of the version
+(bits 31:28) comes from a programmable cell pair in the base layers, so that
+a change of metal and vias alone sets the chip's code or a revision's
+version. Bit N is ``u_tap.u_idcode.u_bit_N``: a tie-high cell ``u_high``
+(``TIEHIx1``) and a tie-low cell ``u_low`` (``TIELOx1``) side by side, both
+fixed. The 15 pairs stand in one row at y = 190.35 um, in the order of the
+bits (1 to 11, then 28 to 31), 0.324 um a pair from x = 112.482 um, in the
+top row of the test logic's box at the centre of the strip's south side.
+
+Each bit has a net of its own, which one tie of its pair drives and only the
+TAP's capture logic reads. The delivered block is built with the defaults,
+so its ``IDCODE`` reads ``0x14B56001``. To set a bit, the readers of its net
+move to the net of the other tie of the pair, and nothing else changes: no
+cell is added, removed or moved. The project's metal ECO stage does this from
+a change list, and its trial set the manufacturer code to ``0x2AA`` and the
+version to ``0x2`` (``IDCODE`` ``0x24B56555``) on the routed top (section
+Spare cells and metal fixes). A chip that sets the code this way must also
+give the same values to ``JEDEC_ID`` and ``VERSION`` in the RTL that it
+simulates and checks against the layout.
 
 Test controls
 -------------

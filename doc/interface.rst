@@ -614,7 +614,7 @@ into ``IDCODE`` and ``MBIST_STATUS`` are dropped.
      - value
    * - 31:28
      - version
-     - ``0x1``
+     - parameter ``VERSION`` of ``boreray_kve``, default ``0x1``
    * - 27:12
      - part number
      - ``0x4B56``
@@ -625,9 +625,12 @@ into ``IDCODE`` and ``MBIST_STATUS`` are dropped.
      - fixed
      - 1
 
-``JEDEC_ID`` is set when the top is built. Its default is no valid
-manufacturer code, and with it ``IDCODE`` reads ``0x14B56001``, so chip
-integration must give the chip's own code.
+With the defaults ``IDCODE`` reads ``0x14B56001``. ``0x000`` is no valid
+manufacturer code, so the chip's own code must be given. Each bit of the
+version and the manufacturer code comes from its own pair of tie cells in the
+layout, so a change of metal and vias alone sets any value there without new
+base layers. *boreray-kve integration notes*, section Identification code,
+gives the cells and how a metal revision uses them.
 
 .. list-table:: MBIST_CTRL
    :header-rows: 1

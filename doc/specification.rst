@@ -616,6 +616,19 @@ after every handshake, each of about seven ``tck`` cycles, so a change reaches
 ``MBIST_STATUS`` within two handshakes and the copy recovers by itself after
 ``trst_n``.
 
+The manufacturer code and the version in ``IDCODE`` are set by the top's
+parameters ``JEDEC_ID`` and ``VERSION``, but each of their 15 bits comes from
+its own ``kve_id_bit``, a tie-high and a tie-low cell of the kit with the bit
+wired to one of them. Both cells of every pair stay in the netlist and in the
+layout, fixed side by side in one row, and each bit keeps a net of its own
+that only its tie drives and only the TAP's capture logic reads. A metal
+revision can therefore set any manufacturer code and raise the version by
+moving the bit's readers from one tie's output to the other's, with no change
+to the base layers (release 1.2, review rows 36 and 38). Synthesis would
+otherwise fold these constants into the capture logic and drop the unloaded
+ties, so its script keeps every tie cell and the bits' nets, and the router
+leaves them alone.
+
 Floorplan
 ---------
 
@@ -659,14 +672,19 @@ The plan's 120 um width thus follows from its cell estimate. The flow sizes
 the core from the synthesized cells after the scan swap, with 1.2% for taps,
 which gave a core of 111.83 x 168.21 um and 56.8% after placement in the first
 runs, with a margin of 1.08 um on each side: a slice of 113.99 x 170.37 um
-(aspect 1.49). The frozen slice, from the synthesized netlist of the RTL
-freeze, is 113.454 x 170.64 um (aspect 1.50).
+(aspect 1.49). The slice frozen with the RTL of release 1.0 was
+113.454 x 170.64 um (aspect 1.50).
 
 The clock gates of release 1.1 took the enable multiplexers out of the
-netlist (13,166 cells at synthesis in place of 19,113), and a core sized from
-them would have been 105.57 um wide. The flow keeps the frozen width
-instead, so the same core holds fewer cells: the floorplan check reads 53.9%
-after placement, within the 3 points that the target allows.
+netlist (13,166 cells at synthesis in place of 19,113), and release 1.1 kept
+the frozen width, so its core held the gated netlist at 53.9% after
+placement. Release 1.2 derives the width again at 56%, from what placement
+will hold: the cells after the scan swap with the spare and identification
+cells, 1.2% for taps, the macros, and 5.2% more for the buffers and ties that
+placement adds (run 28 read 2,898 um2 of cells at the floorplan as 53.9% of
+the frozen core after placement). That gives a core of 107.784 x 168.48 um
+and a slice of 109.944 x 170.64 um (aspect 1.55, 18,761 um2 against
+19,360 um2), which the floorplan check reads at 55.9% after placement.
 
 Top
 ~~~
@@ -723,11 +741,15 @@ and the slice does too, so the outline is frozen.
 
 The die is two slices wide plus the channel and two slices tall plus the
 strip. With the first-run slice that was 2 x 113.99 + 9.97 = 237.95 um by
-2 x 170.37 + 70.2 = 410.94 um. With the frozen slice it is
-2 x 113.454 + 9.99 = 236.90 um by 2 x 170.64 + 70.2 = 411.48 um, as the flow
-gives it after snapping to tracks. The plan's 250 x 420 um came from its
-120 x 175 um slice. The channels measure 9.95 um between the slices' edges,
-within a site of the 10 um target.
+2 x 170.37 + 70.2 = 410.94 um, and with the slice of releases 1.0 and 1.1
+236.898 x 411.48 um. With the slice of release 1.2 it is
+2 x 109.944 + 9.99 = 229.878 um by 411.48 um (94,590 um2 against
+97,479 um2), as the flow gives it after snapping to tracks. The plan's
+250 x 420 um came from its 120 x 175 um slice. The channels measure 9.96 um
+between the slices' edges, within a site of the 10 um target. The strip stays
+70.2 um tall: the global route of the shorter strip kept one east-west edge
+beside the crossbar a track over until M4 and M2 kept their tracks (review
+row 44), so it shows no room to lower it.
 
 The first top synthesis (runs 2 and 3) placed 44,299 cells, 2.5 times the
 plan's 18,000. The strip absorbs them at its wiring height, so the cell count
@@ -743,6 +765,69 @@ channel between the south slices.
 
 Slices route signals on M1 to M6, and the top on M1 to M7. M8 and M9 carry
 power only. Over the slices the top uses M7 only.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry groups of spare cells, so that a functional fix after
+tape-out can be made in metal and vias alone. Each group holds cells that the
+design already uses, enough for a small state machine or a few gates of a
+fix:
+
+.. list-table:: Spare cells of one group
+   :header-rows: 1
+
+   * - cell
+     - count
+     - use
+   * - ``SDFHx1`` (RVT)
+     - 2
+     - state, a scan flop like the design's own
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - two-input logic
+   * - ``AND2x2``, ``OR2x2``, ``XOR2x2``
+     - 1 each
+     - two-input logic, compares and parity
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - complex gates
+   * - ``INVx1``
+     - 2
+     - inversion, or a pair in front of a pin
+   * - ``BUFx2``
+     - 1
+     - a buffer
+   * - ``TIEHIx1``, ``TIELOx1`` (LVT, since the kit has no RVT tie cell)
+     - 1 each
+     - hold the group's inputs
+
+The slice has 30 groups (480 cells, 56.9 um2, 1.85% of its placed cell area)
+and the top 56 (896 cells, 106.1 um2, 1.62%), within the 1.5 to 3% planned.
+Groups are spread evenly over the rows that hold each level's logic: the
+slice's region between its SRAMs, and the top's strip and the rows at the
+south end of the channel between the south slices. Stacks of rows under 5 um,
+such as the clock repeater islands, get none. After placement every register
+lies within 16.2 um of a group in the slice and 12.5 um at the top, against
+25 um planned. A group is a block of three rows, with instance names
+``spare_GROUP_KIND_INDEX``.
+
+Spares are placed in the floorplan, before the logic, and are fixed. Every
+input is held by the group's own tie cells, never by the rails, and every
+gate output is open. The router never resizes, buffers or removes them: the
+gates, the ties and the tie nets are untouchable from the floorplan on, and
+the flops from the end of the clock tree, since the tree builder must move
+their clock pins. The spare flops are clocked from ``clk`` before the tree, on
+the ungated register tree, with D on the tie-low net and SE on ``scan_en``,
+and the stitch puts them into the segment of their band like any other flop,
+so they count in the chains' balance. Only the spare cells and their tie
+nets are frozen, not the chain nets through the flops, so hold repair still
+serves the shift paths.
+
+Sign-off needs no entry for them. With ``scan_en`` low the spare flops reach
+no output, so ``equiv`` and ``rtl`` drop them as unobservable, and the
+structure check finds no constant output, unread input or open net among
+them. The scan shift simulation shifts through them.
 
 Power
 -----
