@@ -158,6 +158,7 @@ include ci.mk
 include model/model.mk
 include signoff.mk
 include handoff.mk
+include eco.mk
 
 # PICTURES
 # Drawn from the DEF, because the viewer cannot read the router's database.

@@ -313,11 +313,12 @@ vt-hold-selftest:
 	echo "PASS vt-hold-selftest: a layout with 33% SLVT and 24% hold buffers rejected"
 
 # WHOLE SIGN-OFF
-# Every level is rebuilt to GDS first. The slice runs ahead of the top, whose
-# levels check reads the slice's whole run. Every step runs even when one
-# before it fails, and the target fails at the end unless both runs say
-# SIGNOFF PASS and the own checks pass.
-SIGNOFF_LEVELS := kve_slice boreray_kve
+# Every level is rebuilt to GDS first, and the top's metal-only ECO after it.
+# The slice runs ahead of the top, whose levels check reads the slice's whole
+# run, and the ECO comes last. Every step runs even when one before it fails,
+# and the target fails at the end unless every run says SIGNOFF PASS and the
+# own checks pass.
+SIGNOFF_LEVELS := kve_slice boreray_kve boreray_kve_eco
 
 .PHONY: signoff signoff-record
 
@@ -346,9 +347,9 @@ define signoff_all
 	exit $$status
 endef
 
-signoff: all
+signoff: all metal-eco
 	$(call signoff_all,)
 
 # CI can't record, so the figures in runs/signoff.csv are renewed from here.
-signoff-record: all
+signoff-record: all metal-eco
 	$(call signoff_all,--record)
