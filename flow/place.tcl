@@ -25,6 +25,33 @@ puts "outputs buffered after buffer_ports: $serial"
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0
+# Repair may take out a port's buffer again: scan_in[15], which only two
+# SCAN_CFG mux inputs read, lost the one that global placement gave it, and
+# sign-off found it with none (run 29). After repair every input but the
+# clocks, whose entry buffers come with the tree, gets one if it has none;
+# the later stages keep port buffers.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set serial 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set net [$bterm getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] == 0 ||
+      ([llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]])} {
+    continue
+  }
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$net getName]] \
+    -buffer_name input_buffer_$serial -net_name input_buffer_net_$serial
+  incr serial
+}
+puts "inputs buffered after repair: $serial"
 
 # LEGALIZATION
 # Repair may put buffers where a channel has no rows, and legalizing moves

@@ -387,6 +387,11 @@ set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports {ring_in_data* ring_i
 # constraints, so they are sized here (as at global route).
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0
+# Nets that test_mode itself drives, such as its inverse at the SCAN_CFG
+# muxes, are constant in both cases. With test_mode free they get a slew, and
+# one with ten loads across the strip read 551 ps at sign-off (run 29).
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin 10 -cap_margin 10
 read_constraints
 set_propagated_clock [all_clocks]
 detailed_placement
