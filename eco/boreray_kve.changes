@@ -59,10 +59,10 @@ join  _40673_/B2 u_tap.u_idcode.u_bit_29.high
 net   eco_spare_20_inverted
 net   eco_spare_20_restored
 leave spare_20_inv_0/A spare_20_low
-join  spare_20_inv_0/A net9326
+join  spare_20_inv_0/A net8824
 join  spare_20_inv_0/Y eco_spare_20_inverted
 leave spare_20_inv_1/A spare_20_low
 join  spare_20_inv_1/A eco_spare_20_inverted
 join  spare_20_inv_1/Y eco_spare_20_restored
-leave u_ring.u_regs.scratch[2]$_DFFE_PP_/D net9326
+leave u_ring.u_regs.scratch[2]$_DFFE_PP_/D net8824
 join  u_ring.u_regs.scratch[2]$_DFFE_PP_/D eco_spare_20_restored
