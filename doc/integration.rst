@@ -226,6 +226,46 @@ Memory BIST is started through the TAP with ``test_mode`` low, in the system
 clock setup. The block stops intake, drains, runs March C- on all its SRAMs,
 and reports in ``MBIST_STATUS``. The cache is empty after a run.
 
+Spare cells and metal fixes
+---------------------------
+
+Both levels carry spare cells for functional fixes in metal alone: 30 groups
+in each slice (480 cells, 1.85% of its cell area) and 56 at the top (896
+cells, 1.62%). Each group is two scan flops (``SDFHx1``), two each of
+``NAND2x1``, ``NOR2x1`` and ``INVx1``, one each of ``AND2x2``, ``OR2x2``,
+``XOR2x2``, ``AOI21x1``, ``OAI21x1`` and ``BUFx2``, and its own tie-high and
+tie-low cell. Instances are named ``spare_GROUP_KIND_INDEX`` (such as
+``spare_20_inv_0``), and the group's tie nets ``spare_GROUP_high`` and
+``spare_GROUP_low``. The groups cover the rows of the logic, so every
+register lies within 16.2 um of one in the slice and 12.5 um at the top.
+*boreray-kve specification*, section Spare cells, gives their rules.
+
+Every spare gate input sits on its group's tie nets and every output is open,
+so using a gate means moving its inputs from a tie net to the logic and its
+output onto a net of its own. The spare flops are clocked from ``clk``, take
+``scan_en`` and lie in the scan chains with D on the tie-low net. A flop put
+to use keeps its place in the chain: its D moves to the logic, and the new
+readers join its ``QN`` net, which also carries the chain to the next flop.
+
+A fix is a change list applied by ``make metal-eco`` to the top's final
+database (after hold repair and fill). The list names, a line each, the new
+nets (``net NET``), the pins that leave a net (``leave PIN NET``) and the
+pins that join one (``join PIN NET``); ``eco.mk`` gives the format. The stage
+checks every line before it edits anything, routes only the nets that the
+list touches, and adds, removes, resizes or moves no cell. It writes its
+database, DEF, netlist, parasitics and GDS under ``build/boreray_kve_eco``,
+so the released top's files stay as they are. Changes to the RTL and bench
+that go with a fix are patches under ``eco/``, applied to a copy that is
+synthesized as the reference for equivalence and simulation, and the fix is
+signed off by ``signoff/boreray_kve_eco.toml``, whose ``[frozen]`` table
+holds the base layers, the pins and the outline of the released top.
+
+The trial of release 1.2 sets ``IDCODE`` to ``0x24B56555`` by the
+identification pairs (seven bits, both directions) and puts both inverters of
+``spare_20`` in front of the D pin of ``u_ring.u_regs.scratch[2]``, 0.4 um
+away, on a path of the core clock. Its results are in the README, section
+Status.
+
 Power
 -----
 
