@@ -75,6 +75,6 @@ r28,kve_slice,2565b3a,signoff,13161,15578,0.2,54.9,209.7,0.0,8.6,0,0,3201.2,r28_
 r28,boreray_kve,2565b3a,signoff,31801,39389,6.2,88.5,59.1,0.0,9.7,0,0,6861.0,r28_release.rst
 r29,kve_slice,ff74441,place,13166,14855,0.0,55.9,193.6,0.0,2.1,,,3070.6,r29_outline_spares_eco.rst
 r29,kve_slice,ff74441,final,13166,16455,0.1,57.2,185.2,0.0,11.3,0,0,3299.8,r29_outline_spares_eco.rst
-r29,boreray_kve,ff74441,groute,31236,,,,-82.4,-343.1,33.8,0,,,r29_outline_spares_eco.rst
+r29,boreray_kve,315f6c5,groute,,,,,-82.4,-343.1,33.8,0,,,r29_outline_spares_eco.rst
 r29,boreray_kve,ff74441,place,31242,35714,0.8,88.2,96.1,0.0,5.0,,,6425.8,r29_outline_spares_eco.rst
 r29,boreray_kve,ff74441,final,31242,40407,2.1,88.8,81.8,0.0,11.5,0,0,7001.6,r29_outline_spares_eco.rst
