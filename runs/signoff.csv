@@ -1,30 +1,45 @@
 name,figure,value
 boreray_kve,bench_cycles_per_command,4
 boreray_kve,bench_hit_latency_cycles,13
-boreray_kve,cell_area_um2,6861.04
-boreray_kve,core_area_um2,57054.5
-boreray_kve,die_area_um2,97478.8
+boreray_kve,cell_area_um2,7001.58
+boreray_kve,core_area_um2,55363.8
+boreray_kve,die_area_um2,94590.2
 boreray_kve,excepted_endpoints,1832
 boreray_kve,exceptions,21
-boreray_kve,hold_slack_ns,0.009722
+boreray_kve,hold_slack_ns,0.01089
 boreray_kve,max_delays_ns,35.111
 boreray_kve,period_ns,1.111
-boreray_kve,power_mw,75.8249
-boreray_kve,setup_slack_ns,0.059125
-boreray_kve,synth_cells,31801
-boreray_kve,timed_endpoints,101385
-boreray_kve,wire_length_um,466792
+boreray_kve,power_mw,76.8168
+boreray_kve,setup_slack_ns,0.082193
+boreray_kve,synth_cells,31236
+boreray_kve,timed_endpoints,101945
+boreray_kve,wire_length_um,458850
+boreray_kve_eco,bench_cycles_per_command,4
+boreray_kve_eco,bench_hit_latency_cycles,13
+boreray_kve_eco,cell_area_um2,7001.58
+boreray_kve_eco,core_area_um2,55363.8
+boreray_kve_eco,die_area_um2,94590.2
+boreray_kve_eco,excepted_endpoints,1832
+boreray_kve_eco,exceptions,21
+boreray_kve_eco,hold_slack_ns,0.01089
+boreray_kve_eco,max_delays_ns,35.111
+boreray_kve_eco,period_ns,1.111
+boreray_kve_eco,power_mw,76.8169
+boreray_kve_eco,setup_slack_ns,0.082859
+boreray_kve_eco,synth_cells,31380
+boreray_kve_eco,timed_endpoints,101945
+boreray_kve_eco,wire_length_um,458856
 kve_slice,bench_cycles_per_command,4
 kve_slice,bench_hit_latency_cycles,13
-kve_slice,cell_area_um2,3201.18
-kve_slice,core_area_um2,12436.9
-kve_slice,die_area_um2,19359.8
+kve_slice,cell_area_um2,3299.82
+kve_slice,core_area_um2,11845.5
+kve_slice,die_area_um2,18760.8
 kve_slice,excepted_endpoints,8
 kve_slice,exceptions,10
-kve_slice,hold_slack_ns,0.008613
+kve_slice,hold_slack_ns,0.009973
 kve_slice,period_ns,1.111
-kve_slice,power_mw,15.2844
-kve_slice,setup_slack_ns,0.209674
+kve_slice,power_mw,15.375
+kve_slice,setup_slack_ns,0.199702
 kve_slice,synth_cells,13161
-kve_slice,timed_endpoints,57611
-kve_slice,wire_length_um,189604
+kve_slice,timed_endpoints,57911
+kve_slice,wire_length_um,193302
