@@ -513,3 +513,12 @@ layout that the new views gave.
        written in the integration notes.
      - the trace of release 1.1's hand-off (run 29) and views-compare on
        the new layout (run 30)
+   * - 46
+     - At the new width the slice's static drop at workload doubled, from
+       0.145% to 0.315% (VSS), with its worst point at a clock buffer at the
+       end of the rows beside the meta SRAM's halo, and the scaled drop came
+       to 0.394% against the slice's 0.5%.
+     - low
+     - None in this release; the cause was not traced and the limits hold.
+     - sign-off's ``ir`` and ``make ir-scaled`` (run 30), listed as a
+       weakness in the README

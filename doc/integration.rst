@@ -82,21 +82,21 @@ no input delay. Each is bounded by one period of its own domain and its removal 
 not timed, because it releases through a synchronizer.
 
 The mean arrivals and the spread of the port registers around them are those
-of sign-off in run 28:
+of sign-off in run 30:
 
 ==============  ============  ==============================  ==============  ==============  =========
 clock           modes         mean arrival SS / TT / FF (ps)  port registers  largest offset  limit
 ==============  ============  ==============================  ==============  ==============  =========
-``clk``         system        518.4 / 379.2 / 299.1           793             16.3 ps (SS)    55.6 ps
-``clk``         scan shift    518.5 / 379.0 / 298.8           863             45.5 ps (SS)    500 ps
-``ring_clk``    system        262.7 / 190.2 / 148.6           54              1.1 ps (FF)     200 ps
-``tck``         every mode    203.7 / 149.9 / 118.7           9 (11 in scan)  81.9 ps (SS)    1 ns
+``clk``         system        566.7 / 410.8 / 321.4           793             12.5 ps (SS)    55.6 ps
+``clk``         scan shift    567.2 / 411.0 / 321.4           863             51.6 ps (SS)    500 ps
+``ring_clk``    system        264.6 / 191.5 / 149.7           54              2.0 ps (FF)     200 ps
+``tck``         every mode    206.5 / 151.7 / 119.9           9 (11 in scan)  87.5 ps (SS)    1 ns
 ==============  ============  ==============================  ==============  ==============  =========
 
 The widest offsets belong to the scan lockup latches that end the chains
-(``scan_lockup_14`` at SS) and to the ``tdo`` flop, which is clocked on the falling
+(``scan_lockup_11`` at SS) and to the ``tdo`` flop, which is clocked on the falling
 edge of ``tck``. The tree's latency is carried in the top's Liberty as the
-clock-tree arcs of each clock pin (544.5 ps at SS on ``clk`` in the ``func``
+clock-tree arcs of each clock pin (576.7 ps at SS on ``clk`` in the ``func``
 view, late, for a sharp edge), so a chip that times the block by its views
 gets it without these figures.
 
@@ -288,8 +288,9 @@ the whole 3% is taken inside the block and none of it is left to the chip.
 The package, the bumps and the chip's supply up to the bumps must be budgeted
 by the chip on top of it. Each level's drop is measured at workload, BIST
 and scan-shift power, and at 1.25 times the highest of the three on each rail
-run 28 measured 0.206% (VDD) and 0.178% (VSS) in the slice and 1.505% and
-1.519% at the top, 1.711% and 1.697% together. BIST sets every one of them.
+run 30 measured 0.368% (VDD) and 0.394% (VSS) in the slice and 1.634% and
+1.234% at the top, 2.002% and 1.628% together. BIST sets the top's figures
+and the workload the slice's.
 
 Both levels gate their register and SRAM clocks from release 1.1, so the
 block's power follows its traffic more than before. Sign-off's power check
@@ -302,6 +303,9 @@ workload    1.0.1      152.0 mW   133.4 mW    5.0 mW       11.3 mW        2.3 mW
 workload    1.1        75.8 mW    65.8 mW     3.2 mW       4.3 mW         2.5 mW
 BIST        1.1        115.7 mW   107.7 mW    3.1 mW       3.8 mW         1.2 mW
 scan shift  1.1        55.6 mW    52.7 mW     1.3 mW       1.3 mW         0.2 mW
+workload    1.2        76.8 mW    66.1 mW     3.8 mW       4.5 mW         2.4 mW
+BIST        1.2        116.8 mW   108.0 mW    3.6 mW       3.9 mW         1.3 mW
+scan shift  1.2        55.8 mW    53.1 mW     1.3 mW       1.4 mW         0.1 mW
 ==========  =========  =========  ==========  ===========  =============  ==========
 
 The macro column holds the slices' power and the SRAMs of the top. The
@@ -312,7 +316,7 @@ edges that each SRAM's gate lets through, so they are estimates. BIST, which
 opens every SRAM gate in every cycle, now draws half as much again as the
 workload, and the chip's supply should be sized for it. A workload that
 reads and writes the SRAMs more often than the bench's workload draws more
-than 75.8 mW, up to about BIST's figure when every SRAM is accessed in every
+than 76.8 mW, up to about BIST's figure when every SRAM is accessed in every
 cycle.
 
 Hand-off views
@@ -324,10 +328,10 @@ Hand-off views
 its size and the file it was made from, and names the checkout's commit, the
 run, the sign-off verdict of each level and the tools. ``SHA256SUMS`` beside
 it is read by ``sha256sum -c``. The run is named on the command line, as in
-``make handoff HANDOFF_RUN='run 28'``.
+``make handoff HANDOFF_RUN='run 30'``.
 
-The files below come from the layout and sign-off of run 28, the release
-1.1 run from a clean checkout, with ``MANIFEST`` naming commit 3afc711.
+The files below come from the layout and sign-off of run 30, the release
+1.2 run from a clean checkout, with ``MANIFEST`` naming commit 185800e.
 There are 51 files: 12 views, 12 constraint files, the LEF, GDS, netlist and
 three SPEF files of the top, and the slice's three views, 12 constraint
 files, LEF, GDS, netlist and three SPEF files.
@@ -458,31 +462,32 @@ six macros count as registers, the mean at SS in ``func`` falls by 0.1 ps and
 another register is picked.
 
 The mean arrival moves with the corner, and so does the register nearest it,
-so every corner has its own file. Sign-off picked these at the top in run 28:
+so every corner has its own file. Sign-off picked these at the top in run 30:
 
 ============  ======  ==========  ===============================================================
 clock         modes   corner      reference register
 ============  ======  ==========  ===============================================================
-``clk``       system  SS          ``u_dispatch.g_buffer[1].u_buffer.u_key_fifo.entries[2][18]``
-``clk``       system  TT          ``u_dispatch.req_key[175]``
-``clk``       system  FF          ``u_hazard.location[7][14]``
-``clk``       scan    SS          ``u_hazard.location[1][4]``
-``clk``       scan    TT          ``u_dispatch.req_key[80]``
-``clk``       scan    FF          ``u_hazard.above_dispatch[9]``
-``ring_clk``  system  SS          ``u_ring.u_node.write_staging[30]``
-``ring_clk``  system  TT          ``u_ring.u_node.mirror[129]``
-``ring_clk``  system  FF          ``u_ring.u_node.write_data[17]``
-``tck``       every   SS, TT, FF  ``u_tap.instruction_shift[2]``
+``clk``       system  SS          ``u_dispatch.g_buffer[3].u_buffer.u_key_fifo.entries[3][91]``
+``clk``       system  TT          ``spare_51_sdfh_0`` (a spare flop)
+``clk``       system  FF          ``u_hasher.fold_part[84]``
+``clk``       scan    SS          ``u_dispatch.g_buffer[2].u_buffer.u_key_fifo.entries[0][126]``
+``clk``       scan    TT          ``u_dispatch.req_key[492]``
+``clk``       scan    FF          ``u_dispatch.req_key[453]``
+``ring_clk``  system  SS          ``u_ring.u_node.mirror[9]``
+``ring_clk``  system  TT          ``u_ring.u_node.mirror[41]``
+``ring_clk``  system  FF          ``u_ring.u_node.write_data[5]``
+``tck``       every   SS, TT      ``u_tap.instruction_shift[1]``
+``tck``       every   FF          ``u_tap.status_shadow[28]``
 ============  ======  ==========  ===============================================================
 
-The slice's budgets count from ``u_response.u_scan_fifo.entries[3][473]``,
-``u_pipe.s9_location[17]`` and ``u_response.u_scan_fifo.entries[0][265]`` at
-SS, TT and FF, in every mode.
+The slice's budgets count from ``u_response.u_scan_fifo.entries[3][72]``,
+``in_request[12]`` and ``u_response.u_scan_fifo.entries[2][350]`` at SS, TT
+and FF, in every mode.
 
 ``make handoff`` reads every file back alone in the plain timer, writes out
 what the timer then holds and compares it, line by line and in any order, with
 what sign-off's own reading held in that mode and corner. A difference fails
-the target. All 24 files of run 28 hold exactly sign-off's constraints. The
+the target. All 24 files of run 30 hold exactly sign-off's constraints. The
 bad case of ``make handoff-sdc-selftest``, the slice's ``func`` constraints
 with every budget counted from the clock's edge, differs in 1436 lines and is
 rejected. At chip level the budgets can also be given against the mean
@@ -522,16 +527,15 @@ the build folder and is not read. The bad cases of
 and a mode's constraints that source the sign-off installation's
 ``sdc.tcl``, and both are rejected.
 
-On the views of run 28 every mode passes:
+On the views of run 30 every mode passes:
 
 =============  ======  ==================  ==================  ==================
 mode           corner  hand-off views      sign-off            flat netlists
 =============  ======  ==================  ==================  ==================
-func, mbist    SS      +53.7 / +35.2 ps    +59.1 / +35.2 ps    +53.4 / +28.7 ps
-func, mbist    FF      +275.2 / +9.7 ps    +277.7 / +9.7 ps    +264.0 / +8.6 ps
-scan modes     SS      +402.9 / +35.2 ps   +458.9 / +35.2 ps   +403.8 / +28.7 ps
-scan shift     FF      +666.0 / +9.7 ps    +696.4 / +9.7 ps    +675.1 / +8.6 ps
-scan capture   FF      +665.7 / +9.7 ps    +696.4 / +9.7 ps    +674.9 / +8.6 ps
+func, mbist    SS      +81.2 / +26.6 ps    +82.2 / +26.6 ps    +92.6 / +26.6 ps
+func, mbist    FF      +275.8 / +10.9 ps   +275.9 / +10.9 ps   +274.4 / +9.9 ps
+scan modes     SS      +315.5 / +26.6 ps   +374.3 / +26.6 ps   +316.1 / +26.6 ps
+scan modes     FF      +659.9 / +10.9 ps   +689.2 / +10.9 ps   +663.8 / +9.9 ps
 =============  ======  ==================  ==================  ==================
 
 Each cell gives setup and then hold slack, read on the stand-alone
@@ -601,7 +605,7 @@ Two kinds of path are shown and not judged. Paths across clocks and from the
 resets are bounded by ``set_max_delay -ignore_clock_latency``, and a view's
 check holds the clock latency inside the level, which that bound leaves out
 flat, so they read kinder from the views by about that latency (up to
-472.5 ps at SS on ``ring_rst_n`` in run 28). These are synchronized crossings and
+531.3 ps at SS on ``ring_rst_n`` in run 30). These are synchronized crossings and
 resets, whose bound is one period. Single pins are shown by the worst one
 of each class, and can read kinder than their own flat path while the class
 does not.
@@ -621,30 +625,34 @@ top input hold              +35.1     +22.2
 top output setup            -9.4      +2.5
 ==========================  ========  ========
 
-On the views of run 28 no class reads more than 2 ps kinder in any mode:
+On the views of run 30 no class reads more than 2 ps kinder in any mode:
 
 ==========================  ========  ========
 class                       SS        FF
 ==========================  ========  ========
-setup into the slice        +0.1      +0.1
-hold into the slice         -0.1      -0.1
-setup out of the slice      -0.6      -0.3
-hold out of the slice       -0.3      -0.1
-top input setup             +0.1      +0.2
-top input hold              +0.2      +0.1
-top output setup            -0.6      -0.3
-top output hold             -0.0      +0.1
+setup into the slice        +0.3      +0.2
+hold into the slice         -0.4      -0.2
+setup out of the slice      -1.2      -0.4
+hold out of the slice       +0.3      +0.3
+top input setup             +0.3      +0.3
+top input hold              +0.8      -0.2
+top output setup            -0.7      -0.2
+top output hold             -0.0      +0.2
 ==========================  ========  ========
 
 Each figure is the highest of the four modes.
 
-Single pins read up to 5.8 ps kinder than their own flat paths. The worst is
-``map_rsp_data[25]`` for input hold in every mode, at 5.8 ps at SS and 5.4 ps
-at FF, and no other pin reads more than 2 ps kinder. That difference has not
-been traced. The 5 ps hold and 10 ps setup margins of the earlier views were
-traced to the parasitics in run 27. On run 25's layout without margins the
-classes read up to +3.1 ps kinder for hold out of the slice and +5.8 ps for
-the top's input hold at SS, and +9.3 ps for the scan modes' output setup at
-FF. Timed on the sign-off SPEF, no class read more than 0.1 ps kinder. A chip
-that times single ports more closely than about 6 ps should not rely on the
-views for that.
+Single inputs read up to 2.8 ps kinder for hold than their own flat paths at
+SS and 3.3 ps at FF, the worst ``map_rsp_data[2]``. A Liberty view gives an
+input pin its whole net as one capacitance, so the constraints' driver is
+slower into that lumped load than into the extracted wire, and a port whose
+first buffer lies far inside the edge reads kinder for hold and harsher for
+setup. In release 1.1 the worst was ``map_rsp_data[25]``, 5.8 ps kinder at SS
+and 5.4 ps at FF: its first buffer stood 57 um inside the edge, behind
+1.8 kohm and 12.1 fF of wire, and the driver read 7.0 ps slower into the
+lumped load at SS, of which the sharper slew it gives took back 1.2 ps.
+Driven by the same plain transition, the view's hold table and flat timing
+agreed within 0.2 ps. On run 30's layout that pin reads within 0.2 ps. The
+5 ps hold and 10 ps setup margins of the earlier views were traced to the
+parasitics in run 27. A chip that times single ports more closely than about
+4 ps should not rely on the views for that.

@@ -1091,18 +1091,20 @@ skew across the hierarchy, the slew at every clock pin, IR drop in the scan
 and BIST modes, the SLVT share, the hold buffer area and the floorplan
 targets.
 
-The RTL is frozen at commit 2565b3a. Its last change, for release 1.1, put a
-clock gate in front of every SRAM, for the workload power that run 26
-measured. The changes before it came from sign-off, own-check and bench
-reports (``scan_out`` held low outside test mode, and ``cpl_last`` low
-without a beat, after the four-state reset check failed on the routed top;
-the BIST status word held while ``rst_n`` is low, after the TAP run's map
-checks failed). The register clock gates are made by synthesis and are not in
-the RTL. A later RTL change needs a reason from a report, a review or a
-failing test. The outline stays frozen: the slice is 113.454 x 170.64 um and
-the top 236.898 x 411.48 um. The specification's limits hold
-its area (slice 19,300 to 19,400 um2, top 97,300 to 97,700 um2), and both
-sign-off configurations also hold its width and height as goals.
+The RTL is frozen at commit ff74441. Its last change, for release 1.2, made
+each bit of the manufacturer code and version in ``IDCODE`` a tie pair that a
+metal revision can rewire (review rows 36 and 38), and the one before it,
+for release 1.1, put a clock gate in front of every SRAM, for the workload
+power that run 26 measured. The changes before them came from sign-off,
+own-check and bench reports (``scan_out`` held low outside test mode, and
+``cpl_last`` low without a beat, after the four-state reset check failed on
+the routed top; the BIST status word held while ``rst_n`` is low, after the
+TAP run's map checks failed). The register clock gates are made by synthesis
+and are not in the RTL. A later RTL change needs a reason from a report, a
+review or a failing test. The outline of release 1.2 sets the slice at
+109.944 x 170.64 um and the top at 229.878 x 411.48 um. The specification's
+limits hold their area as goals (slice 18,400 to 18,950 um2, top 89,000 to
+95,600 um2), and both sign-off configurations also hold the width and height.
 
 Model-checking results
 ----------------------

@@ -78,3 +78,6 @@ r29,kve_slice,ff74441,final,13166,16455,0.1,57.2,185.2,0.0,11.3,0,0,3299.8,r29_o
 r29,boreray_kve,315f6c5,groute,,,,,-82.4,-343.1,33.8,0,,,r29_outline_spares_eco.rst
 r29,boreray_kve,ff74441,place,31242,35714,0.8,88.2,96.1,0.0,5.0,,,6425.8,r29_outline_spares_eco.rst
 r29,boreray_kve,ff74441,final,31242,40407,2.1,88.8,81.8,0.0,11.5,0,0,7001.6,r29_outline_spares_eco.rst
+r30,kve_slice,ff74441,signoff,13161,16455,0.1,57.2,199.7,0.0,10.0,0,0,3299.8,r30_release.rst
+r30,boreray_kve,ff74441,signoff,31236,40407,2.1,88.8,82.2,0.0,10.9,0,0,7001.6,r30_release.rst
+r30,boreray_kve_eco,ff74441,signoff,31380,40407,2.1,88.8,82.9,0.0,10.9,0,0,7001.6,r30_release.rst
