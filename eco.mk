@@ -1,10 +1,26 @@
-# METAL-ONLY ECO OF THE TOP
-# The ECO starts from the released top's final database and leaves it as it
-# is. Its change list names the pins that leave and join nets, and its
-# patches change a copy of the RTL and bench under its own folder, which is
+# METAL REVISION B OF THE TOP
+# Revision B changes metal and vias alone on the released top (revision A,
+# release 1.2). The stage starts from A's final database and leaves it as it
+# is. Its change list names the pins that leave and join nets, and its patches
+# change a copy of the RTL and bench under its own folder, which is
 # synthesized as the reference for sign-off.
-ECO_DIR := build/boreray_kve_eco
-ECO_STAGE := metal_eco
+REV_B_DIR ?= build/boreray_kve_rev_b
+REV_B_STAGE := rev_b
+
+# IDENTIFICATION
+# A chip that sets its manufacturer code takes it into B's masks here. The
+# version is the IDCODE's alone, since BLOCK_ID's revision comes from the
+# function's change list.
+REV_B_MANUFACTURER ?= 0x000
+REV_B_VERSION ?= 0x2
+REV_B_IDENTITY := REV_B_MANUFACTURER=$(REV_B_MANUFACTURER) REV_B_VERSION=$(REV_B_VERSION)
+
+# BASE
+# B must fit the base layers of the released A, so the stage stops before
+# any edit unless A's and the slice's final DEF and GDS, as rebuilt here,
+# carry the sums of release 1.2.
+REV_B_BASE_SUMS := eco/rev_b/base.sha256
+REV_B_BASE_ROOT ?= build
 
 # The change list holds one edit a line, applied in order, and # starts a
 # comment. A pin is an instance pin (u_tap.u_idcode.u_bit_3.u_high/H).
@@ -13,66 +29,116 @@ ECO_STAGE := metal_eco
 #   join PIN NET     puts PIN, which must be on no net by then, on NET
 #   reroute NET      routes NET again with the same pins
 # Every net that it touches must end with one driver, and one left with no pin
-# is removed.
-ECO_CHANGES ?= eco/boreray_kve.changes
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_SOURCE := $(ECO_DIR)/source
-ECO_DESIGN := $(ECO_DIR)/boreray_kve_eco.json
-ECO_RTL := $(addprefix $(ECO_SOURCE)/,$(TOP_RTL))
+# is removed. B's list is the function's edits followed by the identification
+# bits, which are generated from A's final netlist.
+REV_B_FUNCTION := eco/rev_b/function.changes
+REV_B_CHANGES ?= $(REV_B_DIR)/$(REV_B_STAGE).changes
+REV_B_PATCHES := $(sort $(wildcard eco/rev_b/*.patch))
+REV_B_SOURCE := $(REV_B_DIR)/source
+REV_B_DESIGN := $(REV_B_DIR)/boreray_kve_rev_b.json
+REV_B_RTL := $(addprefix $(REV_B_SOURCE)/,$(TOP_RTL))
 
-$(shell mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports $(ECO_DIR)/stamps)
+$(shell mkdir -p $(REV_B_DIR)/logs $(REV_B_DIR)/reports $(REV_B_DIR)/stamps)
 
-.PHONY: metal-eco metal-eco-route metal-eco-selftest
+.PHONY: rev-b rev-b-route rev-b-copy rev-b-changes rev-b-base metal-eco-selftest rev-b-base-selftest
 
-metal-eco: $(ECO_DIR)/$(ECO_STAGE).gds $(ECO_DIR)/synth.v $(ECO_DESIGN)
-metal-eco-route: $(ECO_DIR)/$(ECO_STAGE).odb
+rev-b: $(REV_B_DIR)/$(REV_B_STAGE).gds $(REV_B_DIR)/synth.v $(REV_B_DESIGN)
+rev-b-route: $(REV_B_DIR)/$(REV_B_STAGE).odb
+rev-b-copy: $(REV_B_DESIGN)
+rev-b-changes: $(REV_B_CHANGES)
 
 # PATCHED COPY
 # The whole of rtl/ and tb/ is copied, and a patch that does not apply stops
 # the rule.
-$(ECO_DIR)/stamps/source.sum: FORCE
-	$(call stamp,$(sort $(wildcard rtl/* tb/*)) designs/boreray_kve.json $(ECO_PATCHES) scripts/eco_design.py,)
+$(REV_B_DIR)/stamps/source.sum: FORCE
+	$(call stamp,$(sort $(wildcard rtl/* tb/*)) designs/boreray_kve.json $(REV_B_PATCHES) scripts/eco_design.py \
+	  scripts/rev_b_identity.py,$(REV_B_IDENTITY))
 
-$(ECO_DESIGN): $(ECO_DIR)/stamps/source.sum
-	rm -rf $@ $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
-	cp -r rtl tb $(ECO_SOURCE)/
-	for patch in $(ECO_PATCHES); do \
-	  patch -p1 -N -s --no-backup-if-mismatch -d $(ECO_SOURCE) -i $(CURDIR)/$$patch || exit 1; \
+$(REV_B_DESIGN): $(REV_B_DIR)/stamps/source.sum
+	rm -rf $@ $(REV_B_SOURCE) && mkdir -p $(REV_B_SOURCE)
+	cp -r rtl tb $(REV_B_SOURCE)/
+	for patch in $(REV_B_PATCHES); do \
+	  patch -p1 -N -s --no-backup-if-mismatch -d $(REV_B_SOURCE) -i $(CURDIR)/$$patch || exit 1; \
 	done
-	python3 scripts/eco_design.py designs/boreray_kve.json $(ECO_SOURCE) > $@
+	python3 scripts/rev_b_identity.py source --copy $(REV_B_SOURCE) \
+	  --manufacturer $(REV_B_MANUFACTURER) --version $(REV_B_VERSION)
+	python3 scripts/eco_design.py designs/boreray_kve.json $(REV_B_SOURCE) > $@
+
+# CHANGE LIST
+$(REV_B_DIR)/stamps/changes.sum: $(TOP_DIR)/final.v FORCE
+	$(call stamp,$< $(REV_B_FUNCTION) scripts/rev_b_identity.py,$(REV_B_IDENTITY))
+
+$(REV_B_DIR)/$(REV_B_STAGE).changes: $(REV_B_DIR)/stamps/changes.sum
+	python3 scripts/rev_b_identity.py changes --netlist $(TOP_DIR)/final.v \
+	  --manufacturer $(REV_B_MANUFACTURER) --version $(REV_B_VERSION) --out $@.identity
+	cat $(REV_B_FUNCTION) $@.identity > $@
+	rm -f $@.identity
 
 include tools/eco.mk
 
 # STAGE
 # The stage times the touched ends at both corners of the final stage, in the
 # functional mode, before and after the edits.
-ECO_FLOW = $(filter-out RESULTS=% REPORTS=%,$(TOP_STAGES)) CORNERS='slow fast' STAGE=$(ECO_STAGE) \
-  CHANGES=$(ECO_CHANGES) RESULTS=$(ECO_DIR) REPORTS=$(ECO_DIR)/reports
+REV_B_FLOW = $(filter-out RESULTS=% REPORTS=%,$(TOP_STAGES)) CORNERS='slow fast' STAGE=$(REV_B_STAGE) \
+  CHANGES=$(REV_B_CHANGES) RESULTS=$(REV_B_DIR) REPORTS=$(REV_B_DIR)/reports
 
-$(ECO_DIR)/stamps/$(ECO_STAGE).sum: $(TOP_DIR)/final.odb FORCE
-	$(call stamp,$< $(ECO_CHANGES) $(SLICE_VIEWS) $(TOP_SDC) $(TOP_SDC_PARTS) $(TOP_FLOW_SDC) $(STAGE_SCRIPTS) flow/metal_eco.tcl,$(ECO_FLOW))
+# $(call rev_b_base,LOG)
+rev_b_base = (cd $(REV_B_BASE_ROOT) && sha256sum --strict -c $(CURDIR)/$(REV_B_BASE_SUMS)) > $1 2>&1 \
+  || { cat $1; echo "FAIL rev_b_base: the base under $(REV_B_BASE_ROOT) is not release 1.2's, see $1"; exit 1; }; \
+  cat $1; echo "PASS rev_b_base: $$(grep -c ': OK$$' $1) files of $(REV_B_BASE_ROOT) carry the sums of release 1.2"
 
-$(ECO_DIR)/$(ECO_STAGE).odb: $(ECO_DIR)/stamps/$(ECO_STAGE).sum
-	$(call place_and_route,$(ECO_FLOW),$(TOP_DIR)/final.odb,flow/metal_eco.tcl,$(ECO_DIR)/logs/$(ECO_STAGE).log)
+rev-b-base:
+	@$(call rev_b_base,$(REV_B_DIR)/logs/base.log)
 
-$(ECO_DIR)/$(ECO_STAGE).def $(ECO_DIR)/$(ECO_STAGE).v $(ECO_DIR)/$(ECO_STAGE).spef: $(ECO_DIR)/$(ECO_STAGE).odb ;
+$(REV_B_DIR)/stamps/$(REV_B_STAGE).sum: $(TOP_DIR)/final.odb $(REV_B_CHANGES) FORCE
+	$(call stamp,$< $(REV_B_CHANGES) $(REV_B_BASE_SUMS) $(SLICE_VIEWS) $(TOP_SDC) $(TOP_SDC_PARTS) $(TOP_FLOW_SDC) \
+	  $(STAGE_SCRIPTS) flow/metal_eco.tcl,$(REV_B_FLOW))
 
-$(ECO_DIR)/$(ECO_STAGE).gds: $(ECO_DIR)/$(ECO_STAGE).def $(SLICE_DIR)/final.gds flow/top/gds.py
+$(REV_B_DIR)/$(REV_B_STAGE).odb: $(REV_B_DIR)/stamps/$(REV_B_STAGE).sum
+	@$(call rev_b_base,$(REV_B_DIR)/logs/base.log)
+	$(call place_and_route,$(REV_B_FLOW),$(TOP_DIR)/final.odb,flow/metal_eco.tcl,$(REV_B_DIR)/logs/$(REV_B_STAGE).log)
+
+$(REV_B_DIR)/$(REV_B_STAGE).def $(REV_B_DIR)/$(REV_B_STAGE).v $(REV_B_DIR)/$(REV_B_STAGE).spef: $(REV_B_DIR)/$(REV_B_STAGE).odb ;
+
+$(REV_B_DIR)/$(REV_B_STAGE).gds: $(REV_B_DIR)/$(REV_B_STAGE).def $(SLICE_DIR)/final.gds flow/top/gds.py
 	PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS='$(TOP_MACRO_LEFS)' CELL_GDS='$(CELL_GDS)' \
-	  BLOCK_GDS=$(SLICE_DIR)/final.gds $(PYTHON_EXE) flow/top/gds.py $< $@ > $(ECO_DIR)/logs/gds.log 2>&1
+	  BLOCK_GDS=$(SLICE_DIR)/final.gds $(PYTHON_EXE) flow/top/gds.py $< $@ > $(REV_B_DIR)/logs/gds.log 2>&1
 
+# SELFTESTS
 # The bad list names a pin and a net that are not there, a pin on another net
 # than the one stated and a pin joined while still on a net, and moves a tie
 # onto a net that has one, which leaves two drivers on that net and none on
 # its own. The stage must find all six and stop before any edit.
-ECO_BAD_DIR := build/metal_eco_bad
+REV_B_BAD_DIR := build/metal_eco_bad
 
 metal-eco-selftest:
-	@rm -rf $(ECO_BAD_DIR) && mkdir -p $(ECO_BAD_DIR)/reports
-	@if $(call place_and_route,$(ECO_FLOW) CHANGES=tests/cases/metal_eco_bad.changes RESULTS=$(ECO_BAD_DIR) \
-	  REPORTS=$(ECO_BAD_DIR)/reports,$(TOP_DIR)/final.odb,flow/metal_eco.tcl,$(ECO_BAD_DIR)/metal_eco.log); then \
+	@rm -rf $(REV_B_BAD_DIR) && mkdir -p $(REV_B_BAD_DIR)/reports
+	@if $(call place_and_route,$(REV_B_FLOW) CHANGES=tests/cases/metal_eco_bad.changes RESULTS=$(REV_B_BAD_DIR) \
+	  REPORTS=$(REV_B_BAD_DIR)/reports,$(TOP_DIR)/final.odb,flow/metal_eco.tcl,$(REV_B_BAD_DIR)/metal_eco.log); then \
 	  echo "FAIL metal-eco-selftest: the bad change list was applied"; exit 1; fi
-	@test ! -e $(ECO_BAD_DIR)/$(ECO_STAGE).odb || { echo "FAIL metal-eco-selftest: a database was written"; exit 1; }
-	@grep -q '6 faults in the change list' $(ECO_BAD_DIR)/metal_eco.log || \
-	  { echo "FAIL metal-eco-selftest: the bad list failed for another reason, see $(ECO_BAD_DIR)/metal_eco.log"; exit 1; }
-	@echo "PASS metal-eco-selftest: $$(grep -c '^fault:' $(ECO_BAD_DIR)/reports/$(ECO_STAGE)_changes.txt) faults of the bad list rejected"
+	@test ! -e $(REV_B_BAD_DIR)/$(REV_B_STAGE).odb || { echo "FAIL metal-eco-selftest: a database was written"; exit 1; }
+	@grep -q '6 faults in the change list' $(REV_B_BAD_DIR)/metal_eco.log || \
+	  { echo "FAIL metal-eco-selftest: the bad list failed for another reason, see $(REV_B_BAD_DIR)/metal_eco.log"; exit 1; }
+	@echo "PASS metal-eco-selftest: $$(grep -c '^fault:' $(REV_B_BAD_DIR)/reports/$(REV_B_STAGE)_changes.txt) faults of the bad list rejected"
+
+# The bad base is the released one with a single via moved in a copy of the
+# top's DEF. The stage, given that base, must stop before the router starts.
+REV_B_BAD_BASE := build/rev_b_base_bad
+
+rev-b-base-selftest: $(REV_B_CHANGES)
+	@rm -rf $(REV_B_BAD_BASE) && mkdir -p $(REV_B_BAD_BASE)/base/boreray_kve $(REV_B_BAD_BASE)/base/kve_slice \
+	  $(REV_B_BAD_BASE)/out/stamps $(REV_B_BAD_BASE)/out/logs
+	@ln -s $(CURDIR)/$(TOP_DIR)/final.gds $(REV_B_BAD_BASE)/base/boreray_kve/final.gds
+	@ln -s $(CURDIR)/$(SLICE_DIR)/final.def $(REV_B_BAD_BASE)/base/kve_slice/final.def
+	@ln -s $(CURDIR)/$(SLICE_DIR)/final.gds $(REV_B_BAD_BASE)/base/kve_slice/final.gds
+	@python3 scripts/def_shift_via.py $(TOP_DIR)/final.def $(REV_B_BAD_BASE)/base/boreray_kve/final.def
+	@cp $(REV_B_CHANGES) $(REV_B_BAD_BASE)/out/$(REV_B_STAGE).changes
+	@if $(MAKE) --no-print-directory $(REV_B_BAD_BASE)/out/$(REV_B_STAGE).odb REV_B_DIR=$(REV_B_BAD_BASE)/out \
+	  REV_B_BASE_ROOT=$(REV_B_BAD_BASE)/base > $(REV_B_BAD_BASE)/make.log 2>&1; then \
+	  echo "FAIL rev-b-base-selftest: the stage ran on a base that is not release 1.2's"; exit 1; fi
+	@test ! -e $(REV_B_BAD_BASE)/out/$(REV_B_STAGE).odb -a ! -e $(REV_B_BAD_BASE)/out/logs/$(REV_B_STAGE).log || \
+	  { echo "FAIL rev-b-base-selftest: the stage started, see $(REV_B_BAD_BASE)/out/logs"; exit 1; }
+	@grep -q '^boreray_kve/final.def: FAILED' $(REV_B_BAD_BASE)/make.log && \
+	  grep -q '^FAIL rev_b_base' $(REV_B_BAD_BASE)/make.log || \
+	  { echo "FAIL rev-b-base-selftest: the stage stopped for another reason, see $(REV_B_BAD_BASE)/make.log"; exit 1; }
+	@echo "PASS rev-b-base-selftest: a top DEF with one via moved was refused before any edit"
