@@ -142,3 +142,40 @@ rev-b-base-selftest: $(REV_B_CHANGES)
 	  grep -q '^FAIL rev_b_base' $(REV_B_BAD_BASE)/make.log || \
 	  { echo "FAIL rev-b-base-selftest: the stage stopped for another reason, see $(REV_B_BAD_BASE)/make.log"; exit 1; }
 	@echo "PASS rev-b-base-selftest: a top DEF with one via moved was refused before any edit"
+
+# CHANGED PATHS
+# Every end behind a net that the list touched, timed by sign-off's runs of A
+# and B in every mode, setup at SS and hold at FF.
+REV_B_SIGNOFF ?= $(SIGNOFF_DIR)/boreray_kve_rev_b
+REV_B_FOCUS := error_flags\[1\]|read_word\[[01]\]|data_shift\[(28|29)\]
+
+.PHONY: changed-paths changed-paths-selftest
+
+changed-paths:
+	@python3 scripts/changed_paths.py --stage-timing $(REV_B_DIR)/reports/$(REV_B_STAGE)_timing.txt \
+	  --before $(SIGNOFF_DIR)/boreray_kve --after $(REV_B_SIGNOFF) --focus '$(REV_B_FOCUS)' \
+	  --out $(REV_B_DIR)/reports/changed_paths.tsv | grep -E '^(PASS|FAIL)'
+
+# The bad case is B's own tables with the hold slack of one changed end made
+# negative at FF in the scan-shift mode, and a run folder with no tables.
+CHANGED_PATHS_BAD := build/changed_paths_bad
+
+changed-paths-selftest:
+	@rm -rf $(CHANGED_PATHS_BAD) && mkdir -p $(CHANGED_PATHS_BAD)/empty
+	@for mode in func scan_shift scan_capture mbist; do for corner in SS FF; do \
+	  mkdir -p $(CHANGED_PATHS_BAD)/bad/timing/$$mode/$$corner; \
+	  cp $(REV_B_SIGNOFF)/timing/$$mode/$$corner/sta.tsv $(CHANGED_PATHS_BAD)/bad/timing/$$mode/$$corner/; \
+	done; done
+	@sed -i 's/^\(slack\tmin\thold\t[^\t]*\t\)[0-9.]*\(\tu_ring.u_regs.error_flags\[1\]\$$_DFF_P_\/D\t\)/\1-0.004\2/' \
+	  $(CHANGED_PATHS_BAD)/bad/timing/scan_shift/FF/sta.tsv
+	@if python3 scripts/changed_paths.py --stage-timing $(REV_B_DIR)/reports/$(REV_B_STAGE)_timing.txt \
+	  --before $(SIGNOFF_DIR)/boreray_kve --after $(CHANGED_PATHS_BAD)/bad > $(CHANGED_PATHS_BAD)/bad.log; then \
+	  echo "FAIL changed-paths-selftest: a changed end with negative hold passed"; exit 1; fi
+	@grep -q '^FAIL changed_paths: scan_shift hold -4.0 ps at u_ring.u_regs.error_flags' $(CHANGED_PATHS_BAD)/bad.log || \
+	  { echo "FAIL changed-paths-selftest: the bad tables failed for another reason, see $(CHANGED_PATHS_BAD)/bad.log"; exit 1; }
+	@if python3 scripts/changed_paths.py --stage-timing $(REV_B_DIR)/reports/$(REV_B_STAGE)_timing.txt \
+	  --before $(SIGNOFF_DIR)/boreray_kve --after $(CHANGED_PATHS_BAD)/empty > $(CHANGED_PATHS_BAD)/empty.log; then \
+	  echo "FAIL changed-paths-selftest: a run without tables passed"; exit 1; fi
+	@grep -q '^FAIL changed_paths: cannot read' $(CHANGED_PATHS_BAD)/empty.log || \
+	  { echo "FAIL changed-paths-selftest: the empty run failed for another reason, see $(CHANGED_PATHS_BAD)/empty.log"; exit 1; }
+	@echo "PASS changed-paths-selftest: a changed end at -4.0 ps hold and a run without tables rejected"

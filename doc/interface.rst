@@ -512,8 +512,8 @@ in reset returns the mirror as it was last refreshed.
    * - ``0x00``
      - ``BLOCK_ID``
      - RO
-     - ``0x4B560001``
-     - block identifier and version
+     - ``0x4B560001`` (A), ``0x4B560002`` (B)
+     - block identifier and revision
    * - ``0x01``
      - ``CONTROL``
      - RW
@@ -524,7 +524,9 @@ in reset returns the mirror as it was last refreshed.
      - RW1C
      - 0
      - bit 0 ``STALE_RESPONSE``, bit 1 ``MALFORMED_ENTRY``; an event in the
-       cycle of a clearing write leaves its bit set
+       cycle of a clearing write leaves its bit set. Revision A sets
+       ``MALFORMED_ENTRY`` on every error completion (status ``0x02``,
+       ``0x03`` or ``0x04``), revision B on framing errors (``0x04``) alone
    * - ``0x03``
      - ``COMMAND_COUNT``
      - RO
@@ -545,6 +547,40 @@ in reset returns the mirror as it was last refreshed.
      - RW
      - 0
      - no function
+
+Revisions
+~~~~~~~~~
+
+Revision A is the layout of release 1.2. Revision B is a metal revision of the
+top on A's base layers, with the same slice, ports and timing. Software tells
+them apart by ``BLOCK_ID`` through the ring, and test equipment by the version
+field of ``IDCODE``. Every other register, port and behaviour is the same in
+both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - revision A
+     - revision B
+   * - ``BLOCK_ID``
+     - ``0x4B560001``
+     - ``0x4B560002``
+   * - ``IDCODE`` version (bits 31:28)
+     - ``0x1``
+     - ``0x2``
+   * - ``IDCODE`` with the default manufacturer code
+     - ``0x14B56001``
+     - ``0x24B56001``
+   * - events that set ``ERROR.MALFORMED_ENTRY``
+     - every error completion (status ``0x02``, ``0x03``, ``0x04``)
+     - framing errors alone (status ``0x04``)
+
+In B an entry with an unknown opcode or an illegal key length still completes
+with its error status, takes no tracker entry and counts in ``COMMAND_COUNT``,
+as in A. Only the flag changes, because a framing error is a fault between the
+host interface and the engine, while the other two are the host's own mistakes
+and already reach the host in their completions.
 
 Test access port
 ----------------
@@ -614,7 +650,8 @@ into ``IDCODE`` and ``MBIST_STATUS`` are dropped.
      - value
    * - 31:28
      - version
-     - parameter ``VERSION`` of ``boreray_kve``, default ``0x1``
+     - parameter ``VERSION`` of ``boreray_kve``, default ``0x1`` in revision A
+       and ``0x2`` in revision B
    * - 27:12
      - part number
      - ``0x4B56``
@@ -625,7 +662,8 @@ into ``IDCODE`` and ``MBIST_STATUS`` are dropped.
      - fixed
      - 1
 
-With the defaults ``IDCODE`` reads ``0x14B56001``. ``0x000`` is no valid
+With the defaults ``IDCODE`` reads ``0x14B56001`` in revision A and
+``0x24B56001`` in revision B. ``0x000`` is no valid
 manufacturer code, so the chip's own code must be given. Each bit of the
 version and the manufacturer code comes from its own pair of tie cells in the
 layout, so a change of metal and vias alone sets any value there without new
