@@ -263,6 +263,51 @@ Port use
 * The list iterator serves one context at a time in bursts and reads the
   context memory only at the start and end of a burst.
 
+Enables
+~~~~~~~
+
+An SRAM's chip enable also opens the clock gate in front of its macro (see
+Clock gating), so every enabled cycle costs a macro access. The workload
+power figures assume that an SRAM is enabled only in the cycles in which an
+operation reads or writes it:
+
+=============  ==============================================================
+memory         enabled in
+=============  ==============================================================
+key way        the stage-8 issue of a lookup, fill or scan (all four ways
+               read the set), and the stage-12 write-back of a new key into
+               that way
+meta           every stage-8 issue, every stage-12 write-back, every cycle of
+               the sweep, and every cycle in which the slice reset is held
+               (the sweep's write of set 0)
+staging        the allocation write at stage 5, and one read for each of an
+               entry's lookup, mapping request and fill
+list contexts  the four intake writes of a new list, the four reads that load
+               a context at the start of a burst, and the write of its
+               position and count at the end of a burst
+=============  ==============================================================
+
+In BIST every cycle of March C- enables all five SRAMs of a slice and the
+list context SRAM, and the staging SRAM in the cycles that address its 64
+words.
+
+At the macro pins this gives the rule that the bench holds in every run:
+
+* A key way is enabled only in a cycle in which the meta SRAM of its slice is
+  enabled at the same address, and it is written only in a cycle in which
+  the meta SRAM is written. This holds in BIST as well, where the five macros
+  of a slice take the same access in every cycle.
+* A staging word is read only after a write since reset, and at most three
+  times after each write.
+* A list context word is read only after a write since reset, and it is read
+  again only after a write of the word or of its context's position and count
+  (word 3).
+
+The meta SRAM's own cycles follow from issue, write-back and the sweep, which
+do not show at its pins, so its enables are not judged. The two top rules
+bound the reads of each word, and an extra read of a word that could still
+be read legally is not seen.
+
 Slice pipeline
 --------------
 
