@@ -312,6 +312,55 @@ vt-hold-selftest:
 	  echo "FAIL vt-hold-selftest: a layout with 33% SLVT and 24% hold buffers passed"; exit 1; fi; \
 	echo "PASS vt-hold-selftest: a layout with 33% SLVT and 24% hold buffers rejected"
 
+# REVISION B
+# Revision B changes metal and vias alone, so its own checks take B's
+# database beside the released slice, into a folder of their own. xcheck
+# reads B's patched RTL copy and a netlist of B's DEF, and the flat checks
+# read the netlist and parasitics of B's own sign-off run, as A's read those
+# of A's run. ir-scaled and vt-hold stay on A, because B has the same cells at
+# the same places. The ECO trial stands in for B with
+# REV_B_DIR=build/boreray_kve_eco REV_B_STAGE=metal_eco.
+REV_B_DIR ?= build/boreray_kve_rev_b
+REV_B_STAGE ?= rev_b
+REV_B_NAME := $(notdir $(REV_B_DIR))
+REV_B_LAYOUT := $(REV_B_DIR)/$(REV_B_STAGE)
+REV_B_SIGNOFF := $(SIGNOFF_DIR)/$(REV_B_NAME)
+REV_B_DESCRIPTION := $(REV_B_DIR)/$(REV_B_NAME).json
+REV_B_CHECK_DIR ?= build/own_checks_rev_b
+REV_B_CHECKS := scan-sim xcheck flat-timing skew clock-slew
+REV_B_CHECK_RTL = $(if $(wildcard $(REV_B_DESCRIPTION)),$(shell python3 -c \
+  'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(REV_B_DESCRIPTION)))
+REV_B_CHECK_SETTINGS = CHECK_DIR=$(REV_B_CHECK_DIR) TOP_LAYOUT=$(REV_B_STAGE) TOP_DEF=$(REV_B_LAYOUT).def \
+  XCHECK_RTL='$(REV_B_CHECK_RTL)' FLAT_TOP_NETLIST=$(REV_B_SIGNOFF)/layout/final.v \
+  FLAT_TOP_PARASITICS=$(REV_B_SIGNOFF)/parasitics
+
+.PHONY: own-checks-rev-b own-checks-rev-b-selftest
+
+# $(call layout_signed_off,REPORT,FILE) fails unless the run of REPORT read
+# FILE as it is now.
+layout_signed_off = python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["inputs"].get(sys.argv[2]) != sys.argv[3])' \
+  $1 $2 $$(sha256sum $2 | cut -d' ' -f1)
+
+# A sign-off run made before B's DEF last changed would time another layout.
+own-checks-rev-b:
+	@$(call require,own-checks-rev-b,$(REV_B_LAYOUT).def $(REV_B_DESCRIPTION) $(REV_B_SIGNOFF)/report.json)
+	@$(call layout_signed_off,$(REV_B_SIGNOFF)/report.json,$(REV_B_LAYOUT).def) || \
+	  { echo "FAIL own-checks-rev-b: the sign-off run in $(REV_B_SIGNOFF) read another $(REV_B_LAYOUT).def"; exit 1; }
+	@failed=""; \
+	for check in $(REV_B_CHECKS); do \
+	  echo "== $$check"; \
+	  $(SELF) $$check $(REV_B_CHECK_SETTINGS) || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL own-checks-rev-b:$$failed"; exit 1; fi; \
+	echo "PASS own-checks-rev-b: $(REV_B_CHECKS) on $(REV_B_LAYOUT)"
+
+# The bad case is a report of a run that read another top DEF.
+own-checks-rev-b-selftest:
+	@$(call require,own-checks-rev-b-selftest,tests/cases/rev_b_other_layout.json tests/cases/top_floorplan_bad.def)
+	@if $(call layout_signed_off,tests/cases/rev_b_other_layout.json,tests/cases/top_floorplan_bad.def); then \
+	  echo "FAIL own-checks-rev-b-selftest: a sign-off run on another layout passed"; exit 1; fi; \
+	echo "PASS own-checks-rev-b-selftest: a sign-off run on another layout rejected"
+
 # WHOLE SIGN-OFF
 # Every level is rebuilt to GDS first, and the top's metal-only ECO after it.
 # The slice runs ahead of the top, whose levels check reads the slice's whole
