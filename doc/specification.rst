@@ -306,7 +306,12 @@ At the macro pins this gives the rule that the bench holds in every run:
 The meta SRAM's own cycles follow from issue, write-back and the sweep, which
 do not show at its pins, so its enables are not judged. The two top rules
 bound the reads of each word, and an extra read of a word that could still
-be read legally is not seen.
+be read legally is not seen. The SRAM models check the rule through their
+package ``kve_sram_fault_pkg``. The bench arms the check once ``rst_n`` has
+been low for eight cycles with ``test_mode`` and ``scan_en`` low, and disarms
+it at every reset it applies and in test mode, so that start states and scan
+contents are never judged. A broken rule is a bench error that names the
+macro, the time and the access.
 
 Slice pipeline
 --------------

@@ -110,6 +110,54 @@ module fakeram7_128x64 (
     end
   end
 
+  // ENABLE CHECK
+  // The list context SRAM holds four words a context, the last one being the
+  // walk position and count. A burst load reads each word once, and a
+  // context is loaded again only after intake or the burst's save has
+  // written its last word. So a word is read again only after a write of the
+  // word or of its context's last word. BIST writes every word between reads.
+  localparam int CONTEXT_WORDS = 4;
+
+  string instance_path;
+  bit written [DEPTH];        // since reset
+  bit readable [DEPTH];       // written since the last read
+  realtime read_time [DEPTH];
+
+  initial instance_path = $sformatf("%m");
+
+  always @(kve_sram_fault_pkg::armed_changed) begin
+    for (int a = 0; a < DEPTH; a++) begin
+      written[a] = 0;
+      readable[a] = 0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (ce_in === 1'b1 && kve_sram_fault_pkg::armed) begin
+      kve_sram_fault_pkg::judged++;
+      if (we_in) begin
+        written[addr_in] = 1;
+        readable[addr_in] = 1;
+        if (addr_in % CONTEXT_WORDS == CONTEXT_WORDS - 1) begin
+          for (int a = int'(addr_in) - CONTEXT_WORDS + 1; a < int'(addr_in); a++) begin
+            readable[a] = 1;
+          end
+        end
+      end else if (!written[addr_in]) begin
+        kve_sram_fault_pkg::report($sformatf("%s read word %0d of context %0d at %0.3f ns, not written since reset",
+                                             instance_path, addr_in % CONTEXT_WORDS, addr_in / CONTEXT_WORDS, $realtime));
+      end else if (!readable[addr_in]) begin
+        kve_sram_fault_pkg::report($sformatf("%s read word %0d of context %0d at %0.3f ns and at %0.3f ns with no write of it or of the context's last word between",
+                                             instance_path, addr_in % CONTEXT_WORDS, addr_in / CONTEXT_WORDS,
+                                             read_time[addr_in], $realtime));
+      end
+      if (!we_in) begin
+        readable[addr_in] = 0;
+        read_time[addr_in] = $realtime;
+      end
+    end
+  end
+
   // POWER-UP CONTENT
   // +kve_sram_init=zero, one or x, else random words.
   initial begin

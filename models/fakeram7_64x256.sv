@@ -110,6 +110,42 @@ module fakeram7_64x256 (
     end
   end
 
+  // ENABLE CHECK
+  // The staging SRAM reads a word only after its write at allocation, and at
+  // most three times: for the lookup, the mapping request and the fill. BIST
+  // writes every word before its first read and between any two reads.
+  localparam int READS_PER_WRITE = 3;
+
+  string instance_path;
+  int reads [DEPTH];          // since the last write, -1 before the first
+  realtime written [DEPTH];
+
+  initial instance_path = $sformatf("%m");
+
+  always @(kve_sram_fault_pkg::armed_changed) begin
+    for (int a = 0; a < DEPTH; a++) begin
+      reads[a] = -1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (ce_in === 1'b1 && kve_sram_fault_pkg::armed) begin
+      kve_sram_fault_pkg::judged++;
+      if (we_in) begin
+        reads[addr_in] = 0;
+        written[addr_in] = $realtime;
+      end else if (reads[addr_in] < 0) begin
+        kve_sram_fault_pkg::report($sformatf("%s read word %0d at %0.3f ns, not written since reset",
+                                             instance_path, addr_in, $realtime));
+      end else if (reads[addr_in] >= READS_PER_WRITE) begin
+        kve_sram_fault_pkg::report($sformatf("%s read word %0d at %0.3f ns, read %0d times since its write at %0.3f ns",
+                                             instance_path, addr_in, $realtime, reads[addr_in], written[addr_in]));
+      end else begin
+        reads[addr_in]++;
+      end
+    end
+  end
+
   // POWER-UP CONTENT
   // +kve_sram_init=zero, one or x, else random words.
   initial begin

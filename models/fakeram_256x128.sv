@@ -110,6 +110,60 @@ module fakeram_256x128 (
     end
   end
 
+  // ENABLE CHECK
+  // A key way is accessed only with the meta SRAM of its slice, at the same
+  // set, and written only when the meta word is written too. Each model finds
+  // its slice and kind from the levels above it (u_sram_way_N or u_sram_meta),
+  // which a flattened netlist keeps inside its escaped names.
+  string instance_path;
+  int slice = -1;
+  bit is_way = 1'b0;
+  bit way_pending = 1'b0;
+  realtime way_time;
+  int way_address;
+  bit way_write;
+
+  initial instance_path = $sformatf("%m");
+
+  function automatic void take_slice(string text);
+    string name;
+    int at;
+    name = {".", normalise(text), "."};
+    at = find(name, ".sram.meta.", 0);
+    is_way = (at < 0);
+    if (is_way) begin
+      at = find(name, ".sram.way.", 0);
+    end
+    slice = (at < 0) ? -1 : kve_sram_fault_pkg::slice_index(name.substr(0, at - 1));
+  endfunction
+
+  always @(kve_sram_fault_pkg::armed_changed) begin
+    if (kve_sram_fault_pkg::armed && slice < 0) begin
+      kve_sram_fault_pkg::report($sformatf("%s: the path names neither a key way nor a meta SRAM", instance_path));
+    end
+  end
+
+  always @(posedge clk) begin
+    if (ce_in === 1'b1 && slice >= 0) begin
+      if (!is_way) begin
+        kve_sram_fault_pkg::meta_access(slice, $realtime, int'(addr_in), we_in);
+      end else if (kve_sram_fault_pkg::armed) begin
+        way_pending = 1'b1;
+        way_time = $realtime;
+        way_address = int'(addr_in);
+        way_write = we_in;
+      end
+    end
+  end
+
+  // Judged at the falling edge, once every model has taken the rising one
+  always @(negedge clk) begin
+    if (way_pending && kve_sram_fault_pkg::armed) begin
+      kve_sram_fault_pkg::way_access(instance_path, slice, way_time, way_address, way_write);
+    end
+    way_pending = 1'b0;
+  end
+
   // POWER-UP CONTENT
   // +kve_sram_init=zero, one or x, else random words.
   initial begin
@@ -117,6 +171,7 @@ module fakeram_256x128 (
     string macro;
     int value;
     path = $sformatf("%m");
+    take_slice(path);
     stuck_enable = 0;
     stuck_bit = 0;
     stuck_value = 1;

@@ -89,6 +89,8 @@ module kve_tb;
   bit debug_stalls;
   bit trace_ring;
   logic [15:0] prev_scan_out;
+  int sram_reset_cycles;
+  bit sram_armed_once;
 
   // CLOCKS
   task automatic clock_core();
@@ -152,6 +154,40 @@ module kve_tb;
     env.core_ready = 0;
   endfunction
 
+  // SRAM ENABLE CHECK
+  // The models judge accesses once rst_n has been low for eight cycles with
+  // the test pins low, by when the synchronizer and the slice reset flops
+  // have passed the reset on. Test mode leaves random scan contents in the
+  // registers, so it disarms the check until the next reset has acted.
+  localparam int SRAM_ARM_CYCLES = 8;
+
+  function automatic void sram_reports();
+    while (kve_sram_fault_pkg::reports.size() > 0) begin
+      kve_log::error({"SRAM enable rule: ", kve_sram_fault_pkg::reports.pop_front()});
+    end
+  endfunction
+
+  function automatic void sram_check();
+    if (test_mode !== 1'b0 || scan_en !== 1'b0) begin
+      sram_reset_cycles = 0;
+      if (kve_sram_fault_pkg::armed) begin
+        kve_sram_fault_pkg::arm(0);
+      end
+    end else if (rst_n !== 1'b1) begin
+      if (sram_reset_cycles == 0 && kve_sram_fault_pkg::armed) begin
+        kve_sram_fault_pkg::arm(0);
+      end
+      sram_reset_cycles++;
+      if (sram_reset_cycles == SRAM_ARM_CYCLES) begin
+        kve_sram_fault_pkg::arm(1);
+        sram_armed_once = 1;
+      end
+    end else begin
+      sram_reset_cycles = 0;
+    end
+    sram_reports();
+  endfunction
+
   task automatic core_loop();
     logic pre_cmd_ready;
     logic pre_cpl_valid;
@@ -188,6 +224,7 @@ module kve_tb;
         env.core_ready = 0;
         env.ready_overdue = 0;
       end
+      sram_check();
 
       // drive
       pre_cmd_ready = cmd_ready;
@@ -441,6 +478,12 @@ module kve_tb;
 
   // RUN CONTROL
   task automatic finish_run();
+    sram_reports();
+    if (!sram_armed_once || kve_sram_fault_pkg::judged == 0) begin
+      kve_log::error($sformatf("the SRAM enable check judged %0d accesses", kve_sram_fault_pkg::judged));
+    end
+    kve_log::note($sformatf("SRAM enable check: %0d accesses judged, rule broken %0d times", kve_sram_fault_pkg::judged,
+                            kve_sram_fault_pkg::violations));
     $display("SUMMARY %s: %s, reset to ready %0d cycles, errors %0d", env.test, env.sb.summary(), env.reset_to_ready_worst, kve_log::errors);
     if (kve_log::errors == 0) begin
       $display("BENCH PASS");
@@ -501,6 +544,9 @@ module kve_tb;
     void'($value$plusargs("limit_us=%f", limit_us));
     env = new(name, period);
     rst_low_iterations = 0;
+    sram_reset_cycles = 0;
+    sram_armed_once = 0;
+    kve_sram_fault_pkg::arm(0);
     prev_cpl_pending = 0;
     prev_req_pending = 0;
     prev_cmd_ready = 0;

@@ -386,8 +386,10 @@ module kve_slice_tb;
     int cycles;
     rst_n <= 1'b0;
     watching = 0;
+    kve_sram_fault_pkg::arm(0);
     repeat (5) @(posedge clk);
     watching = 1;
+    kve_sram_fault_pkg::arm(1);
     rst_n <= 1'b1;
     cycles = 0;
     while (!slice_ready && cycles < 400) begin
@@ -635,6 +637,27 @@ module kve_slice_tb;
     probe_tag = -1;
   endtask
 
+  // SRAM ENABLE CHECK
+  // The models judge accesses from the fifth reset edge on, and their
+  // reports count as errors here. Only the first twenty are printed.
+  int sram_reports = 0;
+
+  function automatic void take_sram_reports();
+    while (kve_sram_fault_pkg::reports.size() > 0) begin
+      sram_reports++;
+      errors++;
+      if (sram_reports <= 20) begin
+        $display("ERROR: SRAM enable rule: %s", kve_sram_fault_pkg::reports.pop_front());
+      end else begin
+        void'(kve_sram_fault_pkg::reports.pop_front());
+      end
+    end
+  endfunction
+
+  always @(negedge clk) begin
+    take_sram_reports();
+  end
+
   // SEQUENCE
   initial begin
     int expect_fail;
@@ -668,6 +691,9 @@ module kve_slice_tb;
       send(LOOKUP, 4, make_key(6, 6), 6, 0);
       drain();
     end
+    take_sram_reports();
+    $display("SRAM accesses judged: %0d, enable rule broken %0d times", kve_sram_fault_pkg::judged, sram_reports);
+    check(kve_sram_fault_pkg::judged > 0, "the SRAM enable check judged no access");
     $display("beats checked: %0d, errors: %0d", beats_seen, errors);
     if (errors == 0) begin
       $display("BENCH PASS");
