@@ -311,7 +311,10 @@ package ``kve_sram_fault_pkg``. The bench arms the check once ``rst_n`` has
 been low for eight cycles with ``test_mode`` and ``scan_en`` low, and disarms
 it at every reset it applies and in test mode, so that start states and scan
 contents are never judged. A broken rule is a bench error that names the
-macro, the time and the access.
+macro, the time and the access. The target ``sram-enable-selftest`` of the
+bench makefile holds a key way, the staging SRAM and the list context SRAM
+enabled in three copies of the RTL, and passes only if the ``workload`` run
+fails on each and names that SRAM.
 
 Slice pipeline
 --------------

@@ -2,6 +2,7 @@
 # make -f tb/bench.mk runs       runs every entry of designs/bench_runs.txt
 # make -f tb/bench.mk run ARGS="+test=ring"
 # make -f tb/bench.mk bist-bits-selftest
+# make -f tb/bench.mk sram-enable-selftest
 
 BENCH_DIR ?= build/bench
 PERIOD_NS ?= 1.111
@@ -22,7 +23,7 @@ VERILATOR_FLAGS = --binary --timing --timescale 1ns/1ps --top-module kve_tb \
                   -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
                   -DFUNCTIONAL -DUNIT_DELAY= -j $(THREADS) -O1 --Mdir $(BENCH_DIR)/obj
 
-.PHONY: bench runs run bist-bits-selftest
+.PHONY: bench runs run bist-bits-selftest sram-enable-selftest
 
 bench: $(BENCH_BIN)
 
@@ -70,3 +71,30 @@ bist-bits-selftest:
 	grep -m 1 'BENCH ERROR.*MBIST_STATUS bit 24 u_staging failed is 0' $$log || \
 	  { echo "FAIL bist-bits-selftest: bist_stuck failed for another reason, see $$log"; exit 1; }; \
 	echo "PASS bist-bits-selftest: bist_stuck rejected the RTL with the staging SRAM's fail bit tied low"
+
+# SRAM ENABLE SELFTEST
+# Each case holds one SRAM enabled in a copy of the RTL (case:file:instance),
+# and the workload run must fail there on the enable rule and name that SRAM.
+SRAM_SELFTEST_DIR = $(BENCH_DIR)/sram-enable-selftest
+SRAM_SELFTEST_CASES = way:kve_slice_pipe:u_sram_way_1 staging:kve_hazard:u_staging contexts:kve_list:u_list_contexts
+WORKLOAD_ARGS = $(shell grep '^+test=workload' designs/bench_runs.txt)
+
+sram-enable-selftest:
+	@test -n "$(WORKLOAD_ARGS)" || { echo "FAIL sram-enable-selftest: no workload run in designs/bench_runs.txt"; exit 1; }
+	@for entry in $(SRAM_SELFTEST_CASES); do \
+	  name=$${entry%%:*}; rest=$${entry#*:}; file=$${rest%%:*}; instance=$${rest#*:}; \
+	  dir=$(SRAM_SELFTEST_DIR)/$$name; \
+	  rm -rf $$dir && mkdir -p $$dir/rtl && cp rtl/*.sv $$dir/rtl/ || exit 1; \
+	  sed -i -f tests/cases/sram_enable_$${name}_bad.sed $$dir/rtl/$$file.sv || exit 1; \
+	  if cmp -s rtl/$$file.sv $$dir/rtl/$$file.sv; then \
+	    echo "FAIL sram-enable-selftest: tests/cases/sram_enable_$${name}_bad.sed changed nothing"; exit 1; fi; \
+	  $(MAKE) -s --no-print-directory -f tb/bench.mk bench BENCH_DIR=$$dir RTL_DIR=$$dir/rtl || exit 1; \
+	  log=$$dir/workload.log; \
+	  $$dir/obj/Vkve_tb +verilator+seed+1 $(WORKLOAD_ARGS) +period_ns=$(PERIOD_NS) > $$log 2>&1; code=$$?; \
+	  last=$$(grep -v -e '^- ' -e '^FIGURE ' $$log | grep -v '^\s*$$' | tail -1); \
+	  if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	    echo "FAIL sram-enable-selftest: workload passed with $$instance held enabled"; exit 1; fi; \
+	  grep -m 1 "BENCH ERROR.*SRAM enable rule: [^ ]*$$instance" $$log || \
+	    { echo "FAIL sram-enable-selftest: workload failed for another reason with $$instance held enabled, see $$log"; exit 1; }; \
+	done; \
+	echo "PASS sram-enable-selftest: the workload run rejected each copy of the RTL with an SRAM held enabled"
