@@ -1,0 +1,4 @@
+/^figure = "cells_moved"$/{
+n
+s/^max = 0$/max = 4/
+}
