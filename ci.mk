@@ -1,7 +1,7 @@
 CI_DIR := build/ci
 CI_CHECKS := lock,design,bench,coverage,mutants
 CI_STEPS := bench-slice bench-top selftests gpl-slice equiv-slice early-slice early-top floorplan-slice floorplan-bad-case \
-  floorplan-top floorplan-top-bad-case
+  floorplan-top floorplan-top-bad-case rev-b-config bench-rev-b
 
 FLOORPLAN_ENV = PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS='$(SLICE_MACRO_LEFS)' \
   FLOORPLAN_SCRIPT=flow/slice/floorplan.tcl $(filter TOP_LAYER=%,$(SLICE_FLOW))
@@ -77,3 +77,19 @@ ci-floorplan-top:
 ci-floorplan-top-bad-case:
 	$(call ci_step,floorplan-top-bad-case,$(MAKE) $(SLICE_DIR)/kve_slice.lef && \
 	  env $(TOP_FLOORPLAN_ENV) tests/top_floorplan_bad_case.sh)
+
+# REVISION B
+# B's configuration must be the generator's output from the top's. B's bench
+# runs on the patched copy, and its run goes to its own folder, since a whole
+# sign-off of B keeps its reports in sign-off's folder. The mask comparison
+# needs both layouts and stays out of CI.
+ci-rev-b-config:
+	$(call ci_step,rev-b-config,$(MAKE) rev-b-config-check rev-b-config-selftest)
+
+# The checks stand in a variable, since a comma would split the step's
+# arguments.
+REV_B_CI_CHECKS := lock,design,bench
+
+ci-bench-rev-b:
+	$(call ci_step,bench-rev-b,$(MAKE) rev-b-copy && \
+	  signoff run signoff/boreray_kve_rev_b.toml --only $(REV_B_CI_CHECKS) --out $(CI_DIR)/signoff/boreray_kve_rev_b)
