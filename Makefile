@@ -159,6 +159,7 @@ include model/model.mk
 include signoff.mk
 include handoff.mk
 include eco.mk
+include masks.mk
 
 # PICTURES
 # Drawn from the DEF, because the viewer cannot read the router's database.

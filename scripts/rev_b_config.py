@@ -5,12 +5,18 @@ import sys
 import tomllib
 
 SCRIPT = "scripts/rev_b_config.py"
-DESIGN = "build/boreray_kve_rev_b/boreray_kve_rev_b.json"
+FOLDER = "build/boreray_kve_rev_b"
+DESIGN = "$rev_b/boreray_kve_rev_b.json"
 FILES = {
-    "synth": "build/boreray_kve_rev_b/synth.v",
-    "def": "build/boreray_kve_rev_b/rev_b.def",
-    "gds": "build/boreray_kve_rev_b/rev_b.gds",
+    "synth": "$rev_b/synth.v",
+    "def": "$rev_b/rev_b.def",
+    "gds": "$rev_b/rev_b.gds",
 }
+FOLDER_VAR = f"""\
+# Revision B's folder. A build with another manufacturer code names its own,
+# such as -D rev_b=build/boreray_kve_rev_b_2aa.
+rev_b = "{FOLDER}"
+"""
 OUTLINE_GOALS = ["die_width_um", "die_height_um"]
 FROZEN = """\
 # FROZEN BASE LAYERS
@@ -118,7 +124,7 @@ def generate(source):
             # The comment above the table is on the layout var, which B lacks.
             lines = body(chunk)
             layout = key_line(lines, "layout")
-            output += [line + "\n"] + lines[:layout] + lines[layout + 1:]
+            output += [line + "\n", FOLDER_VAR] + lines[:layout] + lines[layout + 1:]
         elif line == "[files]":
             output += [line + "\n"] + [f'{key} = "{path}"\n' for key, path in FILES.items()]
             output += ["\n", FROZEN, "\n"]
@@ -133,7 +139,8 @@ def generate(source):
 
     # The result must read back as B's own configuration.
     generated = tomllib.loads(result)
-    if generated["design"] != DESIGN or generated["files"] != FILES or "layout" in generated.get("vars", {}):
+    if generated["design"] != DESIGN or generated["files"] != FILES or "layout" in generated.get("vars", {}) \
+            or generated.get("vars", {}).get("rev_b") != FOLDER:
         raise ConfigError("the generated file does not name revision B's design, files and vars")
     if "$layout" in result:
         raise ConfigError(f"{source} uses $layout outside [files]")
