@@ -1077,6 +1077,46 @@ Cells and clocks
 * Hold buffers take under 10% of the cell area.
 * Core skew stays within 100 ps across the hierarchy in every mode.
 
+Metal revision B
+~~~~~~~~~~~~~~~~
+
+Revision B changes the top in metal and vias alone, over the base layers of
+revision A (release 1.2). The slice is not changed. B has two functional
+changes and a new version, and *boreray-kve interface*, section Revisions,
+gives what software sees.
+
+* ``ERROR.MALFORMED_ENTRY`` is set by framing errors alone (status ``0x04``).
+  The parser still ends every entry at ``cmd_last`` and still sends one error
+  completion for each malformed entry, which counts in ``COMMAND_COUNT`` and
+  takes no tracker entry.
+* ``BLOCK_ID`` reads ``0x4B560002``. It is a constant of the ring node's read
+  multiplexer and has no state, so B changes the gates of two bits there.
+* ``IDCODE`` carries version ``0x2`` through the identification tie pairs,
+  with the manufacturer code of B's build.
+
+The change list is written against A's final netlist, and every gate it needs
+is a spare of the top. The flag's event in A is the inverse of the decode of
+all three malformed cases (``stage1_valid`` and any of framing, opcode and
+length), and an inverter in front of the flag's gate turns it back. B puts
+the OR2 of ``spare_48``, which stands beside the parser's stage 1 registers,
+on the QN outputs of ``stage1_valid`` and ``stage1_framing`` and moves that
+inverter's input onto it. In the read multiplexer one net is low when
+``BLOCK_ID`` is addressed with a valid mirror and enters the gates of the nine
+bits that read 1. B ties that input of bit 0 high with the tie of
+``spare_40`` and takes the net into bit 1 through the AND2 of ``spare_40``,
+ahead of the reset term of bit 1's gate, so that a ring reset still clears
+the bit. The identification bits follow the tie pairs of A as in section TAP.
+No cell is added, removed, resized or moved. Hold on the changed paths is
+met by the cells' own delays, so no spare buffer is needed.
+
+The stage refuses to start unless A's and the slice's final DEF and GDS
+carry the SHA-256 sums of release 1.2, so that B always fits A's base masks
+(review row 48). The patches in ``eco/rev_b/`` change a copy of the RTL and
+of the testbench, which is synthesized with the top's settings as the
+reference for equivalence. A chip sets its manufacturer code in B by the make
+variable ``REV_B_MANUFACTURER``, which the change list, the RTL copy and the
+testbench copy all follow.
+
 Verification
 ------------
 
@@ -1144,7 +1184,7 @@ skew across the hierarchy, the slew at every clock pin, IR drop in the scan
 and BIST modes, the SLVT share, the hold buffer area and the floorplan
 targets.
 
-The RTL is frozen at commit ff74441. Its last change, for release 1.2, made
+The RTL of revision A is frozen at commit ff74441, and revision B is made as patches to a copy of it, so A's RTL stays as it is. A's last change, for release 1.2, made
 each bit of the manufacturer code and version in ``IDCODE`` a tie pair that a
 metal revision can rewire (review rows 36 and 38), and the one before it,
 for release 1.1, put a clock gate in front of every SRAM, for the workload
