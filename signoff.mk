@@ -319,13 +319,15 @@ vt-hold-selftest:
 # read the netlist and parasitics of B's own sign-off run, as A's read those
 # of A's run. ir-scaled and vt-hold stay on A, because B has the same cells at
 # the same places. The ECO trial stands in for B with
-# REV_B_DIR=build/boreray_kve_eco REV_B_STAGE=metal_eco.
+# REV_B_DIR=build/boreray_kve_eco REV_B_STAGE=metal_eco. A build of B in
+# another folder names its sign-off run and design description with
+# REV_B_SIGNOFF and REV_B_DESCRIPTION.
 REV_B_DIR ?= build/boreray_kve_rev_b
 REV_B_STAGE ?= rev_b
 REV_B_NAME := $(notdir $(REV_B_DIR))
 REV_B_LAYOUT := $(REV_B_DIR)/$(REV_B_STAGE)
-REV_B_SIGNOFF := $(SIGNOFF_DIR)/$(REV_B_NAME)
-REV_B_DESCRIPTION := $(REV_B_DIR)/$(REV_B_NAME).json
+REV_B_SIGNOFF ?= $(SIGNOFF_DIR)/$(REV_B_NAME)
+REV_B_DESCRIPTION ?= $(REV_B_DIR)/$(REV_B_NAME).json
 REV_B_CHECK_DIR ?= build/own_checks_rev_b
 REV_B_CHECKS := scan-sim xcheck flat-timing skew clock-slew
 REV_B_CHECK_RTL = $(if $(wildcard $(REV_B_DESCRIPTION)),$(shell python3 -c \
