@@ -53,49 +53,51 @@ TOP_SDC_LEFS := $(filter-out %/kve_slice.lef,$(TOP_MACRO_LEFS)) $(SLICE_HANDOFF)
 sdc_corner = $(subst .,,$(suffix $1))
 sdc_tool = openroad -no_splash -no_init -threads 1 -exit scripts/handoff_sdc.tcl
 
-# $(call sdc_session,LEVEL,MODE.CORNER,MACRO_LEFS,MACRO_LIBS)
+# LEVEL is the design, FOLDER the hand-off folder of its netlist and
+# parasitics and RUN the name of its sign-off run.
+# $(call sdc_session,LEVEL,MODE.CORNER,MACRO_LEFS,MACRO_LIBS,FOLDER)
 sdc_session = env PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=$1 MODE=$(basename $2) CORNER=$(call sdc_corner,$2) \
-  NETLIST=$(HANDOFF_DIR)/$1/final.v SPEF=$(HANDOFF_DIR)/$1/final_$(call sdc_corner,$2).spef \
+  NETLIST=$5/final.v SPEF=$5/final_$(call sdc_corner,$2).spef \
   MACRO_LEFS='$3' MACRO_LIBS='$4'
 
-# $(call sdc_read_back,LEVEL,MODE.CORNER,MACRO_LEFS,MACRO_LIBS,SDC,WORK)
-sdc_read_back = label="handoff_sdc $1 $(basename $2) $(call sdc_corner,$2)"; \
-  signoff=$(SIGNOFF_DIR)/$1/timing/$(basename $2)/$(SIGNOFF_CORNER_$(call sdc_corner,$2))/effective.sdc; \
+# $(call sdc_read_back,LEVEL,MODE.CORNER,MACRO_LEFS,MACRO_LIBS,SDC,WORK,FOLDER,RUN)
+sdc_read_back = label="handoff_sdc $8 $(basename $2) $(call sdc_corner,$2)"; \
+  signoff=$(SIGNOFF_DIR)/$8/timing/$(basename $2)/$(SIGNOFF_CORNER_$(call sdc_corner,$2))/effective.sdc; \
   test -f $$signoff || { echo "FAIL $$label: sign-off left no constraints of its reading in $$signoff"; exit 1; }; \
-  $(call sdc_session,$1,$2,$3,$4) SDC=$5 READ_BACK=$6.read.sdc $(sdc_tool) > $6.read.log 2>&1 \
+  $(call sdc_session,$1,$2,$3,$4,$7) SDC=$5 READ_BACK=$6.read.sdc $(sdc_tool) > $6.read.log 2>&1 \
     || { grep '^FAIL' $6.read.log || echo "FAIL $$label: the timer stopped, see $6.read.log"; exit 1; }; \
   sort -o $6.read.sorted $6.read.sdc && sort -o $6.signoff.sorted $$signoff && cmp -s $6.read.sorted $6.signoff.sorted \
     || { echo "FAIL $$label: $5 read alone differs from sign-off's reading in \
 $$(diff $6.read.sorted $6.signoff.sorted | grep -c '^[<>]') lines, see diff $6.read.sorted $6.signoff.sorted"; exit 1; }; \
   echo "PASS $$label: $5 read alone holds what sign-off's reading held"
 
-# $(call handoff_sdc,LEVEL,MODE.CORNER,MACRO_LEFS,MACRO_LIBS)
+# $(call handoff_sdc,LEVEL,MODE.CORNER,MACRO_LEFS,MACRO_LIBS,FOLDER,RUN,WORK)
 define handoff_sdc
-	@mkdir -p $(@D) $(HANDOFF_SDC_WORK)
-	@$(call sdc_session,$1,$2,$3,$4) SDC=constraints/$1.$(basename $2).sdc OUTPUT=$@ EFFECTIVE=$(HANDOFF_SDC_WORK)/$1.$2.held.sdc \
-	  SIGNOFF_TABLE=$(SIGNOFF_DIR)/$1/timing/$(basename $2)/$(SIGNOFF_CORNER_$(call sdc_corner,$2))/sta.tsv \
-	  $(sdc_tool) > $(HANDOFF_SDC_WORK)/$1.$2.log 2>&1 \
-	  || { grep '^FAIL' $(HANDOFF_SDC_WORK)/$1.$2.log \
-	  || echo "FAIL handoff_sdc $1 $(basename $2) $(call sdc_corner,$2): the timer stopped, see $(HANDOFF_SDC_WORK)/$1.$2.log"; exit 1; }
-	@grep '^PASS' $(HANDOFF_SDC_WORK)/$1.$2.log
-	@$(call sdc_read_back,$1,$2,$3,$4,$@,$(HANDOFF_SDC_WORK)/$1.$2)
+	@mkdir -p $(@D) $7
+	@$(call sdc_session,$1,$2,$3,$4,$5) SDC=constraints/$1.$(basename $2).sdc OUTPUT=$@ EFFECTIVE=$7/$1.$2.held.sdc \
+	  SIGNOFF_TABLE=$(SIGNOFF_DIR)/$6/timing/$(basename $2)/$(SIGNOFF_CORNER_$(call sdc_corner,$2))/sta.tsv \
+	  $(sdc_tool) > $7/$1.$2.log 2>&1 \
+	  || { grep '^FAIL' $7/$1.$2.log \
+	  || echo "FAIL handoff_sdc $6 $(basename $2) $(call sdc_corner,$2): the timer stopped, see $7/$1.$2.log"; exit 1; }
+	@grep '^PASS' $7/$1.$2.log
+	@$(call sdc_read_back,$1,$2,$3,$4,$@,$7/$1.$2,$5,$6)
 endef
 
 $(SLICE_HANDOFF_SDC): $(SLICE_HANDOFF)/kve_slice.%.sdc: $(SLICE_HANDOFF)/final.v \
   $(foreach corner,$(VIEW_CORNERS),$(SLICE_HANDOFF)/final_$(corner).spef) $(wildcard constraints/kve_slice.*.sdc) scripts/handoff_sdc.tcl
-	$(call handoff_sdc,kve_slice,$*,$(SLICE_SDC_LEFS),$(SRAM_LIBS))
+	$(call handoff_sdc,kve_slice,$*,$(SLICE_SDC_LEFS),$(SRAM_LIBS),$(SLICE_HANDOFF),kve_slice,$(HANDOFF_SDC_WORK))
 
 $(TOP_HANDOFF_SDC): $(TOP_HANDOFF)/boreray_kve.%.sdc: $(TOP_HANDOFF)/final.v \
   $(foreach corner,$(VIEW_CORNERS),$(TOP_HANDOFF)/final_$(corner).spef $(SLICE_HANDOFF)/kve_slice_$(corner).lib) \
   $(SLICE_HANDOFF)/kve_slice.lef $(wildcard constraints/boreray_kve.*.sdc) scripts/handoff_sdc.tcl
-	$(call handoff_sdc,boreray_kve,$*,$(TOP_SDC_LEFS),$(SRAM_LIBS) $(SLICE_HANDOFF)/kve_slice_$(call sdc_corner,$*).lib)
+	$(call handoff_sdc,boreray_kve,$*,$(TOP_SDC_LEFS),$(SRAM_LIBS) $(SLICE_HANDOFF)/kve_slice_$(call sdc_corner,$*).lib,$(TOP_HANDOFF),boreray_kve,$(HANDOFF_SDC_WORK))
 
 # The bad case is the slice's func constraints with every budget counted
 # from the clock's edge, as a file written without sign-off's
 # at_mean_arrival would count them.
 handoff-sdc-selftest:
 	@mkdir -p $(HANDOFF_SDC_WORK)/selftest
-	@if ( $(call sdc_read_back,kve_slice,func.slow,$(SLICE_SDC_LEFS),$(SRAM_LIBS),tests/cases/handoff_edge_budgets.sdc,$(HANDOFF_SDC_WORK)/selftest/func_slow) ) \
+	@if ( $(call sdc_read_back,kve_slice,func.slow,$(SLICE_SDC_LEFS),$(SRAM_LIBS),tests/cases/handoff_edge_budgets.sdc,$(HANDOFF_SDC_WORK)/selftest/func_slow,$(SLICE_HANDOFF),kve_slice) ) \
 	  > $(HANDOFF_SDC_WORK)/selftest/func_slow.txt; then \
 	  echo "FAIL handoff-sdc-selftest: budgets counted from the clock's edge passed"; exit 1; fi; \
 	grep -q '^FAIL handoff_sdc kve_slice func slow: tests/cases/handoff_edge_budgets.sdc read alone differs from sign-off.s reading in [1-9]' \
@@ -134,20 +136,33 @@ view_mode = $(patsubst %_$(call view_corner,$1),%,$1)
 $(HANDOFF_DIR)/stamps/top_views.sum: $(TOP_DIR)/final.odb $(SLICE_HANDOFF_VIEWS) $(TOP_VIEW_SPEF) FORCE | $(HANDOFF_DIR)/stamps
 	$(call stamp,$< $(SLICE_HANDOFF_VIEWS) $(TOP_VIEW_SPEF) $(TOP_VIEWS_SDC) $(TOP_DERATES) flow/common.tcl flow/timing_model.tcl flow/abstract.tcl scripts/view_merge.py,$(TOP_VIEW_FLOW))
 
-$(TOP_MODE_VIEWS): $(TOP_HANDOFF)/boreray_kve_%.lib: $(HANDOFF_DIR)/stamps/top_views.sum | $(HANDOFF_DIR)/logs
+# $(call top_mode_view,FOLDER,DATABASE,MODELS,LOGS,SOURCE) for the mode and
+# corner in the stem
+define top_mode_view
 	@mkdir -p $(@D)
 	$(call place_and_route,$(TOP_VIEW_FLOW) SDC=constraints/views/boreray_kve.$(call view_mode,$*).sdc CORNERS=$(call view_corner,$*) \
-	  SPEF=$(TOP_HANDOFF)/final_$(call view_corner,$*).spef MODEL=$(HANDOFF_DIR)/models/boreray_kve_$*,$(TOP_DIR)/final.odb,flow/timing_model.tcl,$(HANDOFF_DIR)/logs/boreray_kve_$*.log)
-	$(call view_merge,$@,$(HANDOFF_DIR)/models/boreray_kve_$*,the routed boreray_kve at $(call view_corner,$*) on its sign-off parasitics with constraints/views/boreray_kve.$(call view_mode,$*).sdc and $(TOP_DERATES))
+	  SPEF=$1/final_$(call view_corner,$*).spef MODEL=$3/boreray_kve_$*,$2,flow/timing_model.tcl,$4/boreray_kve_$*.log)
+	$(call view_merge,$@,$3/boreray_kve_$*,$5 at $(call view_corner,$*) on its sign-off parasitics with constraints/views/boreray_kve.$(call view_mode,$*).sdc and $(TOP_DERATES))
+endef
+
+# $(call top_abstract,DATABASE,LOG)
+define top_abstract
+	@mkdir -p $(@D)
+	$(call place_and_route,$(TOP_VIEW_FLOW) SDC=constraints/views/boreray_kve.func.sdc CORNERS=slow VIEW=$@,$1,flow/abstract.tcl,$2)
+endef
+
+$(TOP_MODE_VIEWS): $(TOP_HANDOFF)/boreray_kve_%.lib: $(HANDOFF_DIR)/stamps/top_views.sum | $(HANDOFF_DIR)/logs
+	$(call top_mode_view,$(TOP_HANDOFF),$(TOP_DIR)/final.odb,$(HANDOFF_DIR)/models,$(HANDOFF_DIR)/logs,the routed boreray_kve)
 
 # The system modes' views must carry no scan arc, and no view a minimum
 # period above its clock's. The slice's views serve every mode of the top.
 SYSTEM_MODES := func mbist
 SCAN_PINS := 'scan_*' test_mode
 
-handoff-modes: $(TOP_MODE_VIEWS) $(SLICE_HANDOFF_VIEWS)
+# $(call view_modes,TOP_VIEWS)
+define view_modes
 	@status=0; \
-	for view in $(TOP_MODE_VIEWS); do \
+	for view in $1; do \
 	  name=$$(basename $$view .lib); corner=$${name##*_}; mode=$${name#boreray_kve_}; mode=$${mode%_$$corner}; \
 	  case " $(SYSTEM_MODES) " in *" $$mode "*) held="--no-arcs $(SCAN_PINS)";; *) held="";; esac; \
 	  python3 scripts/view_modes.py --view $$view --sdc constraints/views/boreray_kve.$$mode.sdc $$held || status=1; \
@@ -156,6 +171,10 @@ handoff-modes: $(TOP_MODE_VIEWS) $(SLICE_HANDOFF_VIEWS)
 	  python3 scripts/view_modes.py --view $(SLICE_HANDOFF)/kve_slice_$$corner.lib --sdc $(SLICE_VIEWS_SDC) || status=1; \
 	done; \
 	exit $$status
+endef
+
+handoff-modes: $(TOP_MODE_VIEWS) $(SLICE_HANDOFF_VIEWS)
+	$(call view_modes,$(TOP_MODE_VIEWS))
 
 # The bad case is a system-mode view with a scan shift path's minimum period
 # and a scan input's checks.
@@ -165,8 +184,7 @@ handoff-modes-selftest:
 	else echo "PASS handoff-modes-selftest: the bad view is rejected"; fi
 
 $(TOP_HANDOFF)/boreray_kve.lef: $(HANDOFF_DIR)/stamps/top_views.sum | $(HANDOFF_DIR)/logs
-	@mkdir -p $(@D)
-	$(call place_and_route,$(TOP_VIEW_FLOW) SDC=constraints/views/boreray_kve.func.sdc CORNERS=slow VIEW=$@,$(TOP_DIR)/final.odb,flow/abstract.tcl,$(HANDOFF_DIR)/logs/boreray_kve_lef.log)
+	$(call top_abstract,$(TOP_DIR)/final.odb,$(HANDOFF_DIR)/logs/boreray_kve_lef.log)
 
 # NETLISTS AND PARASITICS
 # The sign-off command writes each level's netlist from the routed DEF,
@@ -183,8 +201,7 @@ $(SIGNOFF_DIR)/%/report.json:
 # $(call signoff_copy,LEVEL,DEF,FILE)
 define signoff_copy
 	@mkdir -p $(@D)
-	@python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["inputs"].get(sys.argv[2]) != sys.argv[3])' \
-	  $(SIGNOFF_DIR)/$1/report.json $2 $$(sha256sum $2 | cut -d' ' -f1) \
+	@$(call layout_signed_off,$(SIGNOFF_DIR)/$1/report.json,$2) \
 	  || { echo "FAIL handoff: the sign-off run of $1 was made on another $2, run make signoff"; exit 1; }
 	cp $(SIGNOFF_DIR)/$1/$3 $@
 endef
@@ -228,19 +245,21 @@ $(HANDOFF_DIR)/MANIFEST: $(HANDOFF_FILES) scripts/handoff_manifest.py FORCE
 # No hand-off file may name a file outside the hand-off.
 HANDOFF_READ_DIR := build/handoff_read
 HANDOFF_READ_CORNERS := slow fast
-HANDOFF_READ_INPUTS = $(TOP_HANDOFF)/final.v $(TOP_MACRO_LIBS) \
-  $(foreach corner,$(HANDOFF_READ_CORNERS),$(SLICE_HANDOFF)/kve_slice_$(corner).lib $(TOP_HANDOFF)/final_$(corner).spef \
-    $(foreach mode,$(HANDOFF_MODES),$(TOP_HANDOFF)/boreray_kve.$(mode).$(corner).sdc))
+HANDOFF_READ_TOP ?= $(TOP_HANDOFF)
+HANDOFF_READ_SIGNOFF ?= $(SIGNOFF_DIR)/boreray_kve/report.json
+HANDOFF_READ_INPUTS = $(HANDOFF_READ_TOP)/final.v $(TOP_MACRO_LIBS) \
+  $(foreach corner,$(HANDOFF_READ_CORNERS),$(SLICE_HANDOFF)/kve_slice_$(corner).lib $(HANDOFF_READ_TOP)/final_$(corner).spef \
+    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_READ_TOP)/boreray_kve.$(mode).$(corner).sdc))
 
 # $(call handoff_reading,MODE,CORNER,SLICE_LIB,REPORT)
-handoff_reading = PLATFORM_DIR=$(PLATFORM_DIR) MODE=$1 CORNER=$2 NETLIST=$(TOP_HANDOFF)/final.v SLICE_LIB=$3 \
-  SPEF=$(TOP_HANDOFF)/final_$2.spef SDC=$(TOP_HANDOFF)/boreray_kve.$1.$2.sdc MACRO_LIBS='$(TOP_MACRO_LIBS)' REPORT=$4
+handoff_reading = PLATFORM_DIR=$(PLATFORM_DIR) MODE=$1 CORNER=$2 NETLIST=$(HANDOFF_READ_TOP)/final.v SLICE_LIB=$3 \
+  SPEF=$(HANDOFF_READ_TOP)/final_$2.spef SDC=$(HANDOFF_READ_TOP)/boreray_kve.$1.$2.sdc MACRO_LIBS='$(TOP_MACRO_LIBS)' REPORT=$4
 
 handoff-read:
 	@mkdir -p $(HANDOFF_READ_DIR)
 	@$(call require,handoff_read,$(HANDOFF_READ_INPUTS))
 	@status=0; \
-	python3 scripts/handoff_paths.py $(SLICE_HANDOFF) $(TOP_HANDOFF) || status=1; \
+	python3 scripts/handoff_paths.py $(SLICE_HANDOFF) $(HANDOFF_READ_TOP) || status=1; \
 	for mode in $(HANDOFF_MODES); do \
 	  for corner in $(HANDOFF_READ_CORNERS); do \
 	    name=$(HANDOFF_READ_DIR)/$${mode}_$$corner; \
@@ -250,7 +269,7 @@ handoff-read:
 	    grep -q '^FAIL ' $$name.log && status=1; \
 	  done; \
 	done; \
-	python3 scripts/handoff_compare.py --reading $(HANDOFF_READ_DIR) --signoff $(SIGNOFF_DIR)/boreray_kve/report.json \
+	python3 scripts/handoff_compare.py --reading $(HANDOFF_READ_DIR) --signoff $(HANDOFF_READ_SIGNOFF) \
 	  --flat $(FLAT_DIR) $(addprefix --mode ,$(HANDOFF_MODES)) | tee $(HANDOFF_READ_DIR)/comparison.txt; \
 	$(SELF) views-compare || status=1; \
 	exit $$status
@@ -289,9 +308,11 @@ VIEWS_COMPARE_DIR ?= build/views_compare
 VIEWS_COMPARE_HANDOFF ?= $(HANDOFF_DIR)
 VIEWS_COMPARE_MODES ?= func mbist scan_shift scan_capture
 VIEWS_COMPARE_CORNERS ?= slow fast
-VIEWS_COMPARE_SLICE_LIB ?= $(VIEWS_COMPARE_HANDOFF)/kve_slice/kve_slice_CORNER.lib
-VIEWS_COMPARE_TOP_LIB ?= $(VIEWS_COMPARE_HANDOFF)/boreray_kve/boreray_kve_MODE_CORNER.lib
-VIEWS_COMPARE_SDC ?= $(VIEWS_COMPARE_HANDOFF)/boreray_kve/boreray_kve.MODE.CORNER.sdc
+VIEWS_COMPARE_SLICE ?= $(VIEWS_COMPARE_HANDOFF)/kve_slice
+VIEWS_COMPARE_TOP ?= $(VIEWS_COMPARE_HANDOFF)/boreray_kve
+VIEWS_COMPARE_SLICE_LIB ?= $(VIEWS_COMPARE_SLICE)/kve_slice_CORNER.lib
+VIEWS_COMPARE_TOP_LIB ?= $(VIEWS_COMPARE_TOP)/boreray_kve_MODE_CORNER.lib
+VIEWS_COMPARE_SDC ?= $(VIEWS_COMPARE_TOP)/boreray_kve.MODE.CORNER.sdc
 VIEWS_COMPARE_SESSIONS := slice_view slice_flat port_view port_flat
 VIEWS_SELFTEST_DIR = $(VIEWS_COMPARE_DIR)/selftest
 
@@ -302,9 +323,9 @@ view_name = $$(echo '$1' | sed "s/MODE/$2/g; s/CORNER/$3/g")
 
 # $(call views_session,SESSION,MODE,CORNER,SLICE_LIB,TOP_LIB,SDC,FOLDER)
 views_session = $(call time_flat,scripts/views_compare.tcl,PLATFORM_DIR=$(PLATFORM_DIR) SESSION=$1 MODE=$2 CORNER=$3 \
-  SDC=$6 TOP_NETLIST=$(VIEWS_COMPARE_HANDOFF)/boreray_kve/final.v \
-  TOP_SPEF=$(VIEWS_COMPARE_HANDOFF)/boreray_kve/final_$3.spef SLICE_NETLIST=$(VIEWS_COMPARE_HANDOFF)/kve_slice/final.v \
-  SLICE_SPEF=$(VIEWS_COMPARE_HANDOFF)/kve_slice/final_$3.spef SLICE_LIB=$4 TOP_LIB=$5 SLICES='$(FLAT_SLICES)' \
+  SDC=$6 TOP_NETLIST=$(VIEWS_COMPARE_TOP)/final.v \
+  TOP_SPEF=$(VIEWS_COMPARE_TOP)/final_$3.spef SLICE_NETLIST=$(VIEWS_COMPARE_SLICE)/final.v \
+  SLICE_SPEF=$(VIEWS_COMPARE_SLICE)/final_$3.spef SLICE_LIB=$4 TOP_LIB=$5 SLICES='$(FLAT_SLICES)' \
   MACRO_LIBS='$(SRAM_LIBS)' REFERENCES=$7/$2_$3_references.txt WORK=$7/$2_$3_$1 OUT=$7/$2_$3_$1.tsv,$7/$2_$3_$1.log)
 
 views-compare:
@@ -355,3 +376,142 @@ views-compare-selftest:
 	awk -v moved=$$moved 'BEGIN { exit !(moved > 9.5 && moved < 10.5) }' || \
 	  { echo "FAIL views-compare-selftest: the bad view reads $$moved ps kinder than its original, not 10 ps"; exit 1; }; \
 	echo "PASS views-compare-selftest: rejected, $$(sed -n 's/^FAIL views_compare func slow: \(setup into the slice reads [0-9.]* ps kinder from the views\)$$/\1/p' $(VIEWS_SELFTEST_DIR)/bad.txt), $$moved ps more than from its original"
+
+# REVISION B
+# Revision B's hand-off stands beside release 1.2's and holds the top alone:
+# its netlist, DEF, GDS and abstract, the sign-off parasitics of every corner,
+# the views of every mode and corner and the stand-alone constraints. The
+# slice is the released one, read from the hand-off above. B's layout, its
+# sign-off run and the slice's hand-off are known to make here only through
+# stamps of their sums, because a rule that rebuilt them would change what
+# was signed off, A's released files among them. The trial's hand-off is
+# written elsewhere with REV_B_HANDOFF_DIR.
+REV_B_HANDOFF_DIR ?= $(HANDOFF_DIR)
+REV_B_HANDOFF := $(REV_B_HANDOFF_DIR)/$(REV_B_NAME)
+REV_B_LOGS := $(REV_B_HANDOFF_DIR)/logs/$(REV_B_NAME)
+REV_B_MODELS := $(REV_B_HANDOFF_DIR)/models/$(REV_B_NAME)
+REV_B_STAMPS := $(REV_B_HANDOFF_DIR)/stamps/$(REV_B_NAME)
+REV_B_COPIES := $(REV_B_HANDOFF)/final.def $(REV_B_HANDOFF)/final.gds
+REV_B_VIEW_SPEF := $(foreach corner,$(VIEW_CORNERS),$(REV_B_HANDOFF)/final_$(corner).spef)
+REV_B_MODE_VIEWS := $(patsubst $(TOP_HANDOFF)/%,$(REV_B_HANDOFF)/%,$(TOP_MODE_VIEWS))
+REV_B_SDC := $(patsubst $(TOP_HANDOFF)/%,$(REV_B_HANDOFF)/%,$(TOP_HANDOFF_SDC))
+REV_B_FILES := $(REV_B_COPIES) $(REV_B_HANDOFF)/final.v $(REV_B_VIEW_SPEF) $(REV_B_HANDOFF)/boreray_kve.lef \
+  $(REV_B_MODE_VIEWS) $(REV_B_SDC)
+REV_B_SLICE_FILES := $(SLICE_HANDOFF_VIEWS) $(SLICE_HANDOFF)/kve_slice.lef
+
+.PHONY: handoff-rev-b handoff-modes-rev-b handoff-read-rev-b views-compare-rev-b handoff-rev-b-selftest
+
+handoff-rev-b: $(REV_B_HANDOFF_DIR)/MANIFEST.$(REV_B_STAGE)
+	@echo "handoff-rev-b: $(words $(REV_B_FILES)) files under $(REV_B_HANDOFF), listed in $<"
+
+$(REV_B_STAMPS) $(REV_B_LOGS):
+	mkdir -p $@
+
+$(REV_B_STAMPS)/layout.sum: FORCE | $(REV_B_STAMPS)
+	@$(call require,handoff-rev-b,$(addprefix $(REV_B_LAYOUT).,odb def gds) $(REV_B_SIGNOFF)/report.json)
+	$(call stamp,$(addprefix $(REV_B_LAYOUT).,odb def gds) $(REV_B_SIGNOFF)/report.json,)
+
+$(REV_B_STAMPS)/slice.sum: FORCE | $(REV_B_STAMPS)
+	@$(call require,handoff-rev-b,$(REV_B_SLICE_FILES))
+	$(call stamp,$(REV_B_SLICE_FILES),)
+
+# The DEF and GDS are taken only as B's sign-off run read them.
+$(REV_B_COPIES): $(REV_B_HANDOFF)/final.%: $(REV_B_STAMPS)/layout.sum
+	@mkdir -p $(@D)
+	@$(call layout_signed_off,$(REV_B_SIGNOFF)/report.json,$(REV_B_LAYOUT).$*) \
+	  || { echo "FAIL handoff: the sign-off run of $(REV_B_NAME) read another $(REV_B_LAYOUT).$*"; exit 1; }
+	cp $(REV_B_LAYOUT).$* $@
+
+$(REV_B_HANDOFF)/final.v: $(REV_B_STAMPS)/layout.sum
+	$(call signoff_copy,$(REV_B_NAME),$(REV_B_LAYOUT).def,layout/final.v)
+
+$(REV_B_HANDOFF)/final_%.spef: $(REV_B_STAMPS)/layout.sum
+	$(call signoff_copy,$(REV_B_NAME),$(REV_B_LAYOUT).def,parasitics/$(SIGNOFF_CORNER_$*).spef)
+
+# VIEWS AND CONSTRAINTS OF B
+$(REV_B_STAMPS)/views.sum: $(REV_B_STAMPS)/layout.sum $(REV_B_STAMPS)/slice.sum $(REV_B_VIEW_SPEF) FORCE | $(REV_B_STAMPS)
+	$(call stamp,$(REV_B_STAMPS)/layout.sum $(REV_B_STAMPS)/slice.sum $(REV_B_VIEW_SPEF) $(TOP_VIEWS_SDC) $(TOP_DERATES) flow/common.tcl flow/timing_model.tcl flow/abstract.tcl scripts/view_merge.py,$(TOP_VIEW_FLOW))
+
+$(REV_B_MODE_VIEWS): $(REV_B_HANDOFF)/boreray_kve_%.lib: $(REV_B_STAMPS)/views.sum | $(REV_B_LOGS)
+	$(call top_mode_view,$(REV_B_HANDOFF),$(REV_B_LAYOUT).odb,$(REV_B_MODELS),$(REV_B_LOGS),the routed $(REV_B_NAME))
+
+$(REV_B_HANDOFF)/boreray_kve.lef: $(REV_B_STAMPS)/views.sum | $(REV_B_LOGS)
+	$(call top_abstract,$(REV_B_LAYOUT).odb,$(REV_B_LOGS)/boreray_kve_lef.log)
+
+$(REV_B_SDC): $(REV_B_HANDOFF)/boreray_kve.%.sdc: $(REV_B_HANDOFF)/final.v $(REV_B_VIEW_SPEF) $(REV_B_STAMPS)/slice.sum \
+  $(wildcard constraints/boreray_kve.*.sdc) scripts/handoff_sdc.tcl
+	$(call handoff_sdc,boreray_kve,$*,$(TOP_SDC_LEFS),$(SRAM_LIBS) $(SLICE_HANDOFF)/kve_slice_$(call sdc_corner,$*).lib,$(REV_B_HANDOFF),$(REV_B_NAME),$(REV_B_LOGS)/sdc)
+
+# MANIFEST OF B
+# The base is release 1.2's commit and the final DEF and GDS of A and the
+# slice's GDS, with the sums that A's release run and B's own run read.
+REV_B_BASE_COMMIT := 185800e
+REV_B_BASE_FILES := $(TOP_DIR)/final.def $(TOP_DIR)/final.gds $(SLICE_DIR)/final.gds
+REV_B_ORIGINS = $(foreach file,$(REV_B_COPIES),$(file)=$(REV_B_LAYOUT)$(suffix $(file))) \
+  $(REV_B_HANDOFF)/final.v=$(REV_B_SIGNOFF)/layout/final.v \
+  $(foreach corner,$(VIEW_CORNERS),$(REV_B_HANDOFF)/final_$(corner).spef=$(REV_B_SIGNOFF)/parasitics/$(SIGNOFF_CORNER_$(corner)).spef) \
+  $(REV_B_HANDOFF)/boreray_kve.lef=$(REV_B_LOGS)/boreray_kve_lef.log \
+  $(foreach view,$(REV_B_MODE_VIEWS),$(view)=$(REV_B_LOGS)/$(basename $(notdir $(view))).log) \
+  $(foreach file,$(REV_B_SDC),$(file)=constraints/$(basename $(basename $(notdir $(file)))).sdc)
+
+$(REV_B_HANDOFF_DIR)/MANIFEST.$(REV_B_STAGE): $(REV_B_FILES) scripts/handoff_manifest.py FORCE
+	python3 scripts/handoff_manifest.py --root $(REV_B_HANDOFF_DIR) --manifest $(notdir $@) --sums SHA256SUMS.$(REV_B_STAGE) \
+	  --revision '$(REV_B_NAME), revision B of boreray_kve: metal and vias changed on release 1.2' \
+	  --base-commit $(REV_B_BASE_COMMIT) $(addprefix --base ,$(REV_B_BASE_FILES)) \
+	  $(addprefix --base-report ,$(SIGNOFF_DIR)/boreray_kve/report.json $(REV_B_SIGNOFF)/report.json) \
+	  --run '$(HANDOFF_RUN)' --tools '$(TOOL_VERSIONS)' \
+	  $(addprefix --signoff ,$(SIGNOFF_DIR)/kve_slice $(SIGNOFF_DIR)/boreray_kve $(REV_B_SIGNOFF)) $(REV_B_ORIGINS)
+
+# CHECKS OF B
+# A's checks run on B's views with A's bars. Integration takes B's top with
+# the released slice, so all 24 constraint files are read back first, B's
+# against B's run and the slice's against the slice's run, which B's sign-off
+# reads as well.
+REV_B_READ_DIR ?= build/handoff_read_rev_b
+REV_B_VIEWS_COMPARE_DIR ?= build/views_compare_rev_b
+REV_B_VIEWS_COMPARE = VIEWS_COMPARE_DIR=$(REV_B_VIEWS_COMPARE_DIR) VIEWS_COMPARE_TOP=$(REV_B_HANDOFF) \
+  VIEWS_COMPARE_SLICE=$(SLICE_HANDOFF)
+REV_B_READ_BACK := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode).$(corner)))
+
+# $(call rev_b_read_back,MODE.CORNER) in the shell
+rev_b_read_back = ( $(call sdc_read_back,boreray_kve,$1,$(TOP_SDC_LEFS),$(SRAM_LIBS) $(SLICE_HANDOFF)/kve_slice_$(call sdc_corner,$1).lib,$(REV_B_HANDOFF)/boreray_kve.$1.sdc,$(REV_B_READ_DIR)/sdc/boreray_kve.$1,$(REV_B_HANDOFF),$(REV_B_NAME)) ); \
+  ( $(call sdc_read_back,kve_slice,$1,$(SLICE_SDC_LEFS),$(SRAM_LIBS),$(SLICE_HANDOFF)/kve_slice.$1.sdc,$(REV_B_READ_DIR)/sdc/kve_slice.$1,$(SLICE_HANDOFF),kve_slice) );
+
+handoff-read-rev-b:
+	@mkdir -p $(REV_B_READ_DIR)/sdc
+	@$(call require,handoff_read,$(REV_B_SDC) $(SLICE_HANDOFF_SDC) $(REV_B_SLICE_FILES) $(SLICE_HANDOFF)/final.v \
+	  $(foreach corner,$(VIEW_CORNERS),$(SLICE_HANDOFF)/final_$(corner).spef))
+	@( $(foreach file,$(REV_B_READ_BACK),$(call rev_b_read_back,$(file))) ) | tee $(REV_B_READ_DIR)/sdc/read_back.log
+	@status=0; \
+	held=$$(grep -c '^PASS handoff_sdc' $(REV_B_READ_DIR)/sdc/read_back.log); total=$(words $(REV_B_SDC) $(SLICE_HANDOFF_SDC)); \
+	if [ "$$held" -eq "$$total" ]; then verdict=PASS; else verdict=FAIL; status=1; fi; \
+	echo "$$verdict handoff_sdc $(REV_B_NAME): $$held of $$total constraint files read alone hold what sign-off's reading held"; \
+	$(SELF) handoff-read HANDOFF_READ_TOP=$(REV_B_HANDOFF) HANDOFF_READ_DIR=$(REV_B_READ_DIR) FLAT_DIR=$(REV_B_CHECK_DIR)/flat \
+	  HANDOFF_READ_SIGNOFF=$(REV_B_SIGNOFF)/report.json $(REV_B_VIEWS_COMPARE) || status=1; \
+	exit $$status
+
+handoff-modes-rev-b: $(REV_B_MODE_VIEWS) $(REV_B_STAMPS)/slice.sum
+	$(call view_modes,$(REV_B_MODE_VIEWS))
+
+views-compare-rev-b:
+	@$(SELF) views-compare $(REV_B_VIEWS_COMPARE)
+
+# The bad cases are a DEF that names a file outside the hand-off, and a base
+# whose sum differs from the one that a run read.
+REV_B_SELFTEST_DIR = $(REV_B_READ_DIR)/selftest
+
+handoff-rev-b-selftest:
+	@rm -rf $(REV_B_SELFTEST_DIR) && mkdir -p $(REV_B_SELFTEST_DIR)/boreray_kve_rev_b
+	@cp tests/cases/handoff_absolute.def $(REV_B_SELFTEST_DIR)/boreray_kve_rev_b/final.def
+	@if python3 scripts/handoff_paths.py $(REV_B_SELFTEST_DIR)/boreray_kve_rev_b > $(REV_B_SELFTEST_DIR)/paths.log; then \
+	  echo "FAIL handoff-rev-b-selftest: a DEF that names a file outside the hand-off passed"; exit 1; fi; \
+	grep -q '^FAIL handoff_paths boreray_kve_rev_b/final.def:[0-9]*: absolute path /' $(REV_B_SELFTEST_DIR)/paths.log || \
+	  { echo "FAIL handoff-rev-b-selftest: the bad DEF failed for another reason, see $(REV_B_SELFTEST_DIR)/paths.log"; exit 1; }
+	@if python3 scripts/handoff_manifest.py --root $(REV_B_SELFTEST_DIR) --revision selftest --base-commit HEAD \
+	  --base tests/cases/top_floorplan_bad.def --base-report tests/cases/rev_b_other_layout.json \
+	  $(REV_B_SELFTEST_DIR)/boreray_kve_rev_b/final.def=tests/cases/handoff_absolute.def > $(REV_B_SELFTEST_DIR)/manifest.log 2>&1; then \
+	  echo "FAIL handoff-rev-b-selftest: a base that a run read with another sum passed"; exit 1; fi; \
+	grep -q '^FAIL handoff manifest: base tests/cases/top_floorplan_bad.def is [0-9a-f]*, but tests/cases/rev_b_other_layout.json read 444f440042bf' \
+	  $(REV_B_SELFTEST_DIR)/manifest.log && test ! -e $(REV_B_SELFTEST_DIR)/MANIFEST || \
+	  { echo "FAIL handoff-rev-b-selftest: the bad base failed for another reason, see $(REV_B_SELFTEST_DIR)/manifest.log"; exit 1; }
+	@echo "PASS handoff-rev-b-selftest: $$(sed -n 's/^FAIL handoff_paths [^:]*:[0-9]*: //p' $(REV_B_SELFTEST_DIR)/paths.log | head -n 1) in a DEF, and a base that a run read with another sum, rejected"

@@ -64,6 +64,7 @@ CHECKS = {
     ".sdc": (text_lines, sdc, "every line"),
     ".lib": (text_lines, plain(LIBERTY_INCLUDE), "every line"),
     ".lef": (text_lines, plain(None), "every line"),
+    ".def": (text_lines, plain(None), "every line"),
     ".v": (text_lines, plain(VERILOG_INCLUDE), "every line"),
     ".spef": (lambda path: text_lines(path, SPEF_BODY), plain(None), "the header"),
     ".gds": (binary_strings, plain(None), "its strings"),
