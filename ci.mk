@@ -36,7 +36,8 @@ ci-bench-top:
 
 # Checks that need no layout are shown rejecting their bad inputs.
 ci-selftests:
-	$(call ci_step,selftests,$(MAKE) view-merge-selftest handoff-modes-selftest ir-scaled-selftest && \
+	$(call ci_step,selftests,$(MAKE) view-merge-selftest handoff-modes-selftest ir-scaled-selftest \
+	  own-checks-rev-b-selftest handoff-rev-b-selftest && \
 	  $(MAKE) -f tb/bench.mk bist-bits-selftest BENCH_DIR=$(CI_DIR)/bench)
 
 # SLICE FLOW

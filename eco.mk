@@ -42,7 +42,7 @@ $(shell mkdir -p $(REV_B_DIR)/logs $(REV_B_DIR)/reports $(REV_B_DIR)/stamps)
 
 .PHONY: rev-b rev-b-route rev-b-copy rev-b-changes rev-b-base metal-eco-selftest rev-b-base-selftest
 
-rev-b: $(REV_B_DIR)/$(REV_B_STAGE).gds $(REV_B_DIR)/synth.v $(REV_B_DESIGN)
+rev-b: $(REV_B_DIR)/$(REV_B_STAGE).gds $(REV_B_DIR)/synth.v $(REV_B_DESIGN) doc/images/boreray_kve_rev_b.png
 rev-b-route: $(REV_B_DIR)/$(REV_B_STAGE).odb
 rev-b-copy: $(REV_B_DESIGN)
 rev-b-changes: $(REV_B_CHANGES)
@@ -103,6 +103,14 @@ $(REV_B_DIR)/$(REV_B_STAGE).def $(REV_B_DIR)/$(REV_B_STAGE).v $(REV_B_DIR)/$(REV
 $(REV_B_DIR)/$(REV_B_STAGE).gds: $(REV_B_DIR)/$(REV_B_STAGE).def $(SLICE_DIR)/final.gds flow/top/gds.py
 	PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS='$(TOP_MACRO_LEFS)' CELL_GDS='$(CELL_GDS)' \
 	  BLOCK_GDS=$(SLICE_DIR)/final.gds $(PYTHON_EXE) flow/top/gds.py $< $@ > $(REV_B_DIR)/logs/gds.log 2>&1
+
+# The picture is drawn as A's, so that the two can be set side by side.
+doc/images/boreray_kve_rev_b.png: $(REV_B_DIR)/$(REV_B_STAGE).def flow/picture.tcl
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< IMAGE=$@ RESOLUTION=0.5 HEATMAP= \
+	  MACRO_LEFS='$(TOP_MACRO_LEFS)' \
+	  openroad -exit -no_splash -gui flow/picture.tcl > $(REV_B_DIR)/logs/doc_picture.log 2>&1
+	test -s $@
 
 # SELFTESTS
 # The bad list names a pin and a net that are not there, a pin on another net

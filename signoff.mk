@@ -364,12 +364,16 @@ own-checks-rev-b-selftest:
 	echo "PASS own-checks-rev-b-selftest: a sign-off run on another layout rejected"
 
 # WHOLE SIGN-OFF
-# Every level is rebuilt to GDS first, and the top's metal-only ECO after it.
+# Every level is rebuilt to GDS first, and revision B of the top after it.
 # The slice runs ahead of the top, whose levels check reads the slice's whole
-# run, and the ECO comes last. Every step runs even when one before it fails,
+# run, and revision B comes last. Every step runs even when one before it fails,
 # and the target fails at the end unless every run says SIGNOFF PASS and the
 # own checks pass.
-SIGNOFF_LEVELS := kve_slice boreray_kve boreray_kve_eco
+SIGNOFF_LEVELS := kve_slice boreray_kve boreray_kve_rev_b
+
+# Revision B's own checks on its layout, its masks against A's and its
+# changed paths follow the three runs, since they read B's run.
+REV_B_RECORD_CHECKS := own-checks-rev-b mask-compare changed-paths
 
 .PHONY: signoff signoff-record
 
@@ -388,6 +392,11 @@ define signoff_all
 	echo "== own-checks"; \
 	$(SELF) own-checks 2>&1 | tee $(SIGNOFF_DIR)/own_checks.log; \
 	grep -q '^PASS own-checks' $(SIGNOFF_DIR)/own_checks.log || status=1; \
+	for check in $(REV_B_RECORD_CHECKS); do \
+	  echo "== $$check"; \
+	  { $(SELF) $$check 2>&1 || echo "FAIL $$check: the target failed"; } | tee $(SIGNOFF_DIR)/$$check.log; \
+	  if grep -q '^FAIL' $(SIGNOFF_DIR)/$$check.log || ! grep -q '^PASS' $(SIGNOFF_DIR)/$$check.log; then status=1; fi; \
+	done; \
 	echo "== verdicts"; \
 	for name in $(SIGNOFF_LEVELS); do \
 	  grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)[ :]' $(SIGNOFF_DIR)/$$name.log | tail -n 1 | grep . \
@@ -395,12 +404,16 @@ define signoff_all
 	done; \
 	grep -E '^(PASS|FAIL) own-checks' $(SIGNOFF_DIR)/own_checks.log \
 	  || echo "FAIL own-checks: no result, see $(SIGNOFF_DIR)/own_checks.log"; \
+	for check in $(REV_B_RECORD_CHECKS); do \
+	  grep -E '^(PASS|FAIL) ' $(SIGNOFF_DIR)/$$check.log | tail -n 1 | grep . \
+	    || echo "FAIL $$check: no result, see $(SIGNOFF_DIR)/$$check.log"; \
+	done; \
 	exit $$status
 endef
 
-signoff: all metal-eco
+signoff: all rev-b
 	$(call signoff_all,)
 
 # CI can't record, so the figures in runs/signoff.csv are renewed from here.
-signoff-record: all metal-eco
+signoff-record: all rev-b
 	$(call signoff_all,--record)
