@@ -198,15 +198,21 @@ bits (1 to 11, then 28 to 31), 0.324 um a pair from x = 112.482 um, in the
 top row of the test logic's box at the centre of the strip's south side.
 
 Each bit has a net of its own, which one tie of its pair drives and only the
-TAP's capture logic reads. The delivered block is built with the defaults,
-so its ``IDCODE`` reads ``0x14B56001``. To set a bit, the readers of its net
-move to the net of the other tie of the pair, and nothing else changes: no
-cell is added, removed or moved. The project's metal ECO stage does this from
-a change list, and its trial set the manufacturer code to ``0x2AA`` and the
-version to ``0x2`` (``IDCODE`` ``0x24B56555``) on the routed top (section
-Spare cells and metal fixes). A chip that sets the code this way must also
-give the same values to ``JEDEC_ID`` and ``VERSION`` in the RTL that it
-simulates and checks against the layout.
+TAP's capture logic reads. Revision A is built with the defaults, so its
+``IDCODE`` reads ``0x14B56001``. To set a bit, the readers of its net move to
+the net of the other tie of the pair, and nothing else changes: no cell is
+added, removed or moved.
+
+Revision B carries version ``0x2``, and the identification part of its change
+list is generated at B's build from two make variables against A's tie pairs,
+``REV_B_MANUFACTURER`` (default ``0x000``) and ``REV_B_VERSION`` (default
+``0x2``). A chip sets its code in B's masks by building B with its own value,
+as in ``make rev-b REV_B_MANUFACTURER=0x2AA``, which also sets ``JEDEC_ID``
+and the testbench's expected ``IDCODE`` in B's patched copy, so that
+equivalence and simulation check the same code. A chip that set its code by a
+metal revision of A must set it again at B's build, since B replaces every
+metal and via mask. ``BLOCK_ID`` has no tie pairs and reads ``0x4B560002`` in
+B whatever the variables say.
 
 Test controls
 -------------
@@ -247,24 +253,64 @@ output onto a net of its own. The spare flops are clocked from ``clk``, take
 to use keeps its place in the chain: its D moves to the logic, and the new
 readers join its ``QN`` net, which also carries the chain to the next flop.
 
-A fix is a change list applied by ``make metal-eco`` to the top's final
-database (after hold repair and fill). The list names, a line each, the new
-nets (``net NET``), the pins that leave a net (``leave PIN NET``) and the
-pins that join one (``join PIN NET``); ``eco.mk`` gives the format. The stage
-checks every line before it edits anything, routes only the nets that the
-list touches, and adds, removes, resizes or moves no cell. It writes its
-database, DEF, netlist, parasitics and GDS under ``build/boreray_kve_eco``,
-so the released top's files stay as they are. Changes to the RTL and bench
-that go with a fix are patches under ``eco/``, applied to a copy that is
-synthesized as the reference for equivalence and simulation, and the fix is
-signed off by ``signoff/boreray_kve_eco.toml``, whose ``[frozen]`` table
-holds the base layers, the pins and the outline of the released top.
+A fix is a change list applied by the metal revision stage (``make rev-b``)
+to the top's final database (after hold repair and fill). The list names, a
+line each, the new nets (``net NET``), the pins that leave a net (``leave PIN
+NET``) and the pins that join one (``join PIN NET``); ``eco.mk`` gives the
+format. Before it edits anything the stage checks that A's and the slice's
+final DEF and GDS, as rebuilt, carry the SHA-256 sums of release 1.2
+(``eco/rev_b/base.sha256``), and it stops otherwise, so that the revision
+always fits A's base masks. It then checks every line, routes only the nets
+that the list touches, and adds, removes, resizes or moves no cell. It writes
+its database, DEF, netlist, parasitics and GDS under
+``build/boreray_kve_rev_b``, so the released top's files stay as they are.
+Changes to the RTL and bench that go with a fix are patches under
+``eco/rev_b/``, applied to a copy that is synthesized as the reference for
+equivalence and simulation, and the revision is signed off by
+``signoff/boreray_kve_rev_b.toml``, whose ``[frozen]`` table holds the base
+layers, the pins and the outline of the released top.
 
-The trial of release 1.2 sets ``IDCODE`` to ``0x24B56555`` by the
-identification pairs (seven bits, both directions) and puts both inverters of
-``spare_20`` in front of the D pin of ``u_ring.u_regs.scratch[2]``, 0.4 um
-away, on a path of the core clock. Its results are in the README, section
-Status.
+The trial of release 1.2 set ``IDCODE`` to ``0x24B56555`` by the
+identification pairs (seven bits, both directions) and put both inverters of
+``spare_20`` in front of the D pin of ``u_ring.u_regs.scratch[2]``. Revision B
+of release 1.3 takes its place in the stage, and section Revision B gives its
+edits.
+
+Revision B
+----------
+
+Revision B is the top of release 1.3, a metal revision of revision A (release
+1.2, commit 185800e). Its function differs from A's in two registers, which
+*boreray-kve interface*, section Revisions, gives: ``ERROR.MALFORMED_ENTRY``
+is set by framing errors alone, and ``BLOCK_ID`` reads ``0x4B560002``.
+``IDCODE`` reads ``0x24B56001`` with the default manufacturer code. Ports,
+pins, abstract, power grid and timing budgets are A's, and the slice is A's.
+
+B is made of A's base masks with new masks for these layers, as the mask
+comparison of the two GDS files lists them:
+
+============  ==========================================
+layers        change
+============  ==========================================
+M2 to M7      wires of the 15 nets that B routes again
+V1 to V6      their vias
+every other   none: wells, active, poly, implants, M1,
+              the cell boundary and the die area are A's
+============  ==========================================
+
+M1, M8 and M9 keep A's shapes. A chip that orders B's masks must take every
+layer of that list from B's GDS, and every other layer from A's.
+
+The manufacturer code goes into B's masks at B's build (section
+Identification code): ``make rev-b REV_B_MANUFACTURER=CODE`` and then
+``make mask-compare``, which lists the layers again for that build.
+
+B's hand-off stands beside A's under ``build/handoff/boreray_kve_rev_b``,
+with ``build/handoff/MANIFEST.rev_b``, which names revision B, its base and
+the run. Its files keep A's names, since the cell is still ``boreray_kve``.
+The stand-alone constraints of B can pick another reference register for a
+port budget than A's (section Port budgets and skew at the ports), so a
+budget can move by a few ps between the two revisions.
 
 Power
 -----
