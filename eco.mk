@@ -187,3 +187,27 @@ changed-paths-selftest:
 	@grep -q '^FAIL changed_paths: cannot read' $(CHANGED_PATHS_BAD)/empty.log || \
 	  { echo "FAIL changed-paths-selftest: the empty run failed for another reason, see $(CHANGED_PATHS_BAD)/empty.log"; exit 1; }
 	@echo "PASS changed-paths-selftest: a changed end at -4.0 ps hold and a run without tables rejected"
+
+# B's bench must tell A from B: on A's RTL its errors, ring and tap runs fail
+# on the flag, BLOCK_ID and IDCODE.
+REV_B_ON_A := build/rev_b_bench_on_a
+REV_B_BENCH_FILES = $(addprefix $(REV_B_SOURCE)/tb/,kve_ref.sv kve_mapper.sv kve_host.sv kve_scoreboard.sv kve_ring.sv \
+  kve_tap.sv kve_env.sv kve_tb.sv)
+
+.PHONY: rev-b-bench-selftest
+
+rev-b-bench-selftest: $(REV_B_DESIGN)
+	@rm -rf $(REV_B_ON_A) && mkdir -p $(REV_B_ON_A)
+	@$(MAKE) --no-print-directory -f tb/bench.mk bench BENCH_DIR=$(REV_B_ON_A) RTL_DIR=rtl \
+	  BENCH_FILES='$(REV_B_BENCH_FILES)' > $(REV_B_ON_A)/make.log 2>&1 || \
+	  { echo "FAIL rev-b-bench-selftest: B's bench did not build on A's RTL, see $(REV_B_ON_A)/make.log"; exit 1; }
+	@status=0; \
+	for check in "errors:register 02 reads 00000002, expected 00000000" "ring:register 00 reads 4b560001, expected 4b560002" \
+	  "tap:Capture-DR loads 14b56001, expected 24b56001"; do \
+	  test=$${check%%:*}; line=$${check#*:}; \
+	  $(REV_B_ON_A)/obj/Vkve_tb +verilator+seed+1 +test=$$test +period_ns=1.111 > $(REV_B_ON_A)/$$test.log 2>&1; \
+	  if grep -q '^BENCH PASS' $(REV_B_ON_A)/$$test.log || ! grep -q "$$line" $(REV_B_ON_A)/$$test.log; then \
+	    echo "FAIL rev-b-bench-selftest: B's $$test run on A's RTL did not fail on '$$line', see $(REV_B_ON_A)/$$test.log"; status=1; \
+	  fi; \
+	done; \
+	test $$status -eq 0 && echo "PASS rev-b-bench-selftest: B's errors, ring and tap runs fail on A's RTL"

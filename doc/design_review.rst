@@ -6,7 +6,9 @@ reviewers who had no part in it. They worked concrete cases through the plan
 and reported only faults they could show. A second review of the plan added
 five cases (rows 11 to 15). The plan of release 1.2 was read against the
 flow's scripts and sign-off's help before work began, and its five findings
-are rows 37 to 41. Every case below held for the plan, and the
+are rows 37 to 41. The plan of release 1.3, metal revision B of the top, was
+read against the flow's scripts, the bench, the RTL and sign-off's help in
+the same way, and its five findings are rows 47 to 51. Every case below held for the plan, and the
 specification was changed where a fix is given. The last column names the
 testbench run, model or layout run that must show the fix.
 
@@ -522,3 +524,57 @@ layout that the new views gave.
      - None in this release; the cause was not traced and the limits hold.
      - sign-off's ``ir`` and ``make ir-scaled`` (run 30), listed as a
        weakness in the README
+   * - 47
+     - A new bench run for the SRAM enable check breaks the bench's run
+       limit. Both benches hold twelve runs, the most that sign-off's design
+       check takes, and the bench may not reach inside the design, so a
+       thirteenth run fails ``design`` at the slice, the top and B.
+     - high
+     - The check rides in every existing run, in the SRAM models and their
+       shared package, armed by the bench once a reset has acted. The rule
+       is written in the specification, section Enables.
+     - sign-off's ``mutants`` of the slice with the top's bench (control
+       mutant 96 caught), ``make -f tb/bench.mk sram-enable-selftest``, and
+       CI's run of B's configuration
+   * - 48
+     - B could be proven against a rebuilt A that is not the released A.
+       ``[frozen]`` starts from this build's final DEF, and the mask
+       comparison reads the same build, so a rebuild that differs from
+       release 1.2 at all passes both while B no longer fits the chip's base
+       masks. The slice GDS merged into B is never seen by ``frozen``.
+     - medium
+     - Before the stage edits, A's and the slice's final DEF and GDS must
+       carry release 1.2's sums, committed in ``eco/rev_b/base.sha256``, or
+       the stage stops. The mask list compares B with A's GDS.
+     - the stage's base log (run 31) and ``make rev-b-base-selftest``, a DEF
+       with one via moved
+   * - 49
+     - ``BLOCK_ID`` keeps version 1, so firmware cannot tell A from B. It is
+       a constant of the ring node's read multiplexer, and firmware reaches
+       the block only through the ring.
+     - medium
+     - B sets ``BLOCK_ID`` to ``0x4B560002`` through a tie and a spare AND2
+       in the read multiplexer, in the change list, the RTL patch and the
+       bench patch. That ``BLOCK_ID`` has no tie pairs is listed as a
+       weakness.
+     - B's ``ring`` and ``tap`` runs at gate level in sign-off's ``gatesim``
+       (run 31), and B's bench failing on A's RTL
+   * - 50
+     - B would set the manufacturer code back to the default, since it
+       replaces every metal and via mask, and a chip that set its code by a
+       metal revision of A would ship the default code.
+     - medium
+     - The identification part of B's change list is generated from two
+       make variables against A's tie pairs, and the RTL and bench copies
+       follow the same variables.
+     - sign-off's ``gatesim`` of a B built with code ``0x2AA`` (``tap``
+       reads ``0x24B56555``, run 31)
+   * - 51
+     - B's netlist and views would skip checks that A passed: the own checks
+       that read a layout and the hand-off checks read A's database and views
+       alone, and ``--release`` ran on A alone.
+     - medium
+     - The own layout checks and the hand-off checks run on B's database and
+       views, and ``--release`` on B's configuration.
+     - ``make signoff-record``, ``make handoff-rev-b handoff-read-rev-b
+       handoff-modes-rev-b`` and ``signoff run --release`` on B (run 31)
