@@ -1423,6 +1423,14 @@ package kve_env_pkg;
       // so every way's compare sees key bytes beyond a short prefix
       kve_log::phase = "lists/full-sets";
       build_buckets(4096);
+      // Keep the full sets off the sets of the keys stored above. Four stores
+      // evict what a set held, and lists/33 retrieves the C3 keys as hits.
+      foreach (p_keys[i]) begin
+        bucket_taken[p_keys[i].index] = 1;
+      end
+      foreach (q_keys[i]) begin
+        bucket_taken[q_keys[i].index] = 1;
+      end
       for (int slice = 0; slice < 4; slice++) begin
         void'(take_group(4, full_set, slice));
         foreach (full_set[i]) begin
