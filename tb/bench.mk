@@ -3,6 +3,8 @@
 # make -f tb/bench.mk run ARGS="+test=ring"
 # make -f tb/bench.mk bist-bits-selftest
 # make -f tb/bench.mk sram-enable-selftest
+# make -f tb/bench.mk gate-runs  runs every entry on the routed netlists of both levels
+# make -f tb/bench.mk gate-runs-selftest
 
 BENCH_DIR ?= build/bench
 PERIOD_NS ?= 1.111
@@ -23,7 +25,7 @@ VERILATOR_FLAGS = --binary --timing --timescale 1ns/1ps --top-module kve_tb \
                   -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
                   -DFUNCTIONAL -DUNIT_DELAY= -j $(THREADS) -O1 --Mdir $(BENCH_DIR)/obj
 
-.PHONY: bench runs run bist-bits-selftest sram-enable-selftest
+.PHONY: bench runs run bist-bits-selftest sram-enable-selftest gate-runs gate-runs-selftest
 
 bench: $(BENCH_BIN)
 
@@ -98,3 +100,61 @@ sram-enable-selftest:
 	    { echo "FAIL sram-enable-selftest: workload failed for another reason with $$instance held enabled, see $$log"; exit 1; }; \
 	done; \
 	echo "PASS sram-enable-selftest: the workload run rejected each copy of the RTL with an SRAM held enabled"
+
+# GATE-LEVEL RUNS
+# Both routed levels together, four-state from an unknown start with
+# zero-delay cells. Taps and fill have no models and are left out of the
+# copies of the netlists.
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+GATE_TOP_NETLIST ?= build/boreray_kve/final.v
+GATE_SLICE_NETLIST ?= build/kve_slice/final.v
+GATE_RUNS ?= designs/bench_runs.txt
+GATE_DIR = $(BENCH_DIR)/gate
+GATE_FILES = $(GATE_DIR)/boreray_kve.v $(GATE_DIR)/kve_slice.v $(MODEL_PACKAGE) \
+             $(filter-out $(MODEL_PACKAGE),$(sort $(wildcard models/*.sv))) $(BENCH_FILES)
+PHYSICAL_CELL = ^ *(TAPCELL|FILLER|DECAP)[A-Za-z0-9_]* [A-Za-z0-9_]+ \(\);$$
+
+# The simulate macro reads its LVT and SLVT cell models under CHECK_DIR.
+CHECK_DIR = $(GATE_DIR)
+CHECK_THREADS = $(THREADS)
+include tools/checks.mk
+
+gate-runs:
+	@for file in $(GATE_TOP_NETLIST) $(GATE_SLICE_NETLIST) $(GATE_RUNS); do \
+	  test -f $$file || { echo "FAIL gate-runs: missing input $$file"; exit 1; }; done
+	@rm -rf $(GATE_DIR) && mkdir -p $(GATE_DIR)/sim
+	@grep -Ev '$(PHYSICAL_CELL)' $(GATE_TOP_NETLIST) > $(GATE_DIR)/boreray_kve.v
+	@grep -Ev '$(PHYSICAL_CELL)' $(GATE_SLICE_NETLIST) > $(GATE_DIR)/kve_slice.v
+	@python3 scripts/cell_variants.py $(GATE_DIR)/sim/cell_variants.v $(CELL_MODELS) > /dev/null
+	@fails=0; n=0; \
+	while read -r args; do \
+	  [ -z "$$args" ] && continue; n=$$((n + 1)); \
+	  log=$(GATE_DIR)/run.$$n.log; \
+	  start=$$(date +%s.%N); \
+	  $(call simulate,kve_tb,$(GATE_FILES),$$args +period_ns=$(PERIOD_NS),$$log); code=$$?; \
+	  end=$$(date +%s.%N); \
+	  last=$$(grep -v -e '^- ' -e '^FIGURE ' $$log | grep -v '^\s*$$' | tail -1); \
+	  if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then verdict=PASS; else verdict=FAIL; fails=$$((fails + 1)); fi; \
+	  printf '%-4s %6.1f s  %s\n' $$verdict $$(echo "$$end - $$start" | bc) "$$args"; \
+	done < $(GATE_RUNS); \
+	[ $$n -gt 0 ] || { echo "FAIL gate-runs: no run in $(GATE_RUNS)"; exit 1; }; \
+	echo "$$fails of $$n gate-level runs failed"; [ $$fails -eq 0 ]
+
+# Command bits 0 and 1 trade places in a copy of the routed top, so stores
+# arrive as retrieves, and the workload run must fail on its mapping requests.
+GATE_SELFTEST_DIR = $(BENCH_DIR)/gate-runs-selftest
+
+gate-runs-selftest:
+	@test -n "$(WORKLOAD_ARGS)" || { echo "FAIL gate-runs-selftest: no workload run in designs/bench_runs.txt"; exit 1; }
+	@rm -rf $(GATE_SELFTEST_DIR) && mkdir -p $(GATE_SELFTEST_DIR)
+	@sed -f tests/cases/gate_runs_bad.sed $(GATE_TOP_NETLIST) > $(GATE_SELFTEST_DIR)/bad_top.v
+	@if cmp -s $(GATE_TOP_NETLIST) $(GATE_SELFTEST_DIR)/bad_top.v; then \
+	  echo "FAIL gate-runs-selftest: tests/cases/gate_runs_bad.sed changed nothing"; exit 1; fi
+	@echo "$(WORKLOAD_ARGS)" > $(GATE_SELFTEST_DIR)/runs.txt
+	@if $(MAKE) -s --no-print-directory -f tb/bench.mk gate-runs BENCH_DIR=$(GATE_SELFTEST_DIR) \
+	  GATE_TOP_NETLIST=$(GATE_SELFTEST_DIR)/bad_top.v GATE_RUNS=$(GATE_SELFTEST_DIR)/runs.txt \
+	  > $(GATE_SELFTEST_DIR)/gate-runs.log 2>&1; then \
+	  echo "FAIL gate-runs-selftest: the workload run passed with command bits 0 and 1 swapped"; exit 1; fi
+	@grep -m 1 'BENCH ERROR.*mapping request kind 0 for cid [0-9a-f]* op 01' $(GATE_SELFTEST_DIR)/gate/run.1.log || \
+	  { echo "FAIL gate-runs-selftest: the workload run failed for another reason, see $(GATE_SELFTEST_DIR)/gate/run.1.log"; exit 1; }
+	@echo "PASS gate-runs-selftest: the workload run rejected the routed top with command bits 0 and 1 swapped"
