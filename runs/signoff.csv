@@ -29,6 +29,21 @@ boreray_kve_eco,setup_slack_ns,0.082859
 boreray_kve_eco,synth_cells,31380
 boreray_kve_eco,timed_endpoints,101945
 boreray_kve_eco,wire_length_um,458856
+boreray_kve_rev_b,bench_cycles_per_command,4
+boreray_kve_rev_b,bench_hit_latency_cycles,13
+boreray_kve_rev_b,cell_area_um2,7001.58
+boreray_kve_rev_b,core_area_um2,55363.8
+boreray_kve_rev_b,die_area_um2,94590.2
+boreray_kve_rev_b,excepted_endpoints,1832
+boreray_kve_rev_b,exceptions,21
+boreray_kve_rev_b,hold_slack_ns,0.01089
+boreray_kve_rev_b,max_delays_ns,35.111
+boreray_kve_rev_b,period_ns,1.111
+boreray_kve_rev_b,power_mw,76.817
+boreray_kve_rev_b,setup_slack_ns,0.083282
+boreray_kve_rev_b,synth_cells,31115
+boreray_kve_rev_b,timed_endpoints,101945
+boreray_kve_rev_b,wire_length_um,458892
 kve_slice,bench_cycles_per_command,4
 kve_slice,bench_hit_latency_cycles,13
 kve_slice,cell_area_um2,3299.82
