@@ -578,3 +578,35 @@ layout that the new views gave.
        views, and ``--release`` on B's configuration.
      - ``make signoff-record``, ``make handoff-rev-b handoff-read-rev-b
        handoff-modes-rev-b`` and ``signoff run --release`` on B (run 31)
+   * - 52
+     - The gate-level ``lists`` run outside sign-off stopped at
+       ``lists/33``: a retrieve that the testbench expects to hit missed.
+       ``lists/full-sets`` filled a set of each slice with four stores and
+       could choose the set of a key stored earlier in the run, which
+       ``lists/33`` then retrieves. The miss is correct, and Verilator seeds
+       77, 94, 110 and 118 fail the same way on the RTL.
+     - medium
+     - The testbench keeps the four stores off the sets of the earlier keys.
+       No design change.
+     - ``lists`` over 200 seeds on the RTL, ``make -f tb/bench.mk gate-runs``
+       and sign-off's ``gatesim`` (run 31)
+   * - 53
+     - Row 46 compared release 1.1's drop on VDD (0.145%) with release
+       1.2's on VSS (0.315%). Rail by rail, release 1.1 read 0.145% and
+       0.141%, and release 1.2 0.295% and 0.315%. The rows west of the meta
+       SRAM end up to 2.7 um past their last via at the narrower core, and
+       the slice's second strongest clock buffer sits at one such row end.
+     - low
+     - None in this release. The grid is built as its script asks and the
+       limits hold; a via near every row end at a halo would lower the drop.
+     - the trace in the run 31 record, sign-off's ``ir`` (run 31)
+   * - 54
+     - Revision B's stand-alone constraints can take another reference
+       register for a port budget than A's, because each follows the
+       register that sign-off's reading of its own layout picked. On the
+       release 1.2 trial layout the scan-shift setup read from the hand-off
+       moved by 13 ps for a change of metal alone.
+     - low
+     - None; the integration notes say that a budget can read a few ps apart
+       between the two revisions' hand-offs.
+     - ``make handoff-read-rev-b`` (run 31)

@@ -376,9 +376,11 @@ run, the sign-off verdict of each level and the tools. ``SHA256SUMS`` beside
 it is read by ``sha256sum -c``. The run is named on the command line, as in
 ``make handoff HANDOFF_RUN='run 30'``.
 
-The files below come from the layout and sign-off of run 30, the release
-1.2 run from a clean checkout, with ``MANIFEST`` naming commit 185800e.
-There are 51 files: 12 views, 12 constraint files, the LEF, GDS, netlist and
+The files below come from the layout and sign-off of run 31, the release
+1.3 run from a clean checkout, with ``MANIFEST`` naming commit b7e05cf. They
+are release 1.2's files (run 30, commit 185800e) byte for byte, apart from
+the date line of the SPEF files, so the figures of run 30 in the sections
+below hold for release 1.3's revision A as well. There are 51 files: 12 views, 12 constraint files, the LEF, GDS, netlist and
 three SPEF files of the top, and the slice's three views, 12 constraint
 files, LEF, GDS, netlist and three SPEF files.
 

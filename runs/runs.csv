@@ -81,3 +81,6 @@ r29,boreray_kve,ff74441,final,31242,40407,2.1,88.8,81.8,0.0,11.5,0,0,7001.6,r29_
 r30,kve_slice,ff74441,signoff,13161,16455,0.1,57.2,199.7,0.0,10.0,0,0,3299.8,r30_release.rst
 r30,boreray_kve,ff74441,signoff,31236,40407,2.1,88.8,82.2,0.0,10.9,0,0,7001.6,r30_release.rst
 r30,boreray_kve_eco,ff74441,signoff,31380,40407,2.1,88.8,82.9,0.0,10.9,0,0,7001.6,r30_release.rst
+r31,kve_slice,ff74441,signoff,13161,16455,0.1,57.2,199.7,0.0,10.0,0,0,3299.8,r31_release.rst
+r31,boreray_kve,ff74441,signoff,31236,40407,2.1,88.8,82.2,0.0,10.9,0,0,7001.6,r31_release.rst
+r31,boreray_kve_rev_b,ff74441+rev_b,signoff,31115,40407,2.1,88.8,83.3,0.0,10.9,0,0,7001.6,r31_release.rst
