@@ -160,6 +160,7 @@ include signoff.mk
 include handoff.mk
 include eco.mk
 include masks.mk
+include grade.mk
 
 # PICTURES
 # Drawn from the DEF, because the viewer cannot read the router's database.

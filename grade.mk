@@ -1,0 +1,167 @@
+# THE 1 GHZ GRADE
+# A second grade of the same block at 1 GHz, in the 900 MHz grade's outline
+# and pins. The grade takes revision B's function: a copy of A's RTL and bench
+# with B's patches and identification, and any patch of the grade's own after
+# them. Its top is laid out again in a folder of its own, from the 900 MHz
+# top's stages and settings with the grade's constraints; the 900 MHz grade's
+# files and stamps are not touched. The slice is the released one unless the
+# grade's sign-off of it fails (GRADE_SLICE_DIR).
+GRADE_DIR ?= build/boreray_kve_1ghz
+GRADE_SLICE_DIR ?= $(SLICE_DIR)
+GRADE_SDC := constraints/boreray_kve_1ghz.func.sdc
+GRADE_SDC_PARTS := $(TOP_SDC_PARTS) $(filter-out $(GRADE_SDC),$(sort $(wildcard constraints/boreray_kve_1ghz.*.sdc)))
+
+# IDENTIFICATION
+# B's, unless a chip that must tell the grades apart sets its own version at
+# the grade's build.
+GRADE_MANUFACTURER ?= 0x000
+GRADE_VERSION ?= 0x2
+GRADE_IDENTITY := GRADE_MANUFACTURER=$(GRADE_MANUFACTURER) GRADE_VERSION=$(GRADE_VERSION)
+
+# PATCHED COPY
+GRADE_PATCHES := $(REV_B_PATCHES) $(sort $(wildcard eco/grade_1ghz/*.patch))
+GRADE_SOURCE := $(GRADE_DIR)/source
+GRADE_DESIGN := $(GRADE_DIR)/boreray_kve_1ghz.json
+GRADE_RTL := $(addprefix $(GRADE_SOURCE)/,$(TOP_RTL))
+
+$(shell mkdir -p $(GRADE_DIR)/logs $(GRADE_DIR)/reports $(GRADE_DIR)/stamps)
+
+.PHONY: grade grade-copy synth-grade floorplan-grade place-grade cts-grade groute-grade route-grade eco-grade \
+  final-grade gds-grade picture-grade grade-config grade-config-check
+
+grade: $(GRADE_DIR)/final.gds $(GRADE_DESIGN) doc/images/boreray_kve_1ghz.png
+grade-copy: $(GRADE_DESIGN)
+synth-grade: $(GRADE_DIR)/synth.v
+floorplan-grade: $(GRADE_DIR)/floorplan.odb
+place-grade: $(GRADE_DIR)/place.odb $(GRADE_DIR)/reports/place.png $(GRADE_DIR)/reports/congestion.png
+cts-grade: $(GRADE_DIR)/cts.odb
+groute-grade: $(GRADE_DIR)/groute.odb
+route-grade: $(GRADE_DIR)/route.odb
+eco-grade: $(GRADE_DIR)/eco.odb
+final-grade: $(GRADE_DIR)/final.odb $(GRADE_DIR)/reports/final.png
+gds-grade: $(GRADE_DIR)/final.gds
+picture-grade: doc/images/boreray_kve_1ghz.png
+
+# The whole of rtl/ and tb/ is copied, and a patch that does not apply stops
+# the rule. The design description is the grade's, with the copy's files.
+$(GRADE_DIR)/stamps/source.sum: FORCE
+	$(call stamp,$(sort $(wildcard rtl/* tb/*)) designs/boreray_kve_1ghz.json $(GRADE_PATCHES) scripts/eco_design.py \
+	  scripts/rev_b_identity.py,$(GRADE_IDENTITY))
+
+$(GRADE_DESIGN): $(GRADE_DIR)/stamps/source.sum
+	rm -rf $@ $(GRADE_SOURCE) && mkdir -p $(GRADE_SOURCE)
+	cp -r rtl tb $(GRADE_SOURCE)/
+	for patch in $(GRADE_PATCHES); do \
+	  patch -p1 -N -s --no-backup-if-mismatch -d $(GRADE_SOURCE) -i $(CURDIR)/$$patch || exit 1; \
+	done
+	python3 scripts/rev_b_identity.py source --copy $(GRADE_SOURCE) \
+	  --manufacturer $(GRADE_MANUFACTURER) --version $(GRADE_VERSION)
+	python3 scripts/eco_design.py designs/boreray_kve_1ghz.json $(GRADE_SOURCE) > $@
+
+$(GRADE_RTL): $(GRADE_DESIGN) ;
+
+# CONFIGURATION
+# The grade's sign-off configuration is generated from the 900 MHz top's.
+grade-config:
+	python3 scripts/grade_config.py signoff/boreray_kve.toml --out signoff/boreray_kve_1ghz.toml
+
+grade-config-check:
+	@python3 scripts/grade_config.py signoff/boreray_kve.toml --check signoff/boreray_kve_1ghz.toml
+
+# SETTINGS
+# The 900 MHz top's stages with the grade's constraints and folder, and the
+# grade's own closure settings after them, which take precedence.
+GRADE_SETTINGS ?=
+grade_settings = $(subst SDC=$(TOP_SDC) ,SDC=$(GRADE_SDC) ,$(subst RESULTS=$(TOP_DIR) ,RESULTS=$(GRADE_DIR) ,$(subst \
+  REPORTS=$(TOP_DIR)/reports,REPORTS=$(GRADE_DIR)/reports,$(subst BLOCK_VIEWS=$(SLICE_DIR) ,BLOCK_VIEWS=$(GRADE_SLICE_DIR) ,$1))))
+GRADE_FLOW = $(call grade_settings,$(TOP_FLOW)) $(GRADE_SETTINGS)
+GRADE_STAGES = $(call grade_settings,$(TOP_STAGES)) $(GRADE_SETTINGS)
+GRADE_TREE_STAGE = $(GRADE_STAGES) CORNERS='$(VIEW_CORNERS)'
+GRADE_ECO = $(call grade_settings,$(TOP_ECO)) $(GRADE_SETTINGS) CORNERS=fast SDC=constraints/boreray_kve.scan_shift.sdc FLOW_SDC=
+GRADE_SLICE_VIEWS := $(GRADE_SLICE_DIR)/kve_slice.lef \
+  $(foreach corner,$(VIEW_CORNERS),$(GRADE_SLICE_DIR)/kve_slice_$(corner).lib)
+GRADE_MACRO_LEFS := $(subst $(SLICE_DIR)/kve_slice.lef,$(GRADE_SLICE_DIR)/kve_slice.lef,$(TOP_MACRO_LEFS))
+
+ifeq ($(and $(findstring RESULTS=$(GRADE_DIR) ,$(GRADE_FLOW)),$(findstring SDC=$(GRADE_SDC) ,$(GRADE_FLOW)),$(findstring REPORTS=$(GRADE_DIR)/reports,$(GRADE_FLOW))),)
+$(error the grade's layout settings do not name its own folder and constraints)
+endif
+
+include tools/grade.mk
+
+# STAGES
+GRADE_INPUTS = $(GRADE_SLICE_VIEWS) $(GRADE_SDC) $(GRADE_SDC_PARTS) $(TOP_FLOW_SDC)
+
+$(GRADE_DIR)/stamps/floorplan.sum: $(GRADE_DIR)/synth.v $(GRADE_SLICE_VIEWS) FORCE
+	$(call stamp,$< $(GRADE_INPUTS) $(FLOW_SCRIPTS) flow/top/floorplan.tcl flow/top/pdn.tcl,$(GRADE_FLOW))
+
+$(GRADE_DIR)/floorplan.odb: $(GRADE_DIR)/stamps/floorplan.sum
+	$(call place_and_route,$(GRADE_FLOW),$(GRADE_DIR)/synth.v,flow/top/floorplan.tcl,$(GRADE_DIR)/logs/floorplan.log)
+
+$(GRADE_DIR)/stamps/gpl.sum: $(GRADE_DIR)/floorplan.odb FORCE
+	$(call stamp,$< $(GRADE_INPUTS) $(FLOW_SCRIPTS) flow/global_place.tcl,$(GRADE_FLOW))
+
+$(GRADE_DIR)/gpl.odb: $(GRADE_DIR)/stamps/gpl.sum
+	$(call place_and_route,$(GRADE_FLOW),$(GRADE_DIR)/floorplan.odb,flow/global_place.tcl,$(GRADE_DIR)/logs/gpl.log)
+
+$(GRADE_DIR)/stamps/place.sum: $(GRADE_DIR)/gpl.odb FORCE
+	$(call stamp,$< $(GRADE_INPUTS) $(FLOW_SCRIPTS) flow/place.tcl,$(GRADE_FLOW))
+
+$(GRADE_DIR)/place.odb: $(GRADE_DIR)/stamps/place.sum
+	$(call place_and_route,$(GRADE_FLOW),$(GRADE_DIR)/gpl.odb,flow/place.tcl,$(GRADE_DIR)/logs/place.log)
+
+$(GRADE_DIR)/place.def: $(GRADE_DIR)/place.odb ;
+
+$(GRADE_DIR)/stamps/cts.sum: $(GRADE_DIR)/place.odb FORCE
+	$(call stamp,$< $(GRADE_INPUTS) $(SLICE_FIGURES) $(STAGE_SCRIPTS) flow/top/cts.tcl flow/top/sync_chains.tcl tools/laypnr_settings.tcl,$(GRADE_TREE_STAGE))
+
+$(GRADE_DIR)/cts.odb: $(GRADE_DIR)/stamps/cts.sum
+	$(call place_and_route,$(GRADE_TREE_STAGE),$(GRADE_DIR)/place.odb,flow/top/cts.tcl,$(GRADE_DIR)/logs/cts.log)
+
+$(GRADE_DIR)/stamps/groute.sum: $(GRADE_DIR)/cts.odb FORCE
+	$(call stamp,$< $(GRADE_INPUTS) $(STAGE_SCRIPTS) flow/top/groute.tcl tools/laypnr_settings.tcl,$(GRADE_STAGES))
+
+$(GRADE_DIR)/groute.odb: $(GRADE_DIR)/stamps/groute.sum
+	$(call place_and_route,$(GRADE_STAGES),$(GRADE_DIR)/cts.odb,flow/top/groute.tcl,$(GRADE_DIR)/logs/groute.log)
+
+$(GRADE_DIR)/stamps/route.sum: $(GRADE_DIR)/groute.odb FORCE
+	$(call stamp,$< $(GRADE_INPUTS) $(STAGE_SCRIPTS) flow/route.tcl,$(GRADE_STAGES))
+
+$(GRADE_DIR)/route.odb: $(GRADE_DIR)/stamps/route.sum
+	$(call place_and_route,$(GRADE_STAGES),$(GRADE_DIR)/groute.odb,flow/route.tcl,$(GRADE_DIR)/logs/route.log)
+
+$(GRADE_DIR)/stamps/eco.sum: $(GRADE_DIR)/route.odb FORCE
+	$(call stamp,$< $(GRADE_INPUTS) $(STAGE_SCRIPTS) flow/top/eco.tcl,$(GRADE_ECO))
+
+$(GRADE_DIR)/eco.odb: $(GRADE_DIR)/stamps/eco.sum
+	$(call place_and_route,$(GRADE_ECO),$(GRADE_DIR)/route.odb,flow/top/eco.tcl,$(GRADE_DIR)/logs/eco.log)
+
+$(GRADE_DIR)/stamps/final.sum: $(GRADE_DIR)/eco.odb FORCE
+	$(call stamp,$< $(GRADE_INPUTS) $(STAGE_SCRIPTS) flow/final.tcl,$(GRADE_TREE_STAGE))
+
+$(GRADE_DIR)/final.odb: $(GRADE_DIR)/stamps/final.sum
+	$(call place_and_route,$(GRADE_TREE_STAGE),$(GRADE_DIR)/eco.odb,flow/final.tcl,$(GRADE_DIR)/logs/final.log)
+
+$(GRADE_DIR)/final.def $(GRADE_DIR)/final.v: $(GRADE_DIR)/final.odb ;
+
+$(GRADE_DIR)/final.gds: $(GRADE_DIR)/final.def $(GRADE_SLICE_DIR)/final.gds flow/top/gds.py
+	PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS='$(GRADE_MACRO_LEFS)' CELL_GDS='$(CELL_GDS)' \
+	  BLOCK_GDS=$(GRADE_SLICE_DIR)/final.gds $(PYTHON_EXE) flow/top/gds.py $< $@ > $(GRADE_DIR)/logs/gds.log 2>&1
+
+# PICTURES
+# $(call grade_picture,DEF,IMAGE,RESOLUTION,HEATMAP,LOG)
+grade_picture = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$1 IMAGE=$2 RESOLUTION=$3 HEATMAP=$4 \
+  MACRO_LEFS='$(GRADE_MACRO_LEFS)' openroad -exit -no_splash -gui flow/picture.tcl > $5 2>&1 && test -s $2
+
+$(GRADE_DIR)/reports/place.png: $(GRADE_DIR)/place.def flow/picture.tcl
+	$(call grade_picture,$<,$@,0.25,,$(GRADE_DIR)/logs/picture.log)
+
+$(GRADE_DIR)/reports/congestion.png: $(GRADE_DIR)/place.def flow/picture.tcl
+	$(call grade_picture,$<,$@,0.25,'Estimated Congestion (RUDY)',$(GRADE_DIR)/logs/congestion_picture.log)
+
+$(GRADE_DIR)/reports/final.png: $(GRADE_DIR)/final.def flow/picture.tcl
+	$(call grade_picture,$<,$@,0.25,,$(GRADE_DIR)/logs/final_picture.log)
+
+# The committed picture is drawn as A's, so that the two can be set side by side.
+doc/images/boreray_kve_1ghz.png: $(GRADE_DIR)/final.def flow/picture.tcl
+	mkdir -p doc/images
+	$(call grade_picture,$<,$@,0.5,,$(GRADE_DIR)/logs/doc_picture.log)
