@@ -158,9 +158,12 @@ include ci.mk
 include model/model.mk
 include signoff.mk
 include handoff.mk
+include grade_handoff.mk
 include eco.mk
 include masks.mk
 include grade.mk
+include outline.mk
+include grade_bench.mk
 
 # PICTURES
 # Drawn from the DEF, because the viewer cannot read the router's database.

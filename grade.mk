@@ -70,8 +70,10 @@ grade-config-check:
 
 # SETTINGS
 # The 900 MHz top's stages with the grade's constraints and folder, and the
-# grade's own closure settings after them, which take precedence.
-GRADE_SETTINGS ?=
+# grade's own closure settings after them, which take precedence. Repair at
+# 1 GHz adds about 1.3% to the top's cell area, which took the 56 spare groups
+# from A's 1.52% of it to 1.50% (grade run 1), so the grade has one more.
+GRADE_SETTINGS ?= SPARE_GROUPS=57
 grade_settings = $(subst SDC=$(TOP_SDC) ,SDC=$(GRADE_SDC) ,$(subst RESULTS=$(TOP_DIR) ,RESULTS=$(GRADE_DIR) ,$(subst \
   REPORTS=$(TOP_DIR)/reports,REPORTS=$(GRADE_DIR)/reports,$(subst BLOCK_VIEWS=$(SLICE_DIR) ,BLOCK_VIEWS=$(GRADE_SLICE_DIR) ,$1))))
 GRADE_FLOW = $(call grade_settings,$(TOP_FLOW)) $(GRADE_SETTINGS)
@@ -97,11 +99,21 @@ $(GRADE_DIR)/stamps/floorplan.sum: $(GRADE_DIR)/synth.v $(GRADE_SLICE_VIEWS) FOR
 $(GRADE_DIR)/floorplan.odb: $(GRADE_DIR)/stamps/floorplan.sum
 	$(call place_and_route,$(GRADE_FLOW),$(GRADE_DIR)/synth.v,flow/top/floorplan.tcl,$(GRADE_DIR)/logs/floorplan.log)
 
-$(GRADE_DIR)/stamps/gpl.sum: $(GRADE_DIR)/floorplan.odb FORCE
+# The pin placer follows the netlist, so the grade's pins are put where A's
+# stand, from A's placed DEF, before the cells are placed.
+GRADE_PIN_DEF := $(TOP_DIR)/place.def
+
+$(GRADE_DIR)/stamps/pins.sum: $(GRADE_DIR)/floorplan.odb $(GRADE_PIN_DEF) FORCE
+	$(call stamp,$< $(GRADE_PIN_DEF) flow/common.tcl flow/top/pins.tcl,$(GRADE_FLOW))
+
+$(GRADE_DIR)/pins.odb: $(GRADE_DIR)/stamps/pins.sum
+	$(call place_and_route,$(GRADE_FLOW) PIN_DEF=$(GRADE_PIN_DEF),$(GRADE_DIR)/floorplan.odb,flow/top/pins.tcl,$(GRADE_DIR)/logs/pins.log)
+
+$(GRADE_DIR)/stamps/gpl.sum: $(GRADE_DIR)/pins.odb FORCE
 	$(call stamp,$< $(GRADE_INPUTS) $(FLOW_SCRIPTS) flow/global_place.tcl,$(GRADE_FLOW))
 
 $(GRADE_DIR)/gpl.odb: $(GRADE_DIR)/stamps/gpl.sum
-	$(call place_and_route,$(GRADE_FLOW),$(GRADE_DIR)/floorplan.odb,flow/global_place.tcl,$(GRADE_DIR)/logs/gpl.log)
+	$(call place_and_route,$(GRADE_FLOW),$(GRADE_DIR)/pins.odb,flow/global_place.tcl,$(GRADE_DIR)/logs/gpl.log)
 
 $(GRADE_DIR)/stamps/place.sum: $(GRADE_DIR)/gpl.odb FORCE
 	$(call stamp,$< $(GRADE_INPUTS) $(FLOW_SCRIPTS) flow/place.tcl,$(GRADE_FLOW))
@@ -165,3 +177,72 @@ $(GRADE_DIR)/reports/final.png: $(GRADE_DIR)/final.def flow/picture.tcl
 doc/images/boreray_kve_1ghz.png: $(GRADE_DIR)/final.def flow/picture.tcl
 	mkdir -p doc/images
 	$(call grade_picture,$<,$@,0.5,,$(GRADE_DIR)/logs/doc_picture.log)
+
+# THE 900 MHZ GRADE KEPT
+# The slice's, A's and B's final DEF and GDS, rebuilt beside the grade, must
+# carry the sums of release 1.3 (run 31). The bad case names a file whose
+# content is not the one summed.
+KEPT_SUMS ?= runs/r31_layouts.sha256
+KEPT_ROOT ?= build
+
+.PHONY: kept-layouts kept-layouts-selftest
+
+kept-layouts:
+	@mkdir -p build
+	@(cd $(KEPT_ROOT) && sha256sum --strict -c $(CURDIR)/$(KEPT_SUMS)) > build/kept_layouts.log 2>&1 \
+	  || { cat build/kept_layouts.log; echo "FAIL kept_layouts: files under $(KEPT_ROOT) differ from $(KEPT_SUMS)"; exit 1; }
+	@cat build/kept_layouts.log
+	@echo "PASS kept_layouts: $$(grep -c ': OK$$' build/kept_layouts.log) files under $(KEPT_ROOT) carry the sums of $(KEPT_SUMS)"
+
+kept-layouts-selftest:
+	@if $(MAKE) --no-print-directory kept-layouts KEPT_SUMS=tests/cases/kept_layouts_bad.sha256 \
+	  KEPT_ROOT=tests/cases/kept_layouts > build/kept_layouts_selftest.log 2>&1; then \
+	  echo "FAIL kept-layouts-selftest: a file with other content passed"; exit 1; fi
+	@grep -q '^moved.def: FAILED' build/kept_layouts_selftest.log || \
+	  { echo "FAIL kept-layouts-selftest: the bad case failed for another reason, see build/kept_layouts_selftest.log"; exit 1; }
+	@echo "PASS kept-layouts-selftest: a file whose content is not the summed one was refused"
+
+# SIGN-OFF OF THE GRADE
+# Every level is built first, the 900 MHz grade's too, since the grade takes
+# A's pins and the released slice. The slice's run comes before the top's,
+# whose levels check reads it. The grade's own checks, its outline and pins,
+# the gate-level runs of both levels, the mapping latency at 107 cycles and
+# the 900 MHz grade's layouts follow. Every step runs even when one before
+# it fails, and the target fails at the end unless both runs say SIGNOFF PASS
+# and every check passes.
+GRADE_LEVELS := kve_slice_1ghz boreray_kve_1ghz
+GRADE_RECORD_CHECKS := own-checks-1ghz outline-def-compare gate-runs-1ghz map-latency kept-layouts
+
+.PHONY: signoff-1ghz signoff-1ghz-record
+
+# $(call signoff_grade,OPTIONS)
+define signoff_grade
+	@mkdir -p $(SIGNOFF_DIR)
+	@status=0; \
+	for name in $(GRADE_LEVELS); do \
+	  echo "== signoff $$name"; \
+	  $(call signoff_run,signoff/$$name.toml,$1,$(SIGNOFF_DIR)/$$name.log); \
+	  grep -q '^SIGNOFF PASS ' $(SIGNOFF_DIR)/$$name.log || status=1; \
+	done; \
+	for check in $(GRADE_RECORD_CHECKS); do \
+	  echo "== $$check"; \
+	  { $(SELF) $$check 2>&1 || echo "FAIL $$check: the target failed"; } | tee $(SIGNOFF_DIR)/$$check.log; \
+	  if grep -q '^FAIL' $(SIGNOFF_DIR)/$$check.log || ! grep -q '^PASS' $(SIGNOFF_DIR)/$$check.log; then status=1; fi; \
+	done; \
+	echo "== verdicts"; \
+	for name in $(GRADE_LEVELS); do \
+	  grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)[ :]' $(SIGNOFF_DIR)/$$name.log | tail -n 1 | grep . \
+	    || echo "SIGNOFF ERROR $$name: no verdict, see $(SIGNOFF_DIR)/$$name.log"; \
+	done; \
+	for check in $(GRADE_RECORD_CHECKS); do \
+	  grep -E '^(PASS|FAIL) ' $(SIGNOFF_DIR)/$$check.log | tail -n 1 | grep . \
+	    || echo "FAIL $$check: no result, see $(SIGNOFF_DIR)/$$check.log"; \
+	done; \
+	exit $$status
+endef
+
+signoff-1ghz: all rev-b grade
+	$(call signoff_grade,)
+
+signoff-1ghz-record: all rev-b grade
+	$(call signoff_grade,--record)

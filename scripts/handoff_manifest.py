@@ -41,6 +41,7 @@ parser.add_argument("--revision", default="", help="a revision's name and what i
 parser.add_argument("--base-commit", default="", help="the release commit that a revision starts from")
 parser.add_argument("--base", action="append", default=[], help="a file of the release that a revision keeps")
 parser.add_argument("--base-report", action="append", default=[], help="a report.json whose inputs hold the base's sums")
+parser.add_argument("--grade", default="", help="a speed grade's name, clock and function")
 parser.add_argument("files", nargs="+", help="HANDOFF_FILE=ORIGIN")
 arguments = parser.parse_args()
 
@@ -73,6 +74,8 @@ def base_lines():
 
 # HEADER
 lines = base_lines() if arguments.revision else []
+if arguments.grade:
+    lines.append(f"grade     {arguments.grade}")
 try:
     commit = git("rev-parse", "HEAD")
     described = git("describe", "--always", "--dirty", "--abbrev=7")

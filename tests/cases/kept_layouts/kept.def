@@ -1,0 +1,2 @@
+DESIGN kept ;
+END DESIGN

@@ -1,0 +1,2 @@
+DESIGN moved ;
+END DESIGN
