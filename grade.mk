@@ -124,13 +124,13 @@ $(GRADE_DIR)/place.odb: $(GRADE_DIR)/stamps/place.sum
 $(GRADE_DIR)/place.def: $(GRADE_DIR)/place.odb ;
 
 $(GRADE_DIR)/stamps/cts.sum: $(GRADE_DIR)/place.odb FORCE
-	$(call stamp,$< $(GRADE_INPUTS) $(SLICE_FIGURES) $(STAGE_SCRIPTS) flow/top/cts.tcl flow/top/sync_chains.tcl tools/laypnr_settings.tcl,$(GRADE_TREE_STAGE))
+	$(call stamp,$< $(GRADE_INPUTS) $(SLICE_FIGURES) $(STAGE_SCRIPTS) flow/top/cts.tcl flow/top/sync_chains.tcl $(GRADE_TOOL_SETTINGS),$(GRADE_TREE_STAGE))
 
 $(GRADE_DIR)/cts.odb: $(GRADE_DIR)/stamps/cts.sum
 	$(call place_and_route,$(GRADE_TREE_STAGE),$(GRADE_DIR)/place.odb,flow/top/cts.tcl,$(GRADE_DIR)/logs/cts.log)
 
 $(GRADE_DIR)/stamps/groute.sum: $(GRADE_DIR)/cts.odb FORCE
-	$(call stamp,$< $(GRADE_INPUTS) $(STAGE_SCRIPTS) flow/top/groute.tcl tools/laypnr_settings.tcl,$(GRADE_STAGES))
+	$(call stamp,$< $(GRADE_INPUTS) $(STAGE_SCRIPTS) flow/top/groute.tcl $(GRADE_TOOL_SETTINGS),$(GRADE_STAGES))
 
 $(GRADE_DIR)/groute.odb: $(GRADE_DIR)/stamps/groute.sum
 	$(call place_and_route,$(GRADE_STAGES),$(GRADE_DIR)/cts.odb,flow/top/groute.tcl,$(GRADE_DIR)/logs/groute.log)
