@@ -13,3 +13,6 @@ $(GRADE_DIR)/stamps/synth.sum: $(GRADE_DESIGN) $(GRADE_SLICE_DIR)/kve_slice_slow
 $(GRADE_DIR)/synth.v: $(GRADE_DIR)/stamps/synth.sum
 	rm -rf $(GRADE_DIR)/stages $(GRADE_DIR)/hints
 	env $(GRADE_SYNTH) $(GATESYN) tools/synth.tcl > $(GRADE_DIR)/logs/synth.log 2>&1
+
+# The router's own settings, which the tree and global-route stages read.
+GRADE_TOOL_SETTINGS := tools/laypnr_settings.tcl
