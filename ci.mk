@@ -1,7 +1,7 @@
 CI_DIR := build/ci
 CI_CHECKS := lock,design,bench,coverage,mutants
 CI_STEPS := bench-slice bench-top selftests gpl-slice equiv-slice early-slice early-top floorplan-slice floorplan-bad-case \
-  floorplan-top floorplan-top-bad-case rev-b-config bench-rev-b
+  floorplan-top floorplan-top-bad-case rev-b-config bench-rev-b grade-config bench-slice-1ghz bench-grade grade-selftests
 
 FLOORPLAN_ENV = PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS='$(SLICE_MACRO_LEFS)' \
   FLOORPLAN_SCRIPT=flow/slice/floorplan.tcl $(filter TOP_LAYER=%,$(SLICE_FLOW))
@@ -94,3 +94,23 @@ REV_B_CI_CHECKS := lock,design,bench
 ci-bench-rev-b:
 	$(call ci_step,bench-rev-b,$(MAKE) rev-b-copy && \
 	  signoff run signoff/boreray_kve_rev_b.toml --only $(REV_B_CI_CHECKS) --out $(CI_DIR)/signoff/boreray_kve_rev_b)
+
+# THE 1 GHZ GRADE
+# The grade's configurations read the function and the bench, on the slice's
+# RTL and on the grade's patched copy. The outline-and-pins comparison and the
+# other checks of the grade that need no layout are shown rejecting their
+# bad inputs from committed cases.
+ci-grade-config:
+	$(call ci_step,grade-config,$(MAKE) grade-config-check grade-config-selftest)
+
+ci-bench-slice-1ghz:
+	$(call ci_step,bench-slice-1ghz,signoff run signoff/kve_slice_1ghz.toml --only $(REV_B_CI_CHECKS) \
+	  --out $(CI_DIR)/signoff/kve_slice_1ghz)
+
+ci-bench-grade:
+	$(call ci_step,bench-grade,$(MAKE) grade-copy && \
+	  signoff run signoff/boreray_kve_1ghz.toml --only $(REV_B_CI_CHECKS) --out $(CI_DIR)/signoff/boreray_kve_1ghz)
+
+ci-grade-selftests:
+	$(call ci_step,grade-selftests,$(MAKE) outline-compare-selftest kept-layouts-selftest map-latency-selftest)
+

@@ -26,6 +26,7 @@ GRADE_RTL := $(addprefix $(GRADE_SOURCE)/,$(TOP_RTL))
 
 $(shell mkdir -p $(GRADE_DIR)/logs $(GRADE_DIR)/reports $(GRADE_DIR)/stamps)
 
+.PHONY: grade-config-selftest
 .PHONY: grade grade-copy synth-grade floorplan-grade place-grade cts-grade groute-grade route-grade eco-grade \
   final-grade gds-grade picture-grade grade-config grade-config-check
 
@@ -67,6 +68,28 @@ grade-config:
 
 grade-config-check:
 	@python3 scripts/grade_config.py signoff/boreray_kve.toml --check signoff/boreray_kve_1ghz.toml
+	@signoff validate signoff/boreray_kve_1ghz.toml
+
+# The bad cases are the committed file with the slice run set back to the
+# 900 MHz slice's, which the check must find, and a top whose slice run the
+# generator cannot find.
+GRADE_CONFIG_BAD := build/grade_config_bad
+
+grade-config-selftest:
+	@rm -rf $(GRADE_CONFIG_BAD) && mkdir -p $(GRADE_CONFIG_BAD)
+	@sed -f tests/cases/grade_config_edited.sed signoff/boreray_kve_1ghz.toml > $(GRADE_CONFIG_BAD)/edited.toml
+	@! cmp -s signoff/boreray_kve_1ghz.toml $(GRADE_CONFIG_BAD)/edited.toml || \
+	  { echo "FAIL grade-config-selftest: tests/cases/grade_config_edited.sed changed nothing"; exit 1; }
+	@if python3 scripts/grade_config.py signoff/boreray_kve.toml --check $(GRADE_CONFIG_BAD)/edited.toml \
+	  > $(GRADE_CONFIG_BAD)/edited.log; then echo "FAIL grade-config-selftest: an edited copy passed the check"; exit 1; fi
+	@grep -q '^FAIL grade_config: .* differs from the output of' $(GRADE_CONFIG_BAD)/edited.log || \
+	  { echo "FAIL grade-config-selftest: the edited copy failed for another reason, see $(GRADE_CONFIG_BAD)/edited.log"; exit 1; }
+	@grep -v '^slice_run = ' signoff/boreray_kve.toml > $(GRADE_CONFIG_BAD)/no_slice_run.toml
+	@if python3 scripts/grade_config.py $(GRADE_CONFIG_BAD)/no_slice_run.toml > $(GRADE_CONFIG_BAD)/no_slice_run.log; then \
+	  echo "FAIL grade-config-selftest: a top without its slice run was rewritten"; exit 1; fi
+	@grep -q "^FAIL grade_config: .* holds 0 copies of 'slice_run" $(GRADE_CONFIG_BAD)/no_slice_run.log || \
+	  { echo "FAIL grade-config-selftest: the top without its slice run failed for another reason, see $(GRADE_CONFIG_BAD)/no_slice_run.log"; exit 1; }
+	@echo "PASS grade-config-selftest: a copy that counts the 900 MHz slice and a top without its slice run rejected"
 
 # SETTINGS
 # The 900 MHz top's stages with the grade's constraints and folder, and the
