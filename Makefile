@@ -157,6 +157,7 @@ include tools/tools.mk
 include ci.mk
 include model/model.mk
 include signoff.mk
+include grade_checks.mk
 include handoff.mk
 include grade_handoff.mk
 include eco.mk

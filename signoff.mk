@@ -156,6 +156,8 @@ FLAT_SLICE_NETLIST ?= $(SIGNOFF_DIR)/kve_slice/layout/final.v
 FLAT_TOP_PARASITICS ?= $(SIGNOFF_DIR)/boreray_kve/parasitics
 FLAT_SLICE_PARASITICS ?= $(SIGNOFF_DIR)/kve_slice/parasitics
 FLAT_SLICES := u_slice_0 u_slice_1 u_slice_2 u_slice_3
+# Each mode's constraints are constraints/$(FLAT_SDC_NAME).MODE.sdc.
+FLAT_SDC_NAME ?= boreray_kve
 # The slice's func and mbist constraints cut its paths to scan_out: the top
 # must read nothing from those pins in those modes.
 FLAT_QUIET_MODES := func mbist
@@ -176,7 +178,7 @@ define flat_runs
 	    $(call time_flat,$1,PLATFORM_DIR=$(PLATFORM_DIR) MODE=$$mode CORNER=$$name SLICES='$(FLAT_SLICES)' \
 	      TOP_NETLIST=$(FLAT_TOP_NETLIST) SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
 	      TOP_SPEF=$(FLAT_TOP_PARASITICS)/$$code.spef SLICE_SPEF=$(FLAT_SLICE_PARASITICS)/$$code.spef \
-	      SDC=constraints/boreray_kve.$$mode.sdc MACRO_LIBS='$(SRAM_LIBS)' REPORT_DIR=$(FLAT_DIR) \
+	      SDC=constraints/$(FLAT_SDC_NAME).$$mode.sdc MACRO_LIBS='$(SRAM_LIBS)' REPORT_DIR=$(FLAT_DIR) \
 	      QUIET_MODES='$(FLAT_QUIET_MODES)' QUIET_PINS='$(FLAT_QUIET_PINS)',$$log) || status=1; \
 	    grep -E '^(PASS|FAIL) ' $$log || { echo "FAIL $2 $$mode $$name: the timer stopped, see $$log"; status=1; }; \
 	    grep -q '^FAIL ' $$log && status=1; \

@@ -1,6 +1,16 @@
 set check clock_skew
 source [file dirname [info script]]/flat_load.tcl
+
+# LIMIT
+# SKEW_LIMIT in ps sets a grade's own limit, such as 90 at 1 GHz.
 set skew_limit 100.0
+if {[info exists ::env(SKEW_LIMIT)] && $::env(SKEW_LIMIT) ne ""} {
+  set skew_limit $::env(SKEW_LIMIT)
+  if {![string is double -strict $skew_limit] || $skew_limit <= 0} {
+    puts "FAIL $label: SKEW_LIMIT '$skew_limit' is no limit in ps"
+    exit 1
+  }
+}
 
 # ARRIVALS
 # The arrival at a register is midway between its early and late arrival of
