@@ -112,5 +112,6 @@ ci-bench-grade:
 	  signoff run signoff/boreray_kve_1ghz.toml --only $(REV_B_CI_CHECKS) --out $(CI_DIR)/signoff/boreray_kve_1ghz)
 
 ci-grade-selftests:
-	$(call ci_step,grade-selftests,$(MAKE) outline-compare-selftest kept-layouts-selftest map-latency-selftest)
+	$(call ci_step,grade-selftests,$(MAKE) outline-compare-selftest kept-layouts-selftest map-latency-selftest \
+	  own-checks-1ghz-selftest handoff-1ghz-selftest)
 

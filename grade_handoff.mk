@@ -262,7 +262,7 @@ handoff-1ghz-selftest:
 	grep -q '^FAIL view_modes $(GRADE_HANDOFF_BAD_VIEW): minimum_period 1050.0 ps on clk is above its period of 1000.0 ps$$' \
 	  $(GRADE_HANDOFF_SELFTEST_DIR)/period.log || \
 	  { echo "FAIL handoff-1ghz-selftest: the bad view failed for another reason, see $(GRADE_HANDOFF_SELFTEST_DIR)/period.log"; exit 1; }
-	@if ( $(call grade_slice_same,$(SLICE_HANDOFF)/final.v,tests/cases/scan_bad_slice.v) ) > $(GRADE_HANDOFF_SELFTEST_DIR)/slice.log; then \
+	@if ( $(call grade_slice_same,tests/cases/flat_bad_slice.v,tests/cases/scan_bad_slice.v) ) > $(GRADE_HANDOFF_SELFTEST_DIR)/slice.log; then \
 	  echo "FAIL handoff-1ghz-selftest: another slice netlist passed as A's"; exit 1; fi; \
 	grep -q '^FAIL handoff-1ghz: $(SLICE_HANDOFF)/final.v differs from tests/cases/scan_bad_slice.v' $(GRADE_HANDOFF_SELFTEST_DIR)/slice.log || \
 	  { echo "FAIL handoff-1ghz-selftest: the other slice failed for another reason, see $(GRADE_HANDOFF_SELFTEST_DIR)/slice.log"; exit 1; }
