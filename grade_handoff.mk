@@ -264,7 +264,7 @@ handoff-1ghz-selftest:
 	  { echo "FAIL handoff-1ghz-selftest: the bad view failed for another reason, see $(GRADE_HANDOFF_SELFTEST_DIR)/period.log"; exit 1; }
 	@if ( $(call grade_slice_same,tests/cases/flat_bad_slice.v,tests/cases/scan_bad_slice.v) ) > $(GRADE_HANDOFF_SELFTEST_DIR)/slice.log; then \
 	  echo "FAIL handoff-1ghz-selftest: another slice netlist passed as A's"; exit 1; fi; \
-	grep -q '^FAIL handoff-1ghz: $(SLICE_HANDOFF)/final.v differs from tests/cases/scan_bad_slice.v' $(GRADE_HANDOFF_SELFTEST_DIR)/slice.log || \
+	grep -q '^FAIL handoff-1ghz: tests/cases/flat_bad_slice.v differs from tests/cases/scan_bad_slice.v' $(GRADE_HANDOFF_SELFTEST_DIR)/slice.log || \
 	  { echo "FAIL handoff-1ghz-selftest: the other slice failed for another reason, see $(GRADE_HANDOFF_SELFTEST_DIR)/slice.log"; exit 1; }
 	@echo "PASS handoff-1ghz-selftest: $$(sed -n 's/^FAIL view_modes [^:]*: //p' $(GRADE_HANDOFF_SELFTEST_DIR)/period.log) rejected \
 	(passed at 900 MHz), and a slice netlist other than A's hand-off rejected"
