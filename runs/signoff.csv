@@ -14,6 +14,21 @@ boreray_kve,setup_slack_ns,0.082193
 boreray_kve,synth_cells,31236
 boreray_kve,timed_endpoints,101945
 boreray_kve,wire_length_um,458850
+boreray_kve_1ghz,bench_cycles_per_command,4
+boreray_kve_1ghz,bench_hit_latency_cycles,13
+boreray_kve_1ghz,cell_area_um2,7091.03
+boreray_kve_1ghz,core_area_um2,55363.8
+boreray_kve_1ghz,die_area_um2,94590.2
+boreray_kve_1ghz,excepted_endpoints,1832
+boreray_kve_1ghz,exceptions,21
+boreray_kve_1ghz,hold_slack_ns,0.01035
+boreray_kve_1ghz,max_delays_ns,35
+boreray_kve_1ghz,period_ns,1
+boreray_kve_1ghz,power_mw,85.0565
+boreray_kve_1ghz,setup_slack_ns,0.027252
+boreray_kve_1ghz,synth_cells,31385
+boreray_kve_1ghz,timed_endpoints,101959
+boreray_kve_1ghz,wire_length_um,466540
 boreray_kve_eco,bench_cycles_per_command,4
 boreray_kve_eco,bench_hit_latency_cycles,13
 boreray_kve_eco,cell_area_um2,7001.58
@@ -58,3 +73,17 @@ kve_slice,setup_slack_ns,0.199702
 kve_slice,synth_cells,13161
 kve_slice,timed_endpoints,57911
 kve_slice,wire_length_um,193302
+kve_slice_1ghz,bench_cycles_per_command,4
+kve_slice_1ghz,bench_hit_latency_cycles,13
+kve_slice_1ghz,cell_area_um2,3299.82
+kve_slice_1ghz,core_area_um2,11845.5
+kve_slice_1ghz,die_area_um2,18760.8
+kve_slice_1ghz,excepted_endpoints,8
+kve_slice_1ghz,exceptions,10
+kve_slice_1ghz,hold_slack_ns,0.009973
+kve_slice_1ghz,period_ns,1
+kve_slice_1ghz,power_mw,17.0692
+kve_slice_1ghz,setup_slack_ns,0.088702
+kve_slice_1ghz,synth_cells,13161
+kve_slice_1ghz,timed_endpoints,57911
+kve_slice_1ghz,wire_length_um,193302
