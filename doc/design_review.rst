@@ -8,7 +8,9 @@ five cases (rows 11 to 15). The plan of release 1.2 was read against the
 flow's scripts and sign-off's help before work began, and its five findings
 are rows 37 to 41. The plan of release 1.3, metal revision B of the top, was
 read against the flow's scripts, the bench, the RTL and sign-off's help in
-the same way, and its five findings are rows 47 to 51. Every case below held for the plan, and the
+the same way, and its five findings are rows 47 to 51. The plan of release
+1.4, the 1 GHz grade, was read the same way, and its five findings are rows
+55 to 59. Every case below held for the plan, and the
 specification was changed where a fix is given. The last column names the
 testbench run, model or layout run that must show the fix.
 
@@ -610,3 +612,67 @@ layout that the new views gave.
      - None; the integration notes say that a budget can read a few ps apart
        between the two revisions' hand-offs.
      - ``make handoff-read-rev-b`` (run 31)
+   * - 55
+     - The mapping latency is counted in cycles where the engine's may be set
+       in time. The tracker holds a miss about L + 30 cycles and 34 entries
+       cover L up to about 100 cycles. A mapping engine that stays at 107 ns
+       gives 107 cycles at 1 GHz, and the locked testbench's mapping model
+       stops at 96 cycles, so it would see nothing.
+     - medium
+     - The specification and the integration notes state 96 ns at 1 GHz as a
+       changed requirement on the mapping engine for the grade. The workload
+       is measured at 107 cycles on a copy of the testbench with the model's
+       bound raised: 4.032 cycles a command (seeds 1 to 5), 248.0 million
+       commands a second, where the plan expected about 4.1.
+     - the workload run at 96 cycles in sign-off, ``make map-latency`` (runs
+       32 and 33)
+   * - 56
+     - Useful skew on port registers would break sign-off's clock window,
+       which holds registers on port paths within 50 ps of the mean arrival
+       at 1 GHz and counts the port budgets from that mean.
+     - medium
+     - Port registers stay in the window, and port paths close by placement
+       and sizing. The grade's top needed no useful skew at all.
+     - sign-off's ``clocks`` on ``boreray_kve_1ghz`` (run 33)
+   * - 57
+     - The grade's top would count its slices at 900 MHz power, because the
+       top's configuration takes the slice's verdict and power from the
+       900 MHz slice's run, which misses about 6.8 mW of the four slices.
+     - high
+     - The grade's configuration, generated from the top's, takes each
+       slice's verdict and power from ``kve_slice_1ghz``'s run.
+     - sign-off's ``power`` and ``levels`` on ``boreray_kve_1ghz`` (run 33)
+   * - 58
+     - The grade's period could leak into A's build: the constraints write
+       1,111 ps into the files, and editing them re-stamps A's stages, whose
+       sums B's base check then refuses.
+     - medium
+     - The grade has constraint files of its own, and A's are not changed.
+       A's, the slice's and B's final DEF and GDS keep their sums.
+     - B's base check and ``make kept-layouts`` (run 33)
+   * - 59
+     - Bars copied from the 900 MHz grade would hold the views to a minimum
+       period of 1.111 ns, and setup at SS with hold at FF leaves out setup
+       at FF and hold at SS.
+     - medium
+     - The read-back holds the views to 1.000 ns in the system modes, and
+       setup and hold close in every mode at both corners.
+     - ``make handoff-modes-1ghz handoff-read-1ghz`` and sign-off's ``slack``
+       (run 33)
+   * - 60
+     - The grade's first layout placed its pins by its own netlist: 508 of
+       585 pins moved from A's places and 194 changed layer, although the
+       die, the slices and the SRAMs stood where A's do.
+     - high
+     - A stage of the grade puts every signal pin on A's layer, shape and
+       place from A's placed DEF before global placement. ``make
+       outline-compare`` compares the die, the pins and the slice places,
+       and both abstracts, with A's.
+     - ``make outline-def-compare`` (run 32, grade run 3) and ``make
+       outline-compare`` (run 33)
+   * - 61
+     - Repair at 1 GHz adds about 1.3% to the top's cell area, which took
+       56 spare groups from A's 1.52% of the cell area to 1.50%.
+     - low
+     - The grade has 57 groups (1.52%).
+     - the spare count in the grade's floorplan log (run 32, grade run 2 on)

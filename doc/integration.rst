@@ -134,7 +134,9 @@ Mapping engine
 The intake rate of one entry every four cycles holds only while the mapping
 engine answers within 96 cycles (107 ns) of taking a request, as stated in
 *boreray-kve interface*, section Performance. This is an assumption on the
-mapping engine, and chip integration must meet it. A slower engine does not
+mapping engine, and chip integration must meet it. The 1 GHz grade keeps the
+96 cycles, so there the engine must answer within 96 ns (section The 1 GHz
+grade). A slower engine does not
 break function, but intake slows as the tracker fills. Responses may come in
 any order. ``map_rsp_ready`` is low only in reset, during the cache sweep
 that follows it, and during a BIST run. Bits 63:33 of ``map_rsp_data`` are
@@ -311,6 +313,37 @@ the run. Its files keep A's names, since the cell is still ``boreray_kve``.
 The stand-alone constraints of B can pick another reference register for a
 port budget than A's (section Port budgets and skew at the ports), so a
 budget can move by a few ps between the two revisions.
+
+The 1 GHz grade
+---------------
+
+The 1 GHz grade (``boreray_kve_1ghz``, release 1.4) has revision B's function
+and identification and the outline, pins, abstract and power grid of the
+900 MHz grade, so a chip floorplan takes either grade unchanged. Its slice is
+the released slice, the same GDS and views, so both grades share the slice's
+masks. The top is laid out again at every layer and shares no mask with A or
+B.
+
+The grade changes three things for the chip:
+
+* ``clk`` runs at up to 1 GHz in ``func`` and ``mbist``. ``ring_clk``,
+  ``tck`` and the scan clock are as before.
+* The command and completion budgets are 401 ps and the mapping budgets
+  500 ps, their share of the period (section Port budgets and skew at the
+  ports gives the 900 MHz values).
+* The mapping engine must answer within 96 ns. This is a changed
+  requirement: at 107 ns, which the 900 MHz grade allows, the tracker fills
+  at the target rate and the workload takes 4.03 cycles a command in place
+  of 4.00, about 248 million commands a second in place of 250 million.
+
+A chip that must tell the grades apart sets its own ``IDCODE`` version at the
+grade's build, ``make grade GRADE_VERSION=CODE``, and its manufacturer code
+with ``GRADE_MANUFACTURER``. With the defaults the grade reads as revision B.
+
+The grade's hand-off stands under ``build/handoff_1ghz``, with a manifest
+that names the grade, its function, the commit and the run, and the same
+files and names as A's (section Hand-off views). Its system-mode views have
+a minimum period of at most 1.000 ns.
 
 Power
 -----

@@ -420,8 +420,9 @@ Performance
      - a walk of all 1,024 sets, four slices in parallel
 
 The mapping latency is the time from the transfer of a request to the transfer
-of its response. The intake rate holds up to 96 cycles (107 ns). This is an
-assumption on the mapping engine that chip integration must meet.
+of its response. The intake rate holds up to 96 cycles, which is 107 ns in
+the 900 MHz grade and 96 ns in the 1 GHz grade. This is an assumption on the
+mapping engine that chip integration must meet.
 
 Resets
 ------
@@ -581,6 +582,10 @@ with its error status, takes no tracker entry and counts in ``COMMAND_COUNT``,
 as in A. Only the flag changes, because a framing error is a fault between the
 host interface and the engine, while the other two are the host's own mistakes
 and already reach the host in their completions.
+
+The 1 GHz grade of release 1.4 has revision B's function and reads as B, with
+the same ``BLOCK_ID`` and ``IDCODE``. A chip that must tell the grades apart
+sets its own ``IDCODE`` version at the grade's build.
 
 Test access port
 ----------------

@@ -1117,6 +1117,118 @@ reference for equivalence. A chip sets its manufacturer code in B by the make
 variable ``REV_B_MANUFACTURER``, which the change list, the RTL copy and the
 testbench copy all follow.
 
+The 1 GHz grade
+---------------
+
+Release 1.4 adds a second grade of the block at 1 GHz, for chips whose host
+interface and mapping engine close at that clock. The grade has revision B's
+function and identification, and it keeps release 1.3's outline, pins and
+slice places, so that a chip floorplan takes either grade unchanged. Its
+levels are ``kve_slice_1ghz`` and ``boreray_kve_1ghz``. Modules, instances,
+modes, clocks and ports are those of the 900 MHz grade, and only the numbers
+below change.
+
+Clocks and port budgets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``clk`` runs at 1.000 ns in ``func`` and ``mbist`` and at 10 ns in the scan
+modes. ``ring_clk`` (4 ns), ``tck`` (20 ns) and the uncertainty (30 ps setup,
+8 ps hold) stay as they are.
+
+The host-interface block and the mapping engine run at the grade's clock, so
+their external delays keep their share of the period and are rounded up:
+
+==============================  ===================  ===================
+interface                       900 MHz grade        1 GHz grade
+==============================  ===================  ===================
+command and completion          445 ps (40.05%)      401 ps
+mapping request and response    555 ps (49.95%)      500 ps
+ring, TAP, scan                 1.8 ns, 9 ns, 4 ns   unchanged
+==============================  ===================  ===================
+
+The command and completion ports leave 599 ps of the cycle inside the block
+and the mapping ports 500 ps, before uncertainty and derate. The cycle leaves
+970 ps after setup uncertainty and about 920 ps after the 5% derate.
+
+The slice boundary keeps its split, 40% of the cycle to the sending level and
+60% to the receiving one, which at 1.000 ns puts 400 ps of external delay on
+the slice's inputs and 600 ps on its outputs.
+
+The grade's constraints are files of its own (``boreray_kve_1ghz.func``,
+``.mbist`` and ``.system``, and ``kve_slice_1ghz.func`` and ``.mbist``), which
+set the period and the two budgets and source the 900 MHz grade's shared
+files. The scan modes use the 900 MHz grade's files, which do not depend on
+the functional clock. The 900 MHz grade's files are not changed, so its
+stages rebuild to the same layouts.
+
+Budgets of the grade
+~~~~~~~~~~~~~~~~~~~~
+
+* Setup and hold close in every mode at both corners.
+* Core skew stays within 90 ps across the hierarchy. The 900 MHz grade's
+  100 ps is 9% of its period, and 9% of 1.000 ns is 90 ps.
+* Clock-path slew stays within 80 ps. The bar is derived from the 60 ps
+  typical bar at the register clock pins (section Clock slew), not from the
+  period, so it does not scale.
+* SLVT cells are at most 28% of the cells, and hold buffers take under 10%
+  of the cell area, as in the 900 MHz grade.
+* The SRAMs' fixed power grows with the clock: 1.6 mW x 1.111 gives 1.78 mW
+  for ``fakeram_256x128``, 2.0 mW gives 2.23 mW for ``fakeram7_64x256`` and
+  0.8 mW gives 0.89 mW for ``fakeram7_128x64``, each rounded up.
+* Workload power stays within the 900 MHz envelope, 18.0 mW a slice and
+  90.0 mW for the top with its four slices, because the chip's power and
+  thermal budget for the block does not grow with the grade.
+* Static IR drop at workload stays within 0.4% in the slice and 2.0% at the
+  top, and within 3% in all at 1.25 times the highest of the workload, scan
+  shift and BIST, with BIST at the grade's clock (section Power).
+
+Mapping latency at 1 GHz
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tracker is sized for a mapping latency of 96 cycles (section Tracker
+depth), which is 96 ns at 1 GHz. This is a changed requirement on the mapping
+engine for the grade: it must answer within 96 ns, where the 900 MHz grade
+allows 107 ns. A mapping engine that keeps 107 ns gives 107 cycles at 1 GHz,
+and the tracker then fills at the target rate. The workload's cycles per
+command at 107 cycles, measured on a copy of the testbench with the mapping
+model's bound raised, is given in the table below. The testbench itself keeps
+its bound of 96.
+
+=================  ==================  =====================  =================
+mapping latency    cycles per command  commands a second      testbench bar
+=================  ==================  =====================  =================
+96 cycles (96 ns)  4.000               250 million            met
+107 cycles         4.032 (4.029-4.035) 248 million            missed (4.0)
+=================  ==================  =====================  =================
+
+The figures are the workload's on seeds 1 to 5 at 1 GHz (``make
+map-latency``, run 32). At 107 cycles the tracker refuses intake in 64 to 77
+cycles of the run. The slowdown is less than the 4.1 cycles that the hold
+time of an entry suggests, because only the workload's fixed-latency misses
+take 107 cycles and the rest are spread from 1 to 107.
+
+Slice and top of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The released slice meets the grade unchanged, with +88.7 ps of setup at SS
+and 17.07 mW at the workload, so the grade takes its layout and views byte
+for byte and both grades share its masks. The top is laid out again from
+synthesis at 1 GHz with the 900 MHz top's flow and floorplan. Two things
+differ from the 900 MHz top:
+
+* The pin placer places pins by the netlist, so the grade's pins are put on
+  the layer, shape and place of A's from A's placed DEF before global
+  placement. The die, the pins, the slice places and both abstracts are
+  compared with A's and must match exactly.
+* Repair at 1 GHz adds about 1.3% of cell area, so the top has 57 spare
+  groups in place of 56, which keeps A's 1.52% of the cell area.
+
+The grade's top closes with the same units, fences, SRAM places and clock
+tree as A's. No useful skew is used, so every port register stays within
+sign-off's 50 ps window around the mean arrival, on which the port budgets
+count. The units and figures are in the README and the run records of runs
+32 and 33.
+
 Verification
 ------------
 

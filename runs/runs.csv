@@ -84,3 +84,9 @@ r30,boreray_kve_eco,ff74441,signoff,31380,40407,2.1,88.8,82.9,0.0,10.9,0,0,7001.
 r31,kve_slice,ff74441,signoff,13161,16455,0.1,57.2,199.7,0.0,10.0,0,0,3299.8,r31_release.rst
 r31,boreray_kve,ff74441,signoff,31236,40407,2.1,88.8,82.2,0.0,10.9,0,0,7001.6,r31_release.rst
 r31,boreray_kve_rev_b,ff74441+rev_b,signoff,31115,40407,2.1,88.8,83.3,0.0,10.9,0,0,7001.6,r31_release.rst
+r32,boreray_kve_1ghz,ff74441,probe,31236,40407,2.1,88.8,-10.5,-12.5,10.9,,,7001.6,r32_grade_closure.rst
+r32,boreray_kve_1ghz,ff74441+rev_b,grade run 1 signoff timing,31385,41436,3.8,88.9,55.6,0.0,10.5,,,7092.1,r32_grade_closure.rst
+r32,boreray_kve_1ghz,ff74441+rev_b,grade run 3 place,31385,36028,2.4,88.3,75.0,0.0,5.1,,,6494.6,r32_grade_closure.rst
+r32,boreray_kve_1ghz,ff74441+rev_b,grade run 3 groute,31385,41673,3.9,88.9,13.7,0.0,10.5,0,,7091.0,r32_grade_closure.rst
+r32,boreray_kve_1ghz,ff74441+rev_b,grade run 3 signoff,31385,41673,3.9,88.9,27.3,0.0,10.3,0,0,7091.0,r32_grade_closure.rst
+r32,kve_slice_1ghz,ff74441,signoff,13161,16455,0.1,57.2,88.7,0.0,10.0,0,0,3299.8,r32_grade_closure.rst
