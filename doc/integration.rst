@@ -342,8 +342,11 @@ with ``GRADE_MANUFACTURER``. With the defaults the grade reads as revision B.
 
 The grade's hand-off stands under ``build/handoff_1ghz``, with a manifest
 that names the grade, its function, the commit and the run, and the same
-files and names as A's (section Hand-off views). Its system-mode views have
-a minimum period of at most 1.000 ns.
+files and names as A's (section Hand-off views); the top's folder is
+``boreray_kve_1ghz``. Its system-mode views have a minimum period of at most
+1.000 ns (904.6 ps at SS in run 33), and its abstracts are byte for byte
+those of release 1.3. The grade's timing at its ports differs from A's, so a
+chip reads the grade's own views and constraints.
 
 Power
 -----

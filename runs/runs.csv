@@ -90,3 +90,5 @@ r32,boreray_kve_1ghz,ff74441+rev_b,grade run 3 place,31385,36028,2.4,88.3,75.0,0
 r32,boreray_kve_1ghz,ff74441+rev_b,grade run 3 groute,31385,41673,3.9,88.9,13.7,0.0,10.5,0,,7091.0,r32_grade_closure.rst
 r32,boreray_kve_1ghz,ff74441+rev_b,grade run 3 signoff,31385,41673,3.9,88.9,27.3,0.0,10.3,0,0,7091.0,r32_grade_closure.rst
 r32,kve_slice_1ghz,ff74441,signoff,13161,16455,0.1,57.2,88.7,0.0,10.0,0,0,3299.8,r32_grade_closure.rst
+r33,kve_slice_1ghz,ff74441,signoff,13161,16455,0.1,57.2,88.7,0.0,10.0,0,0,3299.8,r33_release.rst
+r33,boreray_kve_1ghz,ff74441+rev_b,signoff,31385,41673,3.9,88.9,27.3,0.0,10.3,0,0,7091.0,r33_release.rst
