@@ -668,8 +668,8 @@ layout that the new views gave.
        place from A's placed DEF before global placement. ``make
        outline-compare`` compares the die, the pins and the slice places,
        and both abstracts, with A's.
-     - ``make outline-def-compare`` (run 32, grade run 3) and ``make
-       outline-compare`` (run 33)
+     - ``make outline-def-compare`` (runs 32 and 33) and ``make
+       abstract-compare`` against run 31's hand-off of A (run 33)
    * - 61
      - Repair at 1 GHz adds about 1.3% to the top's cell area, which took
        56 spare groups from A's 1.52% of the cell area to 1.50%.
