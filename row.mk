@@ -53,7 +53,10 @@ $(ROW_RTL): $(ROW_DESIGN) ;
 
 # SETTINGS
 # A's stages with the derivative's folder, and its own settings after them.
-ROW_SETTINGS ?= SPARE_GROUPS=60 STRIP_HEIGHT=70.2 STAGING_OFFSET=60 ROW_FENCES=
+# The strip's height is set here alone: the floorplan, the configuration
+# generator and the outline check read it.
+ROW_STRIP_HEIGHT ?= 70.2
+ROW_SETTINGS ?= SPARE_GROUPS=60 STRIP_HEIGHT=$(ROW_STRIP_HEIGHT) STAGING_OFFSET=60 ROW_FENCES=
 row_settings = $(subst RESULTS=$(TOP_DIR) ,RESULTS=$(ROW_DIR) ,$(subst REPORTS=$(TOP_DIR)/reports,REPORTS=$(ROW_DIR)/reports,$1))
 ROW_FLOW = $(call row_settings,$(TOP_FLOW)) $(ROW_SETTINGS)
 ROW_STAGES = $(call row_settings,$(TOP_STAGES)) $(ROW_SETTINGS)

@@ -5,10 +5,11 @@
 ROW_FLOORPLAN_DIR := build/row_floorplan
 ROW_FLOORPLAN_DEF ?= $(ROW_DIR)/final.def
 
-# The top layer is taken from the derivative's flow settings, so that the
-# check reads the layer the router is given.
+# The top layer and the strip's height are taken from the derivative's flow
+# settings, so that the check reads what the floorplan and the router are given.
 ROW_FLOORPLAN_ENV = PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS='$(TOP_MACRO_LEFS)' \
-  FLOORPLAN_SCRIPT=flow/row/floorplan.tcl $(lastword $(filter TOP_LAYER=%,$(ROW_FLOW)))
+  FLOORPLAN_SCRIPT=flow/row/floorplan.tcl $(lastword $(filter TOP_LAYER=%,$(ROW_FLOW))) \
+  $(lastword $(filter STRIP_HEIGHT=%,$(ROW_FLOW)))
 
 .PHONY: row-floorplan-check row-floorplan-selftest
 

@@ -5,7 +5,7 @@ set channel_um 9.960
 set channel_limit_um 10.0
 set joint_limit_um 10.0
 set site_um 0.054
-set strip_um 70.2
+set row_um 0.270
 set die_limit_um {470.0 255.0}
 set area_limit_um2 {95000.0 119850.0}
 set sram_halo_um 2.0
@@ -90,9 +90,18 @@ proc orientation_text {orientation} {
 
 # INPUTS
 set absent {}
-foreach name {PLATFORM_DIR MACRO_LEFS FLOORPLAN_SCRIPT TOP_LAYER DEF} {
+foreach name {PLATFORM_DIR MACRO_LEFS FLOORPLAN_SCRIPT TOP_LAYER STRIP_HEIGHT DEF} {
   if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
     lappend absent "$name is not set"
+  }
+}
+# The strip's target is the layout's setting rounded to whole rows, as the
+# floorplan script rounds it.
+if {[info exists ::env(STRIP_HEIGHT)] && [string trim $::env(STRIP_HEIGHT)] ne ""} {
+  if {[string is double -strict $::env(STRIP_HEIGHT)] && $::env(STRIP_HEIGHT) >= $row_um / 2} {
+    set strip_um [format %.3f [expr {round($::env(STRIP_HEIGHT) / $row_um) * $row_um}]]
+  } else {
+    lappend absent "STRIP_HEIGHT $::env(STRIP_HEIGHT) holds no row"
   }
 }
 if {![llength $absent]} {

@@ -13,17 +13,15 @@ SCRIPT = "scripts/row_config.py"
 FOLDER = "build/boreray_kve_row"
 
 # OUTLINE
-# The strip is a whole number of 0.27 um rows, and the floorplan takes its
-# height from the layout's settings, so the two must be changed together.
-STRIP_UM = 70.2
+# The strip's height comes from the layout's settings (--strip), and the
+# floorplan rounds it to the nearest whole 0.27 um row, as done here.
 ROW_UM = 0.27
 SLICE_WIDTH_UM = 109.944
 SLICE_HEIGHT_UM = 170.64
 CHANNEL_UM = 9.960
 SITE_UM = 0.054
 # The row of slices and channels, widened to a whole site.
-ROW_DIE = (round(math.ceil(round((4 * SLICE_WIDTH_UM + 3 * CHANNEL_UM) / SITE_UM, 6)) * SITE_UM, 3),
-           round(SLICE_HEIGHT_UM + STRIP_UM, 3))
+ROW_WIDTH_UM = round(math.ceil(round((4 * SLICE_WIDTH_UM + 3 * CHANNEL_UM) / SITE_UM, 6)) * SITE_UM, 3)
 TOP_DIE = (229.878, 411.48)
 
 # BUMPS
@@ -73,43 +71,51 @@ def outline_goals(die):
 TOP_BUMP_NOTE = ("# A net's bumps stand where its M9 and M8 straps cross, 50 um apart, so VDD and VSS alternate on the\n"
                  "# diagonals. Each bump feeds the straps under its 16 um pad at five points, one line a bump.\n")
 
-REWRITES = [
-    ('include = "signoff/boreray_kve.limits.toml"\ndesign = "designs/boreray_kve.json"\n',
-     'include = "signoff/boreray_kve_row.limits.toml"\ndesign = "$row/boreray_kve_row.json"\n'),
-    ('[vars]\n',
-     '[vars]\n'
-     '# The derivative\'s folder. A probe of another layout names its own.\n'
-     f'row = "{FOLDER}"\n'
-     '# The released slice, whose own run gives each copy\'s verdict and power.\n'
-     'slice = "build/kve_slice"\n'),
-    ('synth = "build/boreray_kve/synth.v"\ndef = "build/boreray_kve/$layout.def"\ngds = "build/boreray_kve/final.gds"\n',
-     'synth = "$row/synth.v"\ndef = "$row/$layout.def"\ngds = "$row/final.gds"\n'),
-    ('lef = "build/kve_slice/kve_slice.lef"\ngds = "build/kve_slice/final.gds"\n'
-     'lib = { slow = "build/kve_slice/kve_slice_slow.lib", typical = "build/kve_slice/kve_slice_typical.lib", '
-     'fast = "build/kve_slice/kve_slice_fast.lib" }\n',
-     'lef = "$slice/kve_slice.lef"\ngds = "$slice/final.gds"\n'
-     'lib = { slow = "$slice/kve_slice_slow.lib", typical = "$slice/kve_slice_typical.lib", '
-     'fast = "$slice/kve_slice_fast.lib" }\n'),
-    (TOP_BUMP_NOTE + '[power]\n' + bumps(TOP_DIE),
-     TOP_BUMP_NOTE
-     + "# A bump stands only where its whole pad lies on the die, so a crossing less than 8 um from an edge has none.\n"
-     + '[power]\n' + bumps(ROW_DIE)),
-    ('# OUTLINE\n'
-     '# The locked limits hold the outline\'s area. Its width and height stand here as well, so that a change of\n'
-     '# aspect at the same area is seen too. Release 1.2 follows the slice at 56% utilization.\n'
-     + outline_goals(TOP_DIE),
-     '# OUTLINE\n'
-     '# The locked limits hold the outline\'s area, and these goals its aspect. The width is four slices and\n'
-     f'# three {CHANNEL_UM:.3f} um channels, and the height a slice\'s over the {STRIP_UM} um strip.\n'
-     + outline_goals(ROW_DIE)),
-    ('# WORKLOAD POWER\n'
-     '# Release 1.1 gates the clocks of the SRAMs and of the registers that share an enable. Its target is at most\n'
-     '# 90.0 mW at the workload with each slice at its own run\'s power, from 152.0 mW in release 1.0.1 (run 25).\n'
-     '[[goal]]\nfigure = "power_mw"\nmin = 0.0\nmax = 90.0\n',
-     '# WORKLOAD POWER\n'
-     '# The locked limits hold the derivative to the 900 MHz top\'s envelope, 90.0 mW at the workload with each\n'
-     '# slice at its own run\'s power.\n'),
-]
+
+def strip_height(setting):
+    if not math.isfinite(setting) or setting < ROW_UM / 2:
+        raise ConfigError(f"a strip of {setting} um holds no {ROW_UM} um row")
+    return round(math.floor(setting / ROW_UM + 0.5) * ROW_UM, 3)
+
+
+def rewrites(strip, die):
+    return [
+        ('include = "signoff/boreray_kve.limits.toml"\ndesign = "designs/boreray_kve.json"\n',
+         'include = "signoff/boreray_kve_row.limits.toml"\ndesign = "$row/boreray_kve_row.json"\n'),
+        ('[vars]\n',
+         '[vars]\n'
+         '# The derivative\'s folder. A probe of another layout names its own.\n'
+         f'row = "{FOLDER}"\n'
+         '# The released slice, whose own run gives each copy\'s verdict and power.\n'
+         'slice = "build/kve_slice"\n'),
+        ('synth = "build/boreray_kve/synth.v"\ndef = "build/boreray_kve/$layout.def"\ngds = "build/boreray_kve/final.gds"\n',
+         'synth = "$row/synth.v"\ndef = "$row/$layout.def"\ngds = "$row/final.gds"\n'),
+        ('lef = "build/kve_slice/kve_slice.lef"\ngds = "build/kve_slice/final.gds"\n'
+         'lib = { slow = "build/kve_slice/kve_slice_slow.lib", typical = "build/kve_slice/kve_slice_typical.lib", '
+         'fast = "build/kve_slice/kve_slice_fast.lib" }\n',
+         'lef = "$slice/kve_slice.lef"\ngds = "$slice/final.gds"\n'
+         'lib = { slow = "$slice/kve_slice_slow.lib", typical = "$slice/kve_slice_typical.lib", '
+         'fast = "$slice/kve_slice_fast.lib" }\n'),
+        (TOP_BUMP_NOTE + '[power]\n' + bumps(TOP_DIE),
+         TOP_BUMP_NOTE
+         + "# A bump stands only where its whole pad lies on the die, so a crossing less than 8 um from an edge has none.\n"
+         + '[power]\n' + bumps(die)),
+        ('# OUTLINE\n'
+         '# The locked limits hold the outline\'s area. Its width and height stand here as well, so that a change of\n'
+         '# aspect at the same area is seen too. Release 1.2 follows the slice at 56% utilization.\n'
+         + outline_goals(TOP_DIE),
+         '# OUTLINE\n'
+         '# The locked limits hold the outline\'s area, and these goals its aspect. The width is four slices and\n'
+         f'# three {CHANNEL_UM:.3f} um channels, and the height a slice\'s over the {strip:g} um strip.\n'
+         + outline_goals(die)),
+        ('# WORKLOAD POWER\n'
+         '# Release 1.1 gates the clocks of the SRAMs and of the registers that share an enable. Its target is at most\n'
+         '# 90.0 mW at the workload with each slice at its own run\'s power, from 152.0 mW in release 1.0.1 (run 25).\n'
+         '[[goal]]\nfigure = "power_mw"\nmin = 0.0\nmax = 90.0\n',
+         '# WORKLOAD POWER\n'
+         '# The locked limits hold the derivative to the 900 MHz top\'s envelope, 90.0 mW at the workload with each\n'
+         '# slice at its own run\'s power.\n'),
+    ]
 
 # Lines that the derivative keeps as they are, each of which must stand exactly once.
 KEPT = [
@@ -127,10 +133,9 @@ def count_once(source, text, old):
         raise ConfigError(f"{source} holds {count} copies of {old.splitlines()[0]!r}, not one")
 
 
-def generate(source):
-    strip_rows = STRIP_UM / ROW_UM
-    if abs(strip_rows - round(strip_rows)) > 1e-6:
-        raise ConfigError(f"the strip of {STRIP_UM} um is not a whole number of {ROW_UM} um rows")
+def generate(source, setting):
+    strip = strip_height(setting)
+    die = (ROW_WIDTH_UM, round(SLICE_HEIGHT_UM + strip, 3))
     try:
         with open(source) as stream:
             text = stream.read()
@@ -142,7 +147,7 @@ def generate(source):
     if text.count(bumps(TOP_DIE)) != 1:
         raise ConfigError(f"the bumps in {source} are not those that the pad rule places on the top's "
                           f"{TOP_DIE[0]:.3f} x {TOP_DIE[1]:.3f} um die")
-    for old, new in REWRITES:
+    for old, new in rewrites(strip, die):
         count_once(source, text, old)
         text = text.replace(old, new)
     result = (f"# Generated by {SCRIPT} from {source}, for the row derivative.\n"
@@ -168,7 +173,7 @@ def generate(source):
         raise ConfigError("the generated file takes the layout from outside the derivative's folder")
     if "power_mw" in goals:
         raise ConfigError("the generated file keeps the top's workload power goal")
-    for figure, size in zip(("die_width_um", "die_height_um"), ROW_DIE):
+    for figure, size in zip(("die_width_um", "die_height_um"), die):
         goal = goals.get(figure, {})
         if not goal.get("min", 0.0) < size < goal.get("max", 0.0):
             raise ConfigError(f"the generated {figure} goal does not hold the derivative's {size:.3f} um")
@@ -178,10 +183,11 @@ def generate(source):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("source", help="the 900 MHz top's configuration")
+    parser.add_argument("--strip", type=float, required=True, help="the strip's height in the layout's settings, um")
     parser.add_argument("--out", help="write the configuration here")
     parser.add_argument("--check", help="compare the configuration with this file")
     arguments = parser.parse_args()
-    result = generate(arguments.source)
+    result = generate(arguments.source, arguments.strip)
     if arguments.check:
         try:
             with open(arguments.check) as stream:
