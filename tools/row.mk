@@ -14,3 +14,5 @@ $(ROW_DIR)/synth.v: $(ROW_DIR)/stamps/synth.sum
 
 # The router's own settings, which the tree and global-route stages read.
 ROW_TOOL_SETTINGS := tools/laypnr_settings.tcl
+# The router's own net setting that holds the slice branches to M6 and M7.
+ROW_BRANCH_ROUTING := tools/row_branches.tcl
