@@ -6,21 +6,23 @@
 ESTIMATE_DIR ?= build/row_estimate
 ESTIMATE_SIGNOFF ?= $(SIGNOFF_DIR)/boreray_kve
 ROW_PROBE ?= build/row_probe
+ROW_ESTIMATE_DEF ?= $(ROW_PROBE)/place.def
+ROW_ESTIMATE_ORDER ?= plan
 ROW_CLASSES_RUN ?= $(SIGNOFF_DIR)/boreray_kve_row
 ROW_CLASSES_DEF ?= $(ROW_DIR)/final.def
 ROW_CLASSES_OUT ?= $(ESTIMATE_DIR)/signoff_classes.txt
 
-.PHONY: wire-delay row-estimate row-probe-classes row-classes row-estimate-selftest
+.PHONY: wire-delay row-estimate row-estimate-staging row-probe-classes row-classes row-estimate-selftest
 
 $(shell mkdir -p $(ESTIMATE_DIR)/logs)
 
 # WIRE DELAY
-# Stages over 30 um on nets with at least half their wire on M4-M7, timed
-# with sign-off's slow parasitics.
+# Repeated paths over 100 um, timed with sign-off's slow parasitics, and the
+# slope of their delay against distance.
 WIRE_DELAY_SETTINGS = $(TOP_FLOW) CORNERS=slow FLOW_SDC= INPUT=$(TOP_DIR)/final.odb \
   RESULTS=$(ESTIMATE_DIR) REPORTS=$(ESTIMATE_DIR) SPEF=$(ESTIMATE_SIGNOFF)/parasitics/SS.spef \
-  WIRE_MIN_DISTANCE=30 WIRE_UPPER_SHARE=0.5 \
-  WIRE_DELAY=$(ESTIMATE_DIR)/wire_delay.txt WIRE_STAGES=$(ESTIMATE_DIR)/wire_stages.tsv
+  WIRE_MIN_DISTANCE=100 WIRE_MAX_FANOUT=8 \
+  WIRE_DELAY=$(ESTIMATE_DIR)/wire_delay.txt WIRE_PATHS=$(ESTIMATE_DIR)/wire_paths.tsv
 
 wire-delay:
 	@$(call require,wire-delay,$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(ESTIMATE_SIGNOFF)/report.json \
@@ -66,20 +68,58 @@ row-classes:
 	@tail -n 1 $(ESTIMATE_DIR)/logs/row_classes.log
 
 # ESTIMATE TABLE
-# A's sign-off tables must be of A's DEF as it stands.
+# A's sign-off tables must be of A's DEF as it stands. ROW_ESTIMATE_ORDER=placement
+# measures every end where the row's DEF puts it, for a layout whose placer
+# did not take the plan's order.
 ROW_ESTIMATE_LEFS = $(CELL_LEFS) $(TOP_MACRO_LEFS)
+ROW_ESTIMATE = python3 -B scripts/row_estimate.py --signoff $(ESTIMATE_SIGNOFF) --a-def $(TOP_DIR)/final.def \
+  --row-def $(ROW_ESTIMATE_DEF) --lef $(ROW_ESTIMATE_LEFS) --wire-delay $(ESTIMATE_DIR)/wire_delay.txt \
+  --order $(ROW_ESTIMATE_ORDER)
+ROW_ESTIMATE_INPUTS = $(TOP_DIR)/final.def $(ROW_ESTIMATE_DEF) $(ESTIMATE_SIGNOFF)/report.json \
+  $(ESTIMATE_SIGNOFF)/timing/func/SS/sta.tsv $(ROW_ESTIMATE_LEFS)
 
 row-estimate: wire-delay
-	@$(call require,row-estimate,$(TOP_DIR)/final.def $(ROW_PROBE)/place.def $(ESTIMATE_SIGNOFF)/report.json \
-	  $(ESTIMATE_SIGNOFF)/timing/func/SS/sta.tsv $(ROW_ESTIMATE_LEFS))
+	@$(call require,row-estimate,$(ROW_ESTIMATE_INPUTS))
 	@$(call layout_signed_off,$(ESTIMATE_SIGNOFF)/report.json,$(TOP_DIR)/final.def) || \
 	  { echo "FAIL row-estimate: the sign-off run in $(ESTIMATE_SIGNOFF) read another $(TOP_DIR)/final.def"; exit 1; }
 	@rm -f $(ESTIMATE_DIR)/estimate.txt
-	@python3 -B scripts/row_estimate.py --signoff $(ESTIMATE_SIGNOFF) --a-def $(TOP_DIR)/final.def \
-	  --row-def $(ROW_PROBE)/place.def --lef $(ROW_ESTIMATE_LEFS) --wire-delay $(ESTIMATE_DIR)/wire_delay.txt \
-	  --out $(ESTIMATE_DIR)/estimate.txt --paths $(ESTIMATE_DIR)/estimate_paths.tsv \
+	@$(ROW_ESTIMATE) --out $(ESTIMATE_DIR)/estimate.txt --paths $(ESTIMATE_DIR)/estimate_paths.tsv \
 	  > $(ESTIMATE_DIR)/logs/row_estimate.log || { cat $(ESTIMATE_DIR)/logs/row_estimate.log; exit 1; }
 	@tail -n 1 $(ESTIMATE_DIR)/logs/row_estimate.log
+
+# STAGING SRAM MOVES
+# The row's DEF with the staging SRAM and its own cells moved east, its lower
+# left corner at each x of ROW_STAGING_XS, beside the DEF as it stands. Each
+# move's lines give the class's worst estimate against A and how much longer
+# its paths grow than in the DEF as it stands, since a path shorter than A's
+# earns nothing against A and hides the first part of a move.
+ROW_STAGING_XS ?= 360 390 420
+
+row-estimate-staging: wire-delay
+	@$(call require,row-estimate-staging,$(ROW_ESTIMATE_INPUTS))
+	@$(call layout_signed_off,$(ESTIMATE_SIGNOFF)/report.json,$(TOP_DIR)/final.def) || \
+	  { echo "FAIL row-estimate-staging: the sign-off run in $(ESTIMATE_SIGNOFF) read another $(TOP_DIR)/final.def"; exit 1; }
+	@rm -f $(ESTIMATE_DIR)/staging_*
+	@for x in as_placed $(ROW_STAGING_XS); do \
+	  move=$$(test $$x = as_placed || echo "--staging-x $$x"); \
+	  $(ROW_ESTIMATE) $$move --out $(ESTIMATE_DIR)/staging_$$x.txt --paths $(ESTIMATE_DIR)/staging_$$x.tsv \
+	    > $(ESTIMATE_DIR)/logs/staging_$$x.log || { cat $(ESTIMATE_DIR)/logs/staging_$$x.log; exit 1; }; \
+	done
+	@for x in as_placed $(ROW_STAGING_XS); do \
+	  awk -F'\t' -v x=$$x 'FNR == 1 { file++ } \
+	    file == 1 && $$1 == "fit_ps_per_100um" { slope = $$2 } \
+	    file == 2 && $$1 == "tracker_to_staging" { placed[$$9 " " $$10] = $$4 } \
+	    file == 3 && $$1 == "tracker_to_staging" { paths++; \
+	      if ($$6 == "-" || placed[$$9 " " $$10] == "" || placed[$$9 " " $$10] == "-") unplaced = $$9 " -> " $$10; \
+	      added = $$4 - placed[$$9 " " $$10]; \
+	      if (paths == 1 || added > longest) longest = added; \
+	      if (paths == 1 || $$6 < worst) worst = $$6 } \
+	    END { if (unplaced != "") { print "FAIL row-estimate-staging: " unplaced " has no row distance"; exit 1 } \
+	      if (!paths || slope == "") { print "FAIL row-estimate-staging: no tracker_to_staging path in " FILENAME; exit 1 } \
+	      printf "row-estimate-staging: SRAM %s: %d paths, worst %.1f ps against A, up to %.1f um longer than as placed (%.1f ps)\n", \
+	        (x == "as_placed" ? "as placed" : "at x " x " um"), paths, worst, longest, longest * slope / 100 }' \
+	    $(ESTIMATE_DIR)/wire_delay.txt $(ESTIMATE_DIR)/staging_as_placed.tsv $(ESTIMATE_DIR)/staging_$$x.tsv || exit 1; \
+	done
 
 # SELFTEST
 # The good case holds one end of every class at each check, taken from A's
@@ -87,7 +127,8 @@ row-estimate: wire-delay
 # so that two setup ends and six hold ends count as near. The bad cases are that
 # case with a slack that does not parse, without its end row and with a worst
 # row that no end reads, a folder without tables, a wire delay summary with a
-# broken line and a missing parasitics file.
+# broken line, a summary of single stages without a fit over long paths and a
+# missing parasitics file.
 ESTIMATE_SELFTEST := $(ESTIMATE_DIR)/selftest
 ROW_CLASSES_CASE := tests/cases/row_classes
 
@@ -124,10 +165,13 @@ row-estimate-selftest:
 	  ^FAIL row_classes: cannot read .*/missing/timing/func/SS/sta.tsv)
 	@$(call estimate_refused,wire_delay,python3 -B scripts/row_estimate.py --signoff $(ROW_CLASSES_CASE) --a-def missing.def \
 	  --row-def missing.def --lef missing.lef --wire-delay tests/cases/row_estimate_bad_wire_delay.txt \
-	  --out $(ESTIMATE_SELFTEST)/estimate.txt,^FAIL row_estimate: .*row_estimate_bad_wire_delay.txt:8: unparsed line)
+	  --out $(ESTIMATE_SELFTEST)/estimate.txt,^FAIL row_estimate: .*row_estimate_bad_wire_delay.txt:10: unparsed line)
+	@$(call estimate_refused,stages,python3 -B scripts/row_estimate.py --signoff $(ROW_CLASSES_CASE) --a-def missing.def \
+	  --row-def missing.def --lef missing.lef --wire-delay tests/cases/row_estimate_stage_wire_delay.txt \
+	  --out $(ESTIMATE_SELFTEST)/estimate.txt,^FAIL row_estimate: .*row_estimate_stage_wire_delay.txt gives no paths)
 	@$(call estimate_refused,spef,$(call time_flat,scripts/wire_delay.tcl,$(WIRE_DELAY_SETTINGS) \
 	  SPEF=$(ESTIMATE_SELFTEST)/missing.spef WIRE_DELAY=$(ESTIMATE_SELFTEST)/wire_delay.txt,/dev/stdout),\
 	  ^FAIL wire_delay: missing input .*/missing.spef)
 	@echo "PASS row-estimate-selftest: the classes sort their good case, and a slack that does not parse," \
 	  "a table without its end row, a worst row that no end reads, a missing table, a broken wire delay" \
-	  "summary and missing parasitics are refused"
+	  "summary, a summary of single stages and missing parasitics are refused"

@@ -12,7 +12,8 @@ from row_classes import CLASS_NAMES, TableError, classify, read_table, rst_table
 # own cells stand at its west edge. Slices, SRAMs and pins are read from the
 # row's floorplan. A path with a top cell of no unit at either end (the clock
 # gates, spares and the slices' status registers) takes its length from the
-# row's first placement, since the plan cannot place one end alone.
+# row's first placement, since the plan cannot place one end alone. In the
+# placement's order every start and end stands where that placement put it.
 PLAN = [
     (("u_parser.", "u_completion.", "u_list.", "u_list_contexts."), (0.0, 60.0)),
     (("u_hasher.",), (60.0, 150.0)),
@@ -148,8 +149,8 @@ class Layout:
 
 
 class Plan:
-    def __init__(self, row):
-        self.row = row
+    def __init__(self, row, order):
+        self.row, self.order = row, order
         components = row.layout["components"]
         missing = [name for name in SLICES + [STAGING] if name not in components]
         if missing:
@@ -175,6 +176,8 @@ class Plan:
 
     def point(self, name):
         """The plan's place of a start or end, and where it came from."""
+        if self.order == "placement":
+            return self.row.point(name), "placement"
         if name in self.row.layout["ports"]:
             return self.row.point(name), "plan"
         instance = name.rsplit("/", 1)[0]
@@ -202,25 +205,44 @@ def estimate(slack, start, end, a_layout, row, plan, per_um):
     except KeyError as error:
         raise InputError(f"{error} of {start} -> {end} is not in A's DEF")
     try:
-        (start_point, start_source), (end_point, end_source) = plan.point(start), plan.point(end)
-    except KeyError as error:
-        raise InputError(f"{error} of {start} -> {end} is not in the row's DEF")
-    try:
         placed = manhattan(row.point(start), row.point(end))
     except KeyError:
         placed = None
+    try:
+        (start_point, start_source), (end_point, end_source) = plan.point(start), plan.point(end)
+    except KeyError as error:
+        if plan.order != "placement":
+            raise InputError(f"{error} of {start} -> {end} is not in the row's DEF")
+        start_source = end_source = "free"
     entry = {"class": classify(start, end), "slack": slack, "start": start, "end": end, "a": a_distance,
              "plan": None, "added": None, "estimate": None, "placed": placed, "source": "plan"}
     if "free" in (start_source, end_source):
         entry["plan"], entry["source"] = placed, "placement"
     else:
-        entry["plan"] = manhattan(start_point, end_point)
+        entry["plan"], entry["source"] = manhattan(start_point, end_point), start_source
     if entry["plan"] is None:
         entry["source"] = "none"
     else:
         entry["added"] = entry["plan"] - a_distance
         entry["estimate"] = slack - max(entry["added"], 0.0) * per_um
     return entry
+
+
+def move_staging(row, x):
+    """Puts the staging SRAM's lower left corner at x, and its own cells with it."""
+    components = row.layout["components"]
+    if STAGING not in components:
+        raise InputError(f"the row's floorplan has no {STAGING}")
+    master, old_x, y, orientation = components[STAGING]
+    if master not in row.sizes:
+        raise InputError(f"no LEF gives the size of {master}")
+    if x < 0 or x + row.sizes[master][0] > row.layout["die"][2]:
+        raise InputError(f"the staging SRAM at x {x:g} um leaves the die, {row.layout['die'][2]:.3f} um wide")
+    shift = x - old_x
+    for name, (cell, cell_x, cell_y, cell_orientation) in components.items():
+        if name.startswith("u_staging."):
+            components[name] = (cell, cell_x + shift, cell_y, cell_orientation)
+    return old_x
 
 
 def read_wire_delay(path):
@@ -237,8 +259,12 @@ def read_wire_delay(path):
             figures[fields[0]] = float(fields[1])
         except (IndexError, ValueError):
             raise InputError(f"{path}:{number}: unparsed line {line[:80]!r}")
-    if "ps_per_100um_median" not in figures or figures["ps_per_100um_median"] <= 0:
-        raise InputError(f"{path} gives no ps_per_100um_median")
+    # A summary of single stages has no paths count. Its median is mostly the
+    # repeater's own delay and reads several times the cost of long wire.
+    if any(key not in figures for key in ("paths", "fit_ps_per_100um", "fit_intercept_ps")):
+        raise InputError(f"{path} gives no paths, fit_ps_per_100um and fit_intercept_ps of a fit over long paths")
+    if figures["fit_ps_per_100um"] <= 0:
+        raise InputError(f"{path} gives a slope of {figures['fit_ps_per_100um']:g} ps per 100 um")
     return figures
 
 
@@ -249,6 +275,9 @@ def main():
     parser.add_argument("--row-def", required=True, help="the row's first placement")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--wire-delay", required=True)
+    parser.add_argument("--order", choices=["plan", "placement"], default="plan",
+                        help="units at the plan's places, or every end where the row's DEF puts it")
+    parser.add_argument("--staging-x", type=float, help="move the staging SRAM's lower left corner to this x (um)")
     parser.add_argument("--near", type=float, default=25.0)
     parser.add_argument("--out", required=True)
     parser.add_argument("--paths", help="write every path's estimate here")
@@ -259,13 +288,14 @@ def main():
         sizes, pins = read_lef(arguments.lef)
         a_layout = Layout(read_def(arguments.a_def), sizes, pins)
         row = Layout(read_def(arguments.row_def), sizes, pins)
-        plan = Plan(row)
+        staging_from = move_staging(row, arguments.staging_x) if arguments.staging_x is not None else None
+        plan = Plan(row, arguments.order)
         table = os.path.join(arguments.signoff, "timing", "func", "SS", "sta.tsv")
         ends = read_table(table)["max"]
     except (InputError, TableError) as error:
         print(f"FAIL row_estimate: {error}")
         return 1
-    per_um = wire["ps_per_100um_median"] / 100.0
+    per_um = wire["fit_ps_per_100um"] / 100.0
 
     # PATHS
     try:
@@ -290,11 +320,14 @@ def main():
     number = lambda value: "-" if value is None else f"{value:.1f}"
     lines = [
         f"# Generated by scripts/row_estimate.py from the setup ends of {table} (SS, func),",
-        f"# distances in {arguments.a_def} and in the row's plan over {arguments.row_def},",
-        f"# and {wire['ps_per_100um_median']:.2f} ps per 100 um of repeated wire from {arguments.wire_delay}.",
-        f"# Plan: die {plan.die_width:.3f} um wide, strip {plan.strip:.3f} um, centre x {plan.centre:.3f} um, "
-        f"staging SRAM x {plan.staging_span[0]:.3f}-{plan.staging_span[1]:.3f} um.",
-        "# estimate = A's slack - max(plan - A, 0) * delay per um; a shorter path earns nothing.",
+        f"# distances in {arguments.a_def} and in the row's "
+        f"{'plan over' if arguments.order == 'plan' else 'placement in'} {arguments.row_def},",
+        f"# and {wire['fit_ps_per_100um']:.2f} ps per 100 um of repeated wire from {arguments.wire_delay}",
+        f"# (slope of {wire['paths']:.0f} paths, intercept {wire['fit_intercept_ps']:.1f} ps).",
+        f"# Order: {arguments.order}. Die {plan.die_width:.3f} um wide, strip {plan.strip:.3f} um, "
+        f"centre x {plan.centre:.3f} um, staging SRAM x {plan.staging_span[0]:.3f}-{plan.staging_span[1]:.3f} um"
+        + (f", moved from x {staging_from:.3f} um with its own cells." if staging_from is not None else "."),
+        "# estimate = A's slack - max(row - A, 0) * delay per um; a shorter path earns nothing.",
         "class\tends\tunplaced\tfrom_placement\ta_worst_ps\ta_worst_a_um\ta_worst_plan_um\ta_worst_estimate_ps\t"
         "a_worst_path\test_worst_ps\test_a_slack_ps\test_a_um\test_plan_um\test_added_um\test_placed_um\t"
         "est_failing\test_near\test_worst_path",
@@ -356,7 +389,7 @@ def main():
     unplaced = sum(entry["unplaced"] for entry in rows)
     failing = sum(entry["failing"] for entry in rows)
     print(f"row_estimate: {len(paths)} setup ends of A, {failing} estimated to fail in the row, "
-          f"{unplaced} without a place in the plan, at {per_um * 100:.2f} ps per 100 um")
+          f"{unplaced} without a place in the row ({arguments.order} order), at {per_um * 100:.2f} ps per 100 um")
     return 0
 
 
