@@ -19,7 +19,8 @@ ROW_CHECK_RTL = $(if $(wildcard $(ROW_DESIGN)),$(shell python3 -c \
   'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ROW_DESIGN)))
 ROW_CHECK_SETTINGS = CHECK_DIR=$(ROW_CHECK_DIR) SLICE_DEF=$(ROW_SLICE_DEF) TOP_DEF=$(ROW_TOP_DEF) \
   XCHECK_RTL='$(ROW_CHECK_RTL)' \
-  FLAT_TOP_NETLIST=$(ROW_SIGNOFF)/layout/final.v FLAT_TOP_PARASITICS=$(ROW_SIGNOFF)/parasitics \
+  FLAT_TOP_SIGNOFF=$(ROW_SIGNOFF) FLAT_TOP_NETLIST=$(ROW_SIGNOFF)/layout/final.v \
+  FLAT_TOP_PARASITICS=$(ROW_SIGNOFF)/parasitics \
   FLAT_SLICE_NETLIST=$(ROW_SLICE_SIGNOFF)/layout/final.v FLAT_SLICE_PARASITICS=$(ROW_SLICE_SIGNOFF)/parasitics \
   SKEW_LIMIT=$(ROW_SKEW_LIMIT)
 
@@ -199,3 +200,13 @@ signoff-row: all rev-b grade row
 
 signoff-row-record: all rev-b grade row
 	$(call signoff_row,--record)
+
+# BRANCH WIRE AND HIERARCHY GAP
+# Each slice branch's wire delay and the gap between the slices' and the top's
+# mean register arrival, read flat on sign-off's parasitics in func.
+.PHONY: clock-branches clock-branches-row
+clock-branches:
+	$(call flat_runs,scripts/clock_branches.tcl,clock_branches)
+
+clock-branches-row:
+	@$(SELF) clock-branches $(ROW_CHECK_SETTINGS) FLAT_MODES=func

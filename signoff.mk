@@ -11,8 +11,8 @@ include tools/checks.mk
 SELF := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 .PHONY: own-checks own-checks-selftest check-netlists scan-sim scan-sim-selftest xcheck xcheck-rtl xcheck-netlist \
-  xcheck-selftest flat-timing flat-timing-selftest skew skew-selftest clock-slew clock-slew-selftest signoff-power ir-scaled ir-scaled-selftest vt-hold \
-  vt-hold-selftest
+  xcheck-selftest flat-timing flat-timing-selftest flat-timing-old flat-timing-old-sessions flat-port-ends skew \
+  skew-selftest clock-slew clock-slew-selftest signoff-power ir-scaled ir-scaled-selftest vt-hold vt-hold-selftest
 
 # CHECKS
 # Every check prints PASS or FAIL lines with its figure, and fails on a
@@ -151,9 +151,11 @@ xcheck-selftest:
 FLAT_DIR := $(CHECK_DIR)/flat
 FLAT_MODES := func scan_shift scan_capture mbist
 FLAT_CORNERS := slow:SS fast:FF
-FLAT_TOP_NETLIST ?= $(SIGNOFF_DIR)/boreray_kve/layout/final.v
+FLAT_TOP_SIGNOFF ?= $(SIGNOFF_DIR)/boreray_kve
+FLAT_TOP_DEF ?= $(TOP_DEF)
+FLAT_TOP_NETLIST ?= $(FLAT_TOP_SIGNOFF)/layout/final.v
 FLAT_SLICE_NETLIST ?= $(SIGNOFF_DIR)/kve_slice/layout/final.v
-FLAT_TOP_PARASITICS ?= $(SIGNOFF_DIR)/boreray_kve/parasitics
+FLAT_TOP_PARASITICS ?= $(FLAT_TOP_SIGNOFF)/parasitics
 FLAT_SLICE_PARASITICS ?= $(SIGNOFF_DIR)/kve_slice/parasitics
 FLAT_SLICES := u_slice_0 u_slice_1 u_slice_2 u_slice_3
 # Each mode's constraints are constraints/$(FLAT_SDC_NAME).MODE.sdc.
@@ -166,7 +168,8 @@ SRAM_LIBS := $(foreach ram,fakeram_256x128 fakeram7_64x256 fakeram7_128x64,$(PLA
 FLAT_INPUTS = $(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST) $(SRAM_LIBS) \
   $(foreach code,SS FF,$(FLAT_TOP_PARASITICS)/$(code).spef $(FLAT_SLICE_PARASITICS)/$(code).spef)
 
-# $(call flat_runs,SCRIPT,CHECK)
+# $(call flat_runs,SCRIPT,CHECK,SETTINGS)
+# SETTINGS may use the session's $$mode and $$name (slow or fast).
 define flat_runs
 	@mkdir -p $(FLAT_DIR)
 	@$(call require,$2,$(FLAT_INPUTS))
@@ -179,7 +182,7 @@ define flat_runs
 	      TOP_NETLIST=$(FLAT_TOP_NETLIST) SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
 	      TOP_SPEF=$(FLAT_TOP_PARASITICS)/$$code.spef SLICE_SPEF=$(FLAT_SLICE_PARASITICS)/$$code.spef \
 	      SDC=constraints/$(FLAT_SDC_NAME).$$mode.sdc MACRO_LIBS='$(SRAM_LIBS)' REPORT_DIR=$(FLAT_DIR) \
-	      QUIET_MODES='$(FLAT_QUIET_MODES)' QUIET_PINS='$(FLAT_QUIET_PINS)',$$log) || status=1; \
+	      QUIET_MODES='$(FLAT_QUIET_MODES)' QUIET_PINS='$(FLAT_QUIET_PINS)' $3,$$log) || status=1; \
 	    grep -E '^(PASS|FAIL) ' $$log || { echo "FAIL $2 $$mode $$name: the timer stopped, see $$log"; status=1; }; \
 	    grep -q '^FAIL ' $$log && status=1; \
 	  done; \
@@ -187,8 +190,44 @@ define flat_runs
 	exit $$status
 endef
 
+# Port budgets count from the register that the top's sign-off run chose for
+# each clock, mode and corner, as its timing tables name it. The run must have
+# read the top's DEF as it is now.
+FLAT_REFERENCES = $(FLAT_DIR)/references
+
 flat-timing:
-	$(call flat_runs,scripts/flat_timing.tcl,flat_timing)
+	@mkdir -p $(FLAT_DIR)
+	@python3 scripts/signoff_references.py --run $(FLAT_TOP_SIGNOFF) --def $(FLAT_TOP_DEF) --modes $(FLAT_MODES) \
+	  --corners $(FLAT_CORNERS) --out $(FLAT_REFERENCES)
+	$(call flat_runs,scripts/flat_timing.tcl,flat_timing,REFERENCES=$(FLAT_REFERENCES)/$${mode}_$$name.tsv)
+
+# RELEASE 1.5'S FLAT TIMING
+# The check as it stood before it took sign-off's registers, read from git
+# into the report folder, with the table of ends added. Its sessions read the
+# constraints ahead of the parasitics and choose their own registers.
+FLAT_OLD_REVISION ?= c6391dc
+FLAT_OLD_DIR = $(FLAT_DIR)/old
+
+flat-timing-old:
+	@mkdir -p $(FLAT_OLD_DIR)
+	@git show $(FLAT_OLD_REVISION):scripts/flat_load.tcl > $(FLAT_OLD_DIR)/flat_load.tcl
+	@git show $(FLAT_OLD_REVISION):scripts/flat_timing.tcl \
+	  | sed 's|^source .*/flat_load.tcl$$|&\nsource $(CURDIR)/scripts/flat_ends.tcl|' > $(FLAT_OLD_DIR)/flat_timing.tcl
+	@grep -q flat_ends.tcl $(FLAT_OLD_DIR)/flat_timing.tcl || \
+	  { echo "FAIL flat-timing-old: $(FLAT_OLD_REVISION):scripts/flat_timing.tcl sources no flat_load.tcl"; exit 1; }
+	@$(SELF) flat-timing-old-sessions FLAT_DIR=$(FLAT_OLD_DIR)
+
+flat-timing-old-sessions:
+	$(call flat_runs,$(FLAT_DIR)/flat_timing.tcl,flat_timing)
+
+# PORT ENDS
+# The worst end of each group of input and of output ports in func, setup at
+# SS and hold at FF, as sign-off, release 1.5's check and this check read
+# them. It reads the tables of the last make flat-timing and make
+# flat-timing-old.
+flat-port-ends:
+	@python3 scripts/port_ends.py --signoff $(FLAT_TOP_SIGNOFF) --old $(FLAT_OLD_DIR) --new $(FLAT_DIR) \
+	  --out $(FLAT_DIR)/port_ends.tsv
 
 skew:
 	$(call flat_runs,scripts/clock_skew.tcl,clock_skew)
@@ -200,14 +239,43 @@ FLAT_BAD_CASE = PLATFORM_DIR=$(PLATFORM_DIR) MODE=func CORNER=slow SLICES='$(FLA
   TOP_SPEF=tests/cases/flat_bad_top.spef SLICE_SPEF=tests/cases/flat_bad_slice.spef \
   SDC=tests/cases/flat_bad.sdc MACRO_LIBS='$(SRAM_LIBS)' REPORT_DIR=$(CHECK_DIR)/flat_bad
 
+# The flat timing's bad case counts data_in from the register that sign-off
+# chose and data_out from a slice register named by hand. The same session
+# with sign-off's register renamed stands in for a register that the netlist
+# lacks, and with a slice register for one that the session chose itself. A
+# report of a run on another top DEF stands in for a record of another
+# layout.
+FLAT_BAD_REFERENCES = $(FLAT_BAD_CASE) SDC=tests/cases/flat_references_bad.sdc QUIET_MODES=func QUIET_PINS=data_out
+
+# $(call flat_rejects,NAME,REFERENCES,PATTERN,WHAT)
+define flat_rejects
+	if $(call time_flat,scripts/flat_timing.tcl,$(FLAT_BAD_REFERENCES) REFERENCES=$2,$(CHECK_DIR)/flat_bad/flat_timing_$1.log); then \
+	  echo "FAIL flat-timing-selftest: $4 passed"; exit 1; fi; \
+	grep -q '$3' $(CHECK_DIR)/flat_bad/flat_timing_$1.log || \
+	  { echo "FAIL flat-timing-selftest: $4 failed for another reason, see $(CHECK_DIR)/flat_bad/flat_timing_$1.log"; exit 1; }
+endef
+
 flat-timing-selftest:
-	@mkdir -p $(CHECK_DIR)/flat_bad
-	@if $(call time_flat,scripts/flat_timing.tcl,$(FLAT_BAD_CASE) QUIET_MODES=func QUIET_PINS=data_out,$(CHECK_DIR)/flat_bad/flat_timing.log); then \
-	  echo "FAIL flat-timing-selftest: a path that misses a 150 ps clock passed"; exit 1; fi; \
-	grep -q '^FAIL flat_timing func slow: setup -' $(CHECK_DIR)/flat_bad/flat_timing.log && \
-	grep -q '^FAIL flat_timing func slow: [0-9]* paths through the slice pins data_out reach a top endpoint other than a scan input' $(CHECK_DIR)/flat_bad/flat_timing.log || \
-	  { echo "FAIL flat-timing-selftest: the bad case failed for another reason, see $(CHECK_DIR)/flat_bad/flat_timing.log"; exit 1; }; \
-	echo "PASS flat-timing-selftest: $$(sed -n 's/^FAIL [^:]*: //p' $(CHECK_DIR)/flat_bad/flat_timing.log | paste -sd ';') rejected"
+	@mkdir -p $(CHECK_DIR)/flat_bad/other_layout
+	@$(call require,flat-timing-selftest,tests/cases/flat_references_bad.tsv tests/cases/rev_b_other_layout.json \
+	  tests/cases/top_floorplan_bad.def)
+	@$(call flat_rejects,budgets,tests/cases/flat_references_bad.tsv,^FAIL flat_timing func slow: setup -,a path that misses a 150 ps clock)
+	@grep -q '^FAIL flat_timing func slow: [0-9]* paths through the slice pins data_out reach a top endpoint other than a scan input' \
+	  $(CHECK_DIR)/flat_bad/flat_timing_budgets.log && \
+	grep -q '^FAIL flat_timing func slow: clk from first/CLK, u_slice_0/capture/CLK at [0-9.]* ps here, sign-off first/CLK at' \
+	  $(CHECK_DIR)/flat_bad/flat_timing_budgets.log || \
+	  { echo "FAIL flat-timing-selftest: the bad case failed for another reason, see $(CHECK_DIR)/flat_bad/flat_timing_budgets.log"; exit 1; }
+	@sed 's|first/CLK|missing/CLK|' tests/cases/flat_references_bad.tsv > $(CHECK_DIR)/flat_bad/missing.tsv
+	@$(call flat_rejects,missing,$(CHECK_DIR)/flat_bad/missing.tsv,^FAIL flat_timing func slow: sign-off.s reference pin missing/CLK of clk is not in the flat netlist,a register that the netlist lacks)
+	@sed 's|first/CLK|u_slice_0/capture/CLK|' tests/cases/flat_references_bad.tsv > $(CHECK_DIR)/flat_bad/slice.tsv
+	@$(call flat_rejects,slice,$(CHECK_DIR)/flat_bad/slice.tsv,^FAIL flat_timing func slow: .* inside u_slice_0$(comma) which sign-off reads as a macro,a slice register as the reference)
+	@cp tests/cases/rev_b_other_layout.json $(CHECK_DIR)/flat_bad/other_layout/report.json
+	@if python3 scripts/signoff_references.py --run $(CHECK_DIR)/flat_bad/other_layout --def tests/cases/top_floorplan_bad.def \
+	  --modes func --corners slow:SS --out $(CHECK_DIR)/flat_bad/other_layout > $(CHECK_DIR)/flat_bad/other_layout.log; then \
+	  echo "FAIL flat-timing-selftest: a sign-off record of another layout passed"; exit 1; fi; \
+	grep -q '^FAIL flat_timing: the sign-off run in .* read another tests/cases/top_floorplan_bad.def' $(CHECK_DIR)/flat_bad/other_layout.log || \
+	  { echo "FAIL flat-timing-selftest: the record of another layout failed for another reason, see $(CHECK_DIR)/flat_bad/other_layout.log"; exit 1; }
+	@echo "PASS flat-timing-selftest: $$(sed -n 's/^FAIL [^:]*: //p' $(CHECK_DIR)/flat_bad/flat_timing_budgets.log | paste -sd ';') rejected, and a register that the netlist lacks, a slice register and a record of another layout"
 
 skew-selftest:
 	@mkdir -p $(CHECK_DIR)/flat_bad
@@ -335,7 +403,7 @@ REV_B_CHECKS := scan-sim xcheck flat-timing skew clock-slew
 REV_B_CHECK_RTL = $(if $(wildcard $(REV_B_DESCRIPTION)),$(shell python3 -c \
   'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(REV_B_DESCRIPTION)))
 REV_B_CHECK_SETTINGS = CHECK_DIR=$(REV_B_CHECK_DIR) TOP_LAYOUT=$(REV_B_STAGE) TOP_DEF=$(REV_B_LAYOUT).def \
-  XCHECK_RTL='$(REV_B_CHECK_RTL)' FLAT_TOP_NETLIST=$(REV_B_SIGNOFF)/layout/final.v \
+  XCHECK_RTL='$(REV_B_CHECK_RTL)' FLAT_TOP_SIGNOFF=$(REV_B_SIGNOFF) FLAT_TOP_NETLIST=$(REV_B_SIGNOFF)/layout/final.v \
   FLAT_TOP_PARASITICS=$(REV_B_SIGNOFF)/parasitics
 
 .PHONY: own-checks-rev-b own-checks-rev-b-selftest

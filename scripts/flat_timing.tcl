@@ -1,12 +1,76 @@
 set check flat_timing
+if {![info exists ::env(REFERENCES)] || $::env(REFERENCES) eq ""} {
+  puts "FAIL $check: REFERENCES names no record of sign-off's reference registers"
+  exit 1
+}
+set reference_file $::env(REFERENCES)
 source [file dirname [info script]]/flat_load.tcl
 
-# REPORTS
+# REFERENCE REGISTERS
+# The constraints as the timer holds them show where each clock's budgets
+# count from, whatever the constraints did to get there. Each clock must
+# count from sign-off's register alone, which must be a top register, since
+# sign-off reads the slices as macros.
 set report_dir $::env(REPORT_DIR)
+write_sdc -no_timestamp $report_dir/${mode}_${corner}.sdc
+array set reference_held {}
+set stream [open $report_dir/${mode}_${corner}.sdc]
+foreach line [split [read $stream] \n] {
+  if {[regexp {^set_(input|output)_delay .*-clock \[get_clocks \{([^\}]*)\}\].* -reference_pin \[get_pins \{([^\}]*)\}\]} \
+         $line -> direction clock pin]} {
+    lappend reference_held($clock) [string map {\\ {}} $pin]
+  }
+}
+close $stream
+
+set references_failed 0
+foreach clock [lsort -unique [concat [array names reference_signoff] [array names reference_held] \
+                                [array names reference_missing]]] {
+  set held [lsort -unique [expr {[info exists reference_held($clock)] ? $reference_held($clock) : {}}]]
+  if {[info exists reference_missing($clock)]} {
+    puts "FAIL $label: $reference_missing($clock)"
+    set references_failed 1
+    continue
+  }
+  if {![info exists reference_signoff($clock)]} {
+    puts "FAIL $label: $clock counts from [join $held {, }] here, a register that sign-off did not choose"
+    set references_failed 1
+    continue
+  }
+  lassign $reference_signoff($clock) signoff_pin signoff_arrival
+  set signoff_text [format "sign-off %s at %.1f ps" $signoff_pin $signoff_arrival]
+  if {![info exists reference_asked($clock)]} {
+    puts "FAIL $label: the constraints here never ask for the mean arrival of $clock; $signoff_text"
+    set references_failed 1
+    continue
+  }
+  set pin $reference_asked($clock)
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e9} {
+    puts "FAIL $label: $clock has no arrival at $signoff_pin here; $signoff_text"
+    set references_failed 1
+    continue
+  }
+  set flat_text [format "%s from %s at %.1f ps here" $clock [join $held {, }] [expr {($early + $late) / 2.0}]]
+  set instance [lindex [split $signoff_pin /] 0]
+  if {[lsearch -exact $slices $instance] >= 0} {
+    puts "FAIL $label: $flat_text, $signoff_text, inside $instance, which sign-off reads as a macro"
+    set references_failed 1
+  } elseif {$held ne [list [string map {\\ {}} [get_full_name $pin]]]} {
+    puts "FAIL $label: $flat_text, $signoff_text"
+    set references_failed 1
+  } else {
+    puts "PASS $label: $flat_text, $signoff_text"
+  }
+}
+
+# REPORTS
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded \
   -fields {fanout cap slew} > $report_dir/${mode}_${corner}_setup.txt
 report_checks -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded \
   -fields {fanout cap slew} > $report_dir/${mode}_${corner}_hold.txt
+source [file dirname [info script]]/flat_ends.tcl
 
 # QUIET SLICE PINS
 # In the modes named by QUIET_MODES the slice's own constraints cut its paths
@@ -56,7 +120,7 @@ if {![string is double -strict $setup] || ![string is double -strict $hold]} {
   puts "FAIL $label: no slack found ($setup, $hold)"
   exit 1
 }
-if {$setup < 0 || $hold < 0 || $quiet_failed} {
+if {$setup < 0 || $hold < 0 || $quiet_failed || $references_failed} {
   puts "FAIL $label: $figure"
   exit 1
 }
