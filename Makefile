@@ -166,6 +166,7 @@ include grade.mk
 include outline.mk
 include grade_bench.mk
 include row.mk
+include row_eco.mk
 include row_config.mk
 include row_outline.mk
 include row_checks.mk

@@ -55,12 +55,25 @@ $(ROW_RTL): $(ROW_DESIGN) ;
 # A's stages with the derivative's folder, and its own settings after them.
 # The strip's height is set here alone: the floorplan, the configuration
 # generator and the outline check read it.
-ROW_STRIP_HEIGHT ?= 70.2
-ROW_SETTINGS ?= SPARE_GROUPS=60 STRIP_HEIGHT=$(ROW_STRIP_HEIGHT) STAGING_OFFSET=60 ROW_FENCES=
+ROW_STRIP_HEIGHT ?= 60.0
+# The placer packs the strip's logic between the inner slices' pins to its
+# target density and leaves both ends nearly empty, so the derivative's
+# target is lower than A's.
+ROW_PLACE_DENSITY ?= 0.45
+ROW_SETTINGS ?= SPARE_GROUPS=60 STRIP_HEIGHT=$(ROW_STRIP_HEIGHT) STAGING_OFFSET=103.2 ROW_FENCES= \
+  PLACE_DENSITY=$(ROW_PLACE_DENSITY)
 row_settings = $(subst RESULTS=$(TOP_DIR) ,RESULTS=$(ROW_DIR) ,$(subst REPORTS=$(TOP_DIR)/reports,REPORTS=$(ROW_DIR)/reports,$1))
 ROW_FLOW = $(call row_settings,$(TOP_FLOW)) $(ROW_SETTINGS)
 ROW_STAGES = $(call row_settings,$(TOP_STAGES)) $(ROW_SETTINGS)
 ROW_TREE_STAGE = $(ROW_STAGES) CORNERS='$(VIEW_CORNERS)'
+# The slice branches: a repeater every 30 um at most, and the balance's
+# offsets per corner, sign-off's gap beyond the tree stage's estimate on the
+# routed layout of this tree (slices minus top: -8.7 ps at SS and -0.2 ps at
+# FF in sign-off's parasitics, +6.1 and +4.5 ps in the stage's estimate).
+ROW_BRANCH_STEP ?= 30
+ROW_TREE_GAP_OFFSETS ?= slow -14.8 fast -4.7
+ROW_TREE = $(ROW_TREE_STAGE) BRANCH_STEP=$(ROW_BRANCH_STEP) TREE_GAP_OFFSETS='$(ROW_TREE_GAP_OFFSETS)' \
+  BRANCH_ROUTING=$(ROW_BRANCH_ROUTING)
 ROW_ECO = $(call row_settings,$(TOP_ECO)) $(ROW_SETTINGS) CORNERS=fast SDC=constraints/boreray_kve.scan_shift.sdc FLOW_SDC=
 
 ifeq ($(and $(findstring RESULTS=$(ROW_DIR) ,$(ROW_FLOW)),$(findstring REPORTS=$(ROW_DIR)/reports,$(ROW_FLOW))),)
@@ -93,10 +106,11 @@ $(ROW_DIR)/place.odb: $(ROW_DIR)/stamps/place.sum
 $(ROW_DIR)/place.def: $(ROW_DIR)/place.odb ;
 
 $(ROW_DIR)/stamps/cts.sum: $(ROW_DIR)/place.odb FORCE
-	$(call stamp,$< $(ROW_INPUTS) $(SLICE_FIGURES) $(STAGE_SCRIPTS) flow/row/cts.tcl flow/top/sync_chains.tcl $(ROW_TOOL_SETTINGS),$(ROW_TREE_STAGE))
+	$(call stamp,$< $(ROW_INPUTS) $(SLICE_FIGURES) $(STAGE_SCRIPTS) flow/row/cts.tcl flow/top/sync_chains.tcl $(ROW_TOOL_SETTINGS) \
+	  $(ROW_BRANCH_ROUTING),$(ROW_TREE))
 
 $(ROW_DIR)/cts.odb: $(ROW_DIR)/stamps/cts.sum
-	$(call place_and_route,$(ROW_TREE_STAGE),$(ROW_DIR)/place.odb,flow/row/cts.tcl,$(ROW_DIR)/logs/cts.log)
+	$(call place_and_route,$(ROW_TREE),$(ROW_DIR)/place.odb,flow/row/cts.tcl,$(ROW_DIR)/logs/cts.log)
 
 $(ROW_DIR)/stamps/groute.sum: $(ROW_DIR)/cts.odb FORCE
 	$(call stamp,$< $(ROW_INPUTS) $(STAGE_SCRIPTS) flow/top/groute.tcl $(ROW_TOOL_SETTINGS),$(ROW_STAGES))
@@ -116,10 +130,10 @@ $(ROW_DIR)/stamps/eco.sum: $(ROW_DIR)/route.odb FORCE
 $(ROW_DIR)/eco.odb: $(ROW_DIR)/stamps/eco.sum
 	$(call place_and_route,$(ROW_ECO),$(ROW_DIR)/route.odb,flow/top/eco.tcl,$(ROW_DIR)/logs/eco.log)
 
-# The second ECO pads the functional input ports' ends under 35 ps of hold
-# slack at the fast corner (flow/row/eco_ports.tcl). At 15 ps sign-off passed
-# and flat timing did not (row run 4).
-ROW_ECO_PORTS = $(ROW_ECO) SDC=$(TOP_SDC) ECO_PORT_TARGET=35
+# The second ECO pads the functional input ports' ends under a target of
+# hold slack at the fast corner (flow/row/eco_ports.tcl), sized in
+# row_eco.mk from sign-off's reading.
+ROW_ECO_PORTS = $(ROW_ECO) SDC=$(TOP_SDC) $(ROW_ECO_PORT_SETTINGS)
 
 $(ROW_DIR)/stamps/eco_ports.sum: $(ROW_DIR)/eco.odb FORCE
 	$(call stamp,$< $(ROW_INPUTS) $(STAGE_SCRIPTS) flow/row/eco_ports.tcl,$(ROW_ECO_PORTS))
@@ -168,6 +182,11 @@ $(ROW_DIR)/reports/groute_congestion.png: $(ROW_DIR)/place.def flow/row/congesti
 doc/images/boreray_kve_row_congestion.png: $(ROW_DIR)/place.def flow/row/congestion.tcl
 	env $(ROW_STAGES) QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ RESOLUTION=0.5 \
 	  openroad -exit -no_splash -gui flow/row/congestion.tcl > $(ROW_DIR)/logs/doc_congestion.log 2>&1 && test -s $@
+
+# The strip alone, for the run records.
+$(ROW_DIR)/reports/strip_congestion.png: $(ROW_DIR)/place.def flow/row/congestion.tcl
+	env $(ROW_STAGES) QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ RESOLUTION=0.4 HEIGHT=80 \
+	  openroad -exit -no_splash -gui flow/row/congestion.tcl > $(ROW_DIR)/logs/strip_congestion.log 2>&1 && test -s $@
 
 # BUSIEST CUT
 # The placed strip is routed globally and the nets that cross each east-west

@@ -9,6 +9,7 @@ set row_um 0.270
 set die_limit_um {470.0 255.0}
 set area_limit_um2 {95000.0 119850.0}
 set sram_halo_um 2.0
+set shadow_reach_um 20.0
 set top_layer M7
 set south_span_um 30.0
 set clock_span_um 1.0
@@ -40,6 +41,7 @@ set verdicts {
   settings macros supplies pins/ports pins/edge pins/layers idcode
   spares/share spares/fixed spares/flops spares/reach
   slices/row slices/orientation slices/channel strip/height outline srams/staging srams/list pins/sides
+  pins/shadow
 }
 set given {}
 set held 0
@@ -787,6 +789,44 @@ dict for {group span} $spans {
 set clock_text [expr {$clock_offset eq "none" ? "no clk" : "clk [um $clock_offset] um from the centre line (at most $clock_span_um)"}]
 verdict pins/sides [expr {![llength $misplaced]}] \
   [expr {[llength $misplaced] ? "pins out of place ([llength $misplaced]): [join [lrange $misplaced 0 5] {; }]" : "pins at [join $figures {, }] um, $clock_text"}]
+
+# PINS IN AN SRAM'S SHADOW
+# A pin's wires must not meet an SRAM before they reach the cells: no pin
+# stands within an SRAM's span along its edge where the SRAM lies within
+# shadow_reach_um of that edge, halo included.
+set shadowed {}
+set srams_seen 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [$master getName] eq $slice_master} {
+    continue
+  }
+  incr srams_seen
+  set box [$inst getBBox]
+  set halo [dbu_of $sram_halo_um]
+  set reach [dbu_of $shadow_reach_um]
+  set faces [dict create \
+    west [list [expr {[$box xMin] - [$die xMin] < $reach}] yMin yMax [$box yMin] [$box yMax]] \
+    east [list [expr {[$die xMax] - [$box xMax] < $reach}] yMin yMax [$box yMin] [$box yMax]] \
+    south [list [expr {[$box yMin] - [$die yMin] < $reach}] xMin xMax [$box xMin] [$box xMax]]]
+  foreach bterm $signal_pins {
+    foreach bpin [$bterm getBPins] {
+      foreach pin_box [$bpin getBoxes] {
+        set side [pin_side $pin_box]
+        if {![dict exists $faces $side]} {
+          continue
+        }
+        lassign [dict get $faces $side] near low_edge high_edge low high
+        if {$near && [$pin_box $high_edge] > $low - $halo && [$pin_box $low_edge] < $high + $halo} {
+          lappend shadowed "[$bterm getName] on the $side edge behind [$inst getName]"
+        }
+      }
+    }
+  }
+}
+verdict pins/shadow [expr {$srams_seen > 0 && ![llength $shadowed]}] [expr {$srams_seen == 0 ? "no SRAM found" : \
+  [llength $shadowed] ? "[llength $shadowed] pins in an SRAM's shadow: [join [lrange $shadowed 0 5] {; }]" : \
+  "no pin within the span of the $srams_seen SRAMs along an edge they stand within $shadow_reach_um um of"}]
 
 } message]} {
   finish "not measured, the check stopped: [lindex [split $message \n] 0]"

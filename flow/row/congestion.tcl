@@ -24,4 +24,9 @@ gui::set_display_controls "Heat Maps/Routing Congestion" visible true
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
-save_image -resolution $::env(RESOLUTION) -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] $::env(IMAGE)
+# A picture of the strip alone stops HEIGHT um above the die's south edge.
+set top [expr {[$die yMax] / double($dbu)}]
+if {[info exists ::env(HEIGHT)] && $::env(HEIGHT) ne ""} {
+  set top $::env(HEIGHT)
+}
+save_image -resolution $::env(RESOLUTION) -area [list 0 0 [expr {[$die xMax] / double($dbu)}] $top] $::env(IMAGE)

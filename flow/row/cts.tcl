@@ -1,5 +1,8 @@
 source flow/common.tcl
 source $::env(TOOL_SETTINGS)
+if {[info exists ::env(BRANCH_ROUTING)] && $::env(BRANCH_ROUTING) ne ""} {
+  source $::env(BRANCH_ROUTING)
+}
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -157,36 +160,59 @@ add_buffer $root_master clk_centre_buffer $trunk $centre $root_x $root_y
 set register_root [add_buffer $root_master clk_registers_root $centre $register_net $root_x $root_y]
 
 # SLICE BRANCHES
-# A driver at the root and a buffer at each slice's clock pin, just inside the
-# strip. The outer slices' pins lie about 200 um of wire from the root, so a
-# branch gets a repeater every BRANCH_STEP um along the strip's south half,
-# where the crossbar's wires are fewest.
-set branch_step 70.0
+# An H-tree along the strip's south half, where the crossbar's wires are
+# fewest: a driver at the root feeds a trunk to each pair of slices, which
+# splits midway between the pair's clock pins. Every slice is then reached
+# over the same wire, so the inner pair needs no delay cells, whose delay
+# scales with the corner while wire delay does not. Repeaters stand at most
+# BRANCH_STEP um apart, which keeps each stage's wire delay small.
+set branch_step $::env(BRANCH_STEP)
+proc evenly {from to step} {
+  set count [expr {max(1, int(ceil(abs($to - $from) / $step - 1e-6)))}]
+  set points {}
+  for {set index 1} {$index <= $count} {incr index} {
+    lappend points [expr {$from + ($to - $from) * $index / double($count)}]
+  }
+  return $points
+}
 set slice_names {}
+set pairs [dict create]
 foreach pin $slice_pins {
   set slice [[$pin getInst] getName]
   lappend slice_names $slice
   lassign [$pin getAvgXY] found pin_x pin_y
-  set pin_x [expr {$pin_x / double($dbu)}]
-  set pin_y [expr {$pin_y / double($dbu)}]
-  set wire [add_clock_net ${slice}_clock_wire]
-  set net [add_clock_net ${slice}_clock]
-  add_buffer $tree_master ${slice}_clock_driver $centre $wire $root_x $root_y
-  set run [expr {abs($pin_x - $root_x)}]
-  set steps [expr {int(($run + $pin_y - $root_y) / $branch_step)}]
-  set points {}
-  for {set step 1} {$step <= $steps} {incr step} {
-    set along [expr {$step * $branch_step}]
-    if {$along < $run} {
-      lappend points [list [expr {$root_x + ($pin_x > $root_x ? $along : -$along)}] $root_y]
-    } else {
-      lappend points [list $pin_x [expr {min($root_y + $along - $run, $pin_y - 6.0)}]]
-    }
+  dict lappend pairs [expr {$pin_x < $root_x * $dbu ? "west" : "east"}] \
+    [list $pin $slice [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]]
+}
+foreach side [lsort [dict keys $pairs]] {
+  set members [dict get $pairs $side]
+  set pair_x [expr {([lindex $members 0 2] + [lindex $members end 2]) / 2.0}]
+  set trunk_net [add_clock_net ${side}_pair_clock_wire]
+  add_buffer $tree_master ${side}_pair_clock_driver $centre $trunk_net $root_x $root_y
+  set points [lmap x [evenly $root_x $pair_x $branch_step] {list $x $root_y}]
+  set split [add_repeaters $trunk_net ${side}_pair_clock_wire $tree_master $points]
+  foreach member $members {
+    lassign $member pin slice pin_x pin_y
+    set wire [add_clock_net ${slice}_clock_wire]
+    set net [add_clock_net ${slice}_clock]
+    add_buffer $tree_master ${slice}_clock_driver $split $wire $pair_x $root_y
+    set points [concat [lmap x [evenly $pair_x $pin_x $branch_step] {list $x $root_y}] \
+      [lmap y [evenly $root_y [expr {$pin_y - 1.5}] $branch_step] {list $pin_x $y}]]
+    set points [lrange $points 0 end-1]
+    set last [add_repeaters $wire ${slice}_clock_wire $tree_master $points]
+    add_buffer $tree_master ${slice}_clock_buffer $last $net $pin_x [expr {$pin_y - 1.5}]
+    $pin connect $net
+    puts [format "clock of %s: %.1f um along and %.1f um up from the %s split at %.1f um, %d repeaters after %d on the trunk" \
+      $slice [expr {abs($root_x - $pair_x) + abs($pair_x - $pin_x)}] [expr {$pin_y - $root_y}] $side $pair_x \
+      [llength $points] [llength [evenly $root_x $pair_x $branch_step]]]
   }
-  set wire [add_repeaters $wire ${slice}_clock_wire $tree_master $points]
-  add_buffer $tree_master ${slice}_clock_buffer $wire $net $pin_x [expr {$pin_y - 1.5}]
-  $pin connect $net
-  puts [format "clock of %s: %.1f um across, %d repeaters" $slice $run [llength $points]]
+}
+# The branch nets are held to M6 and M7, whose wire has the least resistance
+# under the grid, where the router's own settings allow it.
+if {[info commands hold_branch_layers] ne ""} {
+  hold_branch_layers [get_nets {*_pair_clock_wire* u_slice_*_clock_wire*}]
+} else {
+  puts "branch nets: no layer setting for this router, the tree's layers apply"
 }
 
 # RING CLOCK IN THE SCAN MODES
@@ -284,8 +310,9 @@ foreach ram_gate $ram_gates {
 detailed_placement
 
 # SLICES AGAINST EACH OTHER
-# The inner slices' branches are shorter, so their drivers are delayed until
-# every slice pin sees the clock within half a buffer of the latest.
+# The branches are equal, so a slice lags the latest only where legalisation
+# has moved a repeater far; such a branch's driver is then delayed until every
+# slice pin sees the clock within half a buffer of the latest.
 set_propagated_clock [all_clocks]
 proc slice_arrivals {corner} {
   estimate_parasitics -placement
@@ -299,7 +326,7 @@ for {set round 0} {$round < 12} {incr round} {
   set latest [tcl::mathfunc::max {*}$arrivals]
   set late_ones {}
   foreach slice $slice_names time $arrivals {
-    if {$latest - $time > max($skew_step / 2, 4.0)} {
+    if {$latest - $time > max($skew_step / 2, 8.0)} {
       lappend late_ones $slice
     }
   }
@@ -323,44 +350,62 @@ puts "slice balancing buffers: $skew_delays"
 # BALANCE ACROSS THE HIERARCHY
 # The top's registers are to be clocked when the slices' registers are: at the
 # slice pin's arrival plus the slice's own mean register latency. The register
-# tree is delayed, or else the slice branches, by buffers at the centre, first
-# one to learn the step at the typical corner and then the rest.
+# tree is delayed, or else both pair trunks, by buffers at the centre. A
+# buffer moves the gap alike at every corner, so the balance is set where the
+# worse of the slow and the fast corner is least. The estimate of placement
+# differs from sign-off's extraction: TREE_GAP_OFFSETS adds, per corner, what
+# sign-off read beyond it on a routed layout of this tree.
 set_propagated_clock [all_clocks]
 set slice_latency $::env(SLICE_CLOCK_LATENCY)
 set slice_clock_pins [lmap slice $slice_names {string cat $slice /clk}]
+set gap_offsets [dict create slow 0.0 fast 0.0]
+foreach {corner offset} $::env(TREE_GAP_OFFSETS) {
+  dict set gap_offsets $corner $offset
+}
 proc hierarchy_gap {corner} {
   estimate_parasitics -placement
   set top [mean_clock_arrival clk $corner]
   set slices [expr {[arrival $::slice_clock_pins $corner] + [dict get $::slice_latency $corner]}]
   return [expr {$slices - $top}]
 }
-set gap [hierarchy_gap typical]
-puts [format "hierarchy gap before balancing: %.1f ps at typical" $gap]
+proc corner_gaps {} {
+  lmap corner {slow fast} {expr {[hierarchy_gap $corner] + [dict get $::gap_offsets $corner]}}
+}
+# The middle of the two corners' gaps; the worse corner is least when it is 0.
+proc gap_middle {gaps} {
+  expr {([lindex $gaps 0] + [lindex $gaps 1]) / 2.0}
+}
+set gaps [corner_gaps]
+puts [format "hierarchy gap before balancing: %.1f ps at slow, %.1f ps at fast, with offsets %s" {*}$gaps $gap_offsets]
 set delays 0
-proc delay_step {} {
-  global gap delays slice_names block register_root
+proc delay_step {side} {
+  global delays block register_root
   incr delays
-  if {$gap > 0} {
+  if {$side eq "registers"} {
     add_delay clk_registers_delay_$delays $register_root
   } else {
-    foreach slice $slice_names {
-      add_delay ${slice}_clock_delay_$delays [$block findInst ${slice}_clock_driver]
+    foreach pair {west east} {
+      add_delay ${pair}_pair_clock_delay_$delays [$block findInst ${pair}_pair_clock_driver]
     }
   }
   detailed_placement
 }
-if {abs($gap) > 10} {
-  set before $gap
-  delay_step
-  set gap [hierarchy_gap typical]
-  set step [expr {max(abs($before - $gap), 1.0)}]
-  set more [expr {round(abs($gap) / $step)}]
-  puts [format "one delay buffer moves the gap by %.1f ps, %d more to go" $step $more]
+set middle_gap [gap_middle $gaps]
+if {abs($middle_gap) > 5} {
+  set side [expr {$middle_gap > 0 ? "registers" : "slices"}]
+  delay_step $side
+  set before $middle_gap
+  set gaps [corner_gaps]
+  set middle_gap [gap_middle $gaps]
+  set step [expr {max(abs($before - $middle_gap), 1.0)}]
+  set more [expr {round(abs($middle_gap) / $step)}]
+  puts [format "one delay buffer moves the gap by %.1f ps, %d more on the %s side" $step $more $side]
   for {set count 0} {$count < $more && $count < 40} {incr count} {
-    delay_step
+    delay_step $side
   }
-  set gap [hierarchy_gap typical]
+  set gaps [corner_gaps]
 }
+puts [format "hierarchy gap after balancing: %.1f ps at slow, %.1f ps at fast, offsets included" {*}$gaps]
 
 # The ring registers are clocked through the mux's clk input in the scan modes.
 # That input is delayed until the ring registers' latency through the mux, as

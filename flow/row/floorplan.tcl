@@ -54,7 +54,9 @@ foreach name $slices orientation {R0 R0 MY MY} index {0 1 2 3} {
 # SRAMS
 # Both stand against the strip's south edge with their pins facing inward:
 # the list contexts at the west end by the parser and the completion builder,
-# the staging SRAM east of the tracker on the way to the mapping pins.
+# the staging SRAM east of the crossbar, between the pins of slices 2 and 3
+# on the way to the mapping interface. Inside the crossbar's region it left
+# too few free tracks for the nets that cross its column.
 set halo 2.0
 foreach inst $rams {
   set master [$inst getMaster]
