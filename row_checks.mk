@@ -167,7 +167,7 @@ kept-layouts-row:
 # Every step runs even when one before it fails, and the target fails at the
 # end unless both runs say SIGNOFF PASS and every check passes.
 ROW_LEVELS := kve_slice boreray_kve_row
-ROW_RECORD_CHECKS := own-checks-row row-floorplan-check gate-runs-row kept-layouts-row
+ROW_RECORD_CHECKS := own-checks-row row-floorplan-check gate-runs-row kept-layouts-row flat-kept
 
 # $(call signoff_row,OPTIONS)
 define signoff_row
@@ -210,3 +210,31 @@ clock-branches:
 
 clock-branches-row:
 	@$(SELF) clock-branches $(ROW_CHECK_SETTINGS) FLAT_MODES=func
+
+# CORRECTED FLAT TIMING OF THE KEPT LAYOUTS
+# A, B and the 1 GHz grade keep their layouts, and their flat figures are read
+# again with the corrected check. Each check needs sign-off's parasitics and
+# timing tables of its top, so these groups run first, two at a time, each in
+# its own folder; such a run is no sign-off.
+KEPT_FLAT_RUNS := boreray_kve:boreray_kve_rev_b kve_slice_1ghz:boreray_kve_1ghz
+KEPT_FLAT_GROUPS := parasitics,slack
+
+.PHONY: flat-kept
+flat-kept:
+	@mkdir -p $(SIGNOFF_DIR)
+	@status=0; \
+	for pair in $(KEPT_FLAT_RUNS); do \
+	  for name in $${pair%%:*} $${pair##*:}; do \
+	    signoff run signoff/$$name.toml --only $(KEPT_FLAT_GROUPS) -j 4 > $(SIGNOFF_DIR)/$$name.flat.log 2>&1 & \
+	  done; \
+	  wait; \
+	  for name in $${pair%%:*} $${pair##*:}; do \
+	    grep -q '^SIGNOFF PARTIAL ' $(SIGNOFF_DIR)/$$name.flat.log && ! grep -q '^FAIL ' $(SIGNOFF_DIR)/$$name.flat.log || \
+	      { echo "FAIL flat-kept: sign-off's timing of $$name failed, see $(SIGNOFF_DIR)/$$name.flat.log"; status=1; }; \
+	  done; \
+	done; \
+	echo "== A"; $(SELF) flat-timing || status=1; \
+	echo "== B"; $(SELF) flat-timing $(REV_B_CHECK_SETTINGS) || status=1; \
+	echo "== 1 GHz"; $(SELF) flat-timing-1ghz || status=1; \
+	if [ $$status -ne 0 ]; then echo "FAIL flat-kept: a kept layout's corrected flat timing failed"; exit 1; fi; \
+	echo "PASS flat-kept: the corrected flat timing passes on A, B and the 1 GHz grade"
