@@ -129,4 +129,4 @@ ci-bench-row:
 
 ci-row-selftests:
 	$(call ci_step,row-selftests,$(MAKE) $(SLICE_DIR)/kve_slice.lef && $(MAKE) row-floorplan-selftest own-checks-row-selftest \
-	  handoff-row-selftest row-estimate-selftest)
+	  handoff-row-selftest row-estimate-selftest flat-timing-selftest row-port-gap-selftest)

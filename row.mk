@@ -18,7 +18,7 @@ ROW_RTL := $(addprefix $(ROW_SOURCE)/,$(TOP_RTL))
 
 $(shell mkdir -p $(ROW_DIR)/logs $(ROW_DIR)/reports $(ROW_DIR)/stamps)
 
-.PHONY: row row-copy synth-row floorplan-row place-row cts-row groute-row route-row eco-row eco-ports-row final-row gds-row \
+.PHONY: row row-copy synth-row floorplan-row place-row cts-row groute-row route-row eco-row eco-ports-row eco-gates-row final-row gds-row \
   picture-row
 
 row: $(ROW_DIR)/final.gds $(ROW_DESIGN) doc/images/boreray_kve_row.png
@@ -31,6 +31,7 @@ groute-row: $(ROW_DIR)/groute.odb
 route-row: $(ROW_DIR)/route.odb
 eco-row: $(ROW_DIR)/eco.odb
 eco-ports-row: $(ROW_DIR)/eco_ports.odb
+eco-gates-row: $(ROW_DIR)/eco_gates.odb
 final-row: $(ROW_DIR)/final.odb $(ROW_DIR)/reports/final.png
 gds-row: $(ROW_DIR)/final.gds
 picture-row: doc/images/boreray_kve_row.png
@@ -141,11 +142,24 @@ $(ROW_DIR)/stamps/eco_ports.sum: $(ROW_DIR)/eco.odb FORCE
 $(ROW_DIR)/eco_ports.odb: $(ROW_DIR)/stamps/eco_ports.sum
 	$(call place_and_route,$(ROW_ECO_PORTS),$(ROW_DIR)/eco.odb,flow/row/eco_ports.tcl,$(ROW_DIR)/logs/eco_ports.log)
 
-$(ROW_DIR)/stamps/final.sum: $(ROW_DIR)/eco_ports.odb FORCE
+# The third resizes the register clock gates whose output slew reads over
+# 76 ps at the slow corner (flow/row/eco_gates.tcl), 4 ps under the clock
+# slew limit. The router read the worst gate's net at 80.9 ps where flat
+# timing on sign-off's parasitics read 80.4 ps (row run 10).
+ROW_ECO_GATES = $(ROW_ECO) CORNERS=slow SDC=$(TOP_SDC) ECO_GATE_SLEW=76 \
+  ECO_GATE_SIZES='ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R'
+
+$(ROW_DIR)/stamps/eco_gates.sum: $(ROW_DIR)/eco_ports.odb FORCE
+	$(call stamp,$< $(ROW_INPUTS) $(STAGE_SCRIPTS) flow/row/eco_gates.tcl,$(ROW_ECO_GATES))
+
+$(ROW_DIR)/eco_gates.odb: $(ROW_DIR)/stamps/eco_gates.sum
+	$(call place_and_route,$(ROW_ECO_GATES),$(ROW_DIR)/eco_ports.odb,flow/row/eco_gates.tcl,$(ROW_DIR)/logs/eco_gates.log)
+
+$(ROW_DIR)/stamps/final.sum: $(ROW_DIR)/eco_gates.odb FORCE
 	$(call stamp,$< $(ROW_INPUTS) $(STAGE_SCRIPTS) flow/final.tcl,$(ROW_TREE_STAGE))
 
 $(ROW_DIR)/final.odb: $(ROW_DIR)/stamps/final.sum
-	$(call place_and_route,$(ROW_TREE_STAGE),$(ROW_DIR)/eco_ports.odb,flow/final.tcl,$(ROW_DIR)/logs/final.log)
+	$(call place_and_route,$(ROW_TREE_STAGE),$(ROW_DIR)/eco_gates.odb,flow/final.tcl,$(ROW_DIR)/logs/final.log)
 
 $(ROW_DIR)/final.def $(ROW_DIR)/final.v: $(ROW_DIR)/final.odb ;
 
