@@ -170,119 +170,6 @@ at that median. The worst path of each class:
      - -117.2
      - 216
 
-   * - class
-     - ends
-     - A slack (ps)
-     - A (um)
-     - plan (um)
-     - estimate (ps)
-     - failing
-   * - ``cpl_ready`` to tracker
-     - 103
-     - 105.2
-     - 103.5
-     - 244.6     -
-     - 93.0          9
-     - 3
-   * - ``map_req_ready`` to tracker
-     - 102
-     - 100.4
-     - 141.7
-     - 243.4     -
-     - 42.4          3
-     - 1
-   * - ports
-     - 603
-     - 82.2
-     - 23.3
-     - 31.1      7
-     - 1.3           0
-     - 
-   * - tracker to staging SRAM
-     - 8
-     - 122.2
-     - 153.7
-     - 69.7      1
-     - 22.2          0
-     - 
-   * - BIST
-     - 528
-     - 180.9
-     - 126.7
-     - 222.2     4
-     - 6.7           0
-     - 
-   * - crossbar to outer slices
-     - 350
-     - 311.2
-     - 154.1
-     - 240.5     1
-     - 89.7          0
-     - 
-   * - slice responses
-     - 3225
-     - 218.4
-     - 51.3
-     - 166.3     5
-     - 6.7           0
-     - 
-   * - responses to completion
-     - 275
-     - 109.0
-     - 17.3
-     - 204.9     -
-     - 154.6         5
-     - 8
-   * - slice boundary, far
-     - 21
-     - 218.3
-     - 71.4
-     - 197.1     4
-     - 1.6           0
-     - 
-   * - slice boundary, near
-     - 370
-     - 207.7
-     - 79.6
-     - 113.3     1
-     - 60.3          0
-     - 
-   * - requests to mapping pins
-     - 414
-     - 863.8
-     - 1.9
-     - 458.8     2
-     - 21.7          0
-     - 
-   * - SRAM
-     - 361
-     - 387.4
-     - 173.4
-     - 277.4     2
-     - 41.2          0
-     - 
-   * - tracker internal
-     - 4754
-     - 151.0
-     - 12.0
-     - 0.0       1
-     - 51.0          0
-     - 
-   * - clock-gate enables
-     - 230
-     - 175.1
-     - 76.5
-     - 95.3      1
-     - 48.8          0
-     - 
-   * - other internal
-     - 11475
-     - 112.6
-     - 41.3
-     - 204.9     -
-     - 117.2         2
-     - 16
-
 The plan's order fails three groups: the tracker to the completion builder
 (42 paths, worst -154.6 ps), the list iterator to the crossbar (333 paths,
 -117.2 ps), and the two ready inputs into the tracker (``cpl_ready`` -93.0,
@@ -384,103 +271,6 @@ met, setup at SS and hold at FF.
      - 382
      - +10.1
    * - inside the tracker
-     - 5136
-     - +78.2
-     - 0
-     - 6099
-     - +18.7
-   * - clock-gate enables
-     - 215
-     - +336.7
-     - 0
-     - 276
-     - +57.7
-   * - other internal
-     - 11066
-     - +89.1
-     - 0
-     - 10214
-     - +15.5
-
-   * - class
-     - setup ends
-     - setup worst
-     - failing
-     - hold ends
-     - hold worst
-   * - ``cpl_ready`` to tracker
-     - 103
-     - +153.2
-     - 0
-     - 0
-     - no end
-   * - ``map_req_ready`` to tracker
-     - 91
-     - +101.0
-     - 0
-     - 0
-     - no end
-   * - ports
-     - 600
-     - +126.3
-     - 0
-     - 585
-     - +12.0
-   * - tracker to staging SRAM
-     - 8
-     - +101.1
-     - 0
-     - 18
-     - +12.1
-   * - BIST
-     - 519
-     - +187.7
-     - 0
-     - 451
-     - +22.1
-   * - crossbar to outer slices
-     - 350
-     - +417.4
-     - 0
-     - 350
-     - +105.8
-   * - slice responses
-     - 3245
-     - +253.6
-     - 0
-     - 3171
-     - +46.8
-   * - responses to completion
-     - 275
-     - +92.8
-     - 0
-     - 280
-     - +22.1
-   * - slice boundary, far
-     - 21
-     - +166.0
-     - 0
-     - 25
-     - +128.2
-   * - slice boundary, near
-     - 370
-     - +224.8
-     - 0
-     - 374
-     - +68.8
-   * - requests to mapping pins
-     - 415
-     - +435.6
-     - 0
-     - 416
-     - +20.0
-   * - SRAM
-     - 406
-     - +156.0
-     - 0
-     - 382
-     - +10.1
-   * - tracker internal
      - 5136
      - +78.2
      - 0
