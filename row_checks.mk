@@ -9,7 +9,8 @@ ROW_SIGNOFF ?= $(SIGNOFF_DIR)/boreray_kve_row
 ROW_SLICE_SIGNOFF ?= $(SIGNOFF_DIR)/kve_slice
 ROW_CHECK_DIR ?= build/own_checks_row
 ROW_CHECKS := scan-sim xcheck flat-timing skew clock-slew ir-scaled vt-hold
-ROW_SKEW_LIMIT := 100
+# Release 1.6 holds the derivative's skew across the hierarchy to 60 ps.
+ROW_SKEW_LIMIT := 60
 
 .PHONY: own-checks-row own-checks-row-selftest $(addsuffix -row,$(ROW_CHECKS)) signoff-power-row \
   gate-runs-row gate-runs-row-selftest kept-layouts-row signoff-row signoff-row-record
