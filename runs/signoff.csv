@@ -61,19 +61,19 @@ boreray_kve_rev_b,timed_endpoints,101945
 boreray_kve_rev_b,wire_length_um,458892
 boreray_kve_row,bench_cycles_per_command,4
 boreray_kve_row,bench_hit_latency_cycles,13
-boreray_kve_row,cell_area_um2,7243.75
-boreray_kve_row,core_area_um2,32972.4
-boreray_kve_row,die_area_um2,113121
+boreray_kve_row,cell_area_um2,7551.23
+boreray_kve_row,core_area_um2,28153.3
+boreray_kve_row,die_area_um2,108302
 boreray_kve_row,excepted_endpoints,1828
 boreray_kve_row,exceptions,21
-boreray_kve_row,hold_slack_ns,0.007794
+boreray_kve_row,hold_slack_ns,0.011721
 boreray_kve_row,max_delays_ns,35.111
 boreray_kve_row,period_ns,1.111
-boreray_kve_row,power_mw,77.7241
-boreray_kve_row,setup_slack_ns,0.100831
+boreray_kve_row,power_mw,78.7048
+boreray_kve_row,setup_slack_ns,0.062895
 boreray_kve_row,synth_cells,31115
 boreray_kve_row,timed_endpoints,101985
-boreray_kve_row,wire_length_um,628589
+boreray_kve_row,wire_length_um,710175
 kve_slice,bench_cycles_per_command,4
 kve_slice,bench_hit_latency_cycles,13
 kve_slice,cell_area_um2,3299.82
