@@ -11,8 +11,9 @@ read against the flow's scripts, the bench, the RTL and sign-off's help in
 the same way, and its five findings are rows 47 to 51. The plan of release
 1.4, the 1 GHz grade, was read the same way, and its five findings are rows
 55 to 59. The plan of release 1.5, the row derivative, was read the same
-way, and its four findings are rows 62 to 65. Every case below held for the
-plan, and the
+way, and its four findings are rows 62 to 65. The plan of release 1.6, the
+row derivative laid out again, was read the same way, and its five findings
+are rows 71 to 75. Every case below held for the plan, and the
 specification was changed where a fix is given. The last column names the
 testbench run, model or layout run that must show the fix.
 
@@ -772,3 +773,102 @@ layout that the new views gave.
        245 buffers), and routes only the touched nets again.
      - ``flow/row/eco_ports.tcl``, sign-off's ``slack`` and ``make
        own-checks-row`` (run 34)
+   * - 71
+     - Reading the constraints after the parasitics would still leave the flat
+       check's port reference on a slice register. The flat session reads the
+       slices as netlists, so the mean clock arrival takes in about 23,800
+       slice registers, while sign-off's top run averages the top's registers
+       alone. A read +92.6 ps of setup flat against +82.2 ps at sign-off.
+     - high
+     - The flat check takes sign-off's own reference register for each mode
+       and corner from sign-off's timing tables of the same DEF, reads
+       parasitics, constraints and parasitics again, prints its reference
+       beside sign-off's and fails where they differ. A now reads +81.2 ps.
+     - ``make flat-timing``, ``make flat-timing-row``, ``make flat-kept`` and
+       ``make flat-timing-selftest``; the port-end table (run 35)
+   * - 72
+     - At 55 um the staging SRAM's column cannot carry the nets that cross it.
+       Inside the crossbar's region, and counted over the full strip height
+       with the SRAM's blocked layers and the M2 tracks under the rails, the
+       column looked no narrower than any other.
+     - high
+     - The cut counts free tracks only. The staging SRAM moves east, between
+       the pins of slices 2 and 3, with the tracker to SRAM paths estimated
+       first (+84.5 ps at SS). The strip was tried at 54.81 um at two
+       placement densities and overflowed at global route both times, at the
+       test box and then at the SRAM's corner, with about 900 nets over the
+       SRAM. It is 59.94 um, where it routes.
+     - ``make cut-row`` at each trial height (row runs 6 to 8), the congestion
+       pictures, sign-off's ``slack`` (run 35)
+   * - 73
+     - One delay cell per slice branch cannot bring skew to 60 ps at both SS
+       and FF, because cell delay scales with the corner and wire delay does
+       not; after a balance at typical the top's registers clock late at SS.
+     - medium
+     - The slice clocks are an H-tree whose four branches have equal wire,
+       repeated every 30 um on M6 and M7, and the balance is set where the
+       worse of SS and FF is least with sign-off's offsets. The gap went from
+       -36.0 / -9.5 ps to -8.6 / -0.2 ps at SS / FF, and skew from 85.0 /
+       56.2 ps to 56.4 / 40.6 ps.
+     - ``make skew-row`` (limit 60 ps) and ``make clock-branches-row`` in
+       every mode at SS and FF (run 35)
+   * - 74
+     - Release 1.5's strip is written in four places: the layout settings,
+       the generator, its die-height goal and the floorplan check's bar.
+     - low
+     - The strip's height is one setting (``ROW_STRIP_HEIGHT``) that the
+       others follow; the generator's selftest changes the die-height goal
+       that the file holds, whatever its value.
+     - ``make row-config-check row-config-selftest`` in CI, the outline
+       check and its bad cases
+   * - 75
+     - The input-port ECO read the constraints before extraction, took its
+       gap from one end of row run 3, and accepted an end down to the target
+       less one buffer's delay.
+     - low
+     - Constraints are read again after extraction, the target is the
+       largest gap over all 484 input ends on a routed layout of release 1.6
+       (7.7 ps) plus the top's hold margin (5 ps), and the stage fails on
+       any end under it. No end is under 12.7 ps on the released layout.
+     - the ECO's change list, ``make row-port-gap`` with its selftest,
+       sign-off's ``slack`` and the flat check (run 35)
+   * - 76
+     - On the first routed layout of release 1.6 one register clock gate of
+       the smallest size, about 15 um from its subtree's root buffer, read
+       80.4 ps of clock slew at SS in flat timing, over the 80 ps limit.
+     - medium
+     - A scripted ECO stage on the routed database gives the next drive
+       strength to each gate whose output reads over 76 ps at SS in the
+       router's extraction (three gates). The worst clock pin then reads
+       76.4 ps.
+     - ``make clock-slew-row`` (row run 11 and run 35); the stage fails on a
+       gate still over the limit, seen with a size list that does not grow
+   * - 77
+     - The finer-repeated slice branches add stages, and the register tree
+       is delayed to meet them. The top's insertion delay rose from 552 to
+       638 ps at SS, and the hold buffers from 5.64% to 7.71% of the top's
+       cell area (7,118 against 5,233 with the ECO's). Most of the added
+       ends are in the crossbar and the tracker, whose paths cross the
+       hierarchy, and at the parser's input ports, which the tree stage's
+       repair now pads in place of the ECO.
+     - medium
+     - None in this release. The bar (under 10%) holds; fewer stages on the
+       branches would trade skew for hold buffers and is listed as a
+       weakness.
+     - ``make vt-hold-row`` (run 35)
+   * - 78
+     - The flat check reads output ports 22 to 49 ps short of sign-off on the
+       same paths and reference register: its timer counts an output budget
+       from the reference register's early arrival with reconvergence credit,
+       where sign-off's counts from the late arrival.
+     - low
+     - None; the difference is on the safe side.
+     - the port-end table (run 35), ``tools/README.rst``
+   * - 79
+     - Two test pins of slice 3 (``scan_in[3]``, ``test_mode``) lie over the
+       staging SRAM's column in its new place.
+     - low
+     - None; they are static in the system modes and reach the cells through
+       the 9 um of rows above the SRAM. The outline check holds the die's
+       pins out of every SRAM's shadow.
+     - ``make row-floorplan-check`` (pins/shadow)

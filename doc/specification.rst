@@ -1232,9 +1232,13 @@ count. The units and figures are in the README and the run records of runs
 The row derivative
 ------------------
 
-Release 1.5 adds a derivative of the 900 MHz top, ``boreray_kve_row``, for
+Release 1.5 added a derivative of the 900 MHz top, ``boreray_kve_row``, for
 chips that have a wide, low slot beside the host-interface block in place of
-the tall one that A fills. The four slices stand in one row along the north
+the tall one that A fills. Release 1.6 lays it out again in a lower outline,
+with the staging SRAM moved, a clock tree balanced across corners and the
+input-port hold ECO sized from sign-off's reading. Its level, function,
+constraints, slot, slice places, orientations and pin sides are release
+1.5's. The four slices stand in one row along the north
 edge, and the top logic runs in a strip along the south edge. The function
 and identification are revision B's, the constraints and budgets are A's,
 and the slice is the released one, byte for byte. Modules, instances, modes,
@@ -1251,27 +1255,31 @@ channels, as in A. The macro placer puts a slice on the M5 tracks
 multiple of 0.048 um that is no more than a slice and 10 um. That is
 119.904 um, and the channels are 9.960 um.
 Four slices and three channels take 469.656 um, and the die is widened to a
-whole site. The height is a slice and the strip, 170.64 + 70.2 um.
+whole site. The height is a slice and the strip, 170.64 + 59.94 um.
 
 ==========  ============================  ============================
 figure      A                             derivative
 ==========  ============================  ============================
-die         229.878 x 411.480 um          469.692 x 240.840 um
-area        94,590 um2                    113,121 um2
+die         229.878 x 411.480 um          469.692 x 230.580 um
+area        94,590 um2                    108,302 um2
 slices      two by two                    one row along the north edge
 channels    one of 9.96 um                three of 9.960 um
-strip       70.2 um, between the pairs    70.2 um, along the south edge
+strip       70.2 um, between the pairs    59.94 um, along the south edge
 ==========  ============================  ============================
 
 The strip runs the whole width of the die, twice as long as A's, and that
-accounts for most of the 18,531 um2 that the derivative adds. Its
-limits hold the area as a goal of 95,000 to 119,850 um2.
+accounts for most of the 13,712 um2 that the derivative adds. Its
+limits hold the area as a goal of 95,000 to 119,850 um2. Release 1.5's
+outline was 469.692 x 240.840 um (113,121 um2), with A's 70.2 um strip.
+The strip's height is one layout setting (``ROW_STRIP_HEIGHT``, rounded to
+whole 0.27 um rows), which the configuration generator's die-height goal
+and the outline check's strip bar follow.
 
 Slices and SRAMs
 ~~~~~~~~~~~~~~~~
 
 The slices stand west to east in index order at x 0, 119.904, 239.808 and
-359.712 um, with their bottom edge on the strip's top edge at y 70.2 um and
+359.712 um, with their bottom edge on the strip's top edge at y 59.94 um and
 no gap between them. ``u_slice_0`` and ``u_slice_1`` are placed ``R0`` and
 ``u_slice_2`` and ``u_slice_3`` ``MY``, so every port edge faces the strip
 and every pin cluster faces the die's centre line (x 234.846 um). The
@@ -1281,55 +1289,77 @@ Both top SRAMs stand against the strip's south edge with a 2 um halo, away
 from the east-west wiring in the middle of the strip, because they block M1
 to M4. The list context SRAM is placed ``MY`` at the west end, at
 (2.0, 2.016) um, near the parser and the completion builder. The staging SRAM
-is placed ``R0`` with its west edge 60 um east of the centre line
-(x 294.846 um), on the way from the tracker to the mapping pins.
+is placed ``R0`` with its west edge 103.2 um east of the centre line
+(x 338.046 to 371.296 um), between the pins of slices 2 and 3, on the way to
+the mapping interface at the east end. In release 1.5 it stood at
+x 294.846 um, inside the region (x 120 to 330 um) where the crossbar and the
+tracker meet the inner slices' pins, and over its column only M5 to M7 and
+the rows above it are free. The estimate of the tracker to staging SRAM
+paths at the new place is +84.5 ps at SS (+157.0 ps in release 1.5's
+sign-off). Two test pins of slice 3 (``scan_in[3]`` and ``test_mode``) lie
+over the SRAM's column and are reached through the 9 um of rows above it.
 
 Strip
 ~~~~~
 
 As in A, the strip's height is set by the nets that cross its busiest
-east-west cut. We placed the strip at 70.2 um with the slices' real pins,
-routed it globally with the flow's layer adjustments (``make cut-row``) and
-counted, every 2 um, the nets whose guides on M2, M4 or M6 cross the cut.
-The tracks over the strip's height are:
+east-west cut. We place the strip with the slices' real pins, route it
+globally with the flow's layer adjustments (``make cut-row``) and count,
+every 2 um, the nets whose guides on M2, M4 or M6 cross the cut. Each cut is
+held against the tracks that are free at its x: an SRAM takes M2 and M4 over
+its outline, the M2 track under each power rail is taken, and so are the M6
+tracks under the power straps. Counted over the whole height, as in release
+1.5, the staging SRAM's column looked no narrower than any other. At the
+derivative's 59.94 um the tracks are:
 
 =====  =========  ==============================
 layer  tracks     usable at the flow's adjustment
 =====  =========  ==============================
-M2     1,820      1,820
-M4     1,463      1,463
-M6     1,097      987
-all    4,380      4,270
+M2     1,554      1,554
+M4     1,249      1,249
+M6     937        843
+all    3,740      3,646
 =====  =========  ==============================
 
-The busiest cut lies at x 178 um, west of the centre, and 2,053 nets cross
-it, 48% of the usable tracks. The same measure on A's placed top gives 2,030
-nets, also 48%, and A's strip of the same height routes clean. The
-derivative therefore keeps A's 70.2 um (260 rows). A lower strip would load
-the cut more than any layout of this block has routed.
+Release 1.5's strip (70.2 um) loads its busiest cut, 2,053 nets at x 178 um,
+to 52.6% of its free tracks, and A's to 52.0% (2,030 nets at x 82 um). We
+tried the strip at 54.81 um (203 rows) and at 59.94 um (222 rows) with the
+staging SRAM in its new place, each judged at global route:
 
-The units take the placer's order. The derivative keeps A's two fences, the
-parser's registers in a column at the west end (x 20 to 32 um) and the test
-logic in a box of 60 x 20 um at the centre of the south edge, and adds none.
-The placer then puts the completion builder near x 128 um, the tracker near
-x 154 um and the hasher and list iterator near x 250 um, beside the crossbar,
-with the mapping interface at the east end by its pins.
+=========  =======  =========================  =================================
+strip      density  global route               busiest cut by share of free tracks
+=========  =======  =========================  =================================
+54.81 um   0.60     61 gcell edges over        741 nets at x 354 um, 71.5%
+54.81 um   0.45     359 gcell edges over       914 nets at x 356 um, 88.2%
+59.94 um   0.45     routes                     890 nets at x 348 um, 66.8%
+=========  =======  =========================  =================================
 
-The plan put the tracker at the centre, the completion builder and the list
-iterator at the west end and the mapping interface at the east end. We
-estimated each class of paths at its length in that order, from A's
-signed-off slack and the delay of repeated wire measured on A's routed top
-(run 34). Three one-cycle classes would fail:
+At 54.81 um and A's placement density the tightest spot is the test box's
+east edge at the south pins, where the logic packed between the inner
+slices' pins meets the box. Spreading the logic (density 0.45) clears it and
+moves the tightest spot to the staging SRAM's north-west corner, where about
+900 nets (slice 3's ports, the staged word to the mapping interface and the
+mapping response) must pass over the SRAM on M6 or through the 6 um above
+it. No place of the SRAM between the pin clusters of slices 2 and 3 changes
+that count, so the strip is 59.94 um, the lowest height that routes. The
+busiest cut by count then carries 1,940 nets at x 190 um, 58.2% of its free
+tracks.
 
-==============================  ====================================
-path class                      estimated slack in the plan's order
-==============================  ====================================
-``cpl_ready`` to the tracker    about -93 ps
-tracker to completion builder   about -155 ps
-list iterator to crossbar       about -117 ps
-==============================  ====================================
+The units take the placer's order at a target density of 0.45, against A's
+0.60, so that the logic spreads toward both ends of the strip. The
+derivative keeps A's two fences, the parser's registers in a column at the
+west end (x 20 to 32 um) and the test logic in a box of 60 x 20 um at the
+centre of the south edge, and adds none. The placer puts the completion
+builder near x 104 um, the tracker near x 146 um, the crossbar around
+x 273 um, the hasher and list iterator near x 307 um and the mapping
+interface at the east end by its pins.
 
-In the placer's order every class meets timing with margin at placement.
+The delay of repeated wire is the slope of delay against distance over long
+repeated paths of A's routed top at SS, 76.5 ps per 100 um over 685 paths of
+100 to 274 um, with an intercept of 39.9 ps. Release 1.5 charged the median
+of short stages, 140.5 ps per 100 um, most of it the repeater's own delay,
+and estimated three classes to fail by up to 155 ps that placed at +92.8 to
++153.2 ps.
 
 Pins
 ~~~~
@@ -1337,14 +1367,17 @@ Pins
 ===================================================  =====  ======  ================================
 pins                                                 side   layer   place
 ===================================================  =====  ======  ================================
-``cmd_*``, ``cpl_*``                                 west   M4, M6  within the strip
+``cmd_*``, ``cpl_*``                                 west   M4, M6  within the strip, above the list SRAM
 ``map_*``                                            east   M4, M6  within the strip
 ``rst_n``, ``ring_*``, ``test_mode``, ``scan_*``     south  M5      within 30 um of the centre line
 ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``       south  M5      within 30 um of the centre line
 ``clk``                                              south  M5      within 0.5 um of the centre line
 ===================================================  =====  ======  ================================
 
-The pin placer places every pin inside its span. A ``clk`` pin placed
+The pin placer places every pin inside its span, and no pin stands in an
+SRAM's shadow: an edge's pins start 2 um above every SRAM that stands within
+20 um of that edge, so the host pins begin at y 25.6 um over the list
+SRAM. In release 1.5, 30 of them stood behind it. A ``clk`` pin placed
 exactly on the centre line lay off the M5 track grid and left two routing
 faults on the pin, so the pin placer puts it on a track within 0.5 um. The south pins surround the test box,
 whose top row holds the 15 identification tie pairs. The top routes signals
@@ -1355,30 +1388,53 @@ Clock root
 
 The tree is rooted at the ``clk`` pin at the south centre. An entry buffer at
 the pin and a centre buffer beside it feed a root buffer for the top's
-registers and a driver for each slice. Each slice has a branch of its own along the strip's south half, where
-the crossbar's wires are fewest, with a repeater every 70 um (three for each
-outer slice, one for each inner slice) and a buffer at the slice's clock pin
-just inside the strip. The inner slices' branches are shorter, so their
-drivers are delayed until the four slice pins see the clock together.
+registers and a driver for each pair of slices. The slice clocks form an
+H-tree along the strip's south half, where the crossbar's wires are fewest:
+each pair's trunk runs to the point midway between its two slices' clock
+pins, where it splits to each pin. Every slice is thus reached over the same
+wire, 186.4 um along the strip and 56 um up to its pin, so the inner slices
+need no delay cells, whose delay would scale with the corner where the
+outer slices' wire delay does not. A repeater stands at most every 30 um,
+and the branch nets are held to M6 and M7. Each branch has 13 stages.
 
 The trees behind the register clock gates, the register tree, the SRAM
 branches and the ring clock in the scan modes are built as in A. The top's
 registers are then balanced against the slices' registers across the
-hierarchy, by delay buffers at the root on the register tree or on the slice
-branches.
+hierarchy by delay buffers at the root. A buffer moves the gap alike at
+both corners, so the count is set where the worse of SS and FF is least,
+on the stage's estimate plus the offset that sign-off read beyond it on a
+routed layout of the same tree (-14.8 ps at SS and -4.7 ps at FF). With
+nine buffers on the register side, sign-off reads the slices' mean register
+arrival 8.6 ps before the top's at SS and 0.2 ps before it at FF. One buffer
+more on either side would leave the worse corner at about 11 ps or more.
+
+Release 1.5 balanced at the typical corner with delay cells on the inner
+branches and one repeater every 70 um, and read a gap of -36.0 ps at SS and
+-9.5 ps at FF, with branch wire delays from 21.9 to 33.2 ps. The repeaters
+added here raise the insertion delay of the top's registers to about 638 ps
+at SS, against 552 ps in release 1.5 and 559 ps in A.
+
+After routing, a scripted ECO stage gives the next drive strength to each
+register clock gate whose output net reads over 76 ps of slew at SS. Three
+gates of the smallest size each drive their subtree's root buffer about
+15 um away, and the worst read 80.4 ps in flat timing before the ECO.
 
 Input-port hold
 ~~~~~~~~~~~~~~~
 
-The port budgets count from the mean clock arrival at the strip's
-registers. Sign-off's extraction gives the wide strip's tree more delay
-than the router's, and the flat check across both levels counts the budgets
-from the arrival without wires, so both read an input end's hold worse than
-the router does. Sign-off read ``map_rsp_data[18]`` at -1.8 ps where the
-router read +1.4 ps, and the flat check read ``map_rsp_valid`` at -10.8 ps
-at SS where sign-off passed it. A scripted ECO stage on the routed database therefore pads every functional
-input port's end to 35 ps of hold at FF in the router's reading (223 ends
-and 245 buffers in run 34), and routes only the touched nets again.
+The port budgets count from the register nearest the mean clock arrival at
+the strip's registers. A scripted ECO stage on the routed database reads
+the constraints again on the extracted tree, so that it counts from a
+register chosen on the wires as sign-off does, and pads every functional
+input port's end under a target at FF. The target is the largest gap
+between the router's hold reading and sign-off's over the strip's 484 input
+ends on a routed layout of this release (7.7 ps, at ``map_rsp_data`` into
+``u_map_if.result_tag[0]``), plus the top's hold margin of 5 ps, which
+every end then keeps at sign-off: 12.7 ps. The stage fails if any end is
+still under the target. On the released layout the router reads the worst
+input end at +22.8 ps, so no end is padded, against 245 buffers on 223 ends
+in release 1.5, whose target of 35 ps was set by the flat check's reading
+from a register that sign-off does not use.
 
 Power grid and bumps
 ~~~~~~~~~~~~~~~~~~~~
@@ -1415,8 +1471,8 @@ slice boundary's split are A's. Each slice's verdict and power come from the
 released slice's sign-off run, as for A. The derivative keeps A's budgets:
 
 * Setup and hold close in every mode at the slow and fast corners.
-* Core skew stays within 100 ps across the hierarchy, and clock-path slew
-  within 80 ps.
+* Core skew stays within 100 ps across the hierarchy (60 ps from release
+  1.6 at SS and at FF in every mode), and clock-path slew within 80 ps.
 * SLVT cells are at most 28% of the cells, and hold buffers take under 10%
   of the cell area.
 * Static IR drop at workload stays within 0.4% in the slice and 2.0% at the
@@ -1494,6 +1550,21 @@ every chain, the four-state reset check, flat timing across the hierarchy,
 skew across the hierarchy, the slew at every clock pin, IR drop in the scan
 and BIST modes, the SLVT share, the hold buffer area and the floorplan
 targets.
+
+Flat timing reads both levels' netlists with sign-off's parasitics. From
+release 1.6 it counts every port budget from the register that sign-off
+chose for that mode and corner, which sign-off's timing tables name for the
+same DEF. It reads the parasitics, then the constraints, then the
+parasitics again, so that the port loads are timed, prints its reference
+register and that register's arrival beside sign-off's, and fails where
+the two differ. Release 1.5's check read the constraints before the
+parasitics and chose its own register, on an unwired tree and among the
+slices' registers too. A therefore read +92.6 ps of setup there against
++82.2 ps at sign-off, and the corrected check reads +81.2 ps. Output ports
+still read 22 to 49 ps short of sign-off on the same paths, because the
+flat session's timer counts an output budget from the reference register's
+early arrival with reconvergence credit, where sign-off counts from its
+late arrival; the difference is on the safe side and is left.
 
 The RTL of revision A is frozen at commit ff74441, and revision B is made as patches to a copy of it, so A's RTL stays as it is. A's last change, for release 1.2, made
 each bit of the manufacturer code and version in ``IDCODE`` a tie pair that a
