@@ -218,3 +218,22 @@ cut-top: build/row_cut_top/cut.txt
 build/row_cut_top/cut.txt: $(TOP_DIR)/place.odb flow/row/cut.tcl
 	mkdir -p build/row_cut_top
 	$(call place_and_route,$(TOP_STAGES) REPORTS=build/row_cut_top,$(TOP_DIR)/place.odb,flow/row/cut.tcl,build/row_cut_top/cut.log)
+
+# TRIAL STRIPS OF RELEASE 1.6
+# Row runs 6 to 8 placed the strip at 54.81 um with A's density and with
+# 0.45, and at 59.94 um with 0.45. Each is placed again in a folder of its
+# own, its cut measured and its strip's congestion drawn into doc/images, in
+# 64 colours to keep the file small.
+ROW_TRIALS := 6:54.81:0.60 7:54.81:0.45 8:59.94:0.45
+
+.PHONY: trial-pictures-row
+trial-pictures-row:
+	@for trial in $(ROW_TRIALS); do \
+	  run=$${trial%%:*}; rest=$${trial#*:}; height=$${rest%%:*}; density=$${rest#*:}; \
+	  folder=build/row_trial_$$run; \
+	  $(MAKE) ROW_DIR=$$folder ROW_STRIP_HEIGHT=$$height ROW_PLACE_DENSITY=$$density \
+	    $$folder/reports/strip_congestion.png $$folder/reports/cut.txt > $$folder.log 2>&1 || \
+	    { echo "FAIL trial-pictures-row: row run $$run stopped, see $$folder.log"; exit 1; }; \
+	  convert $$folder/reports/strip_congestion.png -colors 64 doc/images/r35_row_run$${run}_strip.png || exit 1; \
+	  echo "row run $$run, strip $$height um, density $$density: $$(grep '^busiest cut by share' $$folder/logs/cut.log)"; \
+	done
