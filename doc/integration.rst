@@ -351,8 +351,8 @@ chip reads the grade's own views and constraints.
 The row derivative
 ------------------
 
-The row derivative (``boreray_kve_row``, release 1.5) is the 900 MHz block in
-a wide, low outline. It has revision B's function and identification and A's
+The row derivative (``boreray_kve_row``, release 1.5, laid out again in
+release 1.6) is the 900 MHz block in a wide, low outline. It has revision B's function and identification and A's
 ports, clocks, port budgets, resets, modes and power envelope, so the rules
 of the sections above hold for it. Its outline, pins and bumps are given
 below, and its measured figures are those of its own sign-off run. Its slice
@@ -366,7 +366,7 @@ A chip takes the outline that its floorplan has room for:
 top                    outline (um)            slices
 =====================  ======================  =========================
 A, B, 1 GHz grade      229.878 x 411.480       two by two
-row derivative         469.692 x 240.840       one row along the north
+row derivative         469.692 x 230.580       one row along the north
 =====================  ======================  =========================
 
 The derivative takes a wide, low slot of at most 470 x 255 um beside the
@@ -377,20 +377,20 @@ abstract closes every layer from M1 to M9 over the whole die, as A's does.
 
 Positions in the pin map are pin centres along the edge, x from the west
 edge and y from the south edge. The west and east pins lie within the strip's
-70.2 um, and the south pins within 30 um of the die's centre line at
-x 234.846 um.
+59.94 um, the west pins above the list-context SRAM at the south-west corner,
+and the south pins within 30 um of the die's centre line at x 234.846 um.
 
 ===========================================  =====  ======  ==================
 pins                                         edge   layer   span (um)
 ===========================================  =====  ======  ==================
-``cmd_*``                                    west   M4, M6  y 21.26 to 45.97
-``cpl_*``                                    west   M4, M6  y 40.98 to 59.72
-``map_req_*``, ``map_rsp_*``                 east   M4, M6  y 0.78 to 70.09
+``cmd_*``                                    west   M4, M6  y 25.64 to 38.51
+``cpl_*``                                    west   M4, M6  y 36.59 to 49.74
+``map_req_*``, ``map_rsp_*``                 east   M4, M6  y 0.78 to 59.79
 ``clk``                                      south  M5      x 234.35
-``ring_clk``, ``ring_in_*``, ``ring_out_*``  south  M5      x 218.99 to 236.36
-``tck``, ``tms``, ``tdi``, ``tdo``           south  M5      x 251.82 to 254.51
-``rst_n``, ``ring_rst_n``, ``trst_n``        south  M5      x 235.50 to 256.62
-``scan_*``, ``test_mode``                    south  M5      x 204.88 to 264.68
+``ring_clk``, ``ring_in_*``, ``ring_out_*``  south  M5      x 246.16 to 264.68
+``tck``, ``tms``, ``tdi``, ``tdo``           south  M5      x 261.32 to 262.96
+``rst_n``, ``ring_rst_n``, ``trst_n``        south  M5      x 257.20 to 262.09
+``scan_*``, ``test_mode``                    south  M5      x 204.88 to 264.59
 ===========================================  =====  ======  ==================
 
 ``clk`` enters 0.5 um west of the centre line, and the tree is rooted at the
@@ -401,14 +401,14 @@ the strip:
 =============  ========  ========  ====================
 instance       x (um)    y (um)    orientation
 =============  ========  ========  ====================
-``u_slice_0``  0.000     70.200    ``R0`` (DEF ``N``)
-``u_slice_1``  119.904   70.200    ``R0`` (DEF ``N``)
-``u_slice_2``  239.808   70.200    ``MY`` (DEF ``FN``)
-``u_slice_3``  359.712   70.200    ``MY`` (DEF ``FN``)
+``u_slice_0``  0.000     59.940    ``R0`` (DEF ``N``)
+``u_slice_1``  119.904   59.940    ``R0`` (DEF ``N``)
+``u_slice_2``  239.808   59.940    ``MY`` (DEF ``FN``)
+``u_slice_3``  359.712   59.940    ``MY`` (DEF ``FN``)
 =============  ========  ========  ====================
 
 The channels between them are 9.960 um wide and carry no rows. The top has
-60 spare groups (960 cells, 1.57% of its cell area), and every register lies
+60 spare groups (960 cells, 1.51% of its cell area), and every register lies
 within 25 um of one. The identification tie pairs (section Identification
 code) stand in one row at y = 19.71 um, in the order of the bits, 0.324 um a
 pair from x = 232.416 um, in the top row of the test logic's box at the
@@ -426,15 +426,28 @@ VDD    37.5 to 437.5, every 50                37.5 to 187.5, every 50      36
 VSS    12.5 to 412.5, every 50                12.5 to 212.5, every 50      45
 =====  =====================================  ===========================  =====
 
+A chip that planned for release 1.5's outline, 469.692 x 240.840 um, gets a
+die 10.26 um lower in the same slot, with the same width, pin sides and
+bumps: every bump centre of the table below lies on both dies. The slices'
+bottom edge moves from y 70.20 to 59.94 um, and every feature along the
+north edge moves with it. The host pins now start at y 25.64 um, clear of
+the list-context SRAM (21.26 um in release 1.5), and the mapping pins end at
+y 59.79 um (70.09 um). The south pins keep their span within 30 um of the
+centre line, but their order along it changed, and ``clk`` stays at
+x 234.35 um. The function, the ports, the modes, the budgets and the slice
+are unchanged. The top's views, constraints and abstract are new, so the
+chip reads the hand-off again.
+
 The derivative's hand-off stands under ``build/handoff_row``, with a manifest
 that names ``boreray_kve_row``, revision B's function, the commit and the
 run. The top's folder is ``boreray_kve_row`` and holds the same files and
 names as A's (section Hand-off views), since the cell is still
 ``boreray_kve``. The slice's folder holds A's hand-off of the slice, byte for
 byte. The derivative's timing at its ports differs from A's, so a chip reads
-the derivative's own views and constraints. In run 34 the hand-off held 52
-files under commit dfff1c6, and its system-mode views have a minimum
-period of 969.9 ps at SS on ``clk``.
+the derivative's own views and constraints. In run 35 the hand-off held 52
+files under commit ec4a588, its abstract is 469.692 x 230.580 um with the
+1,530 pin shapes of the final DEF, and its system-mode views have a minimum
+period of 1,014.1 ps at SS on ``clk`` (969.9 ps in release 1.5).
 
 Power
 -----

@@ -98,3 +98,9 @@ r34,boreray_kve_row,ff74441+rev_b,row run 3 final,31115,43221,5.5,74.5,93.6,0.0,
 r34,boreray_kve_row,ff74441+rev_b,row run 3 signoff,31115,43221,5.5,74.5,100.8,0.0,-1.8,0,0,7225.9,r34_release.rst
 r34,boreray_kve_row,ff74441+rev_b,row run 4 signoff,31115,43225,5.5,74.5,100.8,0.0,7.8,0,0,7226.2,r34_release.rst
 r34,boreray_kve_row,ff74441+rev_b,signoff,31115,43466,5.4,74.5,100.8,0.0,7.8,0,0,7243.8,r34_release.rst
+r35,boreray_kve_row,ff74441+rev_b,row run 6 cts,31115,40835,5.9,79.5,16.5,,8.5,64,,7114.7,r35_release.rst
+r35,boreray_kve_row,ff74441+rev_b,row run 7 cts,31115,41502,6.6,79.5,29.9,,7.4,359,,7135.1,r35_release.rst
+r35,boreray_kve_row,ff74441+rev_b,row run 8 groute,31115,46025,5.4,78.1,36.3,0.0,12.7,0,,7551.2,r35_release.rst
+r35,boreray_kve_row,ff74441+rev_b,row run 9 signoff,31115,46025,5.4,78.1,66.4,0.0,11.7,0,,7551.2,r35_release.rst
+r35,boreray_kve_row,ff74441+rev_b,row run 11 final,31115,46025,5.4,78.1,52.4,0.0,12.3,0,0,7551.2,r35_release.rst
+r35,boreray_kve_row,ff74441+rev_b,signoff,31115,46025,5.4,78.1,62.9,0.0,11.7,0,0,7551.2,r35_release.rst
