@@ -857,7 +857,7 @@ layout that the new views gave.
        weakness.
      - ``make vt-hold-row`` (run 35)
    * - 78
-     - The flat check reads output ports 22 to 49 ps short of sign-off on the
+     - The flat check reads output ports 22 to 57 ps short of sign-off on the
        same paths and reference register: its timer counts an output budget
        from the reference register's early arrival with reconvergence credit,
        where sign-off's counts from the late arrival.

@@ -1561,7 +1561,7 @@ the two differ. Release 1.5's check read the constraints before the
 parasitics and chose its own register, on an unwired tree and among the
 slices' registers too. A therefore read +92.6 ps of setup there against
 +82.2 ps at sign-off, and the corrected check reads +81.2 ps. Output ports
-still read 22 to 49 ps short of sign-off on the same paths, because the
+still read 22 to 57 ps short of sign-off on the same paths, because the
 flat session's timer counts an output budget from the reference register's
 early arrival with reconvergence credit, where sign-off counts from its
 late arrival; the difference is on the safe side and is left.
