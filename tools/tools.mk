@@ -214,10 +214,18 @@ $(TOP_DIR)/stamps/eco_clock.sum: $(TOP_DIR)/eco.odb FORCE
 $(TOP_DIR)/eco_clock.odb: $(TOP_DIR)/stamps/eco_clock.sum
 	$(call place_and_route,$(TOP_ECO_CLOCK),$(TOP_DIR)/eco.odb,flow/top/eco_clock.tcl,$(TOP_DIR)/logs/eco_clock.log)
 
-$(TOP_DIR)/stamps/final.sum: $(TOP_DIR)/eco_clock.odb FORCE
+# The input ECO after it reads both corners in the functional mode
+# (TOP_ECO_INPUTS).
+$(TOP_DIR)/stamps/eco_inputs.sum: $(TOP_DIR)/eco_clock.odb FORCE
+	$(call stamp,$< $(SLICE_VIEWS) $(TOP_SDC) $(TOP_SDC_PARTS) $(TOP_FLOW_SDC) $(STAGE_SCRIPTS) flow/eco_inputs.tcl,$(TOP_ECO_INPUTS))
+
+$(TOP_DIR)/eco_inputs.odb: $(TOP_DIR)/stamps/eco_inputs.sum
+	$(call place_and_route,$(TOP_ECO_INPUTS),$(TOP_DIR)/eco_clock.odb,flow/eco_inputs.tcl,$(TOP_DIR)/logs/eco_inputs.log)
+
+$(TOP_DIR)/stamps/final.sum: $(TOP_DIR)/eco_inputs.odb FORCE
 	$(call stamp,$< $(SLICE_VIEWS) $(TOP_SDC) $(TOP_SDC_PARTS) $(TOP_FLOW_SDC) $(STAGE_SCRIPTS) flow/final.tcl,$(TOP_TREE_STAGE))
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/stamps/final.sum
-	$(call place_and_route,$(TOP_TREE_STAGE),$(TOP_DIR)/eco_clock.odb,flow/final.tcl,$(TOP_DIR)/logs/final.log)
+	$(call place_and_route,$(TOP_TREE_STAGE),$(TOP_DIR)/eco_inputs.odb,flow/final.tcl,$(TOP_DIR)/logs/final.log)
 
 $(TOP_DIR)/final.def $(TOP_DIR)/final.v: $(TOP_DIR)/final.odb ;
