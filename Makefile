@@ -164,6 +164,18 @@ TOP_ECO_CLOCK = $(TOP_STAGES) CORNERS=slow SDC=$(TOP_SDC) ECO_CLOCK_SLEW=76 \
   ECO_CLOCK_GATE_SIZES='ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R' \
   ECO_CLOCK_LEAF_SWAPS='BUFx12f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_R BUFx12_ASAP7_75t_R'
 
+# INPUT REACH
+# Every top ends with a stage that buffers, at the pin, each input that
+# reaches a load farther than INPUT_REACH um (flow/eco_inputs.tcl), since a
+# hand-off view leaves out the wire between an input pin and its loads. On
+# release 1.7's layouts the views read input hold at SS 1.1 to 2.7 ps kinder
+# than flat timing at pins 44 to 47 um from their first cell, and 3.5 ps at
+# 86 um (run 36), against a limit of 2 ps for any class; 20 um keeps that
+# error near 1 ps. make input-reach checks every top's final layout.
+INPUT_REACH := 20
+ECO_INPUT_SETTINGS := ECO_INPUT_REACH=$(INPUT_REACH) ECO_INPUT_BUFFER=BUFx4_ASAP7_75t_SL
+TOP_ECO_INPUTS = $(TOP_STAGES) SDC=$(TOP_SDC) $(ECO_INPUT_SETTINGS)
+
 .PHONY: all clean view-merge-selftest \
   synth-slice floorplan-slice gpl-slice place-slice equiv-slice views-slice \
   cts-slice groute-slice route-slice final-slice gds-slice picture-slice ir-slice \
@@ -190,7 +202,7 @@ place-top: $(TOP_DIR)/place.odb $(TOP_DIR)/reports/place.png
 cts-top: $(TOP_DIR)/cts.odb
 groute-top: $(TOP_DIR)/groute.odb $(TOP_DIR)/reports/congestion.png
 route-top: $(TOP_DIR)/route.odb
-eco-top: $(TOP_DIR)/eco.odb $(TOP_DIR)/eco_clock.odb
+eco-top: $(TOP_DIR)/eco.odb $(TOP_DIR)/eco_clock.odb $(TOP_DIR)/eco_inputs.odb
 final-top: $(TOP_DIR)/final.odb $(TOP_DIR)/reports/final.png
 gds-top: $(TOP_DIR)/final.gds
 picture-top: doc/images/boreray_kve.png

@@ -41,7 +41,7 @@ ci-bench-top:
 # Checks that need no layout are shown rejecting their bad inputs.
 ci-selftests:
 	$(call ci_step,selftests,$(MAKE) view-merge-selftest handoff-modes-selftest ir-scaled-selftest \
-	  own-checks-rev-b-selftest handoff-rev-b-selftest pins-kept-selftest && \
+	  own-checks-rev-b-selftest handoff-rev-b-selftest pins-kept-selftest input-reach-selftest && \
 	  $(MAKE) -f tb/bench.mk bist-bits-selftest BENCH_DIR=$(CI_DIR)/bench)
 
 # SLICE FLOW

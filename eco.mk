@@ -1,6 +1,6 @@
 # METAL REVISION B OF THE TOP
-# Revision B changes metal and vias alone on the top of release 1.7
-# (revision A, laid out again with the ring repair). The stage starts from A's
+# Revision B changes metal and vias alone on the top of release 1.8
+# (revision A, with each far input buffered at its pin). The stage starts from A's
 # final database and leaves it as it is. Its change list names the pins that
 # leave and join nets, and its patches change a copy of the RTL and bench
 # under its own folder, which is synthesized as the reference for sign-off.
@@ -18,7 +18,7 @@ REV_B_IDENTITY := REV_B_MANUFACTURER=$(REV_B_MANUFACTURER) REV_B_VERSION=$(REV_B
 # BASE
 # B must fit the base layers of A, so the stage stops before any edit unless
 # A's and the slice's final DEF and GDS, as rebuilt here, carry the sums of
-# release 1.7. Release 1.3's list and sums, made against the A of release
+# release 1.8. Release 1.3's list and sums, made against the A of release
 # 1.2, stay in eco/rev_b/release_1_3 as a record, outside the build.
 REV_B_BASE_SUMS := eco/rev_b/base.sha256
 REV_B_BASE_ROOT ?= build
@@ -85,8 +85,8 @@ REV_B_FLOW = $(filter-out RESULTS=% REPORTS=%,$(TOP_STAGES)) CORNERS='slow fast'
 
 # $(call rev_b_base,LOG)
 rev_b_base = (cd $(REV_B_BASE_ROOT) && sha256sum --strict -c $(CURDIR)/$(REV_B_BASE_SUMS)) > $1 2>&1 \
-  || { cat $1; echo "FAIL rev_b_base: the base under $(REV_B_BASE_ROOT) is not release 1.7's, see $1"; exit 1; }; \
-  cat $1; echo "PASS rev_b_base: $$(grep -c ': OK$$' $1) files of $(REV_B_BASE_ROOT) carry the sums of release 1.7"
+  || { cat $1; echo "FAIL rev_b_base: the base under $(REV_B_BASE_ROOT) is not release 1.8's, see $1"; exit 1; }; \
+  cat $1; echo "PASS rev_b_base: $$(grep -c ': OK$$' $1) files of $(REV_B_BASE_ROOT) carry the sums of release 1.8"
 
 rev-b-base:
 	@$(call rev_b_base,$(REV_B_DIR)/logs/base.log)
@@ -130,7 +130,7 @@ metal-eco-selftest:
 	  { echo "FAIL metal-eco-selftest: the bad list failed for another reason, see $(REV_B_BAD_DIR)/metal_eco.log"; exit 1; }
 	@echo "PASS metal-eco-selftest: $$(grep -c '^fault:' $(REV_B_BAD_DIR)/reports/$(REV_B_STAGE)_changes.txt) faults of the bad list rejected"
 
-# The bad base is release 1.7's with a single via moved in a copy of the
+# The bad base is release 1.8's with a single via moved in a copy of the
 # top's DEF. The stage, given that base, must stop before the router starts.
 REV_B_BAD_BASE := build/rev_b_base_bad
 
@@ -144,7 +144,7 @@ rev-b-base-selftest: $(REV_B_CHANGES)
 	@cp $(REV_B_CHANGES) $(REV_B_BAD_BASE)/out/$(REV_B_STAGE).changes
 	@if $(MAKE) --no-print-directory $(REV_B_BAD_BASE)/out/$(REV_B_STAGE).odb REV_B_DIR=$(REV_B_BAD_BASE)/out \
 	  REV_B_BASE_ROOT=$(REV_B_BAD_BASE)/base > $(REV_B_BAD_BASE)/make.log 2>&1; then \
-	  echo "FAIL rev-b-base-selftest: the stage ran on a base that is not release 1.7's"; exit 1; fi
+	  echo "FAIL rev-b-base-selftest: the stage ran on a base that is not release 1.8's"; exit 1; fi
 	@test ! -e $(REV_B_BAD_BASE)/out/$(REV_B_STAGE).odb -a ! -e $(REV_B_BAD_BASE)/out/logs/$(REV_B_STAGE).log || \
 	  { echo "FAIL rev-b-base-selftest: the stage started, see $(REV_B_BAD_BASE)/out/logs"; exit 1; }
 	@grep -q '^boreray_kve/final.def: FAILED' $(REV_B_BAD_BASE)/make.log && \

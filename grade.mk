@@ -38,7 +38,7 @@ place-grade: $(GRADE_DIR)/place.odb $(GRADE_DIR)/reports/place.png $(GRADE_DIR)/
 cts-grade: $(GRADE_DIR)/cts.odb
 groute-grade: $(GRADE_DIR)/groute.odb
 route-grade: $(GRADE_DIR)/route.odb
-eco-grade: $(GRADE_DIR)/eco.odb
+eco-grade: $(GRADE_DIR)/eco.odb $(GRADE_DIR)/eco_inputs.odb
 final-grade: $(GRADE_DIR)/final.odb $(GRADE_DIR)/reports/final.png
 gds-grade: $(GRADE_DIR)/final.gds
 picture-grade: doc/images/boreray_kve_1ghz.png
@@ -176,11 +176,20 @@ $(GRADE_DIR)/stamps/eco.sum: $(GRADE_DIR)/route.odb FORCE
 $(GRADE_DIR)/eco.odb: $(GRADE_DIR)/stamps/eco.sum
 	$(call place_and_route,$(GRADE_ECO),$(GRADE_DIR)/route.odb,flow/top/eco.tcl,$(GRADE_DIR)/logs/eco.log)
 
-$(GRADE_DIR)/stamps/final.sum: $(GRADE_DIR)/eco.odb FORCE
+# The input ECO, as A's (INPUT_REACH in the Makefile).
+GRADE_ECO_INPUTS = $(GRADE_STAGES) SDC=$(GRADE_SDC) $(ECO_INPUT_SETTINGS)
+
+$(GRADE_DIR)/stamps/eco_inputs.sum: $(GRADE_DIR)/eco.odb FORCE
+	$(call stamp,$< $(GRADE_INPUTS) $(STAGE_SCRIPTS) flow/eco_inputs.tcl,$(GRADE_ECO_INPUTS))
+
+$(GRADE_DIR)/eco_inputs.odb: $(GRADE_DIR)/stamps/eco_inputs.sum
+	$(call place_and_route,$(GRADE_ECO_INPUTS),$(GRADE_DIR)/eco.odb,flow/eco_inputs.tcl,$(GRADE_DIR)/logs/eco_inputs.log)
+
+$(GRADE_DIR)/stamps/final.sum: $(GRADE_DIR)/eco_inputs.odb FORCE
 	$(call stamp,$< $(GRADE_INPUTS) $(STAGE_SCRIPTS) flow/final.tcl,$(GRADE_TREE_STAGE))
 
 $(GRADE_DIR)/final.odb: $(GRADE_DIR)/stamps/final.sum
-	$(call place_and_route,$(GRADE_TREE_STAGE),$(GRADE_DIR)/eco.odb,flow/final.tcl,$(GRADE_DIR)/logs/final.log)
+	$(call place_and_route,$(GRADE_TREE_STAGE),$(GRADE_DIR)/eco_inputs.odb,flow/final.tcl,$(GRADE_DIR)/logs/final.log)
 
 $(GRADE_DIR)/final.def $(GRADE_DIR)/final.v: $(GRADE_DIR)/final.odb ;
 

@@ -443,7 +443,7 @@ $(REV_B_SDC): $(REV_B_HANDOFF)/boreray_kve.%.sdc: $(REV_B_HANDOFF)/final.v $(REV
 	$(call handoff_sdc,boreray_kve,$*,$(TOP_SDC_LEFS),$(SRAM_LIBS) $(SLICE_HANDOFF)/kve_slice_$(call sdc_corner,$*).lib,$(REV_B_HANDOFF),$(REV_B_NAME),$(REV_B_LOGS)/sdc)
 
 # MANIFEST OF B
-# The base is the commit of release 1.7's A and the final DEF and GDS of A
+# The base is the commit of release 1.8's A and the final DEF and GDS of A
 # and the slice's GDS, with the sums that A's run and B's own run read.
 REV_B_BASE_COMMIT := 1d7f7fb
 REV_B_BASE_FILES := $(TOP_DIR)/final.def $(TOP_DIR)/final.gds $(SLICE_DIR)/final.gds
@@ -456,7 +456,7 @@ REV_B_ORIGINS = $(foreach file,$(REV_B_COPIES),$(file)=$(REV_B_LAYOUT)$(suffix $
 
 $(REV_B_HANDOFF_DIR)/MANIFEST.$(REV_B_STAGE): $(REV_B_FILES) scripts/handoff_manifest.py FORCE
 	python3 scripts/handoff_manifest.py --root $(REV_B_HANDOFF_DIR) --manifest $(notdir $@) --sums SHA256SUMS.$(REV_B_STAGE) \
-	  --revision '$(REV_B_NAME), revision B of boreray_kve: metal and vias changed on release 1.7' \
+	  --revision '$(REV_B_NAME), revision B of boreray_kve: metal and vias changed on release 1.8' \
 	  --base-commit $(REV_B_BASE_COMMIT) $(addprefix --base ,$(REV_B_BASE_FILES)) \
 	  $(addprefix --base-report ,$(SIGNOFF_DIR)/boreray_kve/report.json $(REV_B_SIGNOFF)/report.json) \
 	  --run '$(HANDOFF_RUN)' --tools '$(TOOL_VERSIONS)' \

@@ -7,7 +7,7 @@
 # run says SIGNOFF PASS and every check passes.
 RELEASE_LEVELS := kve_slice boreray_kve boreray_kve_rev_b kve_slice_1ghz boreray_kve_1ghz boreray_kve_row
 RELEASE_CHECKS := own-checks own-checks-rev-b mask-compare changed-paths own-checks-1ghz outline-def-compare \
-  gate-runs-1ghz map-latency own-checks-row row-floorplan-check gate-runs-row pins-kept layout-sums
+  gate-runs-1ghz map-latency own-checks-row row-floorplan-check gate-runs-row pins-kept input-reach layout-sums
 
 # The sums of every level's final DEF and GDS, which a later release that
 # keeps a layout checks against (runs/r36_layouts.sha256 is this file of run 36).
@@ -16,7 +16,7 @@ LAYOUT_FILES := kve_slice/final.def kve_slice/final.gds boreray_kve/final.def bo
   boreray_kve_rev_b/rev_b.def boreray_kve_rev_b/rev_b.gds boreray_kve_1ghz/final.def boreray_kve_1ghz/final.gds \
   boreray_kve_row/final.def boreray_kve_row/final.gds
 
-.PHONY: signoff-release signoff-release-record layout-sums pins-kept pins-kept-selftest
+.PHONY: signoff-release signoff-release-record signoff-release-bars layout-sums pins-kept pins-kept-selftest input-reach input-reach-selftest
 
 # PINS KEPT
 # A, B and the 1 GHz grade keep release 1.2's pins and the derivative release
@@ -43,6 +43,42 @@ pins-kept-selftest:
 	@grep -q '^  moved: 1, such as cmd_data\[0\]$$' $(PINS_BAD)/moved.log || \
 	  { echo "FAIL pins-kept-selftest: the moved pin failed for another reason, see $(PINS_BAD)/moved.log"; exit 1; }
 	@echo "PASS pins-kept-selftest: A's pin file with cmd_data[0] moved was refused"
+
+# INPUT REACH
+# Every input of A, B, the 1 GHz grade and the derivative reaches each of its
+# loads within INPUT_REACH um of its pin (the Makefile says why), as the last
+# stage of each layout leaves it (flow/eco_inputs.tcl). The bad case has two
+# inputs, one of which reaches its buffer 30 um away; the same case with that
+# buffer moved beside its pin must pass, and one with a pin that has no place
+# must fail.
+INPUT_REACH_DEFS := $(TOP_DIR)/final.def $(REV_B_DIR)/$(REV_B_STAGE).def $(GRADE_DIR)/final.def $(ROW_DIR)/final.def
+INPUT_REACH_BLOCKS := --block kve_slice --block 'fakeram.*'
+INPUT_REACH_CASE := tests/cases/input_reach.def
+INPUT_REACH_BAD := build/input_reach_selftest
+
+input-reach:
+	@$(call require,input-reach,$(INPUT_REACH_DEFS))
+	@python3 scripts/input_reach.py --limit $(INPUT_REACH) $(INPUT_REACH_BLOCKS) $(INPUT_REACH_DEFS) || \
+	  { echo "FAIL input-reach: an input of a top reaches a load farther than $(INPUT_REACH) um from its pin"; exit 1; }
+	@echo "PASS input-reach: every input of A, B, the 1 GHz grade and the derivative reaches its loads within $(INPUT_REACH) um"
+
+input-reach-selftest:
+	@mkdir -p $(INPUT_REACH_BAD)
+	@if python3 scripts/input_reach.py --limit 20 $(INPUT_REACH_CASE) > $(INPUT_REACH_BAD)/far.log; then \
+	  echo "FAIL input-reach-selftest: an input 30 um from its buffer passed"; exit 1; fi
+	@grep -q '^FAIL input_reach $(INPUT_REACH_CASE): 1 of 2 inputs reach a load farther than 20 um, farthest in_b at 30.0 um$$' \
+	  $(INPUT_REACH_BAD)/far.log || \
+	  { echo "FAIL input-reach-selftest: the far input failed for another reason, see $(INPUT_REACH_BAD)/far.log"; exit 1; }
+	@sed 's/- far_buffer BUFx2_ASAP7_75t_R + PLACED ( 30000 /- far_buffer BUFx2_ASAP7_75t_R + PLACED ( 5000 /' \
+	  $(INPUT_REACH_CASE) > $(INPUT_REACH_BAD)/near.def
+	@python3 scripts/input_reach.py --limit 20 $(INPUT_REACH_BAD)/near.def > $(INPUT_REACH_BAD)/near.log || \
+	  { echo "FAIL input-reach-selftest: the case with the buffer beside its pin failed, see $(INPUT_REACH_BAD)/near.log"; exit 1; }
+	@awk '/- in_b /{pin=1} pin && /PLACED/ {print "        ;"; pin=0; next} {print}' $(INPUT_REACH_CASE) > $(INPUT_REACH_BAD)/unplaced.def
+	@if python3 scripts/input_reach.py --limit 20 $(INPUT_REACH_BAD)/unplaced.def > $(INPUT_REACH_BAD)/unplaced.log; then \
+	  echo "FAIL input-reach-selftest: an input without a place passed"; exit 1; fi
+	@grep -q '^FAIL input_reach .*: line [0-9]*: input in_b has no placed shape$$' $(INPUT_REACH_BAD)/unplaced.log || \
+	  { echo "FAIL input-reach-selftest: the unplaced input failed for another reason, see $(INPUT_REACH_BAD)/unplaced.log"; exit 1; }
+	@echo "PASS input-reach-selftest: an input 30 um from its buffer and one without a place were refused, the mended case passed"
 
 layout-sums:
 	@$(call require,layout-sums,$(addprefix build/,$(LAYOUT_FILES)))
@@ -82,3 +118,10 @@ signoff-release: all rev-b grade row
 
 signoff-release-record: all rev-b grade row
 	$(call signoff_release,--record)
+
+# At the release bars nothing may be open, and each level's main figures
+# must lie within 2% of runs/signoff.csv (a slack within 2% of the period).
+# Sign-off records no figures in such a run, so the record is renewed by a
+# run of its own.
+signoff-release-bars: all rev-b grade row
+	$(call signoff_release,--release)

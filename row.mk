@@ -18,7 +18,7 @@ ROW_RTL := $(addprefix $(ROW_SOURCE)/,$(TOP_RTL))
 
 $(shell mkdir -p $(ROW_DIR)/logs $(ROW_DIR)/reports $(ROW_DIR)/stamps)
 
-.PHONY: row row-copy synth-row floorplan-row place-row cts-row groute-row route-row eco-row eco-ports-row eco-gates-row final-row gds-row \
+.PHONY: row row-copy synth-row floorplan-row place-row cts-row groute-row route-row eco-row eco-ports-row eco-gates-row eco-inputs-row final-row gds-row \
   picture-row
 
 row: $(ROW_DIR)/final.gds $(ROW_DESIGN) doc/images/boreray_kve_row.png
@@ -32,6 +32,7 @@ route-row: $(ROW_DIR)/route.odb
 eco-row: $(ROW_DIR)/eco.odb
 eco-ports-row: $(ROW_DIR)/eco_ports.odb
 eco-gates-row: $(ROW_DIR)/eco_gates.odb
+eco-inputs-row: $(ROW_DIR)/eco_inputs.odb
 final-row: $(ROW_DIR)/final.odb $(ROW_DIR)/reports/final.png
 gds-row: $(ROW_DIR)/final.gds
 picture-row: doc/images/boreray_kve_row.png
@@ -176,11 +177,21 @@ $(ROW_DIR)/stamps/eco_gates.sum: $(ROW_DIR)/eco_ports.odb FORCE
 $(ROW_DIR)/eco_gates.odb: $(ROW_DIR)/stamps/eco_gates.sum
 	$(call place_and_route,$(ROW_ECO_GATES),$(ROW_DIR)/eco_ports.odb,flow/row/eco_gates.tcl,$(ROW_DIR)/logs/eco_gates.log)
 
-$(ROW_DIR)/stamps/final.sum: $(ROW_DIR)/eco_gates.odb FORCE
+# The last buffers each input that reaches a load far from its pin, as A's
+# (INPUT_REACH in the Makefile).
+ROW_ECO_INPUTS = $(ROW_STAGES) SDC=$(TOP_SDC) $(ECO_INPUT_SETTINGS)
+
+$(ROW_DIR)/stamps/eco_inputs.sum: $(ROW_DIR)/eco_gates.odb FORCE
+	$(call stamp,$< $(ROW_INPUTS) $(STAGE_SCRIPTS) flow/eco_inputs.tcl,$(ROW_ECO_INPUTS))
+
+$(ROW_DIR)/eco_inputs.odb: $(ROW_DIR)/stamps/eco_inputs.sum
+	$(call place_and_route,$(ROW_ECO_INPUTS),$(ROW_DIR)/eco_gates.odb,flow/eco_inputs.tcl,$(ROW_DIR)/logs/eco_inputs.log)
+
+$(ROW_DIR)/stamps/final.sum: $(ROW_DIR)/eco_inputs.odb FORCE
 	$(call stamp,$< $(ROW_INPUTS) $(STAGE_SCRIPTS) flow/final.tcl,$(ROW_TREE_STAGE))
 
 $(ROW_DIR)/final.odb: $(ROW_DIR)/stamps/final.sum
-	$(call place_and_route,$(ROW_TREE_STAGE),$(ROW_DIR)/eco_gates.odb,flow/final.tcl,$(ROW_DIR)/logs/final.log)
+	$(call place_and_route,$(ROW_TREE_STAGE),$(ROW_DIR)/eco_inputs.odb,flow/final.tcl,$(ROW_DIR)/logs/final.log)
 
 $(ROW_DIR)/final.def $(ROW_DIR)/final.v: $(ROW_DIR)/final.odb ;
 
