@@ -445,7 +445,7 @@ $(REV_B_SDC): $(REV_B_HANDOFF)/boreray_kve.%.sdc: $(REV_B_HANDOFF)/final.v $(REV
 # MANIFEST OF B
 # The base is the commit of release 1.8's A and the final DEF and GDS of A
 # and the slice's GDS, with the sums that A's run and B's own run read.
-REV_B_BASE_COMMIT := 1d7f7fb
+REV_B_BASE_COMMIT := 2532220
 REV_B_BASE_FILES := $(TOP_DIR)/final.def $(TOP_DIR)/final.gds $(SLICE_DIR)/final.gds
 REV_B_ORIGINS = $(foreach file,$(REV_B_COPIES),$(file)=$(REV_B_LAYOUT)$(suffix $(file))) \
   $(REV_B_HANDOFF)/final.v=$(REV_B_SIGNOFF)/layout/final.v \
