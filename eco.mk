@@ -19,7 +19,9 @@ REV_B_IDENTITY := REV_B_MANUFACTURER=$(REV_B_MANUFACTURER) REV_B_VERSION=$(REV_B
 # B must fit the base layers of A, so the stage stops before any edit unless
 # A's and the slice's final DEF and GDS, as rebuilt here, carry the sums of
 # release 1.8. Release 1.3's list and sums, made against the A of release
-# 1.2, stay in eco/rev_b/release_1_3 as a record, outside the build.
+# 1.2, stay in eco/rev_b/release_1_3, and release 1.7's sums, of the A
+# before its inputs were buffered at their pins, in eco/rev_b/release_1_7
+# (its list is the present one), as records outside the build.
 REV_B_BASE_SUMS := eco/rev_b/base.sha256
 REV_B_BASE_ROOT ?= build
 

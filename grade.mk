@@ -218,9 +218,9 @@ doc/images/boreray_kve_1ghz.png: $(GRADE_DIR)/final.def flow/picture.tcl
 
 # RELEASED LAYOUTS KEPT
 # Every level's final DEF and GDS, rebuilt beside the grade, must carry the
-# sums of release 1.7 (run 36, written by make layout-sums). The bad case
+# sums of release 1.8 (run 37, written by make layout-sums). The bad case
 # names a file whose content is not the one summed.
-KEPT_SUMS ?= runs/r36_layouts.sha256
+KEPT_SUMS ?= runs/r37_layouts.sha256
 KEPT_ROOT ?= build
 
 .PHONY: kept-layouts kept-layouts-selftest

@@ -10,7 +10,7 @@ RELEASE_CHECKS := own-checks own-checks-rev-b mask-compare changed-paths own-che
   gate-runs-1ghz map-latency own-checks-row row-floorplan-check gate-runs-row pins-kept input-reach layout-sums
 
 # The sums of every level's final DEF and GDS, which a later release that
-# keeps a layout checks against (runs/r36_layouts.sha256 is this file of run 36).
+# keeps a layout checks against (runs/r37_layouts.sha256 is this file of run 37).
 LAYOUT_SUMS := $(SIGNOFF_DIR)/layouts.sha256
 LAYOUT_FILES := kve_slice/final.def kve_slice/final.gds boreray_kve/final.def boreray_kve/final.gds \
   boreray_kve_rev_b/rev_b.def boreray_kve_rev_b/rev_b.gds boreray_kve_1ghz/final.def boreray_kve_1ghz/final.gds \

@@ -138,8 +138,8 @@ gate-runs-row-selftest: $(ROW_DESIGN)
 	@echo "PASS gate-runs-row-selftest: B's bench at $(ROW_PERIOD_NS) ns rejected $(ROW_SIGNOFF)/layout/final.v with command bits 0 and 1 swapped"
 
 # RELEASED LAYOUTS KEPT
-# Every level's layout keeps the sums of release 1.7 (run 36).
-ROW_KEPT_SUMS ?= runs/r36_layouts.sha256
+# Every level's layout keeps the sums of release 1.8 (run 37).
+ROW_KEPT_SUMS ?= runs/r37_layouts.sha256
 ROW_KEPT_DIR := build/kept_layouts_row
 
 kept-layouts-row:

@@ -895,3 +895,16 @@ layout that the new views gave.
        status word's does.
      - ``make unit`` (``rst_n`` swept in 250 ps steps across a handshake)
        and ``make unit-selftest`` on the unmended RTL (run 36)
+   * - 82
+     - Repair after placement left the first cell of 16 of A's inputs 26 to
+       86 um inside the edge (23 of the 1 GHz grade's up to 72 um, 9 of the
+       derivative's up to 78 um). A Liberty view gives an input its whole
+       net as one capacitance, so A's views read the input hold of
+       ``map_rsp_data[10]`` (86 um) 3.5 ps kinder than flat timing at SS,
+       over the 2 ps bar (release 1.7).
+     - medium
+     - Each top's last stage before fill (``flow/eco_inputs.tcl``) buffers
+       every input that reaches a load farther than 20 um at its pin, and
+       ``make input-reach`` holds every input of every top within 20 um.
+     - ``make input-reach`` and its selftest, and ``make views-compare`` on
+       the hand-offs of A, B, the grade and the derivative (run 37)

@@ -84,7 +84,7 @@ and ``trst_n`` rises only with TMS held high or ``tck`` stopped (section
 Resets).
 
 The mean arrivals and the spread of the port registers around them are those
-of sign-off in run 36:
+of sign-off in run 37:
 
 ==============  ============  ==============================  ==============  ==============  =========
 clock           modes         mean arrival SS / TT / FF (ps)  port registers  largest offset  limit
@@ -264,7 +264,7 @@ to the top's final database (after hold repair and fill). The list names, a
 line each, the new nets (``net NET``), the pins that leave a net (``leave PIN
 NET``) and the pins that join one (``join PIN NET``); ``eco.mk`` gives the
 format. Before it edits anything the stage checks that A's and the slice's
-final DEF and GDS, as rebuilt, carry the SHA-256 sums of release 1.7
+final DEF and GDS, as rebuilt, carry the SHA-256 sums of release 1.8
 (``eco/rev_b/base.sha256``), and it stops otherwise, so that the revision
 always fits A's base masks. It then checks every line, routes only the nets
 that the list touches, and adds, removes, resizes or moves no cell. It writes
@@ -284,9 +284,11 @@ again for it.
 Revision B
 ----------
 
-Revision B is a metal revision of revision A. Since release 1.7 its base is
-the A laid out with the repaired ring node (commit 1d7f7fb), and its change
-list was written against that A's netlist. Its function differs from A's in
+Revision B is a metal revision of revision A. Its base is release 1.8's A
+(commit 2532220), the A laid out with the repaired ring node and with each
+far input buffered at its pin. Its change list was written against the
+netlist of release 1.7's A, which differs from 1.8's only by those buffers,
+and names no net that they touch. Its function differs from A's in
 two registers, which
 *boreray-kve interface*, section Revisions, gives: ``ERROR.MALFORMED_ENTRY``
 is set by framing errors alone, and ``BLOCK_ID`` reads ``0x4B560002``.
@@ -350,7 +352,7 @@ The grade's hand-off stands under ``build/handoff_1ghz``, with a manifest
 that names the grade, its function, the commit and the run, and the same
 files and names as A's (section Hand-off views); the top's folder is
 ``boreray_kve_1ghz``. Its system-mode views have a minimum period of at most
-1.000 ns (889.9 ps at SS in run 36), and its abstracts are byte for byte
+1.000 ns (889.9 ps at SS in run 37), and its abstracts are byte for byte
 those of release 1.3. The grade's timing at its ports differs from A's, so a
 chip reads the grade's own views and constraints.
 
@@ -450,8 +452,8 @@ run. The top's folder is ``boreray_kve_row`` and holds the same files and
 names as A's (section Hand-off views), since the cell is still
 ``boreray_kve``. The slice's folder holds A's hand-off of the slice, byte for
 byte. The derivative's timing at its ports differs from A's, so a chip reads
-the derivative's own views and constraints. In run 36 the hand-off held 52
-files under commit 3cc21fb, its abstract is 469.692 x 230.580 um with the
+the derivative's own views and constraints. In run 37 the hand-off held 52
+files under commit 22b6b92, its abstract is 469.692 x 230.580 um with the
 1,530 pin shapes of the final DEF, and its system-mode views have a minimum
 period of 993.2 ps at SS on ``clk`` (969.9 ps in release 1.5).
 
@@ -477,7 +479,7 @@ the whole 3% is taken inside the block and none of it is left to the chip.
 The package, the bumps and the chip's supply up to the bumps must be budgeted
 by the chip on top of it. Each level's drop is measured at workload, BIST
 and scan-shift power, and at 1.25 times the highest of the three on each rail
-run 36 measured 0.368% (VDD) and 0.394% (VSS) in the slice and 1.633% and
+run 37 measured 0.368% (VDD) and 0.394% (VSS) in the slice and 1.633% and
 1.235% at the top, 2.001% and 1.629% together. BIST sets the top's figures
 and the workload the slice's.
 
@@ -498,6 +500,9 @@ scan shift  1.2        55.8 mW    53.1 mW     1.3 mW       1.4 mW         0.1 mW
 workload    1.7        77.2 mW    66.1 mW     4.1 mW       4.6 mW         2.4 mW
 BIST        1.7        117.1 mW   108.0 mW    3.9 mW       4.0 mW         1.2 mW
 scan shift  1.7        56.2 mW    53.1 mW     1.7 mW       1.4 mW         0.1 mW
+workload    1.8        77.3 mW    66.1 mW     4.1 mW       4.6 mW         2.4 mW
+BIST        1.8        117.1 mW   108.0 mW    3.9 mW       4.0 mW         1.3 mW
+scan shift  1.8        56.2 mW    53.1 mW     1.7 mW       1.4 mW         0.1 mW
 ==========  =========  =========  ==========  ===========  =============  ==========
 
 The macro column holds the slices' power and the SRAMs of the top. The
@@ -508,7 +513,7 @@ edges that each SRAM's gate lets through, so they are estimates. BIST, which
 opens every SRAM gate in every cycle, now draws half as much again as the
 workload, and the chip's supply should be sized for it. A workload that
 reads and writes the SRAMs more often than the bench's workload draws more
-than 77.2 mW, up to about BIST's figure when every SRAM is accessed in every
+than 77.3 mW, up to about BIST's figure when every SRAM is accessed in every
 cycle.
 
 Hand-off views
@@ -520,14 +525,14 @@ Hand-off views
 its size and the file it was made from, and names the checkout's commit, the
 run, the sign-off verdict of each level and the tools. ``SHA256SUMS`` beside
 it is read by ``sha256sum -c``. The run is named on the command line, as in
-``make handoff HANDOFF_RUN='run 36'``.
+``make handoff HANDOFF_RUN='run 37'``.
 
-The files below come from the layout and sign-off of run 36, the release 1.7
-run, with ``MANIFEST`` naming commit 3cc21fb. The top's files are new, since
-A was laid out again for the ring repair. The slice's layout is that of run
-31 byte for byte, its GDS and DEF carrying the same SHA-256 sums. The
-figures in the sections below are those of run 36 unless a sentence names
-another run. There are 51 files: 12 views, 12 constraint files, the LEF,
+The files below come from the layout and sign-off of run 37, the release 1.8
+run, with ``MANIFEST`` naming commit 22b6b92 (dirty by the four pictures that
+the build draws). The top's files are new, since each far input of A is now
+buffered at its pin. The slice's layout is that of run 31 byte for byte, its
+GDS and DEF carrying the same SHA-256 sums. The figures in the sections
+below are those of run 37 unless a sentence names another run. There are 51 files: 12 views, 12 constraint files, the LEF,
 GDS, netlist and three SPEF files of the top, and the slice's three views,
 12 constraint files, LEF, GDS, netlist and three SPEF files.
 
@@ -580,7 +585,7 @@ scan modes alone use, and the ring inputs are checked against ``ring_clk``
 only. The scan modes' views are timed at 100 MHz, with the ring on ``clk``.
 ``make handoff-modes`` checks that no view carries a ``minimum_period`` above
 its clock's period and that the system modes' views have no arc on a scan
-pin. In run 36 the top's highest on ``clk`` is 1,020.0 ps at SS in the system
+pin. In run 37 the top's highest on ``clk`` is 1,020.0 ps at SS in the system
 modes, against the 1,111 ps period, and the slice's is 887.7 ps.
 
 Every view is timed on its level's sign-off parasitics, the SPEF files of
@@ -658,7 +663,7 @@ six macros count as registers, and in release 1.0.1 the mean at SS in
 ``func`` fell by 0.1 ps and another register was picked.
 
 The mean arrival moves with the corner, and so does the register nearest it,
-so every corner has its own file. Sign-off picked these at the top in run 36:
+so every corner has its own file. Sign-off picked these at the top in run 37:
 
 ============  ======  ==========  ===============================================================
 clock         modes   corner      reference register
@@ -683,7 +688,7 @@ and FF, in every mode.
 ``make handoff`` reads every file back alone in the plain timer, writes out
 what the timer then holds and compares it, line by line and in any order, with
 what sign-off's own reading held in that mode and corner. A difference fails
-the target. All 24 files of run 36 hold exactly sign-off's constraints. The
+the target. All 24 files of run 37 hold exactly sign-off's constraints. The
 bad case of ``make handoff-sdc-selftest``, the slice's ``func`` constraints
 with every budget counted from the clock's edge, differed in 1436 lines in
 run 24 and was rejected. At chip level the budgets can also be given against
@@ -723,13 +728,13 @@ the build folder and is not read. The bad cases of
 and a mode's constraints that source the sign-off installation's
 ``sdc.tcl``, and both are rejected.
 
-On the views of run 36 every mode passes the reading:
+On the views of run 37 every mode passes the reading:
 
 =============  ======  ==================  ==================  ==================
 mode           corner  hand-off views      sign-off            flat netlists
 =============  ======  ==================  ==================  ==================
-func, mbist    SS      +45.9 / +25.1 ps    +45.7 / +25.1 ps    +45.9 / +25.1 ps
-func, mbist    FF      +268.5 / +9.6 ps    +271.9 / +9.6 ps    +268.5 / +9.6 ps
+func, mbist    SS      +34.0 / +25.1 ps    +40.2 / +25.1 ps    +34.0 / +25.1 ps
+func, mbist    FF      +257.8 / +9.6 ps    +261.1 / +9.6 ps    +257.8 / +9.6 ps
 scan modes     SS      +330.8 / +25.1 ps   +392.9 / +25.1 ps   +330.8 / +25.1 ps
 scan modes     FF      +650.0 / +9.6 ps    +682.3 / +9.6 ps    +650.0 / +9.6 ps
 =============  ======  ==================  ==================  ==================
@@ -747,10 +752,10 @@ without parasitics drive nothing: the 31 unread inputs, 313 full-adder
 outputs (``CON``), the 672 outputs of the spare gates and the 15 unused ties
 of the identification pairs.
 
-In run 36 the views, sign-off and the flat run name the same worst paths:
-``cmd_last`` into ``u_parser.lists_open[5]`` for setup at SS and
-``map_req_ready`` into ``u_hazard.state[12][2]`` at FF in ``func`` and
-``mbist``, ``scan_lockup_2`` to ``scan_out[2]`` in the scan modes, and for
+In run 37 the views, sign-off and the flat run name the same worst paths:
+``map_req_ready`` through its pin buffer into ``u_hazard.state[12][2]`` for
+setup at SS and at FF in ``func`` and ``mbist`` (next at SS, ``cmd_last``
+into ``u_parser.lists_open[5]`` at +45.7 ps in sign-off), ``scan_lockup_2`` to ``scan_out[2]`` in the scan modes, and for
 hold the scan input of ``u_hazard.signature[9][18]`` from
 ``u_hazard.signature[6][0]`` at SS and that of
 ``u_dispatch.g_buffer[0].u_buffer.u_key_fifo.entries[1][66]`` from
@@ -765,12 +770,12 @@ The differences come from the two timers:
   which the two timers read the data path apart. At FF the same rule
   (354.4 ps late against 305.2 ps early, less 17.0 ps) gives the 32.3 ps.
   The reading is the more pessimistic of the two.
-* On the ``map_req_ready`` path the router's timer reads the data 3.4 ps
-  slower than sign-off at FF (1096.1 against 1092.7 ps), nearly all of it
-  in one ``OA332x1`` gate (30.5 against 27.3 ps). That is the 3.4 ps between
-  the two columns in ``func`` at FF. The same gate reads 6.3 ps slower at
-  SS, where the path is not the worst, and on ``cmd_last`` the two timers
-  agree within 0.2 ps.
+* On the ``map_req_ready`` path the router's timer reads the data slower
+  than sign-off, nearly all of it in one ``OA332x1`` gate: that gate read
+  3.2 ps slower at FF and 6.3 ps slower at SS on release 1.7's layout, whose
+  wires there the input buffer leaves as they were, which gives the 3.3 ps
+  and 6.2 ps between the two columns in ``func``. On ``cmd_last`` the two
+  timers agree within 0.2 ps.
 * The flat run counts its budgets from sign-off's reference registers, as
   the reading does, so its slack is the reading's in every mode.
 * Paths inside the slices are not in the views. The slice's own sign-off
@@ -798,7 +803,7 @@ Two kinds of path are shown and not judged. Paths across clocks and from the
 resets are bounded by ``set_max_delay -ignore_clock_latency``, and a view's
 check holds the clock latency inside the level, which that bound leaves out
 flat, so they read kinder from the views by about that latency (up to
-530.2 ps at SS on ``ring_rst_n`` in run 36). These are synchronized crossings and
+530.2 ps at SS on ``ring_rst_n`` in run 37). These are synchronized crossings and
 resets, whose bound is one period. Single pins are shown by the worst one
 of each class, and can read kinder than their own flat path while the class
 does not.
@@ -818,10 +823,10 @@ top input hold              +35.1     +22.2
 top output setup            -9.4      +2.5
 ==========================  ========  ========
 
-On the views of run 36 one class reads more than 2 ps kinder. The top's
-input hold class reads 3.5 ps kinder at SS in every mode, all of it on
-``map_rsp_data[10]`` (see below), so ``make views-compare`` and with it
-``make handoff-read`` fail on it:
+On the views of run 37 every class of A is within 2 ps of flat timing in
+every mode and corner, and so are B's, the 1 GHz grade's and the
+derivative's (section Hand-off files below gives each reading). A's classes
+read kinder than flat by (views minus flat, ps):
 
 ==========================  ========  ========
 class                       SS        FF
@@ -831,25 +836,22 @@ hold into the slice         -0.4      -0.3
 setup out of the slice      -1.1      -0.5
 hold out of the slice       +0.1      -0.2
 top input setup             +0.3      +0.3
-top input hold              +3.5      -0.2
+top input hold              -0.1      -0.2
 top output setup            -1.0      -0.4
 top output hold             -0.0      +0.0
 ==========================  ========  ========
 
-Each figure is the highest of the four modes.
+Each figure is the highest of the four modes. No single input of A reads
+hold more than 0.0 ps kinder than its own flat path, and no slice pin more
+than 1.5 ps (``u_slice_3/rsp_key[90]``, hold out of the slice at SS).
 
-Single inputs read up to 3.5 ps kinder for hold than their own flat paths at
-SS and 3.9 ps at FF, the worst ``map_rsp_data[10]``, whose first buffer
-stands 82.5 um inside the east edge, behind 1.6 kohm and 14.7 fF of wire. A
-Liberty view gives an input pin its whole net as one capacitance, so the
-constraints' driver is slower into that lumped load than into the extracted
-wire, and a port whose first buffer lies far inside the edge reads kinder
-for hold and harsher for setup (3.0 ps at SS and 3.4 ps at FF on that pin).
-In release 1.1 the worst was ``map_rsp_data[25]``, 5.8 ps kinder at SS and
-5.4 ps at FF: its first buffer stood 57 um inside the edge, behind 1.8 kohm
-and 12.1 fF of wire, and the driver read 7.0 ps slower into the lumped load
-at SS, of which the sharper slew it gives took back 1.2 ps. Driven by the
-same plain transition, the view's hold table and flat timing agreed within
-0.2 ps. The 5 ps hold and 10 ps setup margins of the earlier views were
-traced to the parasitics in run 27. A chip that times single ports more
-closely than about 4 ps should not rely on the views for that.
+A Liberty view gives an input pin its whole net as one capacitance and
+times its checks from the first cell on, so the constraints' driver is
+slower into that lumped load than into the extracted wire, and the wire's
+own delay to the first cell is missing: an input whose first cell lies far
+inside the edge reads kinder for hold and harsher for setup from the views.
+Every input of every top therefore reaches each of its loads within 20 um
+of its pin (``make input-reach``). On release 1.7's A, whose repair had left
+``map_rsp_data[10]`` 86 um from its first cell, that input read 3.5 ps
+kinder at SS and 3.9 ps at FF; single inputs 44 to 47 um from their first
+cell read 1.1 to 2.7 ps kinder (run 37 record).

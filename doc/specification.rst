@@ -830,6 +830,17 @@ channel between the south slices.
 Slices route signals on M1 to M6, and the top on M1 to M7. M8 and M9 carry
 power only. Over the slices the top uses M7 only.
 
+Every input of every top reaches each of its loads within 20 um of its pin
+(Manhattan, from the middle of the pin's shape to the load cell's origin),
+since a timing view gives an input its whole net as one capacitance and
+leaves out the wire to a far first cell. Repair after placement can move an
+input's first cell far inside the edge, so each top's last stage before fill
+buffers every input that reaches farther at its pin with an SLVT ``BUFx4``
+(16 of A's, 23 of the 1 GHz grade's and 9 of the derivative's, nearly all
+``map_rsp_data`` bits), and ``make input-reach`` checks the final layouts.
+The farthest input afterwards is 14.6 um from its load in A and B, 10.6 um
+in the grade and 14.2 um in the derivative.
+
 Spare cells
 ~~~~~~~~~~~
 

@@ -117,3 +117,12 @@ r36,boreray_kve_rev_b,3cc21fb+rev_b,signoff,31589,42157,2.1,89.0,45.8,0.0,9.6,0,
 r36,kve_slice_1ghz,1d7f7fb,signoff,13161,16455,0.1,57.2,88.7,0.0,10.0,0,0,3299.8,r36_release.rst
 r36,boreray_kve_1ghz,aea88ec+rev_b,signoff,31293,41661,4.5,89.0,65.4,0.0,10.4,0,0,7164.1,r36_release.rst
 r36,boreray_kve_row,aea88ec+rev_b,signoff,31589,44267,8.5,78.0,75.4,0.0,10.1,0,0,7386.7,r36_release.rst
+r37,boreray_kve,2532220,input ECO final,31319,42173,2.2,89.0,33.4,0.0,10.4,0,0,7193.1,r37_release.rst
+r37,boreray_kve_1ghz,2532220+rev_b,input ECO final,31293,41684,4.5,89.0,64.7,0.0,12.1,0,0,7166.5,r37_release.rst
+r37,boreray_kve_row,2532220+rev_b,input ECO final,31589,44276,8.5,78.0,59.6,0.0,10.8,0,0,7387.6,r37_release.rst
+r37,kve_slice,2532220,signoff,13161,16455,0.1,57.2,199.7,0.0,10.0,0,0,3299.8,r37_release.rst
+r37,boreray_kve,2532220,signoff,31319,42173,2.2,89.0,40.2,0.0,9.6,0,0,7193.1,r37_release.rst
+r37,boreray_kve_rev_b,2532220+rev_b,signoff,31589,42173,2.2,89.0,40.2,0.0,9.6,0,0,7193.1,r37_release.rst
+r37,kve_slice_1ghz,2532220,signoff,13161,16455,0.1,57.2,88.7,0.0,10.0,0,0,3299.8,r37_release.rst
+r37,boreray_kve_1ghz,2532220+rev_b,signoff,31293,41684,4.5,89.0,65.4,0.0,10.4,0,0,7166.5,r37_release.rst
+r37,boreray_kve_row,2532220+rev_b,signoff,31589,44276,8.5,78.0,75.4,0.0,10.1,0,0,7387.6,r37_release.rst
